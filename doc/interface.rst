@@ -1,0 +1,159 @@
+Dorking-VNLE interface
+======================
+
+The block has four interfaces: carrier recovery on the west edge, the
+demapper on the east edge, AXI4-Lite on the north edge, and clock, reset and
+test on the south edge. Every port is synchronous to ``clk`` except the
+AXI4-Lite ports, which are synchronous to ``s_axil_aclk``. The arithmetic and
+the cycle counts are given in the specification (doc/specification.rst).
+
+Top-level ports
+---------------
+
+Carrier recovery (west, ``clk``, 0.578 ns budget each way):
+
+==================== ===== ====== ===============================================
+Port                 Width Dir    Use
+==================== ===== ====== ===============================================
+``cr_valid``         1     in     a word is present on ``cr_sym_a`` and ``cr_sym_b``
+``cr_sym_a``         64    in     four carrier A symbols, symbol ``p`` in bits 16p+15:16p, I upper
+``cr_sym_b``         64    in     four carrier B symbols, same layout
+``cr_phase_valid``   1     out    high for one cycle when the phase errors advance
+``cr_phase_err_a``   12    out    carrier A phase error, signed
+``cr_phase_err_b``   12    out    carrier B phase error, signed
+==================== ===== ====== ===============================================
+
+Demapper (east, ``clk``, 0.400 ns budget):
+
+==================== ===== ====== ===============================================
+Port                 Width Dir    Use
+==================== ===== ====== ===============================================
+``dm_valid``         1     out    high for one cycle when a new equalized word is present
+``dm_sym_a``         64    out    four equalized carrier A symbols, same layout as ``cr_sym_a``
+``dm_sym_b``         64    out    four equalized carrier B symbols
+==================== ===== ====== ===============================================
+
+AXI4-Lite (north, ``s_axil_aclk``, 0.800 ns budget each way):
+
+======================== ===== ====== ===========================================
+Port                     Width Dir    Use
+======================== ===== ====== ===========================================
+``s_axil_aclk``          1     in     AXI4-Lite clock, ``clk`` divided by two
+``s_axil_aresetn``       1     in     AXI4-Lite reset, asynchronous, active low
+``s_axil_awaddr``        8     in     write byte address
+``s_axil_awvalid``       1     in
+``s_axil_awready``       1     out
+``s_axil_wdata``         32    in
+``s_axil_wstrb``         4     in     byte enables
+``s_axil_wvalid``        1     in
+``s_axil_wready``        1     out
+``s_axil_bresp``         2     out    OKAY (0) or SLVERR (2)
+``s_axil_bvalid``        1     out
+``s_axil_bready``        1     in
+``s_axil_araddr``        8     in     read byte address
+``s_axil_arvalid``       1     in
+``s_axil_arready``       1     out
+``s_axil_rdata``         32    out
+``s_axil_rresp``         2     out    OKAY (0) or SLVERR (2)
+``s_axil_rvalid``        1     out
+``s_axil_rready``        1     in
+======================== ===== ====== ===========================================
+
+The protection inputs of AXI4-Lite are not present, and the slave treats every
+access alike.
+
+Clock, reset and test (south):
+
+==================== ===== ====== ===============================================
+Port                 Width Dir    Use
+==================== ===== ====== ===============================================
+``clk``              1     in     core clock, 1.125 GHz
+``rst_n``            1     in     core reset, asynchronous, active low
+``scan_en``          1     in     scan shift enable, 0 in functional mode
+``scan_in``          36    in     scan chain inputs
+``scan_out``         36    out    scan chain outputs
+==================== ===== ====== ===============================================
+
+Tile ports
+----------
+
+Every tile port except ``en`` meets a register directly inside the tile. All
+tile ports are on ``clk``. The own and cross carriers are as in the
+specification.
+
+======================== ========= ====== =======================================
+Port                     Width     Dir    Use
+======================== ========= ====== =======================================
+``clk``                  1         in     core clock
+``rst``                  1         in     reset, active high, registered in the tile
+``en``                   1         in     stall, drives clock-gate enables only
+``feed_x_prev``          16        in     ``x(n-1)``
+``feed_x_cur``           16        in     ``x(n)``
+``feed_x_next``          16        in     ``x(n+1)``
+``feed_own_prev``        9         in     ``A(n-1)``
+``feed_own_cur``         9         in     ``A(n)``
+``feed_own_next``        9         in     ``A(n+1)``
+``feed_cross_prev``      9         in     ``B(n-1)``
+``feed_cross_cur``       9         in     ``B(n)``
+``feed_cross_next``      9         in     ``B(n+1)``
+``feed_own_short``       9         in     ``MA128(n)``
+``feed_own_long``        9         in     ``MA512(n)``
+``feed_cross_short``     9         in     ``MB128(n)``
+``feed_cross_long``      9         in     ``MB512(n)``
+``coef_second``          20K       in     ``c_k``: real in bits 20k+9:20k, imaginary in 20k+19:20k+10
+``coef_third``           40        in     ``d_0`` in bits 19:0, ``d_1`` in 39:20, same packing
+``eq_sym``               16        out    ``z``, I in bits 15:8
+``grad_err``             18        out    ``e``: real in bits 8:0, imaginary in 17:9
+``grad_sign``            2(K+2)    out    bit 2j is ``sr`` and 2j+1 is ``si`` of coefficient j (``c_0`` to ``c_(K-1)``, then ``d_0``, ``d_1``)
+``pe_term``              16        out    ``q``, the tile's phase term
+``scan_en``              1         in
+``scan_in``              4         in
+``scan_out``             4         out
+======================== ========= ====== =======================================
+
+Register map
+------------
+
+Addresses are byte addresses. Bit 7 selects the carrier (0 for A, 1 for B),
+and the offsets below are within each half. Every register is 32 bits wide
+and held in the core clock domain.
+
+========== ============ ====== ========= ========================================
+Offset     Name         Access Reset     Fields
+========== ============ ====== ========= ========================================
+0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients
+0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
+0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``
+0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
+0x24+8k    C_IM(k)      RW     0x0       bits 19:0 imaginary part of ``c_k``
+0x60       D0_RE        RW     0x0       bits 19:0 real part of ``d_0``
+0x64       D0_IM        RW     0x0
+0x68       D1_RE        RW     0x0
+0x6C       D1_IM        RW     0x0
+========== ============ ====== ========= ========================================
+
+Coefficients read back sign-extended from bit 19. Unused bits read as zero
+and are ignored on writes. A write stores only the bytes whose ``s_axil_wstrb``
+bit is set. Any other address, ``C_RE(k)`` and ``C_IM(k)`` for ``k >= K``, and
+a write to INFO answer SLVERR, change nothing and read as zero. Every other
+access answers OKAY.
+
+Outcomes where requests meet
+----------------------------
+
+============================================ ===================================================
+Case                                         Outcome
+============================================ ===================================================
+preload and adaptation update, one part,     the preload wins, the update of that part is
+one edge                                     dropped, other parts update
+preload during a stall                       lands at edge ``H+2``, whatever ``en`` is; other
+                                             coefficients hold
+read during an update                        returns the value after edge ``H+1``
+write and read of one register, one edge     the read returns the value before the write
+write to FREEZE or STEP while adapting       the new value is used from edge ``H+2`` on
+write or read while ``rst_n`` is asserted    not accepted: the ready outputs stay low until
+                                             the core is out of reset
+write accepted before ``rst_n`` asserts      lands, then the core reset clears it
+write accepted before ``s_axil_aresetn``     lands in the core; the response is dropped
+``cr_valid`` while ``rst_n`` is asserted     ignored
+============================================ ===================================================

@@ -1,0 +1,380 @@
+Dorking-VNLE specification
+==========================
+
+Dorking-VNLE is a dual-carrier Volterra nonlinear equalizer for a coherent
+receiver. It takes four 16-QAM symbols of each of two carriers (A and B) from
+carrier recovery in every enabled cycle of the 1.125 GHz core clock, removes
+the cross-phase modulation between the carriers with a second- and a
+third-order kernel, and hands four equalized symbols per carrier to the soft
+demapper. At full enable this is 4.5 GBd per carrier. The kernel coefficients
+adapt by sign-regressor LMS on decision-directed errors, and a decision-directed
+phase error per carrier is returned to carrier recovery.
+
+The block is an ASAP7 hard macro with two levels. The top level, ``vnle_top``,
+holds the input feeders, four SRAM delay lines, the coefficient engine, the
+phase-error sums, the output registers and the AXI4-Lite slave. The tile,
+``vnle_tile``, is hardened once and placed eight times, one per carrier and
+symbol position (``u_tile_a0`` to ``u_tile_a3``, ``u_tile_b0`` to
+``u_tile_b3``). Each tile forms one equalized symbol per cycle.
+
+Port and register details are in the interface description (doc/interface.rst).
+
+Notation
+--------
+
+All values are two's complement integers unless called unsigned. ``x >>> s``
+is an arithmetic shift right (floor division by ``2**s``). ``sat(v, lo, hi)``
+clamps ``v`` to ``[lo, hi]``. ``round_shift(v, s)`` is ``(v + 2**(s-1)) >>> s``
+for ``s > 0`` and ``v`` for ``s = 0``, that is round to nearest with ties
+towards plus infinity ("ties up").
+
+A word is the content of one enabled cycle: four symbols per carrier. Word
+``w`` carries the symbols with time index ``n = 4w + p`` at positions
+``p = 0..3``. Symbol ``p`` of a 64-bit word occupies bits ``16p+15:16p``, with
+I in bits ``16p+15:16p+8`` and Q in bits ``16p+7:16p``, each a signed 8-bit
+value.
+
+For the tile of carrier A at position ``p``, the own carrier is A and the
+cross carrier is B. The tiles of carrier B use the same definitions with the
+carriers swapped. In the formulas below ``x(n)`` is the own symbol,
+``A(n)`` the own intensity and ``B(n)`` the cross intensity.
+
+Function
+--------
+
+Intensity
+~~~~~~~~~
+
+For each symbol of each carrier::
+
+    A(n) = min(511, (I*I + Q*Q + 32) >>> 6)
+
+``A`` is a 9-bit unsigned value. The sum of squares lies in 0..32768, so the
+saturation acts only near full scale.
+
+Running sums and means
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier keeps the sums of its intensities over the last 128 and the last
+512 symbols, including symbol ``n``::
+
+    S128(n) = A(n) + A(n-1) + ... + A(n-127)
+    S512(n) = A(n) + A(n-1) + ... + A(n-511)
+
+A symbol that arrived before the latest reset counts as zero, so after a reset
+the sums cover only the symbols received since. ``S128`` is 16 bits and
+``S512`` 18 bits, both unsigned, and neither can overflow. The means are::
+
+    M128(n) = (S128(n) + 64) >>> 7
+    M512(n) = (S512(n) + 256) >>> 9
+
+Both are 9-bit unsigned values (at most 511) and need no saturation. The means
+are formed for every symbol position, so the tile at position ``p`` sees the
+window that ends at its own symbol.
+
+Second-order terms
+~~~~~~~~~~~~~~~~~~
+
+The parameter ``SECOND_ORDER_TERMS`` (``K``, 4 to 8) selects the first ``K``
+terms of this list. Each term is a 10-bit signed value in -511..511.
+
+===  ===========================  ====================================
+k    term ``t_k(n)``              meaning
+===  ===========================  ====================================
+0    ``A(n) - MA128(n)``          own intensity against its short mean
+1    ``B(n) - MB128(n)``          cross intensity against its short mean
+2    ``A(n-1) - MA128(n)``        own intensity, previous symbol
+3    ``B(n-1) - MB128(n)``        cross intensity, previous symbol
+4    ``A(n+1) - MA128(n)``        own intensity, next symbol
+5    ``B(n+1) - MB128(n)``        cross intensity, next symbol
+6    ``MA128(n) - MA512(n)``      own short mean against long mean
+7    ``MB128(n) - MB512(n)``      cross short mean against long mean
+===  ===========================  ====================================
+
+``MA`` are the own carrier's means and ``MB`` the cross carrier's. ``n-1`` of
+position 0 lies in the previous word and ``n+1`` of position 3 in the next
+word. The mean is removed from each term because a sign regressor of a term
+that is never negative reduces to the sign of ``x(n)``, and every ``c_k``
+would then receive the same update.
+
+Start after reset. At position 0, ``x(n-1)``, ``A(n-1)`` and ``B(n-1)`` are
+taken as zero when the previous word arrived before the latest reset (the
+first word after each reset). Nothing from before a reset enters any output,
+error or coefficient.
+
+Equalized symbol
+~~~~~~~~~~~~~~~~
+
+The tile sees each coefficient as a complex value with 10-bit signed real and
+imaginary parts (the upper 10 bits of the 20-bit coefficient in the top). With
+``c_k = cr_k + j*ci_k`` and ``d_j = dr_j + j*di_j``::
+
+    P_k  = (cr_k * t_k) + j*(ci_k * t_k)                 20-bit parts
+    S    = P_0 + ... + P_(K-1)                           23-bit parts
+    G    = 4096 + (S_re >>> 7) + j*(S_im >>> 7)          16-bit parts
+    Y1   = x(n) * G                                      complex product
+    u_0  = x(n-1) * B(n),  u_1 = x(n+1) * B(n)           17-bit parts
+    Y3   = d_0 * u_0 + d_1 * u_1                         complex products
+    Z    = Y1 * 128 + Y3                                 34-bit parts
+    z9   = sat(Z >>> 19 after rounding, -256, 255)       per part
+    z    = sat(z9, -128, 127)                            per part
+
+where the rounding is ``z9 = sat(round_shift(Z, 19), -256, 255)``. The gain
+``G`` has unity at 4096, so a coefficient of 1 with a term of 511 changes the
+gain by about 0.1%. ``z`` is the equalized symbol on ``dm_sym_a`` or
+``dm_sym_b``, with the real part as I.
+
+Decision, error and regressor signs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each part of ``z9`` is sliced to the 16-QAM levels -96, -32, 32 and 96::
+
+    D(v) = 96   if v >= 64
+           32   if 0 <= v < 64
+          -32   if -64 <= v < 0
+          -96   if v < -64
+
+The error ``e = D(z9) - z9`` has 9-bit signed parts in -159..160.
+
+The regressor of ``c_k`` is ``r_k = t_k * x(n)``, and the regressor of ``d_j``
+is ``u_j``. Each regressor gives two sign bits, ``sr = (Re r < 0)`` and
+``si = (Im r < 0)``. A zero part gives a sign bit of 0. The sign value is
+``+1`` for a bit of 0 and ``-1`` for a bit of 1.
+
+Gradient and coefficient update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile returns ``e`` and the ``2*(K+2)`` sign bits. For each coefficient the
+top forms, for each of the carrier's four tiles, ``e * conj(csgn(r))``::
+
+    g_re = sr*e_re + si*e_im
+    g_im = sr*e_im - si*e_re
+
+with ``sr`` and ``si`` as sign values (10-bit signed results), and sums the
+four tiles (12-bit signed). The sum is scaled by the step size of its kernel
+and accumulated with saturation::
+
+    delta = round_shift(sum, mu)
+    c     = sat(c + delta, -524288, 524287)
+
+``mu`` is the 4-bit shift of the carrier's second-order kernel for the ``c_k``
+and of its third-order kernel for the ``d_j``. An update happens only for a
+word received since the latest reset and only while the carrier's freeze bit
+is 0. Coefficients reset to zero, which is unit gain with no correction. The
+tiles receive bits 19:10 of each coefficient part.
+
+Phase error
+~~~~~~~~~~~
+
+Each tile forms ``q = Im(z * conj(D(z9)))``, which is
+``z_im * D(z9_re) - z_re * D(z9_im)`` (16-bit signed). The top sums the four
+tiles of a carrier (18-bit signed) and returns::
+
+    cr_phase_err = round_shift(q_0 + q_1 + q_2 + q_3, 6)
+
+as a 12-bit signed value. Its magnitude is at most 1536, so it never
+saturates.
+
+Pipeline
+--------
+
+Cycles are counted in enabled cycles with the input port register as cycle 0.
+The registers of cycle ``c`` capture the word that entered the port register
+``c`` enabled cycles earlier.
+
+=====  ==========  ===================================================
+Cycle  Level       Registers captured
+=====  ==========  ===================================================
+0      top, west   port registers (``cr_sym_a``, ``cr_sym_b``, valid copies)
+1      top         ``I*I + Q*Q`` of every symbol
+2      top         intensities; SRAM write of the word and read one word ahead
+3      top         masked SRAM read data, differences, partial prefix sums
+4      top         running sums for each position
+5      top         row-bus registers: symbols, intensities, means
+6      tile        tile input registers
+7      tile        terms ``t_k``, third-order regressors ``u_j``, sign bits
+8      tile        products ``P_k`` (uses the coefficient input registers)
+9      tile        term sum ``S``; products ``d_j * u_j`` (delayed ``d_j``)
+10     tile        gain ``G``; ``Y3``
+11     tile        partial products of ``x(n) * G``
+12     tile        ``Z``
+13     tile        ``z9`` and ``z``, tile output register ``eq_sym``
+14     top, east   output port registers ``dm_sym_a``, ``dm_sym_b``
+14     tile        error, sign bits and phase term output registers
+15     top         gradient and phase-term input registers
+16     top         gradient terms summed over four tiles; ``cr_phase_err``
+17     top         step shift and saturating accumulate (coefficients)
+18     top         broadcast registers (bits 19:10)
+19     tile        coefficient input registers
+=====  ==========  ===================================================
+
+Input to equalized output is exactly 14 enabled cycles: the word captured by
+the port registers at one enabled edge is captured by the output port
+registers 14 enabled edges later (the limit is 16).
+
+The coefficient loop is exactly 12 enabled cycles. It runs from the output
+register that holds ``z(n)`` to the first output register whose value used a
+coefficient updated by ``e(n)``. The update of word ``w`` is in the
+coefficient register after enabled edge ``w+17``, in the tile's coefficient
+input register after edge ``w+19``, and first used by the products of word
+``w+12``, which reach the output port registers at edge ``w+26``. The limit is
+17, and the margin of five cycles is kept for registers that the layout may
+call for. The ``d_j`` are delayed by one enabled cycle in the tile, so that
+every word uses one coefficient set in all its products.
+
+Stall
+-----
+
+``cr_valid`` is captured by the port registers. The registered valid ``en``
+is the stall for the whole block. In the cycle after the port register, a low
+``en`` holds every pipeline register, every SRAM pointer and every coefficient,
+in the top and in all eight tiles. A stalled block is frozen and there are no
+bubbles, so the output of a word leaves only after 14 more words have entered.
+``dm_valid`` and ``cr_phase_valid`` are the only output registers that are not
+held: each is high for exactly one cycle for each word that advances into its
+output register, and low otherwise.
+
+Every pipeline register group sits behind a clock gate (``vnle_clock_gate``).
+The gate enable is ``en``, with three exceptions: a group that holds reset
+state also opens while the level's reset is high; each coefficient part also
+opens for a preload of that part alone; and every gate opens when ``scan_en``
+is high. ``en`` is replicated in the port register, one copy for each tile
+column and one for the top, and each copy drives clock-gate enables only.
+
+Word marker and reset state
+---------------------------
+
+A marker bit travels with each word from the port register. It is 1 for a
+word received since the latest reset. Registers that hold reset state are: the
+marker chain, every running sum, every SRAM pointer and fill count, the
+coefficients, the step and freeze registers, the registers of the gradient
+path from the tile's error and sign-bit registers to the accumulators, the
+output valids, and the control state of the AXI4-Lite slave. The running sums,
+SRAM writes, fill counts and coefficient updates act only on marked words.
+Other datapath registers have no reset.
+
+Delay lines
+-----------
+
+Each carrier has a 128-symbol delay line in a ``fakeregfile_32x46`` (wrapper
+``vnle_sram_32x46``) and a 512-symbol delay line in a ``fakeregfile_128x64``
+(wrapper ``vnle_sram_128x64``). Both ports of both SRAMs are clocked by
+``clk`` through a clock gate on ``en``. A word holds the four intensities of
+one word, position ``p`` in bits ``9p+8:9p``. The spare columns are written
+with zero.
+
+The write pointer advances with each marked word written. The read address is
+the write pointer plus one, so that a read returns the word written 31 (127)
+words before the word now being written, which is exactly the word that leaves
+the window when the next word enters it. Read and write never meet on one
+address in one cycle. Because the read clock is gated by ``en``, a stall holds
+the read data. The SRAM contents are unknown after reset, so each delay line
+masks its read data to zero for the first 32 (128) marked words after reset.
+
+Resets
+------
+
+============== ======= =========================================================
+Reset          Domain  Action
+============== ======= =========================================================
+``rst_n``      ``clk`` core and tiles: pipeline control, sums, coefficients,
+                       step and freeze registers, output valids
+``s_axil_aresetn`` ``aclk`` the AXI4-Lite slave's handshake state only
+============== ======= =========================================================
+
+Each reset is asserted asynchronously at its port and released through a
+two-flop synchronizer (``vnle_reset_sync``). The synchronizer output then
+passes two ordinary flops of its domain, so that both the assertion and the
+release reach the logic on clock edges. For ``rst_n``, the first of those flops
+(``rst_early``) rises one ``clk`` edge before the core reset (``core_rst``),
+and the tiles receive ``core_rst`` through a register in each tile, one edge
+later still.
+
+Core reset timing, counted in ``clk`` edges:
+
+* ``core_rst`` rises on the second edge after ``rst_n`` falls and falls on the
+  fourth edge after ``rst_n`` rises.
+* ``en`` is captured as ``cr_valid`` with ``rst_early`` low, so it is 0 in
+  every cycle in which ``core_rst`` is 1, and the first word can be accepted
+  in the first cycle after ``core_rst`` falls.
+* ``dm_valid`` and ``cr_phase_valid`` are 0 while ``core_rst`` is 1 and until
+  the first marked word reaches them.
+
+Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles, and ``s_axil_aresetn``
+low for 4 ``aclk`` cycles (8 ``clk`` cycles). These cover the synchronizer,
+the two flops, the tile register and a crossing in flight.
+
+A reset of one domain alone:
+
+* ``rst_n`` alone resets the core and the tiles, including the step sizes,
+  freeze bits (to frozen) and coefficients (to zero). The AXI4-Lite slave
+  keeps running but accepts no transfer at an ``aclk`` edge at which
+  ``rst_early`` or ``core_rst`` is 1, so no transfer is accepted while the
+  core is in reset. A write accepted before that lands or is cleared by the
+  reset, and its response is given. A read accepted before that returns the
+  value described under "Crossings".
+* ``s_axil_aresetn`` alone clears the slave's handshake state (valid and
+  ready outputs, pending request). The core keeps running with its step sizes,
+  freeze bits and coefficients. A write accepted before the slave enters reset
+  lands in the core. Its response and any read response in flight are
+  dropped.
+
+Clocks and crossings
+--------------------
+
+======== ======================== ========= ====================================
+Clock    Source                   Period    Use
+======== ======================== ========= ====================================
+``clk``  port ``clk``, south      0.889 ns  everything but the AXI4-Lite slave
+``aclk`` port ``s_axil_aclk``,    1.778 ns  AXI4-Lite slave
+         north
+======== ======================== ========= ====================================
+
+``aclk`` is divided from the core clock by the chip's clock generator. Its
+rising edges coincide with every second rising edge of ``clk``. Both SDC clocks
+start at 0, so every crossing is timed as a one-cycle path of 0.889 ns and no
+synchronizer sits on them. In the counts below, ``H`` is the ``clk`` edge that
+coincides with the ``aclk`` edge at which a handshake completes.
+
+* A write handshake at ``H`` takes effect in the addressed core register at
+  ``clk`` edge ``H+2``. The register holds the new value after that edge.
+* A read handshake at ``H`` returns the value that the register holds after
+  ``clk`` edge ``H+1``, so a write whose handshake is at the same edge is not
+  yet seen. ``s_axil_rvalid`` rises at edge ``H+4``.
+* A preload and an adaptation update of the same coefficient part at the same
+  edge: the preload wins and the update is dropped for that part. Other parts
+  update as usual.
+
+AXI4-Lite handshakes
+~~~~~~~~~~~~~~~~~~~~
+
+The slave serves one write and one read at a time, independently. Its write
+ready register rises at an ``aclk`` edge at which the slave is idle for
+writes, out of reset, and sees both ``s_axil_awvalid`` and ``s_axil_wvalid``
+high. ``s_axil_awready`` and ``s_axil_wready`` are that register masked by
+``rst_early`` and ``core_rst``, so the handshake completes at the next
+``aclk`` edge unless the core is entering or in reset, in which case it waits.
+At the handshake edge the ready register falls and ``s_axil_bvalid`` rises.
+``s_axil_bvalid`` falls at the edge at which ``s_axil_bready`` is high, and
+the slave is idle for writes again from that edge. Reads follow the same
+pattern with ``s_axil_arready``, and ``s_axil_rvalid`` rises two ``aclk``
+edges after the handshake and falls at the edge at which ``s_axil_rready`` is
+high.
+
+Modes
+-----
+
+====== ============ ============================== ===================
+Mode   SDC          Clocks                         Case analysis
+====== ============ ============================== ===================
+func   functional   ``clk`` 0.889 ns, ``aclk``     ``scan_en`` = 0
+                    1.778 ns
+shift  scan shift   every clock 5.0 ns             ``scan_en`` = 1
+====== ============ ============================== ===================
+
+Each tile has four scan chains and the top four of its own, 36 in all, each on
+its own top-level port pair. Chains 0 to 3 are the top's, and chain
+``4 + 4t + k`` is chain ``k`` of tile ``t``, with ``t`` counting a0 to a3 and
+then b0 to b3. The top's chain 3 holds the ``aclk`` flops and nothing else.
+In ``shift`` the chip drives ``s_axil_aclk`` with the same 5.0 ns clock as
+``clk``. The reset synchronizer flops are not scanned.

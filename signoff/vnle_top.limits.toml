@@ -1,0 +1,73 @@
+# Dorking-VNLE top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000                      # twice the planned 19,000 of the top's own logic
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; the tile holds the other half
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeregfile_32x46 = 2.0, fakeregfile_128x64 = 2.0 }
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["func"]
+period_ns = 1.778
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# carrier recovery, west
+[[timing.port]]
+name = "cr_*"
+modes = ["func"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+# demapper, east
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+# AXI4-Lite, north, on aclk
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+
+# scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# throughput and latency, as the top-level testbench measures them
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_loop_cycles"
+max = 17
