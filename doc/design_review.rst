@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row gives a failing case that was worked
+through the plan, its severity, the fix taken into the specification, and the
+test or run that covers it. Rows R1 to R10 come from the first review of the
+plan, rows S1 to S5 from a second reading of the plan and the requirements,
+and later rows from design work. Test names are the testbench runs
+(``+test=NAME``); run names refer to records under runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Running sums and coefficients without reset start from unknown
+       values that the recursion never removes. After ``rst_n`` alone in
+       mid-traffic at a constant intensity of 200 the 128-symbol sum ends at
+       51,200 instead of 25,600, and the 512-symbol sum can wrap.
+     - Sums, pointers, fill counts, coefficients and the gradient path are
+       reset state. Coefficients reset to zero. A word marker qualifies every
+       sum update, SRAM write, fill count and coefficient update.
+     - ``reset_core`` at constant and random intensity, bit-exact against the
+       model, with traffic in the first cycle after the reset. Four-state
+       reset simulation.
+   * - R2
+     - high
+     - A synchronous reset behind a gate opened only by ``en`` never lands,
+       because ``cr_valid`` is ignored in reset and ``en`` stays low.
+     - Groups that hold reset state open their gate on ``en`` or reset.
+     - ``reset_core`` with ``cr_valid`` low through the reset, then traffic.
+       Four-state reset simulation.
+   * - R3
+     - high
+     - A coefficient preload before traffic meets a shut gate and is lost
+       while the slave answers OKAY.
+     - Each coefficient part's gate also opens for a preload of that part. A
+       preload beats an adaptation update of the same part at the same edge.
+     - ``adapt``: preload and read back with ``cr_valid`` low, during a stall,
+       and at the edge of an update of the same part.
+   * - R4
+     - high
+     - An SRAM read port clocked every cycle reads again at the advanced
+       address during a stall, so one word is never subtracted and the next
+       twice (the 128-symbol sum stays 800 low).
+     - Both SRAM clocks go through a gate on ``en``. Reads stay one word ahead
+       of writes.
+     - ``stalls``: stalls of 1, 2 and 40 cycles after both delay lines have
+       wrapped, bit-exact.
+   * - R5
+     - high
+     - Step sizes and freeze bits in AXI-domain registers follow
+       ``s_axil_aresetn``, so a slave reset in mid-traffic stops or restarts
+       adaptation.
+     - Step and freeze registers are core registers reset by ``rst_n``. The
+       AXI4-Lite reset clears only the slave's handshake state.
+     - ``reset_axi``: slave reset in mid-traffic while adapting, registers
+       read back unchanged, access in the first cycle after release.
+   * - R6
+     - medium
+     - The phase error had no qualifier and came from unreset registers.
+     - ``cr_phase_valid`` qualifies both phase errors and is low in reset
+       and until the path has filled.
+     - Every run compares the phase error whenever ``cr_phase_valid`` is high
+       and checks ``cr_phase_valid`` every cycle. Four-state reset simulation.
+   * - R7
+     - high
+     - A spine of 48 um was sized for 1,000 wires without the gradient
+       return. Beside tile column 1 the full count is about 1,420 wires
+       against 1,312 adjusted M4 and M6 tracks.
+     - Tiles return the error and regressor sign bits, and the top forms the
+       gradient terms. The spine is sized from a count of every section at no
+       more than 60% of the adjusted tracks.
+     - Top placement and global route with no overflow; the congestion map
+       and the section count are in the run record.
+   * - R8
+     - medium
+     - SRAMs in the spine block M1 to M4 over most of its height where the
+       section carries its full wire count.
+     - The SRAMs sit in the west column, beside the tile rows.
+     - Top global route congestion around the SRAMs; the floorplan check
+       (orientation, keep-outs).
+   * - R9
+     - medium
+     - Second- and third-order coefficients used at different stages from
+       one register mix two coefficient sets in one word.
+     - The tile delays the third-order coefficients by one enabled cycle.
+       The loop count is stated once (12 enabled cycles).
+     - ``latency`` measures ``loop_cycles``; ``workload`` and ``adapt``
+       compare adapting runs bit-exact.
+   * - R10
+     - medium
+     - Chains that mix ``aclk`` and ``clk`` flops drop bits when the chip
+       divides ``aclk`` in shift.
+     - The top's chain 3 holds only ``aclk`` flops. In ``shift`` the chip
+       drives ``s_axil_aclk`` with the shift clock.
+     - Scan shift simulation through every chain of both levels.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - The chip's skew between ``clk`` and ``s_axil_aclk`` at the macro pins
+       is not budgeted. With ``aclk`` 30 ps late, a ``clk`` to ``aclk``
+       crossing with no spare hold slack fails by 22 ps inside the macro,
+       where integration cannot repair it.
+     - The integration notes bound the skew between the two clock pins to
+       30 ps either way. The top's SDC adds 30 ps to the setup and hold
+       uncertainty of the crossings in both directions.
+     - Top timing in ``func`` at SS and FF with the added uncertainty.
+   * - S2
+     - high
+     - Only the release of each reset was synchronized. An asynchronous
+       assertion of ``rst_n`` reaching ``aclk`` flops, or of
+       ``s_axil_aresetn`` reaching a request flop read by the core, can split
+       a transfer or write part of a coefficient.
+     - Each synchronizer output passes two ordinary flops of its domain, so
+       assertion and release both reach the logic on clock edges. The
+       minimum reset lengths include these cycles.
+     - ``reset_both``: ``rst_n`` asserted at each cycle offset of a write's
+       and a read's crossing; ``reset_axi`` with a write in flight.
+   * - S3
+     - high
+     - A preload during a stall opens shared coefficient gates, so every
+       coefficient adds the gradient held at the accumulators, and adds it
+       again when ``en`` returns.
+     - Each 20-bit coefficient part has its own gate, opened by ``en``, reset
+       or a preload of that part alone.
+     - ``adapt``: a preload in a stall with a nonzero gradient waiting.
+   * - S4
+     - medium
+     - The first word after a reset takes ``x(n-1)`` at position 0 from the
+       unreset symbol window, so pre-reset data enter the ``d_0`` update and,
+       with ``d_0`` preloaded, the first output.
+     - At position 0, ``x(n-1)``, ``A(n-1)`` and ``B(n-1)`` are zero when the
+       previous word is unmarked. The model starts the same way.
+     - ``first_word``: reset in mid-traffic, ``d_0`` preloaded and adaptation
+       enabled before the first word.
+   * - S5
+     - medium
+     - ``en`` crosses the tile boundary without a budget. A tile closed for
+       ``en`` at 400 ps can fail by 150 ps when the top delivers it at 550 ps.
+     - The specification budgets ``en`` at the tile pin to 450 ps after the
+       mean clock arrival at the tile's registers, and the tile's SDC and the
+       top's timing with the tile's Liberty view hold both sides to it.
+     - Tile placed timing with the ``en`` budget; top placed timing with the
+       tile's timing view.
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - medium
+     - The plan places the SRAMs R0 with their pin edges facing east, but
+       both macros have every signal pin on their west edge (M4), so R0 faces
+       the pins to the die edge and the read data cross the macro to reach the
+       sum logic.
+     - The SRAMs are placed mirrored about the vertical axis (MY), which puts
+       the pin edge on the east side as the plan intends.
+     - Floorplan check of macro orientation; top global route around the
+       SRAMs.
