@@ -105,7 +105,7 @@ Port                     Width     Dir    Use
 ``eq_sym``               16        out    ``z``, I in bits 15:8
 ``grad_err``             18        out    ``e``: real in bits 8:0, imaginary in 17:9
 ``grad_sign``            2(K+2)    out    bit 2j is ``sr`` and 2j+1 is ``si`` of coefficient j (``c_0`` to ``c_(K-1)``, then ``d_0``, ``d_1``)
-``pe_term``              16        out    ``q``, the tile's phase term
+``pe_term``              11        out    ``q / 32``, the tile's phase term
 ``scan_en``              1         in
 ``scan_in``              4         in
 ``scan_out``             4         out
@@ -134,7 +134,9 @@ Offset     Name         Access Reset     Fields
 
 Coefficients read back sign-extended from bit 19. Unused bits read as zero
 and are ignored on writes. A write stores only the bytes whose ``s_axil_wstrb``
-bit is set. Any other address, ``C_RE(k)`` and ``C_IM(k)`` for ``k >= K``, and
+bit is set, so a coefficient write with none of strobes 0 to 2 set changes
+nothing and is not a preload. Addresses are decoded in full, so an address
+that is not a multiple of four answers SLVERR. Any other address, ``C_RE(k)`` and ``C_IM(k)`` for ``k >= K``, and
 a write to INFO answer SLVERR, change nothing and read as zero. Every other
 access answers OKAY.
 

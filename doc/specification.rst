@@ -167,12 +167,15 @@ Phase error
 ~~~~~~~~~~~
 
 Each tile forms ``q = Im(z * conj(D(z9)))``, which is
-``z_im * D(z9_re) - z_re * D(z9_im)`` (16-bit signed). The top sums the four
-tiles of a carrier (18-bit signed) and returns::
+``z_im * D(z9_re) - z_re * D(z9_im)``. Every decision level is a multiple of
+32, so the tile returns ``h = q / 32`` exactly, as an 11-bit signed value
+(-768..768). The top sums the four tiles of a carrier (13-bit signed) and
+returns::
 
-    cr_phase_err = round_shift(q_0 + q_1 + q_2 + q_3, 6)
+    cr_phase_err = round_shift(h_0 + h_1 + h_2 + h_3, 1)
 
-as a 12-bit signed value. Its magnitude is at most 1536, so it never
+which equals ``round_shift(q_0 + q_1 + q_2 + q_3, 6)``, as a 12-bit signed
+value. Its magnitude is at most 1536, so it never
 saturates.
 
 Pipeline
@@ -202,8 +205,9 @@ Cycle  Level       Registers captured
 14     top, east   output port registers ``dm_sym_a``, ``dm_sym_b``
 14     tile        error, sign bits and phase term output registers
 15     top         gradient and phase-term input registers
-16     top         gradient terms summed over four tiles; ``cr_phase_err``
-17     top         step shift and saturating accumulate (coefficients)
+16     top         gradient terms summed over four tiles and step shift
+                   (``STEP`` as held at this edge); ``cr_phase_err``
+17     top         saturating accumulate (``FREEZE`` as held at this edge)
 18     top         broadcast registers (bits 19:10)
 19     tile        coefficient input registers
 =====  ==========  ===================================================
@@ -284,17 +288,19 @@ Reset          Domain  Action
 
 Each reset is asserted asynchronously at its port and released through a
 two-flop synchronizer (``vnle_reset_sync``). The synchronizer output then
-passes two ordinary flops of its domain, so that both the assertion and the
-release reach the logic on clock edges. For ``rst_n``, the first of those flops
-(``rst_early``) rises one ``clk`` edge before the core reset (``core_rst``),
-and the tiles receive ``core_rst`` through a register in each tile, one edge
-later still.
+passes ordinary flops of its domain, so that both the assertion and the
+release reach the logic on clock edges. ``s_axil_aresetn`` passes two such
+flops. ``rst_n`` passes three (``rst_early``, ``rst_delay`` and the core reset
+``core_rst``), because the AXI4-Lite slave must see the core reset coming two
+``clk`` edges ahead to refuse a transfer from an ``aclk`` register (see
+"AXI4-Lite handshakes"). The tiles receive ``core_rst`` through a register in
+each tile, one edge later still.
 
 Core reset timing, counted in ``clk`` edges:
 
-* ``core_rst`` rises on the second edge after ``rst_n`` falls and falls on the
-  fourth edge after ``rst_n`` rises.
-* ``en`` is captured as ``cr_valid`` with ``rst_early`` low, so it is 0 in
+* ``core_rst`` rises on the third edge after ``rst_n`` falls and falls on the
+  fifth edge after ``rst_n`` rises.
+* ``en`` is captured as ``cr_valid`` with ``rst_delay`` low, so it is 0 in
   every cycle in which ``core_rst`` is 1, and the first word can be accepted
   in the first cycle after ``core_rst`` falls.
 * ``dm_valid`` and ``cr_phase_valid`` are 0 while ``core_rst`` is 1 and until
@@ -302,15 +308,14 @@ Core reset timing, counted in ``clk`` edges:
 
 Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles, and ``s_axil_aresetn``
 low for 4 ``aclk`` cycles (8 ``clk`` cycles). These cover the synchronizer,
-the two flops, the tile register and a crossing in flight.
+the reset flops, the tile register and a crossing in flight.
 
 A reset of one domain alone:
 
 * ``rst_n`` alone resets the core and the tiles, including the step sizes,
   freeze bits (to frozen) and coefficients (to zero). The AXI4-Lite slave
-  keeps running but accepts no transfer at an ``aclk`` edge at which
-  ``rst_early`` or ``core_rst`` is 1, so no transfer is accepted while the
-  core is in reset. A write accepted before that lands or is cleared by the
+  keeps running but completes no handshake at an ``aclk`` edge after
+  which the core is in reset (see "AXI4-Lite handshakes"). A write accepted before that lands or is cleared by the
   reset, and its response is given. A read accepted before that returns the
   value described under "Crossings".
 * ``s_axil_aresetn`` alone clears the slave's handshake state (valid and
@@ -351,9 +356,14 @@ AXI4-Lite handshakes
 The slave serves one write and one read at a time, independently. Its write
 ready register rises at an ``aclk`` edge at which the slave is idle for
 writes, out of reset, and sees both ``s_axil_awvalid`` and ``s_axil_wvalid``
-high. ``s_axil_awready`` and ``s_axil_wready`` are that register masked by
-``rst_early`` and ``core_rst``, so the handshake completes at the next
-``aclk`` edge unless the core is entering or in reset, in which case it waits.
+high. ``s_axil_awready`` and ``s_axil_wready`` are that register masked by a
+second ``aclk`` register, ``core_busy``, which takes ``rst_early`` or
+``core_rst`` at every ``aclk`` edge. The handshake therefore completes at the
+next ``aclk`` edge unless the core is entering or in reset, in which case it
+waits. Because ``core_busy`` sees ``rst_early`` at most two ``clk`` edges
+late and ``core_rst`` follows ``rst_early`` by two edges, a handshake can meet
+at most the edge at which ``core_rst`` rises, and never an edge after it. Both
+the ready outputs come from ``aclk`` registers.
 At the handshake edge the ready register falls and ``s_axil_bvalid`` rises.
 ``s_axil_bvalid`` falls at the edge at which ``s_axil_bready`` is high, and
 the slave is idle for writes again from that edge. Reads follow the same
