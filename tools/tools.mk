@@ -1,0 +1,23 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_THREADS ?= 4
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null) $(shell $(PNR) --version 2>/dev/null) $(shell $(EQUIV) --version 2>/dev/null)
+
+# synthesis: top, file list, parameters, constraints, netlist, reports folder, libraries, LEF, cells not to use, log
+# A constraint that synthesis cannot apply is only a warning there (SDC-002), so the run fails on it here.
+synth_run = $(SYNTH) tools/synth.tcl top=$(strip $(1)) files=$(strip $(2)) parameters='$(strip $(3))' sdc=$(strip $(4)) sdc_dir=$(SDC_HELPER_DIR) \
+	netlist=$(strip $(5)) reports=$(strip $(6)) libs='$(strip $(7))' lefs='$(strip $(8))' dont_use='$(strip $(9))' threads=$(TOOL_THREADS) >$(strip $(10)) 2>&1 \
+	&& ! grep 'SDC-002' $(strip $(10))
+
+# place and route session: script, log
+pnr_run = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit $(strip $(1)) >$(strip $(2)) 2>&1
+
+# equivalence against the RTL: top, file list, parameters, netlist, stages folder, work folder, libraries, log
+equiv_run = tools/equiv.sh top=$(strip $(1)) files=$(strip $(2)) parameters='$(strip $(3))' netlist=$(strip $(4)) stages=$(strip $(5)) work=$(strip $(6)) \
+	libs='$(strip $(7))' threads=$(TOOL_THREADS) >$(strip $(8)) 2>&1
+
+# simulation: file list, top, seed, log
+sim_run = $(SIM) sim -f $(strip $(1)) --top $(strip $(2)) --seed $(strip $(3)) >$(strip $(4)) 2>&1
