@@ -1,0 +1,34 @@
+# clk
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan shift is off in this mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# top-level drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# row-bus and scan inputs
+set row_inputs [get_ports {feed_* coef_* rst scan_in*}]
+set_input_delay {*}$outside -max 400 $row_inputs
+set_input_delay {*}$outside -min 0 $row_inputs
+
+# stall, which reaches the clock-gate enables inside the cycle
+set_input_delay {*}$outside -max 450 [get_ports en]
+set_input_delay {*}$outside -min 0 [get_ports en]
+
+# symbol, gradient, phase and scan outputs
+set row_outputs [get_ports {eq_sym* grad_* pe_term* scan_out*}]
+set_output_delay {*}$outside -max 400 $row_outputs
+set_output_delay {*}$outside -min 0 $row_outputs

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+estimate_parasitics -placement
+
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $::env(DESIGN_OUTPUT).lef
+} else {
+    write_timing_model -scene $::env(VIEW) -library_name $::env(DESIGN_NAME)_$::env(VIEW) \
+        $::env(DESIGN_OUTPUT)_$::env(VIEW).lib
+}
