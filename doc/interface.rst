@@ -152,7 +152,8 @@ preload during a stall                       lands at edge ``H+2``, whatever ``e
                                              coefficients hold
 read during an update                        returns the value after edge ``H+1``
 write and read of one register, one edge     the read returns the value before the write
-write to FREEZE or STEP while adapting       the new value is used from edge ``H+2`` on
+write to FREEZE or STEP while adapting       the register changes at edge ``H+2``; an update
+                                             at an edge after ``H+2`` uses the new value
 write or read while ``rst_n`` is asserted    not accepted: the ready outputs stay low until
                                              the core is out of reset
 write accepted before ``rst_n`` asserts      lands, then the core reset clears it

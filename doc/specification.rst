@@ -303,8 +303,11 @@ Core reset timing, counted in ``clk`` edges:
 * ``en`` is captured as ``cr_valid`` with ``rst_delay`` low, so it is 0 in
   every cycle in which ``core_rst`` is 1, and the first word can be accepted
   in the first cycle after ``core_rst`` falls.
-* ``dm_valid`` and ``cr_phase_valid`` are 0 while ``core_rst`` is 1 and until
-  the first marked word reaches them.
+* ``dm_valid`` and ``cr_phase_valid`` are captured low at every edge before
+  which ``rst_delay`` is 1, so they are 0 in every cycle in which ``core_rst``
+  is 1, and they stay 0 until the first marked word reaches them. A word
+  captured in the cycle before ``rst_delay`` rises still advances once but
+  never shows a valid.
 
 Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles, and ``s_axil_aresetn``
 low for 4 ``aclk`` cycles (8 ``clk`` cycles). These cover the synchronizer,
@@ -362,8 +365,10 @@ second ``aclk`` register, ``core_busy``, which takes ``rst_early`` or
 next ``aclk`` edge unless the core is entering or in reset, in which case it
 waits. Because ``core_busy`` sees ``rst_early`` at most two ``clk`` edges
 late and ``core_rst`` follows ``rst_early`` by two edges, a handshake can meet
-at most the edge at which ``core_rst`` rises, and never an edge after it. Both
-the ready outputs come from ``aclk`` registers.
+at most the edge at which ``core_rst`` rises, and never an edge after it. The
+ready outputs are also masked by the slave's own reset register, so no
+handshake completes while the slave is in reset. Every term of the ready
+outputs comes from an ``aclk`` register.
 At the handshake edge the ready register falls and ``s_axil_bvalid`` rises.
 ``s_axil_bvalid`` falls at the edge at which ``s_axil_bready`` is high, and
 the slave is idle for writes again from that edge. Reads follow the same

@@ -129,12 +129,11 @@ class Scenario:
         self.idle(cycles)
 
     def reset(self, core=True, axi=True, cycles=8, valid=True):
-        """Assert the resets for the given cycles; cr_valid is low in the first of them."""
+        """Assert the resets for the given cycles, with cr_valid low in the second of them."""
         self.rst_n = 0 if core else self.rst_n
         self.aresetn = 0 if axi else self.aresetn
-        self._cycle(False)
-        for _ in range(cycles - 1):
-            self._cycle(valid)
+        for cycle in range(cycles):
+            self._cycle(valid and cycle != 1)
         self.rst_n = 1
         self.aresetn = 1
 
@@ -186,7 +185,7 @@ def build_workload(k):
     s.start()
     s.adapt(step=0x0300)
     s.settle()
-    s.traffic(4800)
+    s.traffic(3600)
     s.read_all()
     s.settle(valid=True)
     return s
@@ -197,7 +196,7 @@ def build_stalls(k):
     s.start()
     s.adapt(step=0x0201)
     s.settle()
-    s.traffic(800, probability=0.7)
+    s.traffic(600, probability=0.7)
     for length in (1, 2, 40, 1, 1, 2, 40, 2, 1):
         s.traffic(97)
         s.stall(length)
@@ -227,7 +226,7 @@ def build_adapt(k):
 
     s.adapt(step=0x0200)
     s.settle()
-    s.traffic(900)
+    s.traffic(700)
 
     # freeze, step change, unfreeze
     s.write(address("a", "CONTROL"), 1)
@@ -248,16 +247,23 @@ def build_adapt(k):
         s.traffic(14)
     s.traffic(100)
 
+    # writes that strobe none of bits 19:0 leave the update in place
+    for index, strobe in ((1, 0x8), (k, 0x0), (k + 1, 0x8), (2, 0x0)):
+        s.write(coef_address("b", index, 0, k), rng.getrandbits(32), strobe, tag="no preload over update")
+        s.traffic(14)
+    s.traffic(60)
+
     # preloads landing in stalls with a held gradient
-    for index in (0, k, 3):
+    for index, step in ((0, 0x0102), (k, 0x0301), (3, 0x0401)):
         s.traffic(60)
         s.stall(1)
         s.write(coef_address("a", index, 0, k), rng.randint(-100000, 100000), at=s.now, tag="preload in stall")
         s.write(coef_address("b", index, 1, k), rng.randint(-100000, 100000), at=s.now + 10, tag="preload in stall")
+        s.write(address("a", "STEP"), step, at=s.now + 20, tag="step in stall")
         s.stall(30)
         s.traffic(40)
     s.read_all()
-    s.traffic(400)
+    s.traffic(300)
     s.read_all()
     s.settle(valid=True)
     return s
@@ -274,7 +280,7 @@ def build_latency(k):
         s.write(address(carrier, "D1_RE"), 132 * 1024)
         s.write(address(carrier, "CONTROL"), 0)
     s.settle()
-    s.traffic(1200)
+    s.traffic(1000)
     s.read_all()
     s.settle(valid=True)
     return s
@@ -313,7 +319,7 @@ def build_saturation(k):
     s.adapt(step=0x0004)
     s.source = XpmChannel(rng, phase=0.0, compression=0.0, noise=1.0, isi=(1.5 / 1024, -1.5 / 1024))
     s.settle(valid=True)
-    s.traffic(1000)
+    s.traffic(800)
     s.read_all()
     s.settle(valid=True)
     return s
@@ -324,7 +330,7 @@ def build_reset_core(k):
     s.start()
     s.adapt(step=0x0201)
     s.settle()
-    s.traffic(700)
+    s.traffic(600)
 
     # random intensity, traffic held high through the reset
     s.read(address("a", "C_RE", 0))
@@ -338,10 +344,10 @@ def build_reset_core(k):
 
     # constant intensity, A = 200 on both carriers
     s.source = ChoiceSource(s.rng, (-80, 80))
-    s.traffic(700)
+    s.traffic(600)
     s.reset(axi=False)
     s.adapt(step=0x0201)
-    s.traffic(700)
+    s.traffic(600)
 
     # cr_valid low throughout
     s.source = XpmChannel(s.rng)
@@ -400,24 +406,22 @@ def build_reset_both(k):
     s.start()
     s.adapt(step=0x0201)
     s.settle()
-    s.traffic(500)
+    s.traffic(300)
     s.reset()
     s.adapt(step=0x0201)
-    s.traffic(200)
+    s.traffic(100)
     s.read_all()
     s.settle(valid=True)
 
     # core reset at each cycle offset of a write and of a read crossing
     for kind in ("write", "read"):
-        for offset in range(-3, 4):
+        for offset in range(-5, 3):
             target = address("b", "C_RE", 1)
             s.write(target, 0x40000 + offset * 0x1000, tag="setup")
             s.adapt(step=0x0201, carriers="a")
             s.settle(valid=True)
             s.traffic(40)
-            if s.now % 2:
-                s.traffic(1)
-            begin = s.now
+            begin = s.now + 6 + (s.now & 1)
             if kind == "write":
                 s.write(target, 0x23456 + offset, at=begin, tag=f"write crossing {offset}")
             else:
@@ -426,10 +430,10 @@ def build_reset_both(k):
             s.traffic(handshake + offset - s.now)
             s.reset(core=True, axi=False)
             s.traffic(20)
-            s.read(target)
+            s.read(target, tag=f"read back {kind} {offset}")
             s.read(address("a", "CONTROL"))
             s.settle(valid=True)
-            s.traffic(30)
+            s.traffic(10)
     return s
 
 
@@ -466,6 +470,7 @@ def build_registers(k):
     # errors
     unmapped = [0x0C, 0x10, 0x14, 0x18, 0x1C, 0x70, 0x74, 0x78, 0x7C]
     unmapped += [0x20 + 8 * index + 4 * part for index in range(k, 8) for part in range(2)]
+    unmapped += [0x01, 0x06, 0x0B, 0x21, 0x2E, 0x5B, 0x63, 0x6F]
     for offset in unmapped:
         for carrier_base in (0x00, 0x80):
             last = s.write(carrier_base | offset, 0xFFFFFFFF, after=last)
@@ -503,7 +508,7 @@ def build_first_word(k):
     s.start()
     s.adapt(step=0x0201)
     s.settle()
-    s.traffic(700)
+    s.traffic(500)
 
     # traffic stops with the reset and resumes after the preload of d_0
     s.reset(axi=False, valid=False)
@@ -608,8 +613,22 @@ def check_scenario(scenario, model, expected, first_check):
             problems.append("the write in flight did not complete before the slave reset")
         if op.tag.startswith(("write crossing", "read crossing")):
             offset = int(op.tag.split()[-1])
-            if (op.handshake == op.start + 4) != (offset >= -1):
-                problems.append(f"{op.tag} has its handshake at {op.handshake}")
+            fall = op.start + 4 + offset
+            rise = next(c for c in range(fall, len(scenario.stimulus)) if scenario.stimulus[c][0])
+            if offset >= -3:
+                wanted = op.start + 4
+            else:
+                wanted = rise + 8 + (rise & 1)
+            if scenario.stimulus[fall - 1][0] != 1 or rise == fall or op.handshake != wanted:
+                problems.append(f"{op.tag} has its handshake at {op.handshake}, not {wanted}")
+            if op.kind == "read":
+                setup = 0x40000 + offset * 0x1000
+                if op.read_data != (0 if offset <= -3 else setup):
+                    problems.append(f"{op.tag} returned {op.read_data:#x}")
+        if op.tag.startswith("read back write"):
+            offset = int(op.tag.split()[-1])
+            if op.read_data != (0x23456 + offset if offset <= -4 else 0):
+                problems.append(f"{op.tag} returned {op.read_data:#x}")
 
     first_word = next((c for c, (_, _, v, _, _) in enumerate(scenario.stimulus) if v and c >= first_check - 1), None)
     if scenario.name == "adapt":
@@ -618,8 +637,17 @@ def check_scenario(scenario, model, expected, first_check):
             problems.append("a preload landed after the first word")
         if stats["preload_over_update"] < scenario.k + 2:
             problems.append(f"only {stats['preload_over_update']} preloads met an update")
+        if stats["no_preload_over_update"] < 4:
+            problems.append(f"only {stats['no_preload_over_update']} writes without low strobes met an update")
+        if stats["step_in_stall"] < 3:
+            problems.append(f"only {stats['step_in_stall']} step writes met a held gradient")
         if stats["preload_in_stall"] < 6:
             problems.append(f"only {stats['preload_in_stall']} preloads met a held gradient")
+    if scenario.name == "registers":
+        unaligned = [op for op in ops if op.address & 3]
+        info_writes = [op for op in ops if op.kind == "write" and op.address & 0x7F == 0x08]
+        if len(unaligned) < 16 or any(op.resp != vm.SLVERR for op in unaligned + info_writes) or not info_writes:
+            problems.append("unaligned addresses or INFO writes did not all answer SLVERR")
     if scenario.name == "saturation":
         for key in ("coef_at_max", "coef_at_min", "z9_saturated", "z_saturated"):
             if not stats[key]:
@@ -639,7 +667,7 @@ def coefficient_spread(model, carrier):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--k", type=int, default=6, help="SECOND_ORDER_TERMS")
+    parser.add_argument("--k", type=int, default=8, help="SECOND_ORDER_TERMS")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="run names")
     args = parser.parse_args()

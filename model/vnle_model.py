@@ -11,6 +11,7 @@ COEF_MAX = (1 << 19) - 1
 PRODUCT_STAGE = 8
 OUTPUT_STAGE = 14
 PHASE_STAGE = 16
+SHIFT_STAGE = 16
 ACCUMULATE_STAGE = 17
 STAGES = 20
 
@@ -98,6 +99,7 @@ class Word:
             self.short_mean[carrier] = [short for short, _ in means]
             self.long_mean[carrier] = [long for _, long in means]
         self.result = None
+        self.delta = None
 
     def neighbour(self, carrier, position):
         """Symbol and intensities at a position that may lie in the previous or next word."""
@@ -158,7 +160,10 @@ def equalize_symbol(word, own, p, k, coef):
     z = [sat(v, -128, 127) for v in z9]
     decision = [decide(v) for v in z9]
     error = [decision[0] - z9[0], decision[1] - z9[1]]
-    phase = z[1] * decision[0] - z[0] * decision[1]
+    q = z[1] * decision[0] - z[0] * decision[1]
+    if q % 32:
+        raise ArithmeticError(f"phase term {q} is not a multiple of 32")
+    phase = q // 32
 
     # regressor signs
     regressors = [(t * xi, t * xq) for t in terms] + u
@@ -182,7 +187,7 @@ class WordResult:
             self.z[carrier] = [tile[0] for tile in tiles]
             self.z9[carrier] = [tile[1] for tile in tiles]
             self.error[carrier] = [tile[2] for tile in tiles]
-            self.phase_error[carrier] = round_shift(sum(tile[3] for tile in tiles), 6)
+            self.phase_error[carrier] = round_shift(sum(tile[3] for tile in tiles), 1)
             self.gradient[carrier] = [
                 (sum(tile[4][j][0] for tile in tiles), sum(tile[4][j][1] for tile in tiles))
                 for j in range(k + 2)]
@@ -212,17 +217,19 @@ class Inputs:
 
 
 class VnleModel:
-    def __init__(self, k=6):
+    def __init__(self, k=8):
         if not 4 <= k <= 8:
             raise ValueError("SECOND_ORDER_TERMS must lie in 4..8")
         self.k = k
         self.edge = 0
         self.inputs = Inputs()
 
-        # reset synchronizers and their two flops
+        # reset synchronizers and the flops after them
         self.core_sync = [0, 0]
         self.rst_early = 1
+        self.rst_delay = 1
         self.core_rst = 1
+        self.core_busy = 1
         self.axi_sync = [0, 0]
         self.axi_rst_early = 1
         self.axi_core_rst = 1
@@ -250,6 +257,7 @@ class VnleModel:
         self.events = []
         self.error_log = []
         self.statistics = {"preload_over_update": 0, "preload_in_stall": 0,
+                           "no_preload_over_update": 0, "step_in_stall": 0,
                            "coef_at_max": 0, "coef_at_min": 0,
                            "z9_saturated": 0, "z_saturated": 0, "updates": 0}
 
@@ -314,17 +322,19 @@ class VnleModel:
     def clock(self):
         self.edge += 1
         edge = self.edge
-        blocked = self.rst_early or self.core_rst
+        busy = self.rst_early or self.core_rst
 
         self._core_edge(edge)
         if self.read_pending is not None and self.read_pending["handshake"] == edge - 1:
             self.read_pending["data"] = self.register_value(self.read_pending["target"])
         if edge % 2 == 0:
-            self._slave_edge(edge, blocked)
+            self._slave_edge(edge, self.core_busy)
+            self.core_busy = busy
 
         # reset chains; the synchronizer sees the port level at the edge
         released = self.core_sync[1]
-        self.core_rst = self.rst_early
+        self.core_rst = self.rst_delay
+        self.rst_delay = self.rst_early
         self.rst_early = 0 if released else 1
         if self.inputs.rst_n:
             self.core_sync = [1, self.core_sync[0]]
@@ -346,7 +356,7 @@ class VnleModel:
         else:
             self._advance(edge, landing)
 
-        self.en = 1 if inputs.cr_valid and not self.rst_early else 0
+        self.en = 1 if inputs.cr_valid and not self.rst_delay else 0
         if self.en:
             self.slots[0] = Word({"a": inputs.sym_a, "b": inputs.sym_b}, self.last_word, self.windows)
             self.last_word = self.slots[0]
@@ -364,19 +374,23 @@ class VnleModel:
                 self._count_saturation(word.result)
                 self.error_log.append({carrier: sum(abs(v) for e in word.result.error[carrier] for v in e)
                                        for carrier in CARRIERS})
+            if self.marks[SHIFT_STAGE - 1]:
+                word = self.slots[SHIFT_STAGE - 1]
+                word.delta = self._scale(word.result.gradient)
             if self.marks[ACCUMULATE_STAGE - 1]:
-                update = self.slots[ACCUMULATE_STAGE - 1].result.gradient
+                update = self.slots[ACCUMULATE_STAGE - 1].delta
             self.coef_in = self.broadcast
             self.broadcast = {carrier: [(upper_bits(re), upper_bits(im)) for re, im in self.coef[carrier]]
                               for carrier in CARRIERS}
             self.slots = [None] + self.slots[:-1]
             self.marks = [False] + self.marks[:-1]
 
-            self.dm_valid = int(self.marks[OUTPUT_STAGE])
+            # a word advancing as the reset comes in shows no valid
+            self.dm_valid = int(self.marks[OUTPUT_STAGE] and not self.rst_delay)
             if self.dm_valid:
                 result = self.slots[OUTPUT_STAGE].result
                 self.dm_sym = {carrier: result.packed(carrier) for carrier in CARRIERS}
-            self.phase_valid = int(self.marks[PHASE_STAGE])
+            self.phase_valid = int(self.marks[PHASE_STAGE] and not self.rst_delay)
             if self.phase_valid:
                 result = self.slots[PHASE_STAGE].result
                 self.phase_error = dict(result.phase_error)
@@ -391,9 +405,8 @@ class VnleModel:
             if update is None or self.freeze[carrier]:
                 continue
             for j in range(k + 2):
-                mu = self.step[carrier][0 if j < k else 1]
                 for part in range(2):
-                    total = self.coef[carrier][j][part] + round_shift(update[carrier][j][part], mu)
+                    total = self.coef[carrier][j][part] + update[carrier][j][part]
                     if total > COEF_MAX:
                         self.statistics["coef_at_max"] += 1
                     if total < COEF_MIN:
@@ -411,6 +424,12 @@ class VnleModel:
             elif kind == "step":
                 value = self.merge(self.register_value(item["target"]), item["data"], item["strobe"])
                 new_step[carrier] = [value & 0xF, value >> 8 & 0xF]
+                if held is not None:
+                    self.statistics["step_in_stall"] += 1
+            elif item["strobe"] & 0x7 == 0:
+                index, part = where
+                if new_coef[carrier][index][part] != self.coef[carrier][index][part]:
+                    self.statistics["no_preload_over_update"] += 1
             else:
                 index, part = where
                 old = self.coef[carrier][index][part]
@@ -424,6 +443,15 @@ class VnleModel:
         self.coef = new_coef
         self.freeze = new_freeze
         self.step = new_step
+
+    def _scale(self, gradient):
+        scaled = {}
+        for carrier in CARRIERS:
+            shifts = self.step[carrier]
+            scaled[carrier] = [
+                tuple(round_shift(value, shifts[0 if j < self.k else 1]) for value in sums)
+                for j, sums in enumerate(gradient[carrier])]
+        return scaled
 
     def _count_saturation(self, result):
         for carrier in CARRIERS:
@@ -496,7 +524,6 @@ class VnleModel:
 
     def outputs(self):
         """Port values in the current cycle."""
-        blocked = self.rst_early or self.core_rst
         return {
             "dm_valid": self.dm_valid,
             "dm_sym_a": self.dm_sym["a"],
@@ -504,10 +531,10 @@ class VnleModel:
             "cr_phase_valid": self.phase_valid,
             "cr_phase_err_a": self.phase_error["a"] & 0xFFF,
             "cr_phase_err_b": self.phase_error["b"] & 0xFFF,
-            "awready": int(self.write_ready and not blocked),
+            "awready": int(self.write_ready and not self.core_busy),
             "bvalid": self.bvalid,
             "bresp": self.bresp,
-            "arready": int(self.read_ready and not blocked),
+            "arready": int(self.read_ready and not self.core_busy),
             "rvalid": self.rvalid,
             "rdata": self.rdata,
             "rresp": self.rresp,
@@ -531,7 +558,7 @@ class Operation:
         self.response_edge = None
 
 
-def simulate(stimulus, operations, k=6):
+def simulate(stimulus, operations, k=8):
     """Run the model with the testbench's AXI4-Lite master.
 
     stimulus is a list of (rst_n, aresetn, cr_valid, sym_a, sym_b), one per cycle.

@@ -1,7 +1,7 @@
 `default_nettype none
 
 module vnle_axil_slave #(
-    parameter SECOND_ORDER_TERMS = 6
+    parameter SECOND_ORDER_TERMS = 8
 ) (
     input wire aclk,
     input wire slave_rst,
@@ -35,8 +35,13 @@ module vnle_axil_slave #(
 
     localparam integer COEFFICIENT_END = 32 + 8 * SECOND_ORDER_TERMS;
 
-    // no transfer is accepted while the core is entering or in reset
-    wire core_ready = ~rst_early & ~core_rst;
+    // core reset seen on aclk
+    // The ready outputs are masked by this register, so that no clk flop reaches an AXI4-Lite port.
+    reg core_busy;
+
+    always @(posedge aclk) begin
+        core_busy <= rst_early | core_rst;
+    end
 
     // address decode
     wire [6:0] write_offset = s_axil_awaddr[6:0];
@@ -51,11 +56,11 @@ module vnle_axil_slave #(
 
     // write channel
     reg write_ready;
-    wire write_handshake = write_ready & core_ready & s_axil_awvalid & s_axil_wvalid;
+    wire write_handshake = write_ready & ~core_busy & ~slave_rst & s_axil_awvalid & s_axil_wvalid;
     wire write_idle = ~write_ready & ~s_axil_bvalid;
 
-    assign s_axil_awready = write_ready & core_ready;
-    assign s_axil_wready = write_ready & core_ready;
+    assign s_axil_awready = write_ready & ~core_busy & ~slave_rst;
+    assign s_axil_wready = write_ready & ~core_busy & ~slave_rst;
 
     always @(posedge aclk) begin
         if (slave_rst) begin
@@ -91,10 +96,10 @@ module vnle_axil_slave #(
     reg read_ready;
     reg read_wait;
     reg [19:0] read_value;
-    wire read_handshake = read_ready & core_ready & s_axil_arvalid;
+    wire read_handshake = read_ready & ~core_busy & ~slave_rst & s_axil_arvalid;
     wire read_idle = ~read_ready & ~read_request & ~read_wait & ~s_axil_rvalid;
 
-    assign s_axil_arready = read_ready & core_ready;
+    assign s_axil_arready = read_ready & ~core_busy & ~slave_rst;
     assign s_axil_rdata = {{12{read_value[19]}}, read_value};
 
     always @(posedge aclk) begin

@@ -1,7 +1,7 @@
 `default_nettype none
 
 module vnle_coef_engine #(
-    parameter SECOND_ORDER_TERMS = 6
+    parameter SECOND_ORDER_TERMS = 8
 ) (
     input wire clk,
     input wire scan_en,
@@ -9,8 +9,10 @@ module vnle_coef_engine #(
     input wire core_rst,
     input wire marker,
     input wire freeze,
-    input wire [3:0] second_step,
-    input wire [3:0] third_step,
+    input wire second_step_write,
+    input wire [3:0] second_step_data,
+    input wire third_step_write,
+    input wire [3:0] third_step_data,
     input wire [71:0] grad_err,
     input wire [8*SECOND_ORDER_TERMS+15:0] grad_sign,
     input wire [2*SECOND_ORDER_TERMS+3:0] preload,
@@ -47,19 +49,24 @@ module vnle_coef_engine #(
     end
 
     // error parts, sign-extended to the sum width
-    wire [47:0] error_real;
-    wire [47:0] error_imag;
+    wire [51:0] error_real;
+    wire [51:0] error_imag;
 
     genvar t;
     generate
         for (t = 0; t < 4; t = t + 1) begin : g_tile
-            assign error_real[12*t +: 12] = {{3{errors[18*t+8]}}, errors[18*t +: 9]};
-            assign error_imag[12*t +: 12] = {{3{errors[18*t+17]}}, errors[18*t+9 +: 9]};
+            assign error_real[13*t +: 13] = {{4{errors[18*t+8]}}, errors[18*t +: 9]};
+            assign error_imag[13*t +: 13] = {{4{errors[18*t+17]}}, errors[18*t+9 +: 9]};
         end
     endgenerate
 
+    // step copies, loaded at the same edges as STEP
+    // Each part keeps its own copy of the shift to keep the select fanout low. The rounding constant 2**(mu-1)
+    // stops at 2**11, because a sum of at most 1280 in magnitude rounds to zero for every mu from 12 on.
+    wire [11:0] second_half = (second_step_data == 4'd0) ? 12'd0 : (second_step_data >= 4'd12) ? 12'h800 : 12'd1 << (second_step_data - 4'd1);
+    wire [11:0] third_half = (third_step_data == 4'd0) ? 12'd0 : (third_step_data >= 4'd12) ? 12'h800 : 12'd1 << (third_step_data - 4'd1);
+
     wire sum_clk;
-    wire part_update = marker & ~freeze;
 
     vnle_clock_gate u_sum_gate (
         .clk(clk),
@@ -67,6 +74,75 @@ module vnle_coef_engine #(
         .test_enable(scan_en),
         .gated_clk(sum_clk)
     );
+
+    wire [12*PARTS-1:0] deltas;
+
+    genvar j;
+    generate
+        for (j = 0; j < PARTS / 2; j = j + 1) begin : g_coefficient
+            wire step_write = (j < SECOND_ORDER_TERMS) ? second_step_write : third_step_write;
+            wire [3:0] step_data = (j < SECOND_ORDER_TERMS) ? second_step_data : third_step_data;
+            wire [11:0] step_half = (j < SECOND_ORDER_TERMS) ? second_half : third_half;
+
+            (* keep *) reg [3:0] real_shift;
+            (* keep *) reg [3:0] imag_shift;
+            (* keep *) reg [11:0] half;
+
+            always @(posedge clk) begin
+                if (core_rst) begin
+                    real_shift <= 4'd0;
+                    imag_shift <= 4'd0;
+                    half <= 12'd0;
+                end else if (step_write) begin
+                    real_shift <= step_data;
+                    imag_shift <= step_data;
+                    half <= step_half;
+                end
+            end
+
+            wire [3:0] sr = {signs[3*SIGNS+2*j], signs[2*SIGNS+2*j], signs[SIGNS+2*j], signs[2*j]};
+            wire [3:0] si = {signs[3*SIGNS+2*j+1], signs[2*SIGNS+2*j+1], signs[SIGNS+2*j+1], signs[2*j+1]};
+
+            // g_re = sr*e_re + si*e_im and g_im = sr*e_im - si*e_re over four tiles, plus the rounding constant
+            // negation is inversion plus a carry
+            wire [12:0] real_total = (error_real[12:0] ^ {13{sr[0]}}) + (error_imag[12:0] ^ {13{si[0]}})
+                                   + (error_real[25:13] ^ {13{sr[1]}}) + (error_imag[25:13] ^ {13{si[1]}})
+                                   + (error_real[38:26] ^ {13{sr[2]}}) + (error_imag[38:26] ^ {13{si[2]}})
+                                   + (error_real[51:39] ^ {13{sr[3]}}) + (error_imag[51:39] ^ {13{si[3]}})
+                                   + {12'd0, sr[0]} + {12'd0, si[0]} + {12'd0, sr[1]} + {12'd0, si[1]}
+                                   + {12'd0, sr[2]} + {12'd0, si[2]} + {12'd0, sr[3]} + {12'd0, si[3]}
+                                   + {1'b0, half};
+            wire [12:0] imag_total = (error_imag[12:0] ^ {13{sr[0]}}) + (error_real[12:0] ^ {13{~si[0]}})
+                                   + (error_imag[25:13] ^ {13{sr[1]}}) + (error_real[25:13] ^ {13{~si[1]}})
+                                   + (error_imag[38:26] ^ {13{sr[2]}}) + (error_real[38:26] ^ {13{~si[2]}})
+                                   + (error_imag[51:39] ^ {13{sr[3]}}) + (error_real[51:39] ^ {13{~si[3]}})
+                                   + {12'd0, sr[0]} + {12'd0, ~si[0]} + {12'd0, sr[1]} + {12'd0, ~si[1]}
+                                   + {12'd0, sr[2]} + {12'd0, ~si[2]} + {12'd0, sr[3]} + {12'd0, ~si[3]}
+                                   + {1'b0, half};
+
+            // step shift, round_shift(sum, mu)
+            wire [12:0] real_shifted = $signed(real_total) >>> real_shift;
+            wire [12:0] imag_shifted = $signed(imag_total) >>> imag_shift;
+
+            reg [11:0] real_delta;
+            reg [11:0] imag_delta;
+
+            always @(posedge sum_clk) begin
+                if (core_rst) begin
+                    real_delta <= 12'd0;
+                    imag_delta <= 12'd0;
+                end else begin
+                    real_delta <= real_shifted[11:0];
+                    imag_delta <= imag_shifted[11:0];
+                end
+            end
+
+            assign deltas[24*j +: 24] = {imag_delta, real_delta};
+        end
+    endgenerate
+
+    // saturating accumulate, cycle 17
+    wire part_update = marker & ~freeze;
 
     wire broadcast_clk;
 
@@ -77,59 +153,16 @@ module vnle_coef_engine #(
         .gated_clk(broadcast_clk)
     );
 
-    wire [12*PARTS-1:0] sums;
     wire [10*PARTS-1:0] broadcast;
-
-    genvar j;
-    generate
-        for (j = 0; j < PARTS / 2; j = j + 1) begin : g_coefficient
-            wire [3:0] sr = {signs[3*SIGNS+2*j], signs[2*SIGNS+2*j], signs[SIGNS+2*j], signs[2*j]};
-            wire [3:0] si = {signs[3*SIGNS+2*j+1], signs[2*SIGNS+2*j+1], signs[SIGNS+2*j+1], signs[2*j+1]};
-
-            // g_re = sr*e_re + si*e_im and g_im = sr*e_im - si*e_re, negation as inversion plus a carry
-            wire [11:0] real_next = (error_real[11:0] ^ {12{sr[0]}}) + (error_imag[11:0] ^ {12{si[0]}})
-                                  + (error_real[23:12] ^ {12{sr[1]}}) + (error_imag[23:12] ^ {12{si[1]}})
-                                  + (error_real[35:24] ^ {12{sr[2]}}) + (error_imag[35:24] ^ {12{si[2]}})
-                                  + (error_real[47:36] ^ {12{sr[3]}}) + (error_imag[47:36] ^ {12{si[3]}})
-                                  + {11'd0, sr[0]} + {11'd0, si[0]} + {11'd0, sr[1]} + {11'd0, si[1]}
-                                  + {11'd0, sr[2]} + {11'd0, si[2]} + {11'd0, sr[3]} + {11'd0, si[3]};
-            wire [11:0] imag_next = (error_imag[11:0] ^ {12{sr[0]}}) + (error_real[11:0] ^ {12{~si[0]}})
-                                  + (error_imag[23:12] ^ {12{sr[1]}}) + (error_real[23:12] ^ {12{~si[1]}})
-                                  + (error_imag[35:24] ^ {12{sr[2]}}) + (error_real[35:24] ^ {12{~si[2]}})
-                                  + (error_imag[47:36] ^ {12{sr[3]}}) + (error_real[47:36] ^ {12{~si[3]}})
-                                  + {11'd0, sr[0]} + {11'd0, ~si[0]} + {11'd0, sr[1]} + {11'd0, ~si[1]}
-                                  + {11'd0, sr[2]} + {11'd0, ~si[2]} + {11'd0, sr[3]} + {11'd0, ~si[3]};
-
-            // four-tile sums
-            reg [11:0] real_sum;
-            reg [11:0] imag_sum;
-
-            always @(posedge sum_clk) begin
-                if (core_rst) begin
-                    real_sum <= 12'd0;
-                    imag_sum <= 12'd0;
-                end else begin
-                    real_sum <= real_next;
-                    imag_sum <= imag_next;
-                end
-            end
-
-            assign sums[24*j +: 24] = {imag_sum, real_sum};
-        end
-    endgenerate
 
     genvar i;
     generate
         for (i = 0; i < PARTS; i = i + 1) begin : g_part
-            wire [3:0] step = (i < 2 * SECOND_ORDER_TERMS) ? second_step : third_step;
-            wire [11:0] gradient = sums[12*i +: 12];
+            wire [11:0] delta = deltas[12*i +: 12];
             reg [19:0] value;
 
-            // round_shift(sum, mu) equals ((2*sum >>> mu) + 1) >>> 1, so the rounding one enters as the low bit of 2c+1
-            wire signed [12:0] doubled = {gradient, 1'b0};
-            wire signed [12:0] shifted = doubled >>> step;
-            wire [21:0] total = {value[19], value, 1'b1} + {{9{shifted[12]}}, shifted};
-            wire [19:0] saturated = (total[21] == total[20]) ? total[20:1] : {total[21], {19{~total[21]}}};
+            wire [20:0] total = {value[19], value} + {{9{delta[11]}}, delta};
+            wire [19:0] saturated = (total[20] == total[19]) ? total[19:0] : {total[20], {19{~total[20]}}};
 
             wire [19:0] merged = {preload_strobe[2] ? preload_data[19:16] : value[19:16],
                                   preload_strobe[1] ? preload_data[15:8] : value[15:8],

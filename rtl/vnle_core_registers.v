@@ -1,7 +1,7 @@
 `default_nettype none
 
 module vnle_core_registers #(
-    parameter SECOND_ORDER_TERMS = 6
+    parameter SECOND_ORDER_TERMS = 8
 ) (
     input wire clk,
     input wire core_rst,
@@ -16,10 +16,12 @@ module vnle_core_registers #(
     output reg [19:0] read_data,
     output reg freeze_a,
     output reg freeze_b,
-    output reg [3:0] second_step_a,
-    output reg [3:0] third_step_a,
-    output reg [3:0] second_step_b,
-    output reg [3:0] third_step_b,
+    output wire second_step_write_a,
+    output wire third_step_write_a,
+    output wire second_step_write_b,
+    output wire third_step_write_b,
+    output wire [3:0] second_step_data,
+    output wire [3:0] third_step_data,
     output wire [2*SECOND_ORDER_TERMS+3:0] preload_a,
     output wire [2*SECOND_ORDER_TERMS+3:0] preload_b,
     output wire [19:0] preload_data,
@@ -43,14 +45,17 @@ module vnle_core_registers #(
         if (core_rst) begin
             write_request_sampled <= 1'b0;
             write_request_previous <= 1'b0;
-            read_request_sampled <= 1'b0;
-            read_request_previous <= 1'b0;
         end else begin
             write_request_sampled <= write_request;
             write_request_previous <= write_request_sampled;
-            read_request_sampled <= read_request;
-            read_request_previous <= read_request_sampled;
         end
+    end
+
+    // A read handshake can meet the edge at which core_rst rises, so the read side is not reset. The read then
+    // returns the register values after the reset, as for any read.
+    always @(posedge clk) begin
+        read_request_sampled <= read_request;
+        read_request_previous <= read_request_sampled;
     end
 
     always @(posedge clk) begin
@@ -71,6 +76,18 @@ module vnle_core_registers #(
     wire step_hit = write_offset == 7'h04;
     wire part_strobe = |write_strobe_sampled;
 
+    assign second_step_write_a = write_a & step_hit & write_strobe_sampled[0];
+    assign third_step_write_a = write_a & step_hit & write_strobe_sampled[1];
+    assign second_step_write_b = write_b & step_hit & write_strobe_sampled[0];
+    assign third_step_write_b = write_b & step_hit & write_strobe_sampled[1];
+    assign second_step_data = write_data_sampled[3:0];
+    assign third_step_data = write_data_sampled[11:8];
+
+    reg [3:0] second_step_a;
+    reg [3:0] third_step_a;
+    reg [3:0] second_step_b;
+    reg [3:0] third_step_b;
+
     always @(posedge clk) begin
         if (core_rst) begin
             freeze_a <= 1'b1;
@@ -86,17 +103,17 @@ module vnle_core_registers #(
             if (write_b && control_hit && write_strobe_sampled[0]) begin
                 freeze_b <= write_data_sampled[0];
             end
-            if (write_a && step_hit && write_strobe_sampled[0]) begin
-                second_step_a <= write_data_sampled[3:0];
+            if (second_step_write_a) begin
+                second_step_a <= second_step_data;
             end
-            if (write_a && step_hit && write_strobe_sampled[1]) begin
-                third_step_a <= write_data_sampled[11:8];
+            if (third_step_write_a) begin
+                third_step_a <= third_step_data;
             end
-            if (write_b && step_hit && write_strobe_sampled[0]) begin
-                second_step_b <= write_data_sampled[3:0];
+            if (second_step_write_b) begin
+                second_step_b <= second_step_data;
             end
-            if (write_b && step_hit && write_strobe_sampled[1]) begin
-                third_step_b <= write_data_sampled[11:8];
+            if (third_step_write_b) begin
+                third_step_b <= third_step_data;
             end
         end
     end

@@ -3,7 +3,7 @@
 module vnle_input_stage (
     input wire clk,
     input wire scan_en,
-    input wire rst_early,
+    input wire rst_delay,
     input wire cr_valid,
     input wire [63:0] cr_sym_a,
     input wire [63:0] cr_sym_b,
@@ -17,7 +17,7 @@ module vnle_input_stage (
 );
 
     // valid copies
-    wire accept = cr_valid & ~rst_early;
+    wire accept = cr_valid & ~rst_delay;
 
     always @(posedge clk) begin
         en_column <= {4{accept}};

@@ -5,6 +5,7 @@ module vnle_output_stage (
     input wire scan_en,
     input wire en,
     input wire core_rst,
+    input wire rst_delay,
     input wire word_valid,
     input wire marker,
     input wire [63:0] eq_sym_a,
@@ -28,11 +29,12 @@ module vnle_output_stage (
         dm_sym_b <= eq_sym_b;
     end
 
+    // a word that advances as the reset comes in shows no valid
     always @(posedge clk) begin
         if (core_rst) begin
             dm_valid <= 1'b0;
         end else begin
-            dm_valid <= word_valid & marker;
+            dm_valid <= word_valid & marker & ~rst_delay;
         end
     end
 

@@ -5,10 +5,11 @@ module vnle_phase_sum (
     input wire scan_en,
     input wire en,
     input wire core_rst,
+    input wire rst_delay,
     input wire word_valid,
     input wire marker,
-    input wire [63:0] pe_term_a,
-    input wire [63:0] pe_term_b,
+    input wire [43:0] pe_term_a,
+    input wire [43:0] pe_term_b,
     output reg [11:0] cr_phase_err_a,
     output reg [11:0] cr_phase_err_b,
     output reg cr_phase_valid
@@ -16,8 +17,8 @@ module vnle_phase_sum (
 
     // phase-term input registers
     wire term_clk;
-    reg [63:0] terms_a;
-    reg [63:0] terms_b;
+    reg [43:0] terms_a;
+    reg [43:0] terms_b;
 
     vnle_clock_gate u_term_gate (
         .clk(clk),
@@ -31,9 +32,9 @@ module vnle_phase_sum (
         terms_b <= pe_term_b;
     end
 
-    // four-tile sums
-    wire [17:0] sum_a = {{2{terms_a[15]}}, terms_a[15:0]} + {{2{terms_a[31]}}, terms_a[31:16]} + {{2{terms_a[47]}}, terms_a[47:32]} + {{2{terms_a[63]}}, terms_a[63:48]} + 18'd32;
-    wire [17:0] sum_b = {{2{terms_b[15]}}, terms_b[15:0]} + {{2{terms_b[31]}}, terms_b[31:16]} + {{2{terms_b[47]}}, terms_b[47:32]} + {{2{terms_b[63]}}, terms_b[63:48]} + 18'd32;
+    // four-tile sums, round_shift(h0 + h1 + h2 + h3, 1)
+    wire [12:0] sum_a = {{2{terms_a[10]}}, terms_a[10:0]} + {{2{terms_a[21]}}, terms_a[21:11]} + {{2{terms_a[32]}}, terms_a[32:22]} + {{2{terms_a[43]}}, terms_a[43:33]} + 13'd1;
+    wire [12:0] sum_b = {{2{terms_b[10]}}, terms_b[10:0]} + {{2{terms_b[21]}}, terms_b[21:11]} + {{2{terms_b[32]}}, terms_b[32:22]} + {{2{terms_b[43]}}, terms_b[43:33]} + 13'd1;
 
     wire error_clk;
 
@@ -45,15 +46,16 @@ module vnle_phase_sum (
     );
 
     always @(posedge error_clk) begin
-        cr_phase_err_a <= sum_a[17:6];
-        cr_phase_err_b <= sum_b[17:6];
+        cr_phase_err_a <= sum_a[12:1];
+        cr_phase_err_b <= sum_b[12:1];
     end
 
+    // a word that advances as the reset comes in shows no valid
     always @(posedge clk) begin
         if (core_rst) begin
             cr_phase_valid <= 1'b0;
         end else begin
-            cr_phase_valid <= word_valid & marker;
+            cr_phase_valid <= word_valid & marker & ~rst_delay;
         end
     end
 

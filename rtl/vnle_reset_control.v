@@ -6,6 +6,7 @@ module vnle_reset_control (
     input wire aclk,
     input wire aresetn,
     output reg rst_early,
+    output reg rst_delay,
     output reg core_rst,
     output reg slave_rst
 );
@@ -21,7 +22,8 @@ module vnle_reset_control (
 
     always @(posedge clk) begin
         rst_early <= ~core_synced_n;
-        core_rst <= rst_early;
+        rst_delay <= rst_early;
+        core_rst <= rst_delay;
     end
 
     // slave domain

@@ -24,7 +24,7 @@ module vnle_tile #(
     output wire [15:0] eq_sym,
     output wire [17:0] grad_err,
     output wire [2*SECOND_ORDER_TERMS+3:0] grad_sign,
-    output wire [15:0] pe_term,
+    output wire [10:0] pe_term,
     input wire scan_en,
     input wire [3:0] scan_in,
     output wire [3:0] scan_out
@@ -195,8 +195,8 @@ module vnle_tile #(
         .en(en),
         .scan_en(scan_en),
         .narrow(eq_sym),
-        .decision_real(decision_real),
-        .decision_imag(decision_imag),
+        .level_real(decision_real[7:5]),
+        .level_imag(decision_imag[7:5]),
         .pe_term(pe_term)
     );
 

@@ -5,15 +5,15 @@ module vnle_tile_phase (
     input wire en,
     input wire scan_en,
     input wire [15:0] narrow,
-    input wire [7:0] decision_real,
-    input wire [7:0] decision_imag,
-    output reg [15:0] pe_term
+    input wire [2:0] level_real,
+    input wire [2:0] level_imag,
+    output reg [10:0] pe_term
 );
 
-    // q = z_im * D(z9_re) - z_re * D(z9_im)
+    // q / 32 from the decisions over 32, which are -3, -1, 1 or 3
     wire signed [7:0] narrow_real = narrow[15:8];
     wire signed [7:0] narrow_imag = narrow[7:0];
-    wire signed [15:0] phase_next = narrow_imag * $signed(decision_real) - narrow_real * $signed(decision_imag);
+    wire signed [10:0] phase_next = narrow_imag * $signed(level_real) - narrow_real * $signed(level_imag);
 
     // cycle 14 register
     wire phase_clock;

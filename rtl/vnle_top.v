@@ -1,8 +1,6 @@
 `default_nettype none
 
-module vnle_top #(
-    parameter SECOND_ORDER_TERMS = 6
-) (
+module vnle_top (
     input wire clk,
     input wire rst_n,
     input wire scan_en,
@@ -38,11 +36,14 @@ module vnle_top #(
     input wire s_axil_rready
 );
 
+    // the hardened tile is built with its own default, so this must equal it
+    localparam SECOND_ORDER_TERMS = 8;
     localparam PARTS = 2 * SECOND_ORDER_TERMS + 4;
     localparam SIGNS = 2 * SECOND_ORDER_TERMS + 4;
 
     // resets
     wire rst_early;
+    wire rst_delay;
     wire core_rst;
     wire slave_rst;
 
@@ -52,6 +53,7 @@ module vnle_top #(
         .aclk(s_axil_aclk),
         .aresetn(s_axil_aresetn),
         .rst_early(rst_early),
+        .rst_delay(rst_delay),
         .core_rst(core_rst),
         .slave_rst(slave_rst)
     );
@@ -68,7 +70,7 @@ module vnle_top #(
     vnle_input_stage u_input_stage (
         .clk(clk),
         .scan_en(scan_en),
-        .rst_early(rst_early),
+        .rst_delay(rst_delay),
         .cr_valid(cr_valid),
         .cr_sym_a(cr_sym_a),
         .cr_sym_b(cr_sym_b),
@@ -298,12 +300,10 @@ module vnle_top #(
     wire [71:0] grad_err_b;
     wire [4*SIGNS-1:0] grad_sign_a;
     wire [4*SIGNS-1:0] grad_sign_b;
-    wire [63:0] pe_term_a;
-    wire [63:0] pe_term_b;
+    wire [43:0] pe_term_a;
+    wire [43:0] pe_term_b;
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_a0 (
+    vnle_tile u_tile_a0 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[0]),
@@ -325,15 +325,13 @@ module vnle_top #(
         .eq_sym(eq_sym_a[15:0]),
         .grad_err(grad_err_a[17:0]),
         .grad_sign(grad_sign_a[SIGNS*1-1:SIGNS*0]),
-        .pe_term(pe_term_a[15:0]),
+        .pe_term(pe_term_a[10:0]),
         .scan_en(scan_en),
         .scan_in(scan_in[7:4]),
         .scan_out(scan_out[7:4])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_a1 (
+    vnle_tile u_tile_a1 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[1]),
@@ -355,15 +353,13 @@ module vnle_top #(
         .eq_sym(eq_sym_a[31:16]),
         .grad_err(grad_err_a[35:18]),
         .grad_sign(grad_sign_a[SIGNS*2-1:SIGNS*1]),
-        .pe_term(pe_term_a[31:16]),
+        .pe_term(pe_term_a[21:11]),
         .scan_en(scan_en),
         .scan_in(scan_in[11:8]),
         .scan_out(scan_out[11:8])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_a2 (
+    vnle_tile u_tile_a2 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[2]),
@@ -385,15 +381,13 @@ module vnle_top #(
         .eq_sym(eq_sym_a[47:32]),
         .grad_err(grad_err_a[53:36]),
         .grad_sign(grad_sign_a[SIGNS*3-1:SIGNS*2]),
-        .pe_term(pe_term_a[47:32]),
+        .pe_term(pe_term_a[32:22]),
         .scan_en(scan_en),
         .scan_in(scan_in[15:12]),
         .scan_out(scan_out[15:12])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_a3 (
+    vnle_tile u_tile_a3 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[3]),
@@ -415,15 +409,13 @@ module vnle_top #(
         .eq_sym(eq_sym_a[63:48]),
         .grad_err(grad_err_a[71:54]),
         .grad_sign(grad_sign_a[SIGNS*4-1:SIGNS*3]),
-        .pe_term(pe_term_a[63:48]),
+        .pe_term(pe_term_a[43:33]),
         .scan_en(scan_en),
         .scan_in(scan_in[19:16]),
         .scan_out(scan_out[19:16])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_b0 (
+    vnle_tile u_tile_b0 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[0]),
@@ -445,15 +437,13 @@ module vnle_top #(
         .eq_sym(eq_sym_b[15:0]),
         .grad_err(grad_err_b[17:0]),
         .grad_sign(grad_sign_b[SIGNS*1-1:SIGNS*0]),
-        .pe_term(pe_term_b[15:0]),
+        .pe_term(pe_term_b[10:0]),
         .scan_en(scan_en),
         .scan_in(scan_in[23:20]),
         .scan_out(scan_out[23:20])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_b1 (
+    vnle_tile u_tile_b1 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[1]),
@@ -475,15 +465,13 @@ module vnle_top #(
         .eq_sym(eq_sym_b[31:16]),
         .grad_err(grad_err_b[35:18]),
         .grad_sign(grad_sign_b[SIGNS*2-1:SIGNS*1]),
-        .pe_term(pe_term_b[31:16]),
+        .pe_term(pe_term_b[21:11]),
         .scan_en(scan_en),
         .scan_in(scan_in[27:24]),
         .scan_out(scan_out[27:24])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_b2 (
+    vnle_tile u_tile_b2 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[2]),
@@ -505,15 +493,13 @@ module vnle_top #(
         .eq_sym(eq_sym_b[47:32]),
         .grad_err(grad_err_b[53:36]),
         .grad_sign(grad_sign_b[SIGNS*3-1:SIGNS*2]),
-        .pe_term(pe_term_b[47:32]),
+        .pe_term(pe_term_b[32:22]),
         .scan_en(scan_en),
         .scan_in(scan_in[31:28]),
         .scan_out(scan_out[31:28])
     );
 
-    vnle_tile #(
-        .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
-    ) u_tile_b3 (
+    vnle_tile u_tile_b3 (
         .clk(clk),
         .rst(core_rst),
         .en(en_column[3]),
@@ -535,7 +521,7 @@ module vnle_top #(
         .eq_sym(eq_sym_b[63:48]),
         .grad_err(grad_err_b[71:54]),
         .grad_sign(grad_sign_b[SIGNS*4-1:SIGNS*3]),
-        .pe_term(pe_term_b[63:48]),
+        .pe_term(pe_term_b[43:33]),
         .scan_en(scan_en),
         .scan_in(scan_in[35:32]),
         .scan_out(scan_out[35:32])
@@ -549,6 +535,7 @@ module vnle_top #(
         .scan_en(scan_en),
         .en(en_top),
         .core_rst(core_rst),
+        .rst_delay(rst_delay),
         .word_valid(word_valid),
         .marker(marker[13]),
         .eq_sym_a(eq_sym_a),
@@ -564,6 +551,7 @@ module vnle_top #(
         .scan_en(scan_en),
         .en(en_top),
         .core_rst(core_rst),
+        .rst_delay(rst_delay),
         .word_valid(word_valid),
         .marker(marker[15]),
         .pe_term_a(pe_term_a),
@@ -617,10 +605,12 @@ module vnle_top #(
 
     wire freeze_a;
     wire freeze_b;
-    wire [3:0] second_step_a;
-    wire [3:0] third_step_a;
-    wire [3:0] second_step_b;
-    wire [3:0] third_step_b;
+    wire second_step_write_a;
+    wire third_step_write_a;
+    wire second_step_write_b;
+    wire third_step_write_b;
+    wire [3:0] second_step_data;
+    wire [3:0] third_step_data;
     wire [PARTS-1:0] preload_a;
     wire [PARTS-1:0] preload_b;
     wire [19:0] preload_data;
@@ -644,10 +634,12 @@ module vnle_top #(
         .read_data(read_data),
         .freeze_a(freeze_a),
         .freeze_b(freeze_b),
-        .second_step_a(second_step_a),
-        .third_step_a(third_step_a),
-        .second_step_b(second_step_b),
-        .third_step_b(third_step_b),
+        .second_step_write_a(second_step_write_a),
+        .third_step_write_a(third_step_write_a),
+        .second_step_write_b(second_step_write_b),
+        .third_step_write_b(third_step_write_b),
+        .second_step_data(second_step_data),
+        .third_step_data(third_step_data),
         .preload_a(preload_a),
         .preload_b(preload_b),
         .preload_data(preload_data),
@@ -664,8 +656,10 @@ module vnle_top #(
         .core_rst(core_rst),
         .marker(marker[16]),
         .freeze(freeze_a),
-        .second_step(second_step_a),
-        .third_step(third_step_a),
+        .second_step_write(second_step_write_a),
+        .second_step_data(second_step_data),
+        .third_step_write(third_step_write_a),
+        .third_step_data(third_step_data),
         .grad_err(grad_err_a),
         .grad_sign(grad_sign_a),
         .preload(preload_a),
@@ -686,8 +680,10 @@ module vnle_top #(
         .core_rst(core_rst),
         .marker(marker[16]),
         .freeze(freeze_b),
-        .second_step(second_step_b),
-        .third_step(third_step_b),
+        .second_step_write(second_step_write_b),
+        .second_step_data(second_step_data),
+        .third_step_write(third_step_write_b),
+        .third_step_data(third_step_data),
         .grad_err(grad_err_b),
         .grad_sign(grad_sign_b),
         .preload(preload_b),
