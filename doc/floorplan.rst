@@ -1,0 +1,192 @@
+Top-level floorplan
+===================
+
+``vnle_top`` is a rectangle twice as wide as it is high. The eight tiles
+stand in two rows of four with their pin edges facing each other: carrier A's
+``u_tile_a0`` to ``u_tile_a3`` in the north row, mirrored about the x axis
+(MX), and carrier B's ``u_tile_b0`` to ``u_tile_b3`` in the south row (R0),
+position 0 at the west in both. The feeder spine runs between the rows and
+carries every wire between the tiles and the top logic. A column of top logic
+stands at each end: the west column holds the carrier-recovery registers, the
+intensities, the four SRAMs and the running sums, and the east column holds
+the output registers for the demapper.
+
+The numbers below are for ``SECOND_ORDER_TERMS`` = 8. The floorplan script
+(``flow/top/floorplan.tcl``) derives the same outline from the tile's abstract
+and the spine height in ``flow/top/settings.mk``.
+
+=============================== ===========================
+Item                            Value
+=============================== ===========================
+Die                             399.654 x 199.800 um
+Tile abstract                   57.942 x 58.320 um
+Tile pitch along a row          69.552 um
+Channel between tiles           11.610 um
+Spine height                    83.160 um
+West and east columns           66.528 um each
+=============================== ===========================
+
+Tile
+----
+
+The tile's placed cell area, with scan flops, is 1,817.2 um2. At the planned
+utilization of 58% its core needs 3,133 um2, a square of 55.97 um. Rounded to
+an even number of 0.27 um rows (208) and to 0.054 um sites (1,033), the core
+is 55.782 x 56.160 um, and the 1.08 um margin on each side gives the abstract
+of 57.942 x 58.320 um. After timing repair the tile holds 1,905 um2 of cells
+(61%).
+
+Spine
+-----
+
+Wires run east to west along the spine on M4 and M6. A section of the spine is
+the stretch beside one tile column, and a wire group counts in a section when
+it runs through it or ends in it. The count rests on where the logic sits:
+
+* The row-bus registers are fed from the west column, so section ``k``
+  carries the symbol, intensity and mean slots of columns ``k`` to 3.
+* The coefficient engines, the core registers and the AXI4-Lite slave sit
+  beside the centre channel. Each carrier's broadcast (``20K + 40`` = 200
+  bits) reaches all four of its tiles, so every section carries both
+  broadcasts. The error and sign-bit return (38 bits per tile) is counted in
+  full in sections 1 and 2, since the engines may sit beside either of them.
+* The phase terms (11 bits per tile) run west to the phase sums beside the
+  carrier-recovery outputs, and the equalized symbols (16 bits per tile) run
+  east to the output registers.
+* Control is one ``en`` copy for each column from the west, ``core_rst``,
+  ``scan_en``, two ``clk`` branches and the 16 scan wires of the column's two
+  tiles. The AXI4-Lite pins come down over ``u_tile_a1`` (write channel,
+  53 wires) and ``u_tile_a2`` (read channel, 47 wires).
+
+============================== ====== ====== ====== ======
+Wire group                     Sec. 0 Sec. 1 Sec. 2 Sec. 3
+============================== ====== ====== ====== ======
+Row bus                           444    358    272    186
+Coefficient broadcast             400    400    400    400
+Error and sign-bit return          76    304    304     76
+Phase terms                        88     66     44     22
+Equalized outputs                  32     64     96    128
+Control                            24     23     22     21
+AXI4-Lite                           0     53     47      0
+Total                            1064   1268   1185    833
+============================== ====== ====== ====== ======
+
+Section 1, beside ``u_tile_a1`` and ``u_tile_b1``, is the busiest with 1,268
+wires.
+
+Each micron of spine height holds 20.83 M4 tracks (0.048 um pitch) and 15.63
+M6 tracks (0.064 um pitch), 36.46 in all. The global router's adjustment of
+0.25 leaves 27.34, and no section may use more than 60% of those, 16.41 wires
+per micron. The M6 supply straps in the spine take 12 tracks for each pair
+every 10.8 um (two 0.288 um straps 0.096 um apart, with a track of spacing on
+each side), which is 1.11 tracks per micron, so 15.30 remain for signals. The
+busiest section then needs 1,268 / 15.30 = 82.9 um, and the spine is 83.16 um
+(154 pairs of rows). At that height section 1 uses 59.8% of the 2,274
+adjusted tracks, straps included.
+
+The global route of the trial netlist was counted at the middle of each
+section (M4 and M6 wires crossing). The engines were placed beside tile
+column 2, so section 2 came out busiest there, with 1,249 wires (54.9%) at
+its middle and 1,446 (63.6%) at its fullest gcell column. The other sections
+stayed below 35% at their middles.
+
+Columns and die
+---------------
+
+With tile abstract ``Tw x Th``, channel ``ch``, spine ``S`` and column width
+``C``, the die is ``2 Th + S`` high and ``2 C + 4 Tw + 3 ch`` wide. Twice the
+height equals the width when::
+
+    2 C = 2 S - 3 ch + 4 (Th - Tw)
+
+This is ``2 C = 2 S - 36 um`` for a square tile and 12 um channels. The
+tiles and the columns start on multiples of 0.432 um, where the 0.054 um
+sites and the 0.048 um M5 tracks meet, so that the tiles' M5 pins land on the
+top's tracks. The tile pitch is therefore 69.552 um and the channel 11.610 um.
+The rule gives ``C`` = 66.50 um, rounded to 66.528 um, and the die is
+399.654 x 199.800 um (2.0003:1).
+
+Macros and keep-outs
+--------------------
+
+The floorplan script finds the tiles and the SRAMs by their instance names
+(``u_tile_[ab][0-3]`` and ``u_line_(short|long)_[ab]``) and places them by
+rule. The tile rows reach the north and south edges of the die. The core
+stops one row short of those edges, so that the supply rails stay inside the
+die.
+
+Every signal pin of the SRAMs lies on their west edge in R0, so all four are
+mirrored about the vertical axis (MY) and face east to the running sums. They
+stand 17.28 um from the west edge, carrier A's beside the north tile row and
+carrier B's beside the south row. In each pair the 128x64 memory stands
+2.16 um from the die edge and the 32x46 memory 2.16 um beyond it, so that
+both stay within the height of their tile row and none reaches the spine.
+
+Rows are cut 3.24 um beside and 1.08 um above and below every macro. The
+3.24 um leave room for the pin escapes and hold buffers at the SRAMs. Row
+pieces shorter than 14 um are dropped, so the channels between tiles hold no
+cells and carry wires only, which also keeps every cell within reach of a tap.
+
+Pins
+----
+
+Every pin is spread evenly over its stretch of the edge, in bus order, and
+keeps 1 um clear of the supply straps on its layer. North and south pins over
+the tiles are on M7, because the tiles block M1 to M6 up to the edge.
+
+============================================= ====== ===== ====================================
+Ports                                         Edge   Layer Stretch
+============================================= ====== ===== ====================================
+``cr_sym_a``                                  west   M4    beside the north tile row
+``cr_valid``, ``cr_phase_valid``,             west   M4    beside the spine
+``cr_phase_err_a``, ``cr_phase_err_b``
+``cr_sym_b``                                  west   M4    beside the south tile row
+``dm_sym_a``                                  east   M4    beside the north tile row
+``dm_valid``                                  east   M4    beside the spine
+``dm_sym_b``                                  east   M4    beside the south tile row
+``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, north  M7    30 um west of the centre channel
+``s_axil_aclk``
+``s_axil_ar*``, ``s_axil_r*``,                north  M7    30 um east of the centre channel
+``s_axil_aresetn``
+``clk``                                       south  M5    middle of the centre channel
+``rst_n``, ``scan_en``, chains 0 to 3         south  M7    under ``u_tile_b1``, next to the
+                                                           centre channel
+chains of the two tiles of a column           south  M7    under that column's south tile
+============================================= ====== ===== ====================================
+
+The carrier-recovery budget of 578 ps leaves 311 ps inside the macro, which
+allows about 40 um of wire between a pin and its register. Spreading each
+carrier's 64 symbol pins beside its own tile row keeps the port registers
+within that reach.
+
+Power grid
+----------
+
+============ =============== ========= ========= ======================================
+Layer        Use             Width um  Pitch um  Extent
+============ =============== ========= ========= ======================================
+M1, M2       rails           0.018     0.54      cell rows
+M5           straps          0.12      21.6      cell rows, cut at the tiles
+M5           macro grid      0.12      2.16      over the SRAMs, across their M4 pins
+M6           straps          0.288     10.8      cell rows and SRAMs, cut at the tiles
+M7           straps          0.544     10.8      whole die, joined to each tile's M6
+M8           straps          1.6       21.6      whole die
+M9           straps, pins    1.6       21.6      whole die
+============ =============== ========= ========= ======================================
+
+The M5 straps in the cell rows are four times as far apart as in the tile, because
+each of them stacks vias down to every rail and takes M4 tracks from the
+spine. The vias above M6 keep cut pitches of 0.078 um (V6, V7) and 0.114 um
+(V8). Static drop is held to 1.5% per rail at this level, with each SRAM
+counted at 2 mW.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock tree on M4 to M7. M7 carries signals
+only north to south over the tiles: the global router gets no M7 capacity in
+the columns, the spine and the channels, except for 1.2 um beside each tile
+edge, where wires from M7 come down. Every other layer keeps the adjustment of
+0.25. The ``clk`` trunk runs north from its pin through the centre channel to
+the spine, and the ``aclk`` tree stays small at the centre of the spine,
+beside the slave.

@@ -1,0 +1,9 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach file $::env(MACRO_LEFS) {
+    read_lef $file
+}
+read_def $::env(DEF_FILE)
+
+save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_FILE)
