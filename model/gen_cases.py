@@ -128,12 +128,12 @@ class Scenario:
     def stall(self, cycles):
         self.idle(cycles)
 
-    def reset(self, core=True, axi=True, cycles=8, valid=True):
-        """Assert the resets for the given cycles, with cr_valid low in the second of them."""
+    def reset(self, core=True, axi=True, cycles=8, valid=True, gapless=False):
+        """Assert the resets for the given cycles, with cr_valid low in the second of them unless gapless."""
         self.rst_n = 0 if core else self.rst_n
         self.aresetn = 0 if axi else self.aresetn
         for cycle in range(cycles):
-            self._cycle(valid and cycle != 1)
+            self._cycle(valid and (gapless or cycle != 1))
         self.rst_n = 1
         self.aresetn = 1
 
@@ -349,8 +349,13 @@ def build_reset_core(k):
     s.adapt(step=0x0201)
     s.traffic(600)
 
-    # cr_valid low throughout
+    # cr_valid high in every reset cycle, so a marked word advances as core_rst rises
     s.source = XpmChannel(s.rng)
+    s.reset(axi=False, gapless=True)
+    s.adapt(step=0x0201)
+    s.traffic(400)
+
+    # cr_valid low throughout
     s.idle(20)
     s.reset(axi=False, valid=False)
     s.idle(30)
@@ -465,6 +470,16 @@ def build_registers(k):
         for strobe in (0x1, 0x2, 0x4, 0x8, 0x6, 0x0):
             last = s.write(target, rng.getrandbits(32), strobe, after=last)
             last = s.read(target, after=last)
+    s.settle(valid=True)
+
+    # one partial strobe of each byte on every coefficient part, so each part's byte enables are seen
+    for carrier in "ab":
+        for index in range(k + 2):
+            for part in range(2):
+                target = coef_address(carrier, index, part, k)
+                for strobe in (0x1, 0x2, 0x4):
+                    last = s.write(target, rng.getrandbits(32), strobe, after=last)
+                last = s.read(target, after=last)
     s.settle(valid=True)
 
     # errors

@@ -1,0 +1,660 @@
+`timescale 1ns/1ps
+
+module vnle_tb;
+
+  localparam int MAX_CYCLES = 1 << 17;
+  localparam int MAX_OPS = 1 << 12;
+  localparam int LATENCY_CYCLES = 14;
+  localparam int LOOP_CYCLES = 12;
+  localparam int MAX_MISMATCHES = 20;
+  localparam int STALL_LIMIT = 4 * LATENCY_CYCLES;
+  localparam int AXI_WAIT_LIMIT = 512;
+  localparam int WINDOW_MIN = 32;
+
+  // clock, reset and test
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  // carrier recovery
+  logic cr_valid = 1'b0;
+  logic [63:0] cr_sym_a = '0;
+  logic [63:0] cr_sym_b = '0;
+  wire cr_phase_valid;
+  wire [11:0] cr_phase_err_a;
+  wire [11:0] cr_phase_err_b;
+
+  // demapper
+  wire dm_valid;
+  wire [63:0] dm_sym_a;
+  wire [63:0] dm_sym_b;
+
+  // axi4-lite
+  logic s_axil_aclk = 1'b0;
+  logic s_axil_aresetn = 1'b1;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+
+  vnle_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cr_valid(cr_valid),
+    .cr_sym_a(cr_sym_a),
+    .cr_sym_b(cr_sym_b),
+    .cr_phase_valid(cr_phase_valid),
+    .cr_phase_err_a(cr_phase_err_a),
+    .cr_phase_err_b(cr_phase_err_b),
+    .dm_valid(dm_valid),
+    .dm_sym_a(dm_sym_a),
+    .dm_sym_b(dm_sym_b),
+    .s_axil_aclk(s_axil_aclk),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  logic [63:0] meta [0:0];
+  logic [131:0] stimulus [0:MAX_CYCLES-1];
+  logic [155:0] expected [0:MAX_CYCLES-1];
+  logic [79:0] axi_request [0:MAX_OPS-1];
+  logic [71:0] axi_response [0:MAX_OPS-1];
+  int dm_valid_count [0:MAX_CYCLES-1];
+
+  string test_name = "workload";
+  string folder;
+  real period_ns = 0.889;
+  int cycles;
+  int axi_ops;
+  int period_ps;
+  real high_ns;
+  real low_ns;
+  real drive_ns;
+  real sample_ns;
+  real wait_ns;
+
+  int edge_number = 0;
+  int cycle = 0;
+  int mismatches = 0;
+  int words_checked = 0;
+  int phases_checked = 0;
+  int reads_checked = 0;
+  int responses_checked = 0;
+  bit watchdog_fired = 1'b0;
+  bit figures_failed = 1'b0;
+
+  // reset timing at the ports
+  bit rst_n_was_low = 1'b0;
+  bit sync_first = 1'b0;
+  bit sync_second = 1'b0;
+  bit rst_early = 1'b0;
+  bit rst_delay = 1'b0;
+  bit core_rst = 1'b0;
+  bit en = 1'b0;
+  bit enabled_edge = 1'b0;
+  bit core_reset_done = 1'b0;
+
+  // axi reset timing at the ports
+  bit aresetn_seen = 1'b1;
+  bit axi_reset_done = 1'b0;
+  int aclk_edges_low = 0;
+  int aclk_edges_high = 0;
+  int axi_live_cycle = -1;
+
+  // epoch of the latest core reset
+  int first_capture_edge = -1;
+  int edges_since_capture = 0;
+  int first_output_cycle = -1;
+  int edges_since_output = 0;
+  logic [63:0] first_word_a;
+  logic [63:0] first_word_b;
+  logic [63:0] first_output_a;
+  logic [63:0] first_output_b;
+  bit constant_input = 1'b1;
+  bit loop_measured = 1'b0;
+  int stall_edges = 0;
+
+  // measured figures
+  int latency_measured = -1;
+  int loop_measured_cycles = -1;
+  int window_start = -1;
+  int best_window_start = -1;
+  int best_window_end = -1;
+
+  // outputs of the previous cycle
+  logic [63:0] last_dm_a;
+  logic [63:0] last_dm_b;
+  logic [11:0] last_err_a;
+  logic [11:0] last_err_b;
+
+  // axi operations
+  int write_order [$];
+  int read_order [$];
+  int write_op = -1;
+  int read_op = -1;
+  int write_free_cycle = 0;
+  int read_free_cycle = 0;
+  int write_wait = 0;
+  int read_wait = 0;
+  int write_handshake = -1;
+  int read_handshake = -1;
+  int write_response_op = -1;
+  int read_response_op = -1;
+  int writes_done = 0;
+  int reads_done = 0;
+
+  task automatic fail_value(input string signal, input logic [63:0] want, input logic [63:0] seen);
+    mismatches++;
+    if (mismatches <= MAX_MISMATCHES)
+      $display("MISMATCH cycle %0d %s expected %0h actual %0h", cycle, signal, want, seen);
+  endtask
+
+  task automatic fail_rule(input string rule);
+    mismatches++;
+    if (mismatches <= MAX_MISMATCHES)
+      $display("ERROR cycle %0d %s", cycle, rule);
+  endtask
+
+  function automatic string case_file(input string name);
+    return {folder, "/", name};
+  endfunction
+
+  // both clocks come from one process, which keeps every aclk edge in the time step of its
+  // clk edge and spares the crossings a delta-cycle race
+  initial begin
+    wait (period_ps > 0);
+    #(high_ns);
+    forever begin
+      #(low_ns);
+      edge_number++;
+      clk = 1'b1;
+      s_axil_aclk = (edge_number % 2 == 0);
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (wait_ns > 0.0);
+    #(wait_ns);
+    watchdog_fired = 1'b1;
+    $display("ERROR watchdog: simulation time ran out at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic set_timing();
+    int picoseconds;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    picoseconds = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns = (picoseconds / 2) / 1000.0;
+    low_ns = (picoseconds - picoseconds / 2) / 1000.0;
+    drive_ns = (picoseconds / 4) / 1000.0;
+    sample_ns = (picoseconds / 2) / 1000.0;
+    period_ps = picoseconds;
+  endtask
+
+  task automatic load_case();
+    if (!$value$plusargs("test=%s", test_name))
+      $display("no +test given, running %s", test_name);
+    folder = {"tests/cases/", test_name};
+    meta[0] = '1;
+    $readmemh(case_file("meta.hex"), meta);
+    cycles = meta[0][63:32];
+    axi_ops = meta[0][31:16];
+    if (meta[0] === '1 || cycles == 0 || cycles > MAX_CYCLES || axi_ops > MAX_OPS) begin
+      $display("ERROR case %s: meta.hex unreadable or out of range (%h)", test_name, meta[0]);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh(case_file("stim.hex"), stimulus);
+    $readmemh(case_file("expect.hex"), expected);
+    if (axi_ops > 0) begin
+      $readmemh(case_file("axi.hex"), axi_request);
+      $readmemh(case_file("axi_expect.hex"), axi_response);
+    end
+    for (int op = 0; op < axi_ops; op++) begin
+      if (axi_request[op][47:44] == 4'd1)
+        write_order.push_back(op);
+      else if (axi_request[op][47:44] == 4'd2)
+        read_order.push_back(op);
+      else begin
+        $display("ERROR case %s: axi.hex line %0d has kind %h", test_name, op, axi_request[op][47:44]);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    wait_ns = (cycles + 4 * AXI_WAIT_LIMIT) * period_ps / 1000.0;
+    $display("case %s: %0d cycles, %0d axi operations, flags %h, period %0d ps", test_name, cycles, axi_ops,
+             meta[0][15:0], period_ps);
+  endtask
+
+  // reset and en timing as the ports see it, rebuilt after each edge from the inputs before it
+  task automatic advance_edge();
+    bit early_before;
+    bit delay_before;
+    bit second_before;
+    bit en_before;
+    logic [131:0] previous;
+
+    previous = stimulus[cycle - 1];
+    early_before = rst_early;
+    delay_before = rst_delay;
+    en_before = en;
+    second_before = previous[131] ? sync_second : 1'b0;
+    core_rst = delay_before;
+    rst_delay = early_before;
+    rst_early = !second_before;
+    sync_second = previous[131] ? sync_first : 1'b0;
+    sync_first = previous[131];
+    en = previous[128] && !delay_before;
+    enabled_edge = en_before;
+    if (core_rst && rst_n_was_low)
+      core_reset_done = 1'b1;
+
+    if (rst_early || rst_delay || core_rst) begin
+      first_capture_edge = -1;
+      first_output_cycle = -1;
+      edges_since_capture = 0;
+      edges_since_output = 0;
+      constant_input = 1'b1;
+      loop_measured = 1'b0;
+      stall_edges = 0;
+    end
+
+    if (enabled_edge && first_capture_edge >= 0)
+      edges_since_capture++;
+    if (enabled_edge && first_output_cycle >= 0)
+      edges_since_output++;
+    if (en && !rst_early && !rst_delay && !core_rst) begin
+      if (first_capture_edge < 0) begin
+        first_capture_edge = cycle;
+        first_word_a = previous[127:64];
+        first_word_b = previous[63:0];
+      end else if (!loop_measured && (previous[127:64] != first_word_a || previous[63:0] != first_word_b))
+        constant_input = 1'b0;
+    end
+
+    // stall watchdog
+    if (first_capture_edge >= 0 && first_output_cycle < 0 && enabled_edge) begin
+      stall_edges++;
+      if (stall_edges > STALL_LIMIT) begin
+        watchdog_fired = 1'b1;
+        fail_rule($sformatf("watchdog: no dm_valid %0d enabled cycles after the capture at edge %0d",
+                            STALL_LIMIT, first_capture_edge));
+      end
+    end
+
+    // full-enable windows
+    if (en && window_start < 0)
+      window_start = cycle;
+    if (!en && window_start >= 0)
+      close_window(cycle - 1);
+
+    // axi reset at aclk edges
+    if (cycle % 2 == 0) begin
+      if (!aresetn_seen) begin
+        aclk_edges_low++;
+        aclk_edges_high = 0;
+        if (aclk_edges_low >= 2)
+          axi_reset_done = 1'b1;
+      end else if (axi_reset_done)
+        aclk_edges_high++;
+    end
+    if (axi_reset_done && axi_live_cycle < 0 && aresetn_seen && aclk_edges_high > 4)
+      axi_live_cycle = cycle;
+  endtask
+
+  task automatic close_window(input int last);
+    if (last - window_start > best_window_end - best_window_start) begin
+      best_window_start = window_start;
+      best_window_end = last;
+    end
+    window_start = -1;
+  endtask
+
+  // inputs of one cycle
+  task automatic drive_inputs();
+    logic [131:0] line;
+
+    line = stimulus[cycle];
+    rst_n = line[131];
+    s_axil_aresetn = line[130];
+    cr_valid = line[128];
+    cr_sym_a = line[127:64];
+    cr_sym_b = line[63:0];
+    if (!rst_n)
+      rst_n_was_low = 1'b1;
+    if (aresetn_seen && !s_axil_aresetn) begin
+      aclk_edges_low = 0;
+      aresetn_seen = 1'b0;
+    end else if (!aresetn_seen && s_axil_aresetn) begin
+      aclk_edges_high = 0;
+      aresetn_seen = 1'b1;
+    end
+
+    // write address and data
+    if (write_op >= 0 && write_handshake == cycle) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      write_response_op = write_op;
+      write_free_cycle = cycle + 2;
+      write_op = -1;
+      writes_done++;
+    end
+    if (write_op < 0 && write_order.size() > 0 && cycle % 2 == 0 && cycle >= write_free_cycle
+        && cycle >= int'(axi_request[write_order[0]][79:48])) begin
+      write_op = write_order.pop_front();
+      write_wait = 0;
+      s_axil_awaddr = axi_request[write_op][43:36];
+      s_axil_wdata = axi_request[write_op][35:4];
+      s_axil_wstrb = axi_request[write_op][3:0];
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      if (cycle != int'(axi_request[write_op][79:48]))
+        fail_rule($sformatf("axi operation %0d started late, the previous write was still open", write_op));
+    end
+
+    // read address
+    if (read_op >= 0 && read_handshake == cycle) begin
+      s_axil_arvalid = 1'b0;
+      read_response_op = read_op;
+      read_free_cycle = cycle + 6;
+      read_op = -1;
+      reads_done++;
+    end
+    if (read_op < 0 && read_order.size() > 0 && cycle % 2 == 0 && cycle >= read_free_cycle
+        && cycle >= int'(axi_request[read_order[0]][79:48])) begin
+      read_op = read_order.pop_front();
+      read_wait = 0;
+      s_axil_araddr = axi_request[read_op][43:36];
+      s_axil_arvalid = 1'b1;
+      if (cycle != int'(axi_request[read_op][79:48]))
+        fail_rule($sformatf("axi operation %0d started late, the previous read was still open", read_op));
+    end
+  endtask
+
+  // outputs of one cycle
+  task automatic check_outputs();
+    logic [155:0] line;
+    bit compared;
+
+    line = expected[cycle];
+    compared = line[155];
+    dm_valid_count[cycle] = (cycle > 0 ? dm_valid_count[cycle - 1] : 0) + (dm_valid === 1'b1 ? 1 : 0);
+
+    // model comparison
+    if (compared) begin
+      if ($isunknown({dm_valid, cr_phase_valid}))
+        fail_rule("x on dm_valid or cr_phase_valid");
+      if (dm_valid !== line[154])
+        fail_value("dm_valid", {63'd0, line[154]}, {63'd0, dm_valid});
+      if (cr_phase_valid !== line[153])
+        fail_value("cr_phase_valid", {63'd0, line[153]}, {63'd0, cr_phase_valid});
+      if (line[154]) begin
+        if (dm_sym_a !== line[151:88])
+          fail_value("dm_sym_a", line[151:88], dm_sym_a);
+        if (dm_sym_b !== line[87:24])
+          fail_value("dm_sym_b", line[87:24], dm_sym_b);
+        words_checked++;
+      end
+      if (line[153]) begin
+        if (cr_phase_err_a !== line[23:12])
+          fail_value("cr_phase_err_a", {52'd0, line[23:12]}, {52'd0, cr_phase_err_a});
+        if (cr_phase_err_b !== line[11:0])
+          fail_value("cr_phase_err_b", {52'd0, line[11:0]}, {52'd0, cr_phase_err_b});
+        phases_checked++;
+      end
+    end
+
+    // valids low in core reset
+    if (core_reset_done && core_rst && (dm_valid !== 1'b0 || cr_phase_valid !== 1'b0))
+      fail_rule($sformatf("dm_valid %b cr_phase_valid %b while the core is in reset", dm_valid, cr_phase_valid));
+
+    // outputs held at edges without en
+    if (core_reset_done && !enabled_edge) begin
+      if (dm_valid === 1'b1 || cr_phase_valid === 1'b1)
+        fail_rule("dm_valid or cr_phase_valid high after an edge without en");
+      if (dm_sym_a !== last_dm_a || dm_sym_b !== last_dm_b)
+        fail_rule("dm_sym_a or dm_sym_b changed at an edge without en");
+      if (cr_phase_err_a !== last_err_a || cr_phase_err_b !== last_err_b)
+        fail_rule("cr_phase_err_a or cr_phase_err_b changed at an edge without en");
+    end
+    last_dm_a = dm_sym_a;
+    last_dm_b = dm_sym_b;
+    last_err_a = cr_phase_err_a;
+    last_err_b = cr_phase_err_b;
+
+    measure_figures();
+    check_axi();
+  endtask
+
+  task automatic measure_figures();
+    if (rst_early || rst_delay || core_rst || dm_valid !== 1'b1)
+      return;
+    if (first_output_cycle < 0) begin
+      first_output_cycle = cycle;
+      first_output_a = dm_sym_a;
+      first_output_b = dm_sym_b;
+      edges_since_output = 0;
+      if (first_capture_edge < 0)
+        fail_rule("dm_valid with no word captured since the latest reset");
+      else begin
+        if (latency_measured < 0)
+          latency_measured = edges_since_capture;
+        if (edges_since_capture != LATENCY_CYCLES) begin
+          figures_failed = 1'b1;
+          fail_rule($sformatf("latency %0d enabled cycles from the capture at edge %0d, the specification gives %0d",
+                              edges_since_capture, first_capture_edge, LATENCY_CYCLES));
+        end
+      end
+    end else if (!loop_measured && (dm_sym_a != first_output_a || dm_sym_b != first_output_b)) begin
+      loop_measured = 1'b1;
+      if (constant_input && loop_measured_cycles < 0)
+        loop_measured_cycles = edges_since_output;
+    end
+  endtask
+
+  // axi4-lite responses and handshakes
+  task automatic check_axi();
+    bit aclk_edge_next;
+    bit axi_live;
+    bit core_masked;
+    bit slave_masked;
+    bit bvalid_due;
+    bit rvalid_due;
+
+    aclk_edge_next = ((cycle + 1) % 2 == 0);
+    axi_live = axi_live_cycle >= 0 && cycle >= axi_live_cycle;
+    core_masked = core_reset_done && core_rst;
+    slave_masked = axi_reset_done && (aresetn_seen ? aclk_edges_high < 4 : aclk_edges_low >= 2);
+
+    if (axi_live && $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+      fail_rule("x on an axi4-lite ready or valid output");
+    if (axi_live && s_axil_awready !== s_axil_wready)
+      fail_rule("s_axil_awready and s_axil_wready differ");
+    if (axi_live && s_axil_awready === 1'b1 && !(s_axil_awvalid && s_axil_wvalid))
+      fail_rule("s_axil_awready high with no write request");
+    if (axi_live && s_axil_arready === 1'b1 && !s_axil_arvalid)
+      fail_rule("s_axil_arready high with no read request");
+
+    // write response
+    bvalid_due = write_response_op >= 0 && cycle >= write_handshake && cycle < write_handshake + 2;
+    if ((axi_live || bvalid_due) && s_axil_bvalid !== bvalid_due)
+      fail_value($sformatf("s_axil_bvalid (write %0d)", write_response_op), {63'd0, bvalid_due}, {63'd0, s_axil_bvalid});
+    else if (bvalid_due) begin
+      if (s_axil_bresp !== axi_response[write_response_op][37:36])
+        fail_value($sformatf("s_axil_bresp (write %0d)", write_response_op), {62'd0, axi_response[write_response_op][37:36]},
+                   {62'd0, s_axil_bresp});
+      if (cycle == write_handshake)
+        responses_checked++;
+    end
+
+    // read response
+    rvalid_due = read_response_op >= 0 && cycle >= read_handshake + 4 && cycle < read_handshake + 6;
+    if ((axi_live || rvalid_due) && s_axil_rvalid !== rvalid_due)
+      fail_value($sformatf("s_axil_rvalid (read %0d)", read_response_op), {63'd0, rvalid_due}, {63'd0, s_axil_rvalid});
+    else if (rvalid_due) begin
+      if (s_axil_rresp !== axi_response[read_response_op][37:36])
+        fail_value($sformatf("s_axil_rresp (read %0d)", read_response_op), {62'd0, axi_response[read_response_op][37:36]},
+                   {62'd0, s_axil_rresp});
+      if (s_axil_rdata !== axi_response[read_response_op][31:0])
+        fail_value($sformatf("s_axil_rdata (read %0d)", read_response_op), {32'd0, axi_response[read_response_op][31:0]},
+                   {32'd0, s_axil_rdata});
+      if (cycle == read_handshake + 4) begin
+        responses_checked++;
+        reads_checked++;
+      end
+    end
+
+    // write handshake
+    if (write_op >= 0 && aclk_edge_next) begin
+      if (s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
+        write_handshake = cycle + 1;
+        check_handshake(write_op, write_handshake, core_masked, slave_masked);
+      end else if (++write_wait > AXI_WAIT_LIMIT) begin
+        watchdog_fired = 1'b1;
+        fail_rule($sformatf("watchdog: axi operation %0d has no handshake", write_op));
+      end
+    end
+
+    // read handshake
+    if (read_op >= 0 && aclk_edge_next) begin
+      if (s_axil_arready === 1'b1) begin
+        read_handshake = cycle + 1;
+        check_handshake(read_op, read_handshake, core_masked, slave_masked);
+      end else if (++read_wait > AXI_WAIT_LIMIT) begin
+        watchdog_fired = 1'b1;
+        fail_rule($sformatf("watchdog: axi operation %0d has no handshake", read_op));
+      end
+    end
+  endtask
+
+  task automatic check_handshake(input int op, input int handshake, input bit core_masked, input bit slave_masked);
+    int due;
+
+    due = int'(axi_response[op][71:40]);
+    if (handshake != due)
+      fail_value($sformatf("handshake edge of axi operation %0d", op), 64'(due), 64'(handshake));
+    if (core_masked)
+      fail_rule($sformatf("axi operation %0d accepted at edge %0d while the core is in reset", op, handshake));
+    if (slave_masked)
+      fail_rule($sformatf("axi operation %0d accepted at edge %0d while the slave is in reset", op, handshake));
+  endtask
+
+  task automatic finish_run();
+    real symbols_per_cycle;
+    int window_outputs;
+    int window_cycles;
+
+    if (window_start >= 0)
+      close_window(cycles - 1);
+    if (write_op >= 0 || read_op >= 0 || write_order.size() > 0 || read_order.size() > 0)
+      fail_rule($sformatf("%0d of %0d axi operations did not complete", axi_ops - writes_done - reads_done, axi_ops));
+
+    // symbols per cycle
+    window_cycles = best_window_end - best_window_start - LATENCY_CYCLES + 1;
+    if (best_window_start >= 0 && window_cycles >= WINDOW_MIN) begin
+      window_outputs = dm_valid_count[best_window_end] - dm_valid_count[best_window_start + LATENCY_CYCLES - 1];
+      symbols_per_cycle = 8.0 * window_outputs / window_cycles;
+      if (test_name == "workload")
+        $display("FIGURE symbols_per_cycle %0.3f", symbols_per_cycle);
+      if (window_outputs != window_cycles) begin
+        figures_failed = 1'b1;
+        fail_rule($sformatf("%0d words left in %0d fully enabled cycles", window_outputs, window_cycles));
+      end
+    end else if (test_name == "workload") begin
+      figures_failed = 1'b1;
+      fail_rule("the workload has no fully enabled window to measure symbols_per_cycle");
+    end
+
+    // latency and loop
+    if (latency_measured >= 0)
+      $display("FIGURE latency_cycles %0d", latency_measured);
+    else if (test_name == "workload" || test_name == "latency") begin
+      figures_failed = 1'b1;
+      fail_rule("no word left the pipeline, so latency_cycles was not measured");
+    end
+    if (loop_measured_cycles >= 0) begin
+      $display("FIGURE loop_cycles %0d", loop_measured_cycles);
+      if (loop_measured_cycles != LOOP_CYCLES) begin
+        figures_failed = 1'b1;
+        fail_rule($sformatf("coefficient loop %0d enabled cycles, the specification gives %0d", loop_measured_cycles, LOOP_CYCLES));
+      end
+    end else if (test_name == "latency") begin
+      figures_failed = 1'b1;
+      fail_rule("no output changed under a constant input word, so loop_cycles was not measured");
+    end
+
+    $display("run %s: %0d cycles, %0d equalized words, %0d phase errors, %0d axi responses (%0d reads) checked, %0d mismatches",
+             test_name, cycles, words_checked, phases_checked, responses_checked, reads_checked, mismatches);
+    if (mismatches == 0 && words_checked > 0 && !watchdog_fired && !figures_failed)
+      $display("BENCH PASS");
+    else begin
+      if (words_checked == 0)
+        $display("ERROR no output word was compared");
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // main sequence
+  initial begin
+    set_timing();
+    load_case();
+    #(drive_ns);
+    for (cycle = 0; cycle < cycles; cycle++) begin
+      if (cycle > 0) begin
+        @(posedge clk);
+        #(drive_ns);
+        advance_edge();
+      end
+      drive_inputs();
+      #(sample_ns);
+      check_outputs();
+      if (mismatches >= MAX_MISMATCHES || watchdog_fired) begin
+        $display("stopped after %0d mismatches", mismatches);
+        break;
+      end
+    end
+    finish_run();
+  end
+
+endmodule
