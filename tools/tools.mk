@@ -20,4 +20,4 @@ equiv_run = tools/equiv.sh top=$(strip $(1)) files=$(strip $(2)) parameters='$(s
 	libs='$(strip $(7))' threads=$(TOOL_THREADS) >$(strip $(8)) 2>&1
 
 # simulation: file list, top, seed, log
-sim_run = $(SIM) sim -f $(strip $(1)) --top $(strip $(2)) --seed $(strip $(3)) >$(strip $(4)) 2>&1
+sim_run = $(SIM) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -f $(strip $(1)) --top $(strip $(2)) --seed $(strip $(3)) >$(strip $(4)) 2>&1
