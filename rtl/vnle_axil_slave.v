@@ -66,12 +66,14 @@ module vnle_axil_slave #(
         if (slave_rst) begin
             write_ready <= 1'b0;
             s_axil_bvalid <= 1'b0;
+            s_axil_bresp <= 2'b00;
             write_request <= 1'b0;
         end else begin
             write_request <= write_handshake & write_mapped;
             if (write_handshake) begin
                 write_ready <= 1'b0;
                 s_axil_bvalid <= 1'b1;
+                s_axil_bresp <= write_mapped ? 2'b00 : 2'b10;
             end else begin
                 if (write_idle && s_axil_awvalid && s_axil_wvalid) begin
                     write_ready <= 1'b1;
@@ -88,7 +90,6 @@ module vnle_axil_slave #(
             write_address <= s_axil_awaddr;
             write_data <= s_axil_wdata[19:0];
             write_strobe <= s_axil_wstrb[2:0];
-            s_axil_bresp <= write_mapped ? 2'b00 : 2'b10;
         end
     end
 
@@ -108,11 +109,13 @@ module vnle_axil_slave #(
             read_request <= 1'b0;
             read_wait <= 1'b0;
             s_axil_rvalid <= 1'b0;
+            s_axil_rresp <= 2'b00;
         end else begin
             read_request <= read_handshake;
             read_wait <= read_request;
             if (read_handshake) begin
                 read_ready <= 1'b0;
+                s_axil_rresp <= read_mapped ? 2'b00 : 2'b10;
             end else if (read_idle && s_axil_arvalid) begin
                 read_ready <= 1'b1;
             end
@@ -127,7 +130,6 @@ module vnle_axil_slave #(
     always @(posedge aclk) begin
         if (read_handshake) begin
             read_address <= s_axil_araddr;
-            s_axil_rresp <= read_mapped ? 2'b00 : 2'b10;
         end
         if (read_wait) begin
             read_value <= read_data;

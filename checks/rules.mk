@@ -1,0 +1,107 @@
+CHECKS_OUT := build/checks
+CHECKS_NEGATIVE := build/checks/negative
+
+# layouts under check, the final ones once they exist
+CHECK_TILE_NETLIST ?= $(firstword $(wildcard build/vnle_tile/6_final.v) build/vnle_tile/3_place.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/vnle_top/6_final.v) build/vnle_top/3_place.v)
+CHECK_TOP_DEF ?= $(firstword $(wildcard build/vnle_top/6_final.def) build/vnle_top/3_place.def)
+CHECK_TILE_REPORT ?= build/signoff/vnle_tile/report.json
+CHECK_TOP_REPORT ?= build/signoff/vnle_top/report.json
+CHECK_TILE_CLOCK_REPORTS ?= $(wildcard build/vnle_tile/reports/6_final/clock_*.rpt)
+CHECK_TOP_CLOCK_REPORTS ?= $(wildcard build/vnle_top/reports/6_final/clock_*.rpt)
+CHECK_RTL ?= $(sort $(wildcard rtl/vnle_*.v))
+
+# cell models from the kit's Liberty, every threshold flavour
+CHECKS_LIBS = $(filter-out %FAKE.lib,$(foreach flavour,LVT SLVT RVT,\
+	$(wildcard $(TILE_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_*.lib*)))
+CHECKS_CELL_MODELS := build/checks/cells/asap7_cells.v
+CHECKS_MODELS = $(CHECKS_CELL_MODELS) sim/asap7_cells.v
+CHECKS_SRAM_MODELS := sim/fakeregfile_32x46.v sim/fakeregfile_128x64.v
+CHECKS_TILE_INSTANCES := $(addprefix u_tile_,a0 a1 a2 a3 b0 b1 b2 b3)
+
+checks_log_tail = || { grep -v '^ *Time:' $(1) | tail -n 20; exit 1; }
+
+.PHONY: scan-tile scan-top scan-tile-shift xprop checks-targets checks-negative
+
+$(CHECKS_CELL_MODELS): checks/cell_models.py
+	@mkdir -p $(@D)
+	@python3 checks/cell_models.py --output $@ $(CHECKS_LIBS)
+
+# scan shift: folder, level, chain package
+scan_trace = mkdir -p $(1) && python3 checks/scan_chains.py --netlists $(SCAN_$(2)_NETLISTS) --models $(SCAN_$(2)_MODELS) \
+	--table $(1)/vnle_scan_chains.sv $(SCAN_$(2)_OPTIONS) >$(1)/chains.txt; status=$$?; cat $(1)/chains.txt; exit $$status
+scan_sim = mkdir -p $(1) && printf '%s\n' $(3) $(SCAN_$(2)_MODELS) $(SCAN_$(2)_NETLISTS) tests/scan/vnle_scan_check.sv \
+	tests/scan/vnle_scan_$(2)_tb.sv >$(1)/sim.f \
+	&& { $(call sim_run,$(1)/sim.f,vnle_scan_$(2)_tb,1,$(1)/sim.log) $(call checks_log_tail,$(1)/sim.log); } \
+	&& grep '^PASS scan shift' $(1)/sim.log
+
+SCAN_tile_NETLISTS = $(CHECK_TILE_NETLIST)
+SCAN_tile_MODELS = $(CHECKS_MODELS)
+SCAN_tile_OPTIONS = --top vnle_tile --own-chains $(TILE_SCAN_CHAINS) --exclude $(TILE_SCAN_EXCLUDE)
+SCAN_top_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+SCAN_top_MODELS = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS)
+SCAN_top_OPTIONS = --top vnle_top --own-chains $(TOP_SCAN_CHAINS) --blocks $(CHECKS_TILE_INSTANCES) \
+	--exclude $(TOP_SCAN_EXCLUDE) --clock-chain $(TOP_ACLK_CHAIN)=s_axil_aclk
+
+scan-tile: $(CHECKS_CELL_MODELS)
+	@echo "vnle_tile: scan shift on $(CHECK_TILE_NETLIST)"
+	@$(call scan_trace,$(CHECKS_OUT)/scan-tile,tile)
+	@$(call scan_sim,$(CHECKS_OUT)/scan-tile,tile,$(CHECKS_OUT)/scan-tile/vnle_scan_chains.sv)
+
+scan-top: $(CHECKS_CELL_MODELS)
+	@echo "vnle_top: scan shift on $(CHECK_TOP_NETLIST) with $(CHECK_TILE_NETLIST) in each tile"
+	@$(call scan_trace,$(CHECKS_OUT)/scan-top,top)
+	@$(call scan_sim,$(CHECKS_OUT)/scan-top,top,$(CHECKS_OUT)/scan-top/vnle_scan_chains.sv)
+
+# four-state reset simulation of the whole RTL
+xprop:
+	@echo "vnle_top: four-state reset simulation"
+	@mkdir -p $(CHECKS_OUT)/xprop
+	@printf '%s\n' $(CHECK_RTL) sim/asap7_cells.v $(CHECKS_SRAM_MODELS) tests/xprop/vnle_xprop_tb.sv \
+		>$(CHECKS_OUT)/xprop/sim.f
+	@$(call sim_run,$(CHECKS_OUT)/xprop/sim.f,vnle_xprop_tb,1,$(CHECKS_OUT)/xprop/sim.log) \
+		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)
+	@grep -E '^(after|[0-9]+ writes|PASS)' $(CHECKS_OUT)/xprop/sim.log
+
+# targets that sign-off does not measure
+checks-targets:
+	@python3 checks/targets.py --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+		--top-def $(CHECK_TOP_DEF) --tech-lef $(TILE_TECH_LEF) --sc-lef $(TILE_SC_LEF) \
+		--macro-lefs $(TOP_MACRO_LEFS) --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) \
+		--tile-sdc constraints/vnle_tile.*.sdc --top-sdc constraints/vnle_top.*.sdc \
+		--tile-clock-reports $(CHECK_TILE_CLOCK_REPORTS) --top-clock-reports $(CHECK_TOP_CLOCK_REPORTS)
+
+# the shift alone, against the chain package of another netlist
+CHECK_SCAN_PACKAGE ?= $(CHECKS_OUT)/scan-tile/vnle_scan_chains.sv
+
+scan-tile-shift: $(CHECKS_CELL_MODELS)
+	@$(call scan_sim,$(CHECKS_OUT)/scan-tile-shift,tile,$(CHECK_SCAN_PACKAGE))
+
+# Each check runs on a bad copy of its input and must fail there, for the planted reason ('+' stands for a space).
+checks_expect_failure = { ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) >$(2) 2>&1 || { cat $(2); echo "$(firstword $(1)) passed a bad input"; exit 1; }; } \
+	&& for reason in $(3); do grep -q -- "$${reason//+/ }" $(2) || { cat $(2); echo "$(firstword $(1)) failed, but not on: $${reason//+/ }"; exit 1; }; done \
+	&& echo "$(firstword $(1)) fails on $(strip $(2)): $(subst +, ,$(strip $(3)))"
+
+checks-negative: $(CHECKS_CELL_MODELS)
+	@mkdir -p $(CHECKS_NEGATIVE)
+	@python3 checks/bad_inputs.py scan-chain --netlist $(CHECK_TILE_NETLIST) --models $(CHECKS_MODELS) --top vnle_tile \
+		--output $(CHECKS_NEGATIVE)/vnle_tile.broken_chain.v
+	@$(call checks_expect_failure,scan-tile CHECK_TILE_NETLIST=$(CHECKS_NEGATIVE)/vnle_tile.broken_chain.v \
+		CHECKS_OUT=$(CHECKS_NEGATIVE)/scan-trace,$(CHECKS_NEGATIVE)/scan-trace.log,flops+on+no+chain)
+	@{ $(call scan_trace,$(CHECKS_NEGATIVE)/scan-good,tile); } >/dev/null
+	@$(call checks_expect_failure,scan-tile-shift CHECK_TILE_NETLIST=$(CHECKS_NEGATIVE)/vnle_tile.broken_chain.v \
+		CHECK_SCAN_PACKAGE=$(CHECKS_NEGATIVE)/scan-good/vnle_scan_chains.sv CHECKS_OUT=$(CHECKS_NEGATIVE)/scan-shift,\
+		$(CHECKS_NEGATIVE)/scan-shift.log,FAIL+scan+shift)
+	@python3 checks/bad_inputs.py rtl --output $(CHECKS_NEGATIVE)/rtl $(CHECK_RTL)
+	@$(call checks_expect_failure,xprop CHECK_RTL="$(addprefix $(CHECKS_NEGATIVE)/rtl/,$(notdir $(CHECK_RTL)))" \
+		CHECKS_OUT=$(CHECKS_NEGATIVE),$(CHECKS_NEGATIVE)/xprop.log,dm_valid+unknown cr_phase_valid+unknown)
+	@python3 checks/bad_inputs.py targets --tile-netlist $(CHECK_TILE_NETLIST) --top-def $(CHECK_TOP_DEF) \
+		--output $(CHECKS_NEGATIVE)/targets
+	@$(call checks_expect_failure,checks-targets CHECK_TILE_NETLIST=$(CHECKS_NEGATIVE)/targets/vnle_tile.v \
+		CHECK_TOP_NETLIST=$(CHECKS_NEGATIVE)/targets/missing.v CHECK_TOP_DEF=$(CHECKS_NEGATIVE)/targets/vnle_top.def \
+		CHECK_TILE_REPORT=$(CHECKS_NEGATIVE)/targets/vnle_tile.report.json \
+		CHECK_TOP_REPORT=$(CHECKS_NEGATIVE)/targets/vnle_top.report.json \
+		CHECK_TILE_CLOCK_REPORTS=$(CHECKS_NEGATIVE)/targets/vnle_tile.clocks.rpt,$(CHECKS_NEGATIVE)/targets.log,\
+		FAIL+SLVT+share+of+vnle_tile FAIL+SLVT+share+of+vnle_top FAIL+total+cell+count FAIL+top+outline \
+		FAIL+tile+rows FAIL+channels+between+tiles FAIL+SRAMs FAIL+pins+on+their+edges FAIL+IR+drop+on+VDD \
+		FAIL+IR+drop+on+VSS FAIL+clock-pin+slew+of+vnle_tile)
