@@ -19,3 +19,16 @@ model = ["sim/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+
+# drivers and loads of every port, as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# the hardened tile, from its own layout
+[[macro]]
+name = "vnle_tile"
+lef = "build/vnle_tile/views/vnle_tile.lef"
+gds = "build/vnle_tile/6_final.gds"
+lib = { slow = "build/vnle_tile/views/vnle_tile_ss.lib", typical = "build/vnle_tile/views/vnle_tile_tt.lib", fast = "build/vnle_tile/views/vnle_tile_ff.lib" }

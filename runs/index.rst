@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Times are in ps at
+SS (setup) and FF (hold), with ideal clocks before the clock tree. Area is the
+standard-cell area of the level, without macros.
+
+==== =================== ================= ======== ====== ========= ========== ====== ==========
+Run  Level               Stage reached     WNS      TNS    Hold WNS  Overflow   DRC    Area um2
+==== =================== ================= ======== ====== ========= ========== ====== ==========
+r01  tile, K = 4 to 8    synthesis         +2..+8   n/a    n/a       n/a        n/a    1,179-1,512
+r02  tile, K = 6         placement         +36.7    0      -1.9      n/a        n/a    1,697
+r02  tile, K = 8         placement         +20.3    0      -1.8      n/a        n/a    1,905
+r03  top                 placement         +58.7    0      -14       n/a        n/a    6,143
+r03  top                 global route      +42.0    0      -12.6     3 edges    n/a    6,143
+==== =================== ================= ======== ====== ========= ========== ====== ==========
+
+Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst.
