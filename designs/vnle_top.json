@@ -90,6 +90,9 @@
       "model": [
         "sim/fakeregfile_128x64.v"
       ]
+    },
+    {
+      "name": "vnle_tile"
     }
   ],
   "platform": "asap7",

@@ -393,3 +393,79 @@ its own top-level port pair. Chains 0 to 3 are the top's, and chain
 then b0 to b3. The top's chain 3 holds the ``aclk`` flops and nothing else.
 In ``shift`` the chip drives ``s_axil_aclk`` with the same 5.0 ns clock as
 ``clk``. The reset synchronizer flops are not scanned.
+
+Physical plan
+-------------
+
+The floorplan is derived in doc/floorplan.rst. Its main figures, at
+``SECOND_ORDER_TERMS`` = 8:
+
+=================================== =============================
+Item                                Value
+=================================== =============================
+Tile outline                        57.942 x 58.320 um, core at 58%
+Top outline                         399.654 x 199.800 um (2:1)
+Channels between tiles              11.610 um
+Spine height                        83.160 um
+West and east columns               66.528 um
+=================================== =============================
+
+Cells and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+Trial synthesis at SS gave 9,261 cells per tile at four second-order terms and
+11,547 at eight, before scan, clock tree and repair. Every legal value lies
+well below the plan's 27,000, so ``SECOND_ORDER_TERMS`` is 8, the value
+nearest it. The design is therefore smaller than the requirements' estimate
+of about 235,000 cells, and nothing is added to reach that size. The base
+threshold is LVT. SLVT is used only on paths that need it and stays at or
+below 32% of each level's cells.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile port but ``en`` meets a register inside the tile, and every top
+net to or from a tile starts or ends at a top register, so each boundary path
+is split between the two levels. The budgets count from the mean clock
+arrival at the tile's registers, which the top's clock tree aligns with its
+own registers.
+
+============================ ============ =========================================
+Tile ports                   Budget        Reason
+============================ ============ =========================================
+``feed_*``, ``coef_*``,      0.400 ns in   top register, up to about 250 um of spine
+``rst``                                    wire and its buffers
+``en``                       0.450 ns in   west-edge copy register to column 3, about
+                                           360 um; leaves 0.412 ns for the fanout to
+                                           the clock-gate enables inside the tile
+``eq_sym``, ``grad_*``,      0.400 ns out  spine wire to the top's input registers
+``pe_term``
+every port in ``shift``      2.0 ns        shift at 5.0 ns
+============================ ============ =========================================
+
+The gate enables inside the tile are checked against each gate's own clock
+arrival, which lies ahead of its flops', so the tile's timing already holds
+the clock delay below a gate (row S5 of the design review).
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin sits at the centre of the south edge. Its trunk runs north
+through the centre channel to the spine and branches along the spine to each
+tile's clock pin and to the top's register groups. Each tile pin is reached
+earlier by the tile's own insertion delay, so that tile flops and top flops are
+clocked together. The SRAM clock pins hang on the register tree. The ``aclk``
+tree is small, sits at the centre of the spine and is given the insertion delay
+of the ``clk`` tree, so that the crossings see little skew. The chip holds the
+skew between the two clock pins to 30 ps (doc/integration.rst), and the top's
+constraints add that to the uncertainty of every crossing.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile uses M1 and M2 rails and M5 and M6 straps, and its supply pins are
+its M6 straps. The top adds M7 straps over the whole die, joined to every
+tile's M6 straps, and M8 and M9 above, with its supply pins on M9. The SRAMs'
+M4 supply pins are reached by M5 straps in a macro grid. Static IR drop is
+held to 1.5% per rail in each level, so that the two add up to at most 3%,
+with each SRAM counted at 2 mW.

@@ -3,6 +3,8 @@ design = "designs/vnle_tile.json"
 
 [files]
 synth = "build/vnle_tile/1_synth.v"
+def = "build/vnle_tile/6_final.def"
+gds = "build/vnle_tile/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -10,7 +10,8 @@ tile_env = $(foreach name,$(1),$(name)='$(TILE_$(name))')
 tile_hash = @flow/stage_hash.sh $@ '$(call tile_settings,$(1)) $(TOOL_VERSIONS)' $(2)
 tile_log_tail = || { tail -n 30 $(1); exit 1; }
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile-placed image-tile equiv-tile check-tile early-tile
+.PHONY: synth-tile floorplan-tile place-tile views-tile-placed image-tile equiv-tile check-tile early-tile \
+	cts-tile route-tile eco-tile final-tile views-tile gds-tile image-tile-final equiv-tile-final
 
 # synthesis
 synth-tile: $(TILE_BUILD)/1_synth.v
@@ -54,38 +55,135 @@ $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def $(TILE_BUILD)/3_place.v &: $
 		$(call tile_log_tail,$(TILE_LOGS)/3_place.log)
 	@grep -v '^wrote' $(TILE_REPORTS)/3_place/timing.rpt
 
-# abstract and timing views of the placed tile
-TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE_DESIGN_NAME),.lef _ss.lib _ff.lib)
-views-tile-placed: $(TILE_VIEWS)
+# clock reports at each mode and corner: stage, parasitics file or nothing for estimates
+tile_clock_report = $(call tile_env,$(TILE_COMMON_SETTINGS)) SDC_FILE=constraints/$(TILE_DESIGN_NAME).$(2).sdc MODE=$(2) \
+	CORNERS=$(3) DESIGN_INPUT=$(TILE_BUILD)/$(1).odb $(if $(4),SPEF_FILE=$(4)) \
+	CLOCK_REPORT=$(TILE_REPORTS)/$(1)/clock_$(2)_$(3).rpt \
+	$(call pnr_run,flow/tile/clocks.tcl,$(TILE_LOGS)/$(1)_clock_$(2)_$(3).log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(1)_clock_$(2)_$(3).log)
+tile_clock_reports = $(foreach mode,$(TILE_MODES),$(foreach corner,ss ff,$(call tile_clock_report,$(1),$(mode),$(corner),$(2)) &&)) true
 
-$(TILE_HASH)/views: $(TILE_BUILD)/3_place.odb FORCE
-	$(call tile_hash,$(TILE_VIEWS_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk $(addprefix flow/tile/,setup.tcl views.tcl))
+# clock tree, and repair of setup at ss and hold at ff
+cts-tile: $(TILE_BUILD)/4_cts.odb
 
+$(TILE_HASH)/4_cts: $(TILE_BUILD)/3_place.odb FORCE
+	$(call tile_hash,$(TILE_CTS_SETTINGS) MODES,$< $(foreach mode,$(TILE_MODES),constraints/$(TILE_DESIGN_NAME).$(mode).sdc) \
+		tools/tools.mk flow/clock_report.tcl $(addprefix flow/tile/,setup.tcl cts.tcl report.tcl parasitics.tcl clocks.tcl))
+
+$(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/4_cts.def &: $(TILE_HASH)/4_cts
+	@echo "$(TILE_DESIGN_NAME): clock tree"
+	@mkdir -p $(TILE_LOGS)
+	@$(call tile_env,$(TILE_CTS_SETTINGS)) DESIGN_INPUT=$(TILE_BUILD)/3_place.odb DESIGN_OUTPUT=$(TILE_BUILD)/4_cts \
+		REPORTS_DIR=$(TILE_REPORTS)/4_cts $(call pnr_run,flow/tile/cts.tcl,$(TILE_LOGS)/4_cts.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/4_cts.log)
+	@$(call tile_clock_reports,4_cts,)
+	@grep -v '^wrote' $(TILE_REPORTS)/4_cts/timing.rpt
+
+# global and detailed routing, and extraction
+route-tile: $(TILE_BUILD)/5_route.odb
+
+$(TILE_HASH)/5_route: $(TILE_BUILD)/4_cts.odb FORCE
+	$(call tile_hash,$(TILE_ROUTE_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
+		$(addprefix flow/tile/,setup.tcl route.tcl report.tcl extract.tcl parasitics.tcl))
+
+$(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.def $(TILE_BUILD)/5_route.spef &: $(TILE_HASH)/5_route
+	@echo "$(TILE_DESIGN_NAME): routing"
+	@mkdir -p $(TILE_LOGS)
+	@$(call tile_env,$(TILE_ROUTE_SETTINGS)) DESIGN_INPUT=$(TILE_BUILD)/4_cts.odb DESIGN_OUTPUT=$(TILE_BUILD)/5_route \
+		REPORTS_DIR=$(TILE_REPORTS)/5_route $(call pnr_run,flow/tile/route.tcl,$(TILE_LOGS)/5_route.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/5_route.log)
+	@grep -v '^wrote' $(TILE_REPORTS)/5_route/timing.rpt
+
+# timing repair on the routed tile
+eco-tile: $(TILE_BUILD)/6_eco.odb
+
+$(TILE_HASH)/6_eco: $(TILE_BUILD)/5_route.odb FORCE
+	$(call tile_hash,$(TILE_ECO_SETTINGS),$< $(TILE_BUILD)/5_route.spef $(TILE_SDC_FILE) tools/tools.mk \
+		$(addprefix flow/tile/,setup.tcl eco.tcl report.tcl extract.tcl parasitics.tcl))
+
+$(TILE_BUILD)/6_eco.odb $(TILE_BUILD)/6_eco.def &: $(TILE_HASH)/6_eco
+	@echo "$(TILE_DESIGN_NAME): timing repair on the routed tile"
+	@mkdir -p $(TILE_LOGS)
+	@$(call tile_env,$(TILE_ECO_SETTINGS)) DESIGN_INPUT=$(TILE_BUILD)/5_route.odb DESIGN_OUTPUT=$(TILE_BUILD)/6_eco \
+		REPORTS_DIR=$(TILE_REPORTS)/6_eco $(call pnr_run,flow/tile/eco.tcl,$(TILE_LOGS)/6_eco.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/6_eco.log)
+	@grep -v '^wrote' $(TILE_REPORTS)/6_eco/timing.rpt
+
+# fill, final database, netlist and parasitics
+final-tile: $(TILE_BUILD)/6_final.odb
+
+$(TILE_HASH)/6_final: $(TILE_BUILD)/6_eco.odb FORCE
+	$(call tile_hash,$(TILE_FINAL_SETTINGS) MODES,$< $(foreach mode,$(TILE_MODES),constraints/$(TILE_DESIGN_NAME).$(mode).sdc) \
+		tools/tools.mk flow/clock_report.tcl $(addprefix flow/tile/,setup.tcl finish.tcl report.tcl extract.tcl parasitics.tcl clocks.tcl))
+
+TILE_FINAL := $(addprefix $(TILE_BUILD)/6_final,.odb .def .v .spef)
+$(TILE_FINAL) &: $(TILE_HASH)/6_final
+	@echo "$(TILE_DESIGN_NAME): fill and final database"
+	@mkdir -p $(TILE_LOGS)
+	@$(call tile_env,$(TILE_FINAL_SETTINGS)) DESIGN_INPUT=$(TILE_BUILD)/6_eco.odb DESIGN_OUTPUT=$(TILE_BUILD)/6_final \
+		REPORTS_DIR=$(TILE_REPORTS)/6_final $(call pnr_run,flow/tile/finish.tcl,$(TILE_LOGS)/6_final.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/6_final.log)
+	@$(call tile_clock_reports,6_final,$(TILE_BUILD)/6_final.spef)
+	@grep -v '^wrote' $(TILE_REPORTS)/6_final/timing.rpt
+
+# layout of the final tile with the cells' own layouts
+gds-tile: $(TILE_BUILD)/6_final.gds
+
+$(TILE_HASH)/gds: $(TILE_BUILD)/6_final.def FORCE
+	$(call tile_hash,TECH_LEF SC_LEF KLAYOUT_TECH GDS_FILES GDS_PIN_DATATYPE,$< flow/gds_merge.py)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_HASH)/gds
+	@echo "$(TILE_DESIGN_NAME): GDS"
+	@mkdir -p $(TILE_LOGS)
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(TILE_BUILD)/6_final.def --tech $(TILE_KLAYOUT_TECH) \
+		--lef $(TILE_TECH_LEF) $(TILE_SC_LEF) --gds $(TILE_GDS_FILES) --pin-datatype $(TILE_GDS_PIN_DATATYPE) \
+		--out $@ >$(TILE_LOGS)/6_final_gds.log 2>&1 $(call tile_log_tail,$(TILE_LOGS)/6_final_gds.log)
+	@tail -n 1 $(TILE_LOGS)/6_final_gds.log
+
+# abstract and timing views, of the final tile unless another stage is named
+TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
+views-tile: $(TILE_VIEWS)
+
+views-tile-placed:
+	@$(MAKE) --no-print-directory views-tile TILE_VIEWS_SOURCE=3_place
+
+$(TILE_HASH)/views: $(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb FORCE
+	$(call tile_hash,$(TILE_VIEWS_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
+		$(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) $(tile_views_spef))
+
+# A stage before the tree has no clock arrivals, and one before routing no extracted wires.
+tile_views_spef = $(if $(filter 5_% 6_%,$(TILE_VIEWS_SOURCE)),$(TILE_BUILD)/$(TILE_VIEWS_SOURCE).spef)
 tile_view_env = $(call tile_env,$(TILE_VIEWS_SETTINGS)) SDC_FILE=$(TILE_BUILD)/views/$(TILE_DESIGN_NAME).views.sdc \
-	DESIGN_INPUT=$(TILE_BUILD)/3_place.odb DESIGN_OUTPUT=$(TILE_BUILD)/views/$(TILE_DESIGN_NAME)
+	DESIGN_INPUT=$(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb DESIGN_OUTPUT=$(TILE_BUILD)/views/$(TILE_DESIGN_NAME) \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(TILE_VIEWS_SOURCE)),0,1) $(if $(tile_views_spef),SPEF_FILE=$(tile_views_spef))
 
 $(TILE_VIEWS) &: $(TILE_HASH)/views
-	@echo "$(TILE_DESIGN_NAME): abstract and timing views"
+	@echo "$(TILE_DESIGN_NAME): abstract and timing views of $(TILE_VIEWS_SOURCE)"
 	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/views
 	@sed '/set_driving_cell/d' $(TILE_SDC_FILE) >$(TILE_BUILD)/views/$(TILE_DESIGN_NAME).views.sdc
-	@$(tile_view_env) VIEW=lef CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/4_views_lef.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/4_views_lef.log)
-	@$(tile_view_env) VIEW=ss CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/4_views_ss.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/4_views_ss.log)
-	@$(tile_view_env) VIEW=ff CORNERS=ff $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/4_views_ff.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/4_views_ff.log)
+	@$(tile_view_env) VIEW=lef CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_lef.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/7_views_lef.log)
+	@$(tile_view_env) VIEW=ss CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_ss.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/7_views_ss.log)
+	@$(tile_view_env) VIEW=ff CORNERS=ff $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_ff.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/7_views_ff.log)
+	@$(tile_view_env) VIEW=tt CORNERS=tt $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_tt.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/7_views_tt.log)
 
-# picture of the placed tile
+# pictures of the placed and the final tile
 image-tile: $(TILE_BUILD)/3_place.png
+image-tile-final: $(TILE_BUILD)/6_final.png
+.PRECIOUS: $(TILE_HASH)/image_%
 
-$(TILE_HASH)/image: $(TILE_BUILD)/3_place.def FORCE
+$(TILE_HASH)/image_%: $(TILE_BUILD)/%.def FORCE
 	$(call tile_hash,TECH_LEF SC_LEF,$< flow/tile/image.tcl)
 
-$(TILE_BUILD)/3_place.png: $(TILE_HASH)/image
-	@echo "$(TILE_DESIGN_NAME): picture"
-	@QT_QPA_PLATFORM=offscreen $(call tile_env,TECH_LEF SC_LEF) DEF_FILE=$(TILE_BUILD)/3_place.def IMAGE_FILE=$@ \
-		openroad -no_splash -exit flow/tile/image.tcl >$(TILE_LOGS)/3_place_image.log 2>&1 \
-		$(call tile_log_tail,$(TILE_LOGS)/3_place_image.log)
+$(TILE_BUILD)/%.png: $(TILE_HASH)/image_%
+	@echo "$(TILE_DESIGN_NAME): picture of $*"
+	@mkdir -p $(TILE_LOGS)
+	@QT_QPA_PLATFORM=offscreen $(call tile_env,TECH_LEF SC_LEF) DEF_FILE=$(TILE_BUILD)/$*.def IMAGE_FILE=$@ \
+		openroad -no_splash -exit flow/tile/image.tcl >$(TILE_LOGS)/$*_image.log 2>&1 \
+		$(call tile_log_tail,$(TILE_LOGS)/$*_image.log)
 
 # equivalence of the placed netlist with the RTL
 equiv-tile: $(TILE_BUILD)/equiv/passed
@@ -100,6 +198,21 @@ $(TILE_BUILD)/equiv/passed: $(TILE_HASH)/equiv
 		$(TILE_REPORTS)/1_synth/stages,$(TILE_BUILD)/equiv,$(TILE_SLOW_LIB_FILES),$(TILE_LOGS)/5_equiv.log) \
 		$(call tile_log_tail,$(TILE_LOGS)/5_equiv.log)
 	@tail -n 1 $(TILE_LOGS)/5_equiv.log
+	@touch $@
+
+# equivalence of the final netlist with the RTL
+equiv-tile-final: $(TILE_BUILD)/equiv_final/passed
+
+$(TILE_HASH)/equiv_final: $(TILE_BUILD)/6_final.v FORCE
+	$(call tile_hash,PARAMETERS SLOW_LIB_FILES,$< $(TILE_BUILD)/1_synth.v $(TILE_VERILOG_FILES) tools/tools.mk tools/equiv.sh)
+
+$(TILE_BUILD)/equiv_final/passed: $(TILE_HASH)/equiv_final
+	@echo "$(TILE_DESIGN_NAME): equivalence of the final netlist"
+	@rm -f $@
+	@$(call equiv_run,$(TILE_DESIGN_NAME),$(TILE_BUILD)/1_synth.f,$(TILE_PARAMETERS),$(TILE_BUILD)/6_final.v,\
+		$(TILE_REPORTS)/1_synth/stages,$(TILE_BUILD)/equiv_final,$(TILE_SLOW_LIB_FILES),$(TILE_LOGS)/6_final_equiv.log) \
+		$(call tile_log_tail,$(TILE_LOGS)/6_final_equiv.log)
+	@tail -n 1 $(TILE_LOGS)/6_final_equiv.log
 	@touch $@
 
 # floorplan and scan targets of the placed tile

@@ -3,7 +3,7 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
 # libraries
 define_corners {*}$corners
 foreach corner $corners {
-    set files [expr {$corner eq "ff" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+    set files [dict get [dict create ss $::env(SLOW_LIB_FILES) tt $::env(TYPICAL_LIB_FILES) ff $::env(FAST_LIB_FILES)] $corner]
     foreach file $files {
         read_liberty -corner $corner $file
     }

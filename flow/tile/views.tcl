@@ -1,6 +1,6 @@
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 source [file join [file dirname [info script]] setup.tcl]
-
-estimate_parasitics -placement
+source [file join [file dirname [info script]] parasitics.tcl]
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(DESIGN_OUTPUT).lef

@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # straps over the cell rows, cut at the tiles
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# The M6 pairs in the spine stand 8.8 um from the south tile row and 8.7 um from the north one, clear of the
+# bands where the tile wires turn off their pins. The offset keeps the straps' place on the M6 tracks.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.049
 
 # straps over the whole die
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7

@@ -10,10 +10,19 @@ top_env = $(foreach name,$(1),$(name)='$(TOP_$(name))')
 top_hash = @flow/stage_hash.sh $@ '$(call top_settings,$(1)) $(TOOL_VERSIONS)' $(2)
 top_log_tail = || { tail -n 30 $(1); exit 1; }
 
+# clock reports of a stage at each corner in a session of its own: stage, parasitics file or nothing
+top_clock_reports = for corner in ss ff; do \
+		$(call top_env,$(TOP_CTS_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/$(1).odb CORNERS=$$corner MODE=func \
+		CLOCK_REPORT=$(TOP_REPORTS)/$(1)/clocks_$$corner.rpt $(if $(2),SPEF_FILE=$(2)) \
+		$(call pnr_run,flow/top/clocks.tcl,$(TOP_LOGS)/$(1)_clocks_$$corner.log) \
+		|| { tail -n 30 $(TOP_LOGS)/$(1)_clocks_$$corner.log; exit 1; }; \
+		grep '^clock report\|^  \|^[a-z]*, mode' $(TOP_LOGS)/$(1)_clocks_$$corner.log | head -8; done
+
 # The tile's views are read as they stand: these rules never rebuild the tile, and a missing view stops the hash.
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
 
-.PHONY: synth-top floorplan-top place-top groute-top image-top congestion-top early-top
+.PHONY: synth-top floorplan-top place-top groute-top image-top congestion-top early-top cts-top route-top eco-top \
+	final-top ir-top gds-top views-top image-top-final
 
 # synthesis
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -66,7 +75,7 @@ groute-top: $(TOP_BUILD)/4_groute.odb
 
 $(TOP_HASH)/4_groute: $(TOP_BUILD)/3_place.odb FORCE
 	$(call top_hash,$(TOP_GROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
-		$(addprefix flow/top/,setup.tcl groute.tcl))
+		$(addprefix flow/top/,setup.tcl resources.tcl groute.tcl))
 
 $(TOP_BUILD)/4_groute.odb $(TOP_BUILD)/4_groute.def $(TOP_BUILD)/4_groute.segments &: $(TOP_HASH)/4_groute
 	@echo "$(TOP_DESIGN_NAME): global route"
@@ -75,6 +84,129 @@ $(TOP_BUILD)/4_groute.odb $(TOP_BUILD)/4_groute.def $(TOP_BUILD)/4_groute.segmen
 		REPORTS_DIR=$(TOP_REPORTS)/4_groute $(call pnr_run,flow/top/groute.tcl,$(TOP_LOGS)/4_groute.log) \
 		$(call top_log_tail,$(TOP_LOGS)/4_groute.log)
 	@grep -v '^wrote' $(TOP_REPORTS)/4_groute/timing.rpt
+
+# clock trees, port budgets from the trees, setup and hold repair
+cts-top: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_HASH)/4_cts: $(TOP_BUILD)/3_place.odb FORCE
+	$(call top_hash,$(TOP_CTS_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+		$(addprefix flow/top/,setup.tcl resources.tcl cts.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
+
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_HASH)/4_cts
+	@echo "$(TOP_DESIGN_NAME): clock trees"
+	@mkdir -p $(TOP_LOGS)
+	@$(call top_env,$(TOP_CTS_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/3_place.odb DESIGN_OUTPUT=$(TOP_BUILD)/4_cts \
+		REPORTS_DIR=$(TOP_REPORTS)/4_cts $(call pnr_run,flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log) \
+		$(call top_log_tail,$(TOP_LOGS)/4_cts.log)
+	@grep -v '^wrote' $(TOP_REPORTS)/4_cts/timing.rpt
+	@$(call top_clock_reports,4_cts,)
+
+# global and detailed route, with repair on the global routes
+route-top: $(TOP_BUILD)/5_route.odb
+
+$(TOP_HASH)/5_route: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+		$(addprefix flow/top/,setup.tcl resources.tcl route.tcl extract.tcl report.tcl))
+
+$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_route.spef &: $(TOP_HASH)/5_route
+	@echo "$(TOP_DESIGN_NAME): routing"
+	@mkdir -p $(TOP_LOGS)
+	@$(call top_env,$(TOP_ROUTE_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/4_cts.odb DESIGN_OUTPUT=$(TOP_BUILD)/5_route \
+		REPORTS_DIR=$(TOP_REPORTS)/5_route $(call pnr_run,flow/top/route.tcl,$(TOP_LOGS)/5_route.log) \
+		$(call top_log_tail,$(TOP_LOGS)/5_route.log)
+	@grep -v '^wrote' $(TOP_REPORTS)/5_route/timing.rpt
+
+# last repairs on the routed top, with only the changed nets routed again
+eco-top: $(TOP_BUILD)/6_eco.odb
+
+$(TOP_HASH)/6_eco: $(TOP_BUILD)/5_route.odb FORCE
+	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_BUILD)/5_route.spef $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+		$(addprefix flow/top/,setup.tcl resources.tcl eco.tcl extract.tcl report.tcl))
+
+$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.spef &: $(TOP_HASH)/6_eco
+	@echo "$(TOP_DESIGN_NAME): routed repair"
+	@mkdir -p $(TOP_LOGS)
+	@$(call top_env,$(TOP_ROUTE_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/5_route.odb DESIGN_OUTPUT=$(TOP_BUILD)/6_eco \
+		REPORTS_DIR=$(TOP_REPORTS)/6_eco $(call pnr_run,flow/top/eco.tcl,$(TOP_LOGS)/6_eco.log) \
+		$(call top_log_tail,$(TOP_LOGS)/6_eco.log)
+	@grep -v '^wrote' $(TOP_REPORTS)/6_eco/timing.rpt
+
+# fill, final database and netlist, checks and clock reports
+final-top: $(TOP_BUILD)/6_final.odb
+
+$(TOP_HASH)/6_final: $(TOP_BUILD)/6_eco.odb FORCE
+	$(call top_hash,$(TOP_FINAL_SETTINGS) $(TOP_CTS_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+		$(addprefix flow/top/,setup.tcl finish.tcl extract.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_HASH)/6_final
+	@echo "$(TOP_DESIGN_NAME): final layout"
+	@mkdir -p $(TOP_LOGS)
+	@$(call top_env,$(TOP_FINAL_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/6_eco.odb DESIGN_OUTPUT=$(TOP_BUILD)/6_final \
+		REPORTS_DIR=$(TOP_REPORTS)/6_final $(call pnr_run,flow/top/finish.tcl,$(TOP_LOGS)/6_final.log) \
+		$(call top_log_tail,$(TOP_LOGS)/6_final.log)
+	@grep -v '^wrote' $(TOP_REPORTS)/6_final/timing.rpt
+	@$(call top_clock_reports,6_final,$(TOP_BUILD)/6_final.spef)
+
+# static drop of each supply net
+ir-top: $(TOP_REPORTS)/6_final/ir.log
+
+$(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb FORCE
+	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk flow/top/setup.tcl flow/top/ir.tcl)
+
+$(TOP_REPORTS)/6_final/ir.log: $(TOP_HASH)/ir
+	@echo "$(TOP_DESIGN_NAME): static drop"
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)/6_final
+	@$(call top_env,$(TOP_IR_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/6_final.odb CORNERS=$(TOP_IR_CORNER) \
+		REPORTS_DIR=$(TOP_REPORTS)/6_final $(call pnr_run,flow/top/ir.tcl,$(TOP_LOGS)/6_final_ir.log) \
+		$(call top_log_tail,$(TOP_LOGS)/6_final_ir.log)
+	@grep -i -A8 'IR drop\|PSM-' $(TOP_LOGS)/6_final_ir.log | grep -v '^wrote' >$@; cat $@
+
+# GDS with the cells' and the tiles' layouts
+gds-top: $(TOP_BUILD)/6_final.gds
+
+$(TOP_HASH)/gds: $(TOP_BUILD)/6_final.def FORCE
+	$(call top_hash,$(TOP_GDS_SETTINGS),$< $(TOP_TILE_GDS) flow/gds_merge.py)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_HASH)/gds
+	@echo "$(TOP_DESIGN_NAME): GDS"
+	@mkdir -p $(TOP_LOGS)
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_BUILD)/6_final.def --tech $(TOP_KLAYOUT_TECH) \
+		--lef $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_MACRO_LEFS) --gds $(TOP_GDS_FILES) \
+		--pin-datatype $(TOP_GDS_PIN_DATATYPE) --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' \
+		--out $@ >$(TOP_LOGS)/6_final_gds.log 2>&1 $(call top_log_tail,$(TOP_LOGS)/6_final_gds.log)
+	@tail -n 1 $(TOP_LOGS)/6_final_gds.log
+
+# abstract and timing views of the final top, each corner in a session of its own
+# The timing views come from the constraints without the driving cell, which would be counted into every arc.
+TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/$(TOP_DESIGN_NAME),.lef _ss.lib _ff.lib)
+views-top: $(TOP_VIEWS)
+
+$(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
+	$(call top_hash,$(TOP_COMMON_SETTINGS),$< $(TOP_BUILD)/6_final.spef $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+		flow/top/setup.tcl flow/top/views.tcl)
+
+$(TOP_VIEWS) &: $(TOP_HASH)/views
+	@echo "$(TOP_DESIGN_NAME): views"
+	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/views
+	@grep -v '^set_driving_cell' $(TOP_SDC_FILE) >$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc
+	@for view in lef ss ff; do \
+		$(call top_env,$(TOP_COMMON_SETTINGS)) SDC_FILE=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc \
+		DESIGN_INPUT=$(TOP_BUILD)/6_final.odb DESIGN_OUTPUT=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME) \
+		SPEF_FILE=$(TOP_BUILD)/6_final.spef VIEW=$$view CORNERS=$$([ $$view = lef ] && echo ss || echo $$view) \
+		$(call pnr_run,flow/top/views.tcl,$(TOP_LOGS)/views_$$view.log) \
+		|| { tail -n 30 $(TOP_LOGS)/views_$$view.log; exit 1; }; done
+
+# picture of the final layout
+image-top-final: $(TOP_BUILD)/6_final.png
+
+$(TOP_HASH)/image_6_final: $(TOP_BUILD)/6_final.def FORCE
+	$(call top_hash,TECH_LEF SC_LEF MACRO_LEFS,$< flow/top/image.tcl)
+
+$(TOP_BUILD)/6_final.png: $(TOP_HASH)/image_6_final
+	@echo "$(TOP_DESIGN_NAME): picture of the final layout"
+	@QT_QPA_PLATFORM=offscreen $(call top_env,TECH_LEF SC_LEF MACRO_LEFS) DEF_FILE=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ \
+		IMAGE_RESOLUTION=0.2 openroad -no_splash -exit flow/top/image.tcl >$(TOP_LOGS)/6_final_image.log 2>&1 \
+		$(call top_log_tail,$(TOP_LOGS)/6_final_image.log)
 
 # pictures of the placement and of the global-route congestion, with the spine section count
 image-top: $(TOP_BUILD)/3_place.png

@@ -1,0 +1,4 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] .. clock_report.tcl]

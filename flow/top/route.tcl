@@ -1,0 +1,43 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] resources.tcl]
+
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
+# global route
+global_route -guide_file $reports/guide.txt -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# antennas on the global routes
+check_antennas -report_file $reports/antenna_global.rpt
+
+# detailed route
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $::env(DESIGN_OUTPUT).odb
+write_def $::env(DESIGN_OUTPUT).def
+
+# timing on extracted wires
+set ::env(SPEF_FILE) $::env(DESIGN_OUTPUT).spef
+source [file join [file dirname [info script]] extract.tcl]
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+source [file join [file dirname [info script]] report.tcl]
