@@ -26,6 +26,8 @@ ci-function:
 	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench --out $(CI_BUILD)/function-tile
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
-ci-early: $(TILE_BUILD)/3_place.def $(TOP_BUILD)/1_synth.v
+ci-early: $(TILE_BUILD)/3_place.def
+	$(MAKE) --no-print-directory views-tile-placed
+	$(MAKE) --no-print-directory synth-top
 	$(SIGNOFF) run signoff/vnle_tile.toml --early $(TILE_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/vnle_top.toml --early $(TOP_BUILD)/1_synth.v
