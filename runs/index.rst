@@ -13,6 +13,9 @@ r02  tile, K = 6         placement         +36.7    0      -1.9      n/a        
 r02  tile, K = 8         placement         +20.3    0      -1.8      n/a        n/a    1,905
 r03  top                 placement         +58.7    0      -14       n/a        n/a    6,143
 r03  top                 global route      +42.0    0      -12.6     3 edges    n/a    6,143
+r04  tile                clock tree        +21.0    0      +8.1      n/a        n/a    2,018
+r04  tile                final, extracted  +31.5    0      +8.9      0          0      2,027
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
-Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst.
+Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
+r04-tile-routed.rst.

@@ -32,3 +32,10 @@ name = "vnle_tile"
 lef = "build/vnle_tile/views/vnle_tile.lef"
 gds = "build/vnle_tile/6_final.gds"
 lib = { slow = "build/vnle_tile/views/vnle_tile_ss.lib", typical = "build/vnle_tile/views/vnle_tile_tt.lib", fast = "build/vnle_tile/views/vnle_tile_ff.lib" }
+
+# scan is stitched in layout, so the netlists are compared with shift off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"

@@ -467,7 +467,8 @@ module vnle_tb;
   endtask
 
   task automatic measure_figures();
-    if (rst_early || rst_delay || core_rst || dm_valid !== 1'b1)
+    // nothing is judged before the first reset has acted, since gate-level runs start at random
+    if (!core_reset_done || rst_early || rst_delay || core_rst || dm_valid !== 1'b1)
       return;
     if (first_output_cycle < 0) begin
       first_output_cycle = cycle;
