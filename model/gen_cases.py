@@ -320,6 +320,11 @@ def build_saturation(k):
     s.source = XpmChannel(rng, phase=0.0, compression=0.0, noise=1.0, isi=(1.5 / 1024, -1.5 / 1024))
     s.settle(valid=True)
     s.traffic(800)
+
+    # parts with one bit set, so the zero tests behind each regressor sign see every bit alone
+    single_bits = tuple(sign * (1 << bit) for bit in range(7) for sign in (1, -1)) + (-128, 0)
+    s.source = ChoiceSource(rng, single_bits)
+    s.traffic(300)
     s.read_all()
     s.settle(valid=True)
     return s
