@@ -174,6 +174,11 @@ M8           straps          1.6       21.6      whole die
 M9           straps, pins    1.6       21.6      whole die
 ============ =============== ========= ========= ======================================
 
+The M6 pairs in the spine stand 8.8 um from the south tile row and 8.7 um
+from the north one. Within that distance of a pin edge every tile wire turns
+from its M5 pin onto M4 or M6, and the global route is fullest there, so no
+strap takes M6 tracks from it.
+
 The M5 straps in the cell rows are four times as far apart as in the tile, because
 each of them stacks vias down to every rail and takes M4 tracks from the
 spine. The vias above M6 keep cut pitches of 0.078 um (V6, V7) and 0.114 um
@@ -187,6 +192,22 @@ Signals route on M2 to M7 and the clock tree on M4 to M7. M7 carries signals
 only north to south over the tiles: the global router gets no M7 capacity in
 the columns, the spine and the channels, except for 1.2 um beside each tile
 edge, where wires from M7 come down. Every other layer keeps the adjustment of
-0.25. The ``clk`` trunk runs north from its pin through the centre channel to
+0.25. The detailed router would still take M7 where a guide runs out, so every
+net but those of the M7 ports is held to M2 to M6. The ``clk`` trunk runs north from its pin through the centre channel to
 the spine, and the ``aclk`` tree stays small at the centre of the spine,
 beside the slave.
+
+Clock trees
+-----------
+
+The trees are estimated on M5 and built from BUFx4, BUFx8 and BUFx12f cells.
+The ``clk`` tree takes each tile's clock pin as a sink with the insertion
+delay of the tile's own tree, as the tile's Liberty view gives it, so the
+tiles' registers and the top's registers are clocked together. The SRAM clock
+pins sit behind the delay-line clock gates, which the register tree drives
+like any other gate. The ``aclk`` tree is small, so a chain of BUFx2 cells
+ahead of its root is grown until the mean arrival at its registers is within
+half a stage (10 ps) of the ``clk`` registers' mean at SS. The crossings then
+see only the skew between the two trees' leaves. After the trees are built
+the constraints are read again, so that the port budgets count from the mean
+arrival at the port registers.

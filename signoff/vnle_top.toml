@@ -3,6 +3,8 @@ design = "designs/vnle_top.json"
 
 [files]
 synth = "build/vnle_top/1_synth.v"
+def = "build/vnle_top/6_final.def"
+gds = "build/vnle_top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -64,6 +64,26 @@ estimate_parasitics -placement
 # The scan enable is freed so that shift paths get hold repair in the same session.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
+# a buffer at every port
+# Ports that reach a tile pin or a gate directly get one, so that each port sees exactly one cell.
+foreach port [get_ports -filter "direction == input || direction == output"] {
+    set name [get_full_name $port]
+    if {$name in {clk s_axil_aclk}} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set others [get_pins -quiet -of_objects $net]
+    set plain [expr {[llength $others] == 1
+        && [get_property [get_lib_cells -of_objects [get_cells -of_objects $others]] is_buffer]}]
+    if {!$plain} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] -buffer_name port_buffer \
+            -net_name port_net
+    }
+}
+
 # setup at ss, hold at ff
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -23,6 +23,15 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+
+# The scan ports are false paths in the functional constraints, so their shift-mode hold is repaired here under
+# the shift constraints, with those exceptions taken off first.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+read_sdc $::env(SHIFT_SDC_FILE)
+read_spef [file rootname $::env(DESIGN_INPUT)].spef
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -37,3 +37,29 @@ foreach west [lrange $tiles 0 end-1] east [lrange $tiles 1 end] {
     }
 }
 
+
+# The global router follows the cut above, but the detailed router reaches M7 wherever a guide runs out, so
+# every net but those of the ports on M7 is held below it.
+set upper [lindex [split $::env(MAX_ROUTING_LAYER) M] 1]
+set below M[expr {$upper - 1}]
+set held {}
+foreach net [get_nets *] {
+    if {[[$block findNet [get_full_name $net]] isSpecial]} {
+        continue
+    }
+    set on_top 0
+    foreach port [get_ports -quiet -of_objects $net] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $::env(MAX_ROUTING_LAYER)} {
+                    set on_top 1
+                }
+            }
+        }
+    }
+    if {!$on_top} {
+        lappend held $net
+    }
+}
+set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$below $held

@@ -14,8 +14,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global routes
+# Electrical repair is left to the tree stage. Here it buffered some 6,000 nets into the tiles against switching
+# neighbours, which no limit asks for, and the buffers overfilled the pin-edge bands.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

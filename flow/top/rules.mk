@@ -120,7 +120,8 @@ $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_route.spef &: $
 eco-top: $(TOP_BUILD)/6_eco.odb
 
 $(TOP_HASH)/6_eco: $(TOP_BUILD)/5_route.odb FORCE
-	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_BUILD)/5_route.spef $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_BUILD)/5_route.spef $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
+		$(TOP_TILE_INPUTS) tools/tools.mk \
 		$(addprefix flow/top/,setup.tcl resources.tcl eco.tcl extract.tcl report.tcl))
 
 $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.spef &: $(TOP_HASH)/6_eco
