@@ -1,6 +1,9 @@
 include = "signoff/vnle_top.limits.toml"
 design = "designs/vnle_top.json"
 
+# the AXI4-Lite clock is the core clock divided by two, with edges on the core clock's edges
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/vnle_top/1_synth.v"
 def = "build/vnle_top/6_final.def"
@@ -41,3 +44,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous AXI4-Lite reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs carry data only in shift and are held in functional mode"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "every register field lies in bits 19:0, so the upper write data and its byte strobe are ignored, as the register map states"
