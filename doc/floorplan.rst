@@ -36,6 +36,12 @@ is 55.782 x 56.160 um, and the 1.08 um margin on each side gives the abstract
 of 57.942 x 58.320 um. After timing repair the tile holds 1,905 um2 of cells
 (61%).
 
+The tile's 414 signal pins are on M5 along its north edge, spread evenly over
+the width of the core (one every 0.135 um, on the nearest free track) in the
+order that the pin placer chose, with ``clk`` at the middle. The wires that
+turn off the pins onto M4 and M6 at the top then load the spine evenly along
+each tile.
+
 Spine
 -----
 
@@ -76,13 +82,12 @@ wires.
 
 Each micron of spine height holds 20.83 M4 tracks (0.048 um pitch) and 15.63
 M6 tracks (0.064 um pitch), 36.46 in all. The global router's adjustment of
-0.25 leaves 27.34, and no section may use more than 60% of those, 16.41 wires
-per micron. The M6 supply straps in the spine take 12 tracks for each pair
-every 10.8 um (two 0.288 um straps 0.096 um apart, with a track of spacing on
-each side), which is 1.11 tracks per micron, so 15.30 remain for signals. The
-busiest section then needs 1,268 / 15.30 = 82.9 um, and the spine is 83.16 um
-(154 pairs of rows). At that height section 1 uses 59.8% of the 2,274
-adjusted tracks, straps included.
+0.25 leaves 27.34, and no section may use more than 60% of those. The six M6
+supply pairs in the spine take 12 tracks each (two 0.288 um straps 0.096 um
+apart, with a track of spacing on each side), 72 in all. At 60% the busiest
+section needs 1,268 / 0.6 = 2,113 tracks for its wires, 2,185 with the straps,
+which is 79.9 um of spine. The spine is 83.16 um (154 pairs of rows), where
+section 1 uses 58.9% of the 2,274 adjusted tracks, straps included.
 
 The global route of the trial netlist was counted at the middle of each
 section (M4 and M6 wires crossing). The engines were placed beside tile
@@ -127,6 +132,11 @@ Rows are cut 3.24 um beside and 1.08 um above and below every macro. The
 pieces shorter than 14 um are dropped, so the channels between tiles hold no
 cells and carry wires only, which also keeps every cell within reach of a tap.
 
+Across the tile rows, the rows also stop 10.8 um (40 rows) short of each tile
+pin edge. In this band every tile wire turns from its M5 pin onto M4 or M6, and
+the band has neither cells nor rails, so that neither buffers nor the vias of
+the supply straps take tracks there. The spine keeps 61.56 um of rows.
+
 Pins
 ----
 
@@ -162,28 +172,49 @@ within that reach.
 Power grid
 ----------
 
-============ =============== ========= ========= ======================================
+============ =============== ========= ========= =============================================
 Layer        Use             Width um  Pitch um  Extent
-============ =============== ========= ========= ======================================
+============ =============== ========= ========= =============================================
 M1, M2       rails           0.018     0.54      cell rows
-M5           straps          0.12      21.6      cell rows, cut at the tiles
-M5           macro grid      0.12      2.16      over the SRAMs, across their M4 pins
-M6           straps          0.288     10.8      cell rows and SRAMs, cut at the tiles
-M7           straps          0.544     10.8      whole die, joined to each tile's M6
-M8           straps          1.6       21.6      whole die
-M9           straps, pins    1.6       21.6      whole die
-============ =============== ========= ========= ======================================
+M5           straps          0.216     5.4       cell rows, cut at the tiles and pin-edge bands
+M6           straps          0.288     10.8      cell rows, cut at the tiles and pin-edge bands
+M5           macro grid      0.216     1.08      over the SRAMs, across their M4 pins
+M6           macro grid      0.288     1.08      over the SRAMs
+M7           macro grid      0.544     2.16      over the SRAMs
+M7           straps          0.544     5.4       whole die, joined to each tile's M6
+M8           straps          1.6       10.8      whole die
+M9           straps, pins    1.6       10.8      whole die
+============ =============== ========= ========= =============================================
 
-The M6 pairs in the spine stand 8.8 um from the south tile row and 8.7 um
-from the north one. Within that distance of a pin edge every tile wire turns
-from its M5 pin onto M4 or M6, and the global route is fullest there, so no
-strap takes M6 tracks from it.
+The grid leaves the pin-edge bands to the tile wires. They have no rails, and
+the tiles' halo in the grid (3.24 um beside, 10.8 um in front) keeps the M5 and
+M6 straps out of them, so no via stack takes M4 tracks there. The M6 pairs
+stand symmetrically about the middle of the spine, six in it, the outermost
+3.4 um beyond the bands. Outside the bands each M5 strap stacks vias down to
+every rail and takes about a third of the M4 tracks of its gcell column.
 
-The M5 straps in the cell rows are four times as far apart as in the tile, because
-each of them stacks vias down to every rail and takes M4 tracks from the
-spine. The vias above M6 keep cut pitches of 0.078 um (V6, V7) and 0.114 um
-(V8). Static drop is held to 1.5% per rail at this level, with each SRAM
-counted at 2 mW.
+Static drop is held to 1.5% per rail at this level, 10.5 mV at TT (0.7 V),
+with the supply fed along the M9 pins. Under the workload at TT the top's own
+cells draw 37.5 mW, each tile 8.4 mW and each SRAM 6.1 mW by its Liberty view,
+to which the 2 mW of the specification is added. The drop analysis of the flow
+(``ir-top``) takes these figures, and gives the top's cells an input activity
+of 0.03, at which they draw their 37.5 mW. The M5 straps stand 5.4 um apart,
+as in the tile. At 10.8 um the rails and the stacks carry twice the current,
+and the drop in the spine doubles.
+
+The analysis draws each SRAM's 12 mA from a single supply pin, so the grid over
+the SRAMs is as dense as their signal pins allow, and the 32x46 memories still
+carry the worst drop on VSS.
+
+==== ========= ===================================
+Rail Drop      Worst place
+==== ========= ===================================
+VDD  0.89%     spine, beside tile column 2
+VSS  1.29%     32x46 SRAMs
+==== ========= ===================================
+
+The vias above M6 keep cut pitches of 0.34 by 0.08 um (V6), 0.078 um (V7) and
+0.114 um (V8).
 
 Routing
 -------

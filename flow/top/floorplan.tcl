@@ -112,6 +112,41 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # The rows stop well clear of the macros' sides, where the SRAMs' pins and the tiles' channels need room for
 # wires. Row pieces in the channels are shorter than the least row width and go, so the channels stay plain.
 cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width $::env(ROW_MIN_WIDTH)
+
+# Rows stop a band short of the tile pin edges across the tile rows. There every tile wire turns from its M5 pin
+# onto M4 or M6, and without cells the band has no rails and no strap vias to take those tracks.
+set band $::env(PIN_EDGE_BAND)
+set band_west [expr {round(($column - $::env(MACRO_HALO_X)) * $micron)}]
+set band_east [expr {round(($die_width - $column + $::env(MACRO_HALO_X)) * $micron)}]
+set band_spans [list [list $tile_height [expr {$tile_height + $band}]] \
+    [list [expr {$tile_height + $spine - $band}] [expr {$tile_height + $spine}]]]
+set row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set in_band 0
+    foreach span $band_spans {
+        if {[$box yMax] > round([lindex $span 0] * $micron) && [$box yMin] < round([lindex $span 1] * $micron)} {
+            set in_band 1
+        }
+    }
+    if {!$in_band || [$box xMax] <= $band_west || [$box xMin] >= $band_east} {
+        continue
+    }
+    set row_site [$row getSite]
+    set site_step [$row getSpacing]
+    set pieces [list [list [$box xMin] [expr {min([$box xMax], $band_west)}]] \
+        [list [expr {max([$box xMin], $band_east)}] [$box xMax]]]
+    foreach piece $pieces {
+        set first [expr {[$box xMin] + int(ceil(double([lindex $piece 0] - [$box xMin]) / $site_step)) * $site_step}]
+        set sites [expr {([lindex $piece 1] - $first) / $site_step}]
+        if {$sites * $site_step >= $::env(ROW_MIN_WIDTH) * $micron} {
+            odb::dbRow_create $block "band_row_[incr row_count]" $row_site $first [$box yMin] [$row getOrient] \
+                [$row getDirection] $sites $site_step
+        }
+    }
+    odb::dbRow_destroy $row
+}
+
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) \
     -row_min_width $::env(ROW_MIN_WIDTH)

@@ -7,6 +7,10 @@ file mkdir $reports
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# The bench's activity is not at hand here, so the inputs get the activity at which the top's own cells draw
+# what the workload gave them at TT.
+set_power_activity -input -activity $::env(IR_INPUT_ACTIVITY)
+
 # macro power
 foreach inst [get_cells -filter "ref_name =~ fakeregfile*"] {
     set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$::env(SRAM_POWER_MW) * 1e-3}]

@@ -152,7 +152,8 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_B
 ir-top: $(TOP_REPORTS)/6_final/ir.log
 
 $(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb FORCE
-	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk flow/top/setup.tcl flow/top/ir.tcl)
+	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
+		flow/top/setup.tcl flow/top/ir.tcl)
 
 $(TOP_REPORTS)/6_final/ir.log: $(TOP_HASH)/ir
 	@echo "$(TOP_DESIGN_NAME): static drop"

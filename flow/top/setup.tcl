@@ -3,10 +3,10 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
 # libraries
 define_corners {*}$corners
 foreach corner $corners {
-    if {$corner eq "ff"} {
-        set files [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIBS)]
-    } else {
-        set files [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIBS)]
+    switch $corner {
+        ff { set files [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIBS)] }
+        tt { set files [concat $::env(TYPICAL_LIB_FILES) $::env(MACRO_TYPICAL_LIBS)] }
+        default { set files [concat $::env(SLOW_LIB_FILES) $::env(MACRO_SLOW_LIBS)] }
     }
     foreach file $files {
         read_liberty -corner $corner $file
