@@ -2,15 +2,15 @@ name,figure,value
 vnle_tile,bench_latency_cycles,14
 vnle_tile,bench_loop_cycles,12
 vnle_tile,bench_symbols_per_cycle,8
-vnle_tile,cell_area_um2,2009.01
+vnle_tile,cell_area_um2,2001.82
 vnle_tile,core_area_um2,3132.72
 vnle_tile,die_area_um2,3379.18
 vnle_tile,excepted_endpoints,0
 vnle_tile,exceptions,2
-vnle_tile,hold_slack_ns,0.008488
+vnle_tile,hold_slack_ns,0.00883
 vnle_tile,period_ns,0.889
-vnle_tile,power_mw,8.39662
-vnle_tile,setup_slack_ns,0.037017
+vnle_tile,power_mw,8.47332
+vnle_tile,setup_slack_ns,0.036222
 vnle_tile,synth_cells,11702
 vnle_tile,timed_endpoints,6914
-vnle_tile,wire_length_um,58323.7
+vnle_tile,wire_length_um,59967.8
