@@ -188,3 +188,20 @@ Later findings
        the pin edge on the east side as the plan intends.
      - Floorplan check of macro orientation; top global route around the
        SRAMs.
+   * - D2
+     - medium
+     - The spine's power straps dropped via stacks to every rail in the band
+       in front of each tile pin edge, where the tiles' wires turn onto the
+       horizontal layers. Global route overflowed four to ten gcell edges
+       there, all on strap columns.
+     - The tile's pins are spread evenly along its edge, and the top's rows
+       and straps stop 10.8 um short of each tile pin edge.
+     - Top global route after placement, the tree and repair (runs/r07).
+   * - D3
+     - high
+     - The spine's M5 straps every 21.6 um and a sparse macro grid over the
+       SRAMs gave a static drop of 9.3% against 1.5% at the top, worst at an
+       SRAM in the west column.
+     - M5 and M7 every 5.4 um, M8 and M9 every 10.8 um with M9 as the supply
+       pins, and a dense macro grid over the SRAMs.
+     - Top sign-off ``ir`` and the summed drop of both levels (runs/r08).
