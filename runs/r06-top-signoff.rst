@@ -39,7 +39,7 @@ FF. Flat timing of the assembled macro by the project's own script read
     PASS  equiv        6 of 6 items passed, 90 s
     N/A   antenna      the kit has no antenna rules
     FAIL  crossings    1 of 2 items passed, 128 s
-            fail unlisted/func: 99 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_control.u_core_sync.stages[1] (clk), s_axil_aresetn (asynchronous) to u_reset_control.u_slave_sync.stages[1] (aclk), scan_in[35] (asynchronous) to u_tile_b3.scan_in[3] (clk) and 9 more. Mend the design, or list them (drafts in /var/cache/vnle-build/lead/so_full_top/crossings/unlisted.toml)
+            fail unlisted/func: 99 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_control.u_core_sync.stages[1] (clk), s_axil_aresetn (asynchronous) to u_reset_control.u_slave_sync.stages[1] (aclk), scan_in[35] (asynchronous) to u_tile_b3.scan_in[3] (clk) and 9 more. Mend the design, or list them (drafts in build/signoff/vnle_top/crossings/unlisted.toml)
     PASS  gatesim      20 of 20 items passed, 226 s
     PASS  mutants      2 of 2 items passed, 251 s
     PASS  rtl          7 of 7 items passed, 396 s
