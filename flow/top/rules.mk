@@ -30,12 +30,10 @@ synth-top: $(TOP_BUILD)/1_synth.v
 $(TOP_HASH)/1_synth: FORCE
 	$(call top_hash,$(TOP_SYNTH_SETTINGS),$(TOP_VERILOG_FILES) $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/synth.tcl tools/tools.mk)
 
-# A hardened block takes no parameter, so the tile instances lose theirs in a copy of the top.
 $(TOP_BUILD)/1_synth.v: $(TOP_HASH)/1_synth
 	@echo "$(TOP_DESIGN_NAME): synthesis"
 	@mkdir -p $(TOP_LOGS)
-	@perl -0pe 's/vnle_tile\s*#\(\s*\.SECOND_ORDER_TERMS\(\w+\)\s*\)/vnle_tile/g' rtl/vnle_top.v >$(TOP_BUILD)/vnle_top.v
-	@printf '%s\n' $(patsubst rtl/vnle_top.v,$(TOP_BUILD)/vnle_top.v,$(TOP_VERILOG_FILES)) >$(TOP_BUILD)/1_synth.f
+	@printf '%s\n' $(TOP_VERILOG_FILES) >$(TOP_BUILD)/1_synth.f
 	@$(call synth_run,$(TOP_DESIGN_NAME),$(TOP_BUILD)/1_synth.f,$(TOP_PARAMETERS),$(TOP_SDC_FILE),$@,\
 		$(TOP_REPORTS)/1_synth,$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS),$(TOP_TECH_LEF) $(TOP_SC_LEF),\
 		$(TOP_SYNTH_DONT_USE_CELLS),$(TOP_LOGS)/1_synth.log) $(call top_log_tail,$(TOP_LOGS)/1_synth.log)
