@@ -56,11 +56,12 @@ module vnle_axil_slave #(
 
     // write channel
     reg write_ready;
-    wire write_handshake = write_ready & ~core_busy & ~slave_rst & s_axil_awvalid & s_axil_wvalid;
+    wire write_open = write_ready & ~core_busy & ~slave_rst;
+    wire write_handshake = write_open & s_axil_awvalid & s_axil_wvalid;
     wire write_idle = ~write_ready & ~s_axil_bvalid;
 
-    assign s_axil_awready = write_ready & ~core_busy & ~slave_rst;
-    assign s_axil_wready = write_ready & ~core_busy & ~slave_rst;
+    assign s_axil_awready = write_open;
+    assign s_axil_wready = write_open;
 
     always @(posedge aclk) begin
         if (slave_rst) begin
@@ -97,10 +98,11 @@ module vnle_axil_slave #(
     reg read_ready;
     reg read_wait;
     reg [19:0] read_value;
-    wire read_handshake = read_ready & ~core_busy & ~slave_rst & s_axil_arvalid;
+    wire read_open = read_ready & ~core_busy & ~slave_rst;
+    wire read_handshake = read_open & s_axil_arvalid;
     wire read_idle = ~read_ready & ~read_request & ~read_wait & ~s_axil_rvalid;
 
-    assign s_axil_arready = read_ready & ~core_busy & ~slave_rst;
+    assign s_axil_arready = read_open;
     assign s_axil_rdata = {{12{read_value[19]}}, read_value};
 
     always @(posedge aclk) begin
