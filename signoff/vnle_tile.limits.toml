@@ -1,7 +1,7 @@
 # Dorking-VNLE tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 54000                      # twice the planned 27,000
+cells = 24000                      # twice the 11,700 of the first synthesis at K = 8
 
 [limits]
 ir_drop_pct = 1.5                  # half of the 3% per rail; the top holds the other half
@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline, locked at RTL freeze: a square at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3400

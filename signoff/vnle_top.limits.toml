@@ -1,7 +1,7 @@
 # Dorking-VNLE top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 38000                      # twice the planned 19,000 of the top's own logic
+cells = 61000                      # twice the 30,400 of the top's own logic at the first synthesis
 
 [limits]
 ir_drop_pct = 1.5                  # half of the 3% per rail; the tile holds the other half
@@ -71,3 +71,8 @@ max = 16
 [[goal]]
 figure = "bench_loop_cycles"
 max = 17
+
+# outline, locked at RTL freeze: 2:1 around two rows of four tiles and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 80000
