@@ -73,7 +73,9 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=registers",
-      "+test=first_word"
+      "+test=first_word",
+      "+test=random_start +seed=1",
+      "+test=random_start +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

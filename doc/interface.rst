@@ -111,6 +111,44 @@ Port                     Width     Dir    Use
 ``scan_out``             4         out
 ======================== ========= ====== =======================================
 
+Tile outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile registers ``rst`` at every ``clk`` edge. The output registers of
+``grad_err`` and ``grad_sign`` are cleared at every edge before which that
+register is 1, and their clock gate opens on ``en`` or on that register. In
+the table, edge R is the first edge at which ``rst`` is sampled 1, and edge F
+is the first edge after R at which it is sampled 0.
+
+=============================== ==============================================
+Port                            After reset
+=============================== ==============================================
+``grad_err``, ``grad_sign``     zero from edge R+1, whatever ``en`` is. They
+                                are still cleared at edge F and stay zero
+                                until the first edge after F at which ``en``
+                                is 1, where they load the error and sign bits
+                                held in the cycle-13 registers.
+``eq_sym``, ``pe_term``         no reset. They change only at edges at which
+                                ``en`` is 1, whatever ``rst`` is, so they hold
+                                their values through a reset in which ``en``
+                                is 0.
+=============================== ==============================================
+
+The other tile registers have no reset either, so the values that these ports
+load after a reset belong to words from before it (unknown after power-up)
+until the first word that the tile input registers capture after the reset
+arrives. ``eq_sym`` holds that word's ``z`` 7 enabled edges after the capture,
+and ``grad_err``, ``grad_sign`` and ``pe_term`` hold its error, sign bits and
+phase term 8 enabled edges after it. In the top these earlier words are
+unmarked, so they update no coefficient and raise neither ``dm_valid`` nor
+``cr_phase_valid``.
+
+In the top, ``rst`` is ``core_rst``, and ``en`` is 0 in every cycle in which
+``core_rst`` is 1. Edge R is then the fourth ``clk`` edge after ``rst_n``
+falls and edge F the sixth after it rises. ``grad_err`` and ``grad_sign`` read
+zero from the fifth edge after ``rst_n`` falls and load again at the seventh
+edge after it rises at the earliest.
+
 Register map
 ------------
 

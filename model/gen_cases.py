@@ -31,6 +31,78 @@ def coef_address(carrier, index, part, k):
     return base | (0x60 + 8 * (index - k) + 4 * part)
 
 
+def simulate(stimulus, operations, k):
+    """Run the model with the testbench's AXI4-Lite master, as vnle_model.simulate does.
+
+    A response ends at the edge after its valid cycle, also where the slave reset clears the valid at that
+    edge. A read whose response the slave reset clears before it rises is dropped, and the master takes the
+    channel back six cycles after its handshake, as the testbench does.
+    """
+    model = vm.VnleModel(k)
+    queues = {"write": [op for op in operations if op.kind == "write"],
+              "read": [op for op in operations if op.kind == "read"]}
+    active = {"write": None, "read": None}
+    free_from = {"write": 0, "read": 0}
+    expected = []
+    seen = 0
+    for op in operations:
+        op.dropped = False
+
+    for cycle, (rst_n, aresetn, cr_valid, sym_a, sym_b) in enumerate(stimulus):
+        if cycle:
+            model.clock()
+            for name, edge, resp, _ in model.events[seen:]:
+                if name in ("aw", "ar"):
+                    op = active["write" if name == "aw" else "read"]
+                    op.handshake = edge
+                    op.resp = resp
+            seen = len(model.events)
+
+            # responses at aclk edges, from the valids of the cycle before the edge
+            previous = expected[-1]
+            for channel, valid, resp in (("write", "bvalid", "bresp"), ("read", "rvalid", "rresp")):
+                op = active[channel]
+                if model.edge % 2 or op is None or op.handshake is None or op.handshake == model.edge:
+                    continue
+                if previous[valid]:
+                    if previous[resp] != op.resp:
+                        raise AssertionError("response code changed between handshake and response")
+                    op.response_edge = model.edge
+                    op.read_data = previous["rdata"] if channel == "read" else 0
+                    free_from[channel] = model.edge
+                    active[channel] = None
+                elif channel == "write" and not model.bvalid:
+                    raise AssertionError(f"write response lost after the handshake at {op.handshake}")
+                elif channel == "read" and model.read_pending is None and not model.rvalid:
+                    op.dropped = True
+                    free_from[channel] = op.handshake + 6
+                    active[channel] = None
+
+        # master
+        for channel in ("write", "read"):
+            if active[channel] is None and queues[channel]:
+                op = queues[channel][0]
+                waiting = op.after is not None and (op.after.response_edge is None or cycle < op.after.response_edge)
+                if cycle % 2 == 0 and cycle >= op.earliest and cycle >= free_from[channel] and not waiting:
+                    op.start = cycle
+                    active[channel] = queues[channel].pop(0)
+        write = active["write"] if active["write"] is not None and active["write"].handshake is None else None
+        read = active["read"] if active["read"] is not None and active["read"].handshake is None else None
+        model.drive(vm.Inputs(
+            rst_n=rst_n, aresetn=aresetn, cr_valid=cr_valid, sym_a=sym_a, sym_b=sym_b,
+            awvalid=int(write is not None), wvalid=int(write is not None),
+            awaddr=write.address if write else 0, wdata=write.data if write else 0,
+            wstrb=write.strobe if write else 0,
+            arvalid=int(read is not None), araddr=read.address if read else 0))
+        expected.append(model.outputs())
+
+    unfinished = [op for op in operations if op.response_edge is None and not op.dropped]
+    if unfinished:
+        raise AssertionError(f"{len(unfinished)} AXI4-Lite operations without a response, "
+                             f"first {unfinished[0].tag or unfinished[0].kind}")
+    return model, expected
+
+
 class XpmChannel:
     """16-QAM on both carriers with cross-phase modulation, gain compression, noise and ISI."""
 
@@ -384,6 +456,7 @@ def build_reset_axi(k):
         s.traffic(offset)
         s.reset(core=False)
         s.read(address("a", "STEP"), at=s.now - 6, tag="read in slave reset")
+        s.write(address("a", "STEP"), 0x0201, at=s.now, tag="write after slave reset")
         s.traffic(200)
         s.read(address("a", "STEP"))
         s.read(address("b", "CONTROL"))
@@ -408,6 +481,27 @@ def build_reset_axi(k):
     s.read(address("b", "CONTROL"))
     s.settle(valid=True)
     s.traffic(100)
+
+    # slave reset at each cycle offset of a write and of a read crossing, on a frozen part
+    target = address("b", "C_RE", 2)
+    s.write(address("b", "CONTROL"), 1)
+    for kind in ("write", "read"):
+        for offset in range(-6, 3):
+            s.write(target, 0x30000 + offset * 0x1000, tag="setup")
+            s.settle(valid=True)
+            s.traffic(20)
+            begin = s.now + 6 + (s.now & 1)
+            if kind == "write":
+                s.write(target, 0x12345 + offset, at=begin, tag=f"slave reset on write {offset}")
+            else:
+                s.read(target, at=begin, tag=f"slave reset on read {offset}")
+            handshake = begin + 4
+            s.traffic(handshake + offset - s.now)
+            s.reset(core=False)
+            s.traffic(20)
+            s.read(target, tag=f"read back after slave reset on {kind} {offset}")
+            s.settle(valid=True)
+            s.traffic(10)
     return s
 
 
@@ -555,6 +649,58 @@ def build_first_word(k):
     return s
 
 
+def build_random_start(k, seed):
+    s = Scenario(f"random_start_{seed}", 1100 + seed, k)
+    rng = s.rng
+
+    # both resets at their minimum length, from the simulator's start state
+    s.start(cycles=8)
+
+    # each reset alone and both together, at random cycles of random traffic and register writes
+    kinds = ["core", "slave", "both"]
+    order = rng.sample(kinds, len(kinds))
+    for kind in order:
+        s.source = XpmChannel(rng, phase=rng.uniform(0.05, 0.2), noise=rng.uniform(0.5, 3.0))
+        for carrier in "ab":
+            for index in range(k + 2):
+                for part in range(2):
+                    if rng.random() < 0.4:
+                        s.write(coef_address(carrier, index, part, k), rng.randint(-300000, 300000))
+            s.write(address(carrier, "STEP"), rng.randint(0, 4) | rng.randint(0, 4) << 8)
+            s.write(address(carrier, "CONTROL"), rng.randint(0, 1))
+        s.traffic(rng.randint(100, 300), probability=rng.uniform(0.6, 1.0))
+        s.settle(valid=True)
+        s.traffic(rng.randint(50, 200), probability=rng.uniform(0.6, 1.0))
+
+        # a write and a read in flight as the reset comes in
+        fall = s.now + rng.randint(8, 15)
+        fall += (fall + seed + kinds.index(kind)) & 1
+        s.write(coef_address("a", rng.randrange(k + 2), rng.randint(0, 1), k), rng.randint(-300000, 300000),
+                at=fall - rng.randint(0, 7), tag=f"write before {kind} reset")
+        s.read(coef_address("b", rng.randrange(k + 2), rng.randint(0, 1), k),
+               at=fall - rng.randint(0, 7), tag=f"read before {kind} reset")
+        s.traffic(fall - s.now, probability=rng.uniform(0.6, 1.0))
+        skew = rng.randint(0, 3) if kind == "both" else 0
+        for cycle in range(8 + skew):
+            s.rst_n = 0 if kind != "slave" and cycle < 8 else 1
+            s.aresetn = 0 if kind != "core" and cycle >= skew else 1
+            s._cycle(rng.random() < 0.7)
+        s.rst_n = 1
+        s.aresetn = 1
+
+        # accesses in the first aclk cycle and words in every cycle after the release
+        s.write(address("a", "STEP"), 0x0201, at=s.now, tag=f"write after {kind} reset")
+        s.read(address("b", "INFO"), at=s.now, tag=f"read after {kind} reset")
+        s.traffic(40)
+        s.adapt(step=0x0201)
+        s.settle(valid=True)
+        s.traffic(rng.randint(100, 300), probability=rng.uniform(0.6, 1.0))
+
+    s.read_all()
+    s.settle(valid=True)
+    return s
+
+
 RUNS = [
     ("workload", build_workload),
     ("stalls", build_stalls),
@@ -566,6 +712,8 @@ RUNS = [
     ("reset_both", build_reset_both),
     ("registers", build_registers),
     ("first_word", build_first_word),
+    ("random_start_1", lambda k: build_random_start(k, 1)),
+    ("random_start_2", lambda k: build_random_start(k, 2)),
 ]
 
 
@@ -602,7 +750,7 @@ def write_case(folder, scenario, expected):
     for op in operations:
         kind = 1 if op.kind == "write" else 2
         axi.append(f"{op.start:08x}{kind:01x}{op.address:02x}{op.data:08x}{op.strobe:01x}")
-        axi_expect.append(f"{op.handshake:08x}{op.resp:01x}0{op.read_data:08x}")
+        axi_expect.append(f"{op.handshake:08x}{op.resp:01x}{int(op.dropped):01x}{op.read_data:08x}")
 
     write_file(os.path.join(folder, "meta.hex"), [f"{len(stim):08x}{len(axi):04x}{0:04x}"])
     write_file(os.path.join(folder, "stim.hex"), stim)
@@ -645,6 +793,22 @@ def check_scenario(scenario, model, expected, first_check):
                 setup = 0x40000 + offset * 0x1000
                 if op.read_data != (0 if offset <= -3 else setup):
                     problems.append(f"{op.tag} returned {op.read_data:#x}")
+        if op.tag.startswith(("slave reset on write", "slave reset on read")):
+            offset = int(op.tag.split()[-1])
+            fall = op.start + 4 + offset
+            rise = fall + 8
+            wanted = op.start + 4 if offset >= -4 else rise + 12 - (rise & 1)
+            if op.start != op.earliest or op.handshake != wanted:
+                problems.append(f"{op.tag} has its handshake at {op.handshake}, not {wanted}")
+            if op.dropped != (op.kind == "read" and -4 <= offset <= -1):
+                problems.append(f"{op.tag} {'lost' if op.dropped else 'kept'} its response")
+            if op.kind == "read" and not op.dropped and op.read_data != 0x30000 + offset * 0x1000:
+                problems.append(f"{op.tag} returned {op.read_data:#x}")
+        if op.tag.startswith("read back after slave reset"):
+            offset = int(op.tag.split()[-1])
+            wanted = 0x12345 + offset if "on write" in op.tag else 0x30000 + offset * 0x1000
+            if op.read_data != wanted:
+                problems.append(f"{op.tag} returned {op.read_data:#x}, not {wanted:#x}")
         if op.tag.startswith("read back write"):
             offset = int(op.tag.split()[-1])
             if op.read_data != (0x23456 + offset if offset <= -4 else 0):
@@ -701,7 +865,7 @@ def main():
             continue
         begin = time.time()
         scenario = build(args.k)
-        model, expected = vm.simulate(scenario.stimulus, scenario.operations, args.k)
+        model, expected = simulate(scenario.stimulus, scenario.operations, args.k)
         first_check = write_case(os.path.join(args.out, name), scenario, expected)
         check_scenario(scenario, model, expected, first_check)
 

@@ -88,6 +88,44 @@ module vnle_tb;
     .scan_out(scan_out)
   );
 
+  // tile alone
+  // The testbench may not reach into dut, whose ports never show the tiles' gradient outputs, so a tile of its
+  // own is checked at its ports, with rst and en driven as the core drives them and random data and coefficients.
+  logic [351:0] tile_inputs = '0;
+  wire [15:0] tile_eq_sym;
+  wire [17:0] tile_grad_err;
+  wire [19:0] tile_grad_sign;
+  wire [10:0] tile_pe_term;
+  wire [3:0] tile_scan_out;
+
+  vnle_tile u_tile_alone (
+    .clk(clk),
+    .rst(core_rst),
+    .en(en),
+    .feed_x_prev(tile_inputs[15:0]),
+    .feed_x_cur(tile_inputs[31:16]),
+    .feed_x_next(tile_inputs[47:32]),
+    .feed_own_prev(tile_inputs[56:48]),
+    .feed_own_cur(tile_inputs[65:57]),
+    .feed_own_next(tile_inputs[74:66]),
+    .feed_cross_prev(tile_inputs[83:75]),
+    .feed_cross_cur(tile_inputs[92:84]),
+    .feed_cross_next(tile_inputs[101:93]),
+    .feed_own_short(tile_inputs[110:102]),
+    .feed_own_long(tile_inputs[119:111]),
+    .feed_cross_short(tile_inputs[128:120]),
+    .feed_cross_long(tile_inputs[137:129]),
+    .coef_second(tile_inputs[297:138]),
+    .coef_third(tile_inputs[337:298]),
+    .eq_sym(tile_eq_sym),
+    .grad_err(tile_grad_err),
+    .grad_sign(tile_grad_sign),
+    .pe_term(tile_pe_term),
+    .scan_en(1'b0),
+    .scan_in(4'b0000),
+    .scan_out(tile_scan_out)
+  );
+
   // case data
   logic [63:0] meta [0:0];
   logic [131:0] stimulus [0:MAX_CYCLES-1];
@@ -98,6 +136,7 @@ module vnle_tb;
 
   string test_name = "workload";
   string folder;
+  int seed;
   real period_ns = 0.889;
   int cycles;
   int axi_ops;
@@ -115,6 +154,7 @@ module vnle_tb;
   int phases_checked = 0;
   int reads_checked = 0;
   int responses_checked = 0;
+  int drops_checked = 0;
   bit watchdog_fired = 1'b0;
   bit figures_failed = 1'b0;
 
@@ -128,6 +168,17 @@ module vnle_tb;
   bit en = 1'b0;
   bit enabled_edge = 1'b0;
   bit core_reset_done = 1'b0;
+
+  // tile outputs after its reset
+  bit tile_reset = 1'b0;
+  bit tile_reset_seen = 1'b0;
+  bit tile_cleared = 1'b0;
+  bit tile_enabled_edge = 1'b0;
+  int tile_clears_checked = 0;
+  logic [17:0] last_tile_err;
+  logic [19:0] last_tile_sign;
+  logic [15:0] last_tile_sym;
+  logic [10:0] last_tile_pe;
 
   // axi reset timing at the ports
   bit aresetn_seen = 1'b1;
@@ -235,6 +286,8 @@ module vnle_tb;
     if (!$value$plusargs("test=%s", test_name))
       $display("no +test given, running %s", test_name);
     folder = {"tests/cases/", test_name};
+    if ($value$plusargs("seed=%d", seed))
+      folder = $sformatf("%s_%0d", folder, seed);
     meta[0] = '1;
     $readmemh(case_file("meta.hex"), meta);
     cycles = meta[0][63:32];
@@ -262,7 +315,7 @@ module vnle_tb;
       end
     end
     wait_ns = (cycles + 4 * AXI_WAIT_LIMIT) * period_ps / 1000.0;
-    $display("case %s: %0d cycles, %0d axi operations, flags %h, period %0d ps", test_name, cycles, axi_ops,
+    $display("case %s: %0d cycles, %0d axi operations, flags %h, period %0d ps", folder, cycles, axi_ops,
              meta[0][15:0], period_ps);
   endtask
 
@@ -272,12 +325,14 @@ module vnle_tb;
     bit delay_before;
     bit second_before;
     bit en_before;
+    bit rst_before;
     logic [131:0] previous;
 
     previous = stimulus[cycle - 1];
     early_before = rst_early;
     delay_before = rst_delay;
     en_before = en;
+    rst_before = core_rst;
     second_before = previous[131] ? sync_second : 1'b0;
     core_rst = delay_before;
     rst_delay = early_before;
@@ -288,6 +343,17 @@ module vnle_tb;
     enabled_edge = en_before;
     if (core_rst && rst_n_was_low)
       core_reset_done = 1'b1;
+
+    // the tile registers rst, and its gradient registers clear while that register is high
+    tile_enabled_edge = en_before;
+    if (tile_reset) begin
+      if (tile_reset_seen && !tile_cleared && (last_tile_err !== '0 || last_tile_sign !== '0))
+        tile_clears_checked++;
+      tile_cleared = 1'b1;
+      tile_reset_seen = 1'b1;
+    end else if (en_before)
+      tile_cleared = 1'b0;
+    tile_reset = rst_before;
 
     if (rst_early || rst_delay || core_rst) begin
       first_capture_edge = -1;
@@ -362,6 +428,8 @@ module vnle_tb;
     cr_sym_b = line[63:0];
     if (!rst_n)
       rst_n_was_low = 1'b1;
+    for (int word = 0; word < 11; word++)
+      tile_inputs[32*word +: 32] = $urandom();
     if (aresetn_seen && !s_axil_aresetn) begin
       aclk_edges_low = 0;
       aresetn_seen = 1'b0;
@@ -374,7 +442,8 @@ module vnle_tb;
     if (write_op >= 0 && write_handshake == cycle) begin
       s_axil_awvalid = 1'b0;
       s_axil_wvalid = 1'b0;
-      write_response_op = write_op;
+      write_response_op = axi_response[write_op][32] ? -1 : write_op;
+      drops_checked += int'(axi_response[write_op][32]);
       write_free_cycle = cycle + 2;
       write_op = -1;
       writes_done++;
@@ -395,7 +464,8 @@ module vnle_tb;
     // read address
     if (read_op >= 0 && read_handshake == cycle) begin
       s_axil_arvalid = 1'b0;
-      read_response_op = read_op;
+      read_response_op = axi_response[read_op][32] ? -1 : read_op;
+      drops_checked += int'(axi_response[read_op][32]);
       read_free_cycle = cycle + 6;
       read_op = -1;
       reads_done++;
@@ -457,6 +527,7 @@ module vnle_tb;
       if (cr_phase_err_a !== last_err_a || cr_phase_err_b !== last_err_b)
         fail_rule("cr_phase_err_a or cr_phase_err_b changed at an edge without en");
     end
+    check_tile();
     last_dm_a = dm_sym_a;
     last_dm_b = dm_sym_b;
     last_err_a = cr_phase_err_a;
@@ -464,6 +535,21 @@ module vnle_tb;
 
     measure_figures();
     check_axi();
+  endtask
+
+  // tile alone: gradient zero from reset to its first enabled edge, symbol and phase term held without en
+  task automatic check_tile();
+    if (tile_reset_seen) begin
+      if (tile_cleared && (tile_grad_err !== '0 || tile_grad_sign !== '0))
+        fail_rule($sformatf("tile grad_err %h grad_sign %h after its reset and before an enabled edge",
+                            tile_grad_err, tile_grad_sign));
+      if (!tile_enabled_edge && (tile_eq_sym !== last_tile_sym || tile_pe_term !== last_tile_pe))
+        fail_rule("tile eq_sym or pe_term changed at an edge without en");
+    end
+    last_tile_err = tile_grad_err;
+    last_tile_sign = tile_grad_sign;
+    last_tile_sym = tile_eq_sym;
+    last_tile_pe = tile_pe_term;
   endtask
 
   task automatic measure_figures();
@@ -626,6 +712,8 @@ module vnle_tb;
 
     $display("run %s: %0d cycles, %0d equalized words, %0d phase errors, %0d axi responses (%0d reads) checked, %0d mismatches",
              test_name, cycles, words_checked, phases_checked, responses_checked, reads_checked, mismatches);
+    $display("dropped axi responses checked: %0d", drops_checked);
+    $display("tile alone: %0d resets cleared a gradient output that was not zero", tile_clears_checked);
     if (mismatches == 0 && words_checked > 0 && !watchdog_fired && !figures_failed)
       $display("BENCH PASS");
     else begin

@@ -1,0 +1,184 @@
+Dorking-VNLE test plan
+======================
+
+The top-level testbench (tb/vnle_tb.sv) places ``vnle_top`` as ``dut`` and
+replays one case per run (``+test=NAME``, with ``+seed=N`` choosing the
+case ``NAME_N``). A case is written by model/gen_cases.py from the reference
+model into tests/cases/NAME/: the inputs of every ``clk`` cycle, the
+AXI4-Lite requests with the cycle on which each is raised, and the outputs and
+responses that the model gives. The AXI4-Lite master raises each request just
+after an ``aclk`` edge, holds it until its handshake, and keeps
+``s_axil_bready`` and ``s_axil_rready`` high.
+
+Checks
+------
+
+Every run makes these checks from the first core reset on. A run passes when
+none fails and at least one equalized word was compared.
+
+========================= =====================================================
+Check                     Rule
+========================= =====================================================
+Data path                 ``dm_valid`` and ``cr_phase_valid`` equal the model's
+                          in every cycle, and ``dm_sym_a``, ``dm_sym_b``,
+                          ``cr_phase_err_a`` and ``cr_phase_err_b`` wherever
+                          their valid is high.
+Core reset                ``dm_valid`` and ``cr_phase_valid`` are 0 in every
+                          cycle in which ``core_rst`` is 1, with ``core_rst``
+                          rebuilt from the ports as the specification gives it
+                          (section "Resets").
+Stall                     At an edge without ``en`` no valid rises and
+                          ``dm_sym_*`` and ``cr_phase_err_*`` hold.
+Latency                   After each core reset, the first word out leaves 14
+                          enabled cycles after the first word captured.
+Handshakes                Each request is raised on its cycle in the case, and
+                          its handshake falls on the edge that the model gives,
+                          never while the core or the slave is in reset.
+                          ``s_axil_awready`` equals ``s_axil_wready``, and no
+                          ready is high without a request.
+Responses                 ``s_axil_bvalid`` is high exactly from the handshake
+                          edge ``H`` to ``H+2`` and ``s_axil_rvalid`` from
+                          ``H+4`` to ``H+6``, with the model's response code and
+                          read data. A response that the model drops keeps its
+                          valid low.
+Tile outputs after reset  On the testbench's own tile ``u_tile_alone``,
+                          ``grad_err`` and ``grad_sign`` are zero from edge R+1
+                          until the first enabled edge after F, and ``eq_sym``
+                          and ``pe_term`` hold at every edge without ``en``
+                          (interface description, section "Tile outputs after
+                          reset").
+========================= =====================================================
+
+The testbench may not reach inside the design, so the tile's outputs are
+checked on ``u_tile_alone`` and not on the eight tiles in ``dut``, whose
+gradient outputs no top-level port shows. Its inputs are random, and its
+``rst`` and ``en`` follow the core's in every run. The gate-level runs replace
+``u_tile_alone`` with the tile's netlist as well.
+
+Resets
+------
+
+The two resets are ``rst_n`` (core, ``clk``) and ``s_axil_aresetn``
+(AXI4-Lite, ``aclk``). Their minimum lengths are 8 ``clk`` cycles and 4
+``aclk`` cycles (8 ``clk`` cycles). Below, ``r`` is the first cycle in which
+the reset is high again, and ``H`` is the edge at which a handshake completes
+when no reset meets it, 4 cycles after its request is raised. In every case
+the reset falls in even and in odd cycles, so both ``aclk`` phases are met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 54
+
+   * - Case
+     - Reset
+     - Runs
+     - What is checked
+   * - Alone
+     - ``rst_n``
+     - ``reset_core``
+     - Four resets, at random and at constant intensity and with ``cr_valid``
+       low throughout. The outputs and register reads follow the model, which
+       returns step sizes, freeze bits and coefficients to their reset values.
+   * - Alone
+     - ``s_axil_aresetn``
+     - ``reset_axi``
+     - Three resets, then one at each cycle offset of a transfer (below). The
+       core keeps its step sizes, freeze bits and coefficients, which read back
+       as the model gives.
+   * - In mid-traffic
+     - ``rst_n``
+     - ``reset_core``, ``reset_both``, ``first_word``
+     - ``cr_valid`` high through the reset (in all its cycles, or in all but
+       the second), with a read and a write raised during it. In
+       ``first_word``, traffic up to the reset.
+   * - In mid-traffic
+     - ``s_axil_aresetn``
+     - ``reset_axi``
+     - ``cr_valid`` high through each reset, reads raised during it and a write
+       in flight. The data path follows the model throughout.
+   * - A word in the first cycle after the reset
+     - ``rst_n``
+     - ``reset_core``, ``reset_both``, ``random_start``
+     - ``cr_valid`` high in cycle ``r+4``, whose word is the first taken (at
+       the edge at which ``core_rst`` falls), and in ``reset_core`` and
+       ``reset_both`` also in cycles ``r`` to ``r+3``, whose words the core
+       ignores. A word taken a cycle early or late fails the data path and
+       latency checks.
+   * - A word in the first cycle after the reset
+     - ``s_axil_aresetn``
+     - ``reset_axi``
+     - ``cr_valid`` high in every cycle before and after the release.
+   * - A request in the first ``aclk`` cycle after the reset
+     - ``rst_n``
+     - ``reset_core``, ``random_start``
+     - A write (and in ``random_start`` a read) raised in the first ``aclk``
+       cycle from ``r``, with its handshake at the first ``aclk`` edge at or
+       after ``r+8``.
+   * - A request in the first ``aclk`` cycle after the reset
+     - ``s_axil_aresetn``
+     - ``reset_axi``, ``random_start``
+     - A write, or a write and a read, raised in the first ``aclk`` cycle from
+       ``r``, with the handshake at the sixth ``aclk`` edge after the release.
+   * - Minimum length alone
+     - ``rst_n``
+     - ``reset_core``, ``reset_both``, ``first_word``, ``random_start``
+     - Every reset after the first is 8 cycles long. The first reset of
+       ``reset_core``, ``reset_both`` and ``first_word`` is 12 cycles long, and
+       that of ``random_start`` 8.
+   * - Minimum length alone
+     - ``s_axil_aresetn``
+     - ``reset_axi``, ``random_start``
+     - Every reset after the first is 8 ``clk`` cycles long.
+   * - Both at minimum length
+     - both
+     - ``reset_both``, ``random_start``
+     - ``reset_both``: both fall and rise in the same cycle, mid-traffic, with
+       a write raised in the first ``aclk`` cycle after them and accepted at the
+       sixth ``aclk`` edge. ``random_start``: both at cycle 0 from the
+       simulator's start state, and once mid-run with ``s_axil_aresetn``
+       falling a random 0 to 3 cycles after ``rst_n`` (1 and 3 in the two
+       seeds).
+   * - From a random start state
+     - each alone and both
+     - ``test=random_start,seed=1``, ``test=random_start,seed=2``
+     - Random preloads, step sizes and freeze bits, adaptation, random
+       ``cr_valid`` rates, and a write and a read raised shortly before the
+       reset. Then ``rst_n`` alone, ``s_axil_aresetn`` alone and both, each at
+       its minimum length at a random cycle, in a random order. Every output is
+       compared with the model before and after each reset.
+   * - In each cycle of a transfer between the clocks
+     - ``rst_n``
+     - ``reset_both``
+     - ``rst_n`` falls in each cycle from ``H-5`` to ``H+2`` of a write and of
+       a read. The handshake is at ``H`` when it falls in ``H-3`` or later and
+       otherwise at the first ``aclk`` edge at or after ``r+8``. The read
+       returns the reset value when ``rst_n`` falls in ``H-3`` or earlier and
+       the value before the reset when it falls later. The write is cleared by
+       the reset when ``rst_n`` falls in ``H-3`` or later and lands after the
+       reset when it falls earlier, as a read after the reset shows.
+   * - In each cycle of a transfer between the clocks
+     - ``s_axil_aresetn``
+     - ``reset_axi``
+     - ``s_axil_aresetn`` falls in each cycle from ``H-6`` to ``H+2`` of a
+       write and of a read, to a frozen coefficient. The handshake is at ``H``
+       when it falls in ``H-4`` or later and otherwise at the sixth ``aclk``
+       edge after the release. The read response is dropped, and
+       ``s_axil_rvalid`` stays low, when it falls in ``H-4`` to ``H-1``. The
+       write lands in every case, as a read after the reset shows.
+
+The generator stops with an error when a case lacks what it was built for,
+such as a handshake edge, a dropped response or a read-back value other than
+those above. No run of the table fails on the RTL.
+
+Limits of the plan
+------------------
+
+* ``s_axil_bready`` and ``s_axil_rready`` are always high, so a write response
+  is never waiting when the slave reset comes, and the dropped write response
+  of the specification (section "Resets") is not exercised.
+* The master keeps a raised request through a slave reset, and a reset never
+  meets a request that the master withdraws.
+* The RTL runs start every register at zero, so the random start state of
+  ``random_start`` is made by traffic and register writes. Random register
+  contents at the first reset come only from the gate-level runs of the
+  sign-off, which start from random and all-ones states.
