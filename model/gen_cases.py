@@ -31,78 +31,6 @@ def coef_address(carrier, index, part, k):
     return base | (0x60 + 8 * (index - k) + 4 * part)
 
 
-def simulate(stimulus, operations, k):
-    """Run the model with the testbench's AXI4-Lite master, as vnle_model.simulate does.
-
-    A response ends at the edge after its valid cycle, also where the slave reset clears the valid at that
-    edge. A read whose response the slave reset clears before it rises is dropped, and the master takes the
-    channel back six cycles after its handshake, as the testbench does.
-    """
-    model = vm.VnleModel(k)
-    queues = {"write": [op for op in operations if op.kind == "write"],
-              "read": [op for op in operations if op.kind == "read"]}
-    active = {"write": None, "read": None}
-    free_from = {"write": 0, "read": 0}
-    expected = []
-    seen = 0
-    for op in operations:
-        op.dropped = False
-
-    for cycle, (rst_n, aresetn, cr_valid, sym_a, sym_b) in enumerate(stimulus):
-        if cycle:
-            model.clock()
-            for name, edge, resp, _ in model.events[seen:]:
-                if name in ("aw", "ar"):
-                    op = active["write" if name == "aw" else "read"]
-                    op.handshake = edge
-                    op.resp = resp
-            seen = len(model.events)
-
-            # responses at aclk edges, from the valids of the cycle before the edge
-            previous = expected[-1]
-            for channel, valid, resp in (("write", "bvalid", "bresp"), ("read", "rvalid", "rresp")):
-                op = active[channel]
-                if model.edge % 2 or op is None or op.handshake is None or op.handshake == model.edge:
-                    continue
-                if previous[valid]:
-                    if previous[resp] != op.resp:
-                        raise AssertionError("response code changed between handshake and response")
-                    op.response_edge = model.edge
-                    op.read_data = previous["rdata"] if channel == "read" else 0
-                    free_from[channel] = model.edge
-                    active[channel] = None
-                elif channel == "write" and not model.bvalid:
-                    raise AssertionError(f"write response lost after the handshake at {op.handshake}")
-                elif channel == "read" and model.read_pending is None and not model.rvalid:
-                    op.dropped = True
-                    free_from[channel] = op.handshake + 6
-                    active[channel] = None
-
-        # master
-        for channel in ("write", "read"):
-            if active[channel] is None and queues[channel]:
-                op = queues[channel][0]
-                waiting = op.after is not None and (op.after.response_edge is None or cycle < op.after.response_edge)
-                if cycle % 2 == 0 and cycle >= op.earliest and cycle >= free_from[channel] and not waiting:
-                    op.start = cycle
-                    active[channel] = queues[channel].pop(0)
-        write = active["write"] if active["write"] is not None and active["write"].handshake is None else None
-        read = active["read"] if active["read"] is not None and active["read"].handshake is None else None
-        model.drive(vm.Inputs(
-            rst_n=rst_n, aresetn=aresetn, cr_valid=cr_valid, sym_a=sym_a, sym_b=sym_b,
-            awvalid=int(write is not None), wvalid=int(write is not None),
-            awaddr=write.address if write else 0, wdata=write.data if write else 0,
-            wstrb=write.strobe if write else 0,
-            arvalid=int(read is not None), araddr=read.address if read else 0))
-        expected.append(model.outputs())
-
-    unfinished = [op for op in operations if op.response_edge is None and not op.dropped]
-    if unfinished:
-        raise AssertionError(f"{len(unfinished)} AXI4-Lite operations without a response, "
-                             f"first {unfinished[0].tag or unfinished[0].kind}")
-    return model, expected
-
-
 class XpmChannel:
     """16-QAM on both carriers with cross-phase modulation, gain compression, noise and ISI."""
 
@@ -865,7 +793,7 @@ def main():
             continue
         begin = time.time()
         scenario = build(args.k)
-        model, expected = simulate(scenario.stimulus, scenario.operations, args.k)
+        model, expected = vm.simulate(scenario.stimulus, scenario.operations, args.k)
         first_check = write_case(os.path.join(args.out, name), scenario, expected)
         check_scenario(scenario, model, expected, first_check)
 

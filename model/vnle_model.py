@@ -556,6 +556,7 @@ class Operation:
         self.resp = None
         self.read_data = 0
         self.response_edge = None
+        self.dropped = False
 
 
 def simulate(stimulus, operations, k=8):
@@ -565,6 +566,11 @@ def simulate(stimulus, operations, k=8):
     Each operation starts at the first even cycle at or after its earliest cycle
     once the previous operation of its channel, and the operation it waits for
     (after), have had their response handshakes.
+
+    A response ends at the aclk edge after its valid cycle, also where the slave
+    reset clears the valid at that edge. A read whose response the slave reset
+    clears before it rises is dropped, and the master takes the channel back six
+    cycles after its handshake, as the testbench does.
     """
     model = VnleModel(k)
     queues = {"write": [op for op in operations if op.kind == "write"],
@@ -573,26 +579,38 @@ def simulate(stimulus, operations, k=8):
     free_from = {"write": 0, "read": 0}
     expected = []
     seen = 0
+    for op in operations:
+        op.dropped = False
 
     for cycle, (rst_n, aresetn, cr_valid, sym_a, sym_b) in enumerate(stimulus):
         if cycle:
             model.clock()
+            for name, edge, resp, _ in model.events[seen:]:
+                if name in ("aw", "ar"):
+                    op = active["write" if name == "aw" else "read"]
+                    op.handshake = edge
+                    op.resp = resp
+            seen = len(model.events)
 
-        # bus events of this edge
-        for name, edge, resp, data in model.events[seen:]:
-            channel = "write" if name in ("aw", "b") else "read"
-            op = active[channel]
-            if name in ("aw", "ar"):
-                op.handshake = edge
-                op.resp = resp
-            else:
-                op.response_edge = edge
-                op.read_data = data
-                if resp != op.resp:
-                    raise AssertionError("response code changed between handshake and response")
-                free_from[channel] = edge
-                active[channel] = None
-        seen = len(model.events)
+            # responses at aclk edges, from the valids of the cycle before the edge
+            previous = expected[-1]
+            for channel, valid, resp in (("write", "bvalid", "bresp"), ("read", "rvalid", "rresp")):
+                op = active[channel]
+                if model.edge % 2 or op is None or op.handshake is None or op.handshake == model.edge:
+                    continue
+                if previous[valid]:
+                    if previous[resp] != op.resp:
+                        raise AssertionError("response code changed between handshake and response")
+                    op.response_edge = model.edge
+                    op.read_data = previous["rdata"] if channel == "read" else 0
+                    free_from[channel] = model.edge
+                    active[channel] = None
+                elif channel == "write" and not model.bvalid:
+                    raise AssertionError(f"write response lost after the handshake at {op.handshake}")
+                elif channel == "read" and model.read_pending is None and not model.rvalid:
+                    op.dropped = True
+                    free_from[channel] = op.handshake + 6
+                    active[channel] = None
 
         # master
         for channel in ("write", "read"):
@@ -612,7 +630,7 @@ def simulate(stimulus, operations, k=8):
             arvalid=int(read is not None), araddr=read.address if read else 0))
         expected.append(model.outputs())
 
-    unfinished = [op for op in operations if op.response_edge is None]
+    unfinished = [op for op in operations if op.response_edge is None and not op.dropped]
     if unfinished:
         raise AssertionError(f"{len(unfinished)} AXI4-Lite operations without a response, "
                              f"first {unfinished[0].tag or unfinished[0].kind}")
