@@ -25,6 +25,9 @@ CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(L|SL|R))\s+\S+\s*\(", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+\\?\S+\s*\(\.", re.M)
 CLOCK_LIMIT = re.compile(r"^\s*set_max_transition\b.*-clock_path\s+([-0-9.eE]+)", re.M)
 WORST_SLEW = re.compile(r"worst slew ([-0-9.]+) at (\S+) \((\w+)\), limit (\S+)")
+CLOCK_HEADING = re.compile(r"^(\S+), mode (\w+), corner (\w+):")
+CLOCK_MODES = ("func", "shift")
+CLOCK_CORNERS = ("ss", "tt", "ff")
 
 
 def count_cells(path):
@@ -231,6 +234,30 @@ def ir_target(report, arguments):
                      f"{top:.3f}% at the top and {tile:.3f}% in a tile, {tile + top:.3f}% (limit {IR_DROP_LIMIT_PCT:g}%)")
 
 
+def clock_slews(paths):
+    """Worst clock-pin slew of each clock, by mode and corner, from the flow's clock reports."""
+    worst = {}
+    for path in paths:
+        heading = None
+        with open(path) as stream:
+            for line in stream:
+                match = CLOCK_HEADING.match(line)
+                if match:
+                    heading = match.groups()
+                    continue
+                match = WORST_SLEW.search(line)
+                if match:
+                    if heading is None:
+                        raise ValueError(f"{path}: worst slew without a clock heading")
+                    clock, mode, corner = heading
+                    slew, pin = float(match.group(1)), match.group(2)
+                    key = (mode, corner)
+                    if key not in worst or slew > worst[key][0]:
+                        worst[key] = (slew, pin, clock)
+                    heading = None
+    return worst
+
+
 def clock_slew_target(report, arguments):
     for level, constraints, reports in (("vnle_tile", arguments.tile_sdc, arguments.tile_clock_reports),
                                         ("vnle_top", arguments.top_sdc, arguments.top_clock_reports)):
@@ -242,17 +269,20 @@ def clock_slew_target(report, arguments):
             print(f"INFO clock-pin slew of {level}: no SDC sets a max transition on clock paths")
             continue
         limit = min(limits)
-        worst = []
-        for path in reports:
-            with open(path) as stream:
-                worst += [(float(slew), pin, path) for slew, pin, _, _ in WORST_SLEW.findall(stream.read())]
-        if not worst:
-            report.check(f"clock-pin slew of {level}", False,
-                         f"limit {limit:g} ps set, but no clock report ({' '.join(reports) or 'none found'})")
+        try:
+            worst = clock_slews(reports)
+        except (OSError, ValueError) as error:
+            report.check(f"clock-pin slew of {level}", False, f"cannot read the clock reports: {error}")
             continue
-        slew, pin, path = max(worst)
-        report.check(f"clock-pin slew of {level}", slew <= limit,
-                     f"worst {slew:.1f} ps at {pin} (limit {limit:g}), over {len(worst)} clocks and corners in {len(reports)} reports")
+        for mode in CLOCK_MODES:
+            for corner in CLOCK_CORNERS:
+                name = f"clock-pin slew of {level}, mode {mode}, corner {corner}"
+                if (mode, corner) not in worst:
+                    report.check(name, False, f"limit {limit:g} ps set, but no clock report of this mode and corner "
+                                 f"among {len(reports)} reports")
+                    continue
+                slew, pin, clock = worst[(mode, corner)]
+                report.check(name, slew <= limit, f"worst {slew:.1f} ps at {pin} on {clock} (limit {limit:g})")
 
 
 def main():

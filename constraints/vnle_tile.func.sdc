@@ -2,7 +2,7 @@
 create_clock -name clk -period 889 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
-# the clock-pin slew limit at typical, held at every corner
+# The clock-pin slew limit holds at every corner, so the tree is built to meet it at SS.
 set_max_transition -clock_path 60 [get_clocks clk]
 
 # scan shift is off in this mode

@@ -9,6 +9,10 @@ create_clock -name aclk -period 5000 [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 27 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
+# clock-pin slew
+# The limit holds at every corner, so both trees are built to meet it at SS.
+set_max_transition -clock_path 60 [get_clocks {clk aclk}]
+
 # crossings between clk and aclk
 # The integration notes allow 30 ps of skew between the two clock pins either way, so every crossing carries 30 ps more.
 set_clock_uncertainty -setup 57 -from [get_clocks clk] -to [get_clocks aclk]

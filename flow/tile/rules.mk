@@ -61,7 +61,7 @@ tile_clock_report = $(call tile_env,$(TILE_COMMON_SETTINGS)) SDC_FILE=constraint
 	CLOCK_REPORT=$(TILE_REPORTS)/$(1)/clock_$(2)_$(3).rpt \
 	$(call pnr_run,flow/tile/clocks.tcl,$(TILE_LOGS)/$(1)_clock_$(2)_$(3).log) \
 	$(call tile_log_tail,$(TILE_LOGS)/$(1)_clock_$(2)_$(3).log)
-tile_clock_reports = $(foreach mode,$(TILE_MODES),$(foreach corner,ss ff,$(call tile_clock_report,$(1),$(mode),$(corner),$(2)) &&)) true
+tile_clock_reports = $(foreach mode,$(TILE_MODES),$(foreach corner,ss tt ff,$(call tile_clock_report,$(1),$(mode),$(corner),$(2)) &&)) true
 
 # clock tree, and repair of setup at ss and hold at ff
 cts-tile: $(TILE_BUILD)/4_cts.odb

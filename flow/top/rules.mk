@@ -10,13 +10,14 @@ top_env = $(foreach name,$(1),$(name)='$(TOP_$(name))')
 top_hash = @flow/stage_hash.sh $@ '$(call top_settings,$(1)) $(TOOL_VERSIONS)' $(2)
 top_log_tail = || { tail -n 30 $(1); exit 1; }
 
-# clock reports of a stage at each corner in a session of its own: stage, parasitics file or nothing
-top_clock_reports = for corner in ss ff; do \
-		$(call top_env,$(TOP_CTS_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/$(1).odb CORNERS=$$corner MODE=func \
-		CLOCK_REPORT=$(TOP_REPORTS)/$(1)/clocks_$$corner.rpt $(if $(2),SPEF_FILE=$(2)) \
-		$(call pnr_run,flow/top/clocks.tcl,$(TOP_LOGS)/$(1)_clocks_$$corner.log) \
-		|| { tail -n 30 $(TOP_LOGS)/$(1)_clocks_$$corner.log; exit 1; }; \
-		grep '^clock report\|^  \|^[a-z]*, mode' $(TOP_LOGS)/$(1)_clocks_$$corner.log | head -8; done
+# clock reports of a stage at each mode and corner, each in a session of its own: stage, parasitics file or nothing
+top_clock_reports = for mode in func shift; do for corner in ss tt ff; do \
+		$(call top_env,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) SDC_FILE=constraints/$(TOP_DESIGN_NAME).$$mode.sdc \
+		DESIGN_INPUT=$(TOP_BUILD)/$(1).odb CORNERS=$$corner MODE=$$mode \
+		CLOCK_REPORT=$(TOP_REPORTS)/$(1)/clock_$${mode}_$$corner.rpt $(if $(2),SPEF_FILE=$(2)) \
+		$(call pnr_run,flow/top/clocks.tcl,$(TOP_LOGS)/$(1)_clock_$${mode}_$$corner.log) \
+		|| { tail -n 30 $(TOP_LOGS)/$(1)_clock_$${mode}_$$corner.log; exit 1; }; \
+		grep '^[a-z]*, mode\|^  worst slew' $(TOP_REPORTS)/$(1)/clock_$${mode}_$$corner.rpt; done; done
 
 # The tile's views are read as they stand: these rules never rebuild the tile, and a missing view stops the hash.
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
@@ -87,7 +88,8 @@ $(TOP_BUILD)/4_groute.odb $(TOP_BUILD)/4_groute.def $(TOP_BUILD)/4_groute.segmen
 cts-top: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_HASH)/4_cts: $(TOP_BUILD)/3_place.odb FORCE
-	$(call top_hash,$(TOP_CTS_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+	$(call top_hash,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
 		$(addprefix flow/top/,setup.tcl resources.tcl cts.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_HASH)/4_cts
@@ -134,7 +136,8 @@ $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.spef &: $(TOP_H
 final-top: $(TOP_BUILD)/6_final.odb
 
 $(TOP_HASH)/6_final: $(TOP_BUILD)/6_eco.odb FORCE
-	$(call top_hash,$(TOP_FINAL_SETTINGS) $(TOP_CTS_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+	$(call top_hash,$(TOP_FINAL_SETTINGS) $(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) \
+		$(TOP_SHIFT_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
 		$(addprefix flow/top/,setup.tcl finish.tcl extract.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_HASH)/6_final
@@ -178,19 +181,19 @@ $(TOP_BUILD)/6_final.gds: $(TOP_HASH)/gds
 
 # abstract and timing views of the final top, each corner in a session of its own
 # The timing views come from the constraints without the driving cell, which would be counted into every arc.
-TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/$(TOP_DESIGN_NAME),.lef _ss.lib _ff.lib)
+TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/$(TOP_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
 views-top: $(TOP_VIEWS)
 
 $(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
-	$(call top_hash,$(TOP_COMMON_SETTINGS),$< $(TOP_BUILD)/6_final.spef $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
-		flow/top/setup.tcl flow/top/views.tcl)
+	$(call top_hash,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_BUILD)/6_final.spef $(TOP_SDC_FILE) \
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/views.tcl)
 
 $(TOP_VIEWS) &: $(TOP_HASH)/views
 	@echo "$(TOP_DESIGN_NAME): views"
 	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/views
 	@grep -v '^set_driving_cell' $(TOP_SDC_FILE) >$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc
-	@for view in lef ss ff; do \
-		$(call top_env,$(TOP_COMMON_SETTINGS)) SDC_FILE=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc \
+	@for view in lef ss tt ff; do \
+		$(call top_env,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) SDC_FILE=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc \
 		DESIGN_INPUT=$(TOP_BUILD)/6_final.odb DESIGN_OUTPUT=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME) \
 		SPEF_FILE=$(TOP_BUILD)/6_final.spef VIEW=$$view CORNERS=$$([ $$view = lef ] && echo ss || echo $$view) \
 		$(call pnr_run,flow/top/views.tcl,$(TOP_LOGS)/views_$$view.log) \
