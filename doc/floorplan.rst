@@ -82,12 +82,13 @@ wires.
 
 Each micron of spine height holds 20.83 M4 tracks (0.048 um pitch) and 15.63
 M6 tracks (0.064 um pitch), 36.46 in all. The global router's adjustment of
-0.25 leaves 27.34, and no section may use more than 60% of those. The six M6
-supply pairs in the spine take 12 tracks each (two 0.288 um straps 0.096 um
-apart, with a track of spacing on each side), 72 in all. At 60% the busiest
-section needs 1,268 / 0.6 = 2,113 tracks for its wires, 2,185 with the straps,
-which is 79.9 um of spine. The spine is 83.16 um (154 pairs of rows), where
-section 1 uses 58.9% of the 2,274 adjusted tracks, straps included.
+0.20 on M4 and 0.25 on M6 leaves 28.39, and no section may use more than 60%
+of those. The five M6 supply pairs in the spine take 12 tracks each (two
+0.288 um straps 0.096 um apart, with a track of spacing on each side), 60 in
+all. At 60% the busiest section needs 1,268 / 0.6 = 2,113 tracks for its
+wires, 2,173 with the straps, which is 76.5 um of spine. The spine is 83.16 um
+(154 pairs of rows), where section 1 uses 56.2% of the 2,361 adjusted tracks,
+straps included.
 
 The global route of the trial netlist was counted at the middle of each
 section (M4 and M6 wires crossing). The engines were placed beside tile
@@ -188,30 +189,31 @@ M9           straps, pins    1.6       10.8      whole die
 
 The grid leaves the pin-edge bands to the tile wires. They have no rails, and
 the tiles' halo in the grid (3.24 um beside, 10.8 um in front) keeps the M5 and
-M6 straps out of them, so no via stack takes M4 tracks there. The M6 pairs
-stand symmetrically about the middle of the spine, six in it, the outermost
-3.4 um beyond the bands. Outside the bands each M5 strap stacks vias down to
-every rail and takes about a third of the M4 tracks of its gcell column.
+M6 straps out of them, so no via stack takes M4 tracks there. One M6 pair
+stands on the middle of the spine and four more at 10.8 um around it, so the
+outermost pairs lie 9.2 um inside the cell rows. The rows beside the bands
+carry most of the horizontal wiring into the tiles, and a pair there takes
+every M6 track of its gcell row. Outside the bands each M5 strap stacks vias
+down to every rail and takes about a third of the M4 tracks of its gcell
+column.
 
 Static drop is held to 1.5% per rail at this level, 10.5 mV at TT (0.7 V),
-with the supply fed along the M9 pins. Under the workload at TT the top's own
-cells draw 37.5 mW, each tile 8.4 mW and each SRAM 6.1 mW by its Liberty view,
-to which the 2 mW of the specification is added. The drop analysis of the flow
-(``ir-top``) takes these figures, and gives the top's cells an input activity
-of 0.03, at which they draw their 37.5 mW. The M5 straps stand 5.4 um apart,
-as in the tile. At 10.8 um the rails and the stacks carry twice the current,
-and the drop in the spine doubles.
+with the supply fed along the M9 pins. The drop rests on the power of the
+workload, as the specification gives it ("Power grid and IR drop"), and the
+integration notes list the figures of the last sign-off run. The M5 straps
+stand 5.4 um apart, as in the tile. At 10.8 um the rails and the stacks carry
+twice the current, and the drop in the spine doubles.
 
 The analysis draws each SRAM's 12 mA from a single supply pin, so the grid over
 the SRAMs is as dense as their signal pins allow, and the 32x46 memories still
-carry the worst drop on VSS.
+carry the worst drop on VSS. The figures are those of sign-off run r09.
 
-==== ========= ===================================
+==== ========= ============================================
 Rail Drop      Worst place
-==== ========= ===================================
-VDD  0.89%     spine, beside tile column 2
-VSS  1.29%     32x46 SRAMs
-==== ========= ===================================
+==== ========= ============================================
+VDD  1.19%     clock buffer in the west column
+VSS  1.21%     32x46 SRAM ``u_line_short_b``
+==== ========= ============================================
 
 The vias above M6 keep cut pitches of 0.34 by 0.08 um (V6), 0.078 um (V7) and
 0.114 um (V8).
@@ -222,9 +224,19 @@ Routing
 Signals route on M2 to M7 and the clock tree on M4 to M7. M7 carries signals
 only north to south over the tiles: the global router gets no M7 capacity in
 the columns, the spine and the channels, except for 1.2 um beside each tile
-edge, where wires from M7 come down. Every other layer keeps the adjustment of
-0.25. The detailed router would still take M7 where a guide runs out, so every
-net but those of the M7 ports is held to M2 to M6. The ``clk`` trunk runs north from its pin through the centre channel to
+edge, where wires from M7 come down. M4 has an adjustment of 0.20, because the
+rails' via stacks under every M5 strap already take a third of its tracks
+there, and every other layer keeps 0.25. The detailed router would still take
+M7 where a guide runs out, so every net but those of the M7 ports is held to
+M2 to M6.
+
+Timing is repaired on the global routes in two rounds. Each round repairs setup
+and hold, updates the routes of the changed nets and then routes every net
+again, because the update alone reroutes only the changed nets and their
+neighbours and had left an edge over capacity on a strap column. Detailed
+routing starts from the second round's routes.
+
+The ``clk`` trunk runs north from its pin through the centre channel to
 the spine, and the ``aclk`` tree stays small at the centre of the spine,
 beside the slave.
 
@@ -242,3 +254,11 @@ half a stage (10 ps) of the ``clk`` registers' mean at SS. The crossings then
 see only the skew between the two trees' leaves. After the trees are built
 the constraints are read again, so that the port budgets count from the mean
 arrival at the port registers.
+
+The slew at every pin of both trees (buffers, clock gates, and the clock pins
+of registers, SRAMs and tiles) is held to 60 ps at every corner, as the
+constraints of both levels set it. The trees are built to meet it at SS, where
+the edges are slowest, and the tree builder buffers the long wires from the
+clock pins to the spine for it. The flow's clock reports list the slew at every
+pin of each tree in both modes at SS, TT and FF, and ``make signoff`` fails
+where one is over.

@@ -82,6 +82,8 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
         insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] -buffer_name port_buffer \
             -net_name port_net
     }
+    # Later repairs may size the port's cell but not take it away, since sign-off wants a buffer at every port.
+    set_dont_touch [get_nets -of_objects $port]
 }
 
 # setup at ss, hold at ff

@@ -11,11 +11,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # straps over the cell rows, cut at the tiles and their pin-edge bands
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 pairs stand symmetrically about the middle of the spine, so that the outermost ones lie just beyond the
-# pin-edge bands at both ends.
+# One M6 pair stands on the middle of the spine and the others at the pitch around it, so the outermost pairs lie
+# 9 um inside the rows. The rows beside the pin-edge bands carry most of the horizontal wiring into the tiles, and a
+# pair there took every M6 track of its gcell row.
 set m6_pitch 10.8
 set m6_pair [expr {2 * 0.288 + 0.096}]
-set m6_offset [expr {fmod($tile_height + $spine / 2 + $m6_pitch / 2 - $m6_pair / 2 - $row_height, $m6_pitch)}]
+set m6_offset [expr {fmod($tile_height + $spine / 2 - $m6_pair / 2 - $row_height, $m6_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 
 # straps over the whole die

@@ -5,6 +5,9 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+# At every M5 strap column the rails' via stacks already take about a third of the M4 tracks, which the reserve
+# counted a second time.
+set_global_routing_layer_adjustment M4 $::env(M4_LAYER_ADJUSTMENT)
 
 # tile rows and the spine between them
 set tiles {}

@@ -13,18 +13,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on global routes
+# repair on global routes, in two rounds
 # Electrical repair is left to the tree stage. Here it buffered some 6,000 nets into the tiles against switching
 # neighbours, which no limit asks for, and the buffers overfilled the pin-edge bands.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# The incremental update reroutes only the nets that the repair touched, and left one edge over capacity on an M5
+# strap column, whose rail vias take horizontal tracks. Each round therefore ends with a full global route, and the
+# second round mends the hold ends that the new routes move.
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    global_route -verbose
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+}
 
 # antennas on the global routes
 check_antennas -report_file $reports/antenna_global.rpt

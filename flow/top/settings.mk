@@ -57,6 +57,7 @@ TOP_ACLK_CHAIN := 3
 
 # global route
 TOP_LAYER_ADJUSTMENT := 0.25
+TOP_M4_LAYER_ADJUSTMENT := 0.20
 
 # clock tree
 TOP_CTS_BUF_LIST := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -70,7 +71,9 @@ TOP_ACLK_DELAY_STEP := 20
 TOP_ACLK_DELAY_STAGES := 24
 TOP_SCAN_ENABLE_PORT := scan_en
 TOP_PORT_BUFFER := BUFx4_ASAP7_75t_L
-TOP_SETUP_MARGIN := 5
+# Hold repair may spend setup slack down to the setup margin, and at 5 ps its buffers on the carrier inputs left
+# +22.8 ps at sign-off, so every repair keeps 35 ps in hand.
+TOP_SETUP_MARGIN := 35
 TOP_HOLD_MARGIN := 5
 
 # routing
@@ -81,8 +84,9 @@ TOP_RCX_RULES := $(TOP_PLATFORM_DIR)/rcx_patterns.rules
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # static drop, fed along the M9 pins
-# The workload gave the top's own cells 37.5 mW at TT, each tile 8.4 mW, and each SRAM 6.1 mW by its Liberty
-# view, to which sign-off adds the 2 mW that the specification counts for it.
+# A quick estimate while the grid is laid out, at a fixed input toggle rate instead of the workload. The tiles and
+# SRAMs draw fixed powers near their sign-off figures, each SRAM its Liberty view's 6.1 mW plus the 2 mW that
+# sign-off adds for it.
 TOP_SUPPLY_VOLTS := 0.7
 TOP_IR_CORNER := tt
 TOP_IR_SOURCE_STEP := 5.4
@@ -107,7 +111,7 @@ TOP_FLOORPLAN_SETTINGS := $(TOP_COMMON_SETTINGS) PLACE_SITE MAKE_TRACKS SPINE_HE
 	TILE_EDGE_PIN_LAYER CLOCK_PIN_LAYER
 TOP_PLACE_SETTINGS := $(TOP_COMMON_SETTINGS) TAP_CELL_NAME PLACE_DENSITY SCAN_CHAINS ACLK_CHAIN SCAN_EXCLUDE \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-TOP_ROUTE_RESOURCE_SETTINGS := LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+TOP_ROUTE_RESOURCE_SETTINGS := LAYER_ADJUSTMENT M4_LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 TOP_GROUTE_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS)
 TOP_CTS_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_BUF_LIST CTS_ROOT_BUF CTS_WIRE_LAYER \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE ACLK_DELAY_CELL ACLK_DELAY_STEP ACLK_DELAY_STAGES PORT_BUFFER SCAN_ENABLE_PORT SETUP_MARGIN HOLD_MARGIN
