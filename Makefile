@@ -11,6 +11,7 @@ include flow/tile/rules.mk
 -include flow/top/rules.mk
 -include checks/rules.mk
 -include flow/flat.mk
+include checks/handoff.mk
 
 ci-flow: place-tile equiv-tile check-tile
 
@@ -35,20 +36,51 @@ ci-early: $(TILE_BUILD)/3_place.def
 
 # hand-off views and sign-off of every level
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff-check/write
+HANDOFF_MODES := func shift
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-set signoff signoff-clean
 
 handoff:
 	$(MAKE) --no-print-directory final-tile gds-tile views-tile
 	$(MAKE) --no-print-directory final-top gds-top views-top
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(HANDOFF)/
-	cp $(TOP_BUILD)/views/vnle_top.lef $(TOP_BUILD)/views/vnle_top_*.lib $(HANDOFF)/
-	cp constraints/vnle_top.func.sdc constraints/vnle_top.shift.sdc $(HANDOFF)/
-	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/vnle_tile.gds
-	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/vnle_tile.v
-	cp $(TILE_BUILD)/views/vnle_tile.lef $(TILE_BUILD)/views/vnle_tile_*.lib $(HANDOFF)/
-	cp constraints/vnle_tile.func.sdc constraints/vnle_tile.shift.sdc $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-set
+
+# files copied as built, each as source:name
+# A missing file is only named here, because handoff-check judges whether the set is complete.
+handoff_copies = $(2)/6_final.gds:$(1).gds $(2)/6_final.v:$(1).v $(2)/6_final.spef:$(1).spef $(2)/views/$(1).lef:$(1).lef \
+	$(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib:$(1)_$(corner).lib)
+HANDOFF_COPIES = $(call handoff_copies,$(TOP_DESIGN_NAME),$(TOP_BUILD)) $(call handoff_copies,$(TILE_DESIGN_NAME),$(TILE_BUILD))
+
+# final layout of each level at the slow corner, as its last timing session reads it
+HANDOFF_TOP_LAYOUT = LIB_FILES='$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS)' LEF_FILES='$(TOP_TECH_LEF) $(TOP_SC_LEF) \
+	$(TOP_MACRO_LEFS)' DESIGN_INPUT=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef
+HANDOFF_TILE_LAYOUT = LIB_FILES='$(TILE_SLOW_LIB_FILES)' LEF_FILES='$(TILE_TECH_LEF) $(TILE_SC_LEF)' \
+	DESIGN_INPUT=$(TILE_BUILD)/6_final.odb SPEF_FILE=$(TILE_BUILD)/6_final.spef
+
+# constraints of a level and mode from its final layout, then the layout timed again on what was written: level, layout
+handoff_sdc = for mode in $(HANDOFF_MODES); do \
+	echo "$(1): hand-off constraints of $$mode"; \
+	$(2) SDC_FILE=constraints/$(1).$$mode.sdc PORT_SLACK_FILE=$(HANDOFF_WORK)/$(1).$$mode.committed.slack \
+		OUTPUT_SDC=$(HANDOFF)/$(1).$$mode.sdc $(call pnr_run,flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/$(1).$$mode.write.log) \
+		|| { tail -n 30 $(HANDOFF_WORK)/$(1).$$mode.write.log; exit 1; }; \
+	$(2) SDC_FILE=$(HANDOFF)/$(1).$$mode.sdc PORT_SLACK_FILE=$(HANDOFF_WORK)/$(1).$$mode.handoff.slack \
+		REFERENCE_SLACK_FILE=$(HANDOFF_WORK)/$(1).$$mode.committed.slack \
+		$(call pnr_run,flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/$(1).$$mode.compare.log) \
+		|| { rm -f $(HANDOFF)/$(1).$$mode.sdc; tail -n 30 $(HANDOFF_WORK)/$(1).$$mode.compare.log; exit 1; }; \
+	tail -n 1 $(HANDOFF_WORK)/$(1).$$mode.compare.log; done
+
+# the set from the layouts and views as they stand, never rebuilding a level
+handoff-set:
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for pair in $(HANDOFF_COPIES); do \
+		if [ -f $${pair%%:*} ]; then cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; else echo "missing: $${pair%%:*}"; fi; done
+	@$(call handoff_sdc,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_LAYOUT))
+	@$(call handoff_sdc,$(TILE_DESIGN_NAME),$(HANDOFF_TILE_LAYOUT))
+	@python3 flow/handoff/manifest.py --set $(HANDOFF) --level $(TOP_DESIGN_NAME) $(TOP_BUILD) build/signoff/$(TOP_DESIGN_NAME) \
+		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
+	@echo "hand-off set in $(HANDOFF)"
 
 # every level from its sources, then the sign-off command and the project's own checks;
 # each step runs even after one fails, and the target fails if any did
@@ -56,7 +88,20 @@ signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
-	for check in check-tile scan-tile scan-top xprop flat-timing checks-targets checks-negative; do \
+	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
+		handoff-check handoff-negative; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# sign-off of a commit from a fresh clone beside this checkout, with its own empty build folder
+# The clone sits next to the checkout so that the sign-off command finds the locked limits where it finds them here.
+CLEAN_COMMIT ?= HEAD
+CLEAN_CLONE ?= $(abspath $(CURDIR)/..)/vnle-clean
+
+signoff-clean:
+	rm -rf $(CLEAN_CLONE)
+	git clone -q --no-checkout $(CURDIR) $(CLEAN_CLONE)
+	git -C $(CLEAN_CLONE) checkout -q $$(git rev-parse $(CLEAN_COMMIT))
+	@echo "clean sign-off of $$(git -C $(CLEAN_CLONE) rev-parse --short HEAD) in $(CLEAN_CLONE)"
+	$(MAKE) -C $(CLEAN_CLONE) signoff

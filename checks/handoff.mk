@@ -1,0 +1,83 @@
+HANDOFF_SET ?= build/handoff
+HANDOFF_CHECK ?= build/handoff-check/load
+HANDOFF_NEGATIVE := build/handoff-check/negative
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_LEVELS = $(TOP_DESIGN_NAME) $(TILE_DESIGN_NAME)
+
+# what an integrator brings: the kit's cells and the platform's SRAMs
+HANDOFF_SRAM_LIBS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lib/NLDM/$(name).lib)
+HANDOFF_SRAM_LEFS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lef/$(name).lef)
+handoff_kit_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES),$(TOP_SLOW_LIB_FILES))
+
+# libraries and LEFs of a level: level, corner
+handoff_libs = $(call handoff_kit_libs,$(2)) \
+	$(if $(filter $(TOP_DESIGN_NAME),$(1)),$(HANDOFF_SET)/$(TILE_DESIGN_NAME)_$(2).lib $(HANDOFF_SRAM_LIBS))
+handoff_lefs = $(TOP_TECH_LEF) $(TOP_SC_LEF) \
+	$(if $(filter $(TOP_DESIGN_NAME),$(1)),$(HANDOFF_SET)/$(TILE_DESIGN_NAME).lef $(HANDOFF_SRAM_LEFS))
+
+# timer sessions on the set, each as step:level:mode:corner
+# A views session reads a level's LEF and Liberty alone, as a macro in a larger design.
+HANDOFF_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,ss tt ff,views:$(level):macro:$(corner)) \
+	$(foreach mode,func shift,constraints:$(level):$(mode):ss) $(foreach corner,ss ff,timing:$(level):func:$(corner)))
+
+# one session: step:level:mode:corner
+# A failed session does not stop the others, because the summary takes each verdict from the report and the log.
+handoff_word = $(word $(2),$(subst :, ,$(1)))
+handoff_session = STEP=$(call handoff_word,$(1),1) SESSION='$(subst :, ,$(1))' DESIGN_NAME=$(call handoff_word,$(1),2) \
+	CORNER=$(call handoff_word,$(1),4) $(if $(filter views:%,$(1)),\
+	LIB_FILES=$(HANDOFF_SET)/$(call handoff_word,$(1),2)_$(call handoff_word,$(1),4).lib \
+	LEF_FILES='$(TOP_TECH_LEF) $(HANDOFF_SET)/$(call handoff_word,$(1),2).lef',\
+	LIB_FILES='$(call handoff_libs,$(call handoff_word,$(1),2),$(call handoff_word,$(1),4))' \
+	LEF_FILES='$(call handoff_lefs,$(call handoff_word,$(1),2))') NETLIST=$(HANDOFF_SET)/$(call handoff_word,$(1),2).v \
+	SDC_FILE=$(HANDOFF_SET)/$(call handoff_word,$(1),2).$(call handoff_word,$(1),3).sdc \
+	SPEF_FILE=$(HANDOFF_SET)/$(call handoff_word,$(1),2).spef REPORT_FILE=$(HANDOFF_CHECK)/$(subst :,_,$(1)).rpt \
+	$(call pnr_run,checks/handoff_load.tcl,$(HANDOFF_CHECK)/$(subst :,_,$(1)).log) || true
+
+.PHONY: handoff-check handoff-negative
+
+handoff-check:
+	@echo "hand-off set: load test of $(HANDOFF_SET)"
+	@rm -rf $(HANDOFF_CHECK)
+	@mkdir -p $(HANDOFF_CHECK)
+	@python3 checks/handoff_load.py views --set $(HANDOFF_SET) --levels $(HANDOFF_LEVELS) \
+		--report $(HANDOFF_CHECK)/views.rpt >/dev/null || true
+	@$(foreach session,$(HANDOFF_SESSIONS),$(call handoff_session,$(session));)
+	@python3 checks/handoff_load.py summary --set $(HANDOFF_SET) --work $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) \
+		--sessions $(subst :,_,$(HANDOFF_SESSIONS))
+
+# The bad copy lacks the top's typical Liberty and has a pin left out of the top's LEF, the top's clk period halved,
+# one reference pin of the tile's shift constraints renamed, ideal clocks in the top's shift constraints, the tile's
+# func constraints sourcing the sign-off installation's sdc.tcl and a loaded net missing from the tile's parasitics.
+# Each must show ('+' stands for a space). The tile's func constraints without their reference pins must then fail
+# the comparison that the hand-off set is written with.
+HANDOFF_NEGATIVE_REASONS := failed:+missing+file+$(TOP_DESIGN_NAME)_tt.lib \
+	failed:+$(TOP_DESIGN_NAME).lef+has+no+port \
+	failed:+timing+$(TOP_DESIGN_NAME)+func+ss:+setup+slack+- \
+	failed:+constraints+$(TILE_DESIGN_NAME)+shift+ss:.*_removed/.*not+found \
+	failed:+constraints+$(TOP_DESIGN_NAME)+shift+ss:+clock+.*+is+ideal \
+	failed:+$(TILE_DESIGN_NAME).func.sdc+line+1+needs+a+file+outside+the+set \
+	failed:+timing+$(TILE_DESIGN_NAME)+func+ss:+drivers+with+loads+but+no+parasitics
+
+handoff-negative:
+	@mkdir -p $(HANDOFF_NEGATIVE)
+	@python3 checks/handoff_load.py bad-set --set $(HANDOFF_SET) --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) \
+		--output $(HANDOFF_NEGATIVE)/set
+	@! $(MAKE) --no-print-directory handoff-check HANDOFF_SET=$(HANDOFF_NEGATIVE)/set \
+		HANDOFF_CHECK=$(HANDOFF_NEGATIVE)/load >$(HANDOFF_NEGATIVE)/load.log 2>&1 \
+		|| { cat $(HANDOFF_NEGATIVE)/load.log; echo "handoff-check passed a bad set"; exit 1; }
+	@for reason in $(HANDOFF_NEGATIVE_REASONS); do \
+		grep -q -- "$${reason//+/ }" $(HANDOFF_NEGATIVE)/load.log \
+		|| { cat $(HANDOFF_NEGATIVE)/load.log; echo "handoff-check failed, but not on: $${reason//+/ }"; exit 1; }; done
+	@grep '^failed: ' $(HANDOFF_NEGATIVE)/load.log
+	@echo "handoff-check fails on each planted fault of the bad set"
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_SET)/$(TILE_DESIGN_NAME).func.sdc \
+		>$(HANDOFF_NEGATIVE)/$(TILE_DESIGN_NAME).func.unreferenced.sdc
+	@! grep -q -- -reference_pin $(HANDOFF_NEGATIVE)/$(TILE_DESIGN_NAME).func.unreferenced.sdc
+	@! $(HANDOFF_TILE_LAYOUT) SDC_FILE=$(HANDOFF_NEGATIVE)/$(TILE_DESIGN_NAME).func.unreferenced.sdc \
+		PORT_SLACK_FILE=$(HANDOFF_NEGATIVE)/unreferenced.slack \
+		REFERENCE_SLACK_FILE=$(HANDOFF_WORK)/$(TILE_DESIGN_NAME).func.committed.slack \
+		$(call pnr_run,flow/handoff/write_sdc.tcl,$(HANDOFF_NEGATIVE)/unreferenced.log) \
+		|| { tail -n 30 $(HANDOFF_NEGATIVE)/unreferenced.log; echo "the written constraints passed without reference pins"; exit 1; }
+	@grep -q 'differences: [1-9]' $(HANDOFF_NEGATIVE)/unreferenced.log \
+		|| { tail -n 30 $(HANDOFF_NEGATIVE)/unreferenced.log; echo "the comparison failed, but not on port slack"; exit 1; }
+	@echo "the comparison of written constraints fails without reference pins: $$(tail -n 1 $(HANDOFF_NEGATIVE)/unreferenced.log)"
