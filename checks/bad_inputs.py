@@ -102,6 +102,20 @@ def bad_targets(arguments):
     print(f"bad layouts and reports in {folder}")
 
 
+def moved_clock_pin(arguments):
+    """The tile's placed layout with its clock pin moved to the south edge."""
+    with open(arguments.def_file) as handle:
+        text = handle.read()
+    match = re.search(r"(\n    - clk \+ NET clk .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) )N ;", text, re.S)
+    if match is None:
+        raise ValueError(f"no placed clk pin in {arguments.def_file}")
+    moved = f"{match.group(1)}{match.group(2)} 42{match.group(4)}S ;"
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    with open(arguments.output, "w") as handle:
+        handle.write(text[:match.start()] + moved + text[match.end():])
+    print(f"clk moved to the south edge in {arguments.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -118,9 +132,13 @@ def main():
     targets.add_argument("--tile-netlist", required=True)
     targets.add_argument("--top-def", required=True)
     targets.add_argument("--output", required=True)
+    floorplan = commands.add_parser("floorplan")
+    floorplan.add_argument("--def-file", required=True)
+    floorplan.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    action = {"scan-chain": broken_chain, "rtl": unreset_marker, "targets": bad_targets}[arguments.command]
+    action = {"scan-chain": broken_chain, "rtl": unreset_marker, "targets": bad_targets,
+              "floorplan": moved_clock_pin}[arguments.command]
     try:
         action(arguments)
     except (OSError, ValueError) as error:

@@ -3,10 +3,12 @@ FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 FLAT_TILE_INSTANCES := $(foreach carrier,a b,$(foreach position,0 1 2 3,u_tile_$(carrier)$(position)))
 FLAT_PATH_COUNT := 10
+FLAT_EN_BUDGET := 450
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).rpt))
 
 # Each level's SPEF of a corner is taken where the flow writes one, else its single SPEF.
 flat_spef = $(or $(wildcard $(1)/6_final_$(2).spef),$(1)/6_final.spef)
+flat_tile_spef = $(or $(FLAT_TILE_SPEF),$(call flat_spef,$(TILE_BUILD),$(1)))
 
 # The SRAMs are read from their own Liberty, never from the tile's or the top's timing views.
 flat_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES) $(filter-out $(TOP_TILE_VIEWS)/%,$(TOP_MACRO_FAST_LIBS)),\
@@ -14,8 +16,9 @@ flat_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES) $(filter-out $(TOP_TILE
 
 # The layouts are read as they stand: these rules never rebuild a level, and a missing input stops the hash.
 flat_inputs = $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v $(call flat_spef,$(TOP_BUILD),$(1)) \
-	$(call flat_spef,$(TILE_BUILD),$(1)) $(call flat_libs,$(1)) flow/flat_timing.tcl flow/flat.mk tools/tools.mk
-flat_hash = @flow/stage_hash.sh $@ 'TILE_INSTANCES=$(FLAT_TILE_INSTANCES) PATH_COUNT=$(FLAT_PATH_COUNT) $(TOOL_VERSIONS)' \
+	$(call flat_tile_spef,$(1)) $(call flat_libs,$(1)) flow/flat_timing.tcl flow/flat.mk tools/tools.mk
+flat_hash = @flow/stage_hash.sh $@ 'TILE_INSTANCES=$(FLAT_TILE_INSTANCES) PATH_COUNT=$(FLAT_PATH_COUNT) \
+	EN_BUDGET=$(FLAT_EN_BUDGET) $(TOOL_VERSIONS)' \
 	constraints/$(TOP_DESIGN_NAME).$(1).sdc $(call flat_inputs,$(2))
 
 # one session for each mode and corner: mode, corner
@@ -25,8 +28,8 @@ flat_session = @echo "$(TOP_DESIGN_NAME): flat timing, mode $(1), corner $(2)"; 
 	DESIGN_NAME=$(TOP_DESIGN_NAME) TILE_DESIGN_NAME=$(TILE_DESIGN_NAME) MODE=$(1) CORNER=$(2) \
 	SDC_FILE=constraints/$(TOP_DESIGN_NAME).$(1).sdc LIB_FILES='$(call flat_libs,$(2))' \
 	TOP_NETLIST=$(TOP_BUILD)/6_final.v TILE_NETLIST=$(TILE_BUILD)/6_final.v \
-	TOP_SPEF=$(call flat_spef,$(TOP_BUILD),$(2)) TILE_SPEF=$(call flat_spef,$(TILE_BUILD),$(2)) \
-	TILE_INSTANCES='$(FLAT_TILE_INSTANCES)' PATH_COUNT=$(FLAT_PATH_COUNT) REPORT_FILE=$@ \
+	TOP_SPEF=$(call flat_spef,$(TOP_BUILD),$(2)) TILE_SPEF=$(call flat_tile_spef,$(2)) \
+	TILE_INSTANCES='$(FLAT_TILE_INSTANCES)' PATH_COUNT=$(FLAT_PATH_COUNT) EN_BUDGET=$(FLAT_EN_BUDGET) REPORT_FILE=$@ \
 	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_BUILD)/logs/$(1)_$(2).log); \
 	test -f $@ || { tail -n 30 $(FLAT_BUILD)/logs/$(1)_$(2).log; exit 1; }; \
 	grep '^failed\|^result' $@
@@ -55,3 +58,23 @@ $(FLAT_BUILD)/%_ss.rpt: $(FLAT_BUILD)/hash/%_ss
 
 $(FLAT_BUILD)/%_ff.rpt: $(FLAT_BUILD)/hash/%_ff
 	$(call flat_session,$*,ff)
+
+# The script must fail on a tile net without parasitics and on an en budget that the layout misses.
+FLAT_NEGATIVE := $(FLAT_BUILD)/negative
+
+# one bad session of func at ss: folder, make settings, text that its report must hold
+flat_negative = $(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_NEGATIVE)/$(1) $(2) $(FLAT_NEGATIVE)/$(1)/func_ss.rpt \
+		>$(FLAT_NEGATIVE)/$(1).log 2>&1; \
+	grep -q '$(3)' $(FLAT_NEGATIVE)/$(1)/func_ss.rpt 2>/dev/null && grep -q '^result: FAIL' $(FLAT_NEGATIVE)/$(1)/func_ss.rpt \
+		|| { cat $(FLAT_NEGATIVE)/$(1).log; echo "flat timing did not fail on $(1)"; exit 1; }; \
+	echo "flat timing fails on $(1): $(3)"
+
+.PHONY: flat-timing-negative
+
+flat-timing-negative:
+	@rm -rf $(FLAT_NEGATIVE)
+	@mkdir -p $(FLAT_NEGATIVE)
+	@awk '/^\*D_NET/ { count++; skip = count == 100 } !skip { print } /^\*END/ { skip = 0 }' \
+		$(call flat_spef,$(TILE_BUILD),ss) >$(FLAT_NEGATIVE)/vnle_tile.net_removed.spef
+	@$(call flat_negative,spef,FLAT_TILE_SPEF=$(FLAT_NEGATIVE)/vnle_tile.net_removed.spef,loaded drivers without parasitics)
+	@$(call flat_negative,budget,FLAT_EN_BUDGET=100,over its 100 ps)

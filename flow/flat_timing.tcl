@@ -204,6 +204,35 @@ dict for {group ends} $groups {
         [get_full_name [get_property $path endpoint]]]
 }
 
+# stall enable into the column-3 tiles, the farthest from the input stage
+# The tile's constraints give en 450 ps after the mean clock arrival at its pin, so the arrival there is held to
+# that budget, and the worst path through the pin ends at the clock gate that en reaches last.
+if {$side eq "max"} {
+    set budget $::env(EN_BUDGET)
+    set reference [expr {[info exists ::clk_outside] && [llength $::clk_outside] == 4 ? [lindex $::clk_outside 3] : ""}]
+    if {$reference eq ""} {
+        lappend failures "no clk reference pin for the en budget"
+    }
+    foreach tile [lsearch -all -inline $tiles *3] {
+        set pin [get_pins -quiet $tile/en]
+        set path [expr {$pin eq "" ? "" : [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack \
+            -group_path_count 1 -endpoint_path_count 1] 0]}]
+        if {$path eq "" || $reference eq ""} {
+            lappend failures "no timed en path into $tile"
+            continue
+        }
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set clock_arrival [get_property $reference arrival_max_rise]
+        set at_pin [expr {$arrival - $clock_arrival}]
+        note [format "en into %s: %.2f ps after the mean clock arrival at the pin (budget %.0f, slack %.2f), worst path %.2f ps from %s to %s" \
+            $tile $at_pin $budget [expr {$budget - $at_pin}] [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        if {$at_pin > $budget} {
+            lappend failures "en reaches $tile [format %.2f $at_pin] ps after the mean clock arrival, over its $budget ps"
+        }
+    }
+}
+
 # paths across the tile boundary
 foreach group {top_to_tile tile_to_top} {
     set ends [dict get $groups $group]
