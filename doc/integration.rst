@@ -1,76 +1,323 @@
 Integration notes
 =================
 
-Dorking-VNLE is delivered as one hard macro, ``vnle_top``, with the eight
-``vnle_tile`` copies and the four SRAMs inside it. The chip sees only the top
-level's views (GDS, LEF, Liberty at SS and FF, the scan-inserted netlist and
-the SDC). This page lists what the chip must provide at the macro's pins.
+Dorking-VNLE is delivered as one hard macro, ``vnle_top``, of 399.654 x
+199.800 um with its origin at the south-west corner. It contains the eight
+``vnle_tile`` copies and the four SRAMs, and the chip sees it through the
+hand-off views listed at the end of this page. These notes give what the chip
+must provide at the macro's pins and keep around it. Figures that come from a
+layout name the sign-off run they were read from (runs/), and they change a
+little when the macro is rebuilt.
+
+Pins
+----
+
+Every signal pin is a single rectangle on the edge of the outline, on a
+routing track of its layer, and buses are laid out in bit order. The west and
+east pins are on M4, the north and south pins on M7, and ``clk`` alone is on
+M5. The table gives the pins of sign-off run r09 as its LEF places them, with
+the stretch of the edge that each group spans (y on the west and east edges,
+x on the north and south edges).
+
+=================================== ================================================= ===== ===== ==== ================
+Interface                           Ports                                             Edge  Layer Pins Stretch um
+=================================== ================================================= ===== ===== ==== ================
+Carrier recovery, carrier A         ``cr_sym_a``                                      west  M4    64   141.95 to 199.36
+Carrier recovery, control and phase ``cr_valid``, ``cr_phase_valid``,                 west  M4    26   59.92 to 139.88
+                                    ``cr_phase_err_a``, ``cr_phase_err_b``
+Carrier recovery, carrier B         ``cr_sym_b``                                      west  M4    64   0.44 to 57.85
+Demapper, carrier A                 ``dm_sym_a``                                      east  M4    64   141.95 to 199.36
+Demapper, valid                     ``dm_valid``                                      east  M4    1    99.90
+Demapper, carrier B                 ``dm_sym_b``                                      east  M4    64   0.44 to 57.85
+AXI4-Lite write channels and clock  ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``,     north M7    53   162.32 to 190.42
+                                    ``s_axil_aclk``
+AXI4-Lite read channels and reset   ``s_axil_ar*``, ``s_axil_r*``, ``s_axil_aresetn`` north M7    47   206.61 to 237.33
+Core clock                          ``clk``                                           south M5    1    199.84
+Core reset, scan enable, top chains ``rst_n``, ``scan_en``, chains 0 to 3             south M7    10   166.80 to 190.42
+Scan chains of tile column 0        chains 4 to 7 and 20 to 23                        south M7    16   70.22 to 120.21
+Scan chains of tile column 1        chains 8 to 11 and 24 to 27                       south M7    16   139.79 to 163.41
+Scan chains of tile column 2        chains 12 to 15 and 28 to 31                      south M7    16   210.00 to 259.86
+Scan chains of tile column 3        chains 16 to 19 and 32 to 35                      south M7    16   280.21 to 329.42
+=================================== ================================================= ===== ===== ==== ================
+
+These are 458 signal pins: 154 on the west edge, 129 on the east edge, 100 on
+the north edge and 75 on the south edge. The M4 pins are 0.084 um deep, the
+M5 pin 0.084 um and the M7 pins 0.070 um, and each lies in the preferred
+direction of its layer, so the chip reaches it with a straight wire on that
+layer. The ports themselves are described in the interface description
+(doc/interface.rst).
+
+Blockages and keep-out
+----------------------
+
+The LEF obstructs M1 to M9 over the whole outline, and the LVTN and LVTP
+implant layers with them. No chip signal wire may cross the macro, so every
+chip net between the north and the south edge, the two clock nets among
+them, must be routed around it. The only shapes the chip may connect to are
+the signal pins above and the M9 supply pins. The LEF also lists small VDD
+and VSS shapes on M1, M2, M6 and M8 on the west and east edges. These are the
+ends of the macro's rails and straps, which run to the outline, and the chip
+must not connect to them.
+
+The chip must keep a band of 3.24 um (12 rows) around the macro free of its
+own cells, rails and supply straps below M9, on every side. There are three
+reasons:
+
+* The macro's rows run to its west and east edges, and its M1 and M2 rails
+  end on the outline every 0.27 um, alternating VDD and VSS. A chip row that
+  abutted the macro would join its rails to these, and one off the macro's
+  row grid would put VDD against VSS.
+* Every signal pin is reached on its own layer (M4, M5 or M7), so the tracks
+  in front of the pins must stay clear of cell pins, rails and the via stacks
+  of the chip's straps.
+* The band gives the chip's rows room for their end caps and taps. The macro
+  keeps the same 3.24 um beside its own SRAMs and tiles, and it drops row
+  pieces shorter than 14 um, which would get no tap. The chip should do the
+  same with the row pieces it leaves beside the macro.
+
+Power
+-----
+
+The macro has one supply, VDD and VSS at 0.70 V nominal. Its supply pins are
+37 VDD and 37 VSS straps on M9, which run north to south over the whole
+height of the macro, and the chip connects to nothing else.
+
+==== ====== ========= ================== =========== =====================
+Net  Straps Width um  First centre x um  Pitch um    Extent y um
+==== ====== ========= ================== =========== =====================
+VSS  37     1.6       2.7                10.8        0.261 to 199.539
+VDD  37     1.6       5.9                10.8        0.261 to 199.539
+==== ====== ========= ================== =========== =====================
+
+Each VSS strap is 1.6 um from the VDD strap east of it and 6.0 um from the
+VDD strap west of it. Because M9 is obstructed elsewhere, the chip's M9 over
+the macro can only be these straps. The chip may continue them beyond the
+north and south edges at the same x and width, but it must feed them along
+their whole length from above. The chip's straps or bumps on the Pad layer,
+which runs east to west, cross every M9 strap, with a V9 via array at each
+crossing of the same net. The macro's drop analysis holds every point of each
+M9 strap at the supply, and a strap fed only at its ends adds a drop along its
+199 um that no figure below includes.
+
+The power and the drop come from the sign-off run r09. They are taken at TT
+(0.70 V, 25 C) in the ``func`` mode with the extracted wires, and the
+activity is that of the sustained workload, the testbench run
+``test=workload``, which sign-off simulates on the final netlist (4,068
+``clk`` cycles at 8 symbols per cycle, with AXI4-Lite reads and writes). Each
+tile copy counts at the power that the tile's own sign-off run gives for
+``u_tile_a0`` under the same workload.
+
+=================================== ============ ===================================================
+Part                                Power mW     Source
+=================================== ============ ===================================================
+Top level's own cells               35.95        workload activity, of which 5.31 clock tree,
+                                                 10.55 registers and 20.10 logic
+Tiles, 8 x 8.47                     67.79        workload activity, each from the tile's own run
+SRAMs, 4 x 8.11 (estimate)          32.44        the typical view's 6.11 under the workload, plus
+                                                 the 2 mW of the specification for each SRAM
+Total                               136.18       194.5 mA per rail at 0.70 V
+=================================== ============ ===================================================
+
+The activity comes from a simulation without cell delays, so glitch power is
+not counted. No other corner was analysed, and the Liberty views carry no
+power data, so the chip's own power analysis must take these figures.
+
+The specification allows 3% static drop per rail from the supply to any cell
+of the macro, 21.0 mV at 0.70 V. The limits give each level of the macro
+1.5% of it, counted from the level's own supply pins, and the chip's grid from
+its supply down to the M9 straps must fit in what the macro leaves.
+
+==================================== ================= ================= =======================================
+Share                                VDD               VSS               Worst place
+==================================== ================= ================= =======================================
+Top level (limit 1.5%)               1.193%, 8.35 mV   1.214%, 8.50 mV   VDD at a clock buffer in the west
+                                                                         column (29.48, 34.02), VSS at the 32x46
+                                                                         SRAM ``u_line_short_b``
+Tile (limit 1.5%)                    0.331%, 2.32 mV   0.319%, 2.23 mV   a clock buffer at (53.62, 20.79) in the
+                                                                         tile
+Macro, both levels                   1.524%, 10.67 mV  1.533%, 10.73 mV
+Left to the chip                     1.476%, 10.33 mV  1.467%, 10.27 mV
+==================================== ================= ================= =======================================
+
+The shares left to the chip hold for this layout only. A later layout of the
+macro may use up to the 1.5% of each level, so the chip must read the drop
+again from the sign-off run that the hand-off manifest names.
 
 Clocks
 ------
 
-``clk`` is the 1.125 GHz core clock (0.889 ns) and enters on the south edge at
-the centre. ``s_axil_aclk`` enters on the north edge and must be ``clk``
-divided by two by the chip's clock generator, with its rising edges on every
-second rising edge of ``clk``. The crossings between the two clocks inside the
-macro are timed as one-cycle paths and carry no synchronizers, so the two
-clocks must be balanced at the macro pins:
+``clk`` is the 1.125 GHz core clock (0.889 ns) and enters on M5 at the centre
+of the south edge. ``s_axil_aclk`` enters on M7 on the north edge and must be
+``clk`` divided by two by the chip's clock generator, with its rising edges on
+every second rising edge of ``clk``. Both SDC clocks start at 0. The
+crossings between the two clocks inside the macro are timed as one-cycle
+paths of 0.889 ns and carry no synchronizers, so the two clocks must be
+balanced at the macro pins:
 
-========================================== ========
+========================================== =================================================
 Item                                       Limit
-========================================== ========
-skew between ``clk`` and ``s_axil_aclk``    30 ps either way, at SS and at FF
-``s_axil_aclk`` phase                       rising edge on a rising edge of ``clk``
-========================================== ========
+========================================== =================================================
+skew between ``clk`` and ``s_axil_aclk``   30 ps either way, at the pins, at every corner
+``s_axil_aclk`` phase                      rising edge on every second rising edge of ``clk``
+========================================== =================================================
 
-The macro's timing includes the 30 ps in the setup and hold uncertainty of
+The macro's constraints add the 30 ps to the setup and hold uncertainty of
 every crossing, in both directions. A larger skew at the pins is not covered
-and cannot be repaired at integration.
+and cannot be repaired at integration. The two pins are 200 um apart across
+the macro, which the chip's clock nets must go around.
+
+The insertion delay from each pin to the macro's registers is given below as
+the mean clock arrival at the top level's own registers, which sign-off
+reports for each clock and corner. The tiles' registers are clocked together
+with them, because the top's tree reaches each tile's clock pin earlier by
+the tile's own insertion delay. The spread of the arrivals is in the Liberty
+views as their minimum and maximum clock tree paths.
+
+========== ========== ========== ==========
+Clock      SS ps      TT ps      FF ps
+========== ========== ========== ==========
+``clk``    308.7      230.3      186.4
+``aclk``   347.6      251.0      194.8
+========== ========== ========== ==========
+
+The figures are those of sign-off run r09 and are the same in ``func`` and
+``shift``. The port registers lie within 15 ps of the mean of their clock.
 
 Resets
 ------
 
-Both resets are asynchronous and active low. Each is synchronized inside the
-macro, so the chip may release them at any time.
+Both resets are asynchronous and active low. Each is asserted at its port
+without a clock and released through a synchronizer inside the macro, so the
+chip may assert and release them at any time. The clocks must run during a
+reset.
 
-================== =============== =====================================
-Reset              Minimum length  Note
-================== =============== =====================================
-``rst_n``          8 ``clk`` cycles  core and tiles
-``s_axil_aresetn`` 4 ``s_axil_aclk`` cycles  AXI4-Lite slave only
-================== =============== =====================================
+================== ============================== =====================================
+Reset              Minimum length                 Resets
+================== ============================== =====================================
+``rst_n``          8 ``clk`` cycles               core and tiles
+``s_axil_aresetn`` 4 ``s_axil_aclk`` cycles       AXI4-Lite slave only
+================== ============================== =====================================
 
-The clocks must run during a reset. While the core is in reset, the AXI4-Lite
-slave does not accept a transfer, so a master waits rather than receiving an
-error.
+While the core is in reset, the AXI4-Lite slave does not accept a transfer,
+so a master waits rather than receiving an error.
+
+Port timing
+-----------
+
+Each budget is the external delay that the chip may spend on a port path,
+counted from the mean clock arrival at the macro's port registers. The
+minimum external delay of every port is 0.
+
+====================================== ======= ======== =================
+Ports                                  Mode    Clock    External delay
+====================================== ======= ======== =================
+carrier recovery, in and out           func    ``clk``  578 ps
+demapper, out                          func    ``clk``  400 ps
+AXI4-Lite, in and out                  func    ``aclk`` 800 ps
+``scan_in``, ``scan_out``              func             not timed
+every data and scan port               shift   its own  2.0 ns
+====================================== ======= ======== =================
+
+Counting from the mean arrival means that the reference is the clock edge as
+it reaches the macro's port registers, not the edge at the macro's clock pin.
+When the chip clocks its own registers at the same time as the macro's port
+registers, the budget is its whole path: from its launching register to the
+macro pin for an input, and from the macro pin into its capturing register,
+setup included, for an output. To get there, the chip's clock tree takes each
+macro clock pin as a sink with the insertion delay above. The minimum of 0
+means that the chip's data must not change before the edge reaches the port
+registers. A chip whose launching registers are clocked no earlier than the
+macro's meets it with any path.
+
+The committed constraints resolve the reference from the layout's clock tree
+with a helper of the sign-off installation. The hand-off SDC has it resolved
+to a reference pin inside the macro, so a timer at the chip's level reads it
+with nothing but the hand-off files and the kit's Liberty. The budgets hold
+for inputs driven no weaker than ``BUFx4_ASAP7_75t_L`` and for outputs loaded
+with at most 4 fF, which the constraints assume.
+
+The reset ports are bounded inside the macro from the pin to the
+synchronizer flops and need no timing from the chip. In ``func``, the scan
+ports carry no data and are not timed.
 
 Scan
 ----
 
 The macro has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``,
-with ``scan_en`` high in shift. In shift the chip must drive both ``clk`` and
-``s_axil_aclk`` with the same 5.0 ns shift clock, because chain 3 holds the
-``s_axil_aclk`` flops. The chains use scan flops with an inverting output, so
-a bit leaves a chain inverted once for each flop it has passed.
+with ``scan_en`` high in shift. ``scan_en`` must be low in functional
+operation, and the functional constraints time the macro with it at 0. In
+shift the chip must drive both ``clk`` and ``s_axil_aclk`` with the same
+5.0 ns (200 MHz) shift clock, because chain 3 holds the ``s_axil_aclk``
+flops. Chains 0 to 3 are the top level's, and chain ``4 + 4t + k`` is chain
+``k`` of tile ``t``, with ``t`` counting ``u_tile_a0`` to ``u_tile_a3`` and
+then ``u_tile_b0`` to ``u_tile_b3``.
 
-Port timing
------------
+=================== ========== ====== ========
+Chains              Clock      Flops  Inverted
+=================== ========== ====== ========
+0, 1, 2             ``clk``    1,550  no
+3                   ``aclk``   73     yes
+``4 + 4t``          ``clk``    421    yes
+``4 + 4t + 1``      ``clk``    422    no
+``4 + 4t + 2``      ``clk``    421    yes
+``4 + 4t + 3``      ``clk``    422    no
+=================== ========== ====== ========
 
-Port budgets are given from the mean clock arrival at the macro's port
-registers, as the external delay that the chip may spend.
+The lengths are those of the scan-inserted netlist of sign-off run r09, as
+the project's chain trace (``make scan-top``) reads them, 18,211 flops in
+all. A chain marked inverted returns the complement of the bit shifted in,
+because its flops and inverters invert an odd number of times. The four flops
+of the two reset synchronizers are not on any chain.
 
-============================== ======== ================
-Interface                      Clock    External delay
-============================== ======== ================
-carrier recovery, in and out   ``clk``  0.578 ns
-demapper, out                  ``clk``  0.400 ns
-AXI4-Lite, in and out          ``aclk`` 0.800 ns
-every port in shift            shift    2.0 ns
-============================== ======== ================
+Hand-off set
+------------
 
-Power
------
+``make handoff`` collects the views of both levels in one folder, with a
+manifest that lists each file with its checksum, the commit it was built from
+and the sign-off run that judged each level's layout.
 
-The supply pins are on M9. Static IR drop inside the macro is held to 1.5% per
-rail at the top level and 1.5% inside each tile, with each SRAM counted at
-2 mW. The chip's own drop to the macro's pins comes on top.
+============= ======================================= =========================================
+View          Top level                               Tile
+============= ======================================= =========================================
+Layout        ``vnle_top.gds``                        ``vnle_tile.gds``
+Abstract      ``vnle_top.lef``                        ``vnle_tile.lef``
+Timing        ``vnle_top_ss.lib``, ``_tt.lib``,       ``vnle_tile_ss.lib``, ``_tt.lib``,
+              ``_ff.lib``                             ``_ff.lib``
+Netlist       ``vnle_top.v``, scan-inserted           ``vnle_tile.v``, scan-inserted
+Parasitics    ``vnle_top.spef``                       ``vnle_tile.spef``
+Constraints   ``vnle_top.func.sdc``,                  ``vnle_tile.func.sdc``,
+              ``vnle_top.shift.sdc``                  ``vnle_tile.shift.sdc``
+============= ======================================= =========================================
+
+The timing views are extracted from the final layout and its parasitics with
+the ``func`` constraints, one view for each corner of the kit:
+
+====== ========= ============
+Corner Supply    Temperature
+====== ========= ============
+SS     0.63 V    100 C
+TT     0.70 V    25 C
+FF     0.77 V    0 C
+====== ========= ============
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+top's netlist holds the tiles and the SRAMs as instances. The SRAMs
+(``fakeregfile_32x46`` and ``fakeregfile_128x64``) are the kit's, which has
+their LEF and a typical Liberty view but no layout. Their cells in the GDS
+are therefore empty, and the chip takes their views from the kit.
+
+Estimates
+---------
+
+The SRAMs have only a typical Liberty view and an estimated power, so these
+figures are estimates:
+
+* The timing of every path to or from an SRAM at SS and FF, where the SRAMs'
+  own delays take the typical view with a 10% derate each way. No port path
+  passes through an SRAM.
+* The power of each SRAM, its typical view's power under the workload plus
+  the 2 mW of the specification, 32.44 mW of the 136.18 mW, and with it the
+  total power.
+* The static drop of both rails, which rests on that power. The top level's
+  worst VSS drop lies at an SRAM, so that figure rests on the estimate most
+  directly.

@@ -460,6 +460,11 @@ of the ``clk`` tree, so that the crossings see little skew. The chip holds the
 skew between the two clock pins to 30 ps (doc/integration.rst), and the top's
 constraints add that to the uncertainty of every crossing.
 
+Every clock pin of both levels is held to a slew of 60 ps at every corner, and
+both levels' trees are built to meet it at SS. Sharp clock edges keep the
+registers' clock-to-output and hold times near their characterized values and
+keep the skew between corners small.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -467,5 +472,22 @@ The tile uses M1 and M2 rails and M5 and M6 straps, and its supply pins are
 its M6 straps. The top adds M7 straps over the whole die, joined to every
 tile's M6 straps, and M8 and M9 above, with its supply pins on M9. The SRAMs'
 M4 supply pins are reached by M5 straps in a macro grid. Static IR drop is
-held to 1.5% per rail in each level, so that the two add up to at most 3%,
-with each SRAM counted at 2 mW.
+held to 1.5% per rail in each level, so that the two add up to at most 3%.
+
+Power and drop are computed from the sustained workload, the testbench run
+``test=workload``, whose activity the sign-off power check takes from a
+simulation of the final netlist in the ``func`` mode. The power is taken at TT
+(0.70 V, 25 C) with the extracted wires, and the static drop of each rail at
+that power, with the supply held at every point of the level's own supply
+pins (M9 at the top, M6 in the tile). Each tile copy counts at the power that
+the tile's own run gives under the same workload. The SRAMs have only a
+typical view, so each counts at its Liberty power under the workload with the
+estimated 2 mW per SRAM added, and every power and drop figure is an estimate
+to that extent. The simulation has no cell delays, so glitch power is not
+counted. The figures of the last sign-off run are listed in the integration
+notes (doc/integration.rst, "Power").
+
+The flow's own drop step (``make ir-top``) is a quick estimate for work on the
+grid and serves only during layout. Instead of the workload it gives the
+top's inputs a toggle rate of 0.03 per clock cycle and the tiles and SRAMs
+fixed powers, so no document or target uses its figures.

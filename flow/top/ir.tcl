@@ -7,9 +7,11 @@ file mkdir $reports
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The bench's activity is not at hand here, so the inputs get the activity at which the top's own cells draw
-# what the workload gave them at TT.
+# This is a quick estimate for work on the grid. The workload's activity exists only once sign-off has simulated the
+# final netlist, so a fixed toggle rate at the inputs stands in for it, and sign-off's drop is the one that counts.
 set_power_activity -input -activity $::env(IR_INPUT_ACTIVITY)
+puts [format "IR drop estimate: input activity %s per cycle, each tile %s mW, each SRAM %s mW, not the workload" \
+    $::env(IR_INPUT_ACTIVITY) $::env(TILE_POWER_MW) $::env(SRAM_POWER_MW)]
 
 # macro power
 foreach inst [get_cells -filter "ref_name =~ fakeregfile*"] {
