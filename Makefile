@@ -82,8 +82,8 @@ handoff-set:
 		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
 	@echo "hand-off set in $(HANDOFF)"
 
-# every level from its sources, then the sign-off command and the project's own checks;
-# each step runs even after one fails, and the target fails if any did
+# every level from its sources, then the sign-off command and the project's own checks
+# Each step runs even after one fails, and the target fails if any did.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \

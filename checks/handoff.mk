@@ -4,7 +4,7 @@ HANDOFF_NEGATIVE := build/handoff-check/negative
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_LEVELS = $(TOP_DESIGN_NAME) $(TILE_DESIGN_NAME)
 
-# what an integrator brings: the kit's cells and the platform's SRAMs
+# views from outside the set, the kit's cells and the platform's SRAMs
 HANDOFF_SRAM_LIBS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lib/NLDM/$(name).lib)
 HANDOFF_SRAM_LEFS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lef/$(name).lef)
 handoff_kit_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES),$(TOP_SLOW_LIB_FILES))

@@ -14,7 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks aclk]
 set_max_transition -clock_path 60 [get_clocks {clk aclk}]
 
 # crossings between clk and aclk
-# The integration notes allow 30 ps of skew between the two clock pins either way, so every crossing carries 30 ps more.
+# The integration notes ("Clocks") allow 30 ps of skew between the two clock pins either way, so every crossing
+# carries 30 ps more.
 set_clock_uncertainty -setup 57 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -setup 57 -from [get_clocks aclk] -to [get_clocks clk]

@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row gives a failing case that was worked
-through the plan, its severity, the fix taken into the specification, and the
-test or run that covers it. Rows R1 to R10 come from the first review of the
-plan, rows S1 to S5 from a second reading of the plan and the requirements,
-and later rows from design work. Test names are the testbench runs
-(``+test=NAME``); run names refer to records under runs/.
+The plan was reviewed before design work against the requirements alone. Each
+row gives a failing case that was worked through the plan, its severity, the
+fix taken into the specification, and the test or run that covers it. Rows R1
+to R10 come from the first review of the plan, rows S1 to S5 from a second
+reading of the plan and the requirements, and later rows from design work.
+Test names are the testbench runs (``+test=NAME``), and run names such as r07
+are those of the run records.
 
 First review
 ------------
@@ -81,8 +81,8 @@ First review
      - Tiles return the error and regressor sign bits, and the top forms the
        gradient terms. The spine is sized from a count of every section at no
        more than 60% of the adjusted tracks.
-     - Top placement and global route with no overflow; the congestion map
-       and the section count are in the run record.
+     - Top placement and global route with no overflow. The congestion map
+       and the section count are in the run record (r03).
    * - R8
      - medium
      - SRAMs in the spine block M1 to M4 over most of its height where the
@@ -196,7 +196,7 @@ Later findings
        there, all on strap columns.
      - The tile's pins are spread evenly along its edge, and the top's rows
        and straps stop 10.8 um short of each tile pin edge.
-     - Top global route after placement, the tree and repair (runs/r07).
+     - Top global route after placement, the tree and repair (r07).
    * - D3
      - high
      - The spine's M5 straps every 21.6 um and a sparse macro grid over the
@@ -204,4 +204,32 @@ Later findings
        SRAM in the west column.
      - M5 and M7 every 5.4 um, M8 and M9 every 10.8 um with M9 as the supply
        pins, and a dense macro grid over the SRAMs.
-     - Top sign-off ``ir`` and the summed drop of both levels (runs/r08).
+     - Top sign-off ``ir`` and the summed drop of both levels (r08).
+   * - D4
+     - low
+     - The outermost M6 supply pairs lay in the first cell rows beside the
+       pin-edge bands, which carry most of the horizontal wiring into the
+       tiles, and took every M6 track of their gcell rows. Where such a row
+       crossed an M5 strap column, one edge stayed over capacity after
+       timing repair.
+     - The M6 pairs stand about the middle of the spine, the outermost 9.2 um
+       inside the rows. M4 keeps a global-route reserve of 0.20, and repair
+       on the global routes ends each of its two rounds with a full global
+       route.
+     - Top global route after placement, the tree and repair (r10).
+   * - D5
+     - medium
+     - The top's port registers for the carrier inputs are clocked before the
+       reference pin at SS and after it at FF, so their hold needs buffers.
+       Hold repair spent setup slack down to the 5 ps setup margin on them,
+       and the top's setup at sign-off fell to +22.8 ps.
+     - Every repair of the top keeps 35 ps of setup in hand.
+     - Top sign-off ``slack`` (r10).
+   * - D6
+     - low
+     - The tile's gradient outputs are cleared by the tile's own reset, but
+       no port of the top can show it, because the top's gradient registers
+       are reset as well. Two mutants that took this reset away survived.
+     - The interface description states the tile's outputs after reset, and
+       the testbench checks them at the ports of a tile of its own.
+     - ``reset_core`` and ``random_start`` (tile sign-off ``mutants``, r10).

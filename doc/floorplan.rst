@@ -200,9 +200,9 @@ column.
 Static drop is held to 1.5% per rail at this level, 10.5 mV at TT (0.7 V),
 with the supply fed along the M9 pins. The drop rests on the power of the
 workload, as the specification gives it ("Power grid and IR drop"), and the
-integration notes list the figures of the last sign-off run. The M5 straps
-stand 5.4 um apart, as in the tile. At 10.8 um the rails and the stacks carry
-twice the current, and the drop in the spine doubles.
+integration notes ("Power") list the figures of the last sign-off run. The M5
+straps stand 5.4 um apart, as in the tile. At 10.8 um the rails and the stacks
+carry twice the current, and the drop in the spine doubles.
 
 The analysis draws each SRAM's 12 mA from a single supply pin, so the grid over
 the SRAMs is as dense as their signal pins allow, and the 32x46 memories still
@@ -222,7 +222,7 @@ Routing
 -------
 
 Signals route on M2 to M7 and the clock tree on M4 to M7. M7 carries signals
-only north to south over the tiles: the global router gets no M7 capacity in
+only north to south over the tiles. The global router gets no M7 capacity in
 the columns, the spine and the channels, except for 1.2 um beside each tile
 edge, where wires from M7 come down. M4 has an adjustment of 0.20, because the
 rails' via stacks under every M5 strap already take a third of its tracks

@@ -45,7 +45,7 @@ the north edge and 75 on the south edge. The M4 pins are 0.084 um deep, the
 M5 pin 0.084 um and the M7 pins 0.070 um, and each lies in the preferred
 direction of its layer, so the chip reaches it with a straight wire on that
 layer. The ports themselves are described in the interface description
-(doc/interface.rst).
+("Top-level ports").
 
 Blockages and keep-out
 ----------------------
@@ -230,11 +230,11 @@ registers. A chip whose launching registers are clocked no earlier than the
 macro's meets it with any path.
 
 The committed constraints resolve the reference from the layout's clock tree
-with a helper of the sign-off installation. The hand-off SDC has it resolved
-to a reference pin inside the macro, so a timer at the chip's level reads it
-with nothing but the hand-off files and the kit's Liberty. The budgets hold
-for inputs driven no weaker than ``BUFx4_ASAP7_75t_L`` and for outputs loaded
-with at most 4 fF, which the constraints assume.
+with a script of the sign-off installation (``sdc.tcl``). The hand-off SDC has
+it resolved to a reference pin inside the macro, so a timer at the chip's
+level reads it with nothing but the hand-off files and the kit's Liberty. The
+budgets hold for inputs driven no weaker than ``BUFx4_ASAP7_75t_L`` and for
+outputs loaded with at most 4 fF, which the constraints assume.
 
 The reset ports are bounded inside the macro from the pin to the
 synchronizer flops and need no timing from the chip. In ``func``, the scan

@@ -5,7 +5,7 @@ The block has four interfaces: carrier recovery on the west edge, the
 demapper on the east edge, AXI4-Lite on the north edge, and clock, reset and
 test on the south edge. Every port is synchronous to ``clk`` except the
 AXI4-Lite ports, which are synchronous to ``s_axil_aclk``. The arithmetic and
-the cycle counts are given in the specification (doc/specification.rst).
+the cycle counts are given in the specification ("Function" and "Pipeline").
 
 Top-level ports
 ---------------
@@ -79,7 +79,7 @@ Tile ports
 
 Every tile port except ``en`` meets a register directly inside the tile. All
 tile ports are on ``clk``. The own and cross carriers are as in the
-specification.
+specification ("Notation").
 
 ======================== ========= ====== =======================================
 Port                     Width     Dir    Use
@@ -174,9 +174,9 @@ Coefficients read back sign-extended from bit 19. Unused bits read as zero
 and are ignored on writes. A write stores only the bytes whose ``s_axil_wstrb``
 bit is set, so a coefficient write with none of strobes 0 to 2 set changes
 nothing and is not a preload. Addresses are decoded in full, so an address
-that is not a multiple of four answers SLVERR. Any other address, ``C_RE(k)`` and ``C_IM(k)`` for ``k >= K``, and
-a write to INFO answer SLVERR, change nothing and read as zero. Every other
-access answers OKAY.
+that is not a multiple of four answers SLVERR. Any other address, ``C_RE(k)``
+and ``C_IM(k)`` for ``k >= K``, and a write to INFO answer SLVERR, change
+nothing and read as zero. Every other access answers OKAY.
 
 Outcomes where requests meet
 ----------------------------
@@ -186,15 +186,16 @@ Case                                         Outcome
 ============================================ ===================================================
 preload and adaptation update, one part,     the preload wins, the update of that part is
 one edge                                     dropped, other parts update
-preload during a stall                       lands at edge ``H+2``, whatever ``en`` is; other
-                                             coefficients hold
+preload during a stall                       lands at edge ``H+2``, whatever ``en`` is, and the
+                                             other coefficients hold
 read during an update                        returns the value after edge ``H+1``
 write and read of one register, one edge     the read returns the value before the write
-write to FREEZE or STEP while adapting       the register changes at edge ``H+2``; an update
-                                             at an edge after ``H+2`` uses the new value
-write or read while ``rst_n`` is asserted    not accepted: the ready outputs stay low until
-                                             the core is out of reset
+write to FREEZE or STEP while adapting       the register changes at edge ``H+2``, and an
+                                             update at an edge after ``H+2`` uses the new
+                                             value
+write or read while ``rst_n`` is asserted    not accepted until the core is out of reset,
+                                             with the ready outputs held low
 write accepted before ``rst_n`` asserts      lands, then the core reset clears it
-write accepted before ``s_axil_aresetn``     lands in the core; the response is dropped
+write accepted before ``s_axil_aresetn``     lands in the core, and the response is dropped
 ``cr_valid`` while ``rst_n`` is asserted     ignored
 ============================================ ===================================================

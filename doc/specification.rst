@@ -17,7 +17,8 @@ phase-error sums, the output registers and the AXI4-Lite slave. The tile,
 symbol position (``u_tile_a0`` to ``u_tile_a3``, ``u_tile_b0`` to
 ``u_tile_b3``). Each tile forms one equalized symbol per cycle.
 
-Port and register details are in the interface description (doc/interface.rst).
+Port and register details are in the interface description ("Top-level
+ports", "Tile ports" and "Register map").
 
 Notation
 --------
@@ -175,8 +176,7 @@ returns::
     cr_phase_err = round_shift(h_0 + h_1 + h_2 + h_3, 1)
 
 which equals ``round_shift(q_0 + q_1 + q_2 + q_3, 6)``, as a 12-bit signed
-value. Its magnitude is at most 1536, so it never
-saturates.
+value. Its magnitude is at most 1536, so it never saturates.
 
 Pipeline
 --------
@@ -212,9 +212,9 @@ Cycle  Level       Registers captured
 19     tile        coefficient input registers
 =====  ==========  ===================================================
 
-Input to equalized output is exactly 14 enabled cycles: the word captured by
-the port registers at one enabled edge is captured by the output port
-registers 14 enabled edges later (the limit is 16).
+Input to equalized output is 14 enabled cycles. The word captured by the port
+registers at one enabled edge is captured by the output port registers 14
+enabled edges later, against a limit of 16.
 
 The coefficient loop is exactly 12 enabled cycles. It runs from the output
 register that holds ``z(n)`` to the first output register whose value used a
@@ -235,15 +235,18 @@ is the stall for the whole block. In the cycle after the port register, a low
 in the top and in all eight tiles. A stalled block is frozen and there are no
 bubbles, so the output of a word leaves only after 14 more words have entered.
 ``dm_valid`` and ``cr_phase_valid`` are the only output registers that are not
-held: each is high for exactly one cycle for each word that advances into its
-output register, and low otherwise.
+held. Each is high for one cycle for each word that advances into its output
+register, and low otherwise.
 
 Every pipeline register group sits behind a clock gate (``vnle_clock_gate``).
-The gate enable is ``en``, with three exceptions: a group that holds reset
-state also opens while the level's reset is high; each coefficient part also
-opens for a preload of that part alone; and every gate opens when ``scan_en``
-is high. ``en`` is replicated in the port register, one copy for each tile
-column and one for the top, and each copy drives clock-gate enables only.
+The gate enable is ``en``, with three exceptions:
+
+* A group that holds reset state also opens while the level's reset is high.
+* Each coefficient part also opens for a preload of that part alone.
+* Every gate opens when ``scan_en`` is high.
+
+``en`` is replicated in the port register, one copy for each tile column and
+one for the top, and each copy drives clock-gate enables only.
 
 Word marker and reset state
 ---------------------------
@@ -278,13 +281,13 @@ masks its read data to zero for the first 32 (128) marked words after reset.
 Resets
 ------
 
-============== ======= =========================================================
-Reset          Domain  Action
-============== ======= =========================================================
-``rst_n``      ``clk`` core and tiles: pipeline control, sums, coefficients,
-                       step and freeze registers, output valids
+================== ======== ====================================================
+Reset              Domain   Action
+================== ======== ====================================================
+``rst_n``          ``clk``  core and tiles: pipeline control, sums, coefficients,
+                            step and freeze registers, output valids
 ``s_axil_aresetn`` ``aclk`` the AXI4-Lite slave's handshake state only
-============== ======= =========================================================
+================== ======== ====================================================
 
 Each reset is asserted asynchronously at its port and released through a
 two-flop synchronizer (``vnle_reset_sync``). The synchronizer output then
@@ -309,18 +312,20 @@ Core reset timing, counted in ``clk`` edges:
   captured in the cycle before ``rst_delay`` rises still advances once but
   never shows a valid.
 
-Minimum lengths: ``rst_n`` low for 8 ``clk`` cycles, and ``s_axil_aresetn``
-low for 4 ``aclk`` cycles (8 ``clk`` cycles). These cover the synchronizer,
-the reset flops, the tile register and a crossing in flight.
+``rst_n`` must be held low for at least 8 ``clk`` cycles, and
+``s_axil_aresetn`` for at least 4 ``aclk`` cycles (8 ``clk`` cycles). These
+minimum lengths cover the synchronizer, the reset flops, the tile register and
+a crossing in flight.
 
 A reset of one domain alone:
 
 * ``rst_n`` alone resets the core and the tiles, including the step sizes,
   freeze bits (to frozen) and coefficients (to zero). The AXI4-Lite slave
-  keeps running but completes no handshake at an ``aclk`` edge after
-  which the core is in reset (see "AXI4-Lite handshakes"). A write accepted before that lands or is cleared by the
-  reset, and its response is given. A read accepted before that returns the
-  value described under "Crossings".
+  keeps running but completes no handshake at an ``aclk`` edge after which
+  the core is in reset (see "AXI4-Lite handshakes"). A write accepted before
+  that lands or is cleared by the reset, and its response is given. A read
+  accepted before that returns the value described under "Clocks and
+  crossings".
 * ``s_axil_aresetn`` alone clears the slave's handshake state (valid and
   ready outputs, pending request). The core keeps running with its step sizes,
   freeze bits and coefficients. A write accepted before the slave enters reset
@@ -349,9 +354,9 @@ coincides with the ``aclk`` edge at which a handshake completes.
 * A read handshake at ``H`` returns the value that the register holds after
   ``clk`` edge ``H+1``, so a write whose handshake is at the same edge is not
   yet seen. ``s_axil_rvalid`` rises at edge ``H+4``.
-* A preload and an adaptation update of the same coefficient part at the same
-  edge: the preload wins and the update is dropped for that part. Other parts
-  update as usual.
+* When a preload and an adaptation update of the same coefficient part fall
+  on the same edge, the preload wins and the update of that part is dropped.
+  Other parts update as usual.
 
 AXI4-Lite handshakes
 ~~~~~~~~~~~~~~~~~~~~
@@ -397,8 +402,8 @@ In ``shift`` the chip drives ``s_axil_aclk`` with the same 5.0 ns clock as
 Physical plan
 -------------
 
-The floorplan is derived in doc/floorplan.rst. Its main figures, at
-``SECOND_ORDER_TERMS`` = 8:
+The floorplan is derived in the top-level floorplan ("Tile", "Spine" and
+"Columns and die"). Its main figures, at ``SECOND_ORDER_TERMS`` = 8, are:
 
 =================================== =============================
 Item                                Value
@@ -457,8 +462,8 @@ earlier by the tile's own insertion delay, so that tile flops and top flops are
 clocked together. The SRAM clock pins hang on the register tree. The ``aclk``
 tree is small, sits at the centre of the spine and is given the insertion delay
 of the ``clk`` tree, so that the crossings see little skew. The chip holds the
-skew between the two clock pins to 30 ps (doc/integration.rst), and the top's
-constraints add that to the uncertainty of every crossing.
+skew between the two clock pins to 30 ps (integration notes, "Clocks"), and
+the top's constraints add that to the uncertainty of every crossing.
 
 Every clock pin of both levels is held to a slew of 60 ps at every corner, and
 both levels' trees are built to meet it at SS. Sharp clock edges keep the
@@ -485,7 +490,7 @@ typical view, so each counts at its Liberty power under the workload with the
 estimated 2 mW per SRAM added, and every power and drop figure is an estimate
 to that extent. The simulation has no cell delays, so glitch power is not
 counted. The figures of the last sign-off run are listed in the integration
-notes (doc/integration.rst, "Power").
+notes ("Power").
 
 The flow's own drop step (``make ir-top``) is a quick estimate for work on the
 grid and serves only during layout. Instead of the workload it gives the

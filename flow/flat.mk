@@ -14,7 +14,7 @@ flat_tile_spef = $(or $(FLAT_TILE_SPEF),$(call flat_spef,$(TILE_BUILD),$(1)))
 flat_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES) $(filter-out $(TOP_TILE_VIEWS)/%,$(TOP_MACRO_FAST_LIBS)),\
 	$(TOP_SLOW_LIB_FILES) $(filter-out $(TOP_TILE_VIEWS)/%,$(TOP_MACRO_SLOW_LIBS)))
 
-# The layouts are read as they stand: these rules never rebuild a level, and a missing input stops the hash.
+# The layouts are read as they stand. These rules never rebuild a level, and a missing input stops the hash.
 flat_inputs = $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v $(call flat_spef,$(TOP_BUILD),$(1)) \
 	$(call flat_tile_spef,$(1)) $(call flat_libs,$(1)) flow/flat_timing.tcl flow/flat.mk tools/tools.mk
 flat_hash = @flow/stage_hash.sh $@ 'TILE_INSTANCES=$(FLAT_TILE_INSTANCES) PATH_COUNT=$(FLAT_PATH_COUNT) \

@@ -3,7 +3,7 @@ Top placed and globally routed with the placed tile
 
 The top was synthesized with the eight tiles as hard macros read through the
 placed tile's abstract and SS and FF timing views, then floorplanned as in
-doc/floorplan.rst, placed, repaired and globally routed.
+the top-level floorplan, placed, repaired and globally routed.
 
 ======================================= ==================
 Figure                                  Value

@@ -26,13 +26,13 @@ between registers 8.8 ps and the worst clock slew 46.1 ps at SS, against the
 are clocked about 110 ps ahead of their registers, which the stock skew report
 counts as skew (118 ps) although the registers lie within 9 ps.
 
-The first global routes overflowed 74 tracks on 54 gcell edges; the final
+The first global routes overflowed 74 tracks on 54 gcell edges, and the final
 route has none. Detailed routing started from 932 violations and ended with
 none at its fifth iteration. The ECO stage had nothing left to repair on this
 route.
 
 The sign-off command's slack, electrical and clock checks passed on the final
-layout (``--only slack,electrical,clocks``): setup +37 ps at SS, hold
+layout (``--only slack,electrical,clocks``), with setup +37 ps at SS, hold
 +8.5 ps at FF, clock latency 170 ps at SS, skew 8.4 ps, port skew 4.5 ps and
 clock slew 29.2 ps at TT. Hold inside a tile can read 4 to 6 ps worse in flat
 timing of the assembled top, which leaves about +2.5 ps.

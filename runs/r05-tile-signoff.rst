@@ -4,12 +4,12 @@ Tile sign-off
 The first whole sign-off run of the routed tile (r04) failed four checks:
 ``gatesim``, ``equiv``, ``rtl`` and ``record``.
 
-* ``equiv`` and ``rtl`` compared every register with scan in place: the scan
+* ``equiv`` and ``rtl`` compared every register with scan in place. The scan
   flops' next state differs from the RTL's while ``scan_en`` is free, and the
   four scan outputs are tied low in the RTL. Scan is stitched in layout, so
   both configurations now list it under ``[[inserted]]`` with ``scan_en`` held
   at 0 and the scan ports left out.
-* ``gatesim`` failed every run at cycle 0: gate-level runs start from a
+* ``gatesim`` failed every run at cycle 0. Gate-level runs start from a
   random state, and the testbench's latency measurement took a random
   ``dm_valid`` before the first reset as an output with no word behind it. The
   testbench now judges its figures only after the first reset has acted.
@@ -71,6 +71,6 @@ take the tile's registered reset away from the error and sign-bit output
 registers. Those registers feed only the top's gradient input registers, which
 are reset themselves, and every coefficient update is qualified by the word
 marker, so no port shows the difference, not even in the four-state reset
-simulation. They stay as listed survivors: the reset keeps the gradient path
+simulation. They stay as listed survivors. The reset keeps the gradient path
 defined from reset on, as the specification lists it, but no test at the
 ports can see it.

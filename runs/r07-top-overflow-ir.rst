@@ -11,8 +11,8 @@ Cause
 In front of each tile pin edge the tiles' M5 pins turn onto M4 and M6 while
 the broadcast and row-bus wires run along the edge, so the horizontal layers
 there are full. The spine's M5 straps stacked vias down to every rail in that
-band, and each strap column lost M4 tracks: most overflowed edges sat on those
-columns, and a scratch route without the spine's M3 to M5 power shapes fell
+band, and each strap column lost M4 tracks. Most overflowed edges sat on those
+columns, and a trial route without the spine's M3 to M5 power shapes fell
 from six overflowed edges to one. The tile's pins were also packed at about
 10.5 per um over the outer quarters of its edge and sparse between.
 
@@ -54,4 +54,4 @@ lies where the first M6 pair above the south band crosses an M5 strap column.
 The router reports free tracks on it and the detailed route is clean. It is
 listed as open. The drop after the fix was read by ``--only grid,ir,power``
 with the tiles counted at no power, because the tile's own sign-off run had
-not been repeated yet; the whole run of r08 counts them.
+not been repeated yet. The whole run of r08 counts them.

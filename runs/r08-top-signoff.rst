@@ -4,7 +4,7 @@ Top sign-off after the grid and pin fixes
 The whole sign-off run of the top after the fixes of r07, with the tile
 signed off again on its new pins, gave SIGNOFF PASS in 16 minutes. The top's
 static drop, now counting each tile at its own run's power, is 1.19% on VDD
-and 1.21% on VSS, fed over the 37 M9 supply straps; with each tile's own
+and 1.21% on VSS, fed over the 37 M9 supply straps. With each tile's own
 0.33% and 0.32% the two levels add to 1.52% and 1.53% against 3%. Setup is
 +37.3 ps at SS and hold +5.2 ps at FF, with the tiles read through their
 Liberty views. The project's flat timing of the assembled macro reads

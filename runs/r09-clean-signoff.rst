@@ -21,13 +21,13 @@ threads per tool:
     PASS channels between tiles: 11.610 to 11.610 um wide (limit 12), no cells
     PASS clock-pin slew of vnle_tile: worst 44.2 ps (limit 60)
 
-The lock check reads N/A in a clone that has no locked folder beside it; the
-runs in the working checkout (r07, r08) passed it. Flat timing passed at SS
+The lock check reads N/A in a clone that has no locked folder beside it, and
+the runs in the working checkout (r07, r08) passed it. Flat timing passed at SS
 and FF in both modes. The scan, four-state and target checks each failed on
 their bad inputs in ``checks-negative``. The flat timing script was seen to
 fail once on a tile SPEF with a net removed, on a missing netlist and on a
 period cut to 700 ps, and the floorplan check on a DEF with one pin moved to
-the south edge (r02); those two demonstrations were run by hand and are not
-part of ``make signoff``. The layouts came out the same as those of r07 and r08:
-the record check compared every sign-off figure with runs/signoff.csv and
-passed.
+the south edge (r02). Those two demonstrations were run on their own and are
+not part of ``make signoff``. The layouts came out the same as those of r07
+and r08. The record check compared every sign-off figure with
+runs/signoff.csv and passed.

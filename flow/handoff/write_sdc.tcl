@@ -12,8 +12,8 @@ read_db $::env(DESIGN_INPUT)
 
 # constraints on the extracted wires, with the clock tree built
 # The port budgets count from the clock arrivals on these wires, so the constraints are read after them. The loads
-# that the constraints set are taken only with the parasitics read once more. Written constraints must propagate
-# the clocks themselves, so they get no help here.
+# that the constraints set are taken only with the parasitics read once more. Only the writing session propagates
+# the clocks, so the written constraints carry the propagation and the comparison adds none.
 set ::clock_tree_built 1
 read_spef $::env(SPEF_FILE)
 read_sdc $::env(SDC_FILE)

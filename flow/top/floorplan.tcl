@@ -110,7 +110,8 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # rows around the macros and taps
 # The rows stop well clear of the macros' sides, where the SRAMs' pins and the tiles' channels need room for
-# wires. Row pieces in the channels are shorter than the least row width and go, so the channels stay plain.
+# wires. Row pieces in the channels are shorter than the minimum row width and are dropped, so the channels hold no
+# cells.
 cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width $::env(ROW_MIN_WIDTH)
 
 # Rows stop a band short of the tile pin edges across the tile rows. There every tile wire turns from its M5 pin

@@ -19,7 +19,7 @@ top_clock_reports = for mode in func shift; do for corner in ss tt ff; do \
 		|| { tail -n 30 $(TOP_LOGS)/$(1)_clock_$${mode}_$$corner.log; exit 1; }; \
 		grep '^[a-z]*, mode\|^  worst slew' $(TOP_REPORTS)/$(1)/clock_$${mode}_$$corner.rpt; done; done
 
-# The tile's views are read as they stand: these rules never rebuild the tile, and a missing view stops the hash.
+# The tile's views are read as they stand. These rules never rebuild the tile, and a missing view stops the hash.
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
 
 .PHONY: synth-top floorplan-top place-top groute-top image-top congestion-top early-top cts-top route-top eco-top \
