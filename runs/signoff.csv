@@ -17,16 +17,16 @@ vnle_tile,wire_length_um,59967.8
 vnle_top,bench_latency_cycles,14
 vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
-vnle_top,cell_area_um2,6494.79
+vnle_top,cell_area_um2,6823.54
 vnle_top,core_area_um2,79635.1
 vnle_top,die_area_um2,79850.9
 vnle_top,excepted_endpoints,88
 vnle_top,exceptions,8
-vnle_top,hold_slack_ns,0.005197
+vnle_top,hold_slack_ns,0.007387
 vnle_top,max_delays_ns,0.889
 vnle_top,period_ns,0.889
-vnle_top,power_mw,136.179
-vnle_top,setup_slack_ns,0.037325
-vnle_top,synth_cells,30366
+vnle_top,power_mw,137.805
+vnle_top,setup_slack_ns,0.037018
+vnle_top,synth_cells,30665
 vnle_top,timed_endpoints,25322
-vnle_top,wire_length_um,570907
+vnle_top,wire_length_um,581338
