@@ -33,8 +33,9 @@ The tile's placed cell area, with scan flops, is 1,817.2 um2. At the planned
 utilization of 58% its core needs 3,133 um2, a square of 55.97 um. Rounded to
 an even number of 0.27 um rows (208) and to 0.054 um sites (1,033), the core
 is 55.782 x 56.160 um, and the 1.08 um margin on each side gives the abstract
-of 57.942 x 58.320 um. After timing repair the tile holds 1,905 um2 of cells
-(61%).
+of 57.942 x 58.320 um. After placement and timing repair the tile holds
+1,905 um2 of cells (61%, r02), and the final layout with its clock tree
+2,001.8 um2 (64%, r10).
 
 The tile's 414 signal pins are on M5 along its north edge, spread evenly over
 the width of the core (one every 0.135 um, on the nearest free track) in the
@@ -206,12 +207,12 @@ carry twice the current, and the drop in the spine doubles.
 
 The analysis draws each SRAM's 12 mA from a single supply pin, so the grid over
 the SRAMs is as dense as their signal pins allow, and the 32x46 memories still
-carry the worst drop on VSS. The figures are those of sign-off run r09.
+carry the worst drop on VSS. The figures are those of sign-off run r10.
 
 ==== ========= ============================================
 Rail Drop      Worst place
 ==== ========= ============================================
-VDD  1.19%     clock buffer in the west column
+VDD  0.86%     clock buffer in the west column
 VSS  1.21%     32x46 SRAM ``u_line_short_b``
 ==== ========= ============================================
 
@@ -250,10 +251,16 @@ tiles' registers and the top's registers are clocked together. The SRAM clock
 pins sit behind the delay-line clock gates, which the register tree drives
 like any other gate. The ``aclk`` tree is small, so a chain of BUFx2 cells
 ahead of its root is grown until the mean arrival at its registers is within
-half a stage (10 ps) of the ``clk`` registers' mean at SS. The crossings then
-see only the skew between the two trees' leaves. After the trees are built
-the constraints are read again, so that the port budgets count from the mean
-arrival at the port registers.
+half a stage (10 ps) of the ``clk`` registers' mean at SS. The chain is sized
+on the estimated wires, where the layout of run r10 took 14 stages and ended
+0.9 ps from the ``clk`` mean. With the extracted wires of the final layout the
+``clk`` tree is faster than estimated and the ``aclk`` tree slower, so the
+``aclk`` registers are clocked 36.2 ps after the ``clk`` registers at SS,
+19.6 ps at TT and 7.6 ps at FF (mean arrivals at the top's registers in
+sign-off run r10). The crossings see this offset on top of the skew between
+the two trees' leaves, and sign-off times them with it. After the trees are built the constraints
+are read again, so that the port budgets count from the mean arrival at the
+port registers.
 
 The slew at every pin of both trees (buffers, clock gates, and the clock pins
 of registers, SRAMs and tiles) is held to 60 ps at every corner, as the

@@ -15,7 +15,7 @@ Pins
 Every signal pin is a single rectangle on the edge of the outline, on a
 routing track of its layer, and buses are laid out in bit order. The west and
 east pins are on M4, the north and south pins on M7, and ``clk`` alone is on
-M5. The table gives the pins of sign-off run r09 as its LEF places them, with
+M5. The table gives the pins of sign-off run r10 as its LEF places them, with
 the stretch of the edge that each group spans (y on the west and east edges,
 x on the north and south edges).
 
@@ -99,7 +99,7 @@ crossing of the same net. The macro's drop analysis holds every point of each
 M9 strap at the supply, and a strap fed only at its ends adds a drop along its
 199 um that no figure below includes.
 
-The power and the drop come from the sign-off run r09. They are taken at TT
+The power and the drop come from the sign-off run r10. They are taken at TT
 (0.70 V, 25 C) in the ``func`` mode with the extracted wires, and the
 activity is that of the sustained workload, the testbench run
 ``test=workload``, which sign-off simulates on the final netlist (4,068
@@ -110,12 +110,12 @@ tile copy counts at the power that the tile's own sign-off run gives for
 =================================== ============ ===================================================
 Part                                Power mW     Source
 =================================== ============ ===================================================
-Top level's own cells               35.95        workload activity, of which 5.31 clock tree,
-                                                 10.55 registers and 20.10 logic
+Top level's own cells               37.58        workload activity, of which 5.57 clock tree,
+                                                 10.67 registers and 21.33 logic
 Tiles, 8 x 8.47                     67.79        workload activity, each from the tile's own run
 SRAMs, 4 x 8.11 (estimate)          32.44        the typical view's 6.11 under the workload, plus
                                                  the 2 mW of the specification for each SRAM
-Total                               136.18       194.5 mA per rail at 0.70 V
+Total                               137.80       196.9 mA per rail at 0.70 V
 =================================== ============ ===================================================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -130,13 +130,13 @@ its supply down to the M9 straps must fit in what the macro leaves.
 ==================================== ================= ================= =======================================
 Share                                VDD               VSS               Worst place
 ==================================== ================= ================= =======================================
-Top level (limit 1.5%)               1.193%, 8.35 mV   1.214%, 8.50 mV   VDD at a clock buffer in the west
-                                                                         column (29.48, 34.02), VSS at the 32x46
+Top level (limit 1.5%)               0.862%, 6.03 mV   1.214%, 8.50 mV   VDD at a clock buffer in the west
+                                                                         column (29.48, 33.48), VSS at the 32x46
                                                                          SRAM ``u_line_short_b``
 Tile (limit 1.5%)                    0.331%, 2.32 mV   0.319%, 2.23 mV   a clock buffer at (53.62, 20.79) in the
                                                                          tile
-Macro, both levels                   1.524%, 10.67 mV  1.533%, 10.73 mV
-Left to the chip                     1.476%, 10.33 mV  1.467%, 10.27 mV
+Macro, both levels                   1.192%, 8.35 mV   1.533%, 10.73 mV
+Left to the chip                     1.808%, 12.65 mV  1.467%, 10.27 mV
 ==================================== ================= ================= =======================================
 
 The shares left to the chip hold for this layout only. A later layout of the
@@ -176,11 +176,11 @@ views as their minimum and maximum clock tree paths.
 ========== ========== ========== ==========
 Clock      SS ps      TT ps      FF ps
 ========== ========== ========== ==========
-``clk``    308.7      230.3      186.4
-``aclk``   347.6      251.0      194.8
+``clk``    326.6      243.6      197.1
+``aclk``   362.8      263.3      204.7
 ========== ========== ========== ==========
 
-The figures are those of sign-off run r09 and are the same in ``func`` and
+The figures are those of sign-off run r10 and are the same in ``func`` and
 ``shift``. The port registers lie within 15 ps of the mean of their clock.
 
 Resets
@@ -263,7 +263,7 @@ Chains              Clock      Flops  Inverted
 ``4 + 4t + 3``      ``clk``    422    no
 =================== ========== ====== ========
 
-The lengths are those of the scan-inserted netlist of sign-off run r09, as
+The lengths are those of the scan-inserted netlist of sign-off run r10, as
 the project's chain trace (``make scan-top``) reads them, 18,211 flops in
 all. A chain marked inverted returns the complement of the bit shifted in,
 because its flops and inverters invert an odd number of times. The four flops
@@ -316,7 +316,7 @@ figures are estimates:
   own delays take the typical view with a 10% derate each way. No port path
   passes through an SRAM.
 * The power of each SRAM, its typical view's power under the workload plus
-  the 2 mW of the specification, 32.44 mW of the 136.18 mW, and with it the
+  the 2 mW of the specification, 32.44 mW of the 137.80 mW, and with it the
   total power.
 * The static drop of both rails, which rests on that power. The top level's
   worst VSS drop lies at an SRAM, so that figure rests on the estimate most

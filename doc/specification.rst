@@ -461,7 +461,9 @@ tile's clock pin and to the top's register groups. Each tile pin is reached
 earlier by the tile's own insertion delay, so that tile flops and top flops are
 clocked together. The SRAM clock pins hang on the register tree. The ``aclk``
 tree is small, sits at the centre of the spine and is given the insertion delay
-of the ``clk`` tree, so that the crossings see little skew. The chip holds the
+of the ``clk`` tree on estimated wires. Once routed, the ``aclk`` registers are
+clocked up to about 40 ps after the ``clk`` registers at SS and less at FF, and
+the crossings are timed with that offset. The chip holds the
 skew between the two clock pins to 30 ps (integration notes, "Clocks"), and
 the top's constraints add that to the uncertainty of every crossing.
 
