@@ -39,7 +39,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff-check/write
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-set signoff signoff-clean
+.PHONY: handoff handoff-set signoff signoff-clean images
 
 handoff:
 	$(MAKE) --no-print-directory final-tile gds-tile views-tile
@@ -105,3 +105,8 @@ signoff-clean:
 	git -C $(CLEAN_CLONE) checkout -q $$(git rev-parse $(CLEAN_COMMIT))
 	@echo "clean sign-off of $$(git -C $(CLEAN_CLONE) rev-parse --short HEAD) in $(CLEAN_CLONE)"
 	$(MAKE) -C $(CLEAN_CLONE) signoff
+
+# the layout pictures of the documents, made small from the final layouts' pictures
+images: image-tile-final image-top-final
+	convert $(TOP_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
+	convert $(TILE_BUILD)/6_final.png -resize 400x -colors 64 -strip doc/images/vnle_tile.png
