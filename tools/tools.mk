@@ -21,3 +21,11 @@ equiv_run = tools/equiv.sh top=$(strip $(1)) files=$(strip $(2)) parameters='$(s
 
 # simulation: file list, top, seed, log
 sim_run = $(SIM) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -f $(strip $(1)) --top $(strip $(2)) --seed $(strip $(3)) >$(strip $(4)) 2>&1
+
+# simulation writing the switching activity under a scope: file list, top, seed, plusargs, activity file, scope,
+# start in ps, log
+# The start is counted in ticks of the finest time precision in the sources, which is 1 ps for the testbench and
+# the cell models.
+sim_activity_run = $(SIM) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -f $(strip $(1)) --top $(strip $(2)) \
+	--seed $(strip $(3)) $(strip $(4)) --activity $(strip $(5)) --activity-scope $(strip $(6)) --activity-from $(strip $(7)) \
+	>$(strip $(8)) 2>&1
