@@ -89,7 +89,7 @@ signoff: handoff
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
 	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
-		handoff-check handoff-negative; do \
+		handoff-check handoff-negative ir-top; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

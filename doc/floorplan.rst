@@ -201,7 +201,9 @@ column.
 Static drop is held to 1.5% per rail at this level, 10.5 mV at TT (0.7 V),
 with the supply fed along the M9 pins. The drop rests on the power of the
 workload, as the specification gives it ("Power grid and IR drop"), and the
-integration notes ("Power") list the figures of the last sign-off run. The M5
+integration notes ("Power") list the figures of the last sign-off run. The
+flow's drop step (``make ir-top``) takes the same workload activity at TT from
+a simulation of the final netlists, with each SRAM at an estimated power. The M5
 straps stand 5.4 um apart, as in the tile. At 10.8 um the rails and the stacks
 carry twice the current, and the drop in the spine doubles.
 

@@ -494,7 +494,15 @@ to that extent. The simulation has no cell delays, so glitch power is not
 counted. The figures of the last sign-off run are listed in the integration
 notes ("Power").
 
-The flow's own drop step (``make ir-top``) is a quick estimate for work on the
-grid and serves only during layout. Instead of the workload it gives the
-top's inputs a toggle rate of 0.03 per clock cycle and the tiles and SRAMs
-fixed powers, so no document or target uses its figures.
+The flow's own drop step (``make ir-top``) computes power and drop in the same
+way, at TT and with the extracted wires, so a change to the grid can be judged
+before sign-off. The top's cells take their activity from a simulation of the
+``test=workload`` run on the final netlists, with the tile's netlist in every
+tile and the SRAMs' models (``make activity-top``). The run must pass, its
+window opens where the sustained traffic starts after the reset, and the step
+stops if the activity covers less than 95% of the top's pins. Each tile counts
+at the power of the tile's own sign-off run, and each SRAM at its Liberty
+power under the workload plus the estimated 2 mW, so the SRAMs' share is an
+estimate here as well. The step feeds the supply at points 5.4 um apart along
+the M9 pins, so its figures can differ a little from sign-off's, and the
+documents quote only sign-off's.

@@ -7,19 +7,55 @@ file mkdir $reports
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# This is a quick estimate for work on the grid. The workload's activity exists only once sign-off has simulated the
-# final netlist, so a fixed toggle rate at the inputs stands in for it, and sign-off's drop is the one that counts.
-set_power_activity -input -activity $::env(IR_INPUT_ACTIVITY)
-puts [format "IR drop estimate: input activity %s per cycle, each tile %s mW, each SRAM %s mW, not the workload" \
-    $::env(IR_INPUT_ACTIVITY) $::env(TILE_POWER_MW) $::env(SRAM_POWER_MW)]
+read_spef $::env(SPEF_FILE)
+
+# workload activity of the top's cells
+if {![file exists $::env(ACTIVITY_FILE)]} {
+    error "no workload activity in $::env(ACTIVITY_FILE)"
+}
+read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FILE)
+
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+set pins 0
+set unannotated 0
+foreach line [split $annotation \n] {
+    if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+        incr pins $count
+        if {$source eq "unannotated"} {
+            set unannotated $count
+        }
+    }
+}
+set share [expr {$pins > 0 ? 100.0 * ($pins - $unannotated) / $pins : 0.0}]
+puts [format "workload activity: %.1f%% of %d pins from %s" $share $pins $::env(ACTIVITY_FILE)]
+if {$share < $::env(IR_MIN_ANNOTATED)} {
+    error [format "the workload activity covers %.1f%% of the pins, less than %s%%" $share $::env(IR_MIN_ANNOTATED)]
+}
 
 # macro power
+# The SRAMs have only a typical view, so each draws its Liberty power under the workload and an estimate on top.
+set corner [sta::find_corner $::env(IR_CORNER)]
+proc sta_power_mw {inst} {
+    return [expr {[lindex [sta::instance_power $inst $::corner] 3] * 1e3}]
+}
+set cells_mw [expr {[lindex [sta::design_power $corner] 3] * 1e3}]
+set srams_mw 0.0
 foreach inst [get_cells -filter "ref_name =~ fakeregfile*"] {
-    set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$::env(SRAM_POWER_MW) * 1e-3}]
+    set power_mw [expr {[sta_power_mw $inst] + $::env(SRAM_EXTRA_POWER_MW)}]
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$power_mw * 1e-3}]
+    set cells_mw [expr {$cells_mw - [sta_power_mw $inst]}]
+    set srams_mw [expr {$srams_mw + $power_mw}]
 }
-foreach inst [get_cells -filter "ref_name == vnle_tile"] {
+set tiles [get_cells -filter "ref_name == vnle_tile"]
+foreach inst $tiles {
     set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$::env(TILE_POWER_MW) * 1e-3}]
+    set cells_mw [expr {$cells_mw - [sta_power_mw $inst]}]
 }
+set tiles_mw [expr {[llength $tiles] * $::env(TILE_POWER_MW)}]
+puts [format "workload power: %.1f mW, top cells %.1f mW, SRAMs %.1f mW with %s mW each estimated, %d tiles %.1f mW" \
+    [expr {$cells_mw + $srams_mw + $tiles_mw}] $cells_mw $srams_mw $::env(SRAM_EXTRA_POWER_MW) [llength $tiles] $tiles_mw]
 
 # The supply pins are the M9 straps, and the chip feeds them along their whole length, so a source is
 # placed every few microns on each of them.

@@ -23,7 +23,7 @@ top_clock_reports = for mode in func shift; do for corner in ss tt ff; do \
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
 
 .PHONY: synth-top floorplan-top place-top groute-top image-top congestion-top early-top cts-top route-top eco-top \
-	final-top ir-top gds-top views-top image-top-final
+	final-top activity-top ir-top gds-top views-top image-top-final
 
 # synthesis
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -149,20 +149,46 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_B
 	@grep -v '^wrote' $(TOP_REPORTS)/6_final/timing.rpt
 	@$(call top_clock_reports,6_final,$(TOP_BUILD)/6_final.spef)
 
-# static drop of each supply net
+# workload activity of the final netlists, with the tile's netlist in every tile
+TOP_ACTIVITY := $(TOP_BUILD)/activity/workload.saif
+TOP_ACTIVITY_CASE := $(addprefix tests/cases/workload/,meta.hex stim.hex expect.hex axi.hex axi_expect.hex)
+TOP_ACTIVITY_SOURCES = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS) $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v tb/vnle_tb.sv
+
+activity-top: $(TOP_ACTIVITY)
+
+# The cell models' rule is read after this file, so the hash step asks for the models itself.
+$(TOP_HASH)/activity: $(TOP_BUILD)/6_final.v FORCE
+	@$(MAKE) --no-print-directory -s $(CHECKS_CELL_MODELS)
+	$(call top_hash,$(TOP_ACTIVITY_SETTINGS),$(TOP_ACTIVITY_SOURCES) $(TOP_ACTIVITY_CASE) tools/tools.mk)
+
+$(TOP_ACTIVITY): $(TOP_HASH)/activity
+	@echo "$(TOP_DESIGN_NAME): workload activity"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_ACTIVITY_SOURCES) >$(@D)/sim.f
+	@$(call sim_activity_run,$(@D)/sim.f,vnle_tb,1,+test=workload,$@,$(TOP_ACTIVITY_SCOPE),$(TOP_ACTIVITY_FROM_PS),\
+		$(@D)/sim.log) $(call top_log_tail,$(@D)/sim.log)
+	@grep '^FIGURE\|^run \|^BENCH' $(@D)/sim.log
+	@grep -q '^BENCH PASS' $(@D)/sim.log
+
+# static drop of each supply net under the workload
+# The tiles draw the power of the tile's own sign-off run, which must exist.
 ir-top: $(TOP_REPORTS)/6_final/ir.log
 
-$(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb FORCE
-	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
-		flow/top/setup.tcl flow/top/ir.tcl)
+$(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb $(TOP_ACTIVITY) FORCE
+	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_BUILD)/6_final.spef $(TOP_ACTIVITY) $(TOP_TILE_SIGNOFF_REPORT) $(TOP_SDC_FILE) \
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/ir.tcl)
 
 $(TOP_REPORTS)/6_final/ir.log: $(TOP_HASH)/ir
 	@echo "$(TOP_DESIGN_NAME): static drop"
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)/6_final
-	@$(call top_env,$(TOP_IR_SETTINGS)) DESIGN_INPUT=$(TOP_BUILD)/6_final.odb CORNERS=$(TOP_IR_CORNER) \
-		REPORTS_DIR=$(TOP_REPORTS)/6_final $(call pnr_run,flow/top/ir.tcl,$(TOP_LOGS)/6_final_ir.log) \
+	@tile_power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(TOP_TILE_SIGNOFF_REPORT)) || { echo "no tile power in $(TOP_TILE_SIGNOFF_REPORT)"; exit 1; }; \
+		$(call top_env,$(TOP_IR_SETTINGS)) TILE_POWER_MW=$$tile_power DESIGN_INPUT=$(TOP_BUILD)/6_final.odb \
+		SPEF_FILE=$(TOP_BUILD)/6_final.spef ACTIVITY_FILE=$(TOP_ACTIVITY) ACTIVITY_SCOPE=$(subst .,/,$(TOP_ACTIVITY_SCOPE)) \
+		CORNERS=$(TOP_IR_CORNER) REPORTS_DIR=$(TOP_REPORTS)/6_final $(call pnr_run,flow/top/ir.tcl,$(TOP_LOGS)/6_final_ir.log) \
 		$(call top_log_tail,$(TOP_LOGS)/6_final_ir.log)
-	@grep -i -A8 'IR drop\|PSM-' $(TOP_LOGS)/6_final_ir.log | grep -v '^wrote' >$@; cat $@
+	@{ grep '^workload' $(TOP_LOGS)/6_final_ir.log; grep -A10 'PSM-0015' $(TOP_LOGS)/6_final_ir.log | grep '^[A-Z][a-z]'; } >$@
+	@cat $@
 
 # GDS with the cells' and the tiles' layouts
 gds-top: $(TOP_BUILD)/6_final.gds
