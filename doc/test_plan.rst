@@ -7,8 +7,13 @@ case ``NAME_N``). A case is written by model/gen_cases.py from the reference
 model into tests/cases/NAME/: the inputs of every ``clk`` cycle, the
 AXI4-Lite requests with the cycle on which each is raised, and the outputs and
 responses that the model gives. The AXI4-Lite master raises each request just
-after an ``aclk`` edge, holds it until its handshake, and keeps
-``s_axil_bready`` and ``s_axil_rready`` high.
+after an ``aclk`` edge and holds it until its handshake. ``s_axil_bready``
+and ``s_axil_rready`` are high unless the case holds them low in chosen
+cycles, and they change only just after ``aclk`` edges. A request that the
+case marks as withdrawn is raised only while ``s_axil_aresetn`` is high. If
+``s_axil_aresetn`` falls before its handshake, the master drives its valids
+low in that cycle, as AXI4-Lite requires of a master in reset, and abandons
+it. Other requests are kept through a slave reset.
 
 Checks
 ------
@@ -34,13 +39,36 @@ Latency                   After each core reset, the first word out leaves 14
 Handshakes                Each request is raised on its cycle in the case, and
                           its handshake falls on the edge that the model gives,
                           never while the core or the slave is in reset.
-                          ``s_axil_awready`` equals ``s_axil_wready``, and no
-                          ready is high without a request.
-Responses                 ``s_axil_bvalid`` is high exactly from the handshake
-                          edge ``H`` to ``H+2`` and ``s_axil_rvalid`` from
-                          ``H+4`` to ``H+6``, with the model's response code and
-                          read data. A response that the model drops keeps its
-                          valid low.
+                          ``s_axil_awready`` equals ``s_axil_wready``. No ready
+                          is high without a request, except after a withdrawal
+                          (below), and none is high while the slave's reset
+                          register is, from the second ``aclk`` edge after
+                          ``s_axil_aresetn`` falls to the fourth after it
+                          rises.
+Responses                 ``s_axil_bvalid`` is high from the handshake edge
+                          ``H`` and ``s_axil_rvalid`` from ``H+4``, with the
+                          model's response code and read data, up to the first
+                          ``aclk`` edge before which the master's ready is high
+                          (``H+2`` and ``H+6`` when the ready stays high). The
+                          slave reset ends a response at the third ``aclk``
+                          edge after ``s_axil_aresetn`` falls. A read whose
+                          valid has not risen by then is dropped and its valid
+                          stays low, and a response whose ready is low at that
+                          edge is cleared while waiting. Each response must end
+                          as the model gives.
+Waiting responses         While the master's ready is low at an ``aclk`` edge
+                          and the slave is out of reset, and between ``aclk``
+                          edges, a valid that was high stays high with the same
+                          response code and read data.
+Withdrawn requests        The model gives a withdrawn request no handshake.
+                          Until the slave's reset register rises, the ready of
+                          that channel is high exactly when the slave saw the
+                          request at an ``aclk`` edge out of its reset and
+                          ``core_busy`` is low, since only a handshake or the
+                          slave reset lowers the ready register. The testbench
+                          rebuilds ``core_busy`` from ``rst_n``. A withdrawn
+                          write does not land, which a read after the reset
+                          shows.
 Tile outputs after reset  On the testbench's own tile ``u_tile_alone``,
                           ``grad_err`` and ``grad_sign`` are zero from edge R+1
                           until the first enabled edge after F, and ``eq_sym``
@@ -54,6 +82,27 @@ checked on ``u_tile_alone`` and not on the eight tiles in ``dut``, whose
 gradient outputs no top-level port shows. Its inputs are random, and its
 ``rst`` and ``en`` follow the core's in every run. The gate-level runs replace
 ``u_tile_alone`` with the tile's netlist as well.
+
+Responses held by the master
+----------------------------
+
+In ``registers`` the master holds its readies low so that responses wait for
+the numbers of ``aclk`` cycles below, beyond the first cycle of the valid. The
+generator confirms that each response ends at that edge.
+
+========= ================ ========================================================
+Channel   Waits            Accesses
+========= ================ ========================================================
+write     1, 2, 3, 10      OKAY, the longest while two reads pass with their
+                           ready high
+write     5, 8             SLVERR (unaligned and unmapped address)
+write     0                ready low before the handshake only
+read      1, 2, 3          OKAY
+read      5, 8             SLVERR (unmapped and unaligned address)
+read      6                a write to the same register lands at ``H+6``, while
+                           the read shows the value before it
+read      0                ready low, high and low again before the valid rises
+========= ================ ========================================================
 
 Resets
 ------
@@ -165,19 +214,44 @@ the reset falls in even and in odd cycles, so both ``aclk`` phases are met.
        edge after the release. The read response is dropped, and
        ``s_axil_rvalid`` stays low, when it falls in ``H-4`` to ``H-1``. The
        write lands in every case, as a read after the reset shows.
+   * - A response waiting for its ready
+     - ``s_axil_aresetn``
+     - ``reset_axi``
+     - The master holds ``s_axil_bready`` or ``s_axil_rready`` low from the
+       request until 4 cycles after the release, and ``s_axil_aresetn`` falls
+       in each cycle from ``H-4`` to ``H+3`` of a write and from ``H-1`` to
+       ``H+3`` of a read, to a frozen part. Each write is accepted at ``H`` and
+       lands, and its response is cleared while waiting at ``H+2`` to ``H+8``.
+       The read falling in ``H-1`` is dropped before ``s_axil_rvalid`` rises,
+       and the others show the value before the reset and are cleared at
+       ``H+6`` or ``H+8``.
+   * - A request withdrawn by the master
+     - ``s_axil_aresetn``
+     - ``reset_axi``
+     - A marked write and a marked read are due at ``H-4``, and
+       ``s_axil_aresetn`` falls in each cycle from ``H-4`` to ``H-1``. Falling
+       in ``H-4``, the master holds the request back until the release, and it
+       is accepted at the sixth ``aclk`` edge after it. Falling in ``H-3`` to
+       ``H-1``, the request is withdrawn. In ``H-3`` its ready never rises,
+       and in ``H-2`` and ``H-1`` the ready is high from ``H-2`` until the
+       slave reset masks it at ``H+2``. The write does not land.
+   * - A request withdrawn by the master
+     - both
+     - ``reset_both``
+     - A marked write and a marked read, raised just after the first ``aclk``
+       edge 2 cycles or more after ``rst_n`` falls (in an even and in an odd
+       cycle), wait on ``core_busy`` and are withdrawn when ``s_axil_aresetn``
+       falls 4 cycles after ``rst_n``. Both resets last 8 cycles. The readies
+       stay low, and the register reads its reset value afterwards.
 
 The generator stops with an error when a case lacks what it was built for,
-such as a handshake edge, a dropped response or a read-back value other than
-those above. No run of the table fails on the RTL.
+such as a handshake edge, a dropped, cleared or withdrawn request, the edge at
+which a response ends or a read-back value other than those above. No run of
+the table fails on the RTL.
 
 Limits of the plan
 ------------------
 
-* ``s_axil_bready`` and ``s_axil_rready`` are always high, so a write response
-  is never waiting when the slave reset comes, and the dropped write response
-  of the specification (section "Resets") is not exercised.
-* The master keeps a raised request through a slave reset, and a reset never
-  meets a request that the master withdraws.
 * The RTL runs start every register at zero, so the random start state of
   ``random_start`` is made by traffic and register writes. Random register
   contents at the first reset come only from the gate-level runs of the

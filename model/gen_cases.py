@@ -105,6 +105,7 @@ class Scenario:
         self.aresetn = 0
         self.source = XpmChannel(self.rng)
         self.settled = 0
+        self.holds = []
 
     @property
     def now(self):
@@ -148,15 +149,28 @@ class Scenario:
         at = self.now if at is None else at
         return at + (at & 1)
 
-    def write(self, address, data, strobe=0xF, at=None, tag="", after=None):
-        op = vm.Operation("write", address, data & 0xFFFFFFFF, strobe, self._even(at), tag, after)
+    def write(self, address, data, strobe=0xF, at=None, tag="", after=None, withdraw=False):
+        op = vm.Operation("write", address, data & 0xFFFFFFFF, strobe, self._even(at), tag, after, withdraw)
         self.operations.append(op)
         return op
 
-    def read(self, address, at=None, tag="", after=None):
-        op = vm.Operation("read", address, 0, 0, self._even(at), tag, after)
+    def read(self, address, at=None, tag="", after=None, withdraw=False):
+        op = vm.Operation("read", address, 0, 0, self._even(at), tag, after, withdraw)
         self.operations.append(op)
         return op
+
+    def hold(self, channel, first, last):
+        """Hold s_axil_bready (channel b) or s_axil_rready (channel r) low from cycle first to cycle last - 1."""
+        self.holds.append((channel, first, last))
+
+    def ready_levels(self):
+        if not self.holds:
+            return None
+        levels = [[1, 1] for _ in self.stimulus]
+        for channel, first, last in self.holds:
+            for cycle in range(first, min(last, len(levels))):
+                levels[cycle]["br".index(channel)] = 0
+        return [tuple(level) for level in levels]
 
     def adapt(self, step=0x0300, carriers="ab"):
         for carrier in carriers:
@@ -430,6 +444,46 @@ def build_reset_axi(k):
             s.read(target, tag=f"read back after slave reset on {kind} {offset}")
             s.settle(valid=True)
             s.traffic(10)
+
+    # slave reset while the master holds a response, ready low until after the release
+    target = address("b", "C_RE", 3)
+    for kind, offsets in (("write", range(-4, 4)), ("read", range(-1, 4))):
+        for offset in offsets:
+            s.write(target, 0x20000 + offset * 0x1000, tag="setup")
+            s.settle(valid=True)
+            s.traffic(20)
+            begin = s.now + 6 + (s.now & 1)
+            if kind == "write":
+                s.write(target, 0x54321 + offset, at=begin, tag=f"held write at slave reset {offset}")
+            else:
+                s.read(target, at=begin, tag=f"held read at slave reset {offset}")
+            release = begin + 4 + offset + 8
+            s.hold("b" if kind == "write" else "r", begin, release + (release & 1) + 4)
+            s.traffic(begin + 4 + offset - s.now)
+            s.reset(core=False)
+            s.traffic(20)
+            s.read(target, tag=f"read back after held {kind} {offset}")
+            s.settle(valid=True)
+            s.traffic(10)
+
+    # requests withdrawn by the master as the slave reset comes in
+    target = address("b", "C_IM", 3)
+    for kind in ("write", "read"):
+        for offset in range(-4, 0):
+            s.write(target, 0x10000 + offset * 0x1000, tag="setup")
+            s.settle(valid=True)
+            s.traffic(20)
+            begin = s.now + 6 + (s.now & 1)
+            if kind == "write":
+                s.write(target, 0x6789A + offset, at=begin, tag=f"withdrawn write {offset}", withdraw=True)
+            else:
+                s.read(target, at=begin, tag=f"withdrawn read {offset}", withdraw=True)
+            s.traffic(begin + 4 + offset - s.now)
+            s.reset(core=False)
+            s.traffic(20)
+            s.read(target, tag=f"read back after withdrawn {kind} {offset}")
+            s.settle(valid=True)
+            s.traffic(10)
     return s
 
 
@@ -466,6 +520,29 @@ def build_reset_both(k):
             s.read(address("a", "CONTROL"))
             s.settle(valid=True)
             s.traffic(10)
+
+    # a request held off by the core reset and withdrawn when the slave reset follows 4 cycles later,
+    # with the resets falling in an even cycle for the write and an odd one for the read
+    target = address("b", "C_RE", 1)
+    for kind in ("write", "read"):
+        s.write(target, 0x50000, tag="setup")
+        s.settle(valid=True)
+        s.traffic(20 + ((s.now + (kind == "read")) & 1))
+        fall = s.now
+        if kind == "write":
+            s.write(target, 0x3579B, at=fall + 2, tag="withdrawn write in core reset", withdraw=True)
+        else:
+            s.read(target, at=fall + 2, tag="withdrawn read in core reset", withdraw=True)
+        for cycle in range(12):
+            s.rst_n = 0 if cycle < 8 else 1
+            s.aresetn = 0 if cycle >= 4 else 1
+            s._cycle(cycle != 1)
+        s.rst_n = 1
+        s.aresetn = 1
+        s.traffic(20)
+        s.read(target, tag=f"read back after withdrawn {kind} in core reset")
+        s.settle(valid=True)
+        s.traffic(10)
     return s
 
 
@@ -542,6 +619,50 @@ def build_registers(k):
         s.read(address("b", "C_IM", 1), tag="read while adapting")
     s.settle(valid=True)
     s.traffic(100)
+
+    # responses held by the master for 1 to 8 aclk cycles, OKAY and SLVERR
+    if s.now % 2:
+        s.traffic(1)
+    cases = ((1, 2, address("a", "STEP"), address("a", "INFO")),
+             (3, 1, coef_address("b", 3, 1, k), coef_address("a", k, 0, k)),
+             (8, 5, 0x74, 0x8C),
+             (2, 8, coef_address("a", k + 1, 1, k), 0x2E),
+             (5, 3, 0x81, address("b", "STEP")))
+    for write_wait, read_wait, write_target, read_target in cases:
+        begin = s.now
+        s.write(write_target, rng.getrandbits(32), at=begin, tag=f"held write {write_wait}")
+        s.read(read_target, at=begin, tag=f"held read {read_wait}")
+        s.hold("b", begin, begin + 4 + 2 * write_wait)
+        s.hold("r", begin, begin + 8 + 2 * read_wait)
+        s.traffic(14 + 2 * max(write_wait, read_wait))
+
+    # ready low before the valid only, and toggling before it
+    begin = s.now
+    s.write(address("b", "D0_IM"), rng.getrandbits(32), at=begin, tag="held write 0")
+    s.read(address("b", "D0_IM"), at=begin + 10, tag="held read 0")
+    s.hold("b", begin, begin + 4)
+    s.hold("r", begin, begin + 4)
+    s.hold("r", begin + 8, begin + 18)
+    s.traffic(30)
+
+    # a write held for 10 aclk cycles while two reads pass
+    begin = s.now
+    s.write(address("a", "C_IM", 0), rng.getrandbits(32), at=begin, tag="held write 10")
+    s.read(address("a", "C_IM", 0), at=begin, tag="read past a held write")
+    s.read(address("b", "C_RE", 0), at=begin + 10, tag="read past a held write")
+    s.hold("b", begin, begin + 24)
+    s.traffic(40)
+
+    # a read held while a write to its register lands
+    begin = s.now
+    target = coef_address("a", 2, 0, k)
+    s.read(target, at=begin, tag="held read 6")
+    s.write(target, rng.getrandbits(20) | 0x40000, at=begin + 4, tag="write under a held read")
+    s.hold("r", begin, begin + 20)
+    s.traffic(40)
+    s.read(target, tag="read after a held read")
+    s.settle(valid=True)
+    s.traffic(20)
     return s
 
 
@@ -652,7 +773,7 @@ def write_file(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(folder, scenario, expected):
+def write_case(folder, scenario, expected, readies):
     os.makedirs(folder, exist_ok=True)
     first_check = next(c for c, out in enumerate(expected) if not out["core_rst"])
 
@@ -676,11 +797,17 @@ def write_case(folder, scenario, expected):
     axi = []
     axi_expect = []
     for op in operations:
-        kind = 1 if op.kind == "write" else 2
+        kind = (1 if op.kind == "write" else 2) | op.withdraw << 3
         axi.append(f"{op.start:08x}{kind:01x}{op.address:02x}{op.data:08x}{op.strobe:01x}")
-        axi_expect.append(f"{op.handshake:08x}{op.resp:01x}{int(op.dropped):01x}{op.read_data:08x}")
+        status = 3 if op.withdrawn else 2 if op.cleared else int(op.dropped)
+        handshake = 0xFFFFFFFF if op.withdrawn else op.handshake
+        axi_expect.append(f"{handshake:08x}{op.resp or 0:01x}{status:01x}{op.read_data:08x}")
 
-    write_file(os.path.join(folder, "meta.hex"), [f"{len(stim):08x}{len(axi):04x}{0:04x}"])
+    # flag bit 0: the master's ready levels are given in ready.hex
+    flags = int(readies is not None)
+    write_file(os.path.join(folder, "meta.hex"), [f"{len(stim):08x}{len(axi):04x}{flags:04x}"])
+    if readies is not None:
+        write_file(os.path.join(folder, "ready.hex"), [f"{bready << 1 | rready:01x}" for bready, rready in readies])
     write_file(os.path.join(folder, "stim.hex"), stim)
     write_file(os.path.join(folder, "expect.hex"), expect)
     write_file(os.path.join(folder, "axi.hex"), axi)
@@ -704,6 +831,8 @@ def check_scenario(scenario, model, expected, first_check):
 
     if any(out["dm_valid"] and out["core_rst"] for out in expected):
         problems.append("a word advanced at the edge on which core_rst rose")
+    if any(first % 2 or last % 2 for _, first, last in scenario.holds):
+        problems.append("a ready changes in an odd cycle, between aclk edges")
     for op in ops:
         if op.tag == "write in flight" and (op.handshake, op.response_edge) != (op.start + 4, op.start + 6):
             problems.append("the write in flight did not complete before the slave reset")
@@ -741,6 +870,7 @@ def check_scenario(scenario, model, expected, first_check):
             offset = int(op.tag.split()[-1])
             if op.read_data != (0x23456 + offset if offset <= -4 else 0):
                 problems.append(f"{op.tag} returned {op.read_data:#x}")
+        problems += check_master(scenario, op, expected)
 
     first_word = next((c for c, (_, _, v, _, _) in enumerate(scenario.stimulus) if v and c >= first_check - 1), None)
     if scenario.name == "adapt":
@@ -773,6 +903,62 @@ def check_scenario(scenario, model, expected, first_check):
         raise AssertionError(f"{scenario.name}: " + "; ".join(problems))
 
 
+def check_master(scenario, op, expected):
+    """Held responses and withdrawn requests end as they were built to."""
+    problems = []
+    response_delay = 2 if op.kind == "write" else 6
+    words = op.tag.split()
+    if op.tag.startswith(("held write", "held read")) and "slave reset" not in op.tag:
+        wait = int(words[-1])
+        end = op.start + 4 + response_delay + 2 * wait
+        if op.start != op.earliest or op.handshake != op.start + 4 or op.refused != wait or op.response_edge != end:
+            problems.append(f"{op.tag} refused {op.refused} times and ended at {op.response_edge}, not {end}")
+    if op.tag.startswith("held") and "at slave reset" in op.tag:
+        offset = int(words[-1])
+        handshake = op.start + 4
+        fall = handshake + offset
+        clear = fall + 2 - (fall & 1) + 4
+        if op.start != op.earliest or op.handshake != handshake:
+            problems.append(f"{op.tag} has its handshake at {op.handshake}, not {handshake}")
+        if op.kind == "read" and clear <= handshake + 4:
+            if not op.dropped:
+                problems.append(f"{op.tag} kept a response that rose after the slave reset cleared it")
+        elif not op.cleared or op.refused != (clear - handshake - response_delay) // 2:
+            problems.append(f"{op.tag} was not cleared at edge {clear} after {op.refused} refusals")
+        elif op.kind == "read" and op.read_data != 0x20000 + offset * 0x1000:
+            problems.append(f"{op.tag} showed {op.read_data:#x} while it waited")
+    if op.tag.startswith("read back after held"):
+        offset = int(words[-1])
+        wanted = 0x54321 + offset if "write" in op.tag else 0x20000 + offset * 0x1000
+        if op.read_data != wanted:
+            problems.append(f"{op.tag} returned {op.read_data:#x}, not {wanted:#x}")
+    if op.tag.startswith(("withdrawn write", "withdrawn read")) and "core reset" not in op.tag:
+        offset = int(words[-1])
+        fall = op.earliest + 4 + offset
+        ready = expected[fall]["awready" if op.kind == "write" else "arready"]
+        if offset == -4:
+            if op.withdrawn or op.start != fall + 8 or op.handshake != op.start + 12:
+                problems.append(f"{op.tag} was not raised at the release and accepted at the sixth aclk edge")
+        elif not op.withdrawn or op.start != op.earliest or ready != (offset >= -2):
+            problems.append(f"{op.tag} was not withdrawn with its ready at {int(offset >= -2)}")
+    if op.tag.startswith("withdrawn") and "core reset" in op.tag:
+        if not op.withdrawn or op.start != op.earliest:
+            problems.append(f"{op.tag} was not withdrawn")
+    if op.tag.startswith("read back after withdrawn"):
+        if "core reset" in op.tag:
+            wanted = 0
+        else:
+            offset = int(words[-1])
+            wanted = 0x6789A + offset if "write" in op.tag and offset == -4 else 0x10000 + offset * 0x1000
+        if op.read_data != wanted:
+            problems.append(f"{op.tag} returned {op.read_data:#x}, not {wanted:#x}")
+    if op.tag == "read after a held read":
+        held = next(other for other in scenario.operations if other.tag == "held read 6")
+        if op.read_data == held.read_data:
+            problems.append("the write under the held read did not change its register")
+    return problems
+
+
 def coefficient_spread(model, carrier):
     return max(max(abs(re >> 10), abs(im >> 10)) for re, im in model.coef[carrier])
 
@@ -793,8 +979,9 @@ def main():
             continue
         begin = time.time()
         scenario = build(args.k)
-        model, expected = vm.simulate(scenario.stimulus, scenario.operations, args.k)
-        first_check = write_case(os.path.join(args.out, name), scenario, expected)
+        readies = scenario.ready_levels()
+        model, expected = vm.simulate(scenario.stimulus, scenario.operations, args.k, readies)
+        first_check = write_case(os.path.join(args.out, name), scenario, expected, readies)
         check_scenario(scenario, model, expected, first_check)
 
         words = sum(out["dm_valid"] for out in expected[first_check:])

@@ -531,10 +531,10 @@ class VnleModel:
             "cr_phase_valid": self.phase_valid,
             "cr_phase_err_a": self.phase_error["a"] & 0xFFF,
             "cr_phase_err_b": self.phase_error["b"] & 0xFFF,
-            "awready": int(self.write_ready and not self.core_busy),
+            "awready": int(self.write_ready and not self.core_busy and not self.axi_core_rst),
             "bvalid": self.bvalid,
             "bresp": self.bresp,
-            "arready": int(self.read_ready and not self.core_busy),
+            "arready": int(self.read_ready and not self.core_busy and not self.axi_core_rst),
             "rvalid": self.rvalid,
             "rdata": self.rdata,
             "rresp": self.rresp,
@@ -543,9 +543,10 @@ class VnleModel:
 
 
 class Operation:
-    def __init__(self, kind, address, data=0, strobe=0xF, earliest=0, tag="", after=None):
+    def __init__(self, kind, address, data=0, strobe=0xF, earliest=0, tag="", after=None, withdraw=False):
         self.kind = kind
         self.after = after
+        self.withdraw = withdraw
         self.address = address
         self.data = data
         self.strobe = strobe
@@ -557,20 +558,30 @@ class Operation:
         self.read_data = 0
         self.response_edge = None
         self.dropped = False
+        self.cleared = False
+        self.withdrawn = False
+        self.refused = 0
 
 
-def simulate(stimulus, operations, k=8):
+def simulate(stimulus, operations, k=8, readies=None):
     """Run the model with the testbench's AXI4-Lite master.
 
-    stimulus is a list of (rst_n, aresetn, cr_valid, sym_a, sym_b), one per cycle.
-    Each operation starts at the first even cycle at or after its earliest cycle
-    once the previous operation of its channel, and the operation it waits for
-    (after), have had their response handshakes.
+    stimulus is a list of (rst_n, aresetn, cr_valid, sym_a, sym_b), one per cycle,
+    and readies a list of (bready, rready) for the same cycles, both high where
+    it is not given. Each operation starts at the first even cycle at or after
+    its earliest cycle once the previous operation of its channel, and the
+    operation it waits for (after), have had their response handshakes.
 
-    A response ends at the aclk edge after its valid cycle, also where the slave
-    reset clears the valid at that edge. A read whose response the slave reset
-    clears before it rises is dropped, and the master takes the channel back six
-    cycles after its handshake, as the testbench does.
+    A response ends at the first aclk edge before which its valid and the
+    master's ready are both high, also where the slave reset clears the valid at
+    that edge. A response that the slave reset clears while the ready is low is
+    cleared, and the master takes the channel back at that edge. A read whose
+    response the slave reset clears before it rises is dropped, and the master
+    takes the channel back six cycles after its handshake, as the testbench does.
+
+    An operation marked withdraw is raised only while s_axil_aresetn is high.
+    When s_axil_aresetn falls before its handshake, the master drops its valids
+    in that cycle and abandons it.
     """
     model = VnleModel(k)
     queues = {"write": [op for op in operations if op.kind == "write"],
@@ -581,8 +592,12 @@ def simulate(stimulus, operations, k=8):
     seen = 0
     for op in operations:
         op.dropped = False
+        op.cleared = False
+        op.withdrawn = False
+        op.refused = 0
 
     for cycle, (rst_n, aresetn, cr_valid, sym_a, sym_b) in enumerate(stimulus):
+        bready, rready = readies[cycle] if readies else (1, 1)
         if cycle:
             model.clock()
             for name, edge, resp, _ in model.events[seen:]:
@@ -592,19 +607,29 @@ def simulate(stimulus, operations, k=8):
                     op.resp = resp
             seen = len(model.events)
 
-            # responses at aclk edges, from the valids of the cycle before the edge
+            # responses at aclk edges, from the valids and readies of the cycle before the edge
             previous = expected[-1]
-            for channel, valid, resp in (("write", "bvalid", "bresp"), ("read", "rvalid", "rresp")):
+            held = readies[cycle - 1] if readies else (1, 1)
+            for channel, valid, resp, ready in (("write", "bvalid", "bresp", held[0]),
+                                                ("read", "rvalid", "rresp", held[1])):
                 op = active[channel]
                 if model.edge % 2 or op is None or op.handshake is None or op.handshake == model.edge:
                     continue
-                if previous[valid]:
+                if previous[valid] and ready:
                     if previous[resp] != op.resp:
                         raise AssertionError("response code changed between handshake and response")
                     op.response_edge = model.edge
                     op.read_data = previous["rdata"] if channel == "read" else 0
                     free_from[channel] = model.edge
                     active[channel] = None
+                elif previous[valid]:
+                    if getattr(model, valid):
+                        op.refused += 1
+                    else:
+                        op.cleared = True
+                        op.read_data = previous["rdata"] if channel == "read" else 0
+                        free_from[channel] = model.edge
+                        active[channel] = None
                 elif channel == "write" and not model.bvalid:
                     raise AssertionError(f"write response lost after the handshake at {op.handshake}")
                 elif channel == "read" and model.read_pending is None and not model.rvalid:
@@ -614,10 +639,17 @@ def simulate(stimulus, operations, k=8):
 
         # master
         for channel in ("write", "read"):
+            op = active[channel]
+            if op is not None and op.withdraw and op.handshake is None and not aresetn:
+                op.withdrawn = True
+                free_from[channel] = cycle
+                active[channel] = None
             if active[channel] is None and queues[channel]:
                 op = queues[channel][0]
                 waiting = op.after is not None and (op.after.response_edge is None or cycle < op.after.response_edge)
-                if cycle % 2 == 0 and cycle >= op.earliest and cycle >= free_from[channel] and not waiting:
+                barred = op.withdraw and not aresetn
+                if cycle % 2 == 0 and cycle >= op.earliest and cycle >= free_from[channel] and not waiting \
+                        and not barred:
                     op.start = cycle
                     active[channel] = queues[channel].pop(0)
         write = active["write"] if active["write"] is not None and active["write"].handshake is None else None
@@ -626,11 +658,12 @@ def simulate(stimulus, operations, k=8):
             rst_n=rst_n, aresetn=aresetn, cr_valid=cr_valid, sym_a=sym_a, sym_b=sym_b,
             awvalid=int(write is not None), wvalid=int(write is not None),
             awaddr=write.address if write else 0, wdata=write.data if write else 0,
-            wstrb=write.strobe if write else 0,
-            arvalid=int(read is not None), araddr=read.address if read else 0))
+            wstrb=write.strobe if write else 0, bready=bready,
+            arvalid=int(read is not None), araddr=read.address if read else 0, rready=rready))
         expected.append(model.outputs())
 
-    unfinished = [op for op in operations if op.response_edge is None and not op.dropped]
+    unfinished = [op for op in operations
+                  if op.response_edge is None and not (op.dropped or op.cleared or op.withdrawn)]
     if unfinished:
         raise AssertionError(f"{len(unfinished)} AXI4-Lite operations without a response, "
                              f"first {unfinished[0].tag or unfinished[0].kind}")

@@ -132,6 +132,7 @@ module vnle_tb;
   logic [155:0] expected [0:MAX_CYCLES-1];
   logic [79:0] axi_request [0:MAX_OPS-1];
   logic [71:0] axi_response [0:MAX_OPS-1];
+  logic [3:0] ready_levels [0:MAX_CYCLES-1];
   int dm_valid_count [0:MAX_CYCLES-1];
 
   string test_name = "workload";
@@ -155,6 +156,10 @@ module vnle_tb;
   int reads_checked = 0;
   int responses_checked = 0;
   int drops_checked = 0;
+  int clears_checked = 0;
+  int refusals_checked = 0;
+  int longest_refusal = 0;
+  int withdrawals_checked = 0;
   bit watchdog_fired = 1'b0;
   bit figures_failed = 1'b0;
 
@@ -186,6 +191,7 @@ module vnle_tb;
   int aclk_edges_low = 0;
   int aclk_edges_high = 0;
   int axi_live_cycle = -1;
+  bit core_busy = 1'b0;
 
   // epoch of the latest core reset
   int first_capture_edge = -1;
@@ -228,6 +234,27 @@ module vnle_tb;
   int read_response_op = -1;
   int writes_done = 0;
   int reads_done = 0;
+
+  // master's readies and the response state before each aclk edge
+  bit master_readies = 1'b0;
+  bit slave_reset_before = 1'b0;
+  bit last_bvalid = 1'b0;
+  bit last_rvalid = 1'b0;
+  bit last_bready = 1'b1;
+  bit last_rready = 1'b1;
+  logic [1:0] last_bresp;
+  logic [1:0] last_rresp;
+  logic [31:0] last_rdata;
+  int write_refusals = 0;
+  int read_refusals = 0;
+
+  // requests withdrawn at a slave reset, and the ready they leave until the slave reset masks it
+  bit write_seen = 1'b0;
+  bit read_seen = 1'b0;
+  bit write_withdrawn = 1'b0;
+  bit read_withdrawn = 1'b0;
+  bit write_ready_left = 1'b0;
+  bit read_ready_left = 1'b0;
 
   task automatic fail_value(input string signal, input logic [63:0] want, input logic [63:0] seen);
     mismatches++;
@@ -296,6 +323,7 @@ module vnle_tb;
       $display("ERROR case %s: meta.hex unreadable or out of range (%h)", test_name, meta[0]);
       $display("BENCH FAIL");
       $finish;
+      return;
     end
     $readmemh(case_file("stim.hex"), stimulus);
     $readmemh(case_file("expect.hex"), expected);
@@ -303,10 +331,23 @@ module vnle_tb;
       $readmemh(case_file("axi.hex"), axi_request);
       $readmemh(case_file("axi_expect.hex"), axi_response);
     end
+
+    // flag bit 0: the master's readies come from ready.hex, else both stay high
+    if (meta[0][0]) begin
+      ready_levels[cycles - 1] = '1;
+      $readmemh(case_file("ready.hex"), ready_levels);
+      if (ready_levels[cycles - 1] > 4'd3) begin
+        $display("ERROR case %s: ready.hex missing or shorter than %0d cycles", test_name, cycles);
+        $display("BENCH FAIL");
+        $finish;
+        return;
+      end
+      master_readies = 1'b1;
+    end
     for (int op = 0; op < axi_ops; op++) begin
-      if (axi_request[op][47:44] == 4'd1)
+      if (axi_request[op][46:44] == 3'd1)
         write_order.push_back(op);
-      else if (axi_request[op][47:44] == 4'd2)
+      else if (axi_request[op][46:44] == 3'd2)
         read_order.push_back(op);
       else begin
         $display("ERROR case %s: axi.hex line %0d has kind %h", test_name, op, axi_request[op][47:44]);
@@ -396,6 +437,7 @@ module vnle_tb;
 
     // axi reset at aclk edges
     if (cycle % 2 == 0) begin
+      core_busy = early_before || rst_before;
       if (!aresetn_seen) begin
         aclk_edges_low++;
         aclk_edges_high = 0;
@@ -414,6 +456,66 @@ module vnle_tb;
       best_window_end = last;
     end
     window_start = -1;
+  endtask
+
+  // responses at aclk edges, from the readies and the slave reset of the cycle before the edge
+  // Status codes of axi_expect.hex: 0 taken, 1 cleared before its valid rose, 2 cleared while refused, 3 withdrawn.
+  task automatic end_responses();
+    if (cycle % 2 != 0)
+      return;
+
+    // the slave sees a raised request at this edge unless it is in reset
+    if (write_op >= 0 && !slave_reset_before)
+      write_seen = 1'b1;
+    if (read_op >= 0 && !slave_reset_before)
+      read_seen = 1'b1;
+
+    if (write_response_op >= 0 && cycle > write_handshake) begin
+      if (last_bready) begin
+        end_response(write_response_op, 0, write_refusals);
+        write_response_op = -1;
+        write_free_cycle = cycle;
+      end else if (slave_reset_before) begin
+        end_response(write_response_op, 2, write_refusals);
+        write_response_op = -1;
+        write_free_cycle = cycle;
+      end else
+        write_refusals++;
+    end
+
+    if (read_response_op >= 0 && cycle > read_handshake) begin
+      if (cycle <= read_handshake + 4) begin
+        if (slave_reset_before) begin
+          end_response(read_response_op, 1, 0);
+          read_response_op = -1;
+          read_free_cycle = read_handshake + 6;
+        end
+      end else if (last_rready) begin
+        end_response(read_response_op, 0, read_refusals);
+        read_response_op = -1;
+        read_free_cycle = cycle;
+      end else if (slave_reset_before) begin
+        end_response(read_response_op, 2, read_refusals);
+        read_response_op = -1;
+        read_free_cycle = cycle;
+      end else
+        read_refusals++;
+    end
+  endtask
+
+  task automatic end_response(input int op, input int seen, input int refusals);
+    string outcome [4] = '{"taken", "cleared before its valid rose", "cleared while refused", "withdrawn"};
+    int status;
+
+    status = int'(axi_response[op][35:32]);
+    if (seen != status)
+      fail_rule($sformatf("axi operation %0d: response %s at edge %0d, the model gives it %s", op, outcome[seen], cycle,
+                          status < 4 ? outcome[status] : "an unknown status"));
+    drops_checked += int'(seen == 1);
+    clears_checked += int'(seen == 2);
+    refusals_checked += refusals;
+    if (refusals > longest_refusal)
+      longest_refusal = refusals;
   endtask
 
   // inputs of one cycle
@@ -438,20 +540,37 @@ module vnle_tb;
       aresetn_seen = 1'b1;
     end
 
+    s_axil_bready = master_readies ? ready_levels[cycle][1] : 1'b1;
+    s_axil_rready = master_readies ? ready_levels[cycle][0] : 1'b1;
+
     // write address and data
     if (write_op >= 0 && write_handshake == cycle) begin
       s_axil_awvalid = 1'b0;
       s_axil_wvalid = 1'b0;
-      write_response_op = axi_response[write_op][32] ? -1 : write_op;
-      drops_checked += int'(axi_response[write_op][32]);
-      write_free_cycle = cycle + 2;
+      write_response_op = write_op;
+      write_refusals = 0;
+      write_op = -1;
+      writes_done++;
+    end
+
+    // a request marked in axi.hex (kind bit 3) is withdrawn when s_axil_aresetn falls and never raised while it is low
+    if (write_op >= 0 && axi_request[write_op][47] && !s_axil_aresetn) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      withdraw(write_op);
+      write_withdrawn = 1'b1;
+      write_ready_left = write_seen;
+      write_free_cycle = cycle;
       write_op = -1;
       writes_done++;
     end
     if (write_op < 0 && write_order.size() > 0 && cycle % 2 == 0 && cycle >= write_free_cycle
-        && cycle >= int'(axi_request[write_order[0]][79:48])) begin
+        && cycle >= int'(axi_request[write_order[0]][79:48])
+        && (!axi_request[write_order[0]][47] || s_axil_aresetn)) begin
       write_op = write_order.pop_front();
       write_wait = 0;
+      write_seen = 1'b0;
+      write_withdrawn = 1'b0;
       s_axil_awaddr = axi_request[write_op][43:36];
       s_axil_wdata = axi_request[write_op][35:4];
       s_axil_wstrb = axi_request[write_op][3:0];
@@ -464,21 +583,39 @@ module vnle_tb;
     // read address
     if (read_op >= 0 && read_handshake == cycle) begin
       s_axil_arvalid = 1'b0;
-      read_response_op = axi_response[read_op][32] ? -1 : read_op;
-      drops_checked += int'(axi_response[read_op][32]);
-      read_free_cycle = cycle + 6;
+      read_response_op = read_op;
+      read_refusals = 0;
+      read_op = -1;
+      reads_done++;
+    end
+    if (read_op >= 0 && axi_request[read_op][47] && !s_axil_aresetn) begin
+      s_axil_arvalid = 1'b0;
+      withdraw(read_op);
+      read_withdrawn = 1'b1;
+      read_ready_left = read_seen;
+      read_free_cycle = cycle;
       read_op = -1;
       reads_done++;
     end
     if (read_op < 0 && read_order.size() > 0 && cycle % 2 == 0 && cycle >= read_free_cycle
-        && cycle >= int'(axi_request[read_order[0]][79:48])) begin
+        && cycle >= int'(axi_request[read_order[0]][79:48])
+        && (!axi_request[read_order[0]][47] || s_axil_aresetn)) begin
       read_op = read_order.pop_front();
       read_wait = 0;
+      read_seen = 1'b0;
+      read_withdrawn = 1'b0;
       s_axil_araddr = axi_request[read_op][43:36];
       s_axil_arvalid = 1'b1;
       if (cycle != int'(axi_request[read_op][79:48]))
         fail_rule($sformatf("axi operation %0d started late, the previous read was still open", read_op));
     end
+  endtask
+
+  task automatic withdraw(input int op);
+    if (axi_response[op][35:32] != 4'd3)
+      fail_rule($sformatf("axi operation %0d withdrawn at the slave reset, the model gives it a handshake at edge %0d",
+                          op, int'(axi_response[op][71:40])));
+    withdrawals_checked++;
   endtask
 
   // outputs of one cycle
@@ -597,13 +734,35 @@ module vnle_tb;
       fail_rule("x on an axi4-lite ready or valid output");
     if (axi_live && s_axil_awready !== s_axil_wready)
       fail_rule("s_axil_awready and s_axil_wready differ");
-    if (axi_live && s_axil_awready === 1'b1 && !(s_axil_awvalid && s_axil_wvalid))
+    if (axi_live && slave_masked && (s_axil_awready === 1'b1 || s_axil_arready === 1'b1))
+      fail_rule("s_axil_awready or s_axil_arready high while the slave is in reset");
+
+    // a ready raised for a withdrawn request holds until the slave reset masks it, under the core_busy mask
+    if (slave_masked) begin
+      write_withdrawn = 1'b0;
+      read_withdrawn = 1'b0;
+    end
+    if (axi_live && write_withdrawn && s_axil_awready !== (write_ready_left && !core_busy))
+      fail_value("s_axil_awready after the write request was withdrawn", {63'd0, write_ready_left && !core_busy},
+                 {63'd0, s_axil_awready});
+    else if (axi_live && !write_withdrawn && s_axil_awready === 1'b1 && !(s_axil_awvalid && s_axil_wvalid))
       fail_rule("s_axil_awready high with no write request");
-    if (axi_live && s_axil_arready === 1'b1 && !s_axil_arvalid)
+    if (axi_live && read_withdrawn && s_axil_arready !== (read_ready_left && !core_busy))
+      fail_value("s_axil_arready after the read request was withdrawn", {63'd0, read_ready_left && !core_busy},
+                 {63'd0, s_axil_arready});
+    else if (axi_live && !read_withdrawn && s_axil_arready === 1'b1 && !s_axil_arvalid)
       fail_rule("s_axil_arready high with no read request");
 
+    // a response that the master refused holds its valid and payload to the next aclk edge that ends it
+    if (axi_live && last_bvalid && !(cycle % 2 == 0 && (last_bready || slave_reset_before))
+        && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== last_bresp))
+      fail_rule("s_axil_bvalid or s_axil_bresp changed while the write response waited");
+    if (axi_live && last_rvalid && !(cycle % 2 == 0 && (last_rready || slave_reset_before))
+        && (s_axil_rvalid !== 1'b1 || s_axil_rresp !== last_rresp || s_axil_rdata !== last_rdata))
+      fail_rule("s_axil_rvalid, s_axil_rresp or s_axil_rdata changed while the read response waited");
+
     // write response
-    bvalid_due = write_response_op >= 0 && cycle >= write_handshake && cycle < write_handshake + 2;
+    bvalid_due = write_response_op >= 0 && cycle >= write_handshake;
     if ((axi_live || bvalid_due) && s_axil_bvalid !== bvalid_due)
       fail_value($sformatf("s_axil_bvalid (write %0d)", write_response_op), {63'd0, bvalid_due}, {63'd0, s_axil_bvalid});
     else if (bvalid_due) begin
@@ -615,7 +774,7 @@ module vnle_tb;
     end
 
     // read response
-    rvalid_due = read_response_op >= 0 && cycle >= read_handshake + 4 && cycle < read_handshake + 6;
+    rvalid_due = read_response_op >= 0 && cycle >= read_handshake + 4;
     if ((axi_live || rvalid_due) && s_axil_rvalid !== rvalid_due)
       fail_value($sformatf("s_axil_rvalid (read %0d)", read_response_op), {63'd0, rvalid_due}, {63'd0, s_axil_rvalid});
     else if (rvalid_due) begin
@@ -630,6 +789,15 @@ module vnle_tb;
         reads_checked++;
       end
     end
+
+    last_bvalid = s_axil_bvalid === 1'b1;
+    last_rvalid = s_axil_rvalid === 1'b1;
+    last_bresp = s_axil_bresp;
+    last_rresp = s_axil_rresp;
+    last_rdata = s_axil_rdata;
+    last_bready = s_axil_bready;
+    last_rready = s_axil_rready;
+    slave_reset_before = slave_masked;
 
     // write handshake
     if (write_op >= 0 && aclk_edge_next) begin
@@ -713,6 +881,8 @@ module vnle_tb;
     $display("run %s: %0d cycles, %0d equalized words, %0d phase errors, %0d axi responses (%0d reads) checked, %0d mismatches",
              test_name, cycles, words_checked, phases_checked, responses_checked, reads_checked, mismatches);
     $display("dropped axi responses checked: %0d", drops_checked);
+    $display("axi master: %0d refused response edges (longest %0d), %0d responses cleared while refused, %0d requests withdrawn",
+             refusals_checked, longest_refusal, clears_checked, withdrawals_checked);
     $display("tile alone: %0d resets cleared a gradient output that was not zero", tile_clears_checked);
     if (mismatches == 0 && words_checked > 0 && !watchdog_fired && !figures_failed)
       $display("BENCH PASS");
@@ -734,6 +904,7 @@ module vnle_tb;
         @(posedge clk);
         #(drive_ns);
         advance_edge();
+        end_responses();
       end
       drive_inputs();
       #(sample_ns);
