@@ -39,7 +39,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff-check/write
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-set signoff signoff-clean images
+.PHONY: handoff handoff-set handoff-manifest signoff signoff-clean images
 
 handoff:
 	$(MAKE) --no-print-directory final-tile gds-tile views-tile
@@ -78,9 +78,13 @@ handoff-set:
 		if [ -f $${pair%%:*} ]; then cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; else echo "missing: $${pair%%:*}"; fi; done
 	@$(call handoff_sdc,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_LAYOUT))
 	@$(call handoff_sdc,$(TILE_DESIGN_NAME),$(HANDOFF_TILE_LAYOUT))
+	@$(MAKE) --no-print-directory handoff-manifest
+	@echo "hand-off set in $(HANDOFF)"
+
+# manifest of the set, written again once the levels are signed off
+handoff-manifest:
 	@python3 flow/handoff/manifest.py --set $(HANDOFF) --level $(TOP_DESIGN_NAME) $(TOP_BUILD) build/signoff/$(TOP_DESIGN_NAME) \
 		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
-	@echo "hand-off set in $(HANDOFF)"
 
 # every level from its sources, then the sign-off command and the project's own checks
 # Each step runs even after one fails, and the target fails if any did.
@@ -88,6 +92,7 @@ signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
+	$(MAKE) --no-print-directory handoff-manifest || status=1; \
 	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
 		handoff-check handoff-negative ir-top; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
