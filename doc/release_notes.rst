@@ -4,11 +4,12 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Dorking-VNLE is signed off by the run of ``make
-signoff-clean`` on its commit, from a fresh clone beside the working checkout.
-The run's record in runs/ names the commit and gives its result. The figures
-below are those of the layouts of r10 and r11, which the release does not
-change.
+Release 1.0 of Dorking-VNLE is commit ``1c37c24``. ``make signoff-clean``
+built it from a fresh clone beside the working checkout and gave SIGNOFF PASS
+at ``vnle_tile`` and at ``vnle_top``, with the locked limits compared, and
+every check of the project's own passed, the load test of the hand-off set
+among them (run r13, 2026-12-25). The hand-off manifest of that run names the
+commit and both sign-off runs.
 
 Delivered
 ~~~~~~~~~
@@ -40,6 +41,8 @@ interface description gives the ports and registers.
 Sign-off
 ~~~~~~~~
 
+The figures are those of run r13.
+
 ========================================= ===================================
 Figure                                    Value
 ========================================= ===================================
@@ -52,6 +55,7 @@ Static drop of both levels                1.19% VDD, 1.53% VSS (3%)
 Power at TT under the workload            137.8 mW (estimate)
 Hand-off set timed alone, top             +36.19 ps setup at SS, +7.60 ps
                                           hold at FF
+Flow's drop under the workload, top       0.95% VDD, 1.30% VSS
 Cells                                     158,828 (51,116 + 8 x 13,464)
 ========================================= ===================================
 

@@ -23,11 +23,14 @@ r08  top                 sign-off          +37.3    0      +5.2      1 edge     
 r09  both, clean clone   sign-off          +37.3    0      +5.2      1 edge     0      6,495
 r10  both, frozen RTL    sign-off          +37.0    0      +7.4      0 edges    0      6,824
 r11  both, clean clone   sign-off          +37.0    0      +7.4      0 edges    0      6,824
+r12  both, candidate     sign-off          +37.0    0      +7.4      0 edges    0      6,824
+r13  both, release 1.0   sign-off          +37.0    0      +7.4      0 edges    0      6,824
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
 r04-tile-routed.rst, r05-tile-signoff.rst, r06-top-signoff.rst,
 r07-top-overflow-ir.rst, r08-top-signoff.rst, r09-clean-signoff.rst,
-r10-closure-frozen-rtl.rst, r11-clean-closure.rst. Overflow after the tree counts
+r10-closure-frozen-rtl.rst, r11-clean-closure.rst,
+r12-release-candidate.rst, r13-release.rst. Overflow after the tree counts
 the global route after repair; the detailed route of every routed run was
 clean. Sign-off rows give sign-off's own slack.
