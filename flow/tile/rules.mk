@@ -149,7 +149,7 @@ views-tile-placed:
 
 $(TILE_HASH)/views: $(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb FORCE
 	$(call tile_hash,$(TILE_VIEWS_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
-		$(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) $(tile_views_spef))
+		$(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) flow/liberty_outline.tcl $(tile_views_spef))
 
 # A stage before the tree has no clock arrivals, and one before routing no extracted wires.
 tile_views_spef = $(if $(filter 5_% 6_%,$(TILE_VIEWS_SOURCE)),$(TILE_BUILD)/$(TILE_VIEWS_SOURCE).spef)

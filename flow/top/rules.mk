@@ -212,7 +212,8 @@ views-top: $(TOP_VIEWS)
 
 $(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
 	$(call top_hash,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_BUILD)/6_final.spef $(TOP_SDC_FILE) \
-		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/views.tcl)
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/views.tcl \
+		flow/liberty_outline.tcl)
 
 $(TOP_VIEWS) &: $(TOP_HASH)/views
 	@echo "$(TOP_DESIGN_NAME): views"
