@@ -1,10 +1,12 @@
 import argparse
-import hashlib
 import json
 import pathlib
 import re
 import shutil
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / 'flow' / 'handoff'))
+from manifest import sha256  # noqa: E402
 
 SUFFIXES = ['.gds', '.lef', '_ss.lib', '_tt.lib', '_ff.lib', '.v', '.spef', '.func.sdc', '.shift.sdc']
 CORNERS = ['ss', 'tt', 'ff']
@@ -180,14 +182,6 @@ def read_netlist(path, module_name):
 
 
 # checks of the set
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, 'rb') as stream:
-        for block in iter(lambda: stream.read(1 << 20), b''):
-            digest.update(block)
-    return digest.hexdigest()
-
 
 def compare_ports(reference, reference_name, view, view_name, failures):
     for name in sorted(set(reference) - set(view)):
