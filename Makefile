@@ -28,11 +28,12 @@ ci-function:
 	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench --out $(CI_BUILD)/function-tile
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
+# The top is synthesized and judged with the placed tile's views, which stand beside the final ones.
 ci-early: $(TILE_BUILD)/3_place.def
 	$(MAKE) --no-print-directory views-tile-placed
-	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory synth-top TOP_TILE_VIEWS=$(TILE_BUILD)/views-placed
 	$(SIGNOFF) run signoff/vnle_tile.toml --early $(TILE_BUILD)/3_place.def
-	$(SIGNOFF) run signoff/vnle_top.toml --early $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/vnle_top.toml --early $(TOP_BUILD)/1_synth.v -D tile_views=$(TILE_BUILD)/views-placed
 
 # hand-off views and sign-off of every level
 HANDOFF := build/handoff
@@ -50,7 +51,14 @@ handoff:
 # A missing file is only named here, because handoff-check judges whether the set is complete.
 handoff_copies = $(2)/6_final.gds:$(1).gds $(2)/6_final.v:$(1).v $(2)/6_final.spef:$(1).spef $(2)/views/$(1).lef:$(1).lef \
 	$(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib:$(1)_$(corner).lib)
-HANDOFF_COPIES = $(call handoff_copies,$(TOP_DESIGN_NAME),$(TOP_BUILD)) $(call handoff_copies,$(TILE_DESIGN_NAME),$(TILE_BUILD))
+HANDOFF_COPIES = $(filter-out %:$(TOP_DESIGN_NAME).lef,$(call handoff_copies,$(TOP_DESIGN_NAME),$(TOP_BUILD))) \
+	$(call handoff_copies,$(TILE_DESIGN_NAME),$(TILE_BUILD))
+
+# supply pins of the top's LEF
+# The abstract also gives the rail and strap ends at the side outlines as supply ports, which an integrator's router
+# can take for pins, so the set keeps the ports on one layer and turns the ends into obstruction.
+HANDOFF_TOP_LEF = $(TOP_BUILD)/views/$(TOP_DESIGN_NAME).lef
+HANDOFF_SUPPLY_LAYER := M9
 
 # final layout of each level at the slow corner, as its last timing session reads it
 HANDOFF_TOP_LAYOUT = LIB_FILES='$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS)' LEF_FILES='$(TOP_TECH_LEF) $(TOP_SC_LEF) \
@@ -76,6 +84,8 @@ handoff-set:
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@for pair in $(HANDOFF_COPIES); do \
 		if [ -f $${pair%%:*} ]; then cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; else echo "missing: $${pair%%:*}"; fi; done
+	@if [ -f $(HANDOFF_TOP_LEF) ]; then python3 flow/handoff/lef_supply.py --layer $(HANDOFF_SUPPLY_LAYER) \
+		$(HANDOFF_TOP_LEF) $(HANDOFF)/$(TOP_DESIGN_NAME).lef; else echo "missing: $(HANDOFF_TOP_LEF)"; fi
 	@$(call handoff_sdc,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_LAYOUT))
 	@$(call handoff_sdc,$(TILE_DESIGN_NAME),$(HANDOFF_TILE_LAYOUT))
 	@$(MAKE) --no-print-directory handoff-manifest

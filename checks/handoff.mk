@@ -4,6 +4,9 @@ HANDOFF_NEGATIVE := build/handoff-check/negative
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_LEVELS = $(TOP_DESIGN_NAME) $(TILE_DESIGN_NAME)
 
+# layers of the top's rail and strap ends, which the set gives as obstruction beside the supply pins' layer
+HANDOFF_SUPPLY_ENDS := M1 M2 M6 M8
+
 # views from outside the set, the kit's cells and the platform's SRAMs
 HANDOFF_SRAM_LIBS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lib/NLDM/$(name).lib)
 HANDOFF_SRAM_LEFS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lef/$(name).lef)
@@ -40,18 +43,21 @@ handoff-check:
 	@rm -rf $(HANDOFF_CHECK)
 	@mkdir -p $(HANDOFF_CHECK)
 	@python3 checks/handoff_load.py views --set $(HANDOFF_SET) --levels $(HANDOFF_LEVELS) \
+		--supply-level $(TOP_DESIGN_NAME) --supply-layer $(HANDOFF_SUPPLY_LAYER) --supply-ends $(HANDOFF_SUPPLY_ENDS) \
 		--report $(HANDOFF_CHECK)/views.rpt >/dev/null || true
 	@$(foreach session,$(HANDOFF_SESSIONS),$(call handoff_session,$(session));)
 	@python3 checks/handoff_load.py summary --set $(HANDOFF_SET) --work $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) \
 		--sessions $(subst :,_,$(HANDOFF_SESSIONS))
 
-# The bad copy lacks the top's typical Liberty and has a pin left out of the top's LEF, the top's clk period halved,
-# one reference pin of the tile's shift constraints renamed, ideal clocks in the top's shift constraints, the tile's
-# func constraints sourcing the sign-off installation's sdc.tcl and a loaded net missing from the tile's parasitics.
-# Each must show ('+' stands for a space). The tile's func constraints without their reference pins must then fail
-# the comparison that the hand-off set is written with.
+# The bad copy lacks the top's typical Liberty and has a pin left out of the top's LEF, an M1 rail end put back
+# into the VDD port of that LEF, the top's clk period halved, one reference pin of the tile's shift constraints
+# renamed, ideal clocks in the top's shift constraints, the tile's func constraints sourcing the sign-off
+# installation's sdc.tcl and a loaded net missing from the tile's parasitics. Each must show ('+' stands for a space).
+# The tile's func constraints without their reference pins must then fail the comparison that the hand-off set is
+# written with.
 HANDOFF_NEGATIVE_REASONS := failed:+missing+file+$(TOP_DESIGN_NAME)_tt.lib \
 	failed:+$(TOP_DESIGN_NAME).lef+has+no+port \
+	failed:+$(TOP_DESIGN_NAME).lef+gives+the+supply+pin+VDD+port+shapes+on+M1 \
 	failed:+timing+$(TOP_DESIGN_NAME)+func+ss:+setup+slack+- \
 	failed:+constraints+$(TILE_DESIGN_NAME)+shift+ss:.*_removed/.*not+found \
 	failed:+constraints+$(TOP_DESIGN_NAME)+shift+ss:+clock+.*+is+ideal \

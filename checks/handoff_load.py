@@ -156,6 +156,69 @@ def read_lef(path, macro_name):
     return size, ports, supplies
 
 
+def read_supply_shapes(path, macro_name):
+    """Port shapes of the supply pins by layer, and the obstruction shapes' extents by layer."""
+    ports, obstruction = {}, {}
+    macro = pin = section = layer = None
+    shape = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split('#', 1)[0].replace(';', ' ; ').split()
+        if not words:
+            continue
+        if shape:
+            shape += words
+        elif words[0] == 'MACRO':
+            macro = words[1]
+            continue
+        elif macro != macro_name:
+            continue
+        elif words[0] == 'PIN' and pin is None and section is None:
+            pin = {'name': words[1], 'use': 'SIGNAL', 'layers': {}}
+            continue
+        elif pin and words[0] == 'USE':
+            pin['use'] = words[1]
+            continue
+        elif pin and words == ['END', pin['name']]:
+            if pin['use'] in ('POWER', 'GROUND'):
+                ports[pin['name']] = pin['layers']
+            pin = None
+            continue
+        elif words == ['OBS'] and pin is None:
+            section, layer = 'obs', None
+            continue
+        elif section == 'obs' and words == ['END']:
+            section = None
+            continue
+        elif words[0] == 'END' and words[1:] == [macro_name]:
+            macro = None
+            continue
+        elif words[0] == 'LAYER':
+            layer = words[1]
+            continue
+        elif pin and words[0] == 'VIA':
+            via = f'{words[-2]} (via)'
+            pin['layers'][via] = pin['layers'].get(via, 0) + 1
+            continue
+        elif words[0] in ('RECT', 'POLYGON', 'PATH'):
+            shape = list(words)
+        else:
+            continue
+        if ';' not in shape:
+            continue
+        numbers = [float(word) for word in shape[1:shape.index(';')] if re.fullmatch(r'-?[0-9.]+', word)]
+        if shape[1:2] == ['MASK']:
+            numbers = numbers[1:]
+        if layer is None or len(numbers) < 4 or len(numbers) % 2:
+            raise Unparsed(f'line {number}: cannot read the shape {" ".join(shape)}')
+        if pin:
+            pin['layers'][layer] = pin['layers'].get(layer, 0) + 1
+        elif section == 'obs':
+            obstruction.setdefault(layer, []).append((min(numbers[0::2]), min(numbers[1::2]),
+                                                       max(numbers[0::2]), max(numbers[1::2])))
+        shape = []
+    return ports, obstruction
+
+
 # verilog
 
 def read_netlist(path, module_name):
@@ -262,11 +325,42 @@ def check_views(handoff, level, notes, failures):
         compare_ports(netlist, f'{level}.v', ports, name, failures)
 
 
+def check_supplies(handoff, level, layer, ends, notes, failures):
+    name = f'{level}.lef'
+    try:
+        (width, _), _, _ = read_lef(handoff / name, level)
+        ports, obstruction = read_supply_shapes(handoff / name, level)
+    except (OSError, Unparsed) as error:
+        failures.append(f'{name}: {error}')
+        return
+    if not ports:
+        failures.append(f'{name} has no supply pin')
+    for pin, layers in sorted(ports.items()):
+        if not layers.get(layer):
+            failures.append(f'{name} has no port shape of the supply pin {pin} on {layer}')
+        for other in sorted(set(layers) - {layer}):
+            failures.append(f'{name} gives the supply pin {pin} port shapes on {other} ({layers[other]}), '
+                            f'where only {layer} may carry them')
+
+    # The abstract covers every layer with one rectangle over the whole outline, which alone would not show
+    # whether the rail and strap ends were kept, so only shapes narrower than the outline count here.
+    for end_layer in ends:
+        shapes = [shape for shape in obstruction.get(end_layer, []) if shape[2] - shape[0] < width]
+        for side, touches in (('west', lambda shape: shape[0] <= 0), ('east', lambda shape: shape[2] >= width)):
+            if not any(touches(shape) for shape in shapes):
+                failures.append(f'{name} holds no {end_layer} rail or strap end at the {side} outline '
+                                'in its obstruction')
+    counts = ', '.join(f'{end_layer} {len(obstruction.get(end_layer, []))}' for end_layer in ends)
+    notes.append(f'{name}: supply pins {", ".join(sorted(ports))} on {layer}, obstruction shapes {counts}')
+
+
 def command_views(options):
     notes, failures = [], []
     check_files(options.set, options.levels, notes, failures)
     for level in options.levels:
         check_views(options.set, level, notes, failures)
+    if options.supply_level:
+        check_supplies(options.set, options.supply_level, options.supply_layer, options.supply_ends, notes, failures)
     lines = [f'views of the hand-off set {options.set}'] + notes + [f'failed: {failure}' for failure in failures]
     lines.append(f'result: {"FAIL" if failures else "PASS"}')
     options.report.write_text('\n'.join(lines) + '\n')
@@ -354,7 +448,7 @@ def command_bad_set(options):
         (options.output / path.name).symlink_to(path.resolve())
 
     def plant(name, fault, pattern, replacement, count=1, flags=0):
-        changed, found = re.subn(pattern, replacement, (options.set / name).read_text(), count=count, flags=flags)
+        changed, found = re.subn(pattern, replacement, (options.output / name).read_text(), count=count, flags=flags)
         if not found:
             sys.exit(f'{options.set / name}: nowhere to plant {fault}')
         (options.output / name).unlink()
@@ -365,6 +459,12 @@ def command_bad_set(options):
     print(f'{options.top}_tt.lib: left out')
     plant(f'{options.top}.lef', 'a signal pin removed',
           r'^  PIN (\S+)\n    DIRECTION (?:INPUT|OUTPUT)[^\n]*\n    USE SIGNAL.*?^  END \1\n', '', flags=re.S | re.M)
+    rail_end = re.search(r'^ *LAYER M1 ;\n(?: *RECT [^\n]*\n)*? *(RECT +0 [0-9.]+ 0\.[0-9]+ [0-9.]+ ;)\n',
+                         (options.set / f'{options.top}.lef').read_text().partition('\n  OBS\n')[2], flags=re.M)
+    if not rail_end:
+        sys.exit(f'{options.set / options.top}.lef: nowhere to plant an M1 rail end in the VDD port')
+    plant(f'{options.top}.lef', 'an M1 rail end put back into the VDD port', r'^(  PIN VDD\n(?:.*\n)*?    PORT\n)',
+          lambda match: f'{match.group(1)}      LAYER M1 ;\n        {rail_end.group(1)}\n', flags=re.M)
     plant(f'{options.top}.func.sdc', 'the first clock period halved', r'^(create_clock -name \S+ -period )([0-9.]+)',
           lambda match: f'{match.group(1)}{float(match.group(2)) / 2:.4f}', flags=re.M)
     plant(f'{options.tile}.shift.sdc', 'a reference pin renamed', r'(-reference_pin \[get_pins \{[^}/]+)/', r'\1_removed/')
@@ -381,6 +481,10 @@ def main():
     views.add_argument('--set', required=True, type=pathlib.Path)
     views.add_argument('--levels', nargs='+', required=True)
     views.add_argument('--report', required=True, type=pathlib.Path)
+    views.add_argument('--supply-level', help='level whose supply pins must lie on the supply layer alone')
+    views.add_argument('--supply-layer', default='M9')
+    views.add_argument('--supply-ends', nargs='*', default=[],
+                       help='layers whose rail and strap ends must stand in the obstruction at both side outlines')
     summary = commands.add_parser('summary', help='the verdict over every step, from the reports and logs')
     summary.add_argument('--set', required=True, type=pathlib.Path)
     summary.add_argument('--work', required=True, type=pathlib.Path)

@@ -54,10 +54,11 @@ The LEF obstructs M1 to M9 over the whole outline, and the LVTN and LVTP
 implant layers with them. No chip signal wire may cross the macro, so every
 chip net between the north and the south edge, the two clock nets among
 them, must be routed around it. The only shapes the chip may connect to are
-the signal pins above and the M9 supply pins. The LEF also lists small VDD
-and VSS shapes on M1, M2, M6 and M8 on the west and east edges. These are the
-ends of the macro's rails and straps, which run to the outline, and the chip
-must not connect to them.
+the signal pins above and the M9 supply pins. The hand-off LEF gives the VDD
+and VSS ports on M9 alone. The macro's rails and straps on M1, M2, M6 and M8
+run to the west and east outline, and from release 1.1 their ends stand in
+the LEF as obstruction on their own layers. Release 1.0 listed these ends as
+VDD and VSS ports.
 
 The chip must keep a band of 3.24 um (12 rows) around the macro free of its
 own cells, rails and supply straps below M9, on every side. There are three

@@ -4,6 +4,10 @@ design = "designs/vnle_top.json"
 # the AXI4-Lite clock is the core clock divided by two, with edges on the core clock's edges
 related_clocks = [["aclk", "clk"]]
 
+# CI's early run takes the placed tile's views (-D tile_views=build/vnle_tile/views-placed)
+[vars]
+tile_views = "build/vnle_tile/views"
+
 [files]
 synth = "build/vnle_top/1_synth.v"
 def = "build/vnle_top/6_final.def"
@@ -34,9 +38,9 @@ load_ff = 4
 # the hardened tile, from its own layout
 [[macro]]
 name = "vnle_tile"
-lef = "build/vnle_tile/views/vnle_tile.lef"
+lef = "$tile_views/vnle_tile.lef"
 gds = "build/vnle_tile/6_final.gds"
-lib = { slow = "build/vnle_tile/views/vnle_tile_ss.lib", typical = "build/vnle_tile/views/vnle_tile_tt.lib", fast = "build/vnle_tile/views/vnle_tile_ff.lib" }
+lib = { slow = "$tile_views/vnle_tile_ss.lib", typical = "$tile_views/vnle_tile_tt.lib", fast = "$tile_views/vnle_tile_ff.lib" }
 
 # scan is stitched in layout, so the netlists are compared with shift off
 [[inserted]]

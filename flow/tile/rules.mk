@@ -140,35 +140,50 @@ $(TILE_BUILD)/6_final.gds: $(TILE_HASH)/gds
 		--out $@ >$(TILE_LOGS)/6_final_gds.log 2>&1 $(call tile_log_tail,$(TILE_LOGS)/6_final_gds.log)
 	@tail -n 1 $(TILE_LOGS)/6_final_gds.log
 
-# abstract and timing views, of the final tile unless another stage is named
+# abstract and timing views of a stage, each in a folder of its own: stage, folder, log prefix
+# The top reads the final views, and CI's early runs the placed ones, so neither run may overwrite the other's.
 TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
+TILE_PLACED_VIEWS := $(addprefix $(TILE_BUILD)/views-placed/$(TILE_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
 views-tile: $(TILE_VIEWS)
-
-views-tile-placed:
-	@$(MAKE) --no-print-directory views-tile TILE_VIEWS_SOURCE=3_place
-
-$(TILE_HASH)/views: $(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb FORCE
-	$(call tile_hash,$(TILE_VIEWS_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
-		$(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) flow/liberty_outline.tcl $(tile_views_spef))
+views-tile-placed: $(TILE_PLACED_VIEWS)
 
 # A stage before the tree has no clock arrivals, and one before routing no extracted wires.
-tile_views_spef = $(if $(filter 5_% 6_%,$(TILE_VIEWS_SOURCE)),$(TILE_BUILD)/$(TILE_VIEWS_SOURCE).spef)
-tile_view_env = $(call tile_env,$(TILE_VIEWS_SETTINGS)) SDC_FILE=$(TILE_BUILD)/views/$(TILE_DESIGN_NAME).views.sdc \
-	DESIGN_INPUT=$(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb DESIGN_OUTPUT=$(TILE_BUILD)/views/$(TILE_DESIGN_NAME) \
-	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(TILE_VIEWS_SOURCE)),0,1) $(if $(tile_views_spef),SPEF_FILE=$(tile_views_spef))
+tile_views_spef = $(if $(filter 5_% 6_%,$(1)),$(TILE_BUILD)/$(1).spef)
+tile_views_settings = $(filter-out VIEWS_SOURCE,$(TILE_VIEWS_SETTINGS))
+tile_views_hash = @flow/stage_hash.sh $@ '$(call tile_settings,$(tile_views_settings)) VIEWS_SOURCE=$(1) $(TOOL_VERSIONS)' \
+	$(TILE_BUILD)/$(1).odb $(TILE_SDC_FILE) tools/tools.mk $(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) \
+	flow/liberty_outline.tcl $(call tile_views_spef,$(1))
+tile_view_env = $(call tile_env,$(tile_views_settings)) VIEWS_SOURCE=$(1) SDC_FILE=$(2)/$(TILE_DESIGN_NAME).views.sdc \
+	DESIGN_INPUT=$(TILE_BUILD)/$(1).odb DESIGN_OUTPUT=$(2)/$(TILE_DESIGN_NAME) \
+	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(1)),0,1) $(if $(call tile_views_spef,$(1)),SPEF_FILE=$(call tile_views_spef,$(1)))
+
+define tile_views_run
+@echo "$(TILE_DESIGN_NAME): abstract and timing views of $(1) in $(2)"
+@mkdir -p $(TILE_LOGS) $(2)
+@sed '/set_driving_cell/d' $(TILE_SDC_FILE) >$(2)/$(TILE_DESIGN_NAME).views.sdc
+@$(call tile_view_env,$(1),$(2)) VIEW=lef CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_lef.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_lef.log)
+@$(call tile_view_env,$(1),$(2)) VIEW=ss CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_ss.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_ss.log)
+@$(call tile_view_env,$(1),$(2)) VIEW=ff CORNERS=ff $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_ff.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_ff.log)
+@$(call tile_view_env,$(1),$(2)) VIEW=tt CORNERS=tt $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_tt.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_tt.log)
+endef
+
+# final views, of another stage if TILE_VIEWS_SOURCE names one
+$(TILE_HASH)/views: $(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb FORCE
+	$(call tile_views_hash,$(TILE_VIEWS_SOURCE))
 
 $(TILE_VIEWS) &: $(TILE_HASH)/views
-	@echo "$(TILE_DESIGN_NAME): abstract and timing views of $(TILE_VIEWS_SOURCE)"
-	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/views
-	@sed '/set_driving_cell/d' $(TILE_SDC_FILE) >$(TILE_BUILD)/views/$(TILE_DESIGN_NAME).views.sdc
-	@$(tile_view_env) VIEW=lef CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_lef.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/7_views_lef.log)
-	@$(tile_view_env) VIEW=ss CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_ss.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/7_views_ss.log)
-	@$(tile_view_env) VIEW=ff CORNERS=ff $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_ff.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/7_views_ff.log)
-	@$(tile_view_env) VIEW=tt CORNERS=tt $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/7_views_tt.log) \
-		$(call tile_log_tail,$(TILE_LOGS)/7_views_tt.log)
+	$(call tile_views_run,$(TILE_VIEWS_SOURCE),$(TILE_BUILD)/views,7_views)
+
+# placed views
+$(TILE_HASH)/views_placed: $(TILE_BUILD)/3_place.odb FORCE
+	$(call tile_views_hash,3_place)
+
+$(TILE_PLACED_VIEWS) &: $(TILE_HASH)/views_placed
+	$(call tile_views_run,3_place,$(TILE_BUILD)/views-placed,3_place_views)
 
 # pictures of the placed and the final tile
 image-tile: $(TILE_BUILD)/3_place.png
