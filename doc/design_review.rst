@@ -233,3 +233,135 @@ Later findings
      - The interface description states the tile's outputs after reset, and
        the testbench checks them at the ports of a tile of its own.
      - ``reset_core`` and ``random_start`` (tile sign-off ``mutants``, r10).
+
+Saturation status change (release 1.1)
+---------------------------------------
+
+The change that adds the STATUS register (specification, "Saturation
+status") was reviewed twice before its RTL was written: rows E1 to E5 come
+from a review of the plan of the change, and rows F1 to F7 from a review of
+the specification text, the released RTL and the routed top, in which the
+register's outcomes were worked edge by edge, the new paths were timed on the
+released layout and the free sites around the accumulators were counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - The testbench reads its expected results from ``tests/cases``, which
+       the model writes. Vectors that answer OKAY at ``0x0C`` fail the 1.0
+       register run against the 1.0 RTL, and the 1.0 vectors fail the
+       changed run.
+     - The patched model writes the change's vectors into
+       ``tests/cases/status``, which the change's design description names.
+       The 1.0 vectors stay byte-identical.
+     - Sign-off of the 1.0 top and of the change in one ``make signoff``
+       (r15).
+   * - E2
+     - medium
+     - The top's design description already has twelve bench runs, the
+       sign-off command's maximum, so a thirteenth run fails its design
+       check.
+     - The status checks go into the existing runs, twelve in all, under
+       40 s together.
+     - The change's ``design`` and ``bench`` checks in CI.
+   * - E3
+     - medium
+     - ``C_RE(0)`` held at the limit with a clamping ``delta``, then
+       ``cr_valid`` low for 40 cycles: the clamp condition stays true on the
+       held registers. A clear written in the stall is lost behind a stall
+       gate, or overridden at once by a set term that no update qualifies.
+     - The bit sets only at an enabled edge whose update clamps. The set
+       term is qualified by ``en``, and the status register's clock is not
+       gated. The set term is a one-cycle path with no exception.
+     - ``stalls``: clamp held through the stall, clear in the stall reads 0,
+       set again at the first enabled clamping edge.
+   * - E4
+     - medium
+     - The routed top is filled, so with every start cell locked no site is
+       free for new cells. The router also reworks nets beside the changed
+       ones, so a rerouted-net goal taken from the changed nets alone fails,
+       and a reroute has moved hold by about 7 ps against the top's +7.4 ps.
+     - Fill is taken out before the new cells are placed and put back after,
+       the start fill in its own places. The goals were set from an estimate
+       and checked against a trial route. Hold is repaired on the edited
+       database.
+     - Run records r14 and r15: cells and nets figures, hold before and
+       after.
+   * - E5
+     - low
+     - The scan flops have only an inverted output, so a chain's inversion
+       is the parity of its length. An odd number of new flops on a chain
+       flips it, and a chip test built to the 1.0 chain table then fails on
+       that chain, while the project's own shift simulation, which traces the
+       chains afresh, passes.
+     - The integration and release notes give each changed chain's length
+       and inversion as an interface change, and the hand-off comparison of
+       1.0 and 1.1 lists them.
+     - Scan shift simulation of the changed top, hand-off comparison, release
+       notes of 1.1.
+   * - F1
+     - high
+     - Beside the core registers, the status bits of carrier A would sit up to
+       97 um from the accumulators. The release's clamp node arrives about
+       900 ps after the clock's launch edge, which left an estimated -60 to
+       +20 ps for the OR of 16 parts, the qualifiers and the wire.
+     - The status registers sit beside each carrier's accumulators, on a
+       free-running leaf of the clock tree there, and the clamp of each part
+       is formed afresh from its accumulator and ``delta`` registers by logic
+       synthesized for a short path.
+     - Timing of the edited top at SS, paths into the status registers (r14).
+   * - F2
+     - medium
+     - The status bits were missing from the lists of registers that hold
+       reset state, so a four-state check built from them would treat the
+       new flops as unreset.
+     - The specification's reset lists name the status bits.
+     - Four-state reset simulation of the patched RTL reads STATUS of both
+       carriers after reset.
+   * - F3
+     - medium
+     - A read whose handshake falls one or two ``clk`` edges after ``rst_n``
+       falls, before ``core_rst`` rises, returns the bits from before the
+       reset, where the first text said 0.
+     - The outcome states the window: a request up to the edge at which
+       ``core_rst`` rises is served, a read before it returns the old bits
+       and one at it returns 0.
+     - ``reset_core`` and ``reset_both``: STATUS reads and clears at each
+       edge of the window.
+   * - F4
+     - low
+     - The first text said that a clamp on a preloaded part sets no bit, which
+       is wrong when another part clamps at the same edge.
+     - The preloaded part sets nothing, and the other parts set their bits
+       as usual.
+     - ``saturation``: a preload at the edge of its part's clamp, alone and
+       with a clamp of another ``c_k`` part and of ``D0_RE``.
+   * - F5
+     - low
+     - The specification said that each copy of ``en`` drives clock-gate
+       enables only, while the set terms now read the top's copy.
+     - The stall section names the set terms as the one other load.
+     - Equivalence of the edited netlist with the patched RTL.
+   * - F6
+     - low
+     - The top's core-clock chains hold 1,550 flops each, with no inverter
+       between flops. Four new flops split 1 and 3 over two chains would
+       flip both chains' inversion.
+     - The new flops are stitched in pairs, each pair just ahead of a
+       register of its carrier, so each chain grows by an even count.
+     - Scan shift simulation of the changed top, hand-off comparison.
+   * - F7
+     - low
+     - The strobe rule, the set-wins rule and the slave-reset rule were each
+       written in both documents.
+     - The specification states how the bits are set and reset, and the
+       interface description states the access outcomes, each once.
+     - Reading of both documents.

@@ -162,6 +162,7 @@ Offset     Name         Access Reset     Fields
 0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
 0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``
+0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3`` (from release 1.1)
 0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
 0x24+8k    C_IM(k)      RW     0x0       bits 19:0 imaginary part of ``c_k``
 0x60       D0_RE        RW     0x0       bits 19:0 real part of ``d_0``
@@ -177,6 +178,11 @@ nothing and is not a preload. Addresses are decoded in full, so an address
 that is not a multiple of four answers SLVERR. Any other address, ``C_RE(k)``
 and ``C_IM(k)`` for ``k >= K``, and a write to INFO answer SLVERR, change
 nothing and read as zero. Every other access answers OKAY.
+
+STATUS is new in release 1.1. In release 1.0, ``0x0C`` answers SLVERR like
+any unmapped address. ``SAT2`` and ``SAT3`` are the sticky bits of the
+specification ("Saturation status"). Writing 1 to a bit clears it, writing 0
+leaves it, and bits 31:2 read as zero.
 
 Outcomes where requests meet
 ----------------------------
@@ -204,4 +210,26 @@ request withdrawn before its handshake       no transfer. A ready that has risen
                                              until a handshake or a reset, and the next
                                              request is taken as a new one
 ``cr_valid`` while ``rst_n`` is asserted     ignored
+STATUS clear and a clamped update of one     the bit is 1 after the edge: the set wins,
+of its parts, one edge                       so that no clamp is lost
+STATUS read and a clamped update, at the     the read returns the bits as held before that
+edge at which the read samples (``H+2``)     edge. The set shows in the next read
+STATUS write with ``s_axil_wstrb[0]`` low    no bit changes, and the write answers OKAY
+STATUS clear while ``en`` is 0 and a clamp   the bit is 0 after ``H+2`` and stays 0 through
+condition is held through the stall          the stall. It is set again at the first enabled
+                                             edge whose update is clamped
+STATUS clamp on a part preloaded at that     that part sets nothing. Clamps of the other
+edge                                         parts set their bits as usual
+STATUS read or clear while ``rst_n`` is      a handshake at or before the edge ``R`` at
+asserted                                     which ``core_rst`` rises is served: a read
+                                             with ``H`` before ``R`` returns the bits as
+                                             held before the reset, one with ``H = R``
+                                             returns 0, and a clear lands or is overtaken
+                                             by the reset. Later requests wait until the
+                                             core is out of reset
+STATUS read or clear while                   a request accepted before the slave enters
+``s_axil_aresetn`` is asserted               reset is served like any other, with its
+                                             response dropped. Later requests wait until
+                                             the slave is out of reset. The bits keep
+                                             their values
 ============================================ ===================================================

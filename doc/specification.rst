@@ -164,6 +164,40 @@ word received since the latest reset and only while the carrier's freeze bit
 is 0. Coefficients reset to zero, which is unit gain with no correction. The
 tiles receive bits 19:10 of each coefficient part.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+From release 1.1, each carrier has two sticky status bits that show when
+adaptation has run a coefficient into its limit. ``SAT2`` covers the real and
+imaginary parts of every ``c_k`` of the carrier, and ``SAT3`` those of
+``d_0`` and ``d_1``. A part's update is clamped when ``c + delta`` lies
+outside -524288..524287, so that the part takes the limit. An update whose sum
+lands exactly on a limit is not clamped.
+
+A bit is set at a ``clk`` edge at which the update of one of its parts is
+clamped. The set term of a part is its clamp condition, formed from the
+accumulator and the ``delta`` register, and the conditions under which the
+part updates at that edge:
+
+* ``en`` is 1, so the edge is an enabled one,
+* the word is marked,
+* the carrier's freeze bit is 0, and
+* the part is not preloaded at that edge.
+
+A preloaded part therefore sets nothing, while the other parts of the carrier
+set their bits as usual, and a frozen carrier sets neither bit. The
+accumulator and ``delta`` hold during a stall, so a clamp condition stays true
+on the held registers. Because the set term is qualified by ``en``, a held
+clamp sets nothing, and a bit cleared in a stall stays 0 until the next
+enabled edge whose update is clamped. The set term is an ordinary one-cycle
+path from the top's copy of ``en``, timed like every other load of the stall,
+with no timing exception.
+
+The bits are cleared by writing 1 to them (see the interface description,
+"Register map"). ``core_rst`` clears both bits, and a reset of the AXI4-Lite
+slave alone leaves them. The status registers are placed beside each carrier's
+accumulators, and their clock is not gated, so that a clear lands in a stall.
+
 Phase error
 ~~~~~~~~~~~
 
@@ -246,7 +280,9 @@ The gate enable is ``en``, with three exceptions:
 * Every gate opens when ``scan_en`` is high.
 
 ``en`` is replicated in the port register, one copy for each tile column and
-one for the top, and each copy drives clock-gate enables only.
+one for the top. Each copy drives clock-gate enables only, except the top's
+copy, which also qualifies the saturation set terms (see "Saturation
+status").
 
 Word marker and reset state
 ---------------------------
@@ -285,7 +321,8 @@ Resets
 Reset              Domain   Action
 ================== ======== ====================================================
 ``rst_n``          ``clk``  core and tiles: pipeline control, sums, coefficients,
-                            step and freeze registers, output valids
+                            step and freeze registers, saturation status bits,
+                            output valids
 ``s_axil_aresetn`` ``aclk`` the AXI4-Lite slave's handshake state only
 ================== ======== ====================================================
 
@@ -320,7 +357,8 @@ a crossing in flight.
 A reset of one domain alone:
 
 * ``rst_n`` alone resets the core and the tiles, including the step sizes,
-  freeze bits (to frozen) and coefficients (to zero). The AXI4-Lite slave
+  freeze bits (to frozen), coefficients (to zero) and saturation status bits
+  (to zero). The AXI4-Lite slave
   keeps running but completes no handshake at an ``aclk`` edge after which
   the core is in reset (see "AXI4-Lite handshakes"). A write accepted before
   that lands or is cleared by the reset, and its response is given. A read
@@ -330,7 +368,7 @@ A reset of one domain alone:
   ready outputs, pending request). The core keeps running with its step sizes,
   freeze bits and coefficients. A write accepted before the slave enters reset
   lands in the core. Its response and any read response in flight are
-  dropped.
+  dropped. The saturation status bits keep their values.
 
 Clocks and crossings
 --------------------
