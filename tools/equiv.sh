@@ -33,7 +33,7 @@ header = re.search(r'module\s+' + re.escape(top) + r'\s*\((.*?)\);', text, re.S)
 ports = [port.strip() for port in header.group(1).split(',')]
 kept = ', '.join(port for port in ports if port != 'scan_out')
 text = text[:header.start(1)] + kept + text[header.end(1):]
-text, count = re.subn(r'^(\s*)output(\s+\[3:0\]\s+scan_out;)', r'\1wire\2', text, flags=re.M)
+text, count = re.subn(r'^(\s*)output(\s+\[\d+:0\]\s+scan_out;)', r'\1wire\2', text, flags=re.M)
 if count != 1:
     sys.exit('equiv.sh: no scan_out declaration in ' + source)
 open(target, 'w').write(text)
@@ -41,6 +41,12 @@ PYTHON
 
 cp -r "$option_stages" "$work/in/stages"
 lib_list=$(printf "'%s', " $option_libs)
+clock_list=$(printf "'%s', " ${option_clocks:-clk})
+# With several clocks the proof leaves out the control rule, so glitches and crossings are not judged here.
+control_rule=""
+if [ $(wc -w <<<"${option_clocks:-clk}") -gt 1 ]; then
+    control_rule="control_rule: off"
+fi
 cat >"$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -51,7 +57,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
+${control_rule}
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: ${option_threads}
