@@ -40,7 +40,8 @@ open(target, 'w').write(text)
 PYTHON
 
 cp -r "$option_stages" "$work/in/stages"
-lib_list=$(printf "'%s', " $option_libs)
+# The tool runs in the work folder, so the libraries go by their real paths.
+lib_list=$(for lib in $option_libs; do printf "'%s', " "$(realpath "$lib")"; done)
 clock_list=$(printf "'%s', " ${option_clocks:-clk})
 # With several clocks the proof leaves out the control rule, so glitches and crossings are not judged here.
 control_rule=""
