@@ -9,9 +9,11 @@ SDC_HELPER_DIR := /opt/signoff
 include tools/tools.mk
 include flow/tile/rules.mk
 -include flow/top/rules.mk
+-include flow/eco/rules.mk
 -include checks/rules.mk
 -include flow/flat.mk
 include checks/handoff.mk
+-include checks/eco.mk
 
 ci-flow: place-tile equiv-tile check-tile
 
@@ -26,6 +28,8 @@ ci: ci-function ci-flow ci-early xprop scan-tile
 ci-function:
 	$(SIGNOFF) run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-top
 	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench --out $(CI_BUILD)/function-tile
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/vnle_top_eco.toml --only lock,design,bench,mutants --out $(CI_BUILD)/function-eco
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
 # The top is synthesized and judged with the placed tile's views, which stand beside the final ones.
@@ -36,7 +40,10 @@ ci-early: $(TILE_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/vnle_top.toml --early $(TOP_BUILD)/1_synth.v -D tile_views=$(TILE_BUILD)/views-placed
 
 # hand-off views and sign-off of every level
+# The set of release 1.1 holds the top as the saturation status change left it, and the tile as released.
 HANDOFF := build/handoff
+HANDOFF_TOP_BUILD = $(ECO_BUILD)
+HANDOFF_TOP_SIGNOFF = build/signoff/$(ECO_SIGNOFF_NAME)
 HANDOFF_WORK := build/handoff-check/write
 HANDOFF_MODES := func shift
 
@@ -45,24 +52,25 @@ HANDOFF_MODES := func shift
 handoff:
 	$(MAKE) --no-print-directory final-tile gds-tile views-tile
 	$(MAKE) --no-print-directory final-top gds-top views-top
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-set
 
 # files copied as built, each as source:name
 # A missing file is only named here, because handoff-check judges whether the set is complete.
 handoff_copies = $(2)/6_final.gds:$(1).gds $(2)/6_final.v:$(1).v $(2)/6_final.spef:$(1).spef $(2)/views/$(1).lef:$(1).lef \
 	$(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib:$(1)_$(corner).lib)
-HANDOFF_COPIES = $(filter-out %:$(TOP_DESIGN_NAME).lef,$(call handoff_copies,$(TOP_DESIGN_NAME),$(TOP_BUILD))) \
+HANDOFF_COPIES = $(filter-out %:$(TOP_DESIGN_NAME).lef,$(call handoff_copies,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_BUILD))) \
 	$(call handoff_copies,$(TILE_DESIGN_NAME),$(TILE_BUILD))
 
 # supply pins of the top's LEF
 # The abstract also gives the rail and strap ends at the side outlines as supply ports, which an integrator's router
 # can take for pins, so the set keeps the ports on one layer and turns the ends into obstruction.
-HANDOFF_TOP_LEF = $(TOP_BUILD)/views/$(TOP_DESIGN_NAME).lef
+HANDOFF_TOP_LEF = $(HANDOFF_TOP_BUILD)/views/$(TOP_DESIGN_NAME).lef
 HANDOFF_SUPPLY_LAYER := M9
 
 # final layout of each level at the slow corner, as its last timing session reads it
 HANDOFF_TOP_LAYOUT = LIB_FILES='$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS)' LEF_FILES='$(TOP_TECH_LEF) $(TOP_SC_LEF) \
-	$(TOP_MACRO_LEFS)' DESIGN_INPUT=$(TOP_BUILD)/6_final.odb SPEF_FILE=$(TOP_BUILD)/6_final.spef
+	$(TOP_MACRO_LEFS)' DESIGN_INPUT=$(HANDOFF_TOP_BUILD)/6_final.odb SPEF_FILE=$(HANDOFF_TOP_BUILD)/6_final.spef
 HANDOFF_TILE_LAYOUT = LIB_FILES='$(TILE_SLOW_LIB_FILES)' LEF_FILES='$(TILE_TECH_LEF) $(TILE_SC_LEF)' \
 	DESIGN_INPUT=$(TILE_BUILD)/6_final.odb SPEF_FILE=$(TILE_BUILD)/6_final.spef
 
@@ -93,18 +101,22 @@ handoff-set:
 
 # manifest of the set, written again once the levels are signed off
 handoff-manifest:
-	@python3 flow/handoff/manifest.py --set $(HANDOFF) --level $(TOP_DESIGN_NAME) $(TOP_BUILD) build/signoff/$(TOP_DESIGN_NAME) \
+	@python3 flow/handoff/manifest.py --set $(HANDOFF) --level $(TOP_DESIGN_NAME) $(HANDOFF_TOP_BUILD) $(HANDOFF_TOP_SIGNOFF) \
 		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
 
 # every level from its sources, then the sign-off command and the project's own checks
-# Each step runs even after one fails, and the target fails if any did.
+# The released top is signed off as before, and the saturation status change on its own configuration. The
+# project's own checks run on the tile, on the released top and on the change. Each step runs even after one
+# fails, and the target fails if any did.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
+	$(SIGNOFF) run signoff/vnle_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
 	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
-		handoff-check handoff-negative ir-top; do \
+		ir-top equiv-eco scan-eco xprop-eco flat-timing-eco eco-margins eco-margins-negative checks-targets-eco \
+		handoff-check handoff-negative handoff-compare handoff-compare-negative ir-eco; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -116,6 +116,27 @@ def moved_clock_pin(arguments):
     print(f"clk moved to the south edge in {arguments.output}")
 
 
+def changed_interface(arguments):
+    """The top's LEF with one signal pin moved by a track, and its netlist with one port renamed."""
+    os.makedirs(arguments.output, exist_ok=True)
+    with open(arguments.lef) as handle:
+        text = handle.read()
+    match = re.search(r"(PIN s_axil_rvalid\n.*?RECT\s+)(-?[\d.]+)( -?[\d.]+ )(-?[\d.]+)", text, re.S)
+    if match is None:
+        raise ValueError(f"no shape of pin s_axil_rvalid in {arguments.lef}")
+    moved = f"{match.group(1)}{float(match.group(2)) + 0.144:.3f}{match.group(3)}{float(match.group(4)) + 0.144:.3f}"
+    with open(os.path.join(arguments.output, os.path.basename(arguments.lef)), "w") as handle:
+        handle.write(text[:match.start()] + moved + text[match.end():])
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    renamed, count = re.subn(r"\bs_axil_rready\b", "s_axil_rready_n", text)
+    if count < 2:
+        raise ValueError(f"no port s_axil_rready in {arguments.netlist}")
+    with open(os.path.join(arguments.output, os.path.basename(arguments.netlist)), "w") as handle:
+        handle.write(renamed)
+    print(f"pin s_axil_rvalid moved and port s_axil_rready renamed in {arguments.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -135,10 +156,14 @@ def main():
     floorplan = commands.add_parser("floorplan")
     floorplan.add_argument("--def-file", required=True)
     floorplan.add_argument("--output", required=True)
+    interface = commands.add_parser("interface")
+    interface.add_argument("--lef", required=True)
+    interface.add_argument("--netlist", required=True)
+    interface.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     action = {"scan-chain": broken_chain, "rtl": unreset_marker, "targets": bad_targets,
-              "floorplan": moved_clock_pin}[arguments.command]
+              "floorplan": moved_clock_pin, "interface": changed_interface}[arguments.command]
     try:
         action(arguments)
     except (OSError, ValueError) as error:

@@ -47,6 +47,7 @@ handoff-check:
 		--report $(HANDOFF_CHECK)/views.rpt >/dev/null || true
 	@$(foreach session,$(HANDOFF_SESSIONS),$(call handoff_session,$(session));)
 	@python3 checks/handoff_load.py summary --set $(HANDOFF_SET) --work $(HANDOFF_CHECK) --signoff $(HANDOFF_SIGNOFF) \
+		$(if $(HANDOFF_TOP_SIGNOFF),--signoff-run $(TOP_DESIGN_NAME) $(HANDOFF_TOP_SIGNOFF)) \
 		--sessions $(subst :,_,$(HANDOFF_SESSIONS))
 
 # The bad copy lacks the top's typical Liberty and has a pin left out of the top's LEF, an M1 rail end put back

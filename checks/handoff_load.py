@@ -423,7 +423,8 @@ def command_summary(options):
     lines += ['', 'worst slack from the hand-off files, against the sign-off run of each level (ps)',
               f'{"level":<10} {"mode":<6} {"corner":<7} {"setup":>9} {"sign-off":>9} {"hold":>9} {"sign-off":>9}']
     for (level, mode, corner), values in figures.items():
-        report = options.signoff / level / 'report.json'
+        runs = dict(options.signoff_run or [])
+        report = pathlib.Path(runs[level]) / 'report.json' if level in runs else options.signoff / level / 'report.json'
         signed = json.loads(report.read_text()).get('figures', {}) if report.is_file() else {}
         columns = []
         for check in ('setup', 'hold'):
@@ -489,6 +490,8 @@ def main():
     summary.add_argument('--set', required=True, type=pathlib.Path)
     summary.add_argument('--work', required=True, type=pathlib.Path)
     summary.add_argument('--signoff', required=True, type=pathlib.Path, help='folder of the sign-off runs')
+    summary.add_argument('--signoff-run', nargs=2, action='append', metavar=('LEVEL', 'FOLDER'),
+                         help='the sign-off run of a level, where it is not the folder of its name')
     summary.add_argument('--sessions', nargs='+', required=True, help='names of the timer sessions')
     bad = commands.add_parser('bad-set', help='a copy of the set with planted faults')
     bad.add_argument('--set', required=True, type=pathlib.Path)

@@ -10,6 +10,7 @@ CHECK_TOP_REPORT ?= build/signoff/vnle_top/report.json
 CHECK_TILE_CLOCK_REPORTS ?= $(wildcard build/vnle_tile/reports/6_final/clock_*.rpt)
 CHECK_TOP_CLOCK_REPORTS ?= $(wildcard build/vnle_top/reports/6_final/clock_*.rpt)
 CHECK_RTL ?= $(sort $(wildcard rtl/vnle_*.v))
+CHECK_XPROP_BENCH ?= tests/xprop/vnle_xprop_tb.sv
 
 # cell models from the kit's Liberty, every threshold flavour
 CHECKS_LIBS = $(filter-out %FAKE.lib,$(foreach flavour,LVT SLVT RVT,\
@@ -57,7 +58,7 @@ scan-top: $(CHECKS_CELL_MODELS)
 xprop:
 	@echo "vnle_top: four-state reset simulation"
 	@mkdir -p $(CHECKS_OUT)/xprop
-	@printf '%s\n' $(CHECK_RTL) sim/asap7_cells.v $(CHECKS_SRAM_MODELS) tests/xprop/vnle_xprop_tb.sv \
+	@printf '%s\n' $(CHECK_RTL) sim/asap7_cells.v $(CHECKS_SRAM_MODELS) $(CHECK_XPROP_BENCH) \
 		>$(CHECKS_OUT)/xprop/sim.f
 	@$(call sim_run,$(CHECKS_OUT)/xprop/sim.f,vnle_xprop_tb,1,$(CHECKS_OUT)/xprop/sim.log) \
 		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)

@@ -1,4 +1,5 @@
 FLAT_BUILD := build/flat
+FLAT_TOP_BUILD = $(TOP_BUILD)
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 FLAT_TILE_INSTANCES := $(foreach carrier,a b,$(foreach position,0 1 2 3,u_tile_$(carrier)$(position)))
@@ -15,7 +16,7 @@ flat_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES) $(filter-out $(TOP_TILE
 	$(TOP_SLOW_LIB_FILES) $(filter-out $(TOP_TILE_VIEWS)/%,$(TOP_MACRO_SLOW_LIBS)))
 
 # The layouts are read as they stand. These rules never rebuild a level, and a missing input stops the hash.
-flat_inputs = $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v $(call flat_spef,$(TOP_BUILD),$(1)) \
+flat_inputs = $(FLAT_TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v $(call flat_spef,$(FLAT_TOP_BUILD),$(1)) \
 	$(call flat_tile_spef,$(1)) $(call flat_libs,$(1)) flow/flat_timing.tcl flow/flat.mk tools/tools.mk
 flat_hash = @flow/stage_hash.sh $@ 'TILE_INSTANCES=$(FLAT_TILE_INSTANCES) PATH_COUNT=$(FLAT_PATH_COUNT) \
 	EN_BUDGET=$(FLAT_EN_BUDGET) $(TOOL_VERSIONS)' \
@@ -27,8 +28,8 @@ flat_session = @echo "$(TOP_DESIGN_NAME): flat timing, mode $(1), corner $(2)"; 
 	mkdir -p $(FLAT_BUILD)/logs; \
 	DESIGN_NAME=$(TOP_DESIGN_NAME) TILE_DESIGN_NAME=$(TILE_DESIGN_NAME) MODE=$(1) CORNER=$(2) \
 	SDC_FILE=constraints/$(TOP_DESIGN_NAME).$(1).sdc LIB_FILES='$(call flat_libs,$(2))' \
-	TOP_NETLIST=$(TOP_BUILD)/6_final.v TILE_NETLIST=$(TILE_BUILD)/6_final.v \
-	TOP_SPEF=$(call flat_spef,$(TOP_BUILD),$(2)) TILE_SPEF=$(call flat_tile_spef,$(2)) \
+	TOP_NETLIST=$(FLAT_TOP_BUILD)/6_final.v TILE_NETLIST=$(TILE_BUILD)/6_final.v \
+	TOP_SPEF=$(call flat_spef,$(FLAT_TOP_BUILD),$(2)) TILE_SPEF=$(call flat_tile_spef,$(2)) \
 	TILE_INSTANCES='$(FLAT_TILE_INSTANCES)' PATH_COUNT=$(FLAT_PATH_COUNT) EN_BUDGET=$(FLAT_EN_BUDGET) REPORT_FILE=$@ \
 	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_BUILD)/logs/$(1)_$(2).log); \
 	test -f $@ || { tail -n 30 $(FLAT_BUILD)/logs/$(1)_$(2).log; exit 1; }; \

@@ -65,7 +65,8 @@ def main():
         '',
         'The constraints (*.func.sdc, *.shift.sdc) are written by flow/handoff/write_sdc.tcl from the final layout and',
         'parasitics of their level at ss, with the port budgets fixed to their reference pins. The other files are',
-        'copies of the final layouts and views.',
+        'copies of the final layouts and views, except the top\'s LEF, whose supply ports flow/handoff/lef_supply.py',
+        'keeps on M9 alone, with the lower supply shapes turned into obstruction.',
         '',
         f'{"level":<10} {"final layout":<21} {"sign-off run":<26} {"verdict":<8} {"run date":<21} GDS signed off',
     ]
