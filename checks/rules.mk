@@ -62,7 +62,7 @@ xprop:
 		>$(CHECKS_OUT)/xprop/sim.f
 	@$(call sim_run,$(CHECKS_OUT)/xprop/sim.f,vnle_xprop_tb,1,$(CHECKS_OUT)/xprop/sim.log) \
 		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)
-	@grep -E '^(after|[0-9]+ writes|PASS)' $(CHECKS_OUT)/xprop/sim.log
+	@grep -E '^(after|[0-9]+ writes|[0-9]+ STATUS|PASS)' $(CHECKS_OUT)/xprop/sim.log
 
 # targets that sign-off does not measure
 checks-targets:

@@ -15,6 +15,11 @@ case marks as withdrawn is raised only while ``s_axil_aresetn`` is high. If
 low in that cycle, as AXI4-Lite requires of a master in reset, and abandons
 it. Other requests are kept through a slave reset.
 
+Release 1.1 adds the ``STATUS`` register to the twelve runs. Its testbench
+and generator are the release 1.0 files with eco/tb.patch and eco/model.patch
+applied, and its cases are in tests/cases/status/NAME/. The release 1.0
+testbench keeps reading tests/cases/NAME/, which is unchanged.
+
 Checks
 ------
 
@@ -103,6 +108,97 @@ read      6                a write to the same register lands at ``H+6``, while
                            the read shows the value before it
 read      0                ready low, high and low again before the valid rises
 ========= ================ ========================================================
+
+Saturation status
+-----------------
+
+The ``STATUS`` checks are made in the runs below, from release 1.1. The
+generator puts the parts that a case needs onto a limit with writes that land
+in a stall, choosing for each a part whose next update pushes past that
+limit. It stops with an error unless a count in the model's statistics shows
+each case in its run and every read of ``STATUS`` returns the value the case
+was built for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Case
+     - Run
+     - What is checked
+   * - Register access
+     - ``registers``
+     - ``0x0C`` and ``0x8C`` answer OKAY to reads and writes, and bits 31:2
+       read as 0. With both bits set on A and ``SAT2`` alone on B, writing 1
+       to one bit clears it and leaves the other. Writes of 0, of bits 31:2
+       alone and with ``s_axil_wstrb[0]`` low answer OKAY and change nothing,
+       and a write to one carrier leaves the other.
+   * - Addresses beside ``STATUS``
+     - ``registers``
+     - ``0x0D`` to ``0x0F`` and ``0x8D`` to ``0x8F`` still answer SLVERR, and
+       so does a write to INFO. Written with all ones while the bits are set,
+       none of them changes a bit.
+   * - One kernel alone
+     - ``saturation``
+     - With the step of the other kernel at 15, so that its deltas are zero,
+       two ``c_k`` parts of each carrier are clamped, one at each limit, and
+       only ``SAT2`` is set. Then two parts of ``d_0`` and ``d_1`` are
+       clamped and only ``SAT3`` is set.
+   * - An update landing on a limit
+     - ``saturation``
+     - An update whose sum is exactly -524288 or 524287 sets nothing, on both
+       kernels of both carriers.
+   * - A preload at a clamped update
+     - ``saturation``
+     - A preload landing at the edge of its part's clamped update sets
+       nothing when it is the only clamp. Beside a clamped ``c_k`` part of
+       the same carrier ``SAT2`` is set, and beside a clamped ``D0_RE`` only
+       ``SAT3`` is set.
+   * - A frozen carrier
+     - ``saturation``
+     - A frozen with a ``c_k`` part and a ``d_j`` part pushed past their
+       limits sets nothing, while B, clamped at the same edge, sets ``SAT2``.
+   * - Set and clear
+     - ``adapt``
+     - A clamp sets ``SAT2``, and a clear returns it to 0. A read whose
+       handshake is 2 edges before the set returns the bits as before, and
+       the next read shows the set.
+   * - A clear meeting a set
+     - ``adapt``
+     - A clear of ``SAT2``, already set, that lands at the edge of a clamped
+       update of a ``c_k`` part leaves the bit at 1.
+   * - A clamp held through a stall
+     - ``stalls``
+     - A ``c_k`` part of A and a ``d_j`` part of B are clamped at the last
+       enabled edge before a stall of 40 cycles, and their accumulators and
+       deltas hold the clamp through it. Clears written in the stall land,
+       reads in the stall return 0, and the first enabled edge after it sets
+       both bits again.
+   * - Unmarked words
+     - ``first_word``
+     - After a core reset with traffic up to it, every part of both carriers
+       is put on a limit and adapts. The 16 unmarked words that reach the
+       accumulators set nothing, and neither does the stall of 40 cycles that
+       holds the first marked word before its update.
+   * - Core reset
+     - ``reset_core``, ``reset_both``
+     - ``rst_n`` clears both bits of both carriers, also with
+       ``s_axil_aresetn`` at the same time (``reset_both``). In
+       ``reset_core``, a read and a clear of A are accepted with their
+       handshakes 1, 2 and 3 ``clk`` edges after ``rst_n`` falls, and the
+       read returns 3 for 1 and 2 and 0 at the edge at which ``core_rst``
+       rises.
+   * - Slave reset
+     - ``reset_axi``
+     - A read and a clear of A have their handshakes at the first and the
+       second ``aclk`` edge after ``s_axil_aresetn`` falls, which falls in an
+       odd and in an even cycle. The reads are dropped, each clear lands, and
+       the reset keeps the other bit of A and both bits of B.
+   * - Four-state reset
+     - ``make xprop-eco``
+     - With eco/xprop.patch applied, the four-state reset simulation reads
+       ``STATUS`` of both carriers after both resets and after ``rst_n``
+       alone, and fails when the data is unknown or not 0.
 
 Resets
 ------
@@ -256,3 +352,8 @@ Limits of the plan
   ``random_start`` is made by traffic and register writes. Random register
   contents at the first reset come only from the gate-level runs of the
   sign-off, which start from random and all-ones states.
+* The deltas of the unmarked words after a reset come from data left in the
+  tiles, which the model does not keep. The model shows only that an
+  unfrozen carrier holds parts on a limit while those words reach the
+  accumulators. That they push past it in the RTL is seen from an RTL whose
+  set terms leave out the marker, which fails ``first_word``.
