@@ -133,7 +133,7 @@ signoff-clean:
 	@echo "clean sign-off of $$(git -C $(CLEAN_CLONE) rev-parse --short HEAD) in $(CLEAN_CLONE)"
 	$(MAKE) -C $(CLEAN_CLONE) signoff
 
-# the layout pictures of the documents, made small from the final layouts' pictures
-images: image-tile-final image-top-final
-	convert $(TOP_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
+# the layout pictures of the documents, made small from the final layouts' pictures, the top as release 1.1 has it
+images: image-tile-final image-eco
+	convert $(ECO_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
 	convert $(TILE_BUILD)/6_final.png -resize 400x -colors 64 -strip doc/images/vnle_tile.png

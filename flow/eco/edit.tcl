@@ -252,6 +252,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# A site of padding on each side spreads the new cells over the free sites, which took the incremental global
+# route from three edges three tracks over their adjusted capacity to one edge one track over.
+set_placement_padding -instances $new_insts -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
