@@ -90,37 +90,50 @@ Routing
 
 The incremental global route of 2,968 changed and new nets left an overflow of
 46, and rerouting them with their neighbours left 3 gcell edges 3 tracks over
-their adjusted capacity, each within its free tracks. Detailed routing
-started from that route and ended with no violation after eight passes (528
-violations in the first). Hold repair on the extracted edit found no end under
-its 5 ps margin. The start fill went back into 1,096,388 of its 1,102,999
-places, and filler cells filled the rest.
+their adjusted capacity, each within its free tracks. The new cells stood in
+runs as the legalizer packed them at their targets, so their pins crowded the
+spine's horizontal tracks. A site of padding on each side of every new cell
+spread them, and the same route then ended with one edge one track over, still
+within its free tracks (two sites gave the same). Detailed routing started from
+that route and ended with no violation (467 violations in the first pass). Hold
+repair on the extracted edit found no end under its 5 ps margin. The start
+fill went back into all but about 6,600 of its 1,102,999 places, and filler
+cells filled the rest.
 
 Figures
 -------
 
-Sign-off run ``--only`` of every layout, timing and logic check
-(build/so-eco-layout), against release 1.0 (r13):
+Sign-off runs ``--only`` of every layout, timing and logic check on the edit
+before the padding (build/so-eco-layout), and of ``frozen``, ``slack``,
+``electrical`` and ``routing`` on the padded edit (build/so-eco-pad), against
+release 1.0 (r13):
 
-========================================= ================ ================
-Figure                                    Release 1.0      Change
-========================================= ================ ================
-Top setup at SS / hold at FF, sign-off    +37.02 / +7.39   +36.92 / +7.36
-Flat timing, func, SS / FF                +30.65 / +7.55   +30.65 / +7.52
-Status registers, setup / hold            new              +269.9 / +42.2
-Placed cells at the top                   51,116           52,744
-Cell area at the top                      6,823.5 um2      7,000.0 um2
-Wire length                               581,338 um       600,152 um
-Worst clock-pin slew at SS, top           51.3 ps          51.4 ps
-Scan chains 1 and 2                       1,550 flops      1,552 flops
-Cells added / removed / moved / resized   -                1,628 / 0 / 0 / 0
-Nets rerouted                             -                3,211
-========================================= ================ ================
+========================================= ================ ================ ================
+Figure                                    Release 1.0      Edit             Padded edit
+========================================= ================ ================ ================
+Top setup at SS / hold at FF, sign-off    +37.02 / +7.39   +36.92 / +7.36   +37.04 / +7.36
+Flat timing, func, SS / FF                +30.65 / +7.55   +30.65 / +7.52   -
+Status registers, setup / hold            new              +269.9 / +42.2   -
+Placed cells at the top                   51,116           52,744           52,744
+Cell area at the top                      6,823.5 um2      7,000.0 um2      7,000.0 um2
+Wire length                               581,338 um       600,152 um       600,298 um
+Worst clock-pin slew at SS, top           51.3 ps          51.4 ps          -
+Scan chains 1 and 2                       1,550 flops      1,552 flops      1,552 flops
+Cells added / removed / moved / resized   -                1,628 / 0 / 0 /  1,628 / 0 / 0 /
+                                                           0                0
+Nets rerouted                             -                3,211            3,186
+Global-route edges over, before routing   0                3 by 3 tracks    1 by 1 track
+========================================= ================ ================ ================
 
-Every check of that run passed but ``goals``, whose bench figures the run
-left out. The status registers' figures come from the flow's timing of the
-final edited top at SS and FF.
+Every check of the first run passed but ``goals``, whose bench figures a run
+``--only`` leaves out. The status registers' figures come from the flow's
+timing of the final edited top at SS and FF.
 
-Not run here: the bench, coverage, mutants, gate-level simulation, power and
-record checks of the change, which need its vectors and its full run (r15).
-The global route's three edges over their adjusted capacity stay listed.
+A whole run of the change's configuration with ``--record`` then ended with
+SIGNOFF PASS (30 checks), and its figures are the change's rows in
+runs/signoff.csv. The padded edit was rebuilt while that run was reading the
+layout, so its DEF and GDS came from the two edits. It counts only as a trial,
+and the sign-off of the change is the clean run r15, whose record check
+compares with those rows.
+
+The global route's one edge one track over its adjusted capacity stays listed.
