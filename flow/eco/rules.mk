@@ -17,7 +17,7 @@ eco_log_tail = || { tail -n 30 $(1); exit 1; }
 .PHONY: eco-source eco-synth eco-logic eco-edit eco-repair eco-final gds-eco views-eco image-eco equiv-eco eco \
 	activity-eco ir-eco
 
-eco: eco-final gds-eco views-eco
+eco: eco-source eco-synth eco-final gds-eco views-eco
 
 # patched copy of the RTL, the testbench and the model
 eco-source: $(ECO_SOURCE)/patched
