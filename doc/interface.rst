@@ -203,7 +203,7 @@ write or read while ``rst_n`` is asserted    not accepted until the core is out 
                                              with the ready outputs held low
 write accepted before ``rst_n`` asserts      lands, then the core reset clears it
 write accepted before ``s_axil_aresetn``     lands in the core, and the response is dropped
-response waiting for ``bready``, ``rready`` the valid, response code and read data hold until
+response waiting for ``bready``, ``rready``  the valid, response code and read data hold until
                                              the first ``aclk`` edge with the ready high, or
                                              until the slave reset clears them
 request withdrawn before its handshake       no transfer. A ready that has risen stays high

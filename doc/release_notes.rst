@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Dorking-VNLE is commit ``8e0425c``. It adds the saturation
+status register to release 1.0 as an ECO on the routed top, and ``make
+signoff-clean`` built it from a fresh clone beside the working checkout: the
+tile, the top of release 1.0 and the changed top, with SIGNOFF PASS at all
+three, the locked limits compared, and every check of the project's own
+passing on the changed layout (run r15, 2026-12-25).
+
+What changed
+~~~~~~~~~~~~
+
+* Each carrier has a STATUS register at ``0x0C`` (``0x8C`` for carrier B)
+  with the sticky bits ``SAT2`` and ``SAT3``, which adaptation sets when it
+  clamps a second- or third-order coefficient at its 20-bit limit. The
+  address answers OKAY where it answered SLVERR. Every other address keeps
+  its 1.0 behaviour (interface description, "Register map").
+* Scan chains 1 and 2 of the top are 1,552 flops long, 1,550 in 1.0, and
+  neither is inverted, as in 1.0. A chip test built to the 1.0 chain table
+  must take the new lengths (integration notes, "Scan").
+* The hand-off LEF of the top gives its VDD and VSS ports on M9 alone. The
+  ends of the rails and straps on M1, M2, M6 and M8 at the west and east
+  outline, which 1.0 listed as supply ports, stand under obstruction.
+* The tile, its views and every signal pin of the top are as in release 1.0.
+  The comparison of the two hand-off sets (``make handoff-compare``) finds
+  the top's signal pins in the LEF and its netlist ports equal.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The RTL, the testbench, the model and the four-state check are changed by
+patches in eco/, which make applies to a copy, so that make still builds
+release 1.0 and signs it off. The change was reviewed before its RTL was
+written (design review, rows E1 to F7). The edit of the routed top is the
+scripted stage in flow/eco/: 1,624 logic cells and four scan registers added
+beside the logic they serve, with every start cell locked and the changed
+nets routed again. Its sign-off configuration (signoff/vnle_top_eco.toml)
+includes the locked top limits, keeps the pins, their order, the outline,
+the placement of every start cell and the clock tree but for the four new
+sinks, and sets goals on the change's figures (run records r14 and r15).
+
+Sign-off
+~~~~~~~~
+
+The figures are those of run r15, against release 1.0 (r13).
+
+========================================= =================== ===================
+Figure                                    Release 1.0         Release 1.1
+========================================= =================== ===================
+Top setup at SS / hold at FF, sign-off    +37.0 ps / +7.4 ps  +37.0 ps / +7.4 ps
+Tile setup at SS / hold at FF, sign-off   +36.2 ps / +8.8 ps  the same tile
+Flat timing, func, SS / FF                +30.65 / +7.55 ps   +30.65 / +7.54 ps
+``en`` into the column-3 tiles            196.7 ps of 450 ps  197.3 ps of 450 ps
+Worst clock-pin slew at SS, top           51.3 ps (60 ps)     51.4 ps (60 ps)
+Static drop of both levels                1.19% VDD, 1.53%    1.19% VDD, 1.53%
+                                          VSS (3%)            VSS (3%)
+Power at TT under the workload            137.8 mW (estimate) 138.5 mW (estimate)
+Hand-off set timed alone, top, setup at   +36.19 / +7.60 ps   +35.78 / +7.56 ps
+SS / hold at FF
+Cells                                     158,828             160,456
+Cells added, moved and resized at the top -                   1,628, 0 and 0
+Nets rerouted at the top                  -                   3,186
+========================================= =================== ===================
+
+Open items
+~~~~~~~~~~
+
+* The incremental global route of the edit leaves one gcell edge one track
+  over its adjusted capacity, within its free tracks. Detailed routing is
+  clean (r14).
+* The items of release 1.0 below stand.
+
 Release 1.0
 -----------
 

@@ -100,6 +100,12 @@ repair on the extracted edit found no end under its 5 ps margin. The start
 fill went back into all but about 6,600 of its 1,102,999 places, and filler
 cells filled the rest.
 
+The new cells stand in the spine between x = 178 and 315 um and y = 71 and
+129 um, over the accumulators of both carriers, 766 of them between x = 200
+and 250 um and 761 between 250 and 300 um. The status registers of carrier A
+stand at (273, 99) um and those of carrier B at (236, 105) um, each pair
+beside its anchor.
+
 Figures
 -------
 
