@@ -334,8 +334,9 @@ released layout and the free sites around the accumulators were counted.
      - The outcome states the window: a request up to the edge at which
        ``core_rst`` rises is served, a read before it returns the old bits
        and one at it returns 0.
-     - ``reset_core`` and ``reset_both``: STATUS reads and clears at each
-       edge of the window.
+     - ``reset_core``: STATUS reads and clears with handshakes 1, 2 and 3
+       ``clk`` edges after ``rst_n`` falls. ``reset_axi``: the same at the
+       first two ``aclk`` edges after ``s_axil_aresetn`` falls.
    * - F4
      - low
      - The first text said that a clamp on a preloaded part sets no bit, which

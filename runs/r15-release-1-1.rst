@@ -100,7 +100,10 @@ vnle_tile FF     +284.41      +283.68         +8.38      +8.83
 
 The goals of the change all held: 1,628 cells added (at most 1,700), none
 removed, moved or resized, 3,186 nets rerouted (at most 4,500), and setup and
-hold within 5 ps of 1.0 at the top and in flat timing.
+hold within 5 ps of 1.0 at the top and in flat timing. Of the rerouted nets,
+1,340 had new pins and 1,628 were new, and the router took 218 more beside
+them, which its incremental global route moved off the edges that the new
+wiring overflowed (r14).
 
 Not checked here: the power and drop figures rest on the SRAMs' typical-only
 views and are estimates, as in release 1.0. The incremental global route of
