@@ -122,13 +122,7 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_B
 		$(call pnr_run,flow/eco/finish.tcl,$(ECO_LOGS)/6_final.log) $(call eco_log_tail,$(ECO_LOGS)/6_final.log)
 	@grep '^eco fill' $(ECO_LOGS)/6_final.log
 	@grep -v '^wrote' $(ECO_REPORTS)/6_final/timing.rpt
-	@for mode in func shift; do for corner in ss tt ff; do \
-		$(call top_env,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) SDC_FILE=constraints/$(TOP_DESIGN_NAME).$$mode.sdc \
-		DESIGN_INPUT=$(ECO_BUILD)/6_final.odb CORNERS=$$corner MODE=$$mode SPEF_FILE=$(ECO_BUILD)/6_final.spef \
-		CLOCK_REPORT=$(ECO_REPORTS)/6_final/clock_$${mode}_$$corner.rpt \
-		$(call pnr_run,flow/top/clocks.tcl,$(ECO_LOGS)/6_final_clock_$${mode}_$$corner.log) \
-		|| { tail -n 30 $(ECO_LOGS)/6_final_clock_$${mode}_$$corner.log; exit 1; }; \
-		grep '^[a-z]*, mode\|^  worst slew' $(ECO_REPORTS)/6_final/clock_$${mode}_$$corner.rpt; done; done
+	@$(call top_clock_reports,6_final,$(ECO_BUILD)/6_final.spef,$(ECO_BUILD))
 
 # equivalence of the edited netlist with the patched RTL
 equiv-eco: $(ECO_BUILD)/equiv/passed
@@ -153,14 +147,9 @@ $(ECO_HASH)/gds: $(ECO_BUILD)/6_final.def FORCE
 	$(call eco_hash,$(TOP_GDS_SETTINGS),,$< $(TOP_TILE_GDS) flow/gds_merge.py)
 
 $(ECO_BUILD)/6_final.gds: $(ECO_HASH)/gds
-	@echo "$(ECO_NAME): GDS"
-	@$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_BUILD)/6_final.def --tech $(TOP_KLAYOUT_TECH) \
-		--lef $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_MACRO_LEFS) --gds $(TOP_GDS_FILES) \
-		--pin-datatype $(TOP_GDS_PIN_DATATYPE) --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' \
-		--out $@ >$(ECO_LOGS)/6_final_gds.log 2>&1 $(call eco_log_tail,$(ECO_LOGS)/6_final_gds.log)
-	@tail -n 1 $(ECO_LOGS)/6_final_gds.log
+	$(call top_gds_recipe,$(ECO_NAME),$(ECO_BUILD))
 
-# abstract and timing views, each corner in a session of its own
+# abstract and timing views
 ECO_VIEWS := $(addprefix $(ECO_BUILD)/views/$(TOP_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
 views-eco: $(ECO_VIEWS)
 
@@ -170,16 +159,7 @@ $(ECO_HASH)/views: $(ECO_BUILD)/6_final.odb FORCE
 		flow/top/views.tcl flow/liberty_outline.tcl)
 
 $(ECO_VIEWS) &: $(ECO_HASH)/views
-	@echo "$(ECO_NAME): views"
-	@mkdir -p $(ECO_BUILD)/views
-	@grep -v '^set_driving_cell' $(TOP_SDC_FILE) >$(ECO_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc
-	@for view in lef ss tt ff; do \
-		$(call top_env,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) \
-		SDC_FILE=$(ECO_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc DESIGN_INPUT=$(ECO_BUILD)/6_final.odb \
-		DESIGN_OUTPUT=$(ECO_BUILD)/views/$(TOP_DESIGN_NAME) SPEF_FILE=$(ECO_BUILD)/6_final.spef VIEW=$$view \
-		CORNERS=$$([ $$view = lef ] && echo ss || echo $$view) \
-		$(call pnr_run,flow/top/views.tcl,$(ECO_LOGS)/views_$$view.log) \
-		|| { tail -n 30 $(ECO_LOGS)/views_$$view.log; exit 1; }; done
+	$(call top_views_recipe,$(ECO_NAME),$(ECO_BUILD))
 
 # picture of the final layout
 image-eco: $(ECO_BUILD)/6_final.png
@@ -188,10 +168,7 @@ $(ECO_HASH)/image: $(ECO_BUILD)/6_final.def FORCE
 	$(call eco_hash,TECH_LEF SC_LEF MACRO_LEFS,,$< flow/top/image.tcl)
 
 $(ECO_BUILD)/6_final.png: $(ECO_HASH)/image
-	@echo "$(ECO_NAME): picture of the final layout"
-	@QT_QPA_PLATFORM=offscreen $(call top_env,TECH_LEF SC_LEF MACRO_LEFS) DEF_FILE=$(ECO_BUILD)/6_final.def IMAGE_FILE=$@ \
-		IMAGE_RESOLUTION=0.2 openroad -no_splash -exit flow/top/image.tcl >$(ECO_LOGS)/6_final_image.log 2>&1 \
-		$(call eco_log_tail,$(ECO_LOGS)/6_final_image.log)
+	$(call top_image_recipe,$(ECO_NAME),$(ECO_BUILD))
 
 # workload activity of the edited netlist, with the tile's netlist in every tile, from the change's workload run
 ECO_ACTIVITY := $(ECO_BUILD)/activity/workload.saif
@@ -206,13 +183,7 @@ $(ECO_HASH)/activity: $(ECO_BUILD)/6_final.v $(ECO_SOURCE)/patched FORCE
 	$(call eco_hash,$(TOP_ACTIVITY_SETTINGS),,$(ECO_ACTIVITY_SOURCES) $(ECO_ACTIVITY_CASE) tools/tools.mk)
 
 $(ECO_ACTIVITY): $(ECO_HASH)/activity
-	@echo "$(ECO_NAME): workload activity"
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_ACTIVITY_SOURCES) >$(@D)/sim.f
-	@$(call sim_activity_run,$(@D)/sim.f,vnle_tb,1,+test=workload,$@,$(TOP_ACTIVITY_SCOPE),$(TOP_ACTIVITY_FROM_PS),\
-		$(@D)/sim.log) $(call eco_log_tail,$(@D)/sim.log)
-	@grep '^FIGURE\|^run \|^BENCH' $(@D)/sim.log
-	@grep -q '^BENCH PASS' $(@D)/sim.log
+	$(call top_activity_recipe,$(ECO_NAME),$(ECO_ACTIVITY_SOURCES))
 
 # static drop of each supply net under the workload, as for the released top
 ir-eco: $(ECO_REPORTS)/6_final/ir.log
@@ -222,13 +193,4 @@ $(ECO_HASH)/ir: $(ECO_BUILD)/6_final.odb $(ECO_ACTIVITY) FORCE
 		$(TOP_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/ir.tcl)
 
 $(ECO_REPORTS)/6_final/ir.log: $(ECO_HASH)/ir
-	@echo "$(ECO_NAME): static drop"
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)/6_final
-	@tile_power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-		$(TOP_TILE_SIGNOFF_REPORT)) || { echo "no tile power in $(TOP_TILE_SIGNOFF_REPORT)"; exit 1; }; \
-		$(call top_env,$(TOP_IR_SETTINGS)) TILE_POWER_MW=$$tile_power DESIGN_INPUT=$(ECO_BUILD)/6_final.odb \
-		SPEF_FILE=$(ECO_BUILD)/6_final.spef ACTIVITY_FILE=$(ECO_ACTIVITY) ACTIVITY_SCOPE=$(subst .,/,$(TOP_ACTIVITY_SCOPE)) \
-		CORNERS=$(TOP_IR_CORNER) REPORTS_DIR=$(ECO_REPORTS)/6_final $(call pnr_run,flow/top/ir.tcl,$(ECO_LOGS)/6_final_ir.log) \
-		$(call eco_log_tail,$(ECO_LOGS)/6_final_ir.log)
-	@{ grep '^workload' $(ECO_LOGS)/6_final_ir.log; grep -A10 'PSM-0015' $(ECO_LOGS)/6_final_ir.log | grep '^[A-Z][a-z]'; } >$@
-	@cat $@
+	$(call top_ir_recipe,$(ECO_NAME),$(ECO_BUILD),$(ECO_ACTIVITY))

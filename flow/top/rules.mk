@@ -10,14 +10,74 @@ top_env = $(foreach name,$(1),$(name)='$(TOP_$(name))')
 top_hash = @flow/stage_hash.sh $@ '$(call top_settings,$(1)) $(TOOL_VERSIONS)' $(2)
 top_log_tail = || { tail -n 30 $(1); exit 1; }
 
-# clock reports of a stage at each mode and corner, each in a session of its own: stage, parasitics file or nothing
+# clock reports of a stage at each mode and corner, each in a session of its own: stage, parasitics file or
+# nothing, build folder (the top's if none)
 top_clock_reports = for mode in func shift; do for corner in ss tt ff; do \
 		$(call top_env,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) SDC_FILE=constraints/$(TOP_DESIGN_NAME).$$mode.sdc \
-		DESIGN_INPUT=$(TOP_BUILD)/$(1).odb CORNERS=$$corner MODE=$$mode \
-		CLOCK_REPORT=$(TOP_REPORTS)/$(1)/clock_$${mode}_$$corner.rpt $(if $(2),SPEF_FILE=$(2)) \
-		$(call pnr_run,flow/top/clocks.tcl,$(TOP_LOGS)/$(1)_clock_$${mode}_$$corner.log) \
-		|| { tail -n 30 $(TOP_LOGS)/$(1)_clock_$${mode}_$$corner.log; exit 1; }; \
-		grep '^[a-z]*, mode\|^  worst slew' $(TOP_REPORTS)/$(1)/clock_$${mode}_$$corner.rpt; done; done
+		DESIGN_INPUT=$(or $(3),$(TOP_BUILD))/$(1).odb CORNERS=$$corner MODE=$$mode \
+		CLOCK_REPORT=$(or $(3),$(TOP_BUILD))/reports/$(1)/clock_$${mode}_$$corner.rpt $(if $(2),SPEF_FILE=$(2)) \
+		$(call pnr_run,flow/top/clocks.tcl,$(or $(3),$(TOP_BUILD))/logs/$(1)_clock_$${mode}_$$corner.log) \
+		|| { tail -n 30 $(or $(3),$(TOP_BUILD))/logs/$(1)_clock_$${mode}_$$corner.log; exit 1; }; \
+		grep '^[a-z]*, mode\|^  worst slew' $(or $(3),$(TOP_BUILD))/reports/$(1)/clock_$${mode}_$$corner.rpt; done; done
+
+# recipes of the final layout's products, shared with the saturation status change
+# workload activity: level name, simulation sources
+define top_activity_recipe
+@echo "$(1): workload activity"
+@mkdir -p $(@D)
+@printf '%s\n' $(2) >$(@D)/sim.f
+@$(call sim_activity_run,$(@D)/sim.f,vnle_tb,1,+test=workload,$@,$(TOP_ACTIVITY_SCOPE),$(TOP_ACTIVITY_FROM_PS),\
+	$(@D)/sim.log) $(call top_log_tail,$(@D)/sim.log)
+@grep '^FIGURE\|^run \|^BENCH' $(@D)/sim.log
+@grep -q '^BENCH PASS' $(@D)/sim.log
+endef
+
+# static drop: level name, build folder, activity file
+define top_ir_recipe
+@echo "$(1): static drop"
+@mkdir -p $(2)/logs $(2)/reports/6_final
+@tile_power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	$(TOP_TILE_SIGNOFF_REPORT)) || { echo "no tile power in $(TOP_TILE_SIGNOFF_REPORT)"; exit 1; }; \
+	$(call top_env,$(TOP_IR_SETTINGS)) TILE_POWER_MW=$$tile_power DESIGN_INPUT=$(2)/6_final.odb \
+	SPEF_FILE=$(2)/6_final.spef ACTIVITY_FILE=$(3) ACTIVITY_SCOPE=$(subst .,/,$(TOP_ACTIVITY_SCOPE)) \
+	CORNERS=$(TOP_IR_CORNER) REPORTS_DIR=$(2)/reports/6_final $(call pnr_run,flow/top/ir.tcl,$(2)/logs/6_final_ir.log) \
+	$(call top_log_tail,$(2)/logs/6_final_ir.log)
+@{ grep '^workload' $(2)/logs/6_final_ir.log; grep -A10 'PSM-0015' $(2)/logs/6_final_ir.log | grep '^[A-Z][a-z]'; } >$@
+@cat $@
+endef
+
+# GDS with the cells' and the tiles' layouts: level name, build folder
+define top_gds_recipe
+@echo "$(1): GDS"
+@mkdir -p $(2)/logs
+@$(PYTHON_EXE) flow/gds_merge.py --def $(2)/6_final.def --tech $(TOP_KLAYOUT_TECH) \
+	--lef $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_MACRO_LEFS) --gds $(TOP_GDS_FILES) \
+	--pin-datatype $(TOP_GDS_PIN_DATATYPE) --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' \
+	--out $@ >$(2)/logs/6_final_gds.log 2>&1 $(call top_log_tail,$(2)/logs/6_final_gds.log)
+@tail -n 1 $(2)/logs/6_final_gds.log
+endef
+
+# abstract and timing views, each corner in a session of its own: level name, build folder
+# The timing views come from the constraints without the driving cell, which would be counted into every arc.
+define top_views_recipe
+@echo "$(1): views"
+@mkdir -p $(2)/logs $(2)/views
+@grep -v '^set_driving_cell' $(TOP_SDC_FILE) >$(2)/views/$(TOP_DESIGN_NAME).views.sdc
+@for view in lef ss tt ff; do \
+	$(call top_env,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) SDC_FILE=$(2)/views/$(TOP_DESIGN_NAME).views.sdc \
+	DESIGN_INPUT=$(2)/6_final.odb DESIGN_OUTPUT=$(2)/views/$(TOP_DESIGN_NAME) \
+	SPEF_FILE=$(2)/6_final.spef VIEW=$$view CORNERS=$$([ $$view = lef ] && echo ss || echo $$view) \
+	$(call pnr_run,flow/top/views.tcl,$(2)/logs/views_$$view.log) \
+	|| { tail -n 30 $(2)/logs/views_$$view.log; exit 1; }; done
+endef
+
+# picture of the final layout: level name, build folder
+define top_image_recipe
+@echo "$(1): picture of the final layout"
+@QT_QPA_PLATFORM=offscreen $(call top_env,TECH_LEF SC_LEF MACRO_LEFS) DEF_FILE=$(2)/6_final.def IMAGE_FILE=$@ \
+	IMAGE_RESOLUTION=0.2 openroad -no_splash -exit flow/top/image.tcl >$(2)/logs/6_final_image.log 2>&1 \
+	$(call top_log_tail,$(2)/logs/6_final_image.log)
+endef
 
 # The tile's views are read as they stand. These rules never rebuild the tile, and a missing view stops the hash.
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
@@ -162,13 +222,7 @@ $(TOP_HASH)/activity: $(TOP_BUILD)/6_final.v FORCE
 	$(call top_hash,$(TOP_ACTIVITY_SETTINGS),$(TOP_ACTIVITY_SOURCES) $(TOP_ACTIVITY_CASE) tools/tools.mk)
 
 $(TOP_ACTIVITY): $(TOP_HASH)/activity
-	@echo "$(TOP_DESIGN_NAME): workload activity"
-	@mkdir -p $(@D)
-	@printf '%s\n' $(TOP_ACTIVITY_SOURCES) >$(@D)/sim.f
-	@$(call sim_activity_run,$(@D)/sim.f,vnle_tb,1,+test=workload,$@,$(TOP_ACTIVITY_SCOPE),$(TOP_ACTIVITY_FROM_PS),\
-		$(@D)/sim.log) $(call top_log_tail,$(@D)/sim.log)
-	@grep '^FIGURE\|^run \|^BENCH' $(@D)/sim.log
-	@grep -q '^BENCH PASS' $(@D)/sim.log
+	$(call top_activity_recipe,$(TOP_DESIGN_NAME),$(TOP_ACTIVITY_SOURCES))
 
 # static drop of each supply net under the workload
 # The tiles draw the power of the tile's own sign-off run, which must exist.
@@ -179,16 +233,7 @@ $(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb $(TOP_ACTIVITY) FORCE
 		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/ir.tcl)
 
 $(TOP_REPORTS)/6_final/ir.log: $(TOP_HASH)/ir
-	@echo "$(TOP_DESIGN_NAME): static drop"
-	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)/6_final
-	@tile_power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-		$(TOP_TILE_SIGNOFF_REPORT)) || { echo "no tile power in $(TOP_TILE_SIGNOFF_REPORT)"; exit 1; }; \
-		$(call top_env,$(TOP_IR_SETTINGS)) TILE_POWER_MW=$$tile_power DESIGN_INPUT=$(TOP_BUILD)/6_final.odb \
-		SPEF_FILE=$(TOP_BUILD)/6_final.spef ACTIVITY_FILE=$(TOP_ACTIVITY) ACTIVITY_SCOPE=$(subst .,/,$(TOP_ACTIVITY_SCOPE)) \
-		CORNERS=$(TOP_IR_CORNER) REPORTS_DIR=$(TOP_REPORTS)/6_final $(call pnr_run,flow/top/ir.tcl,$(TOP_LOGS)/6_final_ir.log) \
-		$(call top_log_tail,$(TOP_LOGS)/6_final_ir.log)
-	@{ grep '^workload' $(TOP_LOGS)/6_final_ir.log; grep -A10 'PSM-0015' $(TOP_LOGS)/6_final_ir.log | grep '^[A-Z][a-z]'; } >$@
-	@cat $@
+	$(call top_ir_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD),$(TOP_ACTIVITY))
 
 # GDS with the cells' and the tiles' layouts
 gds-top: $(TOP_BUILD)/6_final.gds
@@ -197,16 +242,9 @@ $(TOP_HASH)/gds: $(TOP_BUILD)/6_final.def FORCE
 	$(call top_hash,$(TOP_GDS_SETTINGS),$< $(TOP_TILE_GDS) flow/gds_merge.py)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_HASH)/gds
-	@echo "$(TOP_DESIGN_NAME): GDS"
-	@mkdir -p $(TOP_LOGS)
-	@$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_BUILD)/6_final.def --tech $(TOP_KLAYOUT_TECH) \
-		--lef $(TOP_TECH_LEF) $(TOP_SC_LEF) $(TOP_MACRO_LEFS) --gds $(TOP_GDS_FILES) \
-		--pin-datatype $(TOP_GDS_PIN_DATATYPE) --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' \
-		--out $@ >$(TOP_LOGS)/6_final_gds.log 2>&1 $(call top_log_tail,$(TOP_LOGS)/6_final_gds.log)
-	@tail -n 1 $(TOP_LOGS)/6_final_gds.log
+	$(call top_gds_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD))
 
-# abstract and timing views of the final top, each corner in a session of its own
-# The timing views come from the constraints without the driving cell, which would be counted into every arc.
+# abstract and timing views of the final top
 TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/$(TOP_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
 views-top: $(TOP_VIEWS)
 
@@ -216,15 +254,7 @@ $(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
 		flow/liberty_outline.tcl)
 
 $(TOP_VIEWS) &: $(TOP_HASH)/views
-	@echo "$(TOP_DESIGN_NAME): views"
-	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/views
-	@grep -v '^set_driving_cell' $(TOP_SDC_FILE) >$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc
-	@for view in lef ss tt ff; do \
-		$(call top_env,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS) SDC_FILE=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME).views.sdc \
-		DESIGN_INPUT=$(TOP_BUILD)/6_final.odb DESIGN_OUTPUT=$(TOP_BUILD)/views/$(TOP_DESIGN_NAME) \
-		SPEF_FILE=$(TOP_BUILD)/6_final.spef VIEW=$$view CORNERS=$$([ $$view = lef ] && echo ss || echo $$view) \
-		$(call pnr_run,flow/top/views.tcl,$(TOP_LOGS)/views_$$view.log) \
-		|| { tail -n 30 $(TOP_LOGS)/views_$$view.log; exit 1; }; done
+	$(call top_views_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD))
 
 # picture of the final layout
 image-top-final: $(TOP_BUILD)/6_final.png
@@ -233,10 +263,7 @@ $(TOP_HASH)/image_6_final: $(TOP_BUILD)/6_final.def FORCE
 	$(call top_hash,TECH_LEF SC_LEF MACRO_LEFS,$< flow/top/image.tcl)
 
 $(TOP_BUILD)/6_final.png: $(TOP_HASH)/image_6_final
-	@echo "$(TOP_DESIGN_NAME): picture of the final layout"
-	@QT_QPA_PLATFORM=offscreen $(call top_env,TECH_LEF SC_LEF MACRO_LEFS) DEF_FILE=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ \
-		IMAGE_RESOLUTION=0.2 openroad -no_splash -exit flow/top/image.tcl >$(TOP_LOGS)/6_final_image.log 2>&1 \
-		$(call top_log_tail,$(TOP_LOGS)/6_final_image.log)
+	$(call top_image_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD))
 
 # pictures of the placement and of the global-route congestion, with the spine section count
 image-top: $(TOP_BUILD)/3_place.png
