@@ -97,7 +97,7 @@ spread them, and the same route then ended with one edge one track over, still
 within its free tracks (two sites gave the same). Detailed routing started from
 that route and ended with no violation (467 violations in the first pass). Hold
 repair on the extracted edit found no end under its 5 ps margin. The start
-fill went back into all but about 6,600 of its 1,102,999 places, and filler
+fill went back into all but 7,005 of its 1,102,999 places, and filler
 cells filled the rest.
 
 The new cells stand in the spine between x = 178 and 315 um and y = 71 and

@@ -17,14 +17,12 @@ report_worst_slack -min
 
 # start state: cells and fill
 set start_masters [dict create]
-foreach inst [$block getInsts] {
-    dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
 set start_fill {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} {
-        set location [$inst getLocation]
-        lappend start_fill [list [$inst getName] [[$inst getMaster] getName] {*}$location [$inst getOrient]]
+    set master_name [[$inst getMaster] getName]
+    dict set start_masters [$inst getName] $master_name
+    if {$master_name in $::env(FILL_CELLS)} {
+        lappend start_fill [list [$inst getName] $master_name {*}[$inst getLocation] [$inst getOrient]]
     }
 }
 puts "eco: [dict size $start_masters] cells at the start, [llength $start_fill] of them fill"
@@ -136,7 +134,7 @@ foreach {port direction} $patch_ports {
     }
 }
 
-set new_insts {}
+set logic_insts {}
 foreach cell $patch_cells {
     lassign $cell name master_name pins
     set master [$db findMaster $master_name]
@@ -147,12 +145,10 @@ foreach cell $patch_cells {
     foreach {pin net_name} $pins {
         [$inst findITerm $pin] connect [patch_net $net_name]
     }
-    lappend new_insts $inst
+    lappend logic_insts $inst
 }
-foreach {target source} $patch_aliases {
-    error "eco: output $target repeats $source, which the bindings cannot join"
-}
-puts "eco: [llength $new_insts] logic cells, [dict size $new_nets] nets added"
+set new_insts $logic_insts
+puts "eco: [llength $logic_insts] logic cells, [dict size $new_nets] nets added"
 
 # changed registers take their next state from the patch logic
 foreach {register_name pin port} $patch_loads {
@@ -186,6 +182,7 @@ foreach {flop_name next_port inverted_port anchor_name} $status_flops {
     dict set touched_nets [$clock_net getName] $clock_net
     dict set touched_nets [$scan_enable_net getName] $scan_enable_net
     lappend new_insts $inst
+    set place([$inst getName]) [$anchor getLocation]
     lappend clock_nets $clock_net
     lappend clock_nets $scan_enable_net
     puts "eco: register $flop_name on [$clock_net getName], ahead of [$anchor getName] in its chain"
@@ -195,18 +192,10 @@ foreach anchor $anchors {
     [$anchor findITerm SI] connect $chain_net($anchor)
 }
 
-# first places: each new register on its anchor, so that its clock leaf keeps a short wire, and each logic cell
-# at the mean of the pins it meets
-set logic_insts {}
-foreach inst $new_insts {
+# first places: each new register on its anchor (set above), so that its clock leaf keeps a short wire, and
+# each logic cell at the mean of the pins it meets
+foreach inst $logic_insts {
     set place([$inst getName]) [[lindex $anchors 0] getLocation]
-    if {[[$inst getMaster] isSequential]} {
-        continue
-    }
-    lappend logic_insts $inst
-}
-foreach {flop_name next_port inverted_port anchor_name} $status_flops {
-    set place([string map {[ \\[ ] \\]} $flop_name]) [[register $anchor_name] getLocation]
 }
 for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $logic_insts {

@@ -106,21 +106,31 @@ $(ECO_BUILD)/6_2_repair.odb $(ECO_BUILD)/6_2_repair.def $(ECO_BUILD)/6_2_repair.
 	@grep 'RSZ-00[34]\|^worst slack' $(ECO_LOGS)/6_2_repair.log || true
 	@grep -v '^wrote' $(ECO_REPORTS)/6_2_repair/timing.rpt
 
-# fill, final database and netlist, checks and clock reports
+# start fill back in its places, then the released top's final stage: fill, final database and netlist, checks
+# and clock reports
 eco-final: $(ECO_BUILD)/6_final.odb
 
-$(ECO_HASH)/6_final: $(ECO_BUILD)/6_2_repair.odb FORCE
+$(ECO_HASH)/6_3_fill: $(ECO_BUILD)/6_2_repair.odb FORCE
+	$(call eco_hash,$(TOP_COMMON_SETTINGS),,$< $(ECO_BUILD)/start_fill.txt $(TOP_TILE_INPUTS) tools/tools.mk \
+		flow/top/setup.tcl flow/eco/fill.tcl)
+
+$(ECO_BUILD)/6_3_fill.odb: $(ECO_HASH)/6_3_fill
+	@echo "$(ECO_NAME): start fill"
+	@$(call top_env,$(TOP_COMMON_SETTINGS)) DESIGN_INPUT=$(ECO_BUILD)/6_2_repair.odb DESIGN_OUTPUT=$(ECO_BUILD)/6_3_fill \
+		FILL_LIST=$(ECO_BUILD)/start_fill.txt $(call pnr_run,flow/eco/fill.tcl,$(ECO_LOGS)/6_3_fill.log) \
+		$(call eco_log_tail,$(ECO_LOGS)/6_3_fill.log)
+	@grep '^eco fill' $(ECO_LOGS)/6_3_fill.log
+
+$(ECO_HASH)/6_final: $(ECO_BUILD)/6_3_fill.odb FORCE
 	$(call eco_hash,$(TOP_FINAL_SETTINGS) $(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,,$< \
-		$(ECO_BUILD)/start_fill.txt $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib \
-		tools/tools.mk flow/top/setup.tcl flow/eco/finish.tcl flow/top/extract.tcl flow/top/report.tcl \
-		flow/top/clocks.tcl flow/clock_report.tcl)
+		$(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
+		$(addprefix flow/top/,setup.tcl finish.tcl extract.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef &: $(ECO_HASH)/6_final
 	@echo "$(ECO_NAME): final layout"
-	@$(call top_env,$(TOP_FINAL_SETTINGS)) DESIGN_INPUT=$(ECO_BUILD)/6_2_repair.odb DESIGN_OUTPUT=$(ECO_BUILD)/6_final \
-		FILL_LIST=$(ECO_BUILD)/start_fill.txt REPORTS_DIR=$(ECO_REPORTS)/6_final \
-		$(call pnr_run,flow/eco/finish.tcl,$(ECO_LOGS)/6_final.log) $(call eco_log_tail,$(ECO_LOGS)/6_final.log)
-	@grep '^eco fill' $(ECO_LOGS)/6_final.log
+	@$(call top_env,$(TOP_FINAL_SETTINGS)) DESIGN_INPUT=$(ECO_BUILD)/6_3_fill.odb DESIGN_OUTPUT=$(ECO_BUILD)/6_final \
+		REPORTS_DIR=$(ECO_REPORTS)/6_final $(call pnr_run,flow/top/finish.tcl,$(ECO_LOGS)/6_final.log) \
+		$(call eco_log_tail,$(ECO_LOGS)/6_final.log)
 	@grep -v '^wrote' $(ECO_REPORTS)/6_final/timing.rpt
 	@$(call top_clock_reports,6_final,$(ECO_BUILD)/6_final.spef,$(ECO_BUILD))
 
