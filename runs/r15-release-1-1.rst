@@ -108,3 +108,8 @@ wiring overflowed (r14).
 Not checked here: the power and drop figures rest on the SRAMs' typical-only
 views and are estimates, as in release 1.0. The incremental global route of
 the edit keeps one edge one track over its adjusted capacity (r14).
+
+Later commits share the final-layout recipes between the two tops and let the
+change's final stage run the released top's finish script. Rebuilt after them,
+the change's edit, final DEF, SPEF and netlist are byte-identical to those of
+this run, so its figures stand for them.
