@@ -88,3 +88,45 @@ handoff-negative:
 	@grep -q 'differences: [1-9]' $(HANDOFF_NEGATIVE)/unreferenced.log \
 		|| { tail -n 30 $(HANDOFF_NEGATIVE)/unreferenced.log; echo "the comparison failed, but not on port slack"; exit 1; }
 	@echo "the comparison of written constraints fails without reference pins: $$(tail -n 1 $(HANDOFF_NEGATIVE)/unreferenced.log)"
+
+# interface of the top against the digest of release 1.1
+# A later top must take the place of 1.1 in the chip without a change to the chip's layout, so its outline, signal pins,
+# ports, scan chains, Liberty arcs, register map and tile must equal those of 1.1. Changed arc values are only listed.
+HANDOFF_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-1.1.json
+HANDOFF_COMPARE_NAME ?= the set
+HANDOFF_COMPARE_CHAINS ?= $(CHECKS_OUT)/scan-top/chains.txt
+HANDOFF_COMPARE_MODEL ?= model/vnle_model.py
+HANDOFF_COMPARE_TILE_DEF ?= $(TILE_BUILD)/6_final.def
+HANDOFF_COMPARE_TILE_GDS ?= $(HANDOFF_SET)/$(TILE_DESIGN_NAME).gds
+HANDOFF_COMPARE_OUT ?= build/handoff-check/compare
+
+.PHONY: handoff-compare handoff-compare-negative
+
+handoff-compare:
+	@mkdir -p $(HANDOFF_COMPARE_OUT)
+	@python3 checks/handoff_compare.py compare --digest $(HANDOFF_DIGEST) --name '$(HANDOFF_COMPARE_NAME)' \
+		--top $(TOP_DESIGN_NAME) --set $(HANDOFF_SET) --chains $(HANDOFF_COMPARE_CHAINS) --model $(HANDOFF_COMPARE_MODEL) \
+		--tile-def $(HANDOFF_COMPARE_TILE_DEF) --tile-gds $(HANDOFF_COMPARE_TILE_GDS) \
+		--changes $(HANDOFF_COMPARE_OUT)/liberty_changes.tsv | tee $(HANDOFF_COMPARE_OUT)/handoff-compare.txt; \
+		exit $${PIPESTATUS[0]}
+
+# The bad copy moves a signal pin of the LEF by a track, renames a port of the netlist, drops an arc of the typical
+# Liberty, makes chain 5 a flop longer and chain 3 invert the other way, and moves one cell of the tile's DEF. Its tile
+# GDS differs from the set's in the dates alone, which the comparison must pass.
+HANDOFF_COMPARE_NEGATIVE = $(HANDOFF_NEGATIVE)/interface
+HANDOFF_COMPARE_REASONS := FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes FAIL+netlist+port+s_axil_rready: \
+	FAIL+Liberty+arc+at+tt+is+missing FAIL+scan+chain+5: FAIL+scan+chain+3: FAIL+tile+DEF+sha256
+
+handoff-compare-negative:
+	@python3 checks/bad_inputs.py interface --set $(HANDOFF_SET) --top $(TOP_DESIGN_NAME) --chains $(HANDOFF_COMPARE_CHAINS) \
+		--longer-chain 5 --inverted-chain 3 --tile-def $(HANDOFF_COMPARE_TILE_DEF) --tile-gds $(HANDOFF_COMPARE_TILE_GDS) \
+		--output $(HANDOFF_COMPARE_NEGATIVE)/set
+	@$(call checks_expect_failure,handoff-compare HANDOFF_SET=$(HANDOFF_COMPARE_NEGATIVE)/set \
+		HANDOFF_COMPARE_CHAINS=$(HANDOFF_COMPARE_NEGATIVE)/set/chains.txt \
+		HANDOFF_COMPARE_TILE_DEF=$(HANDOFF_COMPARE_NEGATIVE)/set/$(notdir $(HANDOFF_COMPARE_TILE_DEF)) \
+		HANDOFF_COMPARE_TILE_GDS=$(HANDOFF_COMPARE_NEGATIVE)/set/$(notdir $(HANDOFF_COMPARE_TILE_GDS)) \
+		HANDOFF_COMPARE_OUT=$(HANDOFF_COMPARE_NEGATIVE)/compare,$(HANDOFF_COMPARE_NEGATIVE)/compare.log,\
+		$(HANDOFF_COMPARE_REASONS))
+	@grep -q '^PASS tile GDS' $(HANDOFF_COMPARE_NEGATIVE)/compare.log \
+		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare failed on a tile GDS dated again"; exit 1; }
+	@echo "handoff-compare passes the tile GDS that differs from the set's in its dates alone"

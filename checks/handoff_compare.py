@@ -1,22 +1,80 @@
 import argparse
+import hashlib
 import importlib.util
+import json
+import os
 import re
+import subprocess
 import sys
+
+CORNERS = ('ss', 'tt', 'ff')
+SUPPLY_USES = ('POWER', 'GROUND')
+OUTLINE_WORDS = ('SIZE', 'ORIGIN', 'FOREIGN', 'CLASS')
+PIN_SKIPPED = ('PORT', 'END', 'SHAPE', 'ANTENNAGATEAREA', 'ANTENNADIFFAREA', 'ANTENNAPARTIALMETALAREA',
+               'ANTENNAPARTIALCUTAREA', 'ANTENNAMODEL', 'CLASS')
+GDS_DATED_RECORDS = (0x01, 0x05)
+GDS_ENDLIB = 0x04
+GDS_DATE_BYTES = 24
 
 
 class Unparsed(Exception):
     pass
 
 
-# LEF pins of one macro, as name: (direction, use, shapes)
+def number(word):
+    try:
+        return round(float(word), 4)
+    except ValueError:
+        return word
 
-def lef_pins(path, macro):
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, 'rb') as stream:
+        for block in iter(lambda: stream.read(1 << 20), b''):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# GDS content checksum
+# The writer stamps the time of writing into BGNLIB and BGNSTR, so the checksum takes the file with the 24 date
+# bytes of each of those records set to zero. Every other byte counts, the padding after ENDLIB included.
+
+def gds_checksum(path):
+    with open(path, 'rb') as stream:
+        data = stream.read()
+    digest = hashlib.sha256()
+    position = start = 0
+    while True:
+        if position + 4 > len(data):
+            raise Unparsed(f'{path}: records end at byte {position} without ENDLIB')
+        length = int.from_bytes(data[position:position + 2], 'big')
+        kind = data[position + 2]
+        if length < 4 or position + length > len(data):
+            raise Unparsed(f'{path}: record of {length} bytes at byte {position}')
+        if kind in GDS_DATED_RECORDS:
+            if length != 4 + GDS_DATE_BYTES:
+                raise Unparsed(f'{path}: date record of {length} bytes at byte {position}')
+            digest.update(data[start:position + 4])
+            digest.update(bytes(GDS_DATE_BYTES))
+            start = position + length
+        position += length
+        if kind == GDS_ENDLIB:
+            break
+    digest.update(data[start:])
+    return digest.hexdigest()
+
+
+# LEF outline and pins of one macro
+
+def lef_macro(path, macro):
+    outline = {word: None for word in OUTLINE_WORDS}
     pins = {}
-    inside = False
-    pin = None
-    layer = None
-    for number, line in enumerate(open(path), 1):
-        words = line.split()
+    order = []
+    inside = obstruction = False
+    pin = layer = None
+    for line_number, line in enumerate(open(path), 1):
+        words = line.replace(';', ' ').split()
         if not words:
             continue
         if words[0] == 'MACRO':
@@ -24,12 +82,24 @@ def lef_pins(path, macro):
             continue
         if not inside:
             continue
-        if words[0] == 'PIN':
-            pin = words[1]
-            pins[pin] = {'direction': None, 'use': 'SIGNAL', 'shapes': []}
-        elif pin is None:
+        if pin is None and not obstruction:
+            if words[0] == 'PIN':
+                pin = words[1]
+                layer = None
+                pins[pin] = {'direction': None, 'use': 'SIGNAL', 'shapes': []}
+                order.append(pin)
+            elif words[0] == 'OBS':
+                obstruction = True
+            elif words[0] == 'END' and len(words) > 1 and words[1] == macro:
+                inside = False
+            elif words[0] in OUTLINE_WORDS:
+                outline[words[0]] = [number(word) for word in words[1:]]
             continue
-        elif words[0] == 'END' and len(words) > 1 and words[1] == pin:
+        if obstruction:
+            if words == ['END']:
+                obstruction = False
+            continue
+        if words[0] == 'END' and len(words) > 1 and words[1] == pin:
             pin = None
         elif words[0] == 'DIRECTION':
             pins[pin]['direction'] = words[1]
@@ -38,20 +108,28 @@ def lef_pins(path, macro):
         elif words[0] == 'LAYER':
             layer = words[1]
         elif words[0] == 'RECT':
-            if layer is None or len(words) < 6:
-                raise Unparsed(f'{path} line {number}: rectangle without a layer or corners')
-            pins[pin]['shapes'].append((layer, *words[1:5]))
-        elif words[0] in ('PORT', 'END', 'SHAPE', 'ANTENNAGATEAREA', 'ANTENNADIFFAREA', 'ANTENNAPARTIALMETALAREA',
-                          'ANTENNAPARTIALCUTAREA', 'ANTENNAMODEL', 'CLASS'):
-            continue
-        else:
-            raise Unparsed(f'{path} line {number}: "{words[0]}" in pin {pin}')
+            if layer is None or len(words) < 5:
+                raise Unparsed(f'{path} line {line_number}: rectangle without a layer or corners')
+            pins[pin]['shapes'].append([layer] + [number(word) for word in words[1:5]])
+        elif words[0] not in PIN_SKIPPED:
+            raise Unparsed(f'{path} line {line_number}: "{words[0]}" in pin {pin}')
     if not pins:
         raise Unparsed(f'{path}: no pins of macro {macro}')
-    return pins
+    if outline['SIZE'] is None:
+        raise Unparsed(f'{path}: no SIZE of macro {macro}')
+    signals = []
+    for name in order:
+        pin = pins[name]
+        if pin['use'] in SUPPLY_USES:
+            continue
+        if not pin['shapes']:
+            raise Unparsed(f'{path}: signal pin {name} has no rectangle')
+        signals.append({'name': name, 'direction': pin['direction'], 'use': pin['use'],
+                        'layers': sorted({shape[0] for shape in pin['shapes']}), 'shapes': sorted(pin['shapes'])})
+    return outline, signals
 
 
-# ports of the top module of a netlist, as name: (direction, width)
+# ports of the top module of a netlist, in header order
 
 def netlist_ports(path, top):
     text = open(path).read()
@@ -59,113 +137,405 @@ def netlist_ports(path, top):
     if not match:
         raise Unparsed(f'{path}: no module {top}')
     names = [name.strip() for name in match.group(1).split(',')]
-    ports = {}
+    declared = {}
     for direction, msb, lsb, name in re.findall(r'^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;',
                                                match.group(2), re.M):
-        ports[name] = (direction, abs(int(msb) - int(lsb)) + 1 if msb else 1)
-    missing = [name for name in names if name not in ports]
+        declared[name] = {'name': name, 'direction': direction, 'width': abs(int(msb) - int(lsb)) + 1 if msb else 1,
+                          'range': f'[{msb}:{lsb}]' if msb else ''}
+    missing = [name for name in names if name not in declared]
     if missing:
         raise Unparsed(f'{path}: no declaration of port {missing[0]}')
-    return ports
+    return [declared[name] for name in names]
 
 
-# scan chains as number: (flops, inverted)
+# scan chains as the chain trace writes them
 
 def chains(path):
-    found = {}
+    found = []
     for line in open(path):
         match = re.match(r'INFO chain (\d+): (\d+) flops, (not inverted|inverted),', line)
         if match:
-            found[int(match.group(1))] = (int(match.group(2)), match.group(3) == 'inverted')
+            found.append({'chain': int(match.group(1)), 'flops': int(match.group(2)),
+                          'inverted': match.group(3) == 'inverted'})
     if not found:
         raise Unparsed(f'{path}: no chain lines')
     return found
 
 
-# register map of a model, as (address, access): target
+# register map of a model: every word address, read and write, with the target that decode gives
 
 def register_map(path):
     spec = importlib.util.spec_from_file_location(f'model_{abs(hash(path))}', path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
     model = module.VnleModel()
-    targets = {}
+    targets = []
     for address in range(256):
-        for write in (False, True):
-            target = model.decode(address, write)
-            targets[(address, 'write' if write else 'read')] = None if target is None else target[:2]
-    return targets
+        for access in ('read', 'write'):
+            target = model.decode(address, access == 'write')
+            if target is not None:
+                targets.append({'address': f'0x{address:02X}', 'access': access, 'carrier': target[0],
+                                'register': target[1], 'where': target[2]})
+    if not targets:
+        raise Unparsed(f'{path}: the model decodes no address')
+    return json.loads(json.dumps(targets))
+
+
+# Liberty timing arcs of one cell, each with the largest value of each of its tables
+
+LIBERTY_TOKEN = re.compile(r'\s*(?:(?P<group>\w+)\s*\((?P<name>[^)]*)\)\s*\{|(?P<close>\})'
+                           r'|(?P<simple>\w+)\s*:\s*(?P<value>[^;]*);|(?P<complex>\w+)\s*\((?P<arguments>[^)]*)\)\s*;)')
+ARC_ATTRIBUTES = ('related_pin', 'timing_type', 'timing_sense', 'sdf_cond', 'when')
+
+
+def liberty_arcs(path, cell):
+    text = open(path).read()
+    text = re.sub(r'/\*.*?\*/', ' ', text, flags=re.S).replace('\\\n', ' ')
+    stack = []
+    arcs = []
+    arc = table = None
+    position = 0
+    end = len(text.rstrip())
+    while position < end:
+        match = LIBERTY_TOKEN.match(text, position)
+        if match is None:
+            line = text.count('\n', 0, position) + 1
+            raise Unparsed(f'{path} line {line}: cannot read "{text[position:position + 40].strip()}"')
+        position = match.end()
+        if match.group('group'):
+            name = match.group('name').strip().strip('"')
+            stack.append((match.group('group'), name))
+            groups = [group for group, _ in stack]
+            if groups[:2] != ['library', 'cell'] or stack[1][1] != cell:
+                continue
+            if groups[-1] == 'timing':
+                owner = next((name for group, name in reversed(stack) if group in ('pin', 'bus')), None)
+                if owner is None:
+                    raise Unparsed(f'{path}: timing group outside a pin of cell {cell}')
+                arc = {'pin': owner, **{attribute: None for attribute in ARC_ATTRIBUTES}, 'max': {}}
+            elif arc is not None and groups[-2] == 'timing':
+                table = groups[-1]
+        elif match.group('close'):
+            if not stack:
+                raise Unparsed(f'{path}: unbalanced braces')
+            group, _ = stack.pop()
+            if group == 'timing' and arc is not None:
+                arcs.append(arc)
+                arc = None
+            elif table is not None and group == table:
+                table = None
+        elif arc is not None and match.group('simple') in ARC_ATTRIBUTES:
+            arc[match.group('simple')] = match.group('value').strip().strip('"')
+        elif table is not None and match.group('complex') == 'values':
+            values = [float(value) for value in re.findall(r'[-+0-9.eE]+', match.group('arguments'))]
+            if not values:
+                raise Unparsed(f'{path}: empty table {table} of pin {arc["pin"]}')
+            arc['max'][table] = round(max(values), 4)
+    if stack:
+        raise Unparsed(f'{path}: {len(stack)} groups left open')
+    if not arcs:
+        raise Unparsed(f'{path}: no timing arcs of cell {cell}')
+    return arcs
+
+
+# Arcs that agree in every attribute are told apart by their order in the file.
+
+def arc_table(arcs):
+    table, seen = {}, {}
+    for arc in arcs:
+        key = tuple(arc[attribute] for attribute in ('pin',) + ARC_ATTRIBUTES)
+        seen[key] = seen.get(key, -1) + 1
+        table[key + (seen[key],)] = arc
+    return table
+
+
+def arc_label(arc):
+    words = [arc['pin'], arc['timing_type'] or 'combinational']
+    if arc['related_pin']:
+        words.append(f'from {arc["related_pin"]}')
+    if arc['timing_sense']:
+        words.append(arc['timing_sense'])
+    if arc['sdf_cond']:
+        words.append(f'sdf_cond {arc["sdf_cond"]}')
+    if arc['when']:
+        words.append(f'when {arc["when"]}')
+    return ' '.join(words)
+
+
+# everything the comparison holds, read from a hand-off set and its companions
+
+def interface(options):
+    set_file = lambda suffix: os.path.join(options.set, options.top + suffix)
+    lef = set_file('.lef')
+    outline, pins = lef_macro(lef, options.top)
+    libraries = {corner: set_file(f'_{corner}.lib') for corner in CORNERS}
+    return {
+        'outline': outline,
+        'signal_pins': pins,
+        'ports': netlist_ports(set_file('.v'), options.top),
+        'chains': chains(options.chains),
+        'arcs': {corner: liberty_arcs(path, options.top) for corner, path in libraries.items()},
+        'registers': register_map(options.model),
+        'tile': {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)},
+    }
+
+
+def git(*words):
+    result = subprocess.run(['git', *words], capture_output=True, text=True)
+    return result.stdout.strip() if result.returncode == 0 else None
+
+
+# The file is written one entry to a line, so that a difference between two digests reads as a short diff.
+
+def entry_lines(value, indent):
+    pad = ' ' * indent
+    if isinstance(value, list) and value and isinstance(value[0], dict):
+        return ['['] + [pad + ' ' + json.dumps(item) + ',' for item in value[:-1]] + \
+            [pad + ' ' + json.dumps(value[-1]), pad + ']']
+    if isinstance(value, dict) and len(value) > 1:
+        lines = ['{']
+        for number, (key, item) in enumerate(value.items()):
+            inner = entry_lines(item, indent + 1)
+            inner[0] = f'{pad} {json.dumps(key)}: {inner[0]}'
+            if number < len(value) - 1:
+                inner[-1] += ','
+            lines += inner
+        return lines + [pad + '}']
+    return [json.dumps(value)]
+
+
+def write_digest(path, entries):
+    lines = entry_lines(entries, 0)
+    lines[1] = '{' + lines[1].lstrip()
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, 'w') as stream:
+        stream.write('\n'.join(lines[1:]) + '\n')
+
+
+def digest(options):
+    commit = git('rev-parse', 'HEAD') or 'unknown'
+    changes = git('status', '--porcelain', '--untracked-files=no')
+    tree = 'clean' if changes == '' else 'not clean' if changes else 'unknown'
+    command = ' '.join(['python3', 'checks/handoff_compare.py'] + sys.argv[1:])
+    sources = [os.path.join(options.set, options.top + suffix) for suffix in
+               ['.lef', '.v'] + [f'_{corner}.lib' for corner in CORNERS]]
+    sources += [options.chains, options.model, options.tile_def, options.tile_gds]
+    try:
+        entries = interface(options)
+        entries['sources'] = {path: sha256(path) for path in sources}
+    except (Unparsed, OSError, AttributeError, ValueError) as error:
+        print(f'FAIL {error}')
+        return 1
+    generated = (f'by checks/handoff_compare.py from the build of commit {commit} (working tree {tree}), '
+                 f'release {options.release}, with: {command}')
+    write_digest(options.output, {'generated': generated, 'release': options.release, 'top': options.top,
+                                  'gds_checksum': 'sha256 of the GDS with the 24 date bytes of every BGNLIB and '
+                                                  'BGNSTR record set to zero', **entries})
+    counts = ', '.join(f'{len(arcs)} at {corner}' for corner, arcs in entries['arcs'].items())
+    print(f'digest of release {options.release} in {options.output}: {len(entries["signal_pins"])} signal pins, '
+          f'{len(entries["ports"])} ports, {len(entries["chains"])} chains, arcs {counts}, '
+          f'{len(entries["registers"])} register accesses')
+    return 0
+
+
+# comparison with a digest
+
+def describe_chain(chain):
+    return 'none' if chain is None else f'{chain["flops"]} flops, {"inverted" if chain["inverted"] else "not inverted"}'
+
+
+def show_pin(pin, field):
+    if field == 'shapes':
+        return ', '.join(' '.join(f'{word:g}' if isinstance(word, float) else word for word in shape)
+                         for shape in pin['shapes'])
+    if field == 'layers':
+        return ' '.join(pin['layers'])
+    return pin[field]
+
+
+def compare_pins(old, new, names, report):
+    old_pins = {pin['name']: pin for pin in old}
+    new_pins = {pin['name']: pin for pin in new}
+    failures = []
+    for name in sorted(set(old_pins) | set(new_pins)):
+        if name not in new_pins:
+            failures.append(f'LEF signal pin {name} is missing from {names[1]}')
+        elif name not in old_pins:
+            failures.append(f'LEF signal pin {name} is new in {names[1]}')
+        else:
+            for field in ('direction', 'use', 'layers', 'shapes'):
+                if old_pins[name][field] != new_pins[name][field]:
+                    failures.append(f'LEF signal pin {name} changed its {field}: {show_pin(old_pins[name], field)} '
+                                    f'in {names[0]}, {show_pin(new_pins[name], field)} in {names[1]}')
+    common = [name for name in old_pins if name in new_pins]
+    moved = [(old_name, new_name) for old_name, new_name in
+             zip(common, [name for name in new_pins if name in old_pins]) if old_name != new_name]
+    if moved:
+        failures.append(f'LEF signal pins out of order: {moved[0][1]} stands where {names[0]} has {moved[0][0]}')
+    report(failures, f'LEF signal pins: {len(new)} in {names[1]}, {len(old)} in {names[0]}, with the same direction, '
+                     f'use, layers, shapes and order')
+
+
+def compare_ports(old, new, names, report):
+    failures = []
+    old_ports = {port['name']: port for port in old}
+    new_ports = {port['name']: port for port in new}
+    for name in sorted(set(old_ports) | set(new_ports)):
+        if old_ports.get(name) != new_ports.get(name):
+            show = lambda port: 'none' if port is None else f'{port["direction"]} {port["range"] or "bit"}'
+            failures.append(f'netlist port {name}: {show(old_ports.get(name))} in {names[0]}, '
+                            f'{show(new_ports.get(name))} in {names[1]}')
+    if not failures and [port['name'] for port in old] != [port['name'] for port in new]:
+        failures.append('netlist ports out of order')
+    report(failures, f'netlist ports: {len(new)} in {names[1]}, {len(old)} in {names[0]}, '
+                     f'with the same direction, width and order')
+
+
+def compare_chains(old, new, names, report):
+    old_chains = {chain['chain']: chain for chain in old}
+    new_chains = {chain['chain']: chain for chain in new}
+    failures = [f'scan chain {number}: {describe_chain(old_chains.get(number))} in {names[0]}, '
+                f'{describe_chain(new_chains.get(number))} in {names[1]}'
+                for number in sorted(set(old_chains) | set(new_chains))
+                if old_chains.get(number) != new_chains.get(number)]
+    report(failures, f'scan chains: {len(new)} in {names[1]}, {len(old)} in {names[0]}, '
+                     f'with the same length and inversion')
+
+
+def compare_arcs(old, new, names, report, changes):
+    for corner in CORNERS:
+        old_arcs = arc_table(old[corner])
+        new_arcs = arc_table(new[corner])
+        failures = [f'Liberty arc at {corner} is missing from {names[1]}: {arc_label(old_arcs[key])}'
+                    for key in old_arcs if key not in new_arcs]
+        failures += [f'Liberty arc at {corner} is new in {names[1]}: {arc_label(new_arcs[key])}'
+                     for key in new_arcs if key not in old_arcs]
+        changed = 0
+        for key, arc in old_arcs.items():
+            if key not in new_arcs:
+                continue
+            for table in sorted(set(arc['max']) | set(new_arcs[key]['max'])):
+                before, after = arc['max'].get(table), new_arcs[key]['max'].get(table)
+                if before != after:
+                    changes.append((f'{arc_label(arc)}, {table}', corner, before, after))
+                    changed += 1
+        report(failures, f'Liberty arcs at {corner}: {len(new_arcs)} in {names[1]}, {len(old_arcs)} in {names[0]}, '
+                         f'{changed} table maxima changed')
+
+
+def compare_registers(old, new, names, report):
+    key = lambda entry: (entry['address'], entry['access'])
+    old_map = {key(entry): entry for entry in old}
+    new_map = {key(entry): entry for entry in new}
+    show = lambda entry: 'unmapped' if entry is None else \
+        f'{entry["register"]} of carrier {entry["carrier"]}' + (f' {entry["where"]}' if entry['where'] else '')
+    failures = [f'register map: {access} of {address}: {show(old_map.get((address, access)))} in {names[0]}, '
+                f'{show(new_map.get((address, access)))} in {names[1]}'
+                for address, access in sorted(set(old_map) | set(new_map))
+                if old_map.get((address, access)) != new_map.get((address, access))]
+    report(failures, f'register map: {len(new)} mapped accesses in {names[1]}, {len(old)} in {names[0]}, all equal')
+
+
+def write_changes(path, changes):
+    with open(path, 'w') as stream:
+        stream.write('arc\tcorner\told\tnew\n')
+        for arc, corner, before, after in changes:
+            stream.write(f'{arc}\t{corner}\t{before}\t{after}\n')
+
+
+def compare(options):
+    try:
+        with open(options.digest) as stream:
+            old = json.load(stream)
+        missing = [key for key in ('release', 'outline', 'signal_pins', 'ports', 'chains', 'arcs', 'registers', 'tile')
+                   if key not in old]
+        if missing:
+            raise Unparsed(f'{options.digest}: no entry {missing[0]}')
+        new = json.loads(json.dumps(interface(options)))
+    except (Unparsed, OSError, AttributeError, ValueError) as error:
+        print(f'FAIL {error}')
+        return 1
+    names = (old['release'], options.name)
+    failures = []
+
+    def report(found, summary):
+        failures.extend(found)
+        for failure in found:
+            print(f'FAIL {failure}')
+        if not found:
+            print(f'PASS {summary}')
+
+    show = lambda words: 'none' if words is None else ' '.join(f'{word:g}' if isinstance(word, float) else word
+                                                                for word in words)
+    outline = [f'{word} {show(old["outline"][word])} in {names[0]}, {show(new["outline"][word])} in {names[1]}'
+               for word in OUTLINE_WORDS if old['outline'][word] != new['outline'][word]]
+    report([f'LEF outline {difference}' for difference in outline],
+           'LEF outline as in ' + names[0] + ': ' +
+           ', '.join(f'{word} {show(new["outline"][word])}' for word in OUTLINE_WORDS))
+    compare_pins(old['signal_pins'], new['signal_pins'], names, report)
+    compare_ports(old['ports'], new['ports'], names, report)
+    compare_chains(old['chains'], new['chains'], names, report)
+    changes = []
+    compare_arcs(old['arcs'], new['arcs'], names, report, changes)
+    compare_registers(old['registers'], new['registers'], names, report)
+    for field, title in (('def_sha256', 'tile DEF sha256'), ('gds_content', 'tile GDS content checksum')):
+        report([] if old['tile'][field] == new['tile'][field] else
+               [f'{title}: {old["tile"][field]} in {names[0]}, {new["tile"][field]} in {names[1]}'],
+               f'{title} {new["tile"][field]} as in {names[0]}')
+
+    # arc values, listed without judging them
+    if options.changes:
+        write_changes(options.changes, changes)
+    if changes:
+        largest = sorted(changes, key=lambda change: -abs((change[3] or 0) - (change[2] or 0)))[:options.show]
+        width = max(len(change[0]) for change in largest)
+        print(f'changed: {len(changes)} Liberty table maxima, the {len(largest)} largest in ps:')
+        print(f'  {"arc":<{width}}  corner  {names[0]:>9}  {names[1]:>9}')
+        for arc, corner, before, after in largest:
+            print(f'  {arc:<{width}}  {corner:<6}  {before!s:>9}  {after!s:>9}')
+    else:
+        print('changed: none of the Liberty table maxima')
+
+    if failures:
+        print(f'FAIL {len(failures)} differences between the interface of {names[1]} and that of {names[0]}')
+        return 1
+    print(f'PASS the interface of {names[1]} equals that of {names[0]}')
+    return 0
+
+
+def checksum(options):
+    status = 0
+    for path in options.files:
+        try:
+            print(f'{sha256(path)}  {gds_checksum(path)}  {path}')
+        except (Unparsed, OSError) as error:
+            print(f'FAIL {error}')
+            status = 1
+    return status
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Compare the interface of two hand-off sets of the top.')
-    parser.add_argument('--top', required=True)
-    parser.add_argument('--old-lef', required=True)
-    parser.add_argument('--new-lef', required=True)
-    parser.add_argument('--old-netlist', required=True)
-    parser.add_argument('--new-netlist', required=True)
-    parser.add_argument('--old-chains', required=True)
-    parser.add_argument('--new-chains', required=True)
-    parser.add_argument('--old-model', required=True)
-    parser.add_argument('--new-model', required=True)
-    parser.add_argument('--names', nargs=2, default=['old', 'new'])
+    parser = argparse.ArgumentParser(description='Digest the interface of a released top, and compare a hand-off '
+                                                 'set with a digest.')
+    commands = parser.add_subparsers(dest='command', required=True)
+    for name in ('digest', 'compare'):
+        command = commands.add_parser(name)
+        command.add_argument('--top', required=True)
+        command.add_argument('--set', required=True, help='hand-off set with the LEF, netlist and Liberty of the top')
+        command.add_argument('--chains', required=True, help='chain table of the top, as the chain trace writes it')
+        command.add_argument('--model', required=True)
+        command.add_argument('--tile-def', required=True)
+        command.add_argument('--tile-gds', required=True)
+    commands.choices['digest'].add_argument('--release', required=True)
+    commands.choices['digest'].add_argument('--output', required=True)
+    commands.choices['compare'].add_argument('--digest', required=True)
+    commands.choices['compare'].add_argument('--name', default='the set')
+    commands.choices['compare'].add_argument('--changes', help='file for every changed table maximum')
+    commands.choices['compare'].add_argument('--show', type=int, default=12)
+    gds = commands.add_parser('checksum', help='sha256 and content checksum of GDS files')
+    gds.add_argument('files', nargs='+')
     options = parser.parse_args()
-    old_name, new_name = options.names
-    failures = []
-
-    try:
-        old_pins = lef_pins(options.old_lef, options.top)
-        new_pins = lef_pins(options.new_lef, options.top)
-        old_ports = netlist_ports(options.old_netlist, options.top)
-        new_ports = netlist_ports(options.new_netlist, options.top)
-        old_chains = chains(options.old_chains)
-        new_chains = chains(options.new_chains)
-        old_map = register_map(options.old_model)
-        new_map = register_map(options.new_model)
-    except (Unparsed, OSError, AttributeError) as error:
-        print(f'FAIL {error}')
-        return 1
-
-    # signal pins: names, directions and shapes
-    old_signals = {name: pin for name, pin in old_pins.items() if pin['use'] not in ('POWER', 'GROUND')}
-    new_signals = {name: pin for name, pin in new_pins.items() if pin['use'] not in ('POWER', 'GROUND')}
-    for name in sorted(set(old_signals) | set(new_signals)):
-        if name not in new_signals:
-            failures.append(f'LEF signal pin {name} is missing from {new_name}')
-        elif name not in old_signals:
-            failures.append(f'LEF signal pin {name} is new in {new_name}')
-        elif old_signals[name]['direction'] != new_signals[name]['direction']:
-            failures.append(f'LEF signal pin {name} changed direction')
-        elif sorted(old_signals[name]['shapes']) != sorted(new_signals[name]['shapes']):
-            failures.append(f'LEF signal pin {name} changed its shapes')
-    print(f'LEF signal pins: {len(new_signals)} in {new_name}, {len(old_signals)} in {old_name}')
-
-    for name in sorted(set(old_ports) | set(new_ports)):
-        if old_ports.get(name) != new_ports.get(name):
-            failures.append(f'netlist port {name}: {old_ports.get(name)} in {old_name}, {new_ports.get(name)} in {new_name}')
-    print(f'netlist ports: {len(new_ports)} in {new_name}, {len(old_ports)} in {old_name}')
-
-    # what changed at the interface
-    for number in sorted(set(old_chains) | set(new_chains)):
-        old = old_chains.get(number)
-        new = new_chains.get(number)
-        if old != new:
-            describe = lambda chain: 'none' if chain is None else \
-                f'{chain[0]} flops, {"inverted" if chain[1] else "not inverted"}'
-            print(f'changed: scan chain {number}: {describe(old)} in {old_name}, {describe(new)} in {new_name}')
-    for key in sorted(set(old_map) | set(new_map)):
-        if old_map.get(key) != new_map.get(key):
-            address, access = key
-            describe = lambda target: 'unmapped (SLVERR)' if target is None else f'{target[1]} of carrier {target[0]}'
-            print(f'changed: {access} of 0x{address:02X}: {describe(old_map.get(key))} in {old_name}, '
-                  f'{describe(new_map.get(key))} in {new_name}')
-
-    for failure in failures:
-        print(f'FAIL {failure}')
-    if failures:
-        return 1
-    print(f'PASS the signal pins and netlist ports of {new_name} equal those of {old_name}')
-    return 0
+    return {'digest': digest, 'compare': compare, 'checksum': checksum}[options.command](options)
 
 
 if __name__ == '__main__':

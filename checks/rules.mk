@@ -10,7 +10,6 @@ CHECK_TOP_REPORT ?= build/signoff/vnle_top/report.json
 CHECK_TILE_CLOCK_REPORTS ?= $(wildcard build/vnle_tile/reports/6_final/clock_*.rpt)
 CHECK_TOP_CLOCK_REPORTS ?= $(wildcard build/vnle_top/reports/6_final/clock_*.rpt)
 CHECK_RTL ?= $(sort $(wildcard rtl/vnle_*.v))
-CHECK_XPROP_BENCH ?= tests/xprop/vnle_xprop_tb.sv
 
 # cell models from the kit's Liberty, every threshold flavour
 CHECKS_LIBS = $(filter-out %FAKE.lib,$(foreach flavour,LVT SLVT RVT,\
@@ -58,7 +57,7 @@ scan-top: $(CHECKS_CELL_MODELS)
 xprop:
 	@echo "vnle_top: four-state reset simulation"
 	@mkdir -p $(CHECKS_OUT)/xprop
-	@printf '%s\n' $(CHECK_RTL) sim/asap7_cells.v $(CHECKS_SRAM_MODELS) $(CHECK_XPROP_BENCH) \
+	@printf '%s\n' $(CHECK_RTL) sim/asap7_cells.v $(CHECKS_SRAM_MODELS) tests/xprop/vnle_xprop_tb.sv \
 		>$(CHECKS_OUT)/xprop/sim.f
 	@$(call sim_run,$(CHECKS_OUT)/xprop/sim.f,vnle_xprop_tb,1,$(CHECKS_OUT)/xprop/sim.log) \
 		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)
@@ -67,7 +66,7 @@ xprop:
 # targets that sign-off does not measure
 checks-targets:
 	@python3 checks/targets.py --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
-		--top-def $(CHECK_TOP_DEF) --tech-lef $(TILE_TECH_LEF) --sc-lef $(TILE_SC_LEF) \
+		--top-def $(CHECK_TOP_DEF) --tech-lef $(TOP_TECH_LEF) --sc-lef $(TOP_SC_LEF) \
 		--macro-lefs $(TOP_MACRO_LEFS) --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) \
 		--tile-sdc constraints/vnle_tile.*.sdc --top-sdc constraints/vnle_top.*.sdc \
 		--tile-clock-reports $(CHECK_TILE_CLOCK_REPORTS) --top-clock-reports $(CHECK_TOP_CLOCK_REPORTS)
@@ -113,4 +112,4 @@ checks-negative: $(CHECKS_CELL_MODELS)
 		CHECK_TILE_CLOCK_REPORTS=$(CHECKS_NEGATIVE)/targets/vnle_tile.clocks.rpt,$(CHECKS_NEGATIVE)/targets.log,\
 		FAIL+SLVT+share+of+vnle_tile FAIL+SLVT+share+of+vnle_top FAIL+total+cell+count FAIL+top+outline \
 		FAIL+tile+rows FAIL+channels+between+tiles FAIL+SRAMs FAIL+pins+on+their+edges FAIL+IR+drop+on+VDD \
-		FAIL+IR+drop+on+VSS FAIL+clock-pin+slew+of+vnle_tile)
+		FAIL+IR+drop+on+VSS FAIL+clock-pin+slew+of+vnle_tile FAIL+top+cell+masters+in+its+LEFs:+no+LEF+gives+BUF)

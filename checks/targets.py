@@ -46,7 +46,8 @@ def count_cells(path):
 
 def read_placement(path):
     """Die, placed components and signal pins of a DEF, without its nets."""
-    design = {"units": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"units": 1000, "die": None, "components": {}, "masters": {}, "pins": {}, "nets": {},
+              "special_layers": set()}
     section, body = None, []
     with open(path) as def_file:
         for line in def_file:
@@ -75,6 +76,7 @@ def read_placement(path):
 
 def read_components(design, body):
     for words in statements(body):
+        design["masters"][words[0]] = words[1]
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED"):
                 design["components"][words[0]] = {"master": words[1], "x": int(words[index + 2]),
@@ -84,13 +86,26 @@ def read_components(design, body):
 
 def outline(report, arguments):
     try:
-        macros, _, _ = read_lef([arguments.tech_lef, arguments.sc_lef] + arguments.macro_lefs)
+        macros, _, _ = read_lef([arguments.tech_lef] + arguments.sc_lef + arguments.macro_lefs)
         design = read_placement(arguments.top_def)
     except (OSError, ValueError, IndexError) as error:
         report.check("top outline", False, f"cannot read the layout: {error}")
         return
     units = design["units"]
     components = design["components"]
+
+    # masters of the top's cells, from the top's own LEFs
+    unknown = {}
+    for master in design["masters"].values():
+        if master not in macros:
+            unknown[master] = unknown.get(master, 0) + 1
+    if unknown:
+        text = "no LEF gives " + ", ".join(f"{name} ({count} {'cell' if count == 1 else 'cells'})"
+                                           for name, count in sorted(unknown.items()))
+    else:
+        text = (f"{len(design['masters']):,} cells of {len(set(design['masters'].values()))} masters, "
+                f"LEFs of {len(arguments.sc_lef)} cell and {len(arguments.macro_lefs)} macro libraries")
+    report.check("top cell masters in its LEFs", bool(design["masters"]) and not unknown, text)
     x1, y1, x2, y2 = design["die"]
     width, height = (x2 - x1) / units, (y2 - y1) / units
     report.check("top outline 2:1", abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
@@ -291,7 +306,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--sc-lef", required=True)
+    parser.add_argument("--sc-lef", nargs="+", required=True)
     parser.add_argument("--macro-lefs", nargs="+", required=True)
     parser.add_argument("--tile-report", required=True, help="sign-off report.json of the tile")
     parser.add_argument("--top-report", required=True, help="sign-off report.json of the top")
