@@ -9,11 +9,10 @@ SDC_HELPER_DIR := /opt/signoff
 include tools/tools.mk
 include flow/tile/rules.mk
 -include flow/top/rules.mk
--include flow/eco/rules.mk
+-include flow/top/classes.mk
 -include checks/rules.mk
 -include flow/flat.mk
 include checks/handoff.mk
--include checks/eco.mk
 
 ci-flow: place-tile equiv-tile check-tile
 
@@ -27,9 +26,7 @@ ci: ci-function ci-flow ci-early xprop scan-tile
 
 ci-function:
 	$(SIGNOFF) run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-top
-	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench --out $(CI_BUILD)/function-tile
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/vnle_top_eco.toml --only lock,design,bench,mutants --out $(CI_BUILD)/function-eco
+	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-tile
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
 # The top is synthesized and judged with the placed tile's views, which stand beside the final ones.
@@ -40,10 +37,9 @@ ci-early: $(TILE_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/vnle_top.toml --early $(TOP_BUILD)/1_synth.v -D tile_views=$(TILE_BUILD)/views-placed
 
 # hand-off views and sign-off of every level
-# The set of release 1.1 holds the top as the saturation status change left it, and the tile as released.
 HANDOFF := build/handoff
-HANDOFF_TOP_BUILD = $(ECO_BUILD)
-HANDOFF_TOP_SIGNOFF = build/signoff/$(ECO_SIGNOFF_NAME)
+HANDOFF_TOP_BUILD = $(TOP_BUILD)
+HANDOFF_TOP_SIGNOFF = build/signoff/$(TOP_DESIGN_NAME)
 HANDOFF_WORK := build/handoff-check/write
 HANDOFF_MODES := func shift
 
@@ -52,7 +48,6 @@ HANDOFF_MODES := func shift
 handoff:
 	$(MAKE) --no-print-directory final-tile gds-tile views-tile
 	$(MAKE) --no-print-directory final-top gds-top views-top
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-set
 
 # files copied as built, each as source:name
@@ -105,18 +100,14 @@ handoff-manifest:
 		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
 
 # every level from its sources, then the sign-off command and the project's own checks
-# The released top is signed off as before, and the saturation status change on its own configuration. The
-# project's own checks run on the tile, on the released top and on the change. Each step runs even after one
-# fails, and the target fails if any did.
+# Each step runs even after one fails, and the target fails if any did.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
-	$(SIGNOFF) run signoff/vnle_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
 	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
-		ir-top equiv-eco scan-eco xprop-eco flat-timing-eco eco-margins eco-margins-negative checks-targets-eco \
-		handoff-check handoff-negative handoff-compare handoff-compare-negative ir-eco; do \
+		ir-top handoff-check handoff-negative handoff-compare handoff-compare-negative; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -133,7 +124,7 @@ signoff-clean:
 	@echo "clean sign-off of $$(git -C $(CLEAN_CLONE) rev-parse --short HEAD) in $(CLEAN_CLONE)"
 	$(MAKE) -C $(CLEAN_CLONE) signoff
 
-# the layout pictures of the documents, made small from the final layouts' pictures, the top as release 1.1 has it
-images: image-tile-final image-eco
-	convert $(ECO_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
+# the layout pictures of the documents, made small from the final layouts' pictures
+images: image-tile-final image-top-final
+	convert $(TOP_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
 	convert $(TILE_BUILD)/6_final.png -resize 400x -colors 64 -strip doc/images/vnle_tile.png

@@ -272,8 +272,8 @@ B's ahead of ``u_coef_engine_b.g_coefficient[9].half[4]`` on chain 2. A chip
 test built to the 1.0 chain table must take the new lengths. Every chain
 keeps its inversion, because each grows by an even count. The lengths are
 those of the scan-inserted netlists, as the project's chain trace (``make
-scan-top`` for 1.0, ``make scan-eco`` for 1.1) reads them, 18,215 flops in
-all in 1.1. A chain marked inverted returns the complement of the bit shifted
+scan-top``, run on each release's own build) reads them, 18,215 flops in all
+in 1.1. A chain marked inverted returns the complement of the bit shifted
 in, because its flops and inverters invert an odd number of times. The four
 flops of the two reset synchronizers are not on any chain.
 

@@ -162,7 +162,7 @@ Offset     Name         Access Reset     Fields
 0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
 0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``
-0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3`` (from release 1.1)
+0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3``
 0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
 0x24+8k    C_IM(k)      RW     0x0       bits 19:0 imaginary part of ``c_k``
 0x60       D0_RE        RW     0x0       bits 19:0 real part of ``d_0``
@@ -179,10 +179,9 @@ that is not a multiple of four answers SLVERR. Any other address, ``C_RE(k)``
 and ``C_IM(k)`` for ``k >= K``, and a write to INFO answer SLVERR, change
 nothing and read as zero. Every other access answers OKAY.
 
-STATUS is new in release 1.1. In release 1.0, ``0x0C`` answers SLVERR like
-any unmapped address. ``SAT2`` and ``SAT3`` are the sticky bits of the
-specification ("Saturation status"). Writing 1 to a bit clears it, writing 0
-leaves it, and bits 31:2 read as zero.
+``SAT2`` and ``SAT3`` in STATUS are the sticky bits of the specification
+("Saturation status"). Writing 1 to a bit clears it, writing 0 leaves it, and
+bits 31:2 read as zero.
 
 Outcomes where requests meet
 ----------------------------

@@ -32,16 +32,17 @@ What changed
 How it was made
 ~~~~~~~~~~~~~~~
 
-The RTL, the testbench, the model and the four-state check are changed by
-patches in eco/, which make applies to a copy, so that make still builds
-release 1.0 and signs it off. The change was reviewed before its RTL was
-written (design review, rows E1 to F7). The edit of the routed top is the
-scripted stage in flow/eco/: 1,624 logic cells and four scan registers added
-beside the logic they serve, with every start cell locked and the changed
-nets routed again. Its sign-off configuration (signoff/vnle_top_eco.toml)
-includes the locked top limits, keeps the pins, their order, the outline,
-the placement of every start cell and the clock tree but for the four new
-sinks, and sets goals on the change's figures (run records r14 and r15).
+In commit ``8e0425c`` the RTL, the testbench, the model and the four-state
+check are changed by patches in eco/, which make applies to a copy, so that
+make still builds release 1.0 and signs it off. The change was reviewed before
+its RTL was written (design review, rows E1 to F7). The edit of the routed top
+is the scripted stage in flow/eco/: 1,624 logic cells and four scan registers
+added beside the logic they serve, with every start cell locked and the
+changed nets routed again. Its sign-off configuration
+(signoff/vnle_top_eco.toml) includes the locked top limits, keeps the pins,
+their order, the outline, the placement of every start cell and the clock tree
+but for the four new sinks, and sets goals on the change's figures (run
+records r14 and r15).
 
 Sign-off
 ~~~~~~~~
@@ -150,3 +151,36 @@ way at every corner, their power is that view's under the workload plus the
 2 mW that the specification counts for each SRAM, and the power and drop
 figures that include them are estimates. The power of each tile copy at the
 top is that of the tile's own run under the same workload.
+
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+The later sources build neither release, so each is rebuilt from its own
+commit:
+
+======= =========== ============== ==================================================
+Release Commit      Sign-off run   What ``make signoff`` builds and signs off
+======= =========== ============== ==================================================
+1.0     ``1c37c24`` r13, 35 min    the tile and the top, and their hand-off set
+1.1     ``8e0425c`` r15, 50 min    the tile, the top of 1.0 and the status edit of
+                                   that top, and the hand-off set with the edited top
+======= =========== ============== ==================================================
+
+The times are those of the sign-off runs, with four threads per tool. The
+later commits up to ``9b7a4e8`` change only the make rules and scripts of the
+edit and the documents, and they rebuild the layout of release 1.1
+byte-identical (r15).
+
+The commit is checked out in a clean clone in a folder of its own beside the
+working checkout, so that the sign-off command finds the locked limits as it
+does from the checkout, and ``make signoff`` is run there. The clone starts
+with an empty build/, because build/ is not tracked. For release 1.0::
+
+   git clone --no-checkout . ../vnle-1.0
+   git -C ../vnle-1.0 checkout 1c37c24
+   make -C ../vnle-1.0 signoff
+
+``make signoff-clean CLEAN_COMMIT=1c37c24 CLEAN_CLONE=../vnle-1.0`` does the
+same. Note that it removes the folder first. The hand-off set is then in the
+clone's build/handoff/, and its manifest names the commit and the sign-off
+run of each level.

@@ -167,12 +167,12 @@ tiles receive bits 19:10 of each coefficient part.
 Saturation status
 ~~~~~~~~~~~~~~~~~
 
-From release 1.1, each carrier has two sticky status bits that show when
-adaptation has run a coefficient into its limit. ``SAT2`` covers the real and
-imaginary parts of every ``c_k`` of the carrier, and ``SAT3`` those of
-``d_0`` and ``d_1``. A part's update is clamped when ``c + delta`` lies
-outside -524288..524287, so that the part takes the limit. An update whose sum
-lands exactly on a limit is not clamped.
+Each carrier has two sticky status bits that show when adaptation has run a
+coefficient into its limit. ``SAT2`` covers the real and imaginary parts of
+every ``c_k`` of the carrier, and ``SAT3`` those of ``d_0`` and ``d_1``. A
+part's update is clamped when ``c + delta`` lies outside -524288..524287, so
+that the part takes the limit. An update whose sum lands exactly on a limit is
+not clamped.
 
 A bit is set at a ``clk`` edge at which the update of one of its parts is
 clamped. The set term of a part is its clamp condition, formed from the

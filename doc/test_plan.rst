@@ -15,11 +15,6 @@ case marks as withdrawn is raised only while ``s_axil_aresetn`` is high. If
 low in that cycle, as AXI4-Lite requires of a master in reset, and abandons
 it. Other requests are kept through a slave reset.
 
-Release 1.1 adds the ``STATUS`` register to the twelve runs. Its testbench
-and generator are the release 1.0 files with eco/tb.patch and eco/model.patch
-applied, and its cases are in tests/cases/status/NAME/. The release 1.0
-testbench keeps reading tests/cases/NAME/, which is unchanged.
-
 Checks
 ------
 
@@ -112,9 +107,9 @@ read      0                ready low, high and low again before the valid rises
 Saturation status
 -----------------
 
-The ``STATUS`` checks are made in the runs below, from release 1.1. The
-generator puts the parts that a case needs onto a limit with writes that land
-in a stall, choosing for each a part whose next update pushes past that
+The ``STATUS`` checks are made in the ordinary runs, as the table below gives.
+The generator puts the parts that a case needs onto a limit with writes that
+land in a stall, choosing for each a part whose next update pushes past that
 limit. It stops with an error unless a count in the model's statistics shows
 each case in its run and every read of ``STATUS`` returns the value the case
 was built for.
@@ -195,10 +190,10 @@ was built for.
        odd and in an even cycle. The reads are dropped, each clear lands, and
        the reset keeps the other bit of A and both bits of B.
    * - Four-state reset
-     - ``make xprop-eco``
-     - With eco/xprop.patch applied, the four-state reset simulation reads
-       ``STATUS`` of both carriers after both resets and after ``rst_n``
-       alone, and fails when the data is unknown or not 0.
+     - ``make xprop``
+     - The four-state reset simulation reads ``STATUS`` of both carriers
+       after both resets and after ``rst_n`` alone, and fails when the data
+       is unknown or not 0.
 
 Resets
 ------

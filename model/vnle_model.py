@@ -18,6 +18,18 @@ STAGES = 20
 OKAY = 0
 SLVERR = 2
 
+SAT2 = 1
+SAT3 = 2
+
+# counts of the STATUS cases that a run holds, which the generator checks
+STATUS_STATISTICS = (
+    "status_sat2_max_a", "status_sat2_min_a", "status_sat3_max_a", "status_sat3_min_a",
+    "status_sat2_max_b", "status_sat2_min_b", "status_sat3_max_b", "status_sat3_min_b",
+    "status_on_limit", "status_frozen_clamp", "status_preload_alone", "status_preload_with_second",
+    "status_preload_with_d0_real", "status_read_at_set", "status_clear_meets_set", "status_clear_one_of_two",
+    "status_write_leaves", "status_write_no_strobe", "status_held_clamp", "status_clear_in_stall",
+    "status_unmarked_at_limit", "status_reset_cleared", "status_kept_in_slave_reset")
+
 
 def round_shift(value, shift):
     if shift == 0:
@@ -260,6 +272,8 @@ class VnleModel:
                            "no_preload_over_update": 0, "step_in_stall": 0,
                            "coef_at_max": 0, "coef_at_min": 0,
                            "z9_saturated": 0, "z_saturated": 0, "updates": 0}
+        self.statistics.update({key: 0 for key in STATUS_STATISTICS})
+        self.update_log = {}
 
     def _clear_core_state(self):
         self.windows = {carrier: IntensityWindow() for carrier in CARRIERS}
@@ -273,6 +287,7 @@ class VnleModel:
         self.coef_in = {carrier: [tuple(part) for part in zero] for carrier in CARRIERS}
         self.freeze = {carrier: 1 for carrier in CARRIERS}
         self.step = {carrier: [0, 0] for carrier in CARRIERS}
+        self.status = {carrier: 0 for carrier in CARRIERS}
 
     # register map
 
@@ -287,6 +302,8 @@ class VnleModel:
             return carrier, "step", None
         if offset == 0x08:
             return None if write else (carrier, "info", None)
+        if offset == 0x0C:
+            return carrier, "status", None
         if 0x20 <= offset < 0x60:
             index = (offset - 0x20) >> 3
             if index >= self.k:
@@ -306,6 +323,8 @@ class VnleModel:
             return self.step[carrier][0] | self.step[carrier][1] << 8
         if kind == "info":
             return self.k
+        if kind == "status":
+            return self.status[carrier]
         index, part = where
         return self.coef[carrier][index][part] & 0xFFFFFFFF
 
@@ -352,6 +371,8 @@ class VnleModel:
 
         if self.core_rst:
             # synchronous reset wins over a write landing at the same edge
+            if any(self.status.values()):
+                self.statistics["status_reset_cleared"] += 1
             self._clear_core_state()
         else:
             self._advance(edge, landing)
@@ -400,6 +421,12 @@ class VnleModel:
 
         # accumulate
         held = self.slots[ACCUMULATE_STAGE - 1] if not self.en and self.marks[ACCUMULATE_STAGE - 1] else None
+        preloaded = {carrier: set() for carrier in CARRIERS}
+        for item in landing:
+            carrier, kind, where = item["target"]
+            if kind == "coef" and item["strobe"] & 0x7:
+                preloaded[carrier].add(where)
+        sets = self._status_sets(edge, update, held, preloaded)
         new_coef = {carrier: [part[:] for part in self.coef[carrier]] for carrier in CARRIERS}
         for carrier in CARRIERS:
             if update is None or self.freeze[carrier]:
@@ -417,9 +444,12 @@ class VnleModel:
         # landing writes
         new_freeze = dict(self.freeze)
         new_step = {carrier: self.step[carrier][:] for carrier in CARRIERS}
+        clears = {carrier: 0 for carrier in CARRIERS}
         for item in landing:
             carrier, kind, where = item["target"]
-            if kind == "control":
+            if kind == "status":
+                clears[carrier] |= self._status_write(carrier, item, sets[carrier], held)
+            elif kind == "control":
                 new_freeze[carrier] = self.merge(self.freeze[carrier], item["data"], item["strobe"]) & 1
             elif kind == "step":
                 value = self.merge(self.register_value(item["target"]), item["data"], item["strobe"])
@@ -443,6 +473,88 @@ class VnleModel:
         self.coef = new_coef
         self.freeze = new_freeze
         self.step = new_step
+        self.status = {carrier: sets[carrier] | (self.status[carrier] & ~clears[carrier]) for carrier in CARRIERS}
+
+    # saturation status
+
+    def _clamps(self, carrier, deltas):
+        """Parts whose sum with the delta lies outside the coefficient range, as (index, part, upward)."""
+        found = []
+        for j, sums in enumerate(deltas):
+            for part, delta in enumerate(sums):
+                total = self.coef[carrier][j][part] + delta
+                if total > COEF_MAX or total < COEF_MIN:
+                    found.append((j, part, total > COEF_MAX))
+        return found
+
+    def _status_sets(self, edge, update, held, preloaded):
+        """Bits set at this edge, with the statistics that show which cases the run holds."""
+        stats = self.statistics
+        sets = {carrier: 0 for carrier in CARRIERS}
+        if update is None:
+            # a held delta that would clamp at an edge without en, or an unmarked word next to a part on a limit
+            for carrier in CARRIERS:
+                if held is not None and not self.freeze[carrier] and self._clamps(carrier, held.delta[carrier]):
+                    stats["status_held_clamp"] += 1
+                at_limit = any(value in (COEF_MAX, COEF_MIN) for part in self.coef[carrier] for value in part)
+                if self.en and not self.freeze[carrier] and at_limit:
+                    stats["status_unmarked_at_limit"] += 1
+            return sets
+        self.update_log[edge] = update
+
+        for carrier in CARRIERS:
+            clamps = self._clamps(carrier, update[carrier])
+            if self.freeze[carrier]:
+                if clamps:
+                    stats["status_frozen_clamp"] += 1
+                continue
+            for j, sums in enumerate(update[carrier]):
+                for part, delta in enumerate(sums):
+                    if delta and self.coef[carrier][j][part] + delta in (COEF_MAX, COEF_MIN) \
+                            and (j, part) not in preloaded[carrier]:
+                        stats["status_on_limit"] += 1
+            bits = 0
+            for j, part, upward in clamps:
+                if (j, part) in preloaded[carrier]:
+                    continue
+                bit = SAT2 if j < self.k else SAT3
+                bits |= bit
+                stats[f"status_sat{bit + 1}_{'max' if upward else 'min'}_{carrier}"] += 1
+            dropped = [j for j, part, _ in clamps if (j, part) in preloaded[carrier]]
+            kept = [(j, part) for j, part, _ in clamps if (j, part) not in preloaded[carrier]]
+            if dropped and not bits:
+                stats["status_preload_alone"] += 1
+            elif dropped and bits & SAT2:
+                stats["status_preload_with_second"] += 1
+            elif dropped and max(dropped) < self.k and (self.k, 0) in kept:
+                stats["status_preload_with_d0_real"] += 1
+            pending = self.read_pending
+            if pending is not None and pending["handshake"] == edge - 2 and pending["target"] is not None \
+                    and pending["target"][:2] == (carrier, "status") and bits & ~self.status[carrier]:
+                stats["status_read_at_set"] += 1
+            sets[carrier] = bits
+        return sets
+
+    def _status_write(self, carrier, item, bits, held):
+        """Bits that a STATUS write clears, with the statistics of the write."""
+        stats = self.statistics
+        old = self.status[carrier]
+        if not item["strobe"] & 1:
+            if old:
+                stats["status_write_no_strobe"] += 1
+            return 0
+        clear = item["data"] & (SAT2 | SAT3)
+        if old and not clear & old:
+            stats["status_write_leaves"] += 1
+        if old & clear and old & ~clear:
+            stats["status_clear_one_of_two"] += 1
+        if bits & clear & old:
+            stats["status_clear_meets_set"] += 1
+        if held is not None and not self.freeze[carrier] and old & clear:
+            kinds = {SAT2 if j < self.k else SAT3 for j, _, _ in self._clamps(carrier, held.delta[carrier])}
+            if any(bit & old & clear for bit in kinds):
+                stats["status_clear_in_stall"] += 1
+        return clear
 
     def _scale(self, gradient):
         scaled = {}
@@ -467,6 +579,8 @@ class VnleModel:
     def _slave_edge(self, edge, blocked):
         inputs = self.inputs
         if self.axi_core_rst:
+            if any(self.status.values()):
+                self.statistics["status_kept_in_slave_reset"] += 1
             self.write_ready = 0
             self.bvalid = 0
             self.read_ready = 0
@@ -563,7 +677,7 @@ class Operation:
         self.refused = 0
 
 
-def simulate(stimulus, operations, k=8, readies=None):
+def simulate(stimulus, operations, k=8, readies=None, partial=False):
     """Run the model with the testbench's AXI4-Lite master.
 
     stimulus is a list of (rst_n, aresetn, cr_valid, sym_a, sym_b), one per cycle,
@@ -582,6 +696,8 @@ def simulate(stimulus, operations, k=8, readies=None):
     An operation marked withdraw is raised only while s_axil_aresetn is high.
     When s_axil_aresetn falls before its handshake, the master drops its valids
     in that cycle and abandons it.
+
+    A partial run stops at the end of the stimulus with operations still open.
     """
     model = VnleModel(k)
     queues = {"write": [op for op in operations if op.kind == "write"],
@@ -591,6 +707,11 @@ def simulate(stimulus, operations, k=8, readies=None):
     expected = []
     seen = 0
     for op in operations:
+        op.start = None
+        op.handshake = None
+        op.resp = None
+        op.read_data = 0
+        op.response_edge = None
         op.dropped = False
         op.cleared = False
         op.withdrawn = False
@@ -664,7 +785,7 @@ def simulate(stimulus, operations, k=8, readies=None):
 
     unfinished = [op for op in operations
                   if op.response_edge is None and not (op.dropped or op.cleared or op.withdrawn)]
-    if unfinished:
+    if unfinished and not partial:
         raise AssertionError(f"{len(unfinished)} AXI4-Lite operations without a response, "
                              f"first {unfinished[0].tag or unfinished[0].kind}")
     return model, expected

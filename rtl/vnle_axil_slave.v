@@ -47,12 +47,12 @@ module vnle_axil_slave #(
     wire [6:0] write_offset = s_axil_awaddr[6:0];
     wire write_coefficient = (write_offset >= 7'h20) && (write_offset < COEFFICIENT_END[6:0]) && (write_offset[1:0] == 2'b00);
     wire write_third = (write_offset[6:4] == 3'b110) && (write_offset[1:0] == 2'b00);
-    wire write_mapped = (write_offset == 7'h00) || (write_offset == 7'h04) || write_coefficient || write_third;
+    wire write_mapped = (write_offset == 7'h00) || (write_offset == 7'h04) || (write_offset == 7'h0C) || write_coefficient || write_third;
 
     wire [6:0] read_offset = s_axil_araddr[6:0];
     wire read_coefficient = (read_offset >= 7'h20) && (read_offset < COEFFICIENT_END[6:0]) && (read_offset[1:0] == 2'b00);
     wire read_third = (read_offset[6:4] == 3'b110) && (read_offset[1:0] == 2'b00);
-    wire read_mapped = (read_offset == 7'h00) || (read_offset == 7'h04) || (read_offset == 7'h08) || read_coefficient || read_third;
+    wire read_mapped = (read_offset == 7'h00) || (read_offset == 7'h04) || (read_offset == 7'h08) || (read_offset == 7'h0C) || read_coefficient || read_third;
 
     // write channel
     reg write_ready;

@@ -18,6 +18,8 @@ module vnle_coef_engine #(
     input wire [2*SECOND_ORDER_TERMS+3:0] preload,
     input wire [19:0] preload_data,
     input wire [2:0] preload_strobe,
+    input wire [1:0] status_clear,
+    output reg [1:0] status,
     output wire [20*SECOND_ORDER_TERMS-1:0] coef_second,
     output wire [39:0] coef_third,
     output wire [40*SECOND_ORDER_TERMS+79:0] coefficients
@@ -154,6 +156,7 @@ module vnle_coef_engine #(
     );
 
     wire [10*PARTS-1:0] broadcast;
+    wire [PARTS-1:0] part_clamped;
 
     genvar i;
     generate
@@ -163,6 +166,9 @@ module vnle_coef_engine #(
 
             wire [20:0] total = {value[19], value} + {{9{delta[11]}}, delta};
             wire [19:0] saturated = (total[20] == total[19]) ? total[19:0] : {total[20], {19{~total[20]}}};
+
+            // a preload replaces the update of its part
+            assign part_clamped[i] = (total[20] != total[19]) & ~preload[i];
 
             wire [19:0] merged = {preload_strobe[2] ? preload_data[19:16] : value[19:16],
                                   preload_strobe[1] ? preload_data[15:8] : value[15:8],
@@ -199,6 +205,20 @@ module vnle_coef_engine #(
             assign coefficients[20*i +: 20] = value;
         end
     endgenerate
+
+    // saturation status, set only at an enabled edge whose update clamps
+    // The accumulators and deltas hold in a stall, so a clamp seen on them is qualified by en to set a bit once
+    // for each clamped update. The register is not gated, so that a clear lands in a stall.
+    wire set_second = en & part_update & (|part_clamped[2*SECOND_ORDER_TERMS-1:0]);
+    wire set_third = en & part_update & (|part_clamped[PARTS-1:2*SECOND_ORDER_TERMS]);
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            status <= 2'b00;
+        end else begin
+            status <= {set_third, set_second} | (status & ~status_clear);
+        end
+    end
 
     assign coef_second = broadcast[20*SECOND_ORDER_TERMS-1:0];
     assign coef_third = broadcast[10*PARTS-1:20*SECOND_ORDER_TERMS];

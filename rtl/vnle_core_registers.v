@@ -13,6 +13,8 @@ module vnle_core_registers #(
     input wire [7:0] read_address,
     input wire [40*SECOND_ORDER_TERMS+79:0] coefficients_a,
     input wire [40*SECOND_ORDER_TERMS+79:0] coefficients_b,
+    input wire [1:0] status_a,
+    input wire [1:0] status_b,
     output reg [19:0] read_data,
     output reg freeze_a,
     output reg freeze_b,
@@ -25,7 +27,9 @@ module vnle_core_registers #(
     output wire [2*SECOND_ORDER_TERMS+3:0] preload_a,
     output wire [2*SECOND_ORDER_TERMS+3:0] preload_b,
     output wire [19:0] preload_data,
-    output wire [2:0] preload_strobe
+    output wire [2:0] preload_strobe,
+    output wire [1:0] status_clear_a,
+    output wire [1:0] status_clear_b
 );
 
     localparam PARTS = 2 * SECOND_ORDER_TERMS + 4;
@@ -118,6 +122,12 @@ module vnle_core_registers #(
         end
     end
 
+    // saturation status, cleared by writing ones
+    wire status_hit = write_offset == 7'h0C;
+
+    assign status_clear_a = (write_a & status_hit & write_strobe_sampled[0]) ? write_data_sampled[1:0] : 2'b00;
+    assign status_clear_b = (write_b & status_hit & write_strobe_sampled[0]) ? write_data_sampled[1:0] : 2'b00;
+
     assign preload_data = write_data_sampled;
     assign preload_strobe = write_strobe_sampled;
 
@@ -127,16 +137,18 @@ module vnle_core_registers #(
     wire freeze_selected = read_carrier ? freeze_b : freeze_a;
     wire [3:0] second_step_selected = read_carrier ? second_step_b : second_step_a;
     wire [3:0] third_step_selected = read_carrier ? third_step_b : third_step_a;
+    wire [1:0] status_selected = read_carrier ? status_b : status_a;
     wire [20*PARTS-1:0] coefficients_selected = read_carrier ? coefficients_b : coefficients_a;
     wire [19:0] control_value = (read_offset == 7'h00) ? {19'd0, freeze_selected} : 20'd0;
     wire [19:0] step_value = (read_offset == 7'h04) ? {8'd0, third_step_selected, 4'd0, second_step_selected} : 20'd0;
     localparam integer TERMS = SECOND_ORDER_TERMS;
     wire [19:0] info_value = (read_offset == 7'h08) ? {16'd0, TERMS[3:0]} : 20'd0;
+    wire [19:0] status_value = (read_offset == 7'h0C) ? {18'd0, status_selected} : 20'd0;
 
     // coefficient parts, C_RE(k) and C_IM(k) from 0x20, then D0 and D1 from 0x60
     wire [20*PARTS+19:0] part_values;
 
-    assign part_values[19:0] = control_value | step_value | info_value;
+    assign part_values[19:0] = control_value | step_value | info_value | status_value;
 
     genvar i;
     generate

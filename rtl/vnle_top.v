@@ -617,6 +617,10 @@ module vnle_top (
     wire [2:0] preload_strobe;
     wire [20*PARTS-1:0] coefficients_a;
     wire [20*PARTS-1:0] coefficients_b;
+    wire [1:0] status_a;
+    wire [1:0] status_b;
+    wire [1:0] status_clear_a;
+    wire [1:0] status_clear_b;
 
     vnle_core_registers #(
         .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
@@ -631,6 +635,8 @@ module vnle_top (
         .read_address(read_address),
         .coefficients_a(coefficients_a),
         .coefficients_b(coefficients_b),
+        .status_a(status_a),
+        .status_b(status_b),
         .read_data(read_data),
         .freeze_a(freeze_a),
         .freeze_b(freeze_b),
@@ -643,7 +649,9 @@ module vnle_top (
         .preload_a(preload_a),
         .preload_b(preload_b),
         .preload_data(preload_data),
-        .preload_strobe(preload_strobe)
+        .preload_strobe(preload_strobe),
+        .status_clear_a(status_clear_a),
+        .status_clear_b(status_clear_b)
     );
 
     // carrier A coefficients, cycles 15 to 18
@@ -665,6 +673,8 @@ module vnle_top (
         .preload(preload_a),
         .preload_data(preload_data),
         .preload_strobe(preload_strobe),
+        .status_clear(status_clear_a),
+        .status(status_a),
         .coef_second(coef_second_a),
         .coef_third(coef_third_a),
         .coefficients(coefficients_a)
@@ -689,6 +699,8 @@ module vnle_top (
         .preload(preload_b),
         .preload_data(preload_data),
         .preload_strobe(preload_strobe),
+        .status_clear(status_clear_b),
+        .status(status_b),
         .coef_second(coef_second_b),
         .coef_third(coef_third_b),
         .coefficients(coefficients_b)

@@ -28,17 +28,19 @@ r13  both, release 1.0   sign-off          +37.0    0      +7.4      0 edges    
 r14  top, status edit    edit, extracted   -204.8   -467   +7.5      n/a        0      n/a
 r14  top, status edit    sign-off, partial +36.9    0      +7.4      3 edges    0      7,000
 r14  top, edit padded    sign-off, partial +37.0    0      +7.4      1 edge     0      7,000
-r15  all, release 1.1   sign-off          +37.0    0      +7.4      1 edge     0      7,000
+r15  all, release 1.1    sign-off          +37.0    0      +7.4      1 edge     0      7,000
+r16  both, status folded RTL checks        n/a      n/a    n/a       n/a        n/a    n/a
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
 r04-tile-routed.rst, r05-tile-signoff.rst, r06-top-signoff.rst,
 r07-top-overflow-ir.rst, r08-top-signoff.rst, r09-clean-signoff.rst,
 r10-closure-frozen-rtl.rst, r11-clean-closure.rst, r12-release-candidate.rst,
-r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst. Overflow after the
-tree counts the global route after repair; the detailed route of every routed
-run was clean. Sign-off rows give sign-off's own slack. The status edit's
-overflow is that of its incremental global route, counted in edges over their
-adjusted capacity, and its first row is the flow's own timing of the first
-trial. The r15 row gives the changed top. The tile and the 1.0 top of that run
-equal r13.
+r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst,
+r16-release-1-1-fold.rst. Overflow after the tree counts the global route
+after repair; the detailed route of every routed run was clean. Sign-off rows
+give sign-off's own slack. The status edit's overflow is that of its
+incremental global route, counted in edges over their adjusted capacity, and
+its first row is the flow's own timing of the first trial. The r15 row gives
+the changed top. The tile and the 1.0 top of that run equal r13. The r16 row
+checks the RTL alone, with the status logic in the sources.

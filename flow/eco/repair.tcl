@@ -1,60 +1,0 @@
-set ::clock_tree_built 1
-source flow/top/setup.tcl
-source flow/top/resources.tcl
-
-set reports $::env(REPORTS_DIR)
-file mkdir $reports
-set block [ord::get_db_block]
-
-# timing of the edited top, shift paths included
-read_spef [file rootname $::env(DESIGN_INPUT)].spef
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-report_worst_slack -max
-report_worst_slack -min
-
-# hold repair on extracted wires
-# The reroute of the changed nets moves hold on their neighbours, so the ends that it pushed under the margin get
-# buffers here. Only new cells may move.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
-
-# The scan ports are false paths in the functional constraints, so their shift-mode hold is repaired under the
-# shift constraints.
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
-read_sdc $::env(SHIFT_SDC_FILE)
-read_spef [file rootname $::env(DESIGN_INPUT)].spef
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
-
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-check_placement -verbose
-
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)
-check_antennas -report_file $reports/antenna.rpt
-
-write_db $::env(DESIGN_OUTPUT).odb
-write_def $::env(DESIGN_OUTPUT).def
-
-set ::env(SPEF_FILE) $::env(DESIGN_OUTPUT).spef
-read_sdc $::env(SDC_FILE)
-source flow/top/extract.tcl
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
-source flow/top/report.tcl
