@@ -221,6 +221,32 @@ VSS  1.21%     32x46 SRAM ``u_line_short_b``
 The vias above M6 keep cut pitches of 0.34 by 0.08 um (V6), 0.078 um (V7) and
 0.114 um (V8).
 
+Placement and repair
+--------------------
+
+Placement estimates every signal wire at 0.02465 ohm and 0.1765 fF per um,
+the length-weighted values of the nets over 50 um in release 1.1's routed
+top, which run 69% of their length on M4 to M7 (run r17). The platform's
+single value, 0.0323 and 0.173, is that of M2 and M3 and overprices the long
+broadcast and row-bus nets that repair buffers. The timing-driven placement
+keeps no buffers of its own: its repairs only weight the nets, and the
+electrical and setup repair after it buffer what the placed wires need.
+
+Every setup repair keeps 25 ps in hand. Sign-off read release 1.0's setup
+0.7 ps over the flow's last figure and flat timing reads about 6 ps under
+sign-off, so the flat timing of the assembled macro keeps at least 15 ps.
+Hold repair aims at 8 ps, because sign-off read hold 2.2 ps under the flow on
+the first trial of release 1.2 (r18), and it takes the kit's delay cells
+(HB1xp67 to HB4xp67), which the cell list bars everywhere else. Repair on the
+global routes and on the extracted wires changes only the cells of the paths
+that miss the margin and keeps the logic as it stands, and hold repair pads
+no end that already meets the margin.
+
+Each scan chain of the ``clk`` flops has an even length, so that none
+inverts (the scan flops have only QN), and the lengths are as equal as that
+allows. With 4,654 ``clk`` flops the chains hold 1,550, 1,552 and 1,552
+flops, and chain 3 the 73 ``aclk`` flops.
+
 Routing
 -------
 
@@ -263,6 +289,17 @@ sign-off run r10). The crossings see this offset on top of the skew between
 the two trees' leaves, and sign-off times them with it. After the trees are built the constraints
 are read again, so that the port budgets count from the mean arrival at the
 port registers.
+
+The carrier inputs have no hold time at the mean register clock, and with
+5% derates each way a register at the mean needs about 36 ps of delay on
+every input at FF. After the tree is built and the setup repaired, the
+registers that the carrier inputs reach, or the port clock gate in front of
+the symbol registers, move one tree level up at a time towards a lead of
+60 ps at SS, and a move that leaves a setup check of those inputs under the
+setup margin is taken back. The port gate's enable is ``cr_valid`` itself,
+with the same 311 ps as the symbols, so the gate takes one level (15 ps at
+SS), and the valid registers none, since their own input paths end near the
+margin. The inputs keep about one delay cell each (r18).
 
 The slew at every pin of both trees (buffers, clock gates, and the clock pins
 of registers, SRAMs and tiles) is held to 60 ps at every corner, as the

@@ -177,8 +177,11 @@ set wns [last_number "report_worst_slack -$side -digits 2"]
 set tns [last_number "report_tns -$side -digits 2"]
 note ""
 note "$check at $corner: worst slack $wns ps, total negative slack $tns ps"
-if {[string is double -strict $wns] && $wns < 0} {
-    lappend failures "$check worst slack $wns ps"
+set required [expr {$check eq "setup" ? $::env(SETUP_REQUIRED) : $::env(HOLD_REQUIRED)}]
+if {![string is double -strict $wns]} {
+    lappend failures "$check worst slack not read"
+} elseif {$wns < $required} {
+    lappend failures "$check worst slack $wns ps, under the $required ps required"
 }
 
 # worst slack by region

@@ -71,3 +71,25 @@ reason = "scan inputs carry data only in shift and are held in functional mode"
 what = "unread_input"
 names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "every register field lies in bits 19:0, so the upper write data and its byte strobe are ignored, as the register map states"
+
+# power and area recovery of release 1.2, against release 1.1's 52,744 cells, 7,000.0 um2 and 138.5 mW
+# The bounds come from the class estimate of runs/r17; setup and hold keep at least 15 ps and 5 ps.
+[[goal]]
+figure = "placed_cells"
+max = 44800
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6300
+
+[[goal]]
+figure = "power_mw"
+max = 136.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -89,7 +90,8 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
 # setup at ss, hold at ff
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source [file join [file dirname [info script]] port_lead.tcl]
+repair_hold {*}$::repair_hold_missed
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -21,8 +22,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_setup_misses
+repair_hold {*}$::repair_hold_missed
 
 # The scan ports are false paths in the functional constraints, so their shift-mode hold is repaired here under
 # the shift constraints, with those exceptions taken off first.
@@ -30,7 +31,7 @@ unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 read_sdc $::env(SHIFT_SDC_FILE)
 read_spef [file rootname $::env(DESIGN_INPUT)].spef
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold {*}$::repair_hold_missed
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -19,7 +19,7 @@ report_tns -min >> $reports/timing.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout slew capacitance} -digits 1 \
     > $reports/setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/hold_ff.rpt
-report_failing_paths -format tsv -scene ss -max_count 100 -file $reports/failing_paths.tsv
+report_path_causes $reports/failing_paths.tsv
 
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def

@@ -12,7 +12,8 @@ global_placement -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # timing-driven placement
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -routability_target_rc_metric 0.85 \
+    -density $::env(PLACE_DENSITY)
 
 # electrical repair, setup repair and legal sites
 estimate_parasitics -placement
@@ -35,7 +36,7 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout sl
     > $reports/setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_failing_paths -format tsv -scene ss -max_count 100 -file $reports/failing_paths.tsv
+report_path_causes $reports/failing_paths.tsv
 
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def

@@ -12,4 +12,4 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout sl
     > $reports/setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_failing_paths -format tsv -scene ss -max_count 100 -file $reports/failing_paths.tsv
+report_path_causes $reports/failing_paths.tsv

@@ -65,4 +65,4 @@ foreach net [get_nets *] {
         lappend held $net
     }
 }
-set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$below $held
+route_nets_within $::env(MIN_ROUTING_LAYER)-$below $held

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -21,8 +22,8 @@ report_worst_slack -min
 # second round mends the hold ends that the new routes move.
 foreach round {1 2} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_setup_misses
+    repair_hold {*}$::repair_hold_missed
     detailed_placement
     global_route -end_incremental
     global_route -verbose

@@ -20,7 +20,7 @@ top_clock_reports = for mode in func shift; do for corner in ss tt ff; do \
 		|| { tail -n 30 $(or $(3),$(TOP_BUILD))/logs/$(1)_clock_$${mode}_$$corner.log; exit 1; }; \
 		grep '^[a-z]*, mode\|^  worst slew' $(or $(3),$(TOP_BUILD))/reports/$(1)/clock_$${mode}_$$corner.rpt; done; done
 
-# recipes of the final layout's products, shared with the saturation status change
+# recipes of the final layout's products
 # workload activity: level name, simulation sources
 define top_activity_recipe
 @echo "$(1): workload activity"
@@ -104,7 +104,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_HASH)/1_synth
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_HASH)/2_floorplan: $(TOP_BUILD)/1_synth.v FORCE
-	$(call top_hash,$(TOP_FLOORPLAN_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+	$(call top_hash,$(TOP_FLOORPLAN_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
 		$(addprefix flow/top/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
 
 $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_HASH)/2_floorplan
@@ -118,7 +118,7 @@ $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_HASH)/2_floor
 place-top: $(TOP_BUILD)/3_place.odb
 
 $(TOP_HASH)/3_place: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call top_hash,$(TOP_PLACE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+	$(call top_hash,$(TOP_PLACE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
 		$(addprefix flow/top/,setup.tcl place.tcl scan_stitch.tcl))
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v &: $(TOP_HASH)/3_place
@@ -133,7 +133,7 @@ $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v &: $(TO
 groute-top: $(TOP_BUILD)/4_groute.odb
 
 $(TOP_HASH)/4_groute: $(TOP_BUILD)/3_place.odb FORCE
-	$(call top_hash,$(TOP_GROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
+	$(call top_hash,$(TOP_GROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
 		$(addprefix flow/top/,setup.tcl resources.tcl groute.tcl))
 
 $(TOP_BUILD)/4_groute.odb $(TOP_BUILD)/4_groute.def $(TOP_BUILD)/4_groute.segments &: $(TOP_HASH)/4_groute
@@ -149,8 +149,8 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_HASH)/4_cts: $(TOP_BUILD)/3_place.odb FORCE
 	$(call top_hash,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
-		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
-		$(addprefix flow/top/,setup.tcl resources.tcl cts.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) \
+		$(addprefix flow/top/,setup.tcl resources.tcl repair.tcl cts.tcl port_lead.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_HASH)/4_cts
 	@echo "$(TOP_DESIGN_NAME): clock trees"
@@ -165,8 +165,8 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_HASH)/4_cts
 route-top: $(TOP_BUILD)/5_route.odb
 
 $(TOP_HASH)/5_route: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk \
-		$(addprefix flow/top/,setup.tcl resources.tcl route.tcl extract.tcl report.tcl))
+	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
+		$(addprefix flow/top/,setup.tcl resources.tcl repair.tcl route.tcl extract.tcl report.tcl))
 
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_route.spef &: $(TOP_HASH)/5_route
 	@echo "$(TOP_DESIGN_NAME): routing"
@@ -181,8 +181,8 @@ eco-top: $(TOP_BUILD)/6_eco.odb
 
 $(TOP_HASH)/6_eco: $(TOP_BUILD)/5_route.odb FORCE
 	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_BUILD)/5_route.spef $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
-		$(TOP_TILE_INPUTS) tools/tools.mk \
-		$(addprefix flow/top/,setup.tcl resources.tcl eco.tcl extract.tcl report.tcl))
+		$(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
+		$(addprefix flow/top/,setup.tcl resources.tcl repair.tcl eco.tcl extract.tcl report.tcl))
 
 $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.spef &: $(TOP_HASH)/6_eco
 	@echo "$(TOP_DESIGN_NAME): routed repair"
@@ -197,7 +197,7 @@ final-top: $(TOP_BUILD)/6_final.odb
 
 $(TOP_HASH)/6_final: $(TOP_BUILD)/6_eco.odb FORCE
 	$(call top_hash,$(TOP_FINAL_SETTINGS) $(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) \
-		$(TOP_SHIFT_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk \
+		$(TOP_SHIFT_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) \
 		$(addprefix flow/top/,setup.tcl finish.tcl extract.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_HASH)/6_final
@@ -230,7 +230,7 @@ ir-top: $(TOP_REPORTS)/6_final/ir.log
 
 $(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb $(TOP_ACTIVITY) FORCE
 	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_BUILD)/6_final.spef $(TOP_ACTIVITY) $(TOP_TILE_SIGNOFF_REPORT) $(TOP_SDC_FILE) \
-		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/ir.tcl)
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) flow/top/setup.tcl flow/top/ir.tcl)
 
 $(TOP_REPORTS)/6_final/ir.log: $(TOP_HASH)/ir
 	$(call top_ir_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD),$(TOP_ACTIVITY))
@@ -250,7 +250,7 @@ views-top: $(TOP_VIEWS)
 
 $(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
 	$(call top_hash,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_BUILD)/6_final.spef $(TOP_SDC_FILE) \
-		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk flow/top/setup.tcl flow/top/views.tcl \
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) flow/top/setup.tcl flow/top/views.tcl \
 		flow/liberty_outline.tcl)
 
 $(TOP_VIEWS) &: $(TOP_HASH)/views

@@ -89,13 +89,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend clk_chains $chain
     }
 }
+# The scan flops have only QN, so each clk chain gets an even length and none inverts. The lengths are as
+# equal as that allows, the longer chains last, which gives the chain table of the released top.
 set by_x [lsort -integer -index 1 $clk_flops]
 set count [llength $by_x]
 set stripes [llength $clk_chains]
+if {$count % 2} {
+    error "scan stitch: $count clk flops cannot form chains of even length"
+}
+set pairs [expr {$count / 2}]
+set first 0
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-    set first [expr {$stripe * $count / $stripes}]
-    set last [expr {($stripe + 1) * $count / $stripes - 1}]
+    set length [expr {2 * ($pairs / $stripes) + ($stripe >= $stripes - $pairs % $stripes ? 2 : 0)}]
+    set last [expr {$first + $length - 1}]
     dict set members [lindex $clk_chains $stripe] [lrange $by_x $first $last]
+    set first [expr {$last + 1}]
 }
 
 set lengths {}

@@ -26,7 +26,11 @@ if {[string match *.odb $::env(DESIGN_INPUT)]} {
     link_design $::env(DESIGN_NAME)
 }
 
+# the tool's own commands and options
+source $::env(PNR_OPTIONS)
+
 # constraints and wires
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_RES) -capacitance $::env(SIGNAL_WIRE_CAP)
 set_dont_use $::env(DONT_USE_CELLS)

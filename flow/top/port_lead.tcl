@@ -1,0 +1,100 @@
+# registers of the carrier-recovery inputs, clocked ahead of the tree
+# The inputs have no hold time at the mean register clock, and with 5% derates each way a register at the mean
+# needs about 35 ps of delay on every input at FF, which costs three times that in setup at SS. The registers that
+# the inputs reach, or the clock gate in front of them, are hung higher up the tree one level at a time until they
+# are clocked PORT_LEAD ps ahead of the mean at SS. A move that leaves a setup check of the inputs under the setup
+# margin is taken back: the port clock gate's enable is the valid input itself, so the gate can lead only as far
+# as that enable allows.
+set block [ord::get_db_block]
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return NULL
+}
+
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc worst_check {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_max }]]
+}
+
+# each end's pin on the tree: the clock pin of its register, or that of the clock gate it sits behind
+# Each pin keeps the clock pins of its registers and the setup checks of the inputs that a move shortens.
+set registers [dict create]
+set checks [dict create]
+foreach pin [get_fanout -from [get_ports $::env(PORT_LEAD_INPUTS)] -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set sink [$inst findITerm CLK]
+    if {![is_clock_gate $inst]} {
+        set driver [clock_driver $sink]
+        while {$driver ne "NULL" && ![is_clock_gate [$driver getInst]]} {
+            set driver [clock_driver [[$driver getInst] findITerm A]]
+        }
+        if {$driver ne "NULL"} {
+            set sink [[$driver getInst] findITerm CLK]
+        }
+        dict lappend registers $sink [get_pins [$inst getName]/CLK]
+    }
+    dict lappend checks $sink $pin
+}
+if {![dict size $registers]} {
+    error "port lead: no register found behind $::env(PORT_LEAD_INPUTS)"
+}
+
+# each pin one level up at a time
+set target [expr {[mean_register_arrival clk] - $::env(PORT_LEAD)}]
+set moves 0
+set short {}
+dict for {sink clock_pins} $registers {
+    set sink_checks [dict get $checks $sink]
+    while {[mean_arrival $clock_pins] > $target} {
+        set driver [clock_driver $sink]
+        set above NULL
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set above [[$driver getInst] findITerm A]
+        }
+        set reason "the root"
+        if {$above ne "NULL"} {
+            set lower [$sink getNet]
+            $sink disconnect
+            $sink connect [$above getNet]
+            estimate_parasitics -placement
+            if {[worst_check $sink_checks] >= $::env(SETUP_MARGIN)} {
+                incr moves
+                continue
+            }
+            $sink disconnect
+            $sink connect $lower
+            estimate_parasitics -placement
+            set reason [format "a setup check of %.1f ps at %s" [worst_check $sink_checks] \
+                [get_full_name [lindex $sink_checks 0]]]
+        }
+        lappend short [format "%s stops %.1f ps short, at %s" [[$sink getInst] getName] \
+            [expr {[mean_arrival $clock_pins] - $target}] $reason]
+        break
+    }
+}
+set all [concat {*}[dict values $registers]]
+puts [format "port lead: %d registers on %d pins, %d moves, %.1f ps ahead of the clk registers' mean" [llength $all] \
+    [dict size $registers] $moves [expr {[mean_register_arrival clk] - [mean_arrival $all]}]]
+foreach line $short {
+    puts "port lead: $line"
+}
