@@ -9,9 +9,14 @@ TOP_SHIFT_SDC_FILE := constraints/vnle_top.shift.sdc
 TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_TECH_LEF := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TOP_SC_LEF := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-TOP_SLOW_LIB_FILES = $(TILE_SLOW_LIB_FILES)
-TOP_FAST_LIB_FILES = $(TILE_FAST_LIB_FILES)
-TOP_TYPICAL_LIB_FILES = $(TILE_TYPICAL_LIB_FILES)
+# The top's cell lists are its own, so that a change here leaves every tile stage's inputs as they are. Both
+# levels take the kit's LVT cells (runs/r17).
+top_libs = $(foreach group,AO_LVT_$(1)_nldm_211120.lib.gz INVBUF_LVT_$(1)_nldm_220122.lib.gz \
+	OA_LVT_$(1)_nldm_211120.lib.gz SIMPLE_LVT_$(1)_nldm_211120.lib.gz SEQ_LVT_$(1)_nldm_220123.lib, \
+	$(TOP_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+TOP_SLOW_LIB_FILES := $(call top_libs,SS)
+TOP_FAST_LIB_FILES := $(call top_libs,FF)
+TOP_TYPICAL_LIB_FILES := $(call top_libs,TT)
 TOP_SET_RC_TCL := $(TOP_PLATFORM_DIR)/setRC.tcl
 # Signal wires are estimated as the released layout routed its nets over 50 um, 69% of their length on M4 to M7
 # (doc/floorplan.rst, "Wire estimates"), in place of the platform's single value for every net.
