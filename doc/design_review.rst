@@ -366,3 +366,82 @@ released layout and the free sites around the accumulators were counted.
      - The specification states how the bits are set and reset, and the
        interface description states the access outcomes, each once.
      - Reading of both documents.
+
+Power and area recovery (release 1.2)
+-------------------------------------
+
+The change that re-implements the top for power and area, with release
+1.1's function in the sources, was reviewed before it was made, against the
+requirements, the plan, the released project and the change's own text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - high
+     - The scan stitcher splits the ``clk`` flops into three equal stripes.
+       With the four status flops synthesized in, 4,654 flops give chains of
+       1,551, 1,551 and 1,552 against 1.1's 1,550, 1,552 and 1,552, and an
+       odd count inverts a chain. A new placement also reorders every chain,
+       so patterns built on 1.1's scan netlist fail.
+     - Each ``clk`` chain gets an even length, the lengths as equal as that
+       allows and the longer chains last, which gives 1.1's table. The order
+       follows the placement, and the integration and release notes say that
+       test patterns are generated again from the 1.2 scan netlist.
+     - Scan shift simulation of 1.2, and the interface comparison, which
+       finds every chain's length and inversion equal to 1.1's (r19).
+   * - G2
+     - high
+     - The 1.1 interface existed only as a build, which the next clean run
+       deletes, and the comparison check lived in the change's make file,
+       which the fold removes. Locking 1.1's vectors too would have made
+       every rebuild of 1.0 or 1.1 fail today's lock.
+     - Only the testbench file is locked. Before the fold, the comparison
+       script wrote 1.1's interface as a committed digest
+       (``checks/interface/vnle_top-1.1.json``) from a rebuild of 1.1 in a
+       clone of its own, and 1.2 is compared with it.
+     - ``handoff-compare`` in ``make signoff``, and
+       ``handoff-compare-negative``, which plants six differences and sees
+       each fail (r19).
+   * - G3
+     - high
+     - A missed target listed in ``signoff/pending`` gives SIGNOFF OPEN,
+       not PASS, and a pending row for a surviving mutant while the mutant
+       bars hold is itself an error, a row under which nothing fails.
+     - A missed target keeps its goal and its row, and the README says that
+       1.2 is open on it. A surviving mutant is recorded in runs/ and the
+       test plan, and gets a row only if a bar fails.
+     - The release run's verdict as the README gives it (r19). No mutant
+       survived (r16).
+   * - G4
+     - medium
+     - ``eco/model.patch`` wrote the generator's output to
+       ``tests/cases/status`` and stamped a header naming the patch, so a
+       fold that applied it as written would write into the folder being
+       removed, under a header naming a file that no longer exists.
+     - The fold takes the patch's logic; the generator writes
+       ``tests/cases/NAME`` under its own header, and every new file differs
+       from 1.1's only in that line.
+     - Bench in CI on the folded RTL, and the comparison of the vectors in
+       r16.
+   * - G5
+     - medium
+     - The top's library lists were the tile's. Adding RVT there would
+       change every tile stage's inputs and break the tile's 1.1 checksums,
+       and the targets check read the top's cells through the LVT LEF alone,
+       so an RVT cell in a channel would go unseen.
+     - The top gets library lists of its own beside its own LEF and GDS
+       lists, so no tile stage's inputs change with them. They hold the
+       kit's LVT cells: the top's own leakage at TT is 0.047 mW, so a
+       threshold swap could not move the power target (r17, r18). The
+       targets check reads the top's cells through the top's LEF list and
+       fails on a master that no LEF gives.
+     - The tile's final DEF and GDS checksums equal 1.1's
+       (``handoff-compare``), and ``checks-negative`` sees the targets check
+       fail on an unknown master (r19).

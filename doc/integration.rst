@@ -253,29 +253,30 @@ flops. Chains 0 to 3 are the top level's, and chain ``4 + 4t + k`` is chain
 ``k`` of tile ``t``, with ``t`` counting ``u_tile_a0`` to ``u_tile_a3`` and
 then ``u_tile_b0`` to ``u_tile_b3``.
 
-=================== ========== ============= ============= ========
-Chains              Clock      Flops in 1.1  Flops in 1.0  Inverted
-=================== ========== ============= ============= ========
-0                   ``clk``    1,550         1,550         no
-1, 2                ``clk``    1,552         1,550         no
-3                   ``aclk``   73            73            yes
-``4 + 4t``          ``clk``    421           421           yes
-``4 + 4t + 1``      ``clk``    422           422           no
-``4 + 4t + 2``      ``clk``    421           421           yes
-``4 + 4t + 3``      ``clk``    422           422           no
-=================== ========== ============= ============= ========
+=================== ========== ============ ============= ============= ========
+Chains              Clock      Flops in 1.2 Flops in 1.1  Flops in 1.0  Inverted
+=================== ========== ============ ============= ============= ========
+0                   ``clk``    1,550        1,550         1,550         no
+1, 2                ``clk``    1,552        1,552         1,550         no
+3                   ``aclk``   73           73            73            yes
+``4 + 4t``          ``clk``    421          421           421           yes
+``4 + 4t + 1``      ``clk``    422          422           422           no
+``4 + 4t + 2``      ``clk``    421          421           421           yes
+``4 + 4t + 3``      ``clk``    422          422           422           no
+=================== ========== ============ ============= ============= ========
 
-Release 1.1 changes the scan interface: its four saturation status
-registers lengthen chains 1 and 2 by two flops each, carrier A's pair ahead
-of ``u_coef_engine_a.g_coefficient[7].real_shift[0]`` on chain 1 and carrier
-B's ahead of ``u_coef_engine_b.g_coefficient[9].half[4]`` on chain 2. A chip
-test built to the 1.0 chain table must take the new lengths. Every chain
-keeps its inversion, because each grows by an even count. The lengths are
-those of the scan-inserted netlists, as the project's chain trace (``make
-scan-top``, run on each release's own build) reads them, 18,215 flops in all
-in 1.1. A chain marked inverted returns the complement of the bit shifted
-in, because its flops and inverters invert an odd number of times. The four
-flops of the two reset synchronizers are not on any chain.
+Release 1.1 lengthened chains 1 and 2 by two flops each for its four
+saturation status registers, and every chain kept its inversion. Release 1.2
+keeps the lengths and inversions of 1.1, but the top was placed again and
+its chains are stitched by location, so the order of the flops in chains 0
+to 3 follows the new placement. Test patterns for 1.2 must therefore be
+generated again from the 1.2 scan-inserted netlist; patterns built on 1.1's
+netlist fail on chains 0 to 3. The tile and its chains are as in 1.1. The
+lengths are those of the scan-inserted netlists, as the project's chain
+trace (``make scan-top``, run on each release's own build) reads them,
+18,215 flops in all. A chain marked inverted returns the complement of the
+bit shifted in, because its flops and inverters invert an odd number of
+times. The four flops of the two reset synchronizers are not on any chain.
 
 Hand-off set
 ------------

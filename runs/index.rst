@@ -30,6 +30,13 @@ r14  top, status edit    sign-off, partial +36.9    0      +7.4      3 edges    
 r14  top, edit padded    sign-off, partial +37.0    0      +7.4      1 edge     0      7,000
 r15  all, release 1.1    sign-off          +37.0    0      +7.4      1 edge     0      7,000
 r16  both, status folded RTL checks        n/a      n/a    n/a       n/a        n/a    n/a
+r17  top, release 1.1    class report      n/a      n/a    n/a       n/a        n/a    7,000
+r18  top, base           final, extracted  +45.5    0      +7.4      0 edges    0      6,971
+r18  top, trial A        final, extracted  +18.7    0      +5.9      not kept   0      5,860
+r18  top, trial B        final, extracted  -17.3    -112   +5.1      n/a        0      n/a
+r18  top, trial C        global route      n/a      n/a    n/a       59 edges   n/a    n/a
+r18  top, trial C'       sign-off, partial +34.2    0      +2.9      1 edge     0      5,620
+r18  top, trial D        sign-off          +34.2    0      +6.8      1 edge     0      5,621
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -37,10 +44,13 @@ r04-tile-routed.rst, r05-tile-signoff.rst, r06-top-signoff.rst,
 r07-top-overflow-ir.rst, r08-top-signoff.rst, r09-clean-signoff.rst,
 r10-closure-frozen-rtl.rst, r11-clean-closure.rst, r12-release-candidate.rst,
 r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst,
-r16-release-1-1-fold.rst. Overflow after the tree counts the global route
-after repair; the detailed route of every routed run was clean. Sign-off rows
+r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst.
+Overflow after the tree counts the global route after repair; the detailed
+route of every routed run was clean. Sign-off rows
 give sign-off's own slack. The status edit's overflow is that of its
 incremental global route, counted in edges over their adjusted capacity, and
 its first row is the flow's own timing of the first trial. The r15 row gives
 the changed top. The tile and the 1.0 top of that run equal r13. The r16 row
-checks the RTL alone, with the status logic in the sources.
+checks the RTL alone, with the status logic in the sources. The r18 trial D
+row is a whole sign-off of the top in the working checkout, which failed only
+the levels check, since the tile's report there came before the fold.

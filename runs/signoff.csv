@@ -17,32 +17,16 @@ vnle_tile,wire_length_um,59967.8
 vnle_top,bench_latency_cycles,14
 vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
-vnle_top,cell_area_um2,6823.54
+vnle_top,cell_area_um2,5620.94
 vnle_top,core_area_um2,79635.1
 vnle_top,die_area_um2,79850.9
 vnle_top,excepted_endpoints,88
 vnle_top,exceptions,8
-vnle_top,hold_slack_ns,0.007387
+vnle_top,hold_slack_ns,0.006801
 vnle_top,max_delays_ns,0.889
 vnle_top,period_ns,0.889
-vnle_top,power_mw,137.805
-vnle_top,setup_slack_ns,0.037018
-vnle_top,synth_cells,30665
-vnle_top,timed_endpoints,25322
-vnle_top,wire_length_um,581338
-vnle_top-eco,bench_latency_cycles,14
-vnle_top-eco,bench_loop_cycles,12
-vnle_top-eco,bench_symbols_per_cycle,8
-vnle_top-eco,cell_area_um2,7000.02
-vnle_top-eco,core_area_um2,79635.1
-vnle_top-eco,die_area_um2,79850.9
-vnle_top-eco,excepted_endpoints,88
-vnle_top-eco,exceptions,8
-vnle_top-eco,hold_slack_ns,0.007358
-vnle_top-eco,max_delays_ns,0.889
-vnle_top-eco,period_ns,0.889
-vnle_top-eco,power_mw,138.543
-vnle_top-eco,setup_slack_ns,0.036919
-vnle_top-eco,synth_cells,30649
-vnle_top-eco,timed_endpoints,25338
-vnle_top-eco,wire_length_um,600152
+vnle_top,power_mw,133.033
+vnle_top,setup_slack_ns,0.034196
+vnle_top,synth_cells,30649
+vnle_top,timed_endpoints,25338
+vnle_top,wire_length_um,568496
