@@ -22,15 +22,16 @@ B     A, hold pads no met end, inputs' gate and  -       -       -17.3  +5.1   -
 C     B with the lead held by setup, wire        -       -       -      -      -          -      -
       estimate, chains stitched again after the
       tree (three variants)
-C'    C without the second stitch                40,508  5,620   +25.2  +5.1   +34.2/+2.9 1,278  33.6
-D     C', hold margin 8 ps, lead after the tree  40,506  5,621   +25.3  +8.1   +34.2/+6.8 1,597  33.8
+C'    C without the second stitch                40,496  5,620   +25.2  +5.1   +34.2/+2.9 1,278  33.6
+D     C', hold margin 8 ps, lead after the tree  40,494  5,621   +25.3  +8.1   +34.2/+6.8 1,597  33.8
       stage's setup repair
 ===== ========================================== ======= ======= ====== ====== ========== ====== =====
 
 Cells are placed cells without taps and fill, um2 the area of those cells,
 hold cells the cells put in by hold repair, and mW the top's own cells at TT
 under the workload, from the class report on each trial's final netlist and
-its own workload run. The area leaves out the taps (150.3 um2), as sign-off's
+its own workload run, and for base and A a count of the final database by
+cell name, which reads 12 cells more than sign-off's count on trial D. The area leaves out the taps (150.3 um2), as sign-off's
 ``cell_area_um2`` does.
 
 Base. The folded RTL on the released flow reproduced the classes of r17:
