@@ -15,9 +15,9 @@ Pins
 Every signal pin is a single rectangle on the edge of the outline, on a
 routing track of its layer, and buses are laid out in bit order. The west and
 east pins are on M4, the north and south pins on M7, and ``clk`` alone is on
-M5. The table gives the pins of sign-off run r10 as its LEF places them, with
-the stretch of the edge that each group spans (y on the west and east edges,
-x on the north and south edges).
+M5. The table gives the pins of sign-off run r10 as its LEF places them, as
+releases 1.1 and 1.2 keep them, with the stretch of the edge that each group
+spans (y on the west and east edges, x on the north and south edges).
 
 =================================== ================================================= ===== ===== ==== ================
 Interface                           Ports                                             Edge  Layer Pins Stretch um
@@ -100,7 +100,7 @@ crossing of the same net. The macro's drop analysis holds every point of each
 M9 strap at the supply, and a strap fed only at its ends adds a drop along its
 199 um that no figure below includes.
 
-The power and the drop come from the sign-off run r10. They are taken at TT
+The power and the drop come from the sign-off run r19. They are taken at TT
 (0.70 V, 25 C) in the ``func`` mode with the extracted wires, and the
 activity is that of the sustained workload, the testbench run
 ``test=workload``, which sign-off simulates on the final netlist (4,068
@@ -111,12 +111,12 @@ tile copy counts at the power that the tile's own sign-off run gives for
 =================================== ============ ===================================================
 Part                                Power mW     Source
 =================================== ============ ===================================================
-Top level's own cells               37.58        workload activity, of which 5.57 clock tree,
-                                                 10.67 registers and 21.33 logic
+Top level's own cells               32.80        workload activity, of which 5.31 clock tree,
+                                                 10.91 registers and 16.58 logic
 Tiles, 8 x 8.47                     67.79        workload activity, each from the tile's own run
 SRAMs, 4 x 8.11 (estimate)          32.44        the typical view's 6.11 under the workload, plus
                                                  the 2 mW of the specification for each SRAM
-Total                               137.80       196.9 mA per rail at 0.70 V
+Total                               133.03       190.0 mA per rail at 0.70 V
 =================================== ============ ===================================================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -131,13 +131,13 @@ its supply down to the M9 straps must fit in what the macro leaves.
 ==================================== ================= ================= =======================================
 Share                                VDD               VSS               Worst place
 ==================================== ================= ================= =======================================
-Top level (limit 1.5%)               0.862%, 6.03 mV   1.214%, 8.50 mV   VDD at a clock buffer in the west
-                                                                         column (29.48, 33.48), VSS at the 32x46
+Top level (limit 1.5%)               0.997%, 6.98 mV   1.213%, 8.49 mV   VDD at a clock buffer in the west
+                                                                         column (29.48, 34.02), VSS at the 32x46
                                                                          SRAM ``u_line_short_b``
 Tile (limit 1.5%)                    0.331%, 2.32 mV   0.319%, 2.23 mV   a clock buffer at (53.62, 20.79) in the
                                                                          tile
-Macro, both levels                   1.192%, 8.35 mV   1.533%, 10.73 mV
-Left to the chip                     1.808%, 12.65 mV  1.467%, 10.27 mV
+Macro, both levels                   1.328%, 9.30 mV   1.533%, 10.73 mV
+Left to the chip                     1.672%, 11.70 mV  1.467%, 10.27 mV
 ==================================== ================= ================= =======================================
 
 The shares left to the chip hold for this layout only. A later layout of the
@@ -177,12 +177,15 @@ views as their minimum and maximum clock tree paths.
 ========== ========== ========== ==========
 Clock      SS ps      TT ps      FF ps
 ========== ========== ========== ==========
-``clk``    326.6      243.6      197.1
-``aclk``   362.8      263.3      204.7
+``clk``    338.6      253.6      205.8
+``aclk``   367.5      266.7      207.6
 ========== ========== ========== ==========
 
-The figures are those of sign-off run r10 and are the same in ``func`` and
-``shift``. The port registers lie within 15 ps of the mean of their clock.
+The figures are those of sign-off run r19 and are the same in ``func`` and
+``shift``. The port registers lie within 30 ps of the mean of their clock.
+The symbol registers of the carrier inputs sit behind a port clock gate that
+hangs one level higher in the tree than the tree builder put it, about 15 ps
+ahead of the mean at SS, so that the inputs need less hold delay.
 
 Resets
 ------
@@ -298,6 +301,16 @@ Constraints   ``vnle_top.func.sdc``,                  ``vnle_tile.func.sdc``,
               ``vnle_top.shift.sdc``                  ``vnle_tile.shift.sdc``
 ============= ======================================= =========================================
 
+Release 1.2 takes the place of 1.1 in the chip without a change to the
+chip's layout. ``make handoff-compare`` holds the set to the interface of
+1.1 (``checks/interface/vnle_top-1.1.json``) and found in r19 the LEF
+outline, the 458 signal pins with their layers, shapes and order, the 33
+netlist ports, the register map, every chain's length and inversion, the
+Liberty arcs and the tile's final DEF and GDS equal. What differs is the
+order of the flops in chains 0 to 3 (see "Scan"), the values of the timing
+views (7,674 table maxima of the 818 arcs at the three corners) and the
+constraints written from the new layout.
+
 The timing views are extracted from the final layout and its parasitics with
 the ``func`` constraints, one view for each corner of the kit:
 
@@ -325,7 +338,7 @@ figures are estimates:
   own delays take the typical view with a 10% derate each way. No port path
   passes through an SRAM.
 * The power of each SRAM, its typical view's power under the workload plus
-  the 2 mW of the specification, 32.44 mW of the 137.80 mW, and with it the
+  the 2 mW of the specification, 32.44 mW of the 133.03 mW, and with it the
   total power.
 * The static drop of both rails, which rests on that power. The top level's
   worst VSS drop lies at an SRAM, so that figure rests on the estimate most

@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Dorking-VNLE is commit ``fe83930``. It re-implements the top
+for power and area with release 1.1's function, interface and tile, and
+``make signoff-clean`` built it from a fresh clone beside the working
+checkout: the tile and the top, with SIGNOFF PASS at both levels, the locked
+limits compared, every goal met, and every check of the project's own
+passing (run r19, 2026-12-25).
+
+What changed
+~~~~~~~~~~~~
+
+* The saturation status logic of release 1.1 is part of the RTL, the model
+  and the four-state bench, and is synthesized with the top. The patches,
+  the edit of the routed top, its sign-off configuration and its own vectors
+  are gone. The registers behave as in 1.1 (interface description, "Register
+  map").
+* The top was placed and routed again with a flow that recovers its cells,
+  area and power at their causes (r17, r18): repair on the global routes and
+  the extracted wires changes only the cells of failing paths and keeps the
+  logic, hold repair takes the kit's delay cells and pads no end that meets
+  its margin, every setup repair keeps 25 ps in hand, placement estimates
+  the long wires from the way they route, and the port clock gate of the
+  carrier inputs leads the tree by one level.
+* Interface against release 1.1, as ``make handoff-compare`` finds it
+  against ``checks/interface/vnle_top-1.1.json``: the LEF outline, the 458
+  signal pins with their layers, shapes and order, the 33 netlist ports, the
+  register map, every scan chain's length and inversion, the Liberty arcs
+  and the tile's final DEF and GDS are equal. The order of the flops in the
+  top's chains 0 to 3 follows the new placement, so test patterns must be
+  generated again from the 1.2 scan netlist. The delays and constraints of
+  the Liberty views changed (7,674 table maxima of 818 arcs at three
+  corners), as a new layout's do.
+
+Sign-off
+~~~~~~~~
+
+The figures are those of run r19, against release 1.1 (r15).
+
+========================================= =================== ===================
+Figure                                    Release 1.1         Release 1.2
+========================================= =================== ===================
+Top setup at SS / hold at FF, sign-off    +37.0 ps / +7.4 ps  +34.2 ps / +6.8 ps
+Tile setup at SS / hold at FF, sign-off   +36.2 ps / +8.8 ps  the same tile
+Flat timing, func, SS / FF                +30.65 / +7.54 ps   +25.28 / +8.08 ps
+``en`` into the column-3 tiles            197.3 ps of 450 ps  163.1 ps of 450 ps
+Worst clock-pin slew at SS, top           51.4 ps (60 ps)     53.3 ps (60 ps)
+Static drop of both levels                1.19% VDD, 1.53%    1.33% VDD, 1.53%
+                                          VSS (3%)            VSS (3%)
+Power at TT under the workload            138.5 mW (estimate) 133.0 mW (estimate)
+Top's own placed cells                    52,744              40,494
+Top's standard-cell area                  7,000.0 um2         5,620.9 um2
+Cells, both levels                        160,456             148,206
+========================================= =================== ===================
+
+Open items
+~~~~~~~~~~
+
+* The last global route before detailed routing has one edge one track
+  over its adjusted capacity, on M2 in the spine. Detailed routing is clean
+  (r18).
+* The carrier inputs keep about one delay cell each, because the port clock
+  gate can lead the tree by one level only (r18).
+* The items of release 1.0 below stand.
+
 Release 1.1
 -----------
 
@@ -152,11 +218,14 @@ way at every corner, their power is that view's under the workload plus the
 figures that include them are estimates. The power of each tile copy at the
 top is that of the tile's own run under the same workload.
 
-Rebuilding releases 1.0 and 1.1
--------------------------------
+Rebuilding a release
+--------------------
 
-The later sources build neither release, so each is rebuilt from its own
-commit:
+Release 1.2 is rebuilt from its commit with ``make signoff-clean
+CLEAN_COMMIT=fe83930``, or by the steps below with that commit.
+
+The sources of release 1.2 build neither 1.0 nor 1.1, so each is rebuilt
+from its own commit:
 
 ======= =========== ============== ==================================================
 Release Commit      Sign-off run   What ``make signoff`` builds and signs off

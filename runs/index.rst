@@ -37,6 +37,7 @@ r18  top, trial B        final, extracted  -17.3    -112   +5.1      n/a        
 r18  top, trial C        global route      n/a      n/a    n/a       59 edges   n/a    n/a
 r18  top, trial C'       sign-off, partial +34.2    0      +2.9      1 edge     0      5,620
 r18  top, trial D        sign-off          +34.2    0      +6.8      1 edge     0      5,621
+r19  both, release 1.2   sign-off          +34.2    0      +6.8      1 edge     0      5,621
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -44,7 +45,8 @@ r04-tile-routed.rst, r05-tile-signoff.rst, r06-top-signoff.rst,
 r07-top-overflow-ir.rst, r08-top-signoff.rst, r09-clean-signoff.rst,
 r10-closure-frozen-rtl.rst, r11-clean-closure.rst, r12-release-candidate.rst,
 r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst,
-r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst.
+r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
+r19-release-1-2.rst.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
 give sign-off's own slack. The status edit's overflow is that of its

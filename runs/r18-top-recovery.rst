@@ -31,8 +31,8 @@ Cells are placed cells without taps and fill, um2 the area of those cells,
 hold cells the cells put in by hold repair, and mW the top's own cells at TT
 under the workload, from the class report on each trial's final netlist and
 its own workload run, and for base and A a count of the final database by
-cell name, which reads 12 cells more than sign-off's count on trial D. The area leaves out the taps (150.3 um2), as sign-off's
-``cell_area_um2`` does.
+cell name, which reads 12 cells more than sign-off's count on trial D. The
+area leaves out the taps (150.3 um2), as sign-off's ``cell_area_um2`` does.
 
 Base. The folded RTL on the released flow reproduced the classes of r17:
 14,980 rebuilt cones and 8,276 rebuffers after the route stage's sizing, and
