@@ -3,8 +3,8 @@
 # needs about 35 ps of delay on every input at FF, which costs three times that in setup at SS. The registers that
 # the inputs reach, or the clock gate in front of them, are hung higher up the tree one level at a time until they
 # are clocked PORT_LEAD ps ahead of the mean at SS. A move that leaves a setup check of the inputs under the setup
-# margin is taken back: the port clock gate's enable is the valid input itself, so the gate can lead only as far
-# as that enable allows.
+# margin, or the moved clock pin's slew over PORT_LEAD_SLEW, is taken back: the port clock gate's enable is the
+# valid input itself, so the gate can lead only as far as that enable allows.
 set block [ord::get_db_block]
 
 proc clock_driver {iterm} {
@@ -77,15 +77,17 @@ dict for {sink clock_pins} $registers {
             $sink disconnect
             $sink connect [$above getNet]
             estimate_parasitics -placement
-            if {[worst_check $sink_checks] >= $::env(SETUP_MARGIN)} {
+            set slew [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max]
+            set slack [worst_check $sink_checks]
+            if {$slack >= $::env(SETUP_MARGIN) && $slew <= $::env(PORT_LEAD_SLEW)} {
                 incr moves
                 continue
             }
             $sink disconnect
             $sink connect $lower
             estimate_parasitics -placement
-            set reason [format "a setup check of %.1f ps at %s" [worst_check $sink_checks] \
-                [get_full_name [lindex $sink_checks 0]]]
+            set reason [format "a move to %.1f ps of setup at %s and %.1f ps of clock slew" $slack \
+                [get_full_name [lindex $sink_checks 0]] $slew]
         }
         lappend short [format "%s stops %.1f ps short, at %s" [[$sink getInst] getName] \
             [expr {[mean_arrival $clock_pins] - $target}] $reason]

@@ -20,6 +20,8 @@ report_worst_slack -min
 # The incremental update reroutes only the nets that the repair touched, and left one edge over capacity on an M5
 # strap column, whose rail vias take horizontal tracks. Each round therefore ends with a full global route, and the
 # second round mends the hold ends that the new routes move.
+set_placement_padding -masters [get_lib_cells [lmap name $::env(PADDED_CELLS) { string cat */ $name }]] \
+    -left $::env(PADDING_SITES) -right $::env(PADDING_SITES)
 foreach round {1 2} {
     global_route -start_incremental
     repair_setup_misses
