@@ -107,7 +107,7 @@ signoff: handoff
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
 	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
-		ir-top handoff-check handoff-negative handoff-compare handoff-compare-negative; do \
+		ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -17,16 +17,16 @@ vnle_tile,wire_length_um,59967.8
 vnle_top,bench_latency_cycles,14
 vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
-vnle_top,cell_area_um2,5620.94
+vnle_top,cell_area_um2,5618.13
 vnle_top,core_area_um2,79635.1
 vnle_top,die_area_um2,79850.9
 vnle_top,excepted_endpoints,88
 vnle_top,exceptions,8
-vnle_top,hold_slack_ns,0.006801
+vnle_top,hold_slack_ns,0.005786
 vnle_top,max_delays_ns,0.889
 vnle_top,period_ns,0.889
-vnle_top,power_mw,133.033
-vnle_top,setup_slack_ns,0.034196
+vnle_top,power_mw,133.004
+vnle_top,setup_slack_ns,0.037471
 vnle_top,synth_cells,30649
 vnle_top,timed_endpoints,25338
-vnle_top,wire_length_um,568496
+vnle_top,wire_length_um,567431

@@ -14,14 +14,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# a free site beside each full adder for the cells that the repair rounds add among them
+set_placement_padding -masters [get_lib_cells [lmap name $::env(PADDED_CELLS) { string cat */ $name }]] \
+    -left $::env(PADDING_SITES) -right $::env(PADDING_SITES)
+
 # repair on global routes, in two rounds
 # Electrical repair is left to the tree stage. Here it buffered some 6,000 nets into the tiles against switching
 # neighbours, which no limit asks for, and the buffers overfilled the pin-edge bands.
 # The incremental update reroutes only the nets that the repair touched, and left one edge over capacity on an M5
 # strap column, whose rail vias take horizontal tracks. Each round therefore ends with a full global route, and the
 # second round mends the hold ends that the new routes move.
-set_placement_padding -masters [get_lib_cells [lmap name $::env(PADDED_CELLS) { string cat */ $name }]] \
-    -left $::env(PADDING_SITES) -right $::env(PADDING_SITES)
 foreach round {1 2} {
     global_route -start_incremental
     repair_setup_misses

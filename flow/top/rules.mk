@@ -83,7 +83,7 @@ endef
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
 
 .PHONY: synth-top floorplan-top place-top groute-top image-top congestion-top early-top cts-top route-top eco-top \
-	final-top activity-top ir-top gds-top views-top image-top-final
+	final-top equiv-top-final activity-top ir-top gds-top views-top image-top-final
 
 # synthesis
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -208,6 +208,22 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_B
 		$(call top_log_tail,$(TOP_LOGS)/6_final.log)
 	@grep -v '^wrote' $(TOP_REPORTS)/6_final/timing.rpt
 	@$(call top_clock_reports,6_final,$(TOP_BUILD)/6_final.spef)
+
+# equivalence of the final netlist with the RTL, the tiles and SRAMs compared at their pins
+equiv-top-final: $(TOP_BUILD)/equiv/passed
+
+$(TOP_HASH)/equiv: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/1_synth.v FORCE
+	$(call top_hash,PARAMETERS SLOW_LIB_FILES MACRO_SLOW_LIBS,$(TOP_BUILD)/6_final.v $(TOP_BUILD)/1_synth.v \
+		$(TOP_VERILOG_FILES) tools/tools.mk tools/equiv.sh)
+
+$(TOP_BUILD)/equiv/passed: $(TOP_HASH)/equiv
+	@echo "$(TOP_DESIGN_NAME): equivalence of the final netlist"
+	@rm -f $@
+	@$(call equiv_run,$(TOP_DESIGN_NAME),$(TOP_BUILD)/1_synth.f,$(TOP_PARAMETERS),$(TOP_BUILD)/6_final.v,\
+		$(TOP_REPORTS)/1_synth/stages,$(TOP_BUILD)/equiv,$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS),\
+		$(TOP_LOGS)/equiv.log,clk s_axil_aclk) $(call top_log_tail,$(TOP_LOGS)/equiv.log)
+	@tail -n 1 $(TOP_LOGS)/equiv.log
+	@touch $@
 
 # workload activity of the final netlists, with the tile's netlist in every tile
 TOP_ACTIVITY := $(TOP_BUILD)/activity/workload.saif
