@@ -395,7 +395,7 @@ requirements, the plan, the released project and the change's own text.
        follows the placement, and the integration and release notes say that
        test patterns are generated again from the 1.2 scan netlist.
      - Scan shift simulation of 1.2, and the interface comparison, which
-       finds every chain's length and inversion equal to 1.1's (r19).
+       finds every chain's length and inversion equal to 1.1's (r20).
    * - G2
      - high
      - The 1.1 interface existed only as a build, which the next clean run
@@ -408,7 +408,7 @@ requirements, the plan, the released project and the change's own text.
        clone of its own, and 1.2 is compared with it.
      - ``handoff-compare`` in ``make signoff``, and
        ``handoff-compare-negative``, which plants six differences and sees
-       each fail (r19).
+       each fail (r20).
    * - G3
      - high
      - A missed target listed in ``signoff/pending`` gives SIGNOFF OPEN,
@@ -417,7 +417,7 @@ requirements, the plan, the released project and the change's own text.
      - A missed target keeps its goal and its row, and the README says that
        1.2 is open on it. A surviving mutant is recorded in runs/ and the
        test plan, and gets a row only if a bar fails.
-     - The release run's verdict as the README gives it (r19). No mutant
+     - The release run's verdict as the README gives it (r20). No mutant
        survived (r16).
    * - G4
      - medium
@@ -444,4 +444,4 @@ requirements, the plan, the released project and the change's own text.
        fails on a master that no LEF gives.
      - The tile's final DEF and GDS checksums equal 1.1's
        (``handoff-compare``), and ``checks-negative`` sees the targets check
-       fail on an unknown master (r19).
+       fail on an unknown master (r20).

@@ -100,7 +100,7 @@ crossing of the same net. The macro's drop analysis holds every point of each
 M9 strap at the supply, and a strap fed only at its ends adds a drop along its
 199 um that no figure below includes.
 
-The power and the drop come from the sign-off run r19. They are taken at TT
+The power and the drop come from the sign-off run r20. They are taken at TT
 (0.70 V, 25 C) in the ``func`` mode with the extracted wires, and the
 activity is that of the sustained workload, the testbench run
 ``test=workload``, which sign-off simulates on the final netlist (4,068
@@ -111,12 +111,12 @@ tile copy counts at the power that the tile's own sign-off run gives for
 =================================== ============ ===================================================
 Part                                Power mW     Source
 =================================== ============ ===================================================
-Top level's own cells               32.80        workload activity, of which 5.31 clock tree,
-                                                 10.91 registers and 16.58 logic
+Top level's own cells               32.78        workload activity, of which 5.32 clock tree,
+                                                 10.91 registers and 16.54 logic
 Tiles, 8 x 8.47                     67.79        workload activity, each from the tile's own run
 SRAMs, 4 x 8.11 (estimate)          32.44        the typical view's 6.11 under the workload, plus
                                                  the 2 mW of the specification for each SRAM
-Total                               133.03       190.0 mA per rail at 0.70 V
+Total                               133.00       190.0 mA per rail at 0.70 V
 =================================== ============ ===================================================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -177,11 +177,11 @@ views as their minimum and maximum clock tree paths.
 ========== ========== ========== ==========
 Clock      SS ps      TT ps      FF ps
 ========== ========== ========== ==========
-``clk``    338.6      253.6      205.8
-``aclk``   367.5      266.7      207.6
+``clk``    338.5      253.6      205.9
+``aclk``   367.7      266.9      207.8
 ========== ========== ========== ==========
 
-The figures are those of sign-off run r19 and are the same in ``func`` and
+The figures are those of sign-off run r20 and are the same in ``func`` and
 ``shift``. The port registers lie within 30 ps of the mean of their clock.
 The symbol registers of the carrier inputs sit behind a port clock gate that
 hangs one level higher in the tree than the tree builder put it, about 15 ps
@@ -303,7 +303,7 @@ Constraints   ``vnle_top.func.sdc``,                  ``vnle_tile.func.sdc``,
 
 Release 1.2 takes the place of 1.1 in the chip without a change to the
 chip's layout. ``make handoff-compare`` holds the set to the interface of
-1.1 (``checks/interface/vnle_top-1.1.json``) and found in r19 the LEF
+1.1 (``checks/interface/vnle_top-1.1.json``) and found in r20 the LEF
 outline, the 458 signal pins with their layers, shapes and order, the 33
 netlist ports, the register map, every chain's length and inversion, the
 Liberty arcs and the tile's final DEF and GDS equal. What differs is the
@@ -338,7 +338,7 @@ figures are estimates:
   own delays take the typical view with a 10% derate each way. No port path
   passes through an SRAM.
 * The power of each SRAM, its typical view's power under the workload plus
-  the 2 mW of the specification, 32.44 mW of the 133.03 mW, and with it the
+  the 2 mW of the specification, 32.44 mW of the 133.00 mW, and with it the
   total power.
 * The static drop of both rails, which rests on that power. The top level's
   worst VSS drop lies at an SRAM, so that figure rests on the estimate most

@@ -4,12 +4,13 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Dorking-VNLE is commit ``fe83930``. It re-implements the top
+Release 1.2 of Dorking-VNLE is commit ``dd5bcc8``. It re-implements the top
 for power and area with release 1.1's function, interface and tile, and
 ``make signoff-clean`` built it from a fresh clone beside the working
 checkout: the tile and the top, with SIGNOFF PASS at both levels, the locked
 limits compared, every goal met, and every check of the project's own
-passing (run r19, 2026-12-25).
+passing, the equivalence of the final top netlist with the RTL among them
+(run r20, 2026-12-25).
 
 What changed
 ~~~~~~~~~~~~
@@ -24,8 +25,9 @@ What changed
   the extracted wires changes only the cells of failing paths and keeps the
   logic, hold repair takes the kit's delay cells and pads no end that meets
   its margin, every setup repair keeps 25 ps in hand, placement estimates
-  the long wires from the way they route, and the port clock gate of the
-  carrier inputs leads the tree by one level.
+  the long wires from the way they route, the repair rounds keep a free site
+  beside each full adder, and the port clock gate of the carrier inputs
+  leads the tree by one level.
 * Interface against release 1.1, as ``make handoff-compare`` finds it
   against ``checks/interface/vnle_top-1.1.json``: the LEF outline, the 458
   signal pins with their layers, shapes and order, the 33 netlist ports, the
@@ -39,30 +41,27 @@ What changed
 Sign-off
 ~~~~~~~~
 
-The figures are those of run r19, against release 1.1 (r15).
+The figures are those of run r20, against release 1.1 (r15).
 
 ========================================= =================== ===================
 Figure                                    Release 1.1         Release 1.2
 ========================================= =================== ===================
-Top setup at SS / hold at FF, sign-off    +37.0 ps / +7.4 ps  +34.2 ps / +6.8 ps
+Top setup at SS / hold at FF, sign-off    +37.0 ps / +7.4 ps  +37.5 ps / +5.8 ps
 Tile setup at SS / hold at FF, sign-off   +36.2 ps / +8.8 ps  the same tile
-Flat timing, func, SS / FF                +30.65 / +7.54 ps   +25.28 / +8.08 ps
-``en`` into the column-3 tiles            197.3 ps of 450 ps  163.1 ps of 450 ps
-Worst clock-pin slew at SS, top           51.4 ps (60 ps)     53.3 ps (60 ps)
+Flat timing, func, SS / FF                +30.65 / +7.54 ps   +24.76 / +8.09 ps
+``en`` into the column-3 tiles            197.3 ps of 450 ps  161.5 ps of 450 ps
+Worst clock-pin slew at SS, top           51.4 ps (60 ps)     52.7 ps (60 ps)
 Static drop of both levels                1.19% VDD, 1.53%    1.33% VDD, 1.53%
                                           VSS (3%)            VSS (3%)
 Power at TT under the workload            138.5 mW (estimate) 133.0 mW (estimate)
-Top's own placed cells                    52,744              40,494
-Top's standard-cell area                  7,000.0 um2         5,620.9 um2
-Cells, both levels                        160,456             148,206
+Top's own placed cells                    52,744              40,519
+Top's standard-cell area                  7,000.0 um2         5,618.1 um2
+Cells, both levels                        160,456             148,231
 ========================================= =================== ===================
 
 Open items
 ~~~~~~~~~~
 
-* The last global route before detailed routing has one edge one track
-  over its adjusted capacity, on M2 in the spine. Detailed routing is clean
-  (r18).
 * The carrier inputs keep about one delay cell each, because the port clock
   gate can lead the tree by one level only (r18).
 * The items of release 1.0 below stand.
@@ -222,7 +221,7 @@ Rebuilding a release
 --------------------
 
 Release 1.2 is rebuilt from its commit with ``make signoff-clean
-CLEAN_COMMIT=fe83930``, or by the steps below with that commit.
+CLEAN_COMMIT=dd5bcc8``, or by the steps below with that commit.
 
 The sources of release 1.2 build neither 1.0 nor 1.1, so each is rebuilt
 from its own commit:

@@ -38,6 +38,9 @@ r18  top, trial C        global route      n/a      n/a    n/a       59 edges   
 r18  top, trial C'       sign-off, partial +34.2    0      +2.9      1 edge     0      5,620
 r18  top, trial D        sign-off          +34.2    0      +6.8      1 edge     0      5,621
 r19  both, release 1.2   sign-off          +34.2    0      +6.8      1 edge     0      5,621
+r20  top, trial E        final, extracted  +40.5    0      +8.2      1 edge     0      5,795
+r20  top, trial F        sign-off          +37.5    0      +5.8      0 edges    0      5,618
+r20  both, release 1.2   sign-off          +37.5    0      +5.8      0 edges    0      5,618
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -46,7 +49,7 @@ r07-top-overflow-ir.rst, r08-top-signoff.rst, r09-clean-signoff.rst,
 r10-closure-frozen-rtl.rst, r11-clean-closure.rst, r12-release-candidate.rst,
 r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst,
 r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
-r19-release-1-2.rst.
+r19-release-1-2.rst, r20-route-overflow.rst.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
 give sign-off's own slack. The status edit's overflow is that of its
@@ -55,4 +58,6 @@ its first row is the flow's own timing of the first trial. The r15 row gives
 the changed top. The tile and the 1.0 top of that run equal r13. The r16 row
 checks the RTL alone, with the status logic in the sources. The r18 trial D
 row is a whole sign-off of the top in the working checkout, which failed only
-the levels check, since the tile's report there came before the fold.
+the levels check, since the tile's report there came before the fold; the
+r20 trial F row's run also read a stale GDS (drc and lvs) and stands as a
+trial. Trial E's overflow is that of the global route after placement.

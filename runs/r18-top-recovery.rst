@@ -132,4 +132,4 @@ on trial D), worth about 86 um2; the flow runs no power recovery step.
 
 Not run on the trials: the tile (unchanged), DRC and LVS, equivalence, the
 drop, the scan and four-state simulations and the hand-off checks, which the
-release run r19 covers.
+release runs r19 and r20 cover.

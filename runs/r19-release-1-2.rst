@@ -1,6 +1,10 @@
 Release 1.2 sign-off
 ====================
 
+This run signed off release 1.2 at commit ``fe83930``. Run r20 signs off the
+same flow with the route stage's last global route mended, at ``dd5bcc8``,
+and is the release run that the README and the release notes give.
+
 ``make signoff-clean CLEAN_COMMIT=fe83930`` ran ``make signoff`` on the
 release commit in a fresh clone beside the working checkout, with an empty
 ``build/``. It rebuilt the tile and the top to GDS and the hand-off set, and
