@@ -110,8 +110,9 @@ workload power at TT, and at least +15 ps setup and +5 ps hold; flat timing
 holds +15 and +5 ps by ``FLAT_SETUP_REQUIRED`` and ``FLAT_HOLD_REQUIRED``.
 From the classes above the route-stage sizing and cone rebuilding (about
 8,500 cells and 1,000 um2), the hold padding (about 1,800 cells) and the
-status edit's separate synthesis (1,624 cells, against a few hundred when
-synthesized with the top) make up more than the 7,944 cells to recover, and
+status edit's separate synthesis (1,624 cells; synthesized with the rest of
+the top, the folded RTL gives 30,649 cells against release 1.0's 30,665) make
+up more than the 7,944 cells to recover, and
 the rebuilt cones and hold buffers draw 8.3 mW. The goals were written into
 the configuration after the first three trial runs of the changed flow in
 r18, not before them.
