@@ -89,3 +89,31 @@ proof (exit 0). The manifest::
 Against r19 the top has 25 more cells, 2.8 um2 less area, the same power
 within 0.03 mW, 3.3 ps more setup and 1.0 ps less hold at sign-off, and no
 global route over capacity.
+
+Classes of the release layout
+-----------------------------
+
+``make classes-top`` on the release layout (trial F), against release 1.1
+(r17): cells, area (um2) and power at TT (mW).
+
+===================================== ======= ======= ===== ======= ======= =====
+class                                 release 1.1           release 1.2
+------------------------------------- --------------------- ---------------------
+\                                     cells   um2     mW    cells   um2     mW
+===================================== ======= ======= ===== ======= ======= =====
+flops as synthesized                    2,925  1066.2  5.82   3,241  1181.4  6.33
+flops, sized up or down                 1,802   716.5  5.30   1,486   602.7  4.76
+clock gates                                66    18.3  0.19      66    18.3  0.19
+logic as synthesized                   16,504  1764.2  5.09  21,650  2469.5  7.51
+logic, sized up or down                 3,238   363.6  2.26   3,208   309.0  1.86
+rebuilt cones                          15,243  1812.7  6.84   1,294   152.5  0.46
+port buffers                              119    11.4  0.10     255    26.1  0.32
+repair buffers, placement and setup     5,556   544.1  5.61   2,890   267.2  3.37
+repair buffers, slew and capacitance      267    22.0  0.41   3,603   328.5  2.73
+repair buffers, wire length               593    47.0  0.40     450    40.0  0.69
+hold buffers                            4,023   341.0  1.44   1,622   115.5  0.29
+clock tree and aclk delay                 476   103.3  5.55     446    92.9  5.30
+status logic (1.1: edit)                1,628   176.5  0.42       4     1.5  0.01
+tie cells                                 304    13.3  0.00     304    13.3  0.00
+total                                  52,744  7000.0 39.46  40,519  5618.1 33.80
+===================================== ======= ======= ===== ======= ======= =====
