@@ -1,5 +1,6 @@
 set started [clock milliseconds]
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] activity.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -244,20 +245,7 @@ if {$corner_name eq "ss"} {
     write_tsv $reports/resized_slack.tsv $header $rows
 } else {
     # workload activity
-    read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FILE)
-    sta::redirect_string_begin
-    report_activity_annotation
-    set annotation [sta::redirect_string_end]
-    set pins 0
-    set unannotated 0
-    foreach line [split $annotation \n] {
-        if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
-            incr pins $count
-            if {$source eq "unannotated"} {
-                set unannotated $count
-            }
-        }
-    }
+    lassign [read_workload_activity] pins unannotated
     if {$pins == $unannotated} {
         error "cell classes: $::env(ACTIVITY_FILE) annotates no pin under scope $::env(ACTIVITY_SCOPE)"
     }

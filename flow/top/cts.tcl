@@ -19,17 +19,22 @@ puts "clock trees: [cts::measure -by_clock]"
 # aclk delay
 # The aclk tree is small, so a chain of buffers ahead of its root gives it the insertion delay of the clk tree
 # and the crossings between the two clocks see little skew.
-proc mean_register_arrival {clock} {
+proc mean_arrival {pins} {
     set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] in [concat vnle_tile $::env(SRAM_NAMES)]} {
-            continue
-        }
+    foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
     }
-    return [expr {$total / $count}]
+    return [expr {$total / [llength $pins]}]
+}
+
+proc mean_register_arrival {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat vnle_tile $::env(SRAM_NAMES)]} {
+            lappend pins $pin
+        }
+    }
+    return [mean_arrival $pins]
 }
 set root [get_pins -of_objects [get_nets -of_objects [get_ports s_axil_aclk]] -filter "direction == input"]
 if {[llength $root] != 1} {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] activity.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -13,21 +14,7 @@ read_spef $::env(SPEF_FILE)
 if {![file exists $::env(ACTIVITY_FILE)]} {
     error "no workload activity in $::env(ACTIVITY_FILE)"
 }
-read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FILE)
-
-sta::redirect_string_begin
-report_activity_annotation
-set annotation [sta::redirect_string_end]
-set pins 0
-set unannotated 0
-foreach line [split $annotation \n] {
-    if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
-        incr pins $count
-        if {$source eq "unannotated"} {
-            set unannotated $count
-        }
-    }
-}
+lassign [read_workload_activity] pins unannotated
 set share [expr {$pins > 0 ? 100.0 * ($pins - $unannotated) / $pins : 0.0}]
 puts [format "workload activity: %.1f%% of %d pins from %s" $share $pins $::env(ACTIVITY_FILE)]
 if {$share < $::env(IR_MIN_ANNOTATED)} {

@@ -24,14 +24,6 @@ proc is_clock_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
 }
 
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
 proc worst_check {pins} {
     return [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_max }]]
 }

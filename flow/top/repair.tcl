@@ -1,6 +1,11 @@
+# library cells of these names in every corner's libraries
+proc lib_cells_named {names} {
+    return [get_lib_cells [lmap name $names { string cat */ $name }]]
+}
+
 # hold repair with the kit's delay cells, which stay barred for every other step
 proc repair_hold {args} {
-    set delay_cells [get_lib_cells [lmap name $::env(HOLD_CELLS) { string cat */ $name }]]
+    set delay_cells [lib_cells_named $::env(HOLD_CELLS)]
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$args
     set_dont_use $delay_cells
@@ -9,8 +14,9 @@ proc repair_hold {args} {
 # setup repair on routes, only where an end misses the margin and only on the cells of failing paths
 # Logic is kept as it stands (no pin swaps, rebuilt cones or gate copies), so that a near-met top is not reworked.
 proc repair_setup_misses {} {
-    if {[sta::worst_slack -max] >= $::env(SETUP_MARGIN)} {
-        puts "setup repair: worst slack [sta::worst_slack -max] meets the margin of $::env(SETUP_MARGIN)"
+    set worst [sta::worst_slack -max]
+    if {$worst >= $::env(SETUP_MARGIN)} {
+        puts "setup repair: worst slack $worst meets the margin of $::env(SETUP_MARGIN)"
         return
     }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning {*}$::repair_setup_focus

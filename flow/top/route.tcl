@@ -15,8 +15,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # a free site beside each full adder for the cells that the repair rounds add among them
-set_placement_padding -masters [get_lib_cells [lmap name $::env(PADDED_CELLS) { string cat */ $name }]] \
-    -left $::env(PADDING_SITES) -right $::env(PADDING_SITES)
+set_placement_padding -masters [lib_cells_named $::env(PADDED_CELLS)] -left $::env(PADDING_SITES) \
+    -right $::env(PADDING_SITES)
 
 # repair on global routes, in two rounds
 # Electrical repair is left to the tree stage. Here it buffered some 6,000 nets into the tiles against switching

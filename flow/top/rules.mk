@@ -246,7 +246,7 @@ ir-top: $(TOP_REPORTS)/6_final/ir.log
 
 $(TOP_HASH)/ir: $(TOP_BUILD)/6_final.odb $(TOP_ACTIVITY) FORCE
 	$(call top_hash,$(TOP_IR_SETTINGS),$< $(TOP_BUILD)/6_final.spef $(TOP_ACTIVITY) $(TOP_TILE_SIGNOFF_REPORT) $(TOP_SDC_FILE) \
-		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) flow/top/setup.tcl flow/top/ir.tcl)
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) flow/top/setup.tcl flow/top/activity.tcl flow/top/ir.tcl)
 
 $(TOP_REPORTS)/6_final/ir.log: $(TOP_HASH)/ir
 	$(call top_ir_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD),$(TOP_ACTIVITY))
