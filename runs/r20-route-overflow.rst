@@ -117,3 +117,8 @@ status logic (1.1: edit)                1,628   176.5  0.42       4     1.5  0.0
 tie cells                                 304    13.3  0.00     304    13.3  0.00
 total                                  52,744  7000.0 39.46  40,519  5618.1 33.80
 ===================================== ======= ======= ===== ======= ======= =====
+
+Commit 41f2e9b, after the release, shares the workload-activity reading, the
+mean clock arrival and the library-cell lookup between the top's scripts;
+rebuilt from the tree stage, its final DEF, SPEF and netlist are
+byte-identical to this run's, and its drop log equals it.
