@@ -1,11 +1,11 @@
 # clk
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # aclk
-# Both clocks start at 0, so every crossing is timed as a one-cycle path of 889 ps.
-create_clock -name aclk -period 1778 [get_ports s_axil_aclk]
+# Both clocks start at 0, so every crossing is timed as a one-cycle path of 800 ps.
+create_clock -name aclk -period 1600 [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 27 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
@@ -44,25 +44,25 @@ set aclk_outside [at_mean_arrival aclk]
 
 # carrier recovery, west
 set carrier_inputs [get_ports {cr_valid cr_sym_a* cr_sym_b*}]
-set_input_delay {*}$clk_outside -max 578 $carrier_inputs
+set_input_delay {*}$clk_outside -max 520 $carrier_inputs
 set_input_delay {*}$clk_outside -min 0 $carrier_inputs
 set carrier_outputs [get_ports {cr_phase_valid cr_phase_err_a* cr_phase_err_b*}]
-set_output_delay {*}$clk_outside -max 578 $carrier_outputs
+set_output_delay {*}$clk_outside -max 520 $carrier_outputs
 set_output_delay {*}$clk_outside -min 0 $carrier_outputs
 
 # demapper, east
 set demapper_outputs [get_ports {dm_valid dm_sym_a* dm_sym_b*}]
-set_output_delay {*}$clk_outside -max 400 $demapper_outputs
+set_output_delay {*}$clk_outside -max 360 $demapper_outputs
 set_output_delay {*}$clk_outside -min 0 $demapper_outputs
 
 # axi4-lite, north
 set axi_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready
     s_axil_araddr* s_axil_arvalid s_axil_rready}]
-set_input_delay {*}$aclk_outside -max 800 $axi_inputs
+set_input_delay {*}$aclk_outside -max 720 $axi_inputs
 set_input_delay {*}$aclk_outside -min 0 $axi_inputs
 set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata*
     s_axil_rresp* s_axil_rvalid}]
-set_output_delay {*}$aclk_outside -max 800 $axi_outputs
+set_output_delay {*}$aclk_outside -max 720 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 
 # scan ports, idle in this mode
@@ -76,13 +76,13 @@ for {set chain 0} {$chain < 36} {incr chain} {
         lappend clk_scan_outputs "scan_out\[$chain\]"
     }
 }
-set_input_delay {*}$clk_outside -max 578 [get_ports $clk_scan_inputs]
+set_input_delay {*}$clk_outside -max 520 [get_ports $clk_scan_inputs]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_inputs]
-set_output_delay {*}$clk_outside -max 578 [get_ports $clk_scan_outputs]
+set_output_delay {*}$clk_outside -max 520 [get_ports $clk_scan_outputs]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_outputs]
-set_input_delay {*}$aclk_outside -max 800 [get_ports {scan_in[3]}]
+set_input_delay {*}$aclk_outside -max 720 [get_ports {scan_in[3]}]
 set_input_delay {*}$aclk_outside -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$aclk_outside -max 800 [get_ports {scan_out[3]}]
+set_output_delay {*}$aclk_outside -max 720 [get_ports {scan_out[3]}]
 set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[3]}]
 set_false_path -from [get_ports {scan_in*}]
 set_false_path -to [get_ports {scan_out*}]
@@ -90,5 +90,5 @@ set_false_path -to [get_ports {scan_out*}]
 # asynchronous resets
 # Each reset is asserted at its port without a clock and released through a synchronizer. The assertion is bounded
 # to one clk period at the synchronizer flops, and removal is not checked because the release is resynchronized.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]

@@ -70,5 +70,5 @@ set_output_delay {*}$aclk_outside -min 0 $aclk_outputs
 # asynchronous resets
 # Each reset is asserted at its port without a clock and released through a synchronizer. The assertion is bounded
 # to one clk period at the synchronizer flops, and removal is not checked because the release is resynchronized.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]

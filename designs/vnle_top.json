@@ -32,13 +32,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "s_axil_aclk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
+      "period_ns": 1.6,
+      "target_ns": 1.6
     }
   ],
   "reset": {

@@ -27,7 +27,7 @@ model = ["sim/fakeregfile_128x64.v"]
 [[timing.port]]
 name = "en"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.405]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
@@ -35,8 +35,8 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"

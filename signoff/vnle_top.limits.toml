@@ -17,13 +17,13 @@ macro_mw = { fakeregfile_32x46 = 2.0, fakeregfile_128x64 = 2.0 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.889
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = "aclk"
 modes = ["func"]
-period_ns = 1.778
+period_ns = 1.600
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -36,21 +36,21 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.port]]
 name = "cr_*"
 modes = ["func"]
-input_ns = [0.0, 0.578]
-output_ns = [0.0, 0.578]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
 
 # demapper, east
 [[timing.port]]
 name = "dm_*"
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.360]
 
 # AXI4-Lite, north, on aclk
 [[timing.port]]
 name = "s_axil_*"
 modes = ["func"]
-input_ns = [0.0, 0.800]
-output_ns = [0.0, 0.800]
+input_ns = [0.0, 0.720]
+output_ns = [0.0, 0.720]
 
 # scan shift
 [[timing.port]]

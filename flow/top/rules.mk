@@ -26,7 +26,7 @@ define top_activity_recipe
 @echo "$(1): workload activity"
 @mkdir -p $(@D)
 @printf '%s\n' $(2) >$(@D)/sim.f
-@$(call sim_activity_run,$(@D)/sim.f,vnle_tb,1,+test=workload,$@,$(TOP_ACTIVITY_SCOPE),$(TOP_ACTIVITY_FROM_PS),\
+@$(call sim_activity_run,$(@D)/sim.f,vnle_tb,1,+test=workload +period_ns=$(TOP_ACTIVITY_PERIOD_NS),$@,$(TOP_ACTIVITY_SCOPE),$(TOP_ACTIVITY_FROM_PS),\
 	$(@D)/sim.log) $(call top_log_tail,$(@D)/sim.log)
 @grep '^FIGURE\|^run \|^BENCH' $(@D)/sim.log
 @grep -q '^BENCH PASS' $(@D)/sim.log

@@ -107,15 +107,17 @@ TOP_RCX_RULES := $(TOP_PLATFORM_DIR)/rcx_patterns.rules
 TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # static drop at TT, fed along the M9 pins
-# The top's cells switch as in the workload run of the final netlists, counted from 46450 ps, where the workload
-# first drives cr_valid (cycle 52, 40 cycles after its reset ends), to the end of the run. Each tile draws the power
+# The top's cells switch as in the workload run of the final netlists at the clock of designs/vnle_top.json, which
+# sign-off's power check also simulates, counted from 41800 ps (52.25 cycles of 800 ps), where the workload first
+# drives cr_valid (cycle 52, 40 cycles after its reset ends), to the end of the run. Each tile draws the power
 # of its own sign-off run, and each SRAM its Liberty view's power under the workload plus an estimated 2 mW, so the
 # drop is an estimate to that extent.
 TOP_SUPPLY_VOLTS := 0.7
 TOP_IR_CORNER := tt
 TOP_IR_SOURCE_STEP := 5.4
 TOP_ACTIVITY_SCOPE := vnle_tb.dut
-TOP_ACTIVITY_FROM_PS := 46450
+TOP_ACTIVITY_PERIOD_NS := 0.8
+TOP_ACTIVITY_FROM_PS := 41800
 TOP_IR_MIN_ANNOTATED := 95
 TOP_SRAM_EXTRA_POWER_MW := 2
 TOP_TILE_SIGNOFF_REPORT := build/signoff/vnle_tile/report.json
@@ -146,7 +148,7 @@ TOP_CTS_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_BU
 TOP_ROUTE_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_WIRE_LAYER SCAN_ENABLE_PORT \
 	SETUP_MARGIN HOLD_MARGIN HOLD_CELLS PADDED_CELLS PADDING_SITES RCX_RULES SHIFT_SDC_FILE
 TOP_FINAL_SETTINGS := $(TOP_COMMON_SETTINGS) TAP_CELL_NAME FILL_CELLS RCX_RULES
-TOP_ACTIVITY_SETTINGS := ACTIVITY_SCOPE ACTIVITY_FROM_PS
+TOP_ACTIVITY_SETTINGS := ACTIVITY_SCOPE ACTIVITY_PERIOD_NS ACTIVITY_FROM_PS
 TOP_IR_SETTINGS := $(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS SUPPLY_VOLTS IR_CORNER IR_SOURCE_STEP \
 	IR_MIN_ANNOTATED SRAM_EXTRA_POWER_MW
 TOP_GDS_SETTINGS := TECH_LEF SC_LEF MACRO_LEFS KLAYOUT_TECH GDS_FILES GDS_PIN_DATATYPE GDS_ALLOW_EMPTY
