@@ -85,13 +85,20 @@ checks_expect_failure = { ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFI
 checks-negative: $(CHECKS_CELL_MODELS)
 	@mkdir -p $(CHECKS_NEGATIVE)
 	@python3 checks/bad_inputs.py floorplan --def-file $(TILE_BUILD)/3_place.def --output $(CHECKS_NEGATIVE)/vnle_tile.clk_south.def
-	@! $(call tile_env,CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE TECH_LEF SC_LEF) \
+	@! $(call tile_env,CORE_UTILIZATION CORE_SITES CORE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE TECH_LEF SC_LEF) \
 		python3 flow/check_floorplan.py --def $(CHECKS_NEGATIVE)/vnle_tile.clk_south.def \
 		--floorplan-def $(TILE_BUILD)/2_floorplan.def >$(CHECKS_NEGATIVE)/floorplan.log 2>&1 \
 		|| { cat $(CHECKS_NEGATIVE)/floorplan.log; echo "the floorplan check passed a bad input"; exit 1; }
 	@grep -q '^FAIL signal pins on the north edge' $(CHECKS_NEGATIVE)/floorplan.log \
 		|| { cat $(CHECKS_NEGATIVE)/floorplan.log; echo "the floorplan check failed, but not on the moved pin"; exit 1; }
 	@echo "the floorplan check fails on $(CHECKS_NEGATIVE)/vnle_tile.clk_south.def: FAIL signal pins on the north edge"
+	@! $(call tile_env,CORE_UTILIZATION CORE_SITES CORE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE TECH_LEF SC_LEF) \
+		CORE_SITES=1034 python3 flow/check_floorplan.py --def $(TILE_BUILD)/3_place.def \
+		--floorplan-def $(TILE_BUILD)/2_floorplan.def >$(CHECKS_NEGATIVE)/floorplan_core.log 2>&1 \
+		|| { cat $(CHECKS_NEGATIVE)/floorplan_core.log; echo "the floorplan check passed a core of another size"; exit 1; }
+	@grep -q '^FAIL core as released' $(CHECKS_NEGATIVE)/floorplan_core.log \
+		|| { cat $(CHECKS_NEGATIVE)/floorplan_core.log; echo "the floorplan check failed, but not on the core size"; exit 1; }
+	@echo "the floorplan check fails on a wanted core of 1,034 sites: FAIL core as released"
 	@python3 checks/bad_inputs.py scan-chain --netlist $(CHECK_TILE_NETLIST) --models $(CHECKS_MODELS) --top vnle_tile \
 		--output $(CHECKS_NEGATIVE)/vnle_tile.broken_chain.v
 	@$(call checks_expect_failure,scan-tile CHECK_TILE_NETLIST=$(CHECKS_NEGATIVE)/vnle_tile.broken_chain.v \

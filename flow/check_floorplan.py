@@ -267,6 +267,14 @@ def main():
     report.check("even height in rows", abs(row_count - round(row_count)) < 1e-6 and round(row_count) % 2 == 0,
                  f"{row_count:.2f} rows of {row_height} um, {len(placed['rows'])} in the core")
 
+    # the released core, which the chip's floorplan holds
+    site_width = sites[placed["rows"][0]["site"]][0]
+    core_sites = {row["count"] for row in placed["rows"]}
+    wanted = (int(os.environ["CORE_SITES"]), int(os.environ["CORE_ROWS"]))
+    report.check("core as released", core_sites == {wanted[0]} and len(placed["rows"]) == wanted[1],
+                 f"{len(placed['rows'])} rows of {', '.join(str(count) for count in sorted(core_sites))} sites "
+                 f"({site_width} um), wanted {wanted[1]} rows of {wanted[0]}")
+
     # utilization
     setting = float(os.environ["CORE_UTILIZATION"])
     report.check("utilization setting", setting == UTILIZATION_TARGET, f"CORE_UTILIZATION = {setting:g}")

@@ -47,5 +47,6 @@ check_placement -verbose
 estimate_parasitics -placement
 source [file join [file dirname [info script]] report.tcl]
 
+report_cell_budget "clock tree"
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def

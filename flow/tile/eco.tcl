@@ -43,6 +43,7 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROU
     -top_routing_layer $::env(MAX_ROUTING_LAYER)
 check_antennas -report_file $reports/antenna.rpt
 
+report_cell_budget "routed repair"
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def
 

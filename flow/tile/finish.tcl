@@ -6,6 +6,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+report_cell_budget "final"
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(DESIGN_OUTPUT).v

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
 }
 
-# square core of an even number of rows
+# the core as released in 1.2, which the chip's floorplan holds: its size no longer follows synthesis
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -29,9 +29,8 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / $micron}]
 set row_height [expr {[$site getHeight] / $micron}]
-set core_target [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set rows [expr {2 * round(sqrt($core_target) / $row_height / 2.0)}]
-set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
@@ -64,5 +63,6 @@ place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+report_cell_budget "floorplan, after scan swap"
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def

@@ -88,6 +88,7 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout sl
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
+report_cell_budget "placement"
 write_db $::env(DESIGN_OUTPUT).odb
 write_def $::env(DESIGN_OUTPUT).def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(DESIGN_OUTPUT).v

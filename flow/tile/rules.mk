@@ -232,7 +232,7 @@ $(TILE_BUILD)/equiv_final/passed: $(TILE_HASH)/equiv_final
 
 # floorplan and scan targets of the placed tile
 check-tile: $(TILE_BUILD)/3_place.def $(TILE_BUILD)/2_floorplan.def
-	@$(call tile_env,CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE TECH_LEF SC_LEF) \
+	@$(call tile_env,CORE_UTILIZATION CORE_SITES CORE_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE TECH_LEF SC_LEF) \
 		python3 flow/check_floorplan.py --def $< --floorplan-def $(TILE_BUILD)/2_floorplan.def
 
 # sign-off of constraints and taps

@@ -23,3 +23,29 @@ if {[string match *.odb $::env(DESIGN_INPUT)]} {
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The tile's cells after scan swap are held to the outline's utilization band, 57% to 59% of the released core
+# (doc/floorplan.rst, "Tile"). Each stage reports its cell area against that budget. Later stages add the clock tree
+# and repair, which the band does not count, so only the floorplan stage, right after the swap, must lie inside it.
+proc report_cell_budget {stage} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set core 0.0
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        set core [expr {$core + [$row getSiteCount] * [$site getWidth] * [$site getHeight] / $micron / $micron}]
+    }
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_WELLTAP" && [$master getType] ne "ENDCAP" && ![$master isFiller]} {
+            set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+        }
+    }
+    lassign $::env(UTILIZATION_BAND) low high
+    set inside [expr {$cells >= $core * $low / 100.0 && $cells <= $core * $high / 100.0}]
+    puts [format "cell budget, %s: %.1f um2 of cells, %.2f%% of the %.1f um2 core; budget after scan swap %.1f to %.1f um2 (%g%% to %g%%)%s" \
+        $stage $cells [expr {100.0 * $cells / $core}] $core [expr {$core * $low / 100.0}] [expr {$core * $high / 100.0}] \
+        $low $high [expr {$inside ? "" : ", outside the band"}]]
+    return $inside
+}

@@ -23,16 +23,34 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
-# die of two tile rows around the spine, twice as wide as high
+# The die, the tile pitch and the columns are those released in 1.2, which the chip's floorplan holds. They were
+# derived once from the tile's abstract (doc/floorplan.rst, "Columns and die"): two tile rows around the spine, twice
+# as wide as high. The tile's abstract and the spine must still fit them exactly.
 set spine $::env(SPINE_HEIGHT)
 if {abs($spine / (2 * $row_height) - round($spine / (2 * $row_height))) > 1e-6} {
     error "floorplan: the spine height $spine is not a whole number of row pairs"
 }
-set die_height [expr {2 * $tile_height + $spine}]
-set pitch [expr {floor(($tile_width + $::env(CHANNEL_WIDTH)) / $grid + 1e-6) * $grid}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set pitch $::env(TILE_PITCH)
+set column $::env(COLUMN_WIDTH)
 set channel [expr {$pitch - $tile_width}]
-set column [snap [expr {(2 * $die_height - 4 * $tile_width - 3 * $channel) / 2}] $grid]
-set die_width [expr {2 * $column + 3 * $pitch + $tile_width}]
+foreach {what have want} [list "die height" [expr {2 * $tile_height + $spine}] $die_height \
+        "die width" [expr {2 * $column + 3 * $pitch + $tile_width}] $die_width] {
+    if {abs($have - $want) > 1e-6} {
+        error [format "floorplan: the tile abstract (%.3f x %.3f um) gives a %s of %.3f um, not the released %.3f um" \
+            $tile_width $tile_height $what $have $want]
+    }
+}
+if {$channel <= 0 || $channel > $::env(CHANNEL_WIDTH) + 1e-6} {
+    error [format "floorplan: a channel of %.3f um between tiles, where at most %.3f um is allowed" $channel \
+        $::env(CHANNEL_WIDTH)]
+}
+foreach value [list $pitch $column] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+        error "floorplan: $value um is off the $grid um grid of the tile and column origins"
+    }
+}
 
 # The core stops one row short of the north and south edges, so that the rails stay inside the die.
 initialize_floorplan -site $::env(PLACE_SITE) \
