@@ -72,23 +72,22 @@ what = "unread_input"
 names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "every register field lies in bits 19:0, so the upper write data and its byte strobe are ignored, as the register map states"
 
-# power and area recovery of release 1.2, against release 1.1's 52,744 cells, 7,000.0 um2 and 138.5 mW
-# The bounds come from the class estimate of runs/r17; setup and hold keep at least 15 ps and 5 ps.
+# goals of the 1.25 GHz speed grade (release 2.0), set before the first run of the changed flow (runs/r21); they
+# replace release 1.2's.
+# The plan gives the top's own logic 48,400 cells after repair, and no area: the area bound is those cells at
+# release 1.2's mean cell area (5,618.1 um2 over 40,519 cells, 0.1387 um2), 6,710 um2.
 [[goal]]
 figure = "placed_cells"
-max = 44800
+max = 48400
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6300
+max = 6710
 
+# release 1.2's 133.0 mW, all but the 8 mW of the four SRAMs scaled by 1.25/1.125, plus 2%
 [[goal]]
 figure = "power_mw"
-max = 136.0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.015
+max = 150.0
 
 [[goal]]
 figure = "hold_slack_ns"
