@@ -148,10 +148,69 @@ def restamped_gds(data):
     raise ValueError("GDS without ENDLIB")
 
 
+def pin_span(text, name):
+    """Start and end of a LEF pin, from its PIN line to its END line."""
+    match = re.search(rf"^[ \t]*PIN {re.escape(name)}\n.*?^[ \t]*END {re.escape(name)}\n", text, flags=re.S | re.M)
+    if match is None:
+        raise ValueError(f"no LEF pin {name}")
+    return match.start(), match.end()
+
+
+def edit_pin(text, name, pattern, replacement, count=1):
+    start, end = pin_span(text, name)
+    block, found = re.subn(pattern, replacement, text[start:end], count=count)
+    if found == 0:
+        raise ValueError(f"no match for {pattern} in LEF pin {name}")
+    return text[:start] + block + text[end:]
+
+
+def swapped_pins(text, first, second):
+    (first_start, first_end), (second_start, second_end) = sorted([pin_span(text, first), pin_span(text, second)])
+    return (text[:first_start] + text[second_start:second_end] + text[first_end:second_start]
+            + text[first_start:first_end] + text[second_end:])
+
+
+def wider(text):
+    """The macro one site wider."""
+    text, count = re.subn(r"^(\s*SIZE )([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.054:g}",
+                          text, count=1, flags=re.M)
+    if count != 1:
+        raise ValueError("no SIZE in the LEF")
+    return text
+
+
+def track_off(match):
+    return f"{match.group(1)}{float(match.group(2)) + 0.144:.3f}{match.group(3)}{float(match.group(4)) + 0.144:.3f}"
+
+
+def layer_up(match):
+    return f"LAYER M{int(match.group(1)) + 2}"
+
+
+def flipped_direction(match):
+    return "DIRECTION " + ("INPUT" if match.group(1) == "OUTPUT" else "OUTPUT")
+
+
+RECT_CORNERS = r"(RECT\s+)(-?[\d.]+)( -?[\d.]+ )(-?[\d.]+)"
+
+
+def changed_chain(text, number, flops, flip):
+    """The chain table with one chain longer by a number of flops, inverted the other way if flip is set."""
+    def edit(match):
+        inversion = match.group(4)
+        if flip:
+            inversion = "inverted" if inversion == "not inverted" else "not inverted"
+        return f"{match.group(1)}{int(match.group(2)) + flops}{match.group(3)}{inversion}"
+    text, count = re.subn(rf"^(INFO chain {number}: )(\d+)( flops, )(not inverted|inverted)", edit, text, flags=re.M)
+    if count != 1:
+        raise ValueError(f"no chain {number} in the chain table")
+    return text
+
+
 def changed_interface(arguments):
-    """A hand-off set and its companions with the interface changed in each place the comparison holds."""
+    """A hand-off set and its companions with the interface changed in each field the comparison judges."""
     os.makedirs(arguments.output, exist_ok=True)
-    top, output = arguments.top, arguments.output
+    top, tile, output = arguments.top, arguments.tile, arguments.output
 
     def read(name):
         with open(os.path.join(arguments.set, name)) as handle:
@@ -161,13 +220,12 @@ def changed_interface(arguments):
         with open(os.path.join(output, name), "w") as handle:
             handle.write(text)
 
-    # LEF with one signal pin a track off
-    text = read(f"{top}.lef")
-    match = re.search(r"(PIN s_axil_rvalid\n.*?RECT\s+)(-?[\d.]+)( -?[\d.]+ )(-?[\d.]+)", text, re.S)
-    if match is None:
-        raise ValueError(f"no shape of pin s_axil_rvalid in {top}.lef")
-    moved = f"{match.group(1)}{float(match.group(2)) + 0.144:.3f}{match.group(3)}{float(match.group(4)) + 0.144:.3f}"
-    write(f"{top}.lef", text[:match.start()] + moved + text[match.end():])
+    # top LEF a site wider, one pin a track off, one on another layer, one of the other direction, two swapped
+    text = wider(read(f"{top}.lef"))
+    text = edit_pin(text, "s_axil_rvalid", RECT_CORNERS, track_off)
+    text = edit_pin(text, "cr_phase_valid", r"LAYER M(\d+)", layer_up, count=0)
+    text = edit_pin(text, "s_axil_bvalid", r"DIRECTION (INPUT|OUTPUT)", flipped_direction)
+    write(f"{top}.lef", swapped_pins(text, "clk", "cr_phase_err_a[0]"))
 
     # netlist with one port renamed
     renamed, count = re.subn(r"\bs_axil_rready\b", "s_axil_rready_n", read(f"{top}.v"))
@@ -175,24 +233,51 @@ def changed_interface(arguments):
         raise ValueError(f"no port s_axil_rready in {top}.v")
     write(f"{top}.v", renamed)
 
-    # typical Liberty without the first arc of s_axil_rvalid
+    # typical Liberty without the first arc of s_axil_rvalid, fast Liberty with that arc twice
     for corner in ("ss", "tt", "ff"):
         text = read(f"{top}_{corner}.lib")
         if corner == "tt":
             start, end = timing_group_span(text, "s_axil_rvalid")
             text = text[:start] + text[end:]
+        if corner == "ff":
+            start, end = timing_group_span(text, "s_axil_rvalid")
+            text = text[:end] + "\n" + text[start:end] + text[end:]
         write(f"{top}_{corner}.lib", text)
 
-    # chain table with one chain a flop longer and another of the opposite inversion
+    # model whose info register also takes writes
+    with open(arguments.model) as handle:
+        text = handle.read()
+    text, count = re.subn(r'return None if write else \(carrier, "info", None\)', 'return carrier, "info", None', text)
+    if count != 1:
+        raise ValueError(f"no read-only info register in {arguments.model}")
+    write(os.path.basename(arguments.model), text)
+
+    # tile LEF a site wider, clk a track off and swapped with the next pin, en on another layer, scan_en of the other
+    # direction, rst renamed, VDD on another layer and one more layer under obstruction
+    text = wider(read(f"{tile}.lef"))
+    text = edit_pin(text, "clk", RECT_CORNERS, track_off)
+    text = swapped_pins(text, "clk", "coef_second[0]")
+    text = edit_pin(text, "en", r"LAYER M(\d+)", layer_up, count=0)
+    text = edit_pin(text, "scan_en", r"DIRECTION (INPUT|OUTPUT)", flipped_direction)
+    text = edit_pin(text, "rst", r"\b(PIN|END) rst\n", r"\1 rst_n\n", count=0)
+    text = edit_pin(text, "VDD", r"LAYER M(\d+)", layer_up, count=0)
+    text, count = re.subn(r"(\n\s*OBS\n)(\s*LAYER \S+ ;\n)(\s*RECT[^\n]*\n)",
+                          lambda match: match.group(1) + "    LAYER M9 ;\n" + match.group(3) + match.group(2)
+                          + match.group(3), text, count=1)
+    if count != 1:
+        raise ValueError(f"no obstruction in {tile}.lef")
+    write(f"{tile}.lef", text)
+
+    # Chains: two of one tile a flop longer and shorter and the aclk chain inverted the other way, each level
+    # keeping its flop count, the top's first chain a flop longer, still balanced, and one tile chain three longer.
+    # A chain that changes its length by an odd number inverts the other way.
     with open(arguments.chains) as handle:
         text = handle.read()
-    text, longer = re.subn(rf"^(INFO chain {arguments.longer_chain}: )(\d+)",
-                           lambda match: match.group(1) + str(int(match.group(2)) + 1), text, flags=re.M)
-    text, flipped = re.subn(rf"^(INFO chain {arguments.inverted_chain}: \d+ flops, )(not inverted|inverted)",
-                            lambda match: match.group(1) + ("inverted" if match.group(2) == "not inverted"
-                                                            else "not inverted"), text, flags=re.M)
-    if longer != 1 or flipped != 1:
-        raise ValueError(f"chains {arguments.longer_chain} and {arguments.inverted_chain} not both in {arguments.chains}")
+    plantings = [(arguments.longer_chain, 1, False), (arguments.shorter_chain, -1, False),
+                 (arguments.inverted_chain, 0, True), (arguments.grown_chain, 1, True),
+                 (arguments.unbalanced_chain, 3, True)]
+    for number, flops, flip in plantings:
+        text = changed_chain(text, number, flops, flip)
     write("chains.txt", text)
 
     # tile DEF with one cell a site to the east, and the tile GDS written again at another date
@@ -207,9 +292,13 @@ def changed_interface(arguments):
         data = restamped_gds(handle.read())
     with open(os.path.join(output, os.path.basename(arguments.tile_gds)), "wb") as handle:
         handle.write(data)
-    print(f"interface changed in {output}: pin s_axil_rvalid moved, port s_axil_rready renamed, an arc of "
-          f"s_axil_rvalid gone at tt, chain {arguments.longer_chain} a flop longer, chain {arguments.inverted_chain} "
-          f"inverted the other way, a tile cell moved, the tile GDS dated again")
+    print(f"interface changed in {output}: {top} a site wider, its pin s_axil_rvalid moved, cr_phase_valid on "
+          f"another layer, s_axil_bvalid an input, clk after cr_phase_err_a[0], port s_axil_rready renamed, an arc "
+          f"of s_axil_rvalid gone at tt and doubled at ff, the info register writable, {tile} a site wider, its clk "
+          f"moved and after coef_second[0], en on another layer, scan_en an output, rst renamed, VDD on another "
+          f"layer, M9 obstructed, chains {arguments.longer_chain} and {arguments.shorter_chain} a flop longer and "
+          f"shorter, chain {arguments.inverted_chain} inverted the other way, chain {arguments.grown_chain} a flop "
+          f"longer, chain {arguments.unbalanced_chain} three longer, a tile cell moved, the tile GDS dated again")
 
 
 def main():
@@ -234,9 +323,14 @@ def main():
     interface = commands.add_parser("interface")
     interface.add_argument("--set", required=True)
     interface.add_argument("--top", required=True)
+    interface.add_argument("--tile", required=True)
     interface.add_argument("--chains", required=True)
+    interface.add_argument("--model", required=True)
     interface.add_argument("--longer-chain", type=int, default=5)
+    interface.add_argument("--shorter-chain", type=int, default=7)
     interface.add_argument("--inverted-chain", type=int, default=3)
+    interface.add_argument("--grown-chain", type=int, default=0)
+    interface.add_argument("--unbalanced-chain", type=int, default=33)
     interface.add_argument("--tile-def", required=True)
     interface.add_argument("--tile-gds", required=True)
     interface.add_argument("--output", required=True)

@@ -91,7 +91,9 @@ handoff-negative:
 
 # interface of the top against the digest of release 1.1
 # A later top must take the place of 1.1 in the chip without a change to the chip's layout, so its outline, signal pins,
-# ports, scan chains, Liberty arcs, register map and tile must equal those of 1.1. Changed arc values are only listed.
+# ports, Liberty arcs, register map and tile abstract must equal those of 1.1, and so must the scan chains of each level
+# whose flop count stayed. The tile is built again for each speed grade, so its DEF and GDS, the positions of its pins,
+# the arc values and the chains of a level whose flop count moved are listed as changed.
 HANDOFF_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-1.1.json
 HANDOFF_COMPARE_NAME ?= the set
 HANDOFF_COMPARE_CHAINS ?= $(CHECKS_OUT)/scan-top/chains.txt
@@ -100,33 +102,58 @@ HANDOFF_COMPARE_TILE_DEF ?= $(TILE_BUILD)/6_final.def
 HANDOFF_COMPARE_TILE_GDS ?= $(HANDOFF_SET)/$(TILE_DESIGN_NAME).gds
 HANDOFF_COMPARE_OUT ?= build/handoff-check/compare
 
+# chain levels as the chain trace numbers them
+HANDOFF_COMPARE_LEVELS = --own-chains $(TOP_SCAN_CHAINS) --clock-chain $(TOP_ACLK_CHAIN)=s_axil_aclk \
+	--blocks $(CHECKS_TILE_INSTANCES) --block-chains $(TILE_SCAN_CHAINS)
+
 .PHONY: handoff-compare handoff-compare-negative
 
 handoff-compare:
 	@mkdir -p $(HANDOFF_COMPARE_OUT)
 	@python3 checks/handoff_compare.py compare --digest $(HANDOFF_DIGEST) --name '$(HANDOFF_COMPARE_NAME)' \
-		--top $(TOP_DESIGN_NAME) --set $(HANDOFF_SET) --chains $(HANDOFF_COMPARE_CHAINS) --model $(HANDOFF_COMPARE_MODEL) \
-		--tile-def $(HANDOFF_COMPARE_TILE_DEF) --tile-gds $(HANDOFF_COMPARE_TILE_GDS) \
-		--changes $(HANDOFF_COMPARE_OUT)/liberty_changes.tsv | tee $(HANDOFF_COMPARE_OUT)/handoff-compare.txt; \
-		exit $${PIPESTATUS[0]}
+		--top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) --set $(HANDOFF_SET) --chains $(HANDOFF_COMPARE_CHAINS) \
+		--model $(HANDOFF_COMPARE_MODEL) --tile-def $(HANDOFF_COMPARE_TILE_DEF) --tile-gds $(HANDOFF_COMPARE_TILE_GDS) \
+		$(HANDOFF_COMPARE_LEVELS) --changes $(HANDOFF_COMPARE_OUT)/liberty_changes.tsv \
+		| tee $(HANDOFF_COMPARE_OUT)/handoff-compare.txt; exit $${PIPESTATUS[0]}
 
-# The bad copy moves a signal pin of the LEF by a track, renames a port of the netlist, drops an arc of the typical
-# Liberty, makes chain 5 a flop longer and chain 3 invert the other way, and moves one cell of the tile's DEF. Its tile
-# GDS differs from the set's in the dates alone, which the comparison must pass.
+# The bad copy changes every field the comparison judges: the top's outline and a pin's shape, layer, direction and
+# order in its LEF, a port of the netlist, an arc gone from the typical Liberty and one doubled in the fast one, the
+# register map, the tile abstract's outline and a pin's layer, direction, name and order, a supply pin's layer and the
+# obstruction's layers, and the chains (5 and 7 a flop longer and shorter, 3 inverted, all keeping their level's flop
+# count, and chain 33 three flops longer). Each must fail. Chain 0 a flop longer, which keeps its level balanced, the
+# tile's clk a track off and a tile cell moved in the DEF must be listed as changed. The tile GDS differs from the
+# set's in the dates alone, which the comparison must pass.
 HANDOFF_COMPARE_NEGATIVE = $(HANDOFF_NEGATIVE)/interface
-HANDOFF_COMPARE_REASONS := FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes FAIL+netlist+port+s_axil_rready: \
-	FAIL+Liberty+arc+at+tt+is+missing FAIL+scan+chain+5: FAIL+scan+chain+3: FAIL+tile+DEF+sha256
+HANDOFF_COMPARE_REASONS := FAIL+LEF+outline+SIZE FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes \
+	FAIL+LEF+signal+pin+cr_phase_valid+changed+its+layers FAIL+LEF+signal+pin+s_axil_bvalid+changed+its+direction \
+	FAIL+LEF+signal+pins+out+of+order FAIL+netlist+port+s_axil_rready: \
+	FAIL+Liberty+arc+at+tt+is+missing FAIL+Liberty+arc+at+ff+is+new FAIL+register+map:+write+of+0x08: \
+	FAIL+tile+LEF+outline+SIZE FAIL+tile+LEF+signal+pin+en+changed+its+layers \
+	FAIL+tile+LEF+signal+pin+scan_en+changed+its+direction FAIL+tile+LEF+signal+pin+rst+is+missing \
+	FAIL+tile+LEF+signal+pin+rst_n+is+new FAIL+tile+LEF+signal+pins+out+of+order FAIL+tile+LEF+supply+pin+VDD: \
+	FAIL+tile+LEF+obstruction+layers FAIL+scan+chain+5+of+u_tile_a0: FAIL+scan+chain+7+of+u_tile_a0: \
+	FAIL+scan+chain+3+of+$(TOP_DESIGN_NAME)+on+s_axil_aclk: FAIL+scan+chains+of+u_tile_b3+unbalanced
+HANDOFF_COMPARE_LISTED := CHANGED+tile+DEF+sha256 CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME): \
+	CHANGED+tile+LEF+signal+pin+shapes
 
 handoff-compare-negative:
-	@python3 checks/bad_inputs.py interface --set $(HANDOFF_SET) --top $(TOP_DESIGN_NAME) --chains $(HANDOFF_COMPARE_CHAINS) \
-		--longer-chain 5 --inverted-chain 3 --tile-def $(HANDOFF_COMPARE_TILE_DEF) --tile-gds $(HANDOFF_COMPARE_TILE_GDS) \
-		--output $(HANDOFF_COMPARE_NEGATIVE)/set
+	@python3 checks/bad_inputs.py interface --set $(HANDOFF_SET) --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) \
+		--chains $(HANDOFF_COMPARE_CHAINS) --model $(HANDOFF_COMPARE_MODEL) --longer-chain 5 --shorter-chain 7 \
+		--inverted-chain 3 --grown-chain 0 --unbalanced-chain 33 --tile-def $(HANDOFF_COMPARE_TILE_DEF) \
+		--tile-gds $(HANDOFF_COMPARE_TILE_GDS) --output $(HANDOFF_COMPARE_NEGATIVE)/set
 	@$(call checks_expect_failure,handoff-compare HANDOFF_SET=$(HANDOFF_COMPARE_NEGATIVE)/set \
 		HANDOFF_COMPARE_CHAINS=$(HANDOFF_COMPARE_NEGATIVE)/set/chains.txt \
+		HANDOFF_COMPARE_MODEL=$(HANDOFF_COMPARE_NEGATIVE)/set/$(notdir $(HANDOFF_COMPARE_MODEL)) \
 		HANDOFF_COMPARE_TILE_DEF=$(HANDOFF_COMPARE_NEGATIVE)/set/$(notdir $(HANDOFF_COMPARE_TILE_DEF)) \
 		HANDOFF_COMPARE_TILE_GDS=$(HANDOFF_COMPARE_NEGATIVE)/set/$(notdir $(HANDOFF_COMPARE_TILE_GDS)) \
 		HANDOFF_COMPARE_OUT=$(HANDOFF_COMPARE_NEGATIVE)/compare,$(HANDOFF_COMPARE_NEGATIVE)/compare.log,\
 		$(HANDOFF_COMPARE_REASONS))
+	@for line in $(HANDOFF_COMPARE_LISTED); do grep -q -- "^$${line//+/ }" $(HANDOFF_COMPARE_NEGATIVE)/compare.log \
+		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare did not list: $${line//+/ }"; exit 1; }; done
+	@! grep -E '^FAIL (tile DEF|tile GDS|scan chain [0-2] |scan chains of $(TOP_DESIGN_NAME) |tile LEF signal pin clk )' \
+		$(HANDOFF_COMPARE_NEGATIVE)/compare.log || { echo "handoff-compare failed on an item it must only list"; exit 1; }
+	@grep '^CHANGED' $(HANDOFF_COMPARE_NEGATIVE)/compare.log
+	@echo "handoff-compare lists the moved tile cell, tile pins and chain 0 as changed"
 	@grep -q '^PASS tile GDS' $(HANDOFF_COMPARE_NEGATIVE)/compare.log \
 		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare failed on a tile GDS dated again"; exit 1; }
 	@echo "handoff-compare passes the tile GDS that differs from the set's in its dates alone"

@@ -4,6 +4,7 @@ import importlib.util
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -65,12 +66,13 @@ def gds_checksum(path):
     return digest.hexdigest()
 
 
-# LEF outline and pins of one macro
+# LEF outline, pins and obstruction layers of one macro
 
 def lef_macro(path, macro):
     outline = {word: None for word in OUTLINE_WORDS}
     pins = {}
     order = []
+    blocked = []
     inside = obstruction = False
     pin = layer = None
     for line_number, line in enumerate(open(path), 1):
@@ -98,6 +100,8 @@ def lef_macro(path, macro):
         if obstruction:
             if words == ['END']:
                 obstruction = False
+            elif words[0] == 'LAYER' and words[1] not in blocked:
+                blocked.append(words[1])
             continue
         if words[0] == 'END' and len(words) > 1 and words[1] == pin:
             pin = None
@@ -117,16 +121,28 @@ def lef_macro(path, macro):
         raise Unparsed(f'{path}: no pins of macro {macro}')
     if outline['SIZE'] is None:
         raise Unparsed(f'{path}: no SIZE of macro {macro}')
-    signals = []
+    signals, supplies = [], []
     for name in order:
         pin = pins[name]
+        entry = {'name': name, 'direction': pin['direction'], 'use': pin['use'],
+                 'layers': sorted({shape[0] for shape in pin['shapes']})}
         if pin['use'] in SUPPLY_USES:
+            supplies.append(entry)
             continue
         if not pin['shapes']:
             raise Unparsed(f'{path}: signal pin {name} has no rectangle')
-        signals.append({'name': name, 'direction': pin['direction'], 'use': pin['use'],
-                        'layers': sorted({shape[0] for shape in pin['shapes']}), 'shapes': sorted(pin['shapes'])})
-    return outline, signals
+        signals.append({**entry, 'shapes': sorted(pin['shapes'])})
+    return outline, signals, supplies, blocked
+
+
+# abstract of a block inside the top: outline, pins in LEF order and the layers its obstruction takes
+
+def lef_abstract(path, macro):
+    outline, signals, supplies, blocked = lef_macro(path, macro)
+    if not blocked:
+        raise Unparsed(f'{path}: no obstruction in macro {macro}')
+    return {'macro': macro, 'outline': outline, 'signal_pins': signals, 'supply_pins': supplies,
+            'obstruction_layers': blocked}
 
 
 # ports of the top module of a netlist, in header order
@@ -266,8 +282,7 @@ def arc_label(arc):
 
 def interface(options):
     set_file = lambda suffix: os.path.join(options.set, options.top + suffix)
-    lef = set_file('.lef')
-    outline, pins = lef_macro(lef, options.top)
+    outline, pins, _, _ = lef_macro(set_file('.lef'), options.top)
     libraries = {corner: set_file(f'_{corner}.lib') for corner in CORNERS}
     return {
         'outline': outline,
@@ -277,6 +292,7 @@ def interface(options):
         'arcs': {corner: liberty_arcs(path, options.top) for corner, path in libraries.items()},
         'registers': register_map(options.model),
         'tile': {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)},
+        'tile_abstract': lef_abstract(os.path.join(options.set, options.tile + '.lef'), options.tile),
     }
 
 
@@ -312,14 +328,20 @@ def write_digest(path, entries):
         stream.write('\n'.join(lines[1:]) + '\n')
 
 
-def digest(options):
+def provenance():
     commit = git('rev-parse', 'HEAD') or 'unknown'
     changes = git('status', '--porcelain', '--untracked-files=no')
     tree = 'clean' if changes == '' else 'not clean' if changes else 'unknown'
-    command = ' '.join(['python3', 'checks/handoff_compare.py'] + sys.argv[1:])
+    command = shlex.join(['python3', 'checks/handoff_compare.py'] + sys.argv[1:])
+    return commit, tree, command
+
+
+def digest(options):
+    commit, tree, command = provenance()
     sources = [os.path.join(options.set, options.top + suffix) for suffix in
                ['.lef', '.v'] + [f'_{corner}.lib' for corner in CORNERS]]
-    sources += [options.chains, options.model, options.tile_def, options.tile_gds]
+    sources += [options.chains, options.model, options.tile_def, options.tile_gds,
+                os.path.join(options.set, options.tile + '.lef')]
     try:
         entries = interface(options)
         entries['sources'] = {path: sha256(path) for path in sources}
@@ -334,7 +356,50 @@ def digest(options):
     counts = ', '.join(f'{len(arcs)} at {corner}' for corner, arcs in entries['arcs'].items())
     print(f'digest of release {options.release} in {options.output}: {len(entries["signal_pins"])} signal pins, '
           f'{len(entries["ports"])} ports, {len(entries["chains"])} chains, arcs {counts}, '
-          f'{len(entries["registers"])} register accesses')
+          f'{len(entries["registers"])} register accesses, {len(entries["tile_abstract"]["signal_pins"])} tile pins')
+    return 0
+
+
+# tile abstract added to a digest written before the digest held one
+# The LEF may come from a later build only if that build's tile is the digest's own, so the tile's final DEF and GDS
+# given with it must match the digest's tile entry.
+
+def abstract(options):
+    commit, tree, command = provenance()
+    try:
+        with open(options.digest) as stream:
+            entries = json.load(stream)
+        if 'tile' not in entries:
+            raise Unparsed(f'{options.digest}: no entry tile')
+        found = {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)}
+        section = lef_abstract(options.lef, options.tile)
+    except (Unparsed, OSError, ValueError) as error:
+        print(f'FAIL {error}')
+        return 1
+    differing = [field for field in found if found[field] != entries['tile'][field]]
+    if differing:
+        for field in differing:
+            source = options.tile_def if field == 'def_sha256' else options.tile_gds
+            print(f'FAIL tile {field} {found[field]} of {source}, {entries["tile"][field]} in {options.digest}')
+        print(f'FAIL {options.lef} is not written from the tile of release {entries["release"]}')
+        return 1
+    generated = (f'by checks/handoff_compare.py abstract in a working tree of commit {commit} ({tree}), from '
+                 f'{options.lef}, the tile LEF of the hand-off set of release {options.source_release}. That tile is '
+                 f'the tile of release {entries["release"]}, because the sha256 of its final DEF {options.tile_def} '
+                 f'equals def_sha256 {found["def_sha256"]} and the content checksum of {options.tile_gds} equals '
+                 f'gds_content {found["gds_content"]} of the tile entry above. Command: {command}')
+    section = {'generated': generated, **section,
+               'sources': {path: sha256(path) for path in (options.lef, options.tile_def, options.tile_gds)}}
+    entries.pop('tile_abstract', None)
+    updated = {}
+    for key, value in entries.items():
+        updated[key] = value
+        if key == 'tile':
+            updated['tile_abstract'] = section
+    write_digest(options.digest, updated)
+    print(f'tile abstract of release {entries["release"]} in {options.digest}: {options.tile}, SIZE '
+          f'{" ".join(str(word) for word in section["outline"]["SIZE"])}, {len(section["signal_pins"])} signal pins, '
+          f'{len(section["supply_pins"])} supply pins, obstruction on {" ".join(section["obstruction_layers"])}')
     return 0
 
 
@@ -353,27 +418,70 @@ def show_pin(pin, field):
     return pin[field]
 
 
-def compare_pins(old, new, names, report):
+def show_words(words):
+    return 'none' if words is None else ' '.join(f'{word:g}' if isinstance(word, float) else word for word in words)
+
+
+def compare_outline(old, new, names, report, title):
+    report([f'{title} outline {word} {show_words(old[word])} in {names[0]}, {show_words(new[word])} in {names[1]}'
+            for word in OUTLINE_WORDS if old[word] != new[word]],
+           f'{title} outline as in {names[0]}: ' +
+           ', '.join(f'{word} {show_words(new[word])}' for word in OUTLINE_WORDS))
+
+
+# With a note given, the pins' shapes are listed as changed instead of judged.
+
+def compare_pins(old, new, names, report, title='LEF', note=None):
+    fields = ('direction', 'use', 'layers') + (() if note else ('shapes',))
     old_pins = {pin['name']: pin for pin in old}
     new_pins = {pin['name']: pin for pin in new}
     failures = []
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins:
-            failures.append(f'LEF signal pin {name} is missing from {names[1]}')
+            failures.append(f'{title} signal pin {name} is missing from {names[1]}')
         elif name not in old_pins:
-            failures.append(f'LEF signal pin {name} is new in {names[1]}')
+            failures.append(f'{title} signal pin {name} is new in {names[1]}')
         else:
-            for field in ('direction', 'use', 'layers', 'shapes'):
+            for field in fields:
                 if old_pins[name][field] != new_pins[name][field]:
-                    failures.append(f'LEF signal pin {name} changed its {field}: {show_pin(old_pins[name], field)} '
-                                    f'in {names[0]}, {show_pin(new_pins[name], field)} in {names[1]}')
+                    failures.append(f'{title} signal pin {name} changed its {field}: '
+                                    f'{show_pin(old_pins[name], field)} in {names[0]}, '
+                                    f'{show_pin(new_pins[name], field)} in {names[1]}')
     common = [name for name in old_pins if name in new_pins]
     moved = [(old_name, new_name) for old_name, new_name in
              zip(common, [name for name in new_pins if name in old_pins]) if old_name != new_name]
     if moved:
-        failures.append(f'LEF signal pins out of order: {moved[0][1]} stands where {names[0]} has {moved[0][0]}')
-    report(failures, f'LEF signal pins: {len(new)} in {names[1]}, {len(old)} in {names[0]}, with the same direction, '
-                     f'use, layers, shapes and order')
+        failures.append(f'{title} signal pins out of order: {moved[0][1]} stands where {names[0]} has {moved[0][0]}')
+    report(failures, f'{title} signal pins: {len(new)} in {names[1]}, {len(old)} in {names[0]}, with the same '
+                     f'{", ".join(fields)} and order')
+    shifted = [name for name in common if old_pins[name]['shapes'] != new_pins[name]['shapes']]
+    if note and shifted:
+        first = shifted[0]
+        note(f'{title} signal pin shapes: {len(shifted)} of {len(common)} pins moved, the first {first}: '
+             f'{show_pin(old_pins[first], "shapes")} in {names[0]}, '
+             f'{show_pin(new_pins[first], "shapes")} in {names[1]}')
+
+
+# The top is placed and routed around the tile's abstract, so its outline, pins, the layers of those and of its
+# obstruction must stay. Its pins follow the logic they serve, and only their positions may move.
+
+def compare_abstract(old, new, names, report, note):
+    title = 'tile LEF'
+    compare_outline(old['outline'], new['outline'], names, report, title)
+    compare_pins(old['signal_pins'], new['signal_pins'], names, report, title, note)
+    old_supplies = {pin['name']: pin for pin in old['supply_pins']}
+    new_supplies = {pin['name']: pin for pin in new['supply_pins']}
+    show = lambda pin: 'none' if pin is None else f'{pin["direction"]} {pin["use"]} on {" ".join(pin["layers"])}'
+    report([f'{title} supply pin {name}: {show(old_supplies.get(name))} in {names[0]}, '
+            f'{show(new_supplies.get(name))} in {names[1]}'
+            for name in sorted(set(old_supplies) | set(new_supplies))
+            if old_supplies.get(name) != new_supplies.get(name)],
+           f'{title} supply pins as in {names[0]}: ' + ', '.join(f'{name} {show(pin)}'
+                                                                for name, pin in new_supplies.items()))
+    before, after = sorted(old['obstruction_layers']), sorted(new['obstruction_layers'])
+    report([] if before == after else
+           [f'{title} obstruction layers: {" ".join(before)} in {names[0]}, {" ".join(after)} in {names[1]}'],
+           f'{title} obstruction on {" ".join(after)} as in {names[0]}')
 
 
 def compare_ports(old, new, names, report):
@@ -391,15 +499,66 @@ def compare_ports(old, new, names, report):
                      f'with the same direction, width and order')
 
 
-def compare_chains(old, new, names, report):
+# levels of the chains: the top's own chains on its core clock, each chain on a clock of its own, and every block's
+# chains, numbered after the top's in the order of the blocks
+
+def chain_levels(options):
+    clocked = {}
+    for item in options.clock_chain:
+        number, _, clock = item.partition('=')
+        clocked[int(number)] = clock or 'its own clock'
+    levels = [(options.top, [number for number in range(options.own_chains) if number not in clocked])]
+    levels += [(f'{options.top} on {clock}', [number]) for number, clock in sorted(clocked.items())]
+    for index, block in enumerate(options.blocks):
+        first = options.own_chains + index * options.block_chains
+        levels.append((block, list(range(first, first + options.block_chains))))
+    return [(label, numbers) for label, numbers in levels if numbers]
+
+
+# Scan flops have only QN, so a chain's inversion follows the parity of its length. A level that keeps its flop count
+# must keep every chain's length and inversion. Where the count moved, the chains are listed as changed and must stay
+# within a flop of each other.
+
+def compare_chains(old, new, levels, names, report, note):
     old_chains = {chain['chain']: chain for chain in old}
     new_chains = {chain['chain']: chain for chain in new}
+    numbers = sorted(set(old_chains) | set(new_chains))
+    placed = [number for _, members in levels for number in members]
     failures = [f'scan chain {number}: {describe_chain(old_chains.get(number))} in {names[0]}, '
                 f'{describe_chain(new_chains.get(number))} in {names[1]}'
-                for number in sorted(set(old_chains) | set(new_chains))
-                if old_chains.get(number) != new_chains.get(number)]
-    report(failures, f'scan chains: {len(new)} in {names[1]}, {len(old)} in {names[0]}, '
-                     f'with the same length and inversion')
+                for number in numbers if number not in old_chains or number not in new_chains]
+    failures += [f'scan chain {number} is on {"no level" if placed.count(number) == 0 else "two levels"} of the '
+                 f'comparison' for number in numbers if placed.count(number) != 1]
+    failures += [f'scan chain {number} of {label} is in neither chain table' for label, members in levels
+                 for number in members if number not in numbers]
+    kept, moved = [], []
+    for label, members in levels:
+        if any(number not in old_chains or number not in new_chains for number in members):
+            continue
+        before = sum(old_chains[number]['flops'] for number in members)
+        after = sum(new_chains[number]['flops'] for number in members)
+        differing = [number for number in members if old_chains[number] != new_chains[number]]
+        if before == after:
+            failures += [f'scan chain {number} of {label}: {describe_chain(old_chains[number])} in {names[0]}, '
+                         f'{describe_chain(new_chains[number])} in {names[1]}, though {label} keeps its {before} flops'
+                         for number in differing]
+            kept.append(f'{label} {before}')
+            continue
+        for number in differing:
+            note(f'scan chain {number} of {label}: {describe_chain(old_chains[number])} in {names[0]}, '
+                 f'{describe_chain(new_chains[number])} in {names[1]}, where {label} moved from {before} to {after} '
+                 f'flops')
+        lengths = [new_chains[number]['flops'] for number in members]
+        if max(lengths) - min(lengths) > 1:
+            failures.append(f'scan chains of {label} unbalanced: {min(lengths)} to {max(lengths)} flops on chains '
+                            f'{members[0]} to {members[-1]} in {names[1]}, after the flop count moved from {before} '
+                            f'to {after}')
+        moved.append(f'{label} {before} to {after}')
+    summary = (f'scan chains: {len(new)} in {names[1]}, {len(old)} in {names[0]}, with the same length and inversion '
+               f'on each level that keeps its flop count ({", ".join(kept) or "none"})')
+    if moved:
+        summary += f', balanced on each level whose count moved ({", ".join(moved)})'
+    report(failures, summary)
 
 
 def compare_arcs(old, new, names, report, changes):
@@ -447,16 +606,19 @@ def compare(options):
     try:
         with open(options.digest) as stream:
             old = json.load(stream)
-        missing = [key for key in ('release', 'outline', 'signal_pins', 'ports', 'chains', 'arcs', 'registers', 'tile')
-                   if key not in old]
+        missing = [key for key in ('release', 'outline', 'signal_pins', 'ports', 'chains', 'arcs', 'registers', 'tile',
+                                   'tile_abstract') if key not in old]
+        missing += [f'tile_abstract {key}' for key in ('outline', 'signal_pins', 'supply_pins', 'obstruction_layers')
+                    if 'tile_abstract' in old and key not in old['tile_abstract']]
         if missing:
             raise Unparsed(f'{options.digest}: no entry {missing[0]}')
         new = json.loads(json.dumps(interface(options)))
+        levels = chain_levels(options)
     except (Unparsed, OSError, AttributeError, ValueError) as error:
         print(f'FAIL {error}')
         return 1
     names = (old['release'], options.name)
-    failures = []
+    failures, listed = [], []
 
     def report(found, summary):
         failures.extend(found)
@@ -465,23 +627,25 @@ def compare(options):
         if not found:
             print(f'PASS {summary}')
 
-    show = lambda words: 'none' if words is None else ' '.join(f'{word:g}' if isinstance(word, float) else word
-                                                                for word in words)
-    outline = [f'{word} {show(old["outline"][word])} in {names[0]}, {show(new["outline"][word])} in {names[1]}'
-               for word in OUTLINE_WORDS if old['outline'][word] != new['outline'][word]]
-    report([f'LEF outline {difference}' for difference in outline],
-           'LEF outline as in ' + names[0] + ': ' +
-           ', '.join(f'{word} {show(new["outline"][word])}' for word in OUTLINE_WORDS))
+    def note(change):
+        listed.append(change)
+        print(f'CHANGED {change}')
+
+    compare_outline(old['outline'], new['outline'], names, report, 'LEF')
     compare_pins(old['signal_pins'], new['signal_pins'], names, report)
     compare_ports(old['ports'], new['ports'], names, report)
-    compare_chains(old['chains'], new['chains'], names, report)
+    compare_chains(old['chains'], new['chains'], levels, names, report, note)
     changes = []
     compare_arcs(old['arcs'], new['arcs'], names, report, changes)
     compare_registers(old['registers'], new['registers'], names, report)
+
+    # the tile is built again for each speed grade, so its layout is listed and its abstract judged
     for field, title in (('def_sha256', 'tile DEF sha256'), ('gds_content', 'tile GDS content checksum')):
-        report([] if old['tile'][field] == new['tile'][field] else
-               [f'{title}: {old["tile"][field]} in {names[0]}, {new["tile"][field]} in {names[1]}'],
-               f'{title} {new["tile"][field]} as in {names[0]}')
+        if old['tile'][field] == new['tile'][field]:
+            report([], f'{title} {new["tile"][field]} as in {names[0]}')
+        else:
+            note(f'{title}: {old["tile"][field]} in {names[0]}, {new["tile"][field]} in {names[1]}')
+    compare_abstract(old['tile_abstract'], new['tile_abstract'], names, report, note)
 
     # arc values, listed without judging them
     if options.changes:
@@ -499,7 +663,8 @@ def compare(options):
     if failures:
         print(f'FAIL {len(failures)} differences between the interface of {names[1]} and that of {names[0]}')
         return 1
-    print(f'PASS the interface of {names[1]} equals that of {names[0]}')
+    print(f'PASS the interface of {names[1]} equals that of {names[0]}' +
+          (f', with {len(listed)} CHANGED lines' if listed else ''))
     return 0
 
 
@@ -521,21 +686,36 @@ def main():
     for name in ('digest', 'compare'):
         command = commands.add_parser(name)
         command.add_argument('--top', required=True)
-        command.add_argument('--set', required=True, help='hand-off set with the LEF, netlist and Liberty of the top')
+        command.add_argument('--tile', required=True)
+        command.add_argument('--set', required=True, help='hand-off set with the LEF, netlist and Liberty of the top '
+                                                          'and the LEF of the tile')
         command.add_argument('--chains', required=True, help='chain table of the top, as the chain trace writes it')
         command.add_argument('--model', required=True)
         command.add_argument('--tile-def', required=True)
         command.add_argument('--tile-gds', required=True)
     commands.choices['digest'].add_argument('--release', required=True)
     commands.choices['digest'].add_argument('--output', required=True)
-    commands.choices['compare'].add_argument('--digest', required=True)
-    commands.choices['compare'].add_argument('--name', default='the set')
-    commands.choices['compare'].add_argument('--changes', help='file for every changed table maximum')
-    commands.choices['compare'].add_argument('--show', type=int, default=12)
+    check = commands.choices['compare']
+    check.add_argument('--digest', required=True)
+    check.add_argument('--name', default='the set')
+    check.add_argument('--own-chains', type=int, required=True, help='chains of the top itself, numbered first')
+    check.add_argument('--clock-chain', nargs='*', default=[], help='NUMBER=CLOCK of a top chain on a clock of its own')
+    check.add_argument('--blocks', nargs='*', default=[], help='block instances, in the order of their chains')
+    check.add_argument('--block-chains', type=int, default=0)
+    check.add_argument('--changes', help='file for every changed table maximum')
+    check.add_argument('--show', type=int, default=12)
+    tile = commands.add_parser('abstract', help='add the tile abstract of the digest\'s own release to a digest')
+    tile.add_argument('--digest', required=True)
+    tile.add_argument('--tile', required=True)
+    tile.add_argument('--lef', required=True)
+    tile.add_argument('--source-release', required=True, help='release of the hand-off set the LEF is taken from')
+    tile.add_argument('--tile-def', required=True, help='final DEF of the tile the LEF was written with')
+    tile.add_argument('--tile-gds', required=True, help='GDS of the tile the LEF was written with')
     gds = commands.add_parser('checksum', help='sha256 and content checksum of GDS files')
     gds.add_argument('files', nargs='+')
     options = parser.parse_args()
-    return {'digest': digest, 'compare': compare, 'checksum': checksum}[options.command](options)
+    return {'digest': digest, 'compare': compare, 'abstract': abstract,
+            'checksum': checksum}[options.command](options)
 
 
 if __name__ == '__main__':
