@@ -53,7 +53,8 @@ if {[info exists option(sdc_dir)] && $option(sdc_dir) ne ""} {
     read_sdc $option(sdc)
 }
 
-synthesize -stages $option(reports)/stages
+set effort [expr {[info exists option(effort)] && $option(effort) ne "" ? $option(effort) : "medium"}]
+synthesize -effort $effort -stages $option(reports)/stages
 
 report_results > $option(reports)/results.txt
 report_estimate -path_count 4 > $option(reports)/estimate.txt

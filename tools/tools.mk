@@ -6,10 +6,17 @@ EQUIV := eqcheck
 TOOL_THREADS ?= 4
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null) $(shell $(PNR) --version 2>/dev/null) $(shell $(EQUIV) --version 2>/dev/null)
 
+# synthesis effort by design
+# At 800 ps the default effort mapped the tile 37 um2 over its outline's budget, and the high effort, which also
+# builds at the default and keeps the better, maps it inside (runs/r22).
+SYNTH_EFFORT_vnle_tile := high
+SYNTH_EFFORT_vnle_top := medium
+
 # synthesis: top, file list, parameters, constraints, netlist, reports folder, libraries, LEF, cells not to use, log
 # A constraint that synthesis cannot apply is only a warning there (SDC-002), so the run fails on it here.
 synth_run = $(SYNTH) tools/synth.tcl top=$(strip $(1)) files=$(strip $(2)) parameters='$(strip $(3))' sdc=$(strip $(4)) sdc_dir=$(SDC_HELPER_DIR) \
-	netlist=$(strip $(5)) reports=$(strip $(6)) libs='$(strip $(7))' lefs='$(strip $(8))' dont_use='$(strip $(9))' threads=$(TOOL_THREADS) >$(strip $(10)) 2>&1 \
+	netlist=$(strip $(5)) reports=$(strip $(6)) libs='$(strip $(7))' lefs='$(strip $(8))' dont_use='$(strip $(9))' \
+	effort=$(or $(SYNTH_EFFORT_$(strip $(1))),medium) threads=$(TOOL_THREADS) >$(strip $(10)) 2>&1 \
 	&& ! grep 'SDC-002' $(strip $(10))
 
 # place and route session: script, log
