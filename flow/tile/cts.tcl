@@ -39,8 +39,8 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
 # setup at ss, hold at ff
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_misses
+repair_hold {*}$::repair_hold_missed
 detailed_placement
 check_placement -verbose
 

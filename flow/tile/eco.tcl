@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_setup_misses
+repair_hold {*}$::repair_hold_missed
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,5 +1,7 @@
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
 read_def $::env(DEF_FILE)
 
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

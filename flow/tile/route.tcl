@@ -18,8 +18,8 @@ report_worst_slack -min
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup_misses
+repair_hold {*}$::repair_hold_missed
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

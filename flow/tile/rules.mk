@@ -32,7 +32,7 @@ floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 
 $(TILE_HASH)/2_floorplan: $(TILE_BUILD)/1_synth.v FORCE
 	$(call tile_hash,$(TILE_FLOORPLAN_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
-		$(addprefix flow/tile/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
+		$(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
 
 $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.def &: $(TILE_HASH)/2_floorplan
 	@echo "$(TILE_DESIGN_NAME): floorplan"
@@ -45,7 +45,7 @@ place-tile: $(TILE_BUILD)/3_place.odb
 
 $(TILE_HASH)/3_place: $(TILE_BUILD)/2_floorplan.odb FORCE
 	$(call tile_hash,$(TILE_PLACE_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
-		$(addprefix flow/tile/,setup.tcl place.tcl scan_stitch.tcl))
+		$(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl place.tcl scan_stitch.tcl))
 
 $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def $(TILE_BUILD)/3_place.v &: $(TILE_HASH)/3_place
 	@echo "$(TILE_DESIGN_NAME): placement"
@@ -68,7 +68,7 @@ cts-tile: $(TILE_BUILD)/4_cts.odb
 
 $(TILE_HASH)/4_cts: $(TILE_BUILD)/3_place.odb FORCE
 	$(call tile_hash,$(TILE_CTS_SETTINGS) MODES,$< $(foreach mode,$(TILE_MODES),constraints/$(TILE_DESIGN_NAME).$(mode).sdc) \
-		tools/tools.mk flow/clock_report.tcl $(addprefix flow/tile/,setup.tcl cts.tcl report.tcl parasitics.tcl clocks.tcl))
+		tools/tools.mk flow/clock_report.tcl $(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl cts.tcl report.tcl parasitics.tcl clocks.tcl))
 
 $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/4_cts.def &: $(TILE_HASH)/4_cts
 	@echo "$(TILE_DESIGN_NAME): clock tree"
@@ -84,7 +84,7 @@ route-tile: $(TILE_BUILD)/5_route.odb
 
 $(TILE_HASH)/5_route: $(TILE_BUILD)/4_cts.odb FORCE
 	$(call tile_hash,$(TILE_ROUTE_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
-		$(addprefix flow/tile/,setup.tcl route.tcl report.tcl extract.tcl parasitics.tcl))
+		$(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl route.tcl report.tcl extract.tcl parasitics.tcl))
 
 $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.def $(TILE_BUILD)/5_route.spef &: $(TILE_HASH)/5_route
 	@echo "$(TILE_DESIGN_NAME): routing"
@@ -99,7 +99,7 @@ eco-tile: $(TILE_BUILD)/6_eco.odb
 
 $(TILE_HASH)/6_eco: $(TILE_BUILD)/5_route.odb FORCE
 	$(call tile_hash,$(TILE_ECO_SETTINGS),$< $(TILE_BUILD)/5_route.spef $(TILE_SDC_FILE) tools/tools.mk \
-		$(addprefix flow/tile/,setup.tcl eco.tcl report.tcl extract.tcl parasitics.tcl))
+		$(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl eco.tcl report.tcl extract.tcl parasitics.tcl))
 
 $(TILE_BUILD)/6_eco.odb $(TILE_BUILD)/6_eco.def &: $(TILE_HASH)/6_eco
 	@echo "$(TILE_DESIGN_NAME): timing repair on the routed tile"
@@ -114,7 +114,7 @@ final-tile: $(TILE_BUILD)/6_final.odb
 
 $(TILE_HASH)/6_final: $(TILE_BUILD)/6_eco.odb FORCE
 	$(call tile_hash,$(TILE_FINAL_SETTINGS) MODES,$< $(foreach mode,$(TILE_MODES),constraints/$(TILE_DESIGN_NAME).$(mode).sdc) \
-		tools/tools.mk flow/clock_report.tcl $(addprefix flow/tile/,setup.tcl finish.tcl report.tcl extract.tcl parasitics.tcl clocks.tcl))
+		tools/tools.mk flow/clock_report.tcl $(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl finish.tcl report.tcl extract.tcl parasitics.tcl clocks.tcl))
 
 TILE_FINAL := $(addprefix $(TILE_BUILD)/6_final,.odb .def .v .spef)
 $(TILE_FINAL) &: $(TILE_HASH)/6_final
@@ -151,7 +151,7 @@ views-tile-placed: $(TILE_PLACED_VIEWS)
 tile_views_spef = $(if $(filter 5_% 6_%,$(1)),$(TILE_BUILD)/$(1).spef)
 tile_views_settings = $(filter-out VIEWS_SOURCE,$(TILE_VIEWS_SETTINGS))
 tile_views_hash = @flow/stage_hash.sh $@ '$(call tile_settings,$(tile_views_settings)) VIEWS_SOURCE=$(1) $(TOOL_VERSIONS)' \
-	$(TILE_BUILD)/$(1).odb $(TILE_SDC_FILE) tools/tools.mk $(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) \
+	$(TILE_BUILD)/$(1).odb $(TILE_SDC_FILE) tools/tools.mk $(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) \
 	flow/liberty_outline.tcl $(call tile_views_spef,$(1))
 tile_view_env = $(call tile_env,$(tile_views_settings)) VIEWS_SOURCE=$(1) SDC_FILE=$(2)/$(TILE_DESIGN_NAME).views.sdc \
 	DESIGN_INPUT=$(TILE_BUILD)/$(1).odb DESIGN_OUTPUT=$(2)/$(TILE_DESIGN_NAME) \

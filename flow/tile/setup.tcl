@@ -9,7 +9,9 @@ foreach corner $corners {
     }
 }
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
 
 # design
 if {[string match *.odb $::env(DESIGN_INPUT)]} {
@@ -23,6 +25,8 @@ if {[string match *.odb $::env(DESIGN_INPUT)]} {
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PNR_OPTIONS)
+source [file join [file dirname [info script]] .. repair.tcl]
 
 # The tile's cells after scan swap are held to the outline's utilization band, 57% to 59% of the released core
 # (doc/floorplan.rst, "Tile"). Each stage reports its cell area against that budget. Later stages add the clock tree

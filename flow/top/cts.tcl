@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
-source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] .. repair.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
