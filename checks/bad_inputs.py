@@ -65,11 +65,14 @@ def bad_targets(arguments):
     os.makedirs(arguments.output, exist_ok=True)
     folder = arguments.output
 
-    # every tile cell in SLVT
+    # every tile cell in SLVT, and one buffer in RVT, which the tile's lists do not carry
     with open(arguments.tile_netlist) as handle:
-        text = handle.read()
+        text = re.sub(r"_ASAP7_75t_(L|R)\b", "_ASAP7_75t_SL", handle.read())
+    text, count = re.subn(r"^(\s*)BUFx2_ASAP7_75t_SL\b", r"\1BUFx2_ASAP7_75t_R", text, count=1, flags=re.M)
+    if count != 1:
+        raise ValueError("no BUFx2 in the tile netlist to turn into RVT")
     with open(os.path.join(folder, "vnle_tile.v"), "w") as handle:
-        handle.write(re.sub(r"_ASAP7_75t_(L|R)\b", "_ASAP7_75t_SL", text))
+        handle.write(text)
 
     # wider die, one tile unmirrored, a wider channel, one SRAM unmirrored, one buffer of a master no LEF gives
     with open(arguments.top_def) as handle:
@@ -253,7 +256,7 @@ def changed_interface(arguments):
     write(os.path.basename(arguments.model), text)
 
     # tile LEF a site wider, clk a track off and swapped with the next pin, en on another layer, scan_en of the other
-    # direction, rst renamed, VDD on another layer and one more layer under obstruction
+    # direction, rst renamed, VDD on another layer, and M9 and an implant layer more under obstruction
     text = wider(read(f"{tile}.lef"))
     text = edit_pin(text, "clk", RECT_CORNERS, track_off)
     text = swapped_pins(text, "clk", "coef_second[0]")
@@ -262,8 +265,8 @@ def changed_interface(arguments):
     text = edit_pin(text, "rst", r"\b(PIN|END) rst\n", r"\1 rst_n\n", count=0)
     text = edit_pin(text, "VDD", r"LAYER M(\d+)", layer_up, count=0)
     text, count = re.subn(r"(\n\s*OBS\n)(\s*LAYER \S+ ;\n)(\s*RECT[^\n]*\n)",
-                          lambda match: match.group(1) + "    LAYER M9 ;\n" + match.group(3) + match.group(2)
-                          + match.group(3), text, count=1)
+                          lambda match: match.group(1) + "    LAYER M9 ;\n" + match.group(3) + "    LAYER RVTN ;\n"
+                          + match.group(3) + match.group(2) + match.group(3), text, count=1)
     if count != 1:
         raise ValueError(f"no obstruction in {tile}.lef")
     write(f"{tile}.lef", text)

@@ -119,10 +119,11 @@ handoff-compare:
 # The bad copy changes every field the comparison judges: the top's outline and a pin's shape, layer, direction and
 # order in its LEF, a port of the netlist, an arc gone from the typical Liberty and one doubled in the fast one, the
 # register map, the tile abstract's outline and a pin's layer, direction, name and order, a supply pin's layer and the
-# obstruction's layers, and the chains (5 and 7 a flop longer and shorter, 3 inverted, all keeping their level's flop
-# count, and chain 33 three flops longer). Each must fail. Chain 0 a flop longer, which keeps its level balanced, the
-# tile's clk a track off and a tile cell moved in the DEF must be listed as changed. The tile GDS differs from the
-# set's in the dates alone, which the comparison must pass.
+# obstruction's routing layers, and the chains (5 and 7 a flop longer and shorter, 3 inverted, all keeping their
+# level's flop count, and chain 33 three flops longer). Each must fail. Chain 0 a flop longer, which keeps its level
+# balanced, the tile's clk a track off, a tile cell moved in the DEF and an implant layer more under the tile's
+# obstruction must be listed as changed. The tile GDS differs from the set's in the dates alone, which the comparison
+# must pass.
 HANDOFF_COMPARE_NEGATIVE = $(HANDOFF_NEGATIVE)/interface
 HANDOFF_COMPARE_REASONS := FAIL+LEF+outline+SIZE FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes \
 	FAIL+LEF+signal+pin+cr_phase_valid+changed+its+layers FAIL+LEF+signal+pin+s_axil_bvalid+changed+its+direction \
@@ -134,7 +135,7 @@ HANDOFF_COMPARE_REASONS := FAIL+LEF+outline+SIZE FAIL+LEF+signal+pin+s_axil_rval
 	FAIL+tile+LEF+obstruction+layers FAIL+scan+chain+5+of+u_tile_a0: FAIL+scan+chain+7+of+u_tile_a0: \
 	FAIL+scan+chain+3+of+$(TOP_DESIGN_NAME)+on+s_axil_aclk: FAIL+scan+chains+of+u_tile_b3+unbalanced
 HANDOFF_COMPARE_LISTED := CHANGED+tile+DEF+sha256 CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME): \
-	CHANGED+tile+LEF+signal+pin+shapes
+	CHANGED+tile+LEF+signal+pin+shapes CHANGED+tile+LEF+obstruction+on+implant+layers
 
 handoff-compare-negative:
 	@python3 checks/bad_inputs.py interface --set $(HANDOFF_SET) --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) \

@@ -462,8 +462,9 @@ def compare_pins(old, new, names, report, title='LEF', note=None):
              f'{show_pin(new_pins[first], "shapes")} in {names[1]}')
 
 
-# The top is placed and routed around the tile's abstract, so its outline, pins, the layers of those and of its
-# obstruction must stay. Its pins follow the logic they serve, and only their positions may move.
+# The top is placed and routed around the tile's abstract, so its outline, pins, the layers of those and the routing
+# layers of its obstruction must stay. Its pins follow the logic they serve, and only their positions may move. The
+# implant layers under the obstruction follow the thresholds of the tile's cells, which the top never sees.
 
 def compare_abstract(old, new, names, report, note):
     title = 'tile LEF'
@@ -478,10 +479,15 @@ def compare_abstract(old, new, names, report, note):
             if old_supplies.get(name) != new_supplies.get(name)],
            f'{title} supply pins as in {names[0]}: ' + ', '.join(f'{name} {show(pin)}'
                                                                 for name, pin in new_supplies.items()))
-    before, after = sorted(old['obstruction_layers']), sorted(new['obstruction_layers'])
+    routing = lambda layers: sorted(layer for layer in layers if re.fullmatch(r'(M|V)\d+', layer))
+    before, after = routing(old['obstruction_layers']), routing(new['obstruction_layers'])
     report([] if before == after else
            [f'{title} obstruction layers: {" ".join(before)} in {names[0]}, {" ".join(after)} in {names[1]}'],
            f'{title} obstruction on {" ".join(after)} as in {names[0]}')
+    implants = [sorted(set(pins['obstruction_layers']) - set(routing(pins['obstruction_layers']))) for pins in (old, new)]
+    if implants[0] != implants[1]:
+        note(f'{title} obstruction on implant layers: {" ".join(implants[0]) or "none"} in {names[0]}, '
+             f'{" ".join(implants[1]) or "none"} in {names[1]}')
 
 
 def compare_ports(old, new, names, report):

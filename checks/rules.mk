@@ -66,7 +66,7 @@ xprop:
 # targets that sign-off does not measure
 checks-targets:
 	@python3 checks/targets.py --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
-		--top-def $(CHECK_TOP_DEF) --tech-lef $(TOP_TECH_LEF) --sc-lef $(TOP_SC_LEF) \
+		--top-def $(CHECK_TOP_DEF) --tech-lef $(TOP_TECH_LEF) --sc-lef $(TOP_SC_LEF) --tile-sc-lef $(TILE_SC_LEF) \
 		--macro-lefs $(TOP_MACRO_LEFS) --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) \
 		--tile-sdc constraints/vnle_tile.*.sdc --top-sdc constraints/vnle_top.*.sdc \
 		--tile-clock-reports $(CHECK_TILE_CLOCK_REPORTS) --top-clock-reports $(CHECK_TOP_CLOCK_REPORTS)
@@ -119,4 +119,5 @@ checks-negative: $(CHECKS_CELL_MODELS)
 		CHECK_TILE_CLOCK_REPORTS=$(CHECKS_NEGATIVE)/targets/vnle_tile.clocks.rpt,$(CHECKS_NEGATIVE)/targets.log,\
 		FAIL+SLVT+share+of+vnle_tile FAIL+SLVT+share+of+vnle_top FAIL+total+cell+count FAIL+top+outline \
 		FAIL+tile+rows FAIL+channels+between+tiles FAIL+SRAMs FAIL+pins+on+their+edges FAIL+IR+drop+on+VDD \
-		FAIL+IR+drop+on+VSS FAIL+clock-pin+slew+of+vnle_tile FAIL+top+cell+masters+in+its+LEFs:+no+LEF+gives+BUF)
+		FAIL+IR+drop+on+VSS FAIL+clock-pin+slew+of+vnle_tile FAIL+top+cell+masters+in+its+LEFs:+no+LEF+gives+BUF \
+		FAIL+tile+cell+masters+in+its+LEFs:+no+LEF+gives+BUFx2_ASAP7_75t_R)

@@ -187,6 +187,27 @@ def outline(report, arguments):
                  + (f"; no edge for {', '.join(unassigned[:4])}" if unassigned else ""))
 
 
+def tile_masters(report, arguments):
+    try:
+        macros, _, _ = read_lef([arguments.tech_lef] + arguments.tile_sc_lef)
+        with open(arguments.tile_netlist) as netlist:
+            masters = INSTANCE.findall(netlist.read())
+    except (OSError, ValueError, IndexError) as error:
+        report.check("tile cell masters in its LEFs", False, f"cannot read the netlist or LEFs: {error}")
+        return
+    unknown = {}
+    for master in masters:
+        if master not in macros:
+            unknown[master] = unknown.get(master, 0) + 1
+    if unknown:
+        text = "no LEF gives " + ", ".join(f"{name} ({count} {'cell' if count == 1 else 'cells'})"
+                                           for name, count in sorted(unknown.items()))
+    else:
+        text = (f"{len(masters):,} cells of {len(set(masters))} masters, "
+                f"LEFs of {len(arguments.tile_sc_lef)} cell libraries")
+    report.check("tile cell masters in its LEFs", bool(masters) and not unknown, text)
+
+
 def cell_targets(report, arguments):
     counts = {}
     for level, path in (("vnle_tile", arguments.tile_netlist), ("vnle_top", arguments.top_netlist)):
@@ -306,7 +327,8 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--sc-lef", nargs="+", required=True)
+    parser.add_argument("--sc-lef", nargs="+", required=True, help="the top's cell LEFs")
+    parser.add_argument("--tile-sc-lef", nargs="+", required=True, help="the tile's cell LEFs")
     parser.add_argument("--macro-lefs", nargs="+", required=True)
     parser.add_argument("--tile-report", required=True, help="sign-off report.json of the tile")
     parser.add_argument("--top-report", required=True, help="sign-off report.json of the top")
@@ -318,6 +340,7 @@ def main():
 
     report = Report()
     cell_targets(report, arguments)
+    tile_masters(report, arguments)
     outline(report, arguments)
     ir_target(report, arguments)
     clock_slew_target(report, arguments)

@@ -251,7 +251,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF after the floorplan and scan swap")
     arguments = parser.parse_args()
 
-    macros, sites, layers = read_lef([os.environ["TECH_LEF"], os.environ["SC_LEF"]])
+    macros, sites, layers = read_lef([os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split())
     placed = read_def(arguments.placed)
     floorplan = read_def(arguments.floorplan_def)
     report = Report()

@@ -14,9 +14,10 @@ FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 flat_spef = $(or $(wildcard $(1)/6_final_$(2).spef),$(1)/6_final.spef)
 flat_tile_spef = $(or $(FLAT_TILE_SPEF),$(call flat_spef,$(TILE_BUILD),$(1)))
 
-# The SRAMs are read from their own Liberty, never from the tile's or the top's timing views.
-flat_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES) $(filter-out $(TOP_TILE_VIEWS)/%,$(TOP_MACRO_FAST_LIBS)),\
-	$(TOP_SLOW_LIB_FILES) $(filter-out $(TOP_TILE_VIEWS)/%,$(TOP_MACRO_SLOW_LIBS)))
+# The SRAMs are read from their own Liberty, never from the tile's or the top's timing views, and the cells from
+# both levels' lists, since the tile takes SLVT where the top does not.
+flat_cells = $(sort $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES) $(TILE_FAST_LIB_FILES),$(TOP_SLOW_LIB_FILES) $(TILE_SLOW_LIB_FILES)))
+flat_libs = $(call flat_cells,$(1)) $(filter-out $(TOP_TILE_VIEWS)/%,$(if $(filter ff,$(1)),$(TOP_MACRO_FAST_LIBS),$(TOP_MACRO_SLOW_LIBS)))
 
 # The layouts are read as they stand. These rules never rebuild a level, and a missing input stops the hash.
 flat_inputs = $(FLAT_TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v $(call flat_spef,$(FLAT_TOP_BUILD),$(1)) \
