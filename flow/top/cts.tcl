@@ -6,6 +6,15 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# port clock gate in SLVT
+# Its enable is cr_valid, 520 ps after the mean clock arrival, and its clock pin is checked ahead of its registers by
+# the tree below it, so the gate takes the faster threshold for its shorter setup time (runs/r22).
+set gate [[ord::get_db_block] findInst $::env(PORT_GATE)]
+if {$gate eq "NULL"} {
+    error "cts: no port clock gate $::env(PORT_GATE)"
+}
+$gate swapMaster [[ord::get_db] findMaster $::env(PORT_GATE_CELL)]
+
 # clock trees
 # The tiles' clock pins are sinks with the insertion delay of their own trees, as their Liberty view gives it,
 # so the tree reaches each tile that much earlier than the top's registers. The SRAM clock pins sit behind

@@ -86,9 +86,46 @@ dict for {sink clock_pins} $registers {
         break
     }
 }
+
+# the tree below a clock gate that stops short, in a faster threshold
+# The gate can lead only as far as its enable allows, but the buffers below it can take the threshold of
+# PORT_TREE_FLAVOUR, which clocks the gate's registers earlier while the gate stays.
+set swapped 0
+dict for {sink clock_pins} $registers {
+    set gate [$sink getInst]
+    if {![is_clock_gate $gate] || [mean_arrival $clock_pins] <= $target} {
+        continue
+    }
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend nets [[$inst findITerm Y] getNet]
+            regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] $::env(PORT_TREE_FLAVOUR) name
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} {
+                error "port lead: no cell $name"
+            }
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+    estimate_parasitics -placement
+    set slack [worst_check [dict get $checks $sink]]
+    if {$slack < $::env(SETUP_MARGIN)} {
+        error [format "port lead: %.1f ps of setup at %s once the tree below %s is faster" $slack \
+            [get_full_name [lindex [dict get $checks $sink] 0]] [$gate getName]]
+    }
+}
+
 set all [concat {*}[dict values $registers]]
-puts [format "port lead: %d registers on %d pins, %d moves, %.1f ps ahead of the clk registers' mean" [llength $all] \
-    [dict size $registers] $moves [expr {[mean_register_arrival clk] - [mean_arrival $all]}]]
+puts [format "port lead: %d registers on %d pins, %d moves, %d buffers faster, %.1f ps ahead of the clk registers' mean" \
+    [llength $all] [dict size $registers] $moves $swapped [expr {[mean_register_arrival clk] - [mean_arrival $all]}]]
 foreach line $short {
     puts "port lead: $line"
 }

@@ -8,11 +8,13 @@ TOP_SHIFT_SDC_FILE := constraints/vnle_top.shift.sdc
 # kit
 TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_TECH_LEF := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-TOP_SC_LEF := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-# The top's cell lists are its own, so that a change here leaves every tile stage's inputs as they are. Both
-# levels take the kit's LVT cells (runs/r17).
+TOP_SC_LEF := $(addprefix $(TOP_PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+# The top's cell lists are its own, so that a change here leaves every tile stage's inputs as they are. LVT is the
+# base threshold (runs/r17); setup repair may take SLVT logic cells on the paths that need it (runs/r22).
 top_libs = $(foreach group,AO_LVT_$(1)_nldm_211120.lib.gz INVBUF_LVT_$(1)_nldm_220122.lib.gz \
-	OA_LVT_$(1)_nldm_211120.lib.gz SIMPLE_LVT_$(1)_nldm_211120.lib.gz SEQ_LVT_$(1)_nldm_220123.lib, \
+	OA_LVT_$(1)_nldm_211120.lib.gz SIMPLE_LVT_$(1)_nldm_211120.lib.gz SEQ_LVT_$(1)_nldm_220123.lib \
+	AO_SLVT_$(1)_nldm_211120.lib.gz INVBUF_SLVT_$(1)_nldm_220122.lib.gz OA_SLVT_$(1)_nldm_211120.lib.gz \
+	SIMPLE_SLVT_$(1)_nldm_211120.lib.gz SEQ_SLVT_$(1)_nldm_220123.lib, \
 	$(TOP_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
 TOP_SLOW_LIB_FILES := $(call top_libs,SS)
 TOP_FAST_LIB_FILES := $(call top_libs,FF)
@@ -23,7 +25,9 @@ TOP_SET_RC_TCL := $(TOP_PLATFORM_DIR)/setRC.tcl
 TOP_SIGNAL_WIRE_RES := 0.02465
 TOP_SIGNAL_WIRE_CAP := 0.1765
 TOP_PNR_OPTIONS := tools/pnr_options.tcl
-TOP_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASR* DHL* DLL* ICG*
+TOP_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASR* DHL* DLL* ICG* *_ASAP7_75t_SL
+# SLVT is barred for every step but setup repair, which takes it on the paths that need it.
+TOP_SETUP_CELLS := *_ASAP7_75t_SL
 
 # macros
 TOP_TILE_VIEWS := build/vnle_tile/views
@@ -95,6 +99,12 @@ TOP_PORT_BUFFER := BUFx4_ASAP7_75t_L
 # ahead of the mean at SS, about 37 ps at FF, where a register at the mean needs 35 ps more on each carrier input
 TOP_PORT_LEAD := 60
 TOP_PORT_LEAD_INPUTS := cr_valid cr_sym_a* cr_sym_b*
+# At 800 ps the port clock gate's enable, cr_valid, leaves the gate no room to lead, and its registers sat at the
+# mean, each input needing two delay cells. The gate takes the SLVT cell with the drive for its tree, and the tree
+# below it SLVT buffers, which clock its registers about 15 ps ahead of the mean (runs/r22).
+TOP_PORT_GATE := u_input_stage.u_port_gate.u_cell
+TOP_PORT_GATE_CELL := ICGx4_ASAP7_75t_SL
+TOP_PORT_TREE_FLAVOUR := _ASAP7_75t_SL
 # The tree builder aims its leaves at 4/5 of the 60 ps clock-pin limit, since routing adds to the estimate.
 TOP_PORT_LEAD_SLEW := 48
 # Sign-off read release 1.0's setup 0.7 ps over the flow's last figure, and flat timing reads 6.4 ps under
@@ -110,7 +120,8 @@ TOP_RCX_RULES := $(TOP_PLATFORM_DIR)/rcx_patterns.rules
 
 # fill
 # Decap cells carry M1 obstructions, which can break spacing to wires that are already routed.
-TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill takes each threshold's own filler, because the implant layers must match beside SLVT cells.
+TOP_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # static drop at TT, fed along the M9 pins
 # The top's cells switch as in the workload run of the final netlists at the clock of designs/vnle_top.json, which
@@ -131,7 +142,7 @@ TOP_TILE_SIGNOFF_REPORT := build/signoff/vnle_tile/report.json
 # views and layout
 TOP_KLAYOUT_TECH := $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_TILE_GDS := build/vnle_tile/6_final.gds
-TOP_GDS_FILES = $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_TILE_GDS)
+TOP_GDS_FILES = $(addprefix $(TOP_PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds) $(TOP_TILE_GDS)
 TOP_GDS_PIN_DATATYPE := 251
 TOP_GDS_ALLOW_EMPTY := fakeregfile_*
 
@@ -151,9 +162,9 @@ TOP_ROUTE_RESOURCE_SETTINGS := LAYER_ADJUSTMENT M4_LAYER_ADJUSTMENT MIN_ROUTING_
 TOP_GROUTE_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS)
 TOP_CTS_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_BUF_LIST CTS_ROOT_BUF CTS_WIRE_LAYER \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE ACLK_DELAY_CELL ACLK_DELAY_STEP ACLK_DELAY_STAGES PORT_LEAD PORT_LEAD_INPUTS \
-	PORT_LEAD_SLEW PORT_BUFFER SCAN_ENABLE_PORT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+	PORT_LEAD_SLEW PORT_GATE PORT_GATE_CELL PORT_TREE_FLAVOUR PORT_BUFFER SCAN_ENABLE_PORT SETUP_MARGIN SETUP_CELLS HOLD_MARGIN HOLD_CELLS
 TOP_ROUTE_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_WIRE_LAYER SCAN_ENABLE_PORT \
-	SETUP_MARGIN HOLD_MARGIN HOLD_CELLS PADDED_CELLS PADDING_SITES RCX_RULES SHIFT_SDC_FILE
+	SETUP_MARGIN SETUP_CELLS HOLD_MARGIN HOLD_CELLS PADDED_CELLS PADDING_SITES RCX_RULES SHIFT_SDC_FILE
 TOP_FINAL_SETTINGS := $(TOP_COMMON_SETTINGS) TAP_CELL_NAME FILL_CELLS RCX_RULES
 TOP_ACTIVITY_SETTINGS := ACTIVITY_SCOPE ACTIVITY_PERIOD_NS ACTIVITY_FROM_PS
 TOP_IR_SETTINGS := $(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS SUPPLY_VOLTS IR_CORNER IR_SOURCE_STEP \

@@ -13,7 +13,9 @@ foreach corner $corners {
     }
 }
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
 foreach file $::env(MACRO_LEFS) {
     read_lef $file
 }
