@@ -445,3 +445,85 @@ requirements, the plan, the released project and the change's own text.
      - The tile's final DEF and GDS checksums equal 1.1's
        (``handoff-compare``), and ``checks-negative`` sees the targets check
        fail on an unknown master (r20).
+
+1.25 GHz speed grade (release 2.0)
+----------------------------------
+
+The change that moves the block to an 800 ps ``clk`` and a 1,600 ps
+``aclk``, with the interface and the floorplan of release 1.2, was reviewed
+before it was made, against the requirements, the released project, the new
+limits and the change's own text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - high
+     - Both outlines followed the synthesized area: the tile's core was
+       sized at 58% of it, and the top's die, tile pitch and columns from
+       the tile's abstract. A synthesis for the faster clock maps the tile
+       to a different area, so it either moves the top's pitch and its
+       pins, which the chip's floorplan holds, or, with the outline kept,
+       puts the tile's utilization outside the outline's goal.
+     - The tile's core (1,033 sites by 208 rows) and the top's die, tile
+       pitch and columns are settings of the floorplan scripts, and the
+       top's floorplan stops if the tile abstract no longer fits them. The
+       tile's cells after scan swap are budgeted at 57% to 59% of the core,
+       and every tile stage reports its area against that band.
+     - Floorplan check in CI (item "core as released", with its planted
+       case of 1,034 sites). The interface comparison of the tile abstract
+       and the top's pins in ``make signoff`` (the release run).
+   * - H2
+     - medium
+     - The scan flops have only an inverted output, so a chain's inversion
+       follows its length. A new flop count at either level would change
+       the lengths and inversions that release 1.2 gives the chip, and a
+       chip test built to that table would fail.
+     - A level whose flop count stays keeps 1.2's chain lengths and
+       inversions. Where the count moves, the chains are balanced to
+       within one flop, and the integration notes give the new lengths and
+       inversions.
+     - Scan shift simulation of both levels. The chain items of the
+       interface comparison: the counts are unchanged in 2.0, so every chain
+       must keep 1.2's length and inversion.
+   * - H3
+     - medium
+     - The interface comparison failed on any change of the tile's DEF or
+       GDS checksum, which a tile rebuilt for 800 ps must bring, so no
+       speed grade with a new tile could pass it.
+     - The tile's checksums, pin positions and the Liberty arc values are
+       listed as changed. The tile abstract (size, pins in order with their
+       layers, routing layers under obstruction) is compared equal to
+       1.1's, and each judged field is seen to fail on a planted difference.
+     - The interface comparison in ``make signoff`` of 2.0 (the release
+       run), and its planted cases (``handoff-compare-negative``).
+   * - H4
+     - medium
+     - The lock holds 2.0's limits, which differ from 1.2's in the clock
+       periods and port budgets. A rebuild of 1.0, 1.1 or 1.2 in a clone
+       beside the working checkout fails the lock check.
+     - An older release is rebuilt in a clone whose parent folder holds no
+       lock, so that sign-off compares nothing and signs the release off
+       against its own committed limits. ``make signoff-clean`` takes the
+       folder (``CLEAN_CLONE``).
+     - Run r23: release 1.2 rebuilt this way, SIGNOFF PASS at both levels
+       with the lock not applicable (release notes, "Rebuilding a
+       release").
+   * - H5
+     - low
+     - The design descriptions still gave the 1.125 GHz clocks, so the
+       testbench ran the workload at 889 ps against constraints of 800 ps,
+       and the power check fails. The goals must be those of the speed
+       grade too, each in its level's own configuration.
+     - The design descriptions change with the constraints (0.8 and
+       1.6 ns). The speed grade's goals replace 1.2's in the sign-off
+       configuration of each level (``signoff/vnle_tile.toml``,
+       ``signoff/vnle_top.toml``).
+     - The power check and the goals in the sign-off of both levels at
+       800 ps (the release run).

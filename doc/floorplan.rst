@@ -11,9 +11,19 @@ stands at each end: the west column holds the carrier-recovery registers, the
 intensities, the four SRAMs and the running sums, and the east column holds
 the output registers for the demapper.
 
-The numbers below are for ``SECOND_ORDER_TERMS`` = 8. The floorplan script
-(``flow/top/floorplan.tcl``) derives the same outline from the tile's abstract
-and the spine height in ``flow/top/settings.mk``.
+The numbers below are for ``SECOND_ORDER_TERMS`` = 8. They were derived
+from the tile's synthesized area, as the sections below give it, and the
+floorplan scripts now hold the results as settings: the tile's core in
+``flow/tile/settings.mk`` (``TILE_CORE_SITES``, ``TILE_CORE_ROWS``) and the
+die, tile pitch and columns in ``flow/top/settings.mk`` (``TOP_DIE_WIDTH``,
+``TOP_DIE_HEIGHT``, ``TOP_TILE_PITCH``, ``TOP_COLUMN_WIDTH``). The chip's
+floorplan holds the outline and the pins, and a derived outline would follow
+every change of synthesis. The core's width in sites rounds from 1,033.1, so
+about 1 um2 of cells more or less moves it by a site. One site more widens
+the tile's abstract to 57.996 um and moves the tile pitch to 69.984 um, and
+with it the die's width and every pin on the top's north and south edges.
+The top's floorplan script stops if the tile's abstract no longer fits the
+settings.
 
 =============================== ===========================
 Item                            Value
@@ -29,13 +39,22 @@ West and east columns           66.528 um each
 Tile
 ----
 
-The tile's placed cell area, with scan flops, is 1,817.2 um2. At the planned
-utilization of 58% its core needs 3,133 um2, a square of 55.97 um. Rounded to
-an even number of 0.27 um rows (208) and to 0.054 um sites (1,033), the core
-is 55.782 x 56.160 um, and the 1.08 um margin on each side gives the abstract
-of 57.942 x 58.320 um. After placement and timing repair the tile holds
-1,905 um2 of cells (61%, r02), and the final layout with its clock tree
-2,001.8 um2 (64%, r10).
+The released tile's synthesized cell area, with its flops swapped for scan
+flops, was 1,817.2 um2. At the planned utilization of 58% its core needs
+3,133 um2, a square of 55.97 um. Rounded to an even number of 0.27 um rows (208) and to 0.054 um
+sites (1,033), the core is 55.782 x 56.160 um (3,132.7 um2), and the 1.08 um
+margin on each side gives the abstract of 57.942 x 58.320 um. After placement
+and timing repair that tile held 1,905 um2 of cells (61%, r02), and its final
+layout with the clock tree 2,001.8 um2 (64%, r10).
+
+The core is now fixed, so the tile's cells are budgeted against it. After
+scan swap they must take 57% to 59% of the core, 1,785.6 to 1,848.3 um2. The
+floorplan check holds the core to 1,033 sites by 208 rows, and every tile
+stage reports its cell area against the band. At 800 ps the default
+synthesis effort mapped the tile to 12,257 cells and 1,731.6 um2, which is
+59.2% of the core after scan swap and over the band, so the tile is
+synthesized at high effort, 11,824 cells and 1,715.2 um2, 58.7% after scan
+swap.
 
 The tile's 414 signal pins are on M5 along its north edge, spread evenly over
 the width of the core (one every 0.135 um, on the nearest free track) in the
@@ -166,10 +185,10 @@ Ports                                         Edge   Layer Stretch
 chains of the two tiles of a column           south  M7    under that column's south tile
 ============================================= ====== ===== ====================================
 
-The carrier-recovery budget of 578 ps leaves 311 ps inside the macro, which
-allows about 40 um of wire between a pin and its register. Spreading each
-carrier's 64 symbol pins beside its own tile row keeps the port registers
-within that reach.
+The carrier-recovery budget of 520 ps leaves 253 ps inside the macro, after
+the 27 ps of setup uncertainty, for the path from a pin to its port register.
+Spreading each carrier's 64 symbol pins beside its own tile row keeps the
+port registers close to their pins.
 
 Power grid
 ----------
@@ -232,15 +251,27 @@ broadcast and row-bus nets that repair buffers. The timing-driven placement
 keeps no buffers of its own: its repairs only weight the nets, and the
 electrical and setup repair after it buffer what the placed wires need.
 
-Every setup repair keeps 25 ps in hand. Sign-off read release 1.0's setup
-0.7 ps over the flow's last figure and flat timing reads about 6 ps under
-sign-off, so the flat timing of the assembled macro keeps at least 15 ps.
-Hold repair aims at 8 ps, because sign-off read hold 2.2 ps under the flow on
-the first trial of release 1.2 (r18), and it takes the kit's delay cells
-(HB1xp67 to HB4xp67), which the cell list bars everywhere else. Repair on the
-global routes and on the extracted wires changes only the cells of the paths
-that miss the margin and keeps the logic as it stands, and hold repair pads
-no end that already meets the margin.
+Every setup repair of the top keeps 25 ps in hand. Sign-off read release
+1.0's setup 0.7 ps over the flow's last figure and flat timing reads about
+6 ps under sign-off, so the flat timing of the assembled macro keeps at least
+15 ps. The top's hold repair aims at 8 ps, because sign-off read hold 2.2 ps
+under the flow (r18) against the 5 ps that sign-off holds. These offsets
+between the flow, sign-off and flat timing do not depend on the period, so
+the margins stand at 800 ps.
+
+The tile's setup repair keeps 20 ps in hand. Flat timing reads the tiles'
+setup as the tile's own flow does (27.19 ps in both, r21), so the 15 ps that
+flat timing holds must be kept in the tile's flow itself, and 5 ps more are
+kept for what the stages after the last repair may take. The tile's hold
+repair aims at 8 ps, as the top's does, against the 5 ps that sign-off holds
+at both levels.
+
+At both levels hold repair takes the kit's delay cells (HB1xp67 to HB4xp67),
+which the cell lists bar everywhere else, and setup repair alone may take
+SLVT cells (``*_SETUP_CELLS``). Repair on the global routes and on the
+extracted wires changes only the cells of the paths that miss the margin and
+keeps the logic as it stands, and hold repair pads no end that already meets
+the margin.
 
 Each scan chain of the ``clk`` flops has an even length, so that none
 inverts (the scan flops have only QN), and the lengths are as equal as that
@@ -297,9 +328,12 @@ registers that the carrier inputs reach, or the port clock gate in front of
 the symbol registers, move one tree level up at a time towards a lead of
 60 ps at SS, and a move that leaves a setup check of those inputs under the
 setup margin is taken back. The port gate's enable is ``cr_valid`` itself,
-with the same 311 ps as the symbols, so the gate takes one level (15 ps at
-SS), and the valid registers none, since their own input paths end near the
-margin. The inputs keep about one delay cell each (r18).
+with the same 253 ps inside the macro as the symbols, which leaves the gate
+no room to lead at 800 ps. The gate (``u_input_stage.u_port_gate.u_cell``)
+is therefore the SLVT cell ``ICGx4_ASAP7_75t_SL``, and the clock buffers
+below it take SLVT as well. The faster gate keeps the setup of its enable,
+and the faster buffers clock the symbol registers about 15 ps ahead of the
+mean at SS (r22).
 
 The slew at every pin of both trees (buffers, clock gates, and the clock pins
 of registers, SRAMs and tiles) is held to 60 ps at every corner, as the

@@ -15,8 +15,8 @@ Pins
 Every signal pin is a single rectangle on the edge of the outline, on a
 routing track of its layer, and buses are laid out in bit order. The west and
 east pins are on M4, the north and south pins on M7, and ``clk`` alone is on
-M5. The table gives the pins of sign-off run r10 as its LEF places them, as
-releases 1.1 and 1.2 keep them, with the stretch of the edge that each group
+M5. The table gives the pins of sign-off run r10 as its LEF places them,
+which every later release keeps, with the stretch of the edge that each group
 spans (y on the west and east edges, x on the north and south edges).
 
 =================================== ================================================= ===== ===== ==== ================
@@ -50,10 +50,11 @@ layer. The ports themselves are described in the interface description
 Blockages and keep-out
 ----------------------
 
-The LEF obstructs M1 to M9 over the whole outline, and the LVTN and LVTP
-implant layers with them. No chip signal wire may cross the macro, so every
-chip net between the north and the south edge, the two clock nets among
-them, must be routed around it. The only shapes the chip may connect to are
+The LEF obstructs M1 to M9 over the whole outline, and the implant layers
+of its cells' thresholds with them: LVTN and LVTP, and SLVTN and SLVTP for
+the top's SLVT cells. No chip signal wire may cross the macro, so every chip
+net between the north and the south edge, the two clock nets among them,
+must be routed around it. The only shapes the chip may connect to are
 the signal pins above and the M9 supply pins. The hand-off LEF gives the VDD
 and VSS ports on M9 alone. The macro's rails and straps on M1, M2, M6 and M8
 run to the west and east outline, and from release 1.1 their ends stand in
@@ -100,7 +101,10 @@ crossing of the same net. The macro's drop analysis holds every point of each
 M9 strap at the supply, and a strap fed only at its ends adds a drop along its
 199 um that no figure below includes.
 
-The power and the drop come from the sign-off run r20. They are taken at TT
+The power and the drop below are those of release 1.2's layout with the
+0.889 ns core clock (sign-off run r20). Release 2.0's figures are those of
+its release run, which the hand-off manifest names, and its sign-off holds
+the power under the same workload to 150.0 mW. They are taken at TT
 (0.70 V, 25 C) in the ``func`` mode with the extracted wires, and the
 activity is that of the sustained workload, the testbench run
 ``test=workload``, which sign-off simulates on the final netlist (4,068
@@ -147,13 +151,13 @@ again from the sign-off run that the hand-off manifest names.
 Clocks
 ------
 
-``clk`` is the 1.125 GHz core clock (0.889 ns) and enters on M5 at the centre
-of the south edge. ``s_axil_aclk`` enters on M7 on the north edge and must be
-``clk`` divided by two by the chip's clock generator, with its rising edges on
-every second rising edge of ``clk``. Both SDC clocks start at 0. The
-crossings between the two clocks inside the macro are timed as one-cycle
-paths of 0.889 ns and carry no synchronizers, so the two clocks must be
-balanced at the macro pins:
+``clk`` is the 1.25 GHz core clock (0.800 ns) and enters on M5 at the centre
+of the south edge. ``s_axil_aclk`` (1.600 ns) enters on M7 on the north edge
+and must be ``clk`` divided by two by the chip's clock generator, with its
+rising edges on every second rising edge of ``clk``. Both SDC clocks start at
+0. The crossings between the two clocks inside the macro are timed as
+one-cycle paths of 0.800 ns and carry no synchronizers, so the two clocks
+must be balanced at the macro pins:
 
 ========================================== =================================================
 Item                                       Limit
@@ -181,11 +185,13 @@ Clock      SS ps      TT ps      FF ps
 ``aclk``   367.7      266.9      207.8
 ========== ========== ========== ==========
 
-The figures are those of sign-off run r20 and are the same in ``func`` and
-``shift``. The port registers lie within 30 ps of the mean of their clock.
-The symbol registers of the carrier inputs sit behind a port clock gate that
-hangs one level higher in the tree than the tree builder put it, about 15 ps
-ahead of the mean at SS, so that the inputs need less hold delay.
+The figures are those of release 1.2's layout (sign-off run r20) and are
+the same in ``func`` and ``shift``. Release 2.0's trees are built again, and
+its figures are those of its release run. The port registers lie within
+30 ps of the mean of their clock. The symbol registers of the carrier inputs
+sit behind a port clock gate in SLVT with SLVT clock buffers below it, which
+clock them about 15 ps ahead of the mean at SS, so that the inputs need less
+hold delay.
 
 Resets
 ------
@@ -212,15 +218,21 @@ Each budget is the external delay that the chip may spend on a port path,
 counted from the mean clock arrival at the macro's port registers. The
 minimum external delay of every port is 0.
 
-====================================== ======= ======== =================
+====================================== ======= ======== ========================
 Ports                                  Mode    Clock    External delay
-====================================== ======= ======== =================
-carrier recovery, in and out           func    ``clk``  578 ps
-demapper, out                          func    ``clk``  400 ps
-AXI4-Lite, in and out                  func    ``aclk`` 800 ps
-``scan_in``, ``scan_out``              func             not timed
+====================================== ======= ======== ========================
+carrier recovery, in and out           func    ``clk``  520 ps
+demapper, out                          func    ``clk``  360 ps
+AXI4-Lite, in and out                  func    ``aclk`` 720 ps
+``scan_in``, ``scan_out``, chain 3     func    ``aclk`` 720 ps, not timed
+``scan_in``, ``scan_out``, the others  func    ``clk``  520 ps, not timed
 every data and scan port               shift   its own  2.0 ns
-====================================== ======= ======== =================
+``rst_n``, ``s_axil_aresetn``          both             800 ps inside the macro
+====================================== ======= ======== ========================
+
+The budgets keep the share of the period that they had at 1.125 GHz: 65% of
+the ``clk`` period for carrier recovery and 45% for the demapper, and 45% of
+the ``aclk`` period for AXI4-Lite.
 
 Counting from the mean arrival means that the reference is the clock edge as
 it reaches the macro's port registers, not the edge at the macro's clock pin.
@@ -240,9 +252,12 @@ level reads it with nothing but the hand-off files and the kit's Liberty. The
 budgets hold for inputs driven no weaker than ``BUFx4_ASAP7_75t_L`` and for
 outputs loaded with at most 4 fF, which the constraints assume.
 
-The reset ports are bounded inside the macro from the pin to the
-synchronizer flops and need no timing from the chip. In ``func``, the scan
-ports carry no data and are not timed.
+The reset ports are bounded inside the macro to 800 ps, one ``clk`` period,
+from the pin to the synchronizer flops in both modes, and need no timing from
+the chip. In ``func`` the scan ports carry no data. The constraints give them
+the budget of their chain's clock, chain 3 on ``aclk`` and the others on
+``clk``, so that no crossing is left unbounded, and their paths are not
+timed.
 
 Scan
 ----
@@ -256,25 +271,24 @@ flops. Chains 0 to 3 are the top level's, and chain ``4 + 4t + k`` is chain
 ``k`` of tile ``t``, with ``t`` counting ``u_tile_a0`` to ``u_tile_a3`` and
 then ``u_tile_b0`` to ``u_tile_b3``.
 
-=================== ========== ============ ============= ============= ========
-Chains              Clock      Flops in 1.2 Flops in 1.1  Flops in 1.0  Inverted
-=================== ========== ============ ============= ============= ========
-0                   ``clk``    1,550        1,550         1,550         no
-1, 2                ``clk``    1,552        1,552         1,550         no
-3                   ``aclk``   73           73            73            yes
-``4 + 4t``          ``clk``    421          421           421           yes
-``4 + 4t + 1``      ``clk``    422          422           422           no
-``4 + 4t + 2``      ``clk``    421          421           421           yes
-``4 + 4t + 3``      ``clk``    422          422           422           no
-=================== ========== ============ ============= ============= ========
+=================== ========== ====== ========
+Chains              Clock      Flops  Inverted
+=================== ========== ====== ========
+0                   ``clk``    1,550  no
+1, 2                ``clk``    1,552  no
+3                   ``aclk``   73     yes
+``4 + 4t``          ``clk``    421    yes
+``4 + 4t + 1``      ``clk``    422    no
+``4 + 4t + 2``      ``clk``    421    yes
+``4 + 4t + 3``      ``clk``    422    no
+=================== ========== ====== ========
 
-Release 1.1 lengthened chains 1 and 2 by two flops each for its four
-saturation status registers, and every chain kept its inversion. Release 1.2
-keeps the lengths and inversions of 1.1, but the top was placed again and
-its chains are stitched by location, so the order of the flops in chains 0
-to 3 follows the new placement. Test patterns for 1.2 must therefore be
-generated again from the 1.2 scan-inserted netlist; patterns built on 1.1's
-netlist fail on chains 0 to 3. The tile and its chains are as in 1.1. The
+The lengths and inversions are those of releases 1.1 and 1.2. Release 2.0
+keeps their flop counts, 4,654 ``clk`` flops and 73 ``aclk`` flops at the top
+and 1,686 in each tile, so every chain keeps its length and inversion. Both
+levels are placed again and their chains are stitched by location, so the
+order of the flops in every chain follows the new placement, and test
+patterns must be generated again from the 2.0 scan-inserted netlists. The
 lengths are those of the scan-inserted netlists, as the project's chain
 trace (``make scan-top``, run on each release's own build) reads them,
 18,215 flops in all. A chain marked inverted returns the complement of the
@@ -301,18 +315,25 @@ Constraints   ``vnle_top.func.sdc``,                  ``vnle_tile.func.sdc``,
               ``vnle_top.shift.sdc``                  ``vnle_tile.shift.sdc``
 ============= ======================================= =========================================
 
-Release 1.2 takes the place of 1.1 in the chip without a change to the
-chip's layout. ``make handoff-compare`` holds the set to the interface of
-1.1 (``checks/interface/vnle_top-1.1.json``) and found in r20 the LEF
-outline, the 458 signal pins with their layers, shapes and order, the 33
-netlist ports, the register map, every chain's length and inversion, the
-Liberty arcs and the tile's final DEF and GDS equal. What differs is the
-order of the flops in chains 0 to 3 (see "Scan"), the values of the timing
-views (7,674 table maxima of the 818 arcs at the three corners) and the
-constraints written from the new layout.
+Release 2.0 takes the place of 1.2 in the chip without a change to the
+chip's floorplan, and its ports behave as 1.2's cycle for cycle. ``make
+handoff-compare`` holds the set to the interface of 1.1, which 1.2 equals
+(``checks/interface/vnle_top-1.1.json``). It fails unless these are equal:
+the LEF outline, the 458 signal pins with their layers, shapes and order, the
+33 netlist ports, the register map, the Liberty arcs, the tile abstract's
+size, pins, pin order and layers and the routing layers under its
+obstruction, and the length and inversion of every chain on a level whose
+flop count stayed, which in 2.0 is every level. It lists as
+changed the tile's DEF and GDS checksums, the positions of the tile's pins,
+the implant layers under the tile's obstruction and the values of the
+Liberty arcs. The chip therefore sees new values in the timing views, new
+constraints written from the new layout and a new order of the flops in
+every chain (see "Scan").
 
 The timing views are extracted from the final layout and its parasitics with
-the ``func`` constraints, one view for each corner of the kit:
+the ``func`` constraints at the 0.800 ns core clock, one view for each
+corner of the kit, each written in a session of its own. They keep their
+file names, so the chip reads 2.0's views in place of 1.2's:
 
 ====== ========= ============
 Corner Supply    Temperature
@@ -338,8 +359,8 @@ figures are estimates:
   own delays take the typical view with a 10% derate each way. No port path
   passes through an SRAM.
 * The power of each SRAM, its typical view's power under the workload plus
-  the 2 mW of the specification, 32.44 mW of the 133.00 mW, and with it the
-  total power.
+  the 2 mW of the specification (32.44 mW of 133.00 mW in release 1.2), and
+  with it the total power.
 * The static drop of both rails, which rests on that power. The top level's
   worst VSS drop lies at an SRAM, so that figure rests on the estimate most
   directly.

@@ -10,7 +10,7 @@ the cycle counts are given in the specification ("Function" and "Pipeline").
 Top-level ports
 ---------------
 
-Carrier recovery (west, ``clk``, 0.578 ns budget each way):
+Carrier recovery (west, ``clk``, 0.520 ns budget each way):
 
 ==================== ===== ====== ===============================================
 Port                 Width Dir    Use
@@ -23,7 +23,7 @@ Port                 Width Dir    Use
 ``cr_phase_err_b``   12    out    carrier B phase error, signed
 ==================== ===== ====== ===============================================
 
-Demapper (east, ``clk``, 0.400 ns budget):
+Demapper (east, ``clk``, 0.360 ns budget):
 
 ==================== ===== ====== ===============================================
 Port                 Width Dir    Use
@@ -33,12 +33,12 @@ Port                 Width Dir    Use
 ``dm_sym_b``         64    out    four equalized carrier B symbols
 ==================== ===== ====== ===============================================
 
-AXI4-Lite (north, ``s_axil_aclk``, 0.800 ns budget each way):
+AXI4-Lite (north, ``s_axil_aclk``, 0.720 ns budget each way):
 
 ======================== ===== ====== ===========================================
 Port                     Width Dir    Use
 ======================== ===== ====== ===========================================
-``s_axil_aclk``          1     in     AXI4-Lite clock, ``clk`` divided by two
+``s_axil_aclk``          1     in     AXI4-Lite clock, 625 MHz, ``clk`` divided by two
 ``s_axil_aresetn``       1     in     AXI4-Lite reset, asynchronous, active low
 ``s_axil_awaddr``        8     in     write byte address
 ``s_axil_awvalid``       1     in
@@ -67,7 +67,7 @@ Clock, reset and test (south):
 ==================== ===== ====== ===============================================
 Port                 Width Dir    Use
 ==================== ===== ====== ===============================================
-``clk``              1     in     core clock, 1.125 GHz
+``clk``              1     in     core clock, 1.25 GHz
 ``rst_n``            1     in     core reset, asynchronous, active low
 ``scan_en``          1     in     scan shift enable, 0 in functional mode
 ``scan_in``          36    in     scan chain inputs

@@ -220,11 +220,8 @@ top is that of the tile's own run under the same workload.
 Rebuilding a release
 --------------------
 
-Release 1.2 is rebuilt from its commit with ``make signoff-clean
-CLEAN_COMMIT=dd5bcc8``, or by the steps below with that commit.
-
-The sources of release 1.2 build neither 1.0 nor 1.1, so each is rebuilt
-from its own commit:
+Each release is rebuilt from its own commit, because the sources of a later
+release build no earlier one:
 
 ======= =========== ============== ==================================================
 Release Commit      Sign-off run   What ``make signoff`` builds and signs off
@@ -232,6 +229,8 @@ Release Commit      Sign-off run   What ``make signoff`` builds and signs off
 1.0     ``1c37c24`` r13, 35 min    the tile and the top, and their hand-off set
 1.1     ``8e0425c`` r15, 50 min    the tile, the top of 1.0 and the status edit of
                                    that top, and the hand-off set with the edited top
+1.2     ``dd5bcc8`` r20, 24 min    the tile and the top, and their hand-off set,
+                                   compared with the interface of 1.1
 ======= =========== ============== ==================================================
 
 The times are those of the sign-off runs, with four threads per tool. The
@@ -239,16 +238,28 @@ later commits up to ``9b7a4e8`` change only the make rules and scripts of the
 edit and the documents, and they rebuild the layout of release 1.1
 byte-identical (r15).
 
-The commit is checked out in a clean clone in a folder of its own beside the
-working checkout, so that the sign-off command finds the locked limits as it
-does from the checkout, and ``make signoff`` is run there. The clone starts
-with an empty build/, because build/ is not tracked. For release 1.0::
+The lock holds the limits of release 2.0, which differ from those of 1.0,
+1.1 and 1.2 in the clock periods and port budgets alone. An older release
+rebuilt beside the working checkout therefore fails the lock check, and only
+that check. It is rebuilt in a clean clone in a folder whose parent holds no
+lock instead. Sign-off there reports that there is no lock above the clone,
+so nothing was compared (lock N/A), and signs the release off against its
+own committed limits. The clone starts with an empty build/, because build/
+is not tracked. For release 1.2::
 
-   git clone --no-checkout . ../vnle-1.0
-   git -C ../vnle-1.0 checkout 1c37c24
-   make -C ../vnle-1.0 signoff
+   git clone --no-checkout . /var/tmp/rebuild-1.2/vnle
+   git -C /var/tmp/rebuild-1.2/vnle checkout dd5bcc8
+   make -C /var/tmp/rebuild-1.2/vnle signoff
 
-``make signoff-clean CLEAN_COMMIT=1c37c24 CLEAN_CLONE=../vnle-1.0`` does the
-same. Note that it removes the folder first. The hand-off set is then in the
-clone's build/handoff/, and its manifest names the commit and the sign-off
-run of each level.
+``make signoff-clean CLEAN_COMMIT=dd5bcc8 CLEAN_CLONE=/var/tmp/rebuild-1.2/vnle``
+does the same in one command. Note that it removes the folder first. The
+hand-off set is then in the clone's build/handoff/, and its manifest names
+the commit and the sign-off run of each level. Without ``CLEAN_CLONE`` the
+clone goes beside the working checkout, where the lock is compared, which is
+how the current release is signed off.
+
+Run r23 rebuilt release 1.2 with that command in 24 min 10 s. It gave SIGNOFF
+PASS at ``vnle_tile`` (27 passed) and at ``vnle_top`` (29 passed), with the
+lock not applicable, every check of the project's own passing, and the
+figures of r20 (top setup +37.5 ps and hold +5.8 ps, 40,519 cells at the top,
+133.0 mW).

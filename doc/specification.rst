@@ -3,10 +3,11 @@ Dorking-VNLE specification
 
 Dorking-VNLE is a dual-carrier Volterra nonlinear equalizer for a coherent
 receiver. It takes four 16-QAM symbols of each of two carriers (A and B) from
-carrier recovery in every enabled cycle of the 1.125 GHz core clock, removes
+carrier recovery in every enabled cycle of the 1.25 GHz core clock, removes
 the cross-phase modulation between the carriers with a second- and a
 third-order kernel, and hands four equalized symbols per carrier to the soft
-demapper. At full enable this is 4.5 GBd per carrier. The kernel coefficients
+demapper. At full enable this is 5.0 GBd per carrier, the rate of each of the
+16 subcarriers in the receiver's 80 GBd version. The kernel coefficients
 adapt by sign-regressor LMS on decision-directed errors, and a decision-directed
 phase error per carrier is returned to carrier recovery.
 
@@ -327,9 +328,11 @@ Reset              Domain   Action
 ================== ======== ====================================================
 
 Each reset is asserted asynchronously at its port and released through a
-two-flop synchronizer (``vnle_reset_sync``). The synchronizer output then
-passes ordinary flops of its domain, so that both the assertion and the
-release reach the logic on clock edges. ``s_axil_aresetn`` passes two such
+two-flop synchronizer (``vnle_reset_sync``). The path from each reset port to
+its synchronizer flops is bounded to 0.800 ns, one ``clk`` period, in both
+modes, and the release is not timed, because it is synchronized again. The
+synchronizer output then passes ordinary flops of its domain, so that both
+the assertion and the release reach the logic on clock edges. ``s_axil_aresetn`` passes two such
 flops. ``rst_n`` passes three (``rst_early``, ``rst_delay`` and the core reset
 ``core_rst``), because the AXI4-Lite slave must see the core reset coming two
 ``clk`` edges ahead to refuse a transfer from an ``aclk`` register (see
@@ -376,14 +379,14 @@ Clocks and crossings
 ======== ======================== ========= ====================================
 Clock    Source                   Period    Use
 ======== ======================== ========= ====================================
-``clk``  port ``clk``, south      0.889 ns  everything but the AXI4-Lite slave
-``aclk`` port ``s_axil_aclk``,    1.778 ns  AXI4-Lite slave
+``clk``  port ``clk``, south      0.800 ns  everything but the AXI4-Lite slave
+``aclk`` port ``s_axil_aclk``,    1.600 ns  AXI4-Lite slave
          north
 ======== ======================== ========= ====================================
 
 ``aclk`` is divided from the core clock by the chip's clock generator. Its
 rising edges coincide with every second rising edge of ``clk``. Both SDC clocks
-start at 0, so every crossing is timed as a one-cycle path of 0.889 ns and no
+start at 0, so every crossing is timed as a one-cycle path of 0.800 ns and no
 synchronizer sits on them. In the counts below, ``H`` is the ``clk`` edge that
 coincides with the ``aclk`` edge at which a handshake completes.
 
@@ -425,8 +428,8 @@ Modes
 ====== ============ ============================== ===================
 Mode   SDC          Clocks                         Case analysis
 ====== ============ ============================== ===================
-func   functional   ``clk`` 0.889 ns, ``aclk``     ``scan_en`` = 0
-                    1.778 ns
+func   functional   ``clk`` 0.800 ns, ``aclk``     ``scan_en`` = 0
+                    1.600 ns
 shift  scan shift   every clock 5.0 ns             ``scan_en`` = 1
 ====== ============ ============================== ===================
 
@@ -460,9 +463,13 @@ Trial synthesis at SS gave 9,261 cells per tile at four second-order terms and
 11,547 at eight, before scan, clock tree and repair. Every legal value lies
 well below the plan's 27,000, so ``SECOND_ORDER_TERMS`` is 8, the value
 nearest it. The design is therefore smaller than the requirements' estimate
-of about 235,000 cells, and nothing is added to reach that size. The base
-threshold is LVT. SLVT is used only on paths that need it and stays at or
-below 32% of each level's cells.
+of about 235,000 cells, and nothing is added to reach that size.
+
+The base threshold is LVT at both levels. SLVT cells are used only where
+setup repair takes them, on paths that miss the setup margin in LVT, and at
+the top for the port clock gate of the carrier inputs and the clock buffers
+below it (top-level floorplan, "Clock trees"). Every other step of either flow
+bars them, and they stay at or below 32% of each level's cells.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -476,15 +483,25 @@ own registers.
 ============================ ============ =========================================
 Tile ports                   Budget        Reason
 ============================ ============ =========================================
-``feed_*``, ``coef_*``,      0.400 ns in   top register, up to about 250 um of spine
+``feed_*``, ``coef_*``,      0.360 ns in   top register, up to about 250 um of spine
 ``rst``                                    wire and its buffers
-``en``                       0.450 ns in   west-edge copy register to column 3, about
-                                           360 um; leaves 0.412 ns for the fanout to
+``en``                       0.405 ns in   west-edge copy register to column 3, about
+                                           360 um; leaves 0.368 ns for the fanout to
                                            the clock-gate enables inside the tile
-``eq_sym``, ``grad_*``,      0.400 ns out  spine wire to the top's input registers
+``eq_sym``, ``grad_*``,      0.360 ns out  spine wire to the top's input registers
 ``pe_term``
 every port in ``shift``      2.0 ns        shift at 5.0 ns
 ============================ ============ =========================================
+
+The budgets were set at a period of 0.889 ns as 0.400 ns for the row ports
+and 0.450 ns for ``en``. They keep that share of the period at 0.800 ns, 45%
+and 50.6%, as the chip's budgets at the macro's ports keep theirs (65% of the
+``clk`` period for carrier recovery, 45% for the demapper and 45% of the
+``aclk`` period for AXI4-Lite). The 0.368 ns left for the fanout of ``en`` is
+the period less the budget and the 27 ps of setup uncertainty. Flat timing of
+the assembled macro at 0.800 ns reads 179.6 ps of setup slack on the paths
+from the top into the tiles and 308.9 ps on those from the tiles to the top
+(run r21), so the split leaves room on both sides.
 
 The gate enables inside the tile are checked against each gate's own clock
 arrival, which lies ahead of its flops', so the tile's timing already holds

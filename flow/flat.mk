@@ -5,7 +5,7 @@ FLAT_CORNERS := ss ff
 FLAT_TILE_INSTANCES := $(foreach carrier,a b,$(foreach position,0 1 2 3,u_tile_$(carrier)$(position)))
 FLAT_PATH_COUNT := 10
 FLAT_EN_BUDGET := 405
-# the least setup and hold slack of the assembled macro in ps, as release 1.2 keeps them
+# the least setup and hold slack of the assembled macro in ps, as releases 1.2 and 2.0 keep them
 FLAT_SETUP_REQUIRED := 15
 FLAT_HOLD_REQUIRED := 5
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).rpt))
