@@ -66,7 +66,7 @@ foreach name $ordered {
 }
 
 # timing-driven placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 # electrical repair and legal sites
 estimate_parasitics -placement
