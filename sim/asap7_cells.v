@@ -20,4 +20,21 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
+// the SLVT cell that the top's flow gives the port clock gate, with the same function
+module ICGx4_ASAP7_75t_SL (
+    input wire CLK,
+    input wire ENA,
+    input wire SE,
+    output wire GCLK
+);
+
+    ICGx2_ASAP7_75t_L u_function (
+        .CLK(CLK),
+        .ENA(ENA),
+        .SE(SE),
+        .GCLK(GCLK)
+    );
+
+endmodule
+
 `default_nettype wire

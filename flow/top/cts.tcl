@@ -103,7 +103,7 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
 
 # setup at ss, hold at ff
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 source [file join [file dirname [info script]] port_lead.tcl]
 repair_hold {*}$::repair_hold_missed
 detailed_placement

@@ -96,6 +96,7 @@ dict for {sink clock_pins} $registers {
     if {![is_clock_gate $gate] || [mean_arrival $clock_pins] <= $target} {
         continue
     }
+    set before [worst_check [dict get $checks $sink]]
     set nets [list [[$gate findITerm GCLK] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -117,9 +118,9 @@ dict for {sink clock_pins} $registers {
     }
     estimate_parasitics -placement
     set slack [worst_check [dict get $checks $sink]]
-    if {$slack < $::env(SETUP_MARGIN)} {
-        error [format "port lead: %.1f ps of setup at %s once the tree below %s is faster" $slack \
-            [get_full_name [lindex [dict get $checks $sink] 0]] [$gate getName]]
+    if {$slack < $::env(SETUP_MARGIN) && $slack < $before} {
+        error [format "port lead: %.1f ps of setup at %s once the tree below %s is faster, %.1f ps before" $slack \
+            [get_full_name [lindex [dict get $checks $sink] 0]] [$gate getName] $before]
     }
 }
 
