@@ -4,11 +4,15 @@ proc lib_cells_named {names} {
 }
 
 # hold repair with the kit's delay cells, which stay barred for every other step
-proc repair_hold {args} {
+proc repair_hold_to {margin args} {
     set delay_cells [lib_cells_named $::env(HOLD_CELLS)]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$args
+    repair_timing -hold -hold_margin $margin {*}$args
     set_dont_use $delay_cells
+}
+
+proc repair_hold {args} {
+    repair_hold_to $::env(HOLD_MARGIN) {*}$args
 }
 
 # cells that only setup repair may take, such as a faster threshold, less those barred for every step

@@ -23,11 +23,12 @@ set_placement_padding -masters [lib_cells_named $::env(PADDED_CELLS)] -left $::e
 # neighbours, which no limit asks for, and the buffers overfilled the pin-edge bands.
 # The incremental update reroutes only the nets that the repair touched, and left one edge over capacity on an M5
 # strap column, whose rail vias take horizontal tracks. Each round therefore ends with a full global route, and the
-# second round mends the hold ends that the new routes move.
+# second round mends the hold ends that the new routes move. Hold is repaired here to a smaller margin, and to the
+# full one on the extracted wires.
 foreach round {1 2} {
     global_route -start_incremental
     repair_setup_misses
-    repair_hold {*}$::repair_hold_missed
+    repair_hold_to $::env(GROUTE_HOLD_MARGIN) {*}$::repair_hold_missed
     detailed_placement
     global_route -end_incremental
     global_route -verbose
