@@ -48,7 +48,9 @@ TILE_MAX_ROUTING_LAYER := M6
 TILE_MIN_CLK_ROUTING_LAYER := M4
 
 # placement
-TILE_PLACE_DENSITY := 0.64
+# The tile's placement keeps none of its timing-driven resizes, so its cells are smaller while it is placed. At a
+# density of 0.64 its first global route then had one M5 edge over the adjusted capacity (runs/r24); at 0.60 none.
+TILE_PLACE_DENSITY := 0.60
 TILE_IO_PLACER_H := M4
 TILE_IO_PLACER_V := M5
 TILE_SCAN_CHAINS := 4
