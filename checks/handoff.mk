@@ -122,8 +122,8 @@ handoff-compare:
 # obstruction's routing layers, and the chains (5 and 7 a flop longer and shorter, 3 inverted, all keeping their
 # level's flop count, and chain 33 three flops longer). Each must fail. Chain 0 a flop longer, which keeps its level
 # balanced, the tile's clk a track off, a tile cell moved in the DEF and an implant layer more under the tile's
-# obstruction must be listed as changed. The tile GDS differs from the set's in the dates alone, which the comparison
-# must pass.
+# obstruction must be listed as changed. The tile GDS differs from the set's in the dates alone, and the comparison
+# must read it with the set's content checksum.
 HANDOFF_COMPARE_NEGATIVE = $(HANDOFF_NEGATIVE)/interface
 HANDOFF_COMPARE_REASONS := FAIL+LEF+outline+SIZE FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes \
 	FAIL+LEF+signal+pin+cr_phase_valid+changed+its+layers FAIL+LEF+signal+pin+s_axil_bvalid+changed+its+direction \
@@ -155,6 +155,11 @@ handoff-compare-negative:
 		$(HANDOFF_COMPARE_NEGATIVE)/compare.log || { echo "handoff-compare failed on an item it must only list"; exit 1; }
 	@grep '^CHANGED' $(HANDOFF_COMPARE_NEGATIVE)/compare.log
 	@echo "handoff-compare lists the moved tile cell, tile pins and chain 0 as changed"
-	@grep -q '^PASS tile GDS' $(HANDOFF_COMPARE_NEGATIVE)/compare.log \
-		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare failed on a tile GDS dated again"; exit 1; }
-	@echo "handoff-compare passes the tile GDS that differs from the set's in its dates alone"
+	@sums=$$(python3 checks/handoff_compare.py checksum $(HANDOFF_COMPARE_TILE_GDS) \
+		$(HANDOFF_COMPARE_NEGATIVE)/set/$(notdir $(HANDOFF_COMPARE_TILE_GDS))) || exit 1; \
+		echo "$$sums"; set -- $$sums; \
+		test "$$1" != "$$4" && test "$$2" = "$$5" \
+		|| { echo "handoff-compare's content checksum does not pass a tile GDS dated again"; exit 1; }; \
+		grep -q "tile GDS content checksum.* $$5" $(HANDOFF_COMPARE_NEGATIVE)/compare.log \
+		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare did not read the set's tile GDS"; exit 1; }
+	@echo "handoff-compare gives the tile GDS that differs from the set's in its dates alone the set's content checksum"
