@@ -113,9 +113,10 @@ TOP_SETUP_MARGIN := 25
 # Sign-off read hold 2.2 ps under the flow's last figure on the first full trial (runs/r18), against the 5 ps kept.
 TOP_HOLD_MARGIN := 8
 # On the global routes the repair rounds read the carrier inputs' hold worse than extraction does, and padded them
-# to the full margin with second delay cells that the extracted wires did not need. They repair hold to 4 ps and
-# leave the rest to the round on extracted wires (runs/r24).
-TOP_GROUTE_HOLD_MARGIN := 4
+# to the full margin with second delay cells that the extracted wires did not need. They repair hold to 2 ps and
+# leave the rest to the round on extracted wires: 146 hold cells from the cr_ ports then, 152 at 4 ps and 147 in
+# release 1.2 (runs/r24, r27).
+TOP_GROUTE_HOLD_MARGIN := 2
 # The kit's delay cells are barred with the other fractional drives, but serve hold repair, which frees them alone.
 TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
