@@ -17,16 +17,16 @@ vnle_tile,wire_length_um,59772.8
 vnle_top,bench_latency_cycles,14
 vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
-vnle_top,cell_area_um2,6094.37
+vnle_top,cell_area_um2,6093.05
 vnle_top,core_area_um2,79635.1
 vnle_top,die_area_um2,79850.9
 vnle_top,excepted_endpoints,88
 vnle_top,exceptions,8
-vnle_top,hold_slack_ns,0.005671
+vnle_top,hold_slack_ns,0.006476
 vnle_top,max_delays_ns,0.8
 vnle_top,period_ns,0.8
-vnle_top,power_mw,145.882
-vnle_top,setup_slack_ns,0.029701
+vnle_top,power_mw,145.881
+vnle_top,setup_slack_ns,0.029912
 vnle_top,synth_cells,31754
 vnle_top,timed_endpoints,25338
-vnle_top,wire_length_um,552953
+vnle_top,wire_length_um,552954
