@@ -41,6 +41,16 @@ r19  both, release 1.2   sign-off          +34.2    0      +6.8      1 edge     
 r20  top, trial E        final, extracted  +40.5    0      +8.2      1 edge     0      5,795
 r20  top, trial F        sign-off          +37.5    0      +5.8      0 edges    0      5,618
 r20  both, release 1.2   sign-off          +37.5    0      +5.8      0 edges    0      5,618
+r21  tile, 1.2 at 800 ps sign-off, timing  +32.6    0      +8.5      n/a        n/a    2,059
+r21  top, 1.2 at 800 ps  sign-off, timing  +30.3    0      +7.1      n/a        n/a    6,321
+r22  tile, trial T5      final, extracted  +35.3    0      +8.1      n/a        0      2,004
+r22  top, trial T12      final, extracted  +26.3    0      +8.1      n/a        0      6,213
+r23  both, 1.2 rebuilt   sign-off          +37.5    0      +5.8      0 edges    0      5,618
+r24  top, first 2.0      sign-off, failed  +29.4    0      +7.1      n/a        0      6,230
+r25  top                 sign-off          +20.7    0      +5.1      n/a        0      6,236
+r26  top, trial T20      sign-off, timing  +26.2    0      +5.4      2 edges    0      n/a
+r27  both                sign-off          +29.7    0      +5.7      0 edges    0      6,094
+r28  top, candidate      sign-off          +29.9    0      +6.5      0 edges    0      6,093
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -49,7 +59,10 @@ r07-top-overflow-ir.rst, r08-top-signoff.rst, r09-clean-signoff.rst,
 r10-closure-frozen-rtl.rst, r11-clean-closure.rst, r12-release-candidate.rst,
 r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst,
 r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
-r19-release-1-2.rst, r20-route-overflow.rst.
+r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
+r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
+r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst. Runs r25 and
+r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
 give sign-off's own slack. The status edit's overflow is that of its
@@ -61,3 +74,11 @@ row is a whole sign-off of the top in the working checkout, which failed only
 the levels check, since the tile's report there came before the fold; the
 r20 trial F row's run also read a stale GDS (drc and lvs) and stands as a
 trial. Trial E's overflow is that of the global route after placement.
+From r21 the rows are at 800 ps. The r21 rows time the layouts of release
+1.2's scripts with ``signoff run --only timing``; the r22 rows give the
+flow's own last figures of the adopted trials, and the r26 row the
+``--only slack,electrical,clocks`` run of its top. The r24 row failed the
+power goal alone (150.78 mW against 150.0). The overflow of r26 is that of
+the route stage's first repair round, and r25's was not read. The tile of
+r24 to r26 had one M5 edge a track over its adjusted capacity in its first
+global route; from r27 no global route of either level is over capacity. The r28 row reuses r27's tile.
