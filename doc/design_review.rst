@@ -478,7 +478,7 @@ limits and the change's own text.
        and every tile stage reports its area against that band.
      - Floorplan check in CI (item "core as released", with its planted
        case of 1,034 sites). The interface comparison of the tile abstract
-       and the top's pins in ``make signoff`` (the release run).
+       and the top's pins in ``make signoff`` (release run r29).
    * - H2
      - medium
      - The scan flops have only an inverted output, so a chain's inversion
@@ -501,8 +501,8 @@ limits and the change's own text.
        listed as changed. The tile abstract (size, pins in order with their
        layers, routing layers under obstruction) is compared equal to
        1.1's, and each judged field is seen to fail on a planted difference.
-     - The interface comparison in ``make signoff`` of 2.0 (the release
-       run), and its planted cases (``handoff-compare-negative``).
+     - The interface comparison in ``make signoff`` of 2.0 (release run
+       r29), and its planted cases (``handoff-compare-negative``).
    * - H4
      - medium
      - The lock holds 2.0's limits, which differ from 1.2's in the clock
@@ -526,4 +526,4 @@ limits and the change's own text.
        configuration of each level (``signoff/vnle_tile.toml``,
        ``signoff/vnle_top.toml``).
      - The power check and the goals in the sign-off of both levels at
-       800 ps (the release run).
+       800 ps (release run r29).

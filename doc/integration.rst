@@ -101,10 +101,9 @@ crossing of the same net. The macro's drop analysis holds every point of each
 M9 strap at the supply, and a strap fed only at its ends adds a drop along its
 199 um that no figure below includes.
 
-The power and the drop below are those of release 1.2's layout with the
-0.889 ns core clock (sign-off run r20). Release 2.0's figures are those of
-its release run, which the hand-off manifest names, and its sign-off holds
-the power under the same workload to 150.0 mW. They are taken at TT
+The power and the drop below are those of release 2.0's layout (sign-off
+run r28; the release run gives the same layout), and its sign-off holds the
+power under the workload to 150.0 mW. They are taken at TT
 (0.70 V, 25 C) in the ``func`` mode with the extracted wires, and the
 activity is that of the sustained workload, the testbench run
 ``test=workload``, which sign-off simulates on the final netlist (4,068
@@ -115,12 +114,12 @@ tile copy counts at the power that the tile's own sign-off run gives for
 =================================== ============ ===================================================
 Part                                Power mW     Source
 =================================== ============ ===================================================
-Top level's own cells               32.78        workload activity, of which 5.32 clock tree,
-                                                 10.91 registers and 16.54 logic
-Tiles, 8 x 8.47                     67.79        workload activity, each from the tile's own run
-SRAMs, 4 x 8.11 (estimate)          32.44        the typical view's 6.11 under the workload, plus
+Top level's own cells               39.33        workload activity, of which 6.51 clock tree,
+                                                 12.32 registers and 20.50 logic
+Tiles, 8 x 8.93                     71.45        workload activity, each from the tile's own run
+SRAMs, 4 x 8.78 (estimate)          35.10        the typical view's 6.78 under the workload, plus
                                                  the 2 mW of the specification for each SRAM
-Total                               133.00       190.0 mA per rail at 0.70 V
+Total                               145.88       208.4 mA per rail at 0.70 V
 =================================== ============ ===================================================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -135,13 +134,13 @@ its supply down to the M9 straps must fit in what the macro leaves.
 ==================================== ================= ================= =======================================
 Share                                VDD               VSS               Worst place
 ==================================== ================= ================= =======================================
-Top level (limit 1.5%)               0.997%, 6.98 mV   1.213%, 8.49 mV   VDD at a clock buffer in the west
+Top level (limit 1.5%)               1.250%, 8.75 mV   1.313%, 9.19 mV   VDD at a clock buffer in the west
                                                                          column (29.48, 34.02), VSS at the 32x46
                                                                          SRAM ``u_line_short_b``
-Tile (limit 1.5%)                    0.331%, 2.32 mV   0.319%, 2.23 mV   a clock buffer at (53.62, 20.79) in the
-                                                                         tile
-Macro, both levels                   1.328%, 9.30 mV   1.533%, 10.73 mV
-Left to the chip                     1.672%, 11.70 mV  1.467%, 10.27 mV
+Tile (limit 1.5%)                    0.312%, 2.18 mV   0.350%, 2.45 mV   clock buffers at (21.28, 41.85) and
+                                                                         (20.14, 41.58) in the tile
+Macro, both levels                   1.562%, 10.93 mV  1.664%, 11.64 mV
+Left to the chip                     1.438%, 10.07 mV  1.336%, 9.36 mV
 ==================================== ================= ================= =======================================
 
 The shares left to the chip hold for this layout only. A later layout of the
@@ -181,13 +180,12 @@ views as their minimum and maximum clock tree paths.
 ========== ========== ========== ==========
 Clock      SS ps      TT ps      FF ps
 ========== ========== ========== ==========
-``clk``    338.5      253.6      205.9
-``aclk``   367.7      266.9      207.8
+``clk``    308.7      234.3      192.7
+``aclk``   345.4      250.8      195.4
 ========== ========== ========== ==========
 
-The figures are those of release 1.2's layout (sign-off run r20) and are
-the same in ``func`` and ``shift``. Release 2.0's trees are built again, and
-its figures are those of its release run. The port registers lie within
+The figures are those of release 2.0's layout (sign-off run r28) and are
+the same in ``func`` and ``shift``. The port registers lie within
 30 ps of the mean of their clock. The symbol registers of the carrier inputs
 sit behind a port clock gate in SLVT with SLVT clock buffers below it, which
 clock them about 15 ps ahead of the mean at SS, so that the inputs need less
@@ -359,7 +357,7 @@ figures are estimates:
   own delays take the typical view with a 10% derate each way. No port path
   passes through an SRAM.
 * The power of each SRAM, its typical view's power under the workload plus
-  the 2 mW of the specification (32.44 mW of 133.00 mW in release 1.2), and
+  the 2 mW of the specification (35.10 mW of 145.88 mW in release 2.0), and
   with it the total power.
 * The static drop of both rails, which rests on that power. The top level's
   worst VSS drop lies at an SRAM, so that figure rests on the estimate most

@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Dorking-VNLE is commit ``911d009``. It is the 1.25 GHz speed
+grade of release 1.2: ``clk`` at 800 ps and ``aclk`` at 1,600 ps, 5.0 GBd
+per carrier, with release 1.2's RTL, function, floorplan, pins and cycle
+behaviour at every port. ``make signoff-clean`` built it from a fresh clone
+beside the working checkout: the tile and the top, with SIGNOFF PASS at both
+levels, the locked limits compared, every goal met, and every check of the
+project's own passing (run r29, 2026-12-25).
+
+What changed
+~~~~~~~~~~~~
+
+* Clocks and budgets: 800 / 1,600 ps, carrier recovery 520 ps each way,
+  demapper 360 ps, AXI4-Lite 720 ps, with the same 27 / 8 ps uncertainty. The
+  tile's own port budgets keep their share of the period (360 ps, and 405 ps
+  for ``en``), the resets are bounded to 800 ps, and the testbench runs the
+  workload at 800 ps. The goals are the speed grade's, set before the first
+  run of a changed flow (r21).
+* No RTL changed: every path class met 800 ps by threshold voltage,
+  placement or clock (r21). The vectors are written byte for byte as in 1.2.
+* Outlines: the tile's core (1,033 sites by 208 rows) and the top's die,
+  tile pitch and columns are settings, no longer derived from synthesis, and
+  each tile stage reports its cell area against the outline's band.
+* Tile: synthesis at high effort, hold repair with delay cells, setup repair
+  only where an end misses its 20 ps margin and with the logic kept, SLVT for
+  setup repair alone (1,260 cells, 9.7%), placement keeping no timing-driven
+  resize, at a density of 0.60.
+* Top: SLVT for setup repair on the routes alone (228 cells, 0.5%); the port
+  clock gate ``ICGx4_ASAP7_75t_SL`` and SLVT buffers below it, which clock
+  the carrier-recovery registers about 16 ps ahead of the mean; the tree's
+  setup repair keeps the logic's form; hold is repaired to 2 ps on the global
+  routes and to 8 ps on the extracted wires.
+* Interface against release 1.1 (``make handoff-compare``): the LEF outline,
+  the 458 signal pins with their layers, shapes and order, the 33 netlist
+  ports, the register map, the Liberty arcs, every scan chain's length and
+  inversion, and the tile abstract's size, signal pins in order with their
+  layers and the routing layers under its obstruction are equal. The tile's
+  DEF and GDS, the positions of 397 of its 415 pins, the SLVT implant layers
+  under its obstruction and 7,674 Liberty table maxima are listed as
+  changed. The flop counts did not move, so the chains keep 1.2's lengths and
+  inversion, but the netlists are new and test patterns must be generated
+  again.
+
+Sign-off
+~~~~~~~~
+
+The figures are those of run r29, against release 1.2 (r20).
+
+========================================= =================== ===================
+Figure                                    Release 1.2         Release 2.0
+========================================= =================== ===================
+Clock                                     889 ps              800 ps
+Top setup at SS / hold at FF, sign-off    +37.5 ps / +5.8 ps  +29.9 ps / +6.5 ps
+Tile setup at SS / hold at FF, sign-off   +36.2 ps / +8.8 ps  +39.3 ps / +6.5 ps
+Flat timing, func, SS / FF                +24.76 / +8.09 ps   +26.31 / +5.74 ps
+``en`` into the column-3 tiles            161.5 ps of 450 ps  218.6 ps of 405 ps
+Worst clock-pin slew at SS, top / tile    52.7 / 44.2 ps      52.7 / 44.4 ps
+Static drop of both levels                1.33% VDD, 1.53%    1.56% VDD, 1.66%
+                                          VSS (3%)            VSS (3%)
+Power at TT under the workload            133.0 mW (estimate) 145.9 mW (estimate)
+Top's own placed cells                    40,519              42,837
+Top's standard-cell area                  5,618.1 um2         6,093.1 um2
+Tile's placed cells and area              13,464, 2,001.8 um2 12,932 / 1,934.6 um2
+Cells, both levels                        148,231             146,293
+Hold cells from the ``cr_`` ports         147                 146
+========================================= =================== ===================
+
+Open items
+~~~~~~~~~~
+
+* The SRAMs have only a typical view, so the power and drop figures are
+  estimates, as in 1.2.
+* The top's last setup figure moves by up to 20 ps between layouts that
+  differ in small ways upstream, such as the tile's timing views (r22, r24),
+  so a change to either level is judged by a whole run.
+* The tile's pins sit where its pin placer puts them, and 397 of 415 moved
+  against 1.1's abstract. The top is built around the tile anew, so no pin
+  of the macro moves, but a chip that reused 1.1's tile alone would see them.
+* The cell count stays below the 235,000 estimate, as in 1.2.
+
 Release 1.2
 -----------
 

@@ -51,6 +51,7 @@ r25  top                 sign-off          +20.7    0      +5.1      n/a        
 r26  top, trial T20      sign-off, timing  +26.2    0      +5.4      2 edges    0      n/a
 r27  both                sign-off          +29.7    0      +5.7      0 edges    0      6,094
 r28  top, candidate      sign-off          +29.9    0      +6.5      0 edges    0      6,093
+r29  both, release 2.0   sign-off          +29.9    0      +6.5      0 edges    0      6,093
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -61,7 +62,8 @@ r13-release.rst, r14-status-eco.rst, r15-release-1-1.rst,
 r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
 r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
 r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
-r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst. Runs r25 and
+r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
+r29-release-2-0.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
