@@ -95,17 +95,8 @@ def outline(report, arguments):
     components = design["components"]
 
     # masters of the top's cells, from the top's own LEFs
-    unknown = {}
-    for master in design["masters"].values():
-        if master not in macros:
-            unknown[master] = unknown.get(master, 0) + 1
-    if unknown:
-        text = "no LEF gives " + ", ".join(f"{name} ({count} {'cell' if count == 1 else 'cells'})"
-                                           for name, count in sorted(unknown.items()))
-    else:
-        text = (f"{len(design['masters']):,} cells of {len(set(design['masters'].values()))} masters, "
-                f"LEFs of {len(arguments.sc_lef)} cell and {len(arguments.macro_lefs)} macro libraries")
-    report.check("top cell masters in its LEFs", bool(design["masters"]) and not unknown, text)
+    masters_in_lefs(report, "top", list(design["masters"].values()), macros,
+                    f"{len(arguments.sc_lef)} cell and {len(arguments.macro_lefs)} macro libraries")
     x1, y1, x2, y2 = design["die"]
     width, height = (x2 - x1) / units, (y2 - y1) / units
     report.check("top outline 2:1", abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
@@ -187,14 +178,8 @@ def outline(report, arguments):
                  + (f"; no edge for {', '.join(unassigned[:4])}" if unassigned else ""))
 
 
-def tile_masters(report, arguments):
-    try:
-        macros, _, _ = read_lef([arguments.tech_lef] + arguments.tile_sc_lef)
-        with open(arguments.tile_netlist) as netlist:
-            masters = INSTANCE.findall(netlist.read())
-    except (OSError, ValueError, IndexError) as error:
-        report.check("tile cell masters in its LEFs", False, f"cannot read the netlist or LEFs: {error}")
-        return
+def masters_in_lefs(report, level, masters, macros, libraries):
+    """Every cell's master among the level's own LEF macros."""
     unknown = {}
     for master in masters:
         if master not in macros:
@@ -203,9 +188,19 @@ def tile_masters(report, arguments):
         text = "no LEF gives " + ", ".join(f"{name} ({count} {'cell' if count == 1 else 'cells'})"
                                            for name, count in sorted(unknown.items()))
     else:
-        text = (f"{len(masters):,} cells of {len(set(masters))} masters, "
-                f"LEFs of {len(arguments.tile_sc_lef)} cell libraries")
-    report.check("tile cell masters in its LEFs", bool(masters) and not unknown, text)
+        text = f"{len(masters):,} cells of {len(set(masters))} masters, LEFs of {libraries}"
+    report.check(f"{level} cell masters in its LEFs", bool(masters) and not unknown, text)
+
+
+def tile_masters(report, arguments):
+    try:
+        macros, _, _ = read_lef([arguments.tech_lef] + arguments.tile_sc_lef)
+        with open(arguments.tile_netlist) as netlist:
+            masters = INSTANCE.findall(netlist.read())
+    except (OSError, ValueError, IndexError) as error:
+        report.check("tile cell masters in its LEFs", False, f"cannot read the netlist or LEFs: {error}")
+        return
+    masters_in_lefs(report, "tile", masters, macros, f"{len(arguments.tile_sc_lef)} cell libraries")
 
 
 def cell_targets(report, arguments):
