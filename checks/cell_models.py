@@ -15,6 +15,7 @@ CLOCK_TO_OUTPUT = "#0.01"
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--own", action="append", default=[], help="a model file whose modules are left out here")
     parser.add_argument("libs", nargs="+")
     arguments = parser.parse_args()
 
@@ -31,6 +32,12 @@ def main():
     if not modules:
         print("cell models: no module read", file=sys.stderr)
         return 1
+
+    # cells that the project models itself, such as the tie cells that the RTL instantiates
+    own = set()
+    for path in arguments.own:
+        own.update(re.findall(r"^module (\w+)", open(path).read(), flags=re.M))
+    modules = [module for module in modules if re.match(r"module (\w+)", module).group(1) not in own]
 
     sequential = 0
     with open(arguments.output, "w") as output:

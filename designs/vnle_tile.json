@@ -43,6 +43,7 @@
       "rtl/vnle_coef_engine.v",
       "rtl/vnle_core_registers.v",
       "rtl/vnle_axil_slave.v",
+      "rtl/vnle_revision_bit.v",
       "rtl/vnle_top.v",
       "tb/vnle_tb.sv"
     ],

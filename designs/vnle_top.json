@@ -26,6 +26,7 @@
     "rtl/vnle_tile_gradient.v",
     "rtl/vnle_tile_phase.v",
     "rtl/vnle_clock_gate.v",
+    "rtl/vnle_revision_bit.v",
     "rtl/vnle_top.v"
   ],
   "inc": [],

@@ -161,7 +161,8 @@ Offset     Name         Access Reset     Fields
 ========== ============ ====== ========= ========================================
 0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
-0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``
+0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
+                                         ``REVISION``
 0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3``
 0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
 0x24+8k    C_IM(k)      RW     0x0       bits 19:0 imaginary part of ``c_k``
@@ -178,6 +179,20 @@ nothing and is not a preload. Addresses are decoded in full, so an address
 that is not a multiple of four answers SLVERR. Any other address, ``C_RE(k)``
 and ``C_IM(k)`` for ``k >= K``, and a write to INFO answer SLVERR, change
 nothing and read as zero. Every other access answers OKAY.
+
+INFO describes the build of the macro and is the same for both carriers.
+
+===== ====================== ====== ==============================================
+Bits  Field                  Access Value
+===== ====================== ====== ==============================================
+3:0   ``SECOND_ORDER_TERMS`` RO     ``K`` (8 in this release)
+7:4   ``REVISION``           RO     0 in release 2.1. It is changed only by a
+                                    metal revision of the layout
+31:8                         RO     0
+===== ====================== ====== ==============================================
+
+INFO therefore reads 0x8 in release 2.1, as in release 2.0. The cells that
+give ``REVISION`` are described in the specification ("Revision").
 
 ``SAT2`` and ``SAT3`` in STATUS are the sticky bits of the specification
 ("Saturation status"). Writing 1 to a bit clears it, writing 0 leaves it, and

@@ -440,6 +440,35 @@ then b0 to b3. The top's chain 3 holds the ``aclk`` flops and nothing else.
 In ``shift`` the chip drives ``s_axil_aclk`` with the same 5.0 ns clock as
 ``clk``. The reset synchronizer flops are not scanned.
 
+Revision
+--------
+
+``REVISION`` in INFO bits 7:4 gives the metal revision of the macro (see the
+interface description, "Register map"). It is 0 in release 2.1, and a later
+revision can change it in metal alone, without new base layers.
+
+Each bit comes from a wrapper, ``vnle_revision_bit``, that holds a tie-high
+cell (``TIEHIx1_ASAP7_75t_L``, instance ``u_tie_high``) and a tie-low cell
+(``TIELOx1_ASAP7_75t_L``, instance ``u_tie_low``). The wrapper's parameter
+``VALUE`` puts the bit's net on one of the two cells, and the output of the
+other cell is left open. A bit is changed by moving its net to the other cell
+of its pair, and the value of ``REVISION`` in ``vnle_core_registers`` is
+changed with it, so that the netlist stays equal to the RTL.
+
+Both cells of every pair carry the ``dont_touch`` attribute, because a tie
+cell with an open output would otherwise be removed in synthesis. The bit's
+net drives a gate input of the INFO read logic, so no constant of the bit is
+folded into the read path and the moved net alone gives the new value.
+
+======== ===================================================== =============
+Bit      Wrapper instance in the netlist                       Driver in 2.1
+======== ===================================================== =============
+INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_low``
+INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_low``
+INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low``
+INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low``
+======== ===================================================== =============
+
 Physical plan
 -------------
 

@@ -21,6 +21,9 @@ SLVERR = 2
 SAT2 = 1
 SAT3 = 2
 
+# INFO bits 7:4, changed only by a metal revision
+REVISION = 0
+
 # counts of the STATUS cases that a run holds, which the generator checks
 STATUS_STATISTICS = (
     "status_sat2_max_a", "status_sat2_min_a", "status_sat3_max_a", "status_sat3_min_a",
@@ -322,7 +325,7 @@ class VnleModel:
         if kind == "step":
             return self.step[carrier][0] | self.step[carrier][1] << 8
         if kind == "info":
-            return self.k
+            return REVISION << 4 | self.k
         if kind == "status":
             return self.status[carrier]
         index, part = where

@@ -131,6 +131,22 @@ module vnle_core_registers #(
     assign preload_data = write_data_sampled;
     assign preload_strobe = write_strobe_sampled;
 
+    // revision field
+    // A metal revision moves the bit nets in the layout, and this value is changed with it to keep the RTL equal.
+    localparam [3:0] REVISION = 4'd0;
+    wire [3:0] revision;
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_revision
+            vnle_revision_bit #(
+                .VALUE(REVISION[i])
+            ) u_revision_bit (
+                .value(revision[i])
+            );
+        end
+    endgenerate
+
     // read decode
     wire [6:0] read_offset = read_address_sampled[6:0];
     wire read_carrier = read_address_sampled[7];
@@ -142,7 +158,7 @@ module vnle_core_registers #(
     wire [19:0] control_value = (read_offset == 7'h00) ? {19'd0, freeze_selected} : 20'd0;
     wire [19:0] step_value = (read_offset == 7'h04) ? {8'd0, third_step_selected, 4'd0, second_step_selected} : 20'd0;
     localparam integer TERMS = SECOND_ORDER_TERMS;
-    wire [19:0] info_value = (read_offset == 7'h08) ? {16'd0, TERMS[3:0]} : 20'd0;
+    wire [19:0] info_value = (read_offset == 7'h08) ? {12'd0, revision, TERMS[3:0]} : 20'd0;
     wire [19:0] status_value = (read_offset == 7'h0C) ? {18'd0, status_selected} : 20'd0;
 
     // coefficient parts, C_RE(k) and C_IM(k) from 0x20, then D0 and D1 from 0x60
@@ -150,7 +166,6 @@ module vnle_core_registers #(
 
     assign part_values[19:0] = control_value | step_value | info_value | status_value;
 
-    genvar i;
     generate
         for (i = 0; i < PARTS; i = i + 1) begin : g_part
             localparam integer OFFSET = (i < 2 * SECOND_ORDER_TERMS) ? 32 + 4 * i : 96 + 4 * (i - 2 * SECOND_ORDER_TERMS);
