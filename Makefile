@@ -13,9 +13,11 @@ include flow/tile/rules.mk
 -include flow/paths.mk
 -include checks/rules.mk
 -include flow/flat.mk
+include flow/reach.mk
+include checks/spares.mk
 include checks/handoff.mk
 
-ci-flow: place-tile equiv-tile check-tile
+ci-flow: place-tile equiv-tile check-tile spares-tile-placed
 
 # continuous integration
 SIGNOFF ?= signoff
@@ -108,7 +110,7 @@ signoff: handoff
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
 	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
-		ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative; do \
+		spares spares-negative ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -23,9 +23,9 @@ checks_log_tail = || { grep -v '^ *Time:' $(1) | tail -n 20; exit 1; }
 
 .PHONY: scan-tile scan-top scan-tile-shift xprop checks-targets checks-negative
 
-$(CHECKS_CELL_MODELS): checks/cell_models.py
+$(CHECKS_CELL_MODELS): checks/cell_models.py sim/asap7_cells.v
 	@mkdir -p $(@D)
-	@python3 checks/cell_models.py --output $@ $(CHECKS_LIBS)
+	@python3 checks/cell_models.py --output $@ --own sim/asap7_cells.v $(CHECKS_LIBS)
 
 # scan shift: folder, level, chain package
 scan_trace = mkdir -p $(1) && python3 checks/scan_chains.py --netlists $(SCAN_$(2)_NETLISTS) --models $(SCAN_$(2)_MODELS) \
@@ -41,7 +41,7 @@ SCAN_tile_OPTIONS = --top vnle_tile --own-chains $(TILE_SCAN_CHAINS) --exclude $
 SCAN_top_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 SCAN_top_MODELS = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS)
 SCAN_top_OPTIONS = --top vnle_top --own-chains $(TOP_SCAN_CHAINS) --blocks $(CHECKS_TILE_INSTANCES) \
-	--exclude $(TOP_SCAN_EXCLUDE) --clock-chain $(TOP_ACLK_CHAIN)=s_axil_aclk
+	--exclude $(TOP_SCAN_EXCLUDE) $(foreach tile,$(CHECKS_TILE_INSTANCES),$(addprefix $(tile)/,$(TILE_SCAN_EXCLUDE))) --clock-chain $(TOP_ACLK_CHAIN)=s_axil_aclk
 
 scan-tile: $(CHECKS_CELL_MODELS)
 	@echo "vnle_tile: scan shift on $(CHECK_TILE_NETLIST)"

@@ -17,6 +17,7 @@ SUPPLY_LAYER = "M6"
 SCAN_CHAINS = 4
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 FLOP = re.compile(r"^(DFF|SDF)")
+SPARE = re.compile(r"^spare_c\d+_")
 
 
 def read_lef(paths):
@@ -154,12 +155,16 @@ def utilization(design, macros, sites):
     for row in design["rows"]:
         width, height = sites[row["site"]]
         core += row["count"] * width * height
-    cells = 0.0
-    for component in design["components"].values():
+    cells = spares = 0.0
+    for name, component in design["components"].items():
         macro = macros[component["master"]]
-        if "WELLTAP" not in macro["class"] and "ENDCAP" not in macro["class"]:
+        if "WELLTAP" in macro["class"] or "ENDCAP" in macro["class"]:
+            continue
+        if SPARE.match(name):
+            spares += macro["size"][0] * macro["size"][1]
+        else:
             cells += macro["size"][0] * macro["size"][1]
-    return 100.0 * cells / core, core, units
+    return 100.0 * cells / core, core, units, 100.0 * spares / core
 
 
 def layer_range(layers, low, high):
@@ -278,11 +283,12 @@ def main():
     # utilization
     setting = float(os.environ["CORE_UTILIZATION"])
     report.check("utilization setting", setting == UTILIZATION_TARGET, f"CORE_UTILIZATION = {setting:g}")
-    planned, core, _ = utilization(floorplan, macros, sites)
+    planned, core, _, spares = utilization(floorplan, macros, sites)
     report.check("utilization after scan swap", abs(planned - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"{planned:.2f}% of {core:.1f} um2 core")
-    final, _, _ = utilization(placed, macros, sites)
-    print(f"INFO utilization after placement and repair: {final:.2f}%")
+                 f"{planned:.2f}% of {core:.1f} um2 core, spare cells aside")
+    print(f"INFO spare cells: {spares:.2f}% of the core, {planned + spares:.2f}% with the design's cells")
+    final, _, _, spares = utilization(placed, macros, sites)
+    print(f"INFO utilization after placement and repair: {final:.2f}%, {final + spares:.2f}% with the spare cells")
 
     # pins
     signal_pins = {name: pin for name, pin in placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}

@@ -56,6 +56,9 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
 # power grid
 source [file join [file dirname [info script]] pdn.tcl]
 
+# spare cells, fixed before the design's own cells are placed
+source [file join [file dirname [info script]] .. spares.tcl]
+
 # clock at the middle of the north edge
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) \
     -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary

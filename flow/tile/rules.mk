@@ -32,7 +32,7 @@ floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 
 $(TILE_HASH)/2_floorplan: $(TILE_BUILD)/1_synth.v FORCE
 	$(call tile_hash,$(TILE_FLOORPLAN_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
-		$(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
+		$(TILE_PNR_OPTIONS) flow/repair.tcl flow/spares.tcl $(addprefix flow/tile/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
 
 $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.def &: $(TILE_HASH)/2_floorplan
 	@echo "$(TILE_DESIGN_NAME): floorplan"

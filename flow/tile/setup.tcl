@@ -40,16 +40,23 @@ proc report_cell_budget {stage} {
         set core [expr {$core + [$row getSiteCount] * [$site getWidth] * [$site getHeight] / $micron / $micron}]
     }
     set cells 0.0
+    set spares 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE_WELLTAP" && [$master getType] ne "ENDCAP" && ![$master isFiller]} {
-            set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+        if {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP" || [$master isFiller]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+        if {[string match spare_c* [$inst getName]]} {
+            set spares [expr {$spares + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
         }
     }
     lassign $::env(UTILIZATION_BAND) low high
     set inside [expr {$cells >= $core * $low / 100.0 && $cells <= $core * $high / 100.0}]
-    puts [format "cell budget, %s: %.1f um2 of cells, %.2f%% of the %.1f um2 core; budget after scan swap %.1f to %.1f um2 (%g%% to %g%%)%s" \
+    puts [format "cell budget, %s: %.1f um2 of cells, %.2f%% of the %.1f um2 core; budget after scan swap %.1f to %.1f um2 (%g%% to %g%%)%s; spare cells %.1f um2, %.2f%% with them" \
         $stage $cells [expr {100.0 * $cells / $core}] $core [expr {$core * $low / 100.0}] [expr {$core * $high / 100.0}] \
-        $low $high [expr {$inside ? "" : ", outside the band"}]]
+        $low $high [expr {$inside ? "" : ", outside the band"}] $spares [expr {100.0 * ($cells + $spares) / $core}]]
     return $inside
 }

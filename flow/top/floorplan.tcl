@@ -173,6 +173,69 @@ tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME)
 # power grid
 source [file join [file dirname [info script]] pdn.tcl]
 
+# revision cells, a tie-high and tie-low pair a bit, stacked a row apart at the centre of the spine beside the
+# register file's read logic
+# The pairs and the nets that leave them are fixed and kept out of repair, so that a metal-only change finds both
+# cells of every bit where they were placed.
+set pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp "^(.*$::env(REVISION_CELLS)).u_tie_(high|low)\$" [$inst getName] -> bit side]} {
+        dict set pairs $bit $side $inst
+    }
+}
+if {[dict size $pairs] != [llength $::env(REVISION_VALUE)]} {
+    error "floorplan: [dict size $pairs] revision bits in the netlist, [llength $::env(REVISION_VALUE)] in the settings"
+}
+set centre_x [expr {round($die_width / 2 * $micron)}]
+set row_y [expr {round((round(($tile_height + $spine / 2) / $row_height) - [dict size $pairs] / 2) * $row_height * $micron)}]
+foreach bit [lsort -dictionary [dict keys $pairs]] {
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == $row_y && [$box xMin] < $centre_x && [$box xMax] > $centre_x} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} {
+        error "floorplan: no row at the centre of the spine for revision bit $bit"
+    }
+
+    # the first free sites from the centre, clear of the taps
+    set site [$row getSpacing]
+    set x [expr {[[$row getBBox] xMin] + ($centre_x - [[$row getBBox] xMin]) / $site * $site}]
+    set width [expr {[[[dict get $pairs $bit low] getMaster] getWidth] + [[[dict get $pairs $bit high] getMaster] getWidth]}]
+    set busy {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box yMin] < $row_y + [[$row getBBox] dy] && [$box yMax] > $row_y} {
+            lappend busy [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach span [lsort -integer -index 0 $busy] {
+        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+            set x [expr {[[$row getBBox] xMin] + ([lindex $span 1] - [[$row getBBox] xMin] + $site - 1) / $site * $site}]
+        }
+    }
+
+    foreach side {low high} {
+        set inst [dict get $pairs $bit $side]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    set row_y [expr {$row_y + round($row_height * $micron)}]
+}
+
+# spare cells, fixed before the design's own cells are placed
+source [file join [file dirname [info script]] .. spares.tcl]
+
 # pins by interface
 # Pins are spread evenly over a stretch of their edge, in bus order, each on a free track of its layer. North and
 # south pins sit on M7 over the tiles, because the tiles block M1 to M6 up to the edge. Every pin keeps a micron

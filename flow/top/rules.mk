@@ -105,7 +105,7 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_HASH)/2_floorplan: $(TOP_BUILD)/1_synth.v FORCE
 	$(call top_hash,$(TOP_FLOORPLAN_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
-		$(addprefix flow/top/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
+		flow/spares.tcl $(addprefix flow/top/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl))
 
 $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/2_floorplan.def &: $(TOP_HASH)/2_floorplan
 	@echo "$(TOP_DESIGN_NAME): floorplan"
