@@ -57,17 +57,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
-# goals of the 1.25 GHz speed grade (release 2.0), set before the first run of the changed flow (runs/r21)
-# The plan gives the tile 13,500 cells after scan, tree and repair.
+# goals of release 2.1, set before its first sign-off run (runs/r30): the design's own cells as in release 2.0, plus
+# the spare cells that the grid gives (doc/floorplan.rst, "Spare cells"), 10 clusters of 13, 130 cells of 13.7 um2
+# The plan gives the tile 13,500 cells after scan, tree and repair, and 130 spares make 13,630.
 [[goal]]
 figure = "placed_cells"
-max = 13500
+max = 13630
 
 # The outline's budget holds the cells after scan swap to 59% of the released core, 1,848.3 um2; the clock tree and
-# repair then added 184.6 um2 in release 1.2 (1,817.2 to 2,001.8 um2), so the final cells stay within 2,033 um2.
+# repair then added 184.6 um2 in release 1.2 (1,817.2 to 2,001.8 um2), so the final cells stay within 2,033 um2, and
+# with the spares' 13.7 um2 within 2,047 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 2033
+max = 2047
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -72,17 +72,19 @@ what = "unread_input"
 names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "every register field lies in bits 19:0, so the upper write data and its byte strobe are ignored, as the register map states"
 
-# goals of the 1.25 GHz speed grade (release 2.0), set before the first run of the changed flow (runs/r21); they
-# replace release 1.2's.
+# goals of release 2.1, set before its first sign-off run (runs/r30): the design's own cells and area as in release
+# 2.0, plus the spare cells that the grid gives (doc/floorplan.rst, "Spare cells"), 52 clusters of 14, 728 cells of
+# 91.0 um2.
 # The plan gives the top's own logic 48,400 cells after repair, and no area: the area bound is those cells at
-# release 1.2's mean cell area (5,618.1 um2 over 40,519 cells, 0.1387 um2), 6,710 um2.
+# release 1.2's mean cell area (5,618.1 um2 over 40,519 cells, 0.1387 um2), 6,710 um2. With the spares, 49,128 cells
+# and 6,801 um2.
 [[goal]]
 figure = "placed_cells"
-max = 48400
+max = 49128
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6710
+max = 6801
 
 # release 1.2's 133.0 mW, all but the 8 mW of the four SRAMs scaled by 1.25/1.125, plus 2%
 [[goal]]
