@@ -128,6 +128,8 @@ signoff-clean:
 	$(MAKE) -C $(CLEAN_CLONE) signoff
 
 # the layout pictures of the documents, made small from the final layouts' pictures
-images: image-tile-final image-top-final
+images: image-tile-final image-top-final image-tile-spares image-top-spares
 	convert $(TOP_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
 	convert $(TILE_BUILD)/6_final.png -resize 400x -colors 64 -strip doc/images/vnle_tile.png
+	convert $(TOP_BUILD)/6_final.spares.png -resize 800x -colors 16 -strip doc/images/vnle_top_spares.png
+	convert $(TILE_BUILD)/6_final.spares.png -resize 400x -colors 16 -strip doc/images/vnle_tile_spares.png

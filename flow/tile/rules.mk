@@ -11,7 +11,7 @@ tile_hash = @flow/stage_hash.sh $@ '$(call tile_settings,$(1)) $(TOOL_VERSIONS)'
 tile_log_tail = || { tail -n 30 $(1); exit 1; }
 
 .PHONY: synth-tile floorplan-tile place-tile views-tile-placed image-tile equiv-tile check-tile early-tile \
-	cts-tile route-tile eco-tile final-tile views-tile gds-tile image-tile-final equiv-tile-final
+	cts-tile route-tile eco-tile final-tile views-tile gds-tile image-tile-final image-tile-spares equiv-tile-final
 
 # synthesis
 synth-tile: $(TILE_BUILD)/1_synth.v
@@ -199,6 +199,18 @@ $(TILE_BUILD)/%.png: $(TILE_HASH)/image_%
 	@QT_QPA_PLATFORM=offscreen $(call tile_env,TECH_LEF SC_LEF) DEF_FILE=$(TILE_BUILD)/$*.def IMAGE_FILE=$@ \
 		openroad -no_splash -exit flow/tile/image.tcl >$(TILE_LOGS)/$*_image.log 2>&1 \
 		$(call tile_log_tail,$(TILE_LOGS)/$*_image.log)
+
+# the spare clusters of the final tile
+image-tile-spares: $(TILE_BUILD)/6_final.spares.png
+
+$(TILE_HASH)/image_spares: $(TILE_BUILD)/6_final.def FORCE
+	$(call tile_hash,TECH_LEF SC_LEF,$< flow/tile/image.tcl flow/spare_map.tcl)
+
+$(TILE_BUILD)/6_final.spares.png: $(TILE_HASH)/image_spares
+	@echo "$(TILE_DESIGN_NAME): picture of the spare clusters"
+	@QT_QPA_PLATFORM=offscreen $(call tile_env,TECH_LEF SC_LEF) DEF_FILE=$(TILE_BUILD)/6_final.def IMAGE_FILE=$@ SPARE_MAP=1 \
+		openroad -no_splash -exit flow/tile/image.tcl >$(TILE_LOGS)/6_final_spares_image.log 2>&1 \
+		$(call tile_log_tail,$(TILE_LOGS)/6_final_spares_image.log)
 
 # equivalence of the placed netlist with the RTL
 equiv-tile: $(TILE_BUILD)/equiv/passed

@@ -83,7 +83,7 @@ endef
 TOP_TILE_INPUTS = $(TOP_TILE_VIEWS)/vnle_tile.lef $(TOP_TILE_VIEWS)/vnle_tile_ss.lib $(TOP_TILE_VIEWS)/vnle_tile_ff.lib
 
 .PHONY: synth-top floorplan-top place-top groute-top image-top congestion-top early-top cts-top route-top eco-top \
-	final-top equiv-top-final activity-top ir-top gds-top views-top image-top-final
+	final-top equiv-top-final activity-top ir-top gds-top views-top image-top-final image-top-spares
 
 # synthesis
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -280,6 +280,18 @@ $(TOP_HASH)/image_6_final: $(TOP_BUILD)/6_final.def FORCE
 
 $(TOP_BUILD)/6_final.png: $(TOP_HASH)/image_6_final
 	$(call top_image_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD))
+
+# the spare clusters and revision cells of the final layout
+image-top-spares: $(TOP_BUILD)/6_final.spares.png
+
+$(TOP_HASH)/image_spares: $(TOP_BUILD)/6_final.def FORCE
+	$(call top_hash,TECH_LEF SC_LEF MACRO_LEFS,$< flow/top/image.tcl flow/spare_map.tcl)
+
+$(TOP_BUILD)/6_final.spares.png: $(TOP_HASH)/image_spares
+	@echo "$(TOP_DESIGN_NAME): picture of the spare clusters"
+	@QT_QPA_PLATFORM=offscreen $(call top_env,TECH_LEF SC_LEF MACRO_LEFS) DEF_FILE=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ SPARE_MAP=1 \
+		IMAGE_RESOLUTION=0.2 openroad -no_splash -exit flow/top/image.tcl >$(TOP_LOGS)/6_final_spares_image.log 2>&1 \
+		$(call top_log_tail,$(TOP_LOGS)/6_final_spares_image.log)
 
 # pictures of the placement and of the global-route congestion, with the spine section count
 image-top: $(TOP_BUILD)/3_place.png
