@@ -527,3 +527,84 @@ limits and the change's own text.
        ``signoff/vnle_top.toml``).
      - The power check and the goals in the sign-off of both levels at
        800 ps (release run r29).
+
+Spare cells and metal revision (release 2.1)
+--------------------------------------------
+
+The change that implements both levels again with spare cells and adds the
+revision field, with every function, pin and limit of release 2.0, was
+reviewed before it was made, against the requirements, the plan, the released
+project and the change's own text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - I1
+     - high
+     - The change moves the tile's layout and views, the top's netlist and
+       the top's placement at once. A change of the tile's views alone once
+       moved the top's last setup by about 20 ps (r22), and 2.0's flat hold
+       kept only 0.74 ps over its 5 ps, so a layout judged at global route
+       can end under the flat margins, and hold is not seen there at all.
+     - Ideas are judged at placement or global route, but a candidate is
+       accepted only on a whole run through routing and flat timing at both
+       corners, and the trials are planned and recorded.
+     - Runs r30 (trials t1 and t2, each through routing and flat timing at
+       SS and FF, and the candidate's sign-off) and the flat timing of the
+       release run r31.
+   * - I2
+     - medium
+     - Spares kept out of every repair are marked so, and a marked spare
+       flop stops the tree builder at its first spare flop.
+     - Spare gates and tie cells are marked, spare flops are fixed and left
+       unmarked, since no timing path reaches them, and ``make spares``
+       holds every spare's master, place and ties from stage to stage.
+     - ``make spares`` on both levels' final layouts and its planted cases
+       (``spares-negative``), in ``make signoff`` of the release run r31.
+   * - I3
+     - medium
+     - A reach of 12 um in the tile, counted as wire length, needs 15 to 25
+       clusters, not the 1% of the cells that the plan gives, and goals set
+       from 1% would be wrong. The tile's global placement at a density of
+       0.60 stops once its fixed cells pass about 50 um2 beyond the design.
+     - The reach is derived from a measured delay per micron, the count
+       follows the grid that the reach gives, the goals follow that count,
+       and the tile's spare area is kept well under the limit.
+     - The derivation in the floorplan description ("Spare cells": 17.5 um
+       and 10 clusters of 13.7 um2 in the tile, 26 um and 52 clusters at the
+       top). The tile's placement and the goals in the release run r31.
+   * - I4
+     - low
+     - The metal-change procedure named the released routed database as the
+       frozen check's start, which the check reads with OpenROAD, while the
+       router writes a database that OpenROAD cannot read.
+     - The start is the level's released routed DEF, which holds the cells
+       and fill that ``base_layers`` compares.
+     - The procedure in the floorplan description ("Metal-only changes").
+       The frozen check itself runs with the first metal-only change, which
+       this release does not make.
+   * - I5
+     - low
+     - The interface comparison builds the register map from the model's
+       decode, which has no fields, so it cannot list the new REVISION field
+       as changed.
+     - The register map's decode compares equal, and REVISION is given in
+       the interface description, the integration notes and the release
+       notes.
+     - The interface comparison in the release run r31.
+
+The review left three questions open, which the change answered. Synthesis
+removes a tie cell whose output nothing reads, so both cells of every
+revision pair carry ``dont_touch`` in the wrapper, and the floorplan marks
+them again, since the attribute does not reach the netlist. The equivalence
+checker and the sign-off command's ``equiv`` and ``rtl`` checks accept the
+unclocked spare flops with their tied inputs (trial t1 of r30 and the
+release run r31), and so does the gate-level simulation of the sign-off
+command. The reach rests on the delay per micron measured on release 2.0's
+routed layouts (``make reach-tile``, ``make reach-top``).

@@ -278,6 +278,181 @@ inverts (the scan flops have only QN), and the lengths are as equal as that
 allows. With 4,654 ``clk`` flops the chains hold 1,550, 1,552 and 1,552
 flops, and chain 3 the 73 ``aclk`` flops.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes made in the metal layers alone.
+The spares stand in clusters on a grid over every row of the level, so that
+each kind of spare lies within a reach of every row position. They are LVT
+cells like the base of both levels, placed and fixed after the taps and the
+power grid and before the design's own cells, with every input on a tie-low
+cell of their cluster and every output open. The design's own cells, budgets
+and goals are counted without them.
+
+The reach is the wire that a change can add to a path at 800 ps at SS. Every
+repair of both levels keeps its setup margin in hand at SS (20 ps in the
+tile, 25 ps at the top), so a change that adds no more than that keeps the
+path that it touches at or above zero at SS. A change reaches a spare and
+comes back to the loads, so its new wire is twice the distance to the spare.
+The delay per micron was measured on release 2.0's routed layouts (run r29)
+by ``make reach-tile`` and ``make reach-top``: the stage delay of every
+single-sink net driven by a one-times LVT cell of the kinds that a cluster
+holds, against its routed length, fitted with an intercept for each kind.
+Those nets run on M2 to M6, as a change would, and their routed length is
+0.98 to 0.99 times the Manhattan distance. The constraints' late derate of
+1.05 is applied to the fit.
+
+========================================= ============= =============
+Figure                                    Tile          Top
+========================================= ============= =============
+Nets measured (one sink, 2 to 60 um)      666           2,526
+Stage delay per micron, fit               0.542 ps/um   0.456 ps/um
+With the late derate of 1.05              0.569 ps/um   0.479 ps/um
+Setup margin of the repair                20 ps         25 ps
+Reach, margin / (2 x delay per micron)    17.6 um       26.1 um
+Reach used (``*_SPARE_REACH``)            17.5 um       26 um
+========================================= ============= =============
+
+The plan's first estimate was about 12 um in the tile and 30 um at the top.
+The measured tile wires are faster than that estimate assumed, and the top's
+wires slower.
+
+A cluster holds the kinds of cell that each level's logic uses most in
+release 2.0's final layouts (the cell report of the tile and ``make
+classes-top``), in one-times drive. They cover the changes that a block like
+this gets: a register bit with its write enable and read path (a scan flop,
+an AO22 to hold or load it, a NAND or AOI to gate its read), gating or
+inverting a bus bit (NAND, NOR, an inverter, an XOR), a select between two
+values (AO22 with an inverter), a buffer for a longer new wire, a delay cell
+for hold, and a tie-high for a constant 1. The top's clusters hold two flops,
+because registers are the top's most frequent change.
+
+========== ========================== ============= ===================== =====================
+Kind       Cell                       Per cluster   Tile's use in 2.0     Top's use in 2.0
+========== ========================== ============= ===================== =====================
+``inv``    ``INVx1_ASAP7_75t_L``      2             2,125                 4,784
+``nand``   ``NAND2x1_ASAP7_75t_L``    1             159                   662
+``nor``    ``NOR2x1_ASAP7_75t_L``     1             142                   447
+``aoi``    ``AOI21x1_ASAP7_75t_L``    1             100                   624
+``oai``    ``OAI21x1_ASAP7_75t_L``    1             98                    545
+``ao``     ``AO22x1_ASAP7_75t_L``     1             34 (AO222x2 484)      507 (AO22x2 1,332)
+``xor``    ``XOR2x2`` / ``XOR2x1``    1             355 (XOR2x2)          602 (XOR2x1)
+``buf``    ``BUFx2_ASAP7_75t_L``      1             236                   2,398
+``hold``   ``HB1xp67_ASAP7_75t_L``    1             370                   631
+``flop``   ``SDFHx1_ASAP7_75t_L``     1 (top 2)     1,611                 2,808
+``tiehi``  ``TIEHIx1_ASAP7_75t_L``    1
+tie        ``TIELOx1_ASAP7_75t_L``    1
+========== ========================== ============= ===================== =====================
+
+The grid is a checkerboard: its points lie on every other crossing of
+columns at a pitch px and lines at a pitch py, and every position between
+them lies within (px + py) / 2 of a point, counted as wire length. The
+checkerboard spans the bounds of the rows exactly, and ``flow/spares.tcl``
+tries checkerboards from the fewest points up until each kind's own cells,
+offset from their point by the cluster's width, lie within the reach of
+every site of every row. A point off the rows (on a macro, a keep-out, a
+pin-edge band or a channel) takes the nearest row position, and clusters
+that others already cover are left out, the outermost first. Each cluster
+stands in two neighbouring rows about its point, with the rows' widths
+balanced, on free sites clear of the taps.
+
+========================================= ============= =============
+Result (r30)                              Tile          Top
+========================================= ============= =============
+Checkerboard                              4 x 5 at      14 x 11 at
+                                          18.59 x 14.04 30.74 x 19.93
+                                          um            um
+Clusters                                  10            52
+Cells, with the tie cells                 130           728
+Share of the level's own cells in 2.0     1.0%          1.7%
+Area                                      13.7 um2      91.0 um2
+Share of the core, or of the die          0.44%         0.11%
+Farthest row site from a kind             16.5 um       25.5 um
+Leakage at TT (0.7 V, 25 C)               0.13 uW       0.81 uW
+Leakage at SS (0.63 V, 100 C)             1.27 uW       7.86 uW
+========================================= ============= =============
+
+.. image:: images/vnle_top_spares.png
+   :width: 640
+   :alt: the top's spare clusters and revision cells among the tiles and SRAMs (run r30)
+
+.. image:: images/vnle_tile_spares.png
+   :width: 320
+   :alt: the tile's ten spare clusters (run r30)
+
+The pictures show the clusters alone, as small boxes, with the macros of the
+top (``make images``, run r30).
+
+The leakage is the mean over the Liberty states of each cell (13.07 nW at TT
+for a tile cluster, 15.61 nW for a top cluster). All spares of the macro, the
+eight tiles' and the top's, leak 1.9 uW at TT against the 150 mW of the
+power goal. The tile's spares take 13.7 um2 beside its 1,838 um2 of cells
+after scan swap, well under the fixed area at which its global placement at
+a density of 0.60 stops (about 50 um2 more). The floorplan check gives the
+tile's utilization after scan swap with and without them (58.67% and 59.11%).
+
+Spare gates, the tie cells and the tie nets are fixed and marked so that no
+repair, sizing or threshold swap touches them. Spare flops are fixed but left
+unmarked, because a marked flop stops the tree builder, and no timing path
+reaches them. Their clock, data, scan input and scan enable are tied low, so
+they are unclocked and hold no timed check, and they stay off the scan chains.
+The scan checks and the chain stitching leave out every instance named
+``spare_c*``. A spare flop that a change takes into use is timed and tested
+only from then on, with the clock, data and chain that the change gives it.
+``make spares`` holds every spare's master, place and ties from the floorplan
+to the final layout.
+
+The four revision pairs (``u_core_registers.g_revision[0..3].u_revision_bit``)
+stand in four rows at the centre of the spine, each a tie-low and a tie-high
+cell side by side, fixed and marked like the spare gates, with the net of
+each bit marked too. The register file's read logic is placed about them.
+
+Metal-only changes
+------------------
+
+A change after the base masks is made on the released routed layout of the
+level, with the cells and fill in place. The cells, their places and the
+fill stay as released, which holds every base layer (active, fins, gates,
+implants and the cells' own shapes). Wires and vias on the routing layers
+(M2 to M6 in the tile, M2 to M7 at the top) may change, and so may the
+connections of the cells' pins. The pins and the outline of each level stay
+as released.
+
+The spares are found in the layout by name. Cluster ``NN`` holds
+``spare_cNN_<kind><i>`` (for example ``spare_c07_nand0`` or
+``spare_c12_flop1``) and the tie cell ``spare_cNN_tie`` on the net
+``spare_cNN_lo``. ``make spares`` lists the clusters with their kinds, and
+in the layout database a query such as ``[$block findInst spare_c07_nand0]``
+or the instances within the reach of a point gives the candidates. A spare's
+inputs are taken off its tie net and its output is connected. The revision
+cells are ``u_core_registers.g_revision[i].u_revision_bit.u_tie_low`` and
+``u_tie_high`` for INFO bit 4 + i, and a bit changes when its net moves from
+one cell of the pair to the other, with ``REVISION`` in the RTL changed to
+match.
+
+A spare flop is clocked from the nearest leaf net of the ``clk`` tree, or of
+the ``aclk`` tree at the spine's centre, whose buffer then drives one more
+sink. It joins a scan chain by taking the place of one link: the scan input
+of the flop after it is moved to the spare's QN, and the spare's SI to the
+QN that drove it. Its SE goes to the nearest ``scan_en`` net. The chain then
+grows by one and inverts once more, so the chain table of the integration
+notes and the test patterns change with it.
+
+The change is routed with the level's own router settings and signed off
+like a release. Its sign-off configuration adds a frozen check against the
+released layout:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "<the level's released 6_final.def>"
+   keep = ["base_layers", "pins", "outline"]
+   reason = "a metal-only change keeps the base layers, pins and outline of release 2.1"
+
+The start is the level's released routed DEF, because the frozen check reads
+its start with OpenROAD, which cannot read the router's own database. The
+DEF holds the cells and fill that ``base_layers`` compares.
+
 Routing
 -------
 

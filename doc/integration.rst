@@ -281,8 +281,8 @@ Chains              Clock      Flops  Inverted
 ``4 + 4t + 3``      ``clk``    422    no
 =================== ========== ====== ========
 
-The lengths and inversions are those of releases 1.1 and 1.2. Release 2.0
-keeps their flop counts, 4,654 ``clk`` flops and 73 ``aclk`` flops at the top
+The lengths and inversions are those of releases 1.1 and 1.2. Releases 2.0 and 2.1
+keep their flop counts, 4,654 ``clk`` flops and 73 ``aclk`` flops at the top
 and 1,686 in each tile, so every chain keeps its length and inversion. Both
 levels are placed again and their chains are stitched by location, so the
 order of the flops in every chain follows the new placement, and test
@@ -291,7 +291,35 @@ lengths are those of the scan-inserted netlists, as the project's chain
 trace (``make scan-top``, run on each release's own build) reads them,
 18,215 flops in all. A chain marked inverted returns the complement of the
 bit shifted in, because its flops and inverters invert an odd number of
-times. The four flops of the two reset synchronizers are not on any chain.
+times. The four flops of the two reset synchronizers are not on any chain,
+and neither are the spare flops of release 2.1 (104 at the top and 10 in
+each tile), whose clock, data and scan inputs are tied low.
+
+Metal revisions
+---------------
+
+Release 2.1 prepares the macro for changes in the metal layers alone. Each
+level carries spare cells in clusters, fixed in its rows with their inputs
+tied low and their outputs open: 10 clusters of 13 cells in each tile and 52
+clusters of 14 cells at the top, 1,768 cells of the macro in all. They take
+no part in the function, the timing or the scan chains, and they leak about
+1.9 uW at TT. The floorplan description ("Spare cells", "Metal-only
+changes") gives their grid, their kinds and how a change takes them.
+
+INFO bits 7:4 give the metal revision of the macro (``REVISION``, read-only).
+It is 0 in release 2.1, so INFO reads 0x8 as in release 2.0. Each bit comes
+from a pair of tie cells at the centre of the spine, and a metal revision
+sets a bit by moving its net to the other cell of the pair. Software that
+checks the build of the macro can read the revision there.
+
+A metal-only change keeps everything that the chip's base layers hold: the
+macro's outline, its pins with their layers, shapes and order, the cells and
+fill of both levels in their places, and the taps. It may change the wires
+and vias of the routing layers, so the netlist, the parasitics, the Liberty
+views and the test patterns of a metal revision are new, while the LEF
+abstract of the macro stays as released. A change that takes a spare flop
+into a scan chain lengthens that chain by one and inverts it once more, and
+the chain table above then changes with it.
 
 Hand-off set
 ------------

@@ -52,6 +52,10 @@ r26  top, trial T20      sign-off, timing  +26.2    0      +5.4      2 edges    
 r27  both                sign-off          +29.7    0      +5.7      0 edges    0      6,094
 r28  top, candidate      sign-off          +29.9    0      +6.5      0 edges    0      6,093
 r29  both, release 2.0   sign-off          +29.9    0      +6.5      0 edges    0      6,093
+r30  tile, trial t1      sign-off, timing  +39.1    0      +7.1      0 edges    n/a    1,963
+r30  top, trial t1       final, extracted  +25.3    0      +8.1      0 edges    n/a    n/a
+r30  tile, candidate     sign-off          +41.8    0      +7.3      0 edges    0      1,949
+r30  top, candidate      sign-off          +26.8    0      +6.9      1 edge     0      5,944
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -63,7 +67,7 @@ r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
 r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
 r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
-r29-release-2-0.rst. Runs r25 and
+r29-release-2-0.rst, r30-spares-candidate.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -84,3 +88,6 @@ power goal alone (150.78 mW against 150.0). The overflow of r26 is that of
 the route stage's first repair round, and r25's was not read. The tile of
 r24 to r26 had one M5 edge a track over its adjusted capacity in its first
 global route; from r27 no global route of either level is over capacity. The r28 row reuses r27's tile.
+From r30 the areas hold the spare cells. The r30 top candidate's edge over
+capacity is that of the global route after its first repair round on the
+routes; the route that detailed routing starts from had none.
