@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of Dorking-VNLE is commit ``12c47f1``. It is release 2.0,
+the 1.25 GHz speed grade, implemented again with spare cells in both levels
+and a revision field that metal alone can change, so that a later functional
+change can be made on its routed layout without a new base layer. Its
+function, pins, pin order and layers, outlines, clocks, limits, netlist ports
+and scan chains are those of release 2.0, and every port behaves as in 2.0 in
+every cycle. ``make signoff-clean`` built it from a fresh clone beside the
+working checkout: the tile and the top, with SIGNOFF PASS at both levels,
+the locked limits compared, every goal met, and every check of the
+project's own passing (run r31, 2026-12-26).
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells: clusters of LVT inverters, NAND, NOR, AOI, OAI, AO22 and XOR
+  gates, a buffer, a delay cell, scan flops and a tie-high, with every input
+  on the cluster's tie-low cell and every output open, fixed before the
+  design's own cells are placed. A checkerboard puts each kind within the
+  reach of every row position: 17.5 um in the tile (10 clusters, 130 cells,
+  13.7 um2) and 26 um at the top (52 clusters, 728 cells, 91.0 um2), from a
+  delay per micron measured on 2.0's routed layouts (doc/floorplan.rst,
+  "Spare cells"). They stay out of every repair, the clock trees and the
+  scan chains, and ``make spares`` holds them in both levels' layouts.
+* Revision field: INFO bits 7:4 are ``REVISION``, read-only, 0 in this
+  release, from four pairs of tie cells at the centre of the spine, so INFO
+  reads 0x8 as in 2.0. A metal revision moves a bit's net to the other cell
+  of its pair (doc/interface.rst, the specification, "Revision").
+* The goals are 2.0's for the design's own cells and area, plus the spares
+  that the grid gives: at most 13,630 cells and 2,047 um2 in the tile, and
+  49,128 cells and 6,801 um2 at the top, with 150.0 mW and a hold of +5 ps.
+* The floorplan description gives how a metal-only change is made and held
+  ("Metal-only changes"). No such change is part of this release.
+* Interface against release 1.1 (``make handoff-compare``): equal in the same
+  fields as in 2.0, and the same items are listed as changed. The register
+  map's decode compares equal; the comparison holds no register fields, so
+  ``REVISION`` is given here and in the interface and integration notes.
+
+Sign-off
+~~~~~~~~
+
+The figures are those of run r31, against release 2.0 (r29). The design's
+own cells are given without the spares.
+
+========================================= =================== ===================
+Figure                                    Release 2.0         Release 2.1
+========================================= =================== ===================
+Top setup at SS / hold at FF, sign-off    +29.9 ps / +6.5 ps  +26.8 ps / +6.9 ps
+Tile setup at SS / hold at FF, sign-off   +39.3 ps / +6.5 ps  +41.8 ps / +7.3 ps
+Flat timing, func, SS / FF                +26.31 / +5.74 ps   +29.46 / +8.06 ps
+``en`` into the column-3 tiles            218.6 ps of 405 ps  200.8 ps of 405 ps
+Worst clock-pin slew at SS, top / tile    52.7 / 44.4 ps      53.1 / 46.2 ps
+Static drop of both levels                1.56% VDD, 1.66%    1.54% VDD, 1.64%
+                                          VSS (3%)            VSS (3%)
+Power at TT under the workload            145.9 mW (estimate) 144.6 mW (estimate)
+Top's own placed cells and area           42,837, 6,093.1 um2 41,420, 5,852.8 um2
+Tile's own placed cells and area          12,932, 1,934.6 um2 12,940, 1,935.8 um2
+Spare cells, top / each tile              none                728 / 130
+Spare area, top / each tile               none                91.0 / 13.7 um2
+Spare leakage of the macro, TT / SS       none                1.9 / 18.0 uW
+SLVT cells, top / tile                    228 / 1,260         1,446 / 1,236
+Cells, both levels, with the spares       146,293             146,708
+========================================= =================== ===================
+
+Open items
+~~~~~~~~~~
+
+* The SRAMs have only a typical view, so the power and drop figures are
+  estimates, as in 2.0.
+* The top's global route after its first repair round on the routes had one
+  edge one track over its adjusted capacity. The route that detailed routing
+  starts from had none (r30).
+* The spare flops are untested until a change uses them, since they are on
+  no scan chain.
+* The cell count stays below the 235,000 estimate.
+
 Release 2.0
 -----------
 
@@ -313,6 +391,8 @@ Release Commit      Sign-off run   What ``make signoff`` builds and signs off
                                    that top, and the hand-off set with the edited top
 1.2     ``dd5bcc8`` r20, 24 min    the tile and the top, and their hand-off set,
                                    compared with the interface of 1.1
+2.0     ``911d009`` r29, 26 min    the tile and the top at 800 ps, and their hand-off
+                                   set, compared with the interface of 1.1
 ======= =========== ============== ==================================================
 
 The times are those of the sign-off runs, with four threads per tool. The
@@ -345,3 +425,14 @@ PASS at ``vnle_tile`` (27 passed) and at ``vnle_top`` (29 passed), with the
 lock not applicable, every check of the project's own passing, and the
 figures of r20 (top setup +37.5 ps and hold +5.8 ps, 40,519 cells at the top,
 133.0 mW).
+
+Release 2.0 has the limits that the lock holds, which release 2.1 keeps
+unchanged, so it is rebuilt beside the working checkout with the lock
+compared, as it was signed off::
+
+   make signoff-clean CLEAN_COMMIT=911d009
+
+Its sign-off configurations carry 2.0's goals and its ``runs/signoff.csv``
+2.0's figures, so the rebuild is judged as release 2.0 was.
+Run r29 is that command's run, when 2.0 was released; it has not been run
+again since.

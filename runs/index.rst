@@ -56,6 +56,7 @@ r30  tile, trial t1      sign-off, timing  +39.1    0      +7.1      0 edges    
 r30  top, trial t1       final, extracted  +25.3    0      +8.1      0 edges    n/a    n/a
 r30  tile, candidate     sign-off          +41.8    0      +7.3      0 edges    0      1,949
 r30  top, candidate      sign-off          +26.8    0      +6.9      1 edge     0      5,944
+r31  both, release 2.1   sign-off          +26.8    0      +6.9      1 edge     0      5,944
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -67,7 +68,7 @@ r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
 r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
 r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
-r29-release-2-0.rst, r30-spares-candidate.rst. Runs r25 and
+r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -87,7 +88,8 @@ flow's own last figures of the adopted trials, and the r26 row the
 power goal alone (150.78 mW against 150.0). The overflow of r26 is that of
 the route stage's first repair round, and r25's was not read. The tile of
 r24 to r26 had one M5 edge a track over its adjusted capacity in its first
-global route; from r27 no global route of either level is over capacity. The r28 row reuses r27's tile.
-From r30 the areas hold the spare cells. The r30 top candidate's edge over
-capacity is that of the global route after its first repair round on the
-routes; the route that detailed routing starts from had none.
+global route; from r27 to r29 no global route of either level is over
+capacity. The r28 row reuses r27's tile. From r30 the areas hold the spare
+cells. The edge over capacity of r30's top candidate and of r31 is that of
+the global route after the first repair round on the routes; the route that
+detailed routing starts from had none.
