@@ -265,6 +265,19 @@ for {set columns 1} {$columns <= 4 * $area_width / $reach + 1} {incr columns} {
 set candidates [lsort -real -index 4 $candidates]
 set candidates [lsort -integer -index 0 $candidates]
 
+# the clusters at their points, named in order
+proc place_clusters {points} {
+    taken_sites
+    set names {}
+    set width [expr {[llength $points] > 99 ? 3 : 2}]
+    foreach point $points {
+        set name [format "spare_c%0${width}d" [llength $names]]
+        place_cluster $name {*}$point
+        lappend names $name
+    }
+    return $names
+}
+
 set result {}
 foreach candidate $candidates {
     lassign $candidate count columns lines parity
@@ -277,13 +290,7 @@ foreach candidate $candidates {
             }
         }
     }
-    taken_sites
-    set index 0
-    set width [expr {[llength $points] > 99 ? 3 : 2}]
-    foreach point $points {
-        place_cluster [format "spare_c%0${width}d" $index] {*}$point
-        incr index
-    }
+    place_clusters $points
     set gap [covered [kind_centres] $reach]
     remove_clusters
     if {$gap eq ""} {
@@ -298,18 +305,6 @@ if {$result eq ""} {
 }
 
 # clusters at the edges that others already cover are left out, outermost first
-proc place_clusters {points} {
-    taken_sites
-    set names {}
-    set width [expr {[llength $points] > 99 ? 3 : 2}]
-    foreach point $points {
-        set name [format "spare_c%0${width}d" [llength $names]]
-        place_cluster $name {*}$point
-        lappend names $name
-    }
-    return $names
-}
-
 set names [place_clusters $result]
 set centre_x [expr {($area_x0 + $area_x1) / 2}]
 set centre_y [expr {($area_y0 + $area_y1) / 2}]
