@@ -434,5 +434,6 @@ compared, as it was signed off::
 
 Its sign-off configurations carry 2.0's goals and its ``runs/signoff.csv``
 2.0's figures, so the rebuild is judged as release 2.0 was.
-Run r29 is that command's run, when 2.0 was released; it has not been run
-again since.
+Run r32 rebuilt release 2.0 that way, in a clone at /work/vnle-rebuild-2.0,
+in 27 min 56 s. It gave SIGNOFF PASS at both levels with the lock compared,
+every check of the project's own passing, and the figures of r29.
