@@ -85,41 +85,37 @@ class Layout:
             self.connections.setdefault(component, {})[pin] = net
 
 
-def read_components(handle, layout):
+def statements(handle, section, kind):
+    """Word lists of a DEF section's statements up to its END, each ended by ';' and begun by '-'."""
     words = []
     for line in handle:
-        if line.startswith("END COMPONENTS"):
+        if line.startswith(f"END {section}"):
             return
         words.extend(line.split())
         if not words or words[-1] != ";":
             continue
-        if words[0] != "-" or len(words) < 4:
-            raise ValueError(f"component statement '{' '.join(words)[:80]}'")
+        if words[0] != "-" or (kind == "component" and len(words) < 4):
+            raise ValueError(f"{kind} statement '{' '.join(words)[:80]}'")
+        yield words
+        words = []
+    raise ValueError(f"no END {section}")
+
+
+def read_components(handle, layout):
+    for words in statements(handle, "COMPONENTS", "component"):
         status, x, y, orient = "UNPLACED", None, None, None
         for index in range(3, len(words)):
             if words[index] in ("PLACED", "FIXED", "COVER"):
                 status, x, y, orient = words[index], int(words[index + 2]), int(words[index + 3]), words[index + 5]
                 break
         layout.components[words[1].replace("\\", "")] = (words[2], status, x, y, orient)
-        words = []
-    raise ValueError("no END COMPONENTS")
 
 
 def read_pins(handle, layout):
-    words = []
-    for line in handle:
-        if line.startswith("END PINS"):
-            return
-        words.extend(line.split())
-        if not words or words[-1] != ";":
-            continue
-        if words[0] != "-":
-            raise ValueError(f"pin statement '{' '.join(words)[:80]}'")
+    for words in statements(handle, "PINS", "pin"):
         net = words[words.index("NET") + 1].replace("\\", "") if "NET" in words else None
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
         layout.ports[words[1].replace("\\", "")] = (net, use)
-        words = []
-    raise ValueError("no END PINS")
 
 
 def read_nets(handle, layout):
