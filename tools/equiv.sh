@@ -24,11 +24,18 @@ mapfile -t sources < <(grep -v '^\s*$' "$option_files")
 gatesyn ref --top "$top" "${libs[@]}" "${parameters[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
-# netlist without its scan outputs
-python3 - "$option_netlist" "$work/in/net.v" "$top" <<'PYTHON'
+# netlist without its scan outputs, with each register named in registers= given its RTL name
+# A spare flop that a metal change takes keeps its cell name, which the checker can't pair with the register of
+# the RTL that it holds, so the pair is named here. The rest of the proof is unchanged.
+python3 - "$option_netlist" "$work/in/net.v" "$top" "${option_registers:-}" <<'PYTHON'
 import re, sys
-source, target, top = sys.argv[1:]
+source, target, top, registers = sys.argv[1:]
 text = open(source).read()
+for pair in registers.split():
+    cell, name = pair.split('=')
+    text, count = re.subn(r'(\n\s*\w+\s+)' + re.escape(cell) + r'(\s+\()', lambda m: m.group(1) + '\\' + name + ' ' + m.group(2), text)
+    if count != 1:
+        sys.exit('equiv.sh: %d cells named %s in %s' % (count, cell, source))
 header = re.search(r'module\s+' + re.escape(top) + r'\s*\((.*?)\);', text, re.S)
 ports = [port.strip() for port in header.group(1).split(',')]
 kept = ', '.join(port for port in ports if port != 'scan_out')

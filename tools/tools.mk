@@ -23,9 +23,10 @@ synth_run = $(SYNTH) tools/synth.tcl top=$(strip $(1)) files=$(strip $(2)) param
 pnr_run = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit $(strip $(1)) >$(strip $(2)) 2>&1
 
 # equivalence against the RTL: top, file list, parameters, netlist, stages folder, work folder, libraries, log,
-# clock ports (clk if none)
+# clock ports (clk if none), registers held by cells of other names (CELL=RTL_NAME ...)
 equiv_run = tools/equiv.sh top=$(strip $(1)) files=$(strip $(2)) parameters='$(strip $(3))' netlist=$(strip $(4)) stages=$(strip $(5)) work=$(strip $(6)) \
-	libs='$(strip $(7))' threads=$(TOOL_THREADS) $(if $(strip $(9)),clocks='$(strip $(9))') >$(strip $(8)) 2>&1
+	libs='$(strip $(7))' threads=$(TOOL_THREADS) $(if $(strip $(9)),clocks='$(strip $(9))') \
+	$(if $(strip $(10)),registers='$(strip $(10))') >$(strip $(8)) 2>&1
 
 # simulation: file list, top, seed, log
 sim_run = $(SIM) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -f $(strip $(1)) --top $(strip $(2)) --seed $(strip $(3)) >$(strip $(4)) 2>&1
