@@ -307,10 +307,20 @@ no part in the function, the timing or the scan chains, and they leak about
 changes") gives their grid, their kinds and how a change takes them.
 
 INFO bits 7:4 give the metal revision of the macro (``REVISION``, read-only).
-It is 0 in release 2.1, so INFO reads 0x8 as in release 2.0. Each bit comes
+It is 0 in release 2.1, so INFO reads 0x8 as in release 2.0. Release 2.2,
+the first metal revision, sets it to 1, and INFO reads 0x18. Each bit comes
 from a pair of tie cells at the centre of the spine, and a metal revision
 sets a bit by moving its net to the other cell of the pair. Software that
 checks the build of the macro can read the revision there.
+
+Release 2.2 adds PHASE_OFF in CONTROL bit 1 (interface description,
+"PHASE_OFF"). While it is 1, ``cr_phase_valid`` stays low and the phase
+errors keep advancing on ``cr_phase_err_a`` and ``cr_phase_err_b``, so
+carrier recovery must take a phase error only with its valid. PHASE_OFF
+resets to 0, and while it is 0 the ports of release 2.2 behave as those of
+release 2.1 cycle for cycle, INFO aside. Every write to CONTROL at 0x00 with
+strobe 0 sets it from bit 1, also a write meant only for FREEZE of carrier A,
+so software written for release 2.1 that writes 0x0 or 0x1 there clears it.
 
 A metal-only change keeps everything that the chip's base layers hold: the
 macro's outline, its pins with their layers, shapes and order, the cells and

@@ -18,7 +18,7 @@ Port                 Width Dir    Use
 ``cr_valid``         1     in     a word is present on ``cr_sym_a`` and ``cr_sym_b``
 ``cr_sym_a``         64    in     four carrier A symbols, symbol ``p`` in bits 16p+15:16p, I upper
 ``cr_sym_b``         64    in     four carrier B symbols, same layout
-``cr_phase_valid``   1     out    high for one cycle when the phase errors advance
+``cr_phase_valid``   1     out    high for one cycle when the phase errors advance, held low by PHASE_OFF in release 2.2
 ``cr_phase_err_a``   12    out    carrier A phase error, signed
 ``cr_phase_err_b``   12    out    carrier B phase error, signed
 ==================== ===== ====== ===============================================
@@ -159,7 +159,9 @@ and held in the core clock domain.
 ========== ============ ====== ========= ========================================
 Offset     Name         Access Reset     Fields
 ========== ============ ====== ========= ========================================
-0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients
+0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients,
+                                         bit 1 PHASE_OFF (release 2.2): 1 holds
+                                         ``cr_phase_valid`` low
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
 0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
                                          ``REVISION``
@@ -186,17 +188,57 @@ INFO describes the build of the macro and is the same for both carriers.
 Bits  Field                  Access Value
 ===== ====================== ====== ==============================================
 3:0   ``SECOND_ORDER_TERMS`` RO     ``K`` (8 in this release)
-7:4   ``REVISION``           RO     0 in release 2.1. It is changed only by a
-                                    metal revision of the layout
+7:4   ``REVISION``           RO     0 in release 2.1 and 1 in release 2.2. It is
+                                    changed only by a metal revision of the layout
 31:8                         RO     0
 ===== ====================== ====== ==============================================
 
-INFO therefore reads 0x8 in release 2.1, as in release 2.0. The cells that
-give ``REVISION`` are described in the specification ("Revision").
+INFO therefore reads 0x8 in release 2.1, as in release 2.0, and 0x18 in
+release 2.2. The cells that give ``REVISION`` are described in the
+specification ("Revision").
 
 ``SAT2`` and ``SAT3`` in STATUS are the sticky bits of the specification
 ("Saturation status"). Writing 1 to a bit clears it, writing 0 leaves it, and
 bits 31:2 read as zero.
+
+PHASE_OFF
+~~~~~~~~~
+
+Release 2.2 adds PHASE_OFF in CONTROL bit 1. It is one bit for the macro,
+not one per carrier. While it is 1, ``cr_phase_valid`` stays low, and
+``cr_phase_err_a`` and ``cr_phase_err_b`` are computed and advance as in
+release 2.1. Carrier recovery can thus be kept from acting on the phase
+errors while the equalizer and its adaptation run on.
+
+PHASE_OFF reads back in bit 1 of CONTROL at both 0x00 and 0x80. It is written
+only at 0x00, by a write with ``s_axil_wstrb[0]`` set, which sets FREEZE of
+carrier A from bit 0 of the same write. A write at 0x80 never changes it.
+Software that changes one of the two bits at 0x00 therefore reads CONTROL A
+first and writes the other bit back as read. Its reset value is 0. ``rst_n``
+clears it, and a reset of the AXI4-Lite slave alone leaves it.
+
+A write whose handshake is at ``clk`` edge ``H`` (specification, "Clocks and
+crossings") acts on the valid as follows. Word ``w`` reaches cycle 16 at an
+enabled edge (specification, "Pipeline"), at which its phase errors and its
+``cr_phase_valid`` are registered.
+
+=================================================== =========================
+Effect of a PHASE_OFF write with handshake at ``H`` ``clk`` edge
+=================================================== =========================
+PHASE_OFF holds the written value                   ``H+2``
+last ``cr_phase_valid`` registered with the old     ``H+2``
+value
+first ``cr_phase_valid`` registered with the new    ``H+3``
+value
+handshake of the first read that returns the new    ``H+2``, the next ``aclk``
+value                                               edge
+=================================================== =========================
+
+A write of 1 therefore holds back every word that reaches cycle 16 at edge
+``H+3`` or later, while a word that reaches it at ``H+2`` still shows its
+valid. A write of 0 lets through the first word that reaches cycle 16 at edge
+``H+3`` or later. A read whose handshake is at ``H``, the edge of the write's
+own handshake, returns the value before the write.
 
 Outcomes where requests meet
 ----------------------------
@@ -246,4 +288,7 @@ STATUS read or clear while                   a request accepted before the slave
                                              response dropped. Later requests wait until
                                              the slave is out of reset. The bits keep
                                              their values
+PHASE_OFF write while ``en`` is 0            lands at edge ``H+2``, whatever ``en`` is. The
+                                             first word that reaches cycle 16 after that edge
+                                             is held back or let through by the new value
 ============================================ ===================================================

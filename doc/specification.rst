@@ -213,6 +213,13 @@ returns::
 which equals ``round_shift(q_0 + q_1 + q_2 + q_3, 6)``, as a 12-bit signed
 value. Its magnitude is at most 1536, so it never saturates.
 
+The ``cr_phase_valid`` register is 1 after an edge at which a marked word
+advances into cycle 16 with ``rst_delay`` at 0 before that edge, and 0 after
+every other edge. Release 2.2 adds PHASE_OFF, a control bit of the macro
+(interface description, "PHASE_OFF"), which must also be 0 before that edge.
+PHASE_OFF acts on the valid alone, so the phase errors advance as in release
+2.1.
+
 Pipeline
 --------
 
@@ -271,7 +278,8 @@ in the top and in all eight tiles. A stalled block is frozen and there are no
 bubbles, so the output of a word leaves only after 14 more words have entered.
 ``dm_valid`` and ``cr_phase_valid`` are the only output registers that are not
 held. Each is high for one cycle for each word that advances into its output
-register, and low otherwise.
+register, and low otherwise. In release 2.2 PHASE_OFF holds ``cr_phase_valid``
+low as well (see "Phase error").
 
 Every pipeline register group sits behind a clock gate (``vnle_clock_gate``).
 The gate enable is ``en``, with three exceptions:
@@ -291,11 +299,11 @@ Word marker and reset state
 A marker bit travels with each word from the port register. It is 1 for a
 word received since the latest reset. Registers that hold reset state are: the
 marker chain, every running sum, every SRAM pointer and fill count, the
-coefficients, the step and freeze registers, the registers of the gradient
-path from the tile's error and sign-bit registers to the accumulators, the
-output valids, and the control state of the AXI4-Lite slave. The running sums,
-SRAM writes, fill counts and coefficient updates act only on marked words.
-Other datapath registers have no reset.
+coefficients, the step and freeze registers, PHASE_OFF (release 2.2), the
+registers of the gradient path from the tile's error and sign-bit registers to
+the accumulators, the output valids, and the control state of the AXI4-Lite
+slave. The running sums, SRAM writes, fill counts and coefficient updates act
+only on marked words. Other datapath registers have no reset.
 
 Delay lines
 -----------
@@ -323,7 +331,7 @@ Reset              Domain   Action
 ================== ======== ====================================================
 ``rst_n``          ``clk``  core and tiles: pipeline control, sums, coefficients,
                             step and freeze registers, saturation status bits,
-                            output valids
+                            output valids, PHASE_OFF (release 2.2)
 ``s_axil_aresetn`` ``aclk`` the AXI4-Lite slave's handshake state only
 ================== ======== ====================================================
 
@@ -360,8 +368,8 @@ a crossing in flight.
 A reset of one domain alone:
 
 * ``rst_n`` alone resets the core and the tiles, including the step sizes,
-  freeze bits (to frozen), coefficients (to zero) and saturation status bits
-  (to zero). The AXI4-Lite slave
+  freeze bits (to frozen), coefficients (to zero), saturation status bits
+  (to zero) and, in release 2.2, PHASE_OFF (to 0). The AXI4-Lite slave
   keeps running but completes no handshake at an ``aclk`` edge after which
   the core is in reset (see "AXI4-Lite handshakes"). A write accepted before
   that lands or is cleared by the reset, and its response is given. A read
@@ -371,7 +379,8 @@ A reset of one domain alone:
   ready outputs, pending request). The core keeps running with its step sizes,
   freeze bits and coefficients. A write accepted before the slave enters reset
   lands in the core. Its response and any read response in flight are
-  dropped. The saturation status bits keep their values.
+  dropped. The saturation status bits keep their values, and so does
+  PHASE_OFF in release 2.2.
 
 Clocks and crossings
 --------------------
@@ -445,7 +454,8 @@ Revision
 
 ``REVISION`` in INFO bits 7:4 gives the metal revision of the macro (see the
 interface description, "Register map"). It is 0 in release 2.1, and a later
-revision can change it in metal alone, without new base layers.
+revision can change it in metal alone, without new base layers. Release 2.2
+is such a revision and sets it to 1.
 
 Each bit comes from a wrapper, ``vnle_revision_bit``, that holds a tie-high
 cell (``TIEHIx1_ASAP7_75t_L``, instance ``u_tie_high``) and a tie-low cell
@@ -460,14 +470,14 @@ cell with an open output would otherwise be removed in synthesis. The bit's
 net drives a gate input of the INFO read logic, so no constant of the bit is
 folded into the read path and the moved net alone gives the new value.
 
-======== ===================================================== =============
-Bit      Wrapper instance in the netlist                       Driver in 2.1
-======== ===================================================== =============
-INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_low``
-INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_low``
-INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low``
-INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low``
-======== ===================================================== =============
+======== ===================================================== ============= ==============
+Bit      Wrapper instance in the netlist                       Driver in 2.1 Driver in 2.2
+======== ===================================================== ============= ==============
+INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_low`` ``u_tie_high``
+INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_low`` ``u_tie_low``
+INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low`` ``u_tie_low``
+INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low`` ``u_tie_low``
+======== ===================================================== ============= ==============
 
 Physical plan
 -------------
