@@ -16,6 +16,8 @@ include flow/tile/rules.mk
 include flow/reach.mk
 include checks/spares.mk
 include checks/handoff.mk
+include flow/eco/rules.mk
+include checks/eco.mk
 
 ci-flow: place-tile equiv-tile check-tile spares-tile-placed
 
@@ -30,6 +32,8 @@ ci: ci-function ci-flow ci-early xprop scan-tile
 ci-function:
 	$(SIGNOFF) run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-top
 	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-tile
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/vnle_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-eco
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
 # The top is synthesized and judged with the placed tile's views, which stand beside the final ones.
@@ -66,23 +70,25 @@ HANDOFF_COPIES = $(filter-out %:$(TOP_DESIGN_NAME).lef,$(call handoff_copies,$(T
 HANDOFF_TOP_LEF = $(HANDOFF_TOP_BUILD)/views/$(TOP_DESIGN_NAME).lef
 HANDOFF_SUPPLY_LAYER := M9
 
-# final layout of each level at the slow corner, as its last timing session reads it
-HANDOFF_TOP_LAYOUT = LIB_FILES='$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS)' LEF_FILES='$(TOP_TECH_LEF) $(TOP_SC_LEF) \
-	$(TOP_MACRO_LEFS)' DESIGN_INPUT=$(HANDOFF_TOP_BUILD)/6_final.odb SPEF_FILE=$(HANDOFF_TOP_BUILD)/6_final.spef
+# final layout of each level at the slow corner, as its last timing session reads it, the top's from a build folder
+handoff_top_layout = LIB_FILES='$(TOP_SLOW_LIB_FILES) $(TOP_MACRO_SLOW_LIBS)' LEF_FILES='$(TOP_TECH_LEF) $(TOP_SC_LEF) \
+	$(TOP_MACRO_LEFS)' DESIGN_INPUT=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef
+HANDOFF_TOP_LAYOUT = $(call handoff_top_layout,$(HANDOFF_TOP_BUILD))
 HANDOFF_TILE_LAYOUT = LIB_FILES='$(TILE_SLOW_LIB_FILES)' LEF_FILES='$(TILE_TECH_LEF) $(TILE_SC_LEF)' \
 	DESIGN_INPUT=$(TILE_BUILD)/6_final.odb SPEF_FILE=$(TILE_BUILD)/6_final.spef
 
-# constraints of a level and mode from its final layout, then the layout timed again on what was written: level, layout
+# constraints of a level and mode from its final layout, then the layout timed again on what was written: level, layout,
+# set folder, work folder
 handoff_sdc = for mode in $(HANDOFF_MODES); do \
 	echo "$(1): hand-off constraints of $$mode"; \
-	$(2) SDC_FILE=constraints/$(1).$$mode.sdc PORT_SLACK_FILE=$(HANDOFF_WORK)/$(1).$$mode.committed.slack \
-		OUTPUT_SDC=$(HANDOFF)/$(1).$$mode.sdc $(call pnr_run,flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/$(1).$$mode.write.log) \
-		|| { tail -n 30 $(HANDOFF_WORK)/$(1).$$mode.write.log; exit 1; }; \
-	$(2) SDC_FILE=$(HANDOFF)/$(1).$$mode.sdc PORT_SLACK_FILE=$(HANDOFF_WORK)/$(1).$$mode.handoff.slack \
-		REFERENCE_SLACK_FILE=$(HANDOFF_WORK)/$(1).$$mode.committed.slack \
-		$(call pnr_run,flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/$(1).$$mode.compare.log) \
-		|| { rm -f $(HANDOFF)/$(1).$$mode.sdc; tail -n 30 $(HANDOFF_WORK)/$(1).$$mode.compare.log; exit 1; }; \
-	tail -n 1 $(HANDOFF_WORK)/$(1).$$mode.compare.log; done
+	$(2) SDC_FILE=constraints/$(1).$$mode.sdc PORT_SLACK_FILE=$(4)/$(1).$$mode.committed.slack \
+		OUTPUT_SDC=$(3)/$(1).$$mode.sdc $(call pnr_run,flow/handoff/write_sdc.tcl,$(4)/$(1).$$mode.write.log) \
+		|| { tail -n 30 $(4)/$(1).$$mode.write.log; exit 1; }; \
+	$(2) SDC_FILE=$(3)/$(1).$$mode.sdc PORT_SLACK_FILE=$(4)/$(1).$$mode.handoff.slack \
+		REFERENCE_SLACK_FILE=$(4)/$(1).$$mode.committed.slack \
+		$(call pnr_run,flow/handoff/write_sdc.tcl,$(4)/$(1).$$mode.compare.log) \
+		|| { rm -f $(3)/$(1).$$mode.sdc; tail -n 30 $(4)/$(1).$$mode.compare.log; exit 1; }; \
+	tail -n 1 $(4)/$(1).$$mode.compare.log; done
 
 # the set from the layouts and views as they stand, never rebuilding a level
 handoff-set:
@@ -92,8 +98,8 @@ handoff-set:
 		if [ -f $${pair%%:*} ]; then cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; else echo "missing: $${pair%%:*}"; fi; done
 	@if [ -f $(HANDOFF_TOP_LEF) ]; then python3 flow/handoff/lef_supply.py --layer $(HANDOFF_SUPPLY_LAYER) \
 		$(HANDOFF_TOP_LEF) $(HANDOFF)/$(TOP_DESIGN_NAME).lef; else echo "missing: $(HANDOFF_TOP_LEF)"; fi
-	@$(call handoff_sdc,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_LAYOUT))
-	@$(call handoff_sdc,$(TILE_DESIGN_NAME),$(HANDOFF_TILE_LAYOUT))
+	@$(call handoff_sdc,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_LAYOUT),$(HANDOFF),$(HANDOFF_WORK))
+	@$(call handoff_sdc,$(TILE_DESIGN_NAME),$(HANDOFF_TILE_LAYOUT),$(HANDOFF),$(HANDOFF_WORK))
 	@$(MAKE) --no-print-directory handoff-manifest
 	@echo "hand-off set in $(HANDOFF)"
 
@@ -102,15 +108,24 @@ handoff-manifest:
 	@python3 flow/handoff/manifest.py --set $(HANDOFF) --level $(TOP_DESIGN_NAME) $(HANDOFF_TOP_BUILD) $(HANDOFF_TOP_SIGNOFF) \
 		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
 
-# every level from its sources, then the sign-off command and the project's own checks
-# Each step runs even after one fails, and the target fails if any did.
+# every level from its sources, then the change, the sign-off command and the project's own checks
+# Release 2.1 is built and signed off as released, and the change of release 2.2 on its own configuration. The
+# own checks run on the tile and on both tops. Each step after 2.1's build runs even after one fails, and the target
+# fails if any did.
+SIGNOFF_CHECKS := check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
+	spares spares-negative ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative
+SIGNOFF_ECO_CHECKS := spares-eco spares-eco-negative flat-timing-eco checks-targets-eco scan-eco xprop-eco ir-eco \
+	equiv-eco eco-edit-negative handoff-check-eco handoff-compare-eco handoff-compare-eco-negative
+
 signoff: handoff
 	status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
+	$(SIGNOFF) run signoff/vnle_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
-	for check in check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
-		spares spares-negative ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative; do \
+	$(MAKE) --no-print-directory handoff-manifest-eco || status=1; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -128,8 +143,9 @@ signoff-clean:
 	$(MAKE) -C $(CLEAN_CLONE) signoff
 
 # the layout pictures of the documents, made small from the final layouts' pictures
-images: image-tile-final image-top-final image-tile-spares image-top-spares
+images: image-tile-final image-top-final image-tile-spares image-top-spares image-eco
 	convert $(TOP_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
 	convert $(TILE_BUILD)/6_final.png -resize 400x -colors 64 -strip doc/images/vnle_tile.png
 	convert $(TOP_BUILD)/6_final.spares.png -resize 800x -colors 16 -strip doc/images/vnle_top_spares.png
 	convert $(TILE_BUILD)/6_final.spares.png -resize 400x -colors 16 -strip doc/images/vnle_tile_spares.png
+	convert $(ECO_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/$(ECO_NAME).png

@@ -14,6 +14,9 @@ ECO_SPARES_USED := spare_c30_flop0:CLK,D,QN spare_c30_ao0:A1,A2,B1,B2,Y spare_c3
 	spare_c30_nand0:A,B,Y spare_c30_oai0:A1,A2,B,Y spare_c30_inv0:A,Y spare_c30_buf0:A,Y spare_c25_buf0:A,Y \
 	spare_c22_ao0:A1,A2,Y
 ECO_SCAN_EXCLUDE := $(TOP_SCAN_EXCLUDE)
+# The equivalence checker pairs registers by name, so the spare flop that holds PHASE_OFF takes the name that
+# synthesis of the patched RTL gives the register.
+ECO_REGISTER_CELLS := spare_c30_flop0=u_core_registers.phase_off$$_SDFFE_PP0P_
 
 # products of the change
 ECO_HANDOFF := build/handoff-eco

@@ -44,8 +44,17 @@ def main():
     parser.add_argument('--set', required=True, type=pathlib.Path)
     parser.add_argument('--level', nargs=3, action='append', required=True, metavar=('NAME', 'BUILD', 'SIGNOFF'),
                         help='level name, its build folder and its sign-off run folder')
+    parser.add_argument('--release', nargs='+', action='append', default=[], metavar=('NAME', 'FILE'),
+                        help='a release and the files of the set that belong to it')
     parser.add_argument('--output', default='MANIFEST.txt')
     options = parser.parse_args()
+
+    release_of = {}
+    for name, *files in options.release:
+        for file in files:
+            if file in release_of:
+                parser.error(f'{file} is given to releases {release_of[file]} and {name}')
+            release_of[file] = name
 
     commit = git('rev-parse', 'HEAD') or 'unknown'
     changes = git('status', '--porcelain')
@@ -68,6 +77,14 @@ def main():
         'copies of the final layouts and views, except the top\'s LEF, whose supply ports flow/handoff/lef_supply.py',
         'keeps on M9 alone, with the lower supply shapes turned into obstruction.',
         '',
+    ]
+    if release_of:
+        lines += [
+            'The last column names the release of each file. A file of an earlier release is a copy from that',
+            'release\'s set.',
+            '',
+        ]
+    lines += [
         f'{"level":<10} {"final layout":<21} {"sign-off run":<26} {"verdict":<8} {"run date":<21} GDS signed off',
     ]
     for name, build, signoff in options.level:
@@ -75,13 +92,23 @@ def main():
         folder, verdict, date, same = signoff_run(pathlib.Path(signoff), build / '6_final.gds')
         lines.append(f'{name:<10} {stamp(build / "6_final.odb"):<21} {folder:<26} {verdict:<8} {date:<21} {same}')
 
-    lines += ['', f'{"sha256":<64} {"bytes":>11}  file']
+    width = max([len(path.name) for path in options.set.iterdir()] + [4])
+    heading = f'{"sha256":<64} {"bytes":>11}  file'
+    lines += ['', heading + (f'{"":<{width - 4}}  release' if release_of else '')]
+    untagged = []
     for path in sorted(options.set.iterdir()):
         if path.name == options.output or not path.is_file():
             continue
-        lines.append(f'{sha256(path)} {path.stat().st_size:>11}  {path.name}')
+        line = f'{sha256(path)} {path.stat().st_size:>11}  {path.name}'
+        if release_of:
+            if path.name not in release_of:
+                untagged.append(path.name)
+            line += f'{"":<{width - len(path.name)}}  {release_of.get(path.name, "-")}'
+        lines.append(line)
 
     (options.set / options.output).write_text('\n'.join(lines) + '\n')
+    if untagged:
+        raise SystemExit(f'manifest.py: no release given for {", ".join(untagged)}')
 
 
 if __name__ == '__main__':
