@@ -608,3 +608,87 @@ unclocked spare flops with their tied inputs (trial t1 of r30 and the
 release run r31), and so does the gate-level simulation of the sign-off
 command. The reach rests on the delay per micron measured on release 2.0's
 routed layouts (``make reach-tile``, ``make reach-top``).
+
+PHASE_OFF metal change (release 2.2)
+------------------------------------
+
+The change that adds PHASE_OFF and moves REVISION to 1 in the metal layers
+of release 2.1's routed top was reviewed before it was made, against the
+requirements, the plan, release 2.1 and the change's own text. The plan of
+the change (doc/phase_off_plan.rst) answers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - J1
+     - high
+     - The top's clock-pin slew keeps 6.9 ps under 60 ps (53.1 ps, r31) and
+       its hold 1.9 ps over the 5 ps goal. A 26 um branch to the new flop
+       on a BUFx4 leaf would raise that leaf's slew by about 15 ps and delay
+       its other sinks by up to 3 ps at FF, and the register file's leaves
+       hold hold-repaired ends that no added cell may mend.
+     - The flop and its leaf are chosen together from each candidate leaf's
+       slew at SS, driver and worst sink hold at FF, with the shortest
+       branch to a register leaf (13 um to ``clknet_leaf_59_clk``), and
+       every sink of the leaf is timed at FF in both modes on the global
+       routes before detailed routing. The cluster's hold cell is kept in
+       reserve.
+     - The plan's leaf table and the edit's log (leaf sinks at least
+       7.4 ps on the global routes). Clock-pin slew and flat hold of 2.2's
+       top in the run record r33 and the release run r34.
+   * - J2
+     - medium
+     - A leaf behind ``u_phase_sum.u_error_gate`` or a broadcast gate, whose
+       enable is ``en``, would let the flop miss its reset and drop a write
+       made during a stall while AXI4-Lite answers OKAY.
+     - The flop takes a leaf of the free-running core clock, and the edit
+       fails if the leaf that it names has anything but buffers between it
+       and ``clk``.
+     - ``make eco-edit-negative`` (the edit refuses ``cr_phase_err_a``'s
+       leaf behind ``u_error_gate``), the bench's reset with ``cr_valid``
+       low and write during a stall, four-state reset and equivalence of
+       2.2's top, in the release run r34.
+   * - J3
+     - medium
+     - With PHASE_OFF written at both addresses, software that freezes
+       carrier B at 0x80 clears it in the middle of the preload, and a
+       reset value of 1 would keep ``cr_phase_valid`` low for 2.1's
+       software.
+     - PHASE_OFF is written at 0x00 alone, read at both addresses, and
+       reset to 0. The interface says that software reads CONTROL before it
+       changes one of its two bits.
+     - The bench's ``phase_off`` and ``phase_reset`` cases: 0x00 written
+       with 0x3, then 0x80 with 0x1 and 0x0, and the reset value at both
+       addresses.
+   * - J4
+     - medium
+     - The 26 um reach spends the repair's 25 ps margin, so a gate pair at
+       full reach on a path of class "other" would leave about -6 ps flat.
+     - Each touched path is budgeted from its own flat slack in 2.1 to keep
+       15 ps of setup at SS and 5 ps of hold at FF.
+     - The plan's budget table, the touched paths before and after in the
+       run record r33, and flat timing of 2.2's top in the release run r34.
+   * - J5
+     - low
+     - The project's own checks take 2.1's floorplan settings, so on the
+       changed top they would fail on the swapped bit and the used flop, and
+       changing those settings rebuilds 2.1's top.
+     - The change's revision values, spares in use with their pins and scan
+       exclusions stand in its own make include (``flow/eco/settings.mk``).
+     - ``make spares`` on 2.1's top and ``make spares-eco`` on 2.2's, with
+       planted cases of a listed spare left tied, an unlisted spare
+       connected, a listed spare's unlisted pin connected, the revision bit
+       not swapped and a moved spare (``spares-eco-negative``), in the
+       release run r34.
+
+The review's two open questions were answered by the plan. The netlist
+holds a net for the CONTROL write enable at 0x00 (the enable of
+``freeze_a``'s hold multiplexer) and for both halves of the read decode of
+offset 0, so one spare NAND joins the halves. Hold in shift mode on new scan
+links does not arise, because the new flop stays off the chains.

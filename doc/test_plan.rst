@@ -340,6 +340,48 @@ such as a handshake edge, a dropped, cleared or withdrawn request, the edge at
 which a response ends or a read-back value other than those above. No run of
 the table fails on the RTL.
 
+Release 2.2
+-----------
+
+Release 2.2 is tested by the same bench with ``eco/tb.patch`` applied, on the
+RTL patched by ``eco/rtl.patch`` and with the cases that the patched
+generator writes (``make eco-source``). Every check above still runs. The
+bench also keeps its own copy of PHASE_OFF from the ports: a write at 0x00
+with ``s_axil_wstrb[0]`` set lands at ``H+2``, ``rst_n`` clears it, and from
+``H+3`` ``cr_phase_valid`` must equal the model's word valid and not
+PHASE_OFF in every cycle. Each read of CONTROL at 0x00 or 0x80 must return
+PHASE_OFF in bit 1, and each read of INFO 0x18. A word that the model marks
+as held back by PHASE_OFF has its phase errors compared all the same.
+
+The sign-off command runs at most twelve bench runs, which release 2.1
+already uses, so the two new cases follow an existing one in the same
+simulation (``+then=NAME``). The follow-on case starts on an even cycle, so
+that ``aclk`` keeps its phase, and opens with both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``+test=latency +then=phase_off``
+     - PHASE_OFF reads 0 after the core reset at both addresses, also after a
+       reset held with ``cr_valid`` low. 0x00 written with 0x3, then 0x80
+       with 0x1 and 0x0, keeps PHASE_OFF set and the valid low. A write at
+       0x00 reads back at 0x80. A write during a stall lands. Set in
+       mid-traffic, it holds the valid low for a whole workload, and cleared
+       it lets through exactly the word at ``H+3``. Writes with strobe 0 low
+       change neither bit, and FREEZE and PHASE_OFF are written in each of
+       the four combinations.
+   * - ``+test=first_word +then=phase_reset``
+     - A core reset in mid-traffic with PHASE_OFF set clears it, and the
+       first word after the reset behaves as in release 2.1. An AXI4-Lite
+       reset alone leaves it set.
+
+On release 2.1's RTL, the patched bench fails five runs: ``registers`` and
+both ``random_start`` runs on INFO, and the two runs with the new cases on
+INFO and on ``cr_phase_valid`` at ``H+3``. Built with each cycle count of
+the table in the interface description moved by one, it fails the new runs.
+
 Limits of the plan
 ------------------
 

@@ -366,15 +366,13 @@ connect $gate Y $valid_gated
 connect [$valid_load getInst] [[$valid_load getMTerm] getName] $valid_gated
 
 # REVISION 1: INFO bit 4 moves from the tie-low cell to the tie-high cell of its pair
-set old_high [[$revision_high findITerm H] getNet]
+# The two cells trade nets, so the tie-low cell keeps the unloaded net that the tie-high cell had.
+set open_net [[$revision_high findITerm H] getNet]
+expect {$open_net ne "NULL"} "the tie-high cell of REVISION bit 0 has no net"
 disconnect $revision_low L
-if {$old_high ne "NULL"} {
-    disconnect $revision_high H
-    dict unset touched [$old_high getName]
-    $old_high setDoNotTouch false
-    odb::dbNet_destroy $old_high
-}
+disconnect $revision_high H
 connect $revision_high H $revision_net
+connect $revision_low L $open_net
 
 # every pin of each spare that the change takes, against its list
 dict for {name entry} $spares {
