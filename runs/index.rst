@@ -58,6 +58,8 @@ r30  tile, candidate     sign-off          +41.8    0      +7.3      0 edges    
 r30  top, candidate      sign-off          +26.8    0      +6.9      1 edge     0      5,944
 r31  both, release 2.1   sign-off          +26.8    0      +6.9      1 edge     0      5,944
 r32  both, 2.0 rebuilt   sign-off          +29.9    0      +6.5      0 edges    0      6,093
+r33  top, 2.2 edit 1     sign-off          +27.5    0      +6.9      0 edges    0      5,944
+r33  top, 2.2 candidate  sign-off          +27.5    0      +6.9      0 edges    0      5,944
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -69,7 +71,8 @@ r16-release-1-1-fold.rst, r17-top-classes.rst, r18-top-recovery.rst,
 r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
 r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
-r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst. Runs r25 and
+r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
+r33-phase-off-change.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
