@@ -58,8 +58,8 @@ r30  tile, candidate     sign-off          +41.8    0      +7.3      0 edges    
 r30  top, candidate      sign-off          +26.8    0      +6.9      1 edge     0      5,944
 r31  both, release 2.1   sign-off          +26.8    0      +6.9      1 edge     0      5,944
 r32  both, 2.0 rebuilt   sign-off          +29.9    0      +6.5      0 edges    0      6,093
-r33  top, 2.2 edit 1     sign-off          +27.5    0      +6.9      0 edges    0      5,944
-r33  top, 2.2 candidate  sign-off          +27.5    0      +6.9      0 edges    0      5,944
+r33  top, 2.2 edit 1     sign-off          +27.5    0      +6.9      none new   0      5,944
+r33  top, 2.2 candidate  sign-off          +27.5    0      +6.9      none new   0      5,944
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -97,3 +97,5 @@ capacity. The r28 row reuses r27's tile. From r30 the areas hold the spare
 cells. The edge over capacity of r30's top candidate and of r31 is that of
 the global route after the first repair round on the routes; the route that
 detailed routing starts from had none.
+The incremental global route of r33's edit stored no congestion marker of
+its own; the one marker in the database is that of 2.1's route.
