@@ -263,8 +263,9 @@ def check_files(handoff, levels, notes, failures):
         failures.append('missing file MANIFEST.txt')
     else:
         for line in manifest.read_text().splitlines():
+            # a set of more than one release gives each file's release in a fourth column
             words = line.split()
-            if len(words) == 3 and re.fullmatch(r'[0-9a-f]{64}', words[0]):
+            if len(words) in (3, 4) and re.fullmatch(r'[0-9a-f]{64}', words[0]):
                 listed[words[2]] = words[0]
     for level in levels:
         for suffix in SUFFIXES:

@@ -453,6 +453,17 @@ The start is the level's released routed DEF, because the frozen check reads
 its start with OpenROAD, which cannot read the router's own database. The
 DEF holds the cells and fill that ``base_layers`` compares.
 
+Release 2.2 was made this way at the top (doc/phase_off_plan.rst, with the
+scripts in flow/eco/). It showed four things that a later change must keep.
+The flop's leaf must have only buffers between it and ``clk``, since a leaf
+behind a gate enabled by ``en`` loses the core reset and writes made during a
+stall, and the edit refuses any other. The leaf is chosen by its slew and the
+hold of its other sinks, not by distance alone, and a leaf that feeds clock
+gates clocks a flop a gate ahead of its neighbours. A revision pair trades
+nets, because a cell left with no net counts as removed. The equivalence
+checker pairs registers by their synthesized names, so the flop is given the
+register's name on the checker's copy of the netlist (tools/README.rst).
+
 Routing
 -------
 
