@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of Dorking-VNLE is commit ``05484f2``. It is a functional change
+made in the metal layers of release 2.1's routed top, as on a chip whose base
+masks are cut: every cell of 2.1, its place and the fill stay, and only wires,
+vias and the connections of cell pins change, from the spares that 2.1
+placed. The tile is release 2.1's. CONTROL gains PHASE_OFF (bit 1), which
+holds ``cr_phase_valid`` low while the phase errors run on, and REVISION
+becomes 1, so INFO reads 0x18. ``make signoff-clean`` built release 2.1 from
+its sources and the change from its patches and 2.1's routed top, in a fresh
+clone beside the working checkout, with SIGNOFF PASS at the tile, 2.1's top
+and 2.2's top, the locked limits compared, every goal met, and every check
+of the project's own passing (run r34, 2026-12-26).
+
+What changed
+~~~~~~~~~~~~
+
+* PHASE_OFF: one bit for the macro, reset to 0 by the core reset alone,
+  written only at carrier A's CONTROL (0x00) under write strobe 0, read at
+  0x00 and 0x80. While it is 1, ``cr_phase_valid`` stays low and
+  ``cr_phase_err_a`` and ``cr_phase_err_b`` advance as before. A write lands
+  at ``clk`` edge ``H+2`` after its handshake at ``H``, the first valid that
+  it changes is registered at ``H+3``, and a read with its handshake at
+  ``H+2`` returns it (doc/interface.rst, "PHASE_OFF"). Software written for
+  2.1 that writes 0x0 or 0x1 at 0x00 clears it (doc/integration.rst).
+* REVISION 1: the net of INFO bit 4 moved from the tie-low cell of its pair
+  to the tie-high cell.
+* The change is ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``,
+  applied to a copy by ``make eco-source``, and the edit
+  ``flow/eco/edit.tcl`` with ``flow/eco/route.tcl`` on 2.1's routed top,
+  planned in doc/phase_off_plan.rst. It takes nine spares: a scan flop, two
+  AO22, a NOR2, a NAND2, an OAI21, an inverter and two buffers of clusters
+  30, 25 and 22. The flop is clocked from ``clknet_leaf_59_clk``, a leaf of
+  the free-running core clock, and stays off the scan chains.
+* Its sign-off configuration, ``signoff/vnle_top_eco.toml``, holds 2.1's
+  routed DEF with the frozen check (base layers, pins, pin order, outline,
+  ports) and the goals of no cell added, removed, resized or moved, setup of
+  at least +21.8 ps, hold of +5 ps and 150.0 mW.
+* The function, latency, loop, ports and every other register behave as in
+  2.1 in every cycle. The vectors of 2.1's runs are written byte for byte as
+  before, and the two new cases run after ``latency`` and ``first_word``.
+
+Sign-off
+~~~~~~~~
+
+The figures are those of run r34, against release 2.1 (r31).
+
+========================================= =================== ===================
+Figure                                    Release 2.1         Release 2.2
+========================================= =================== ===================
+Top setup at SS / hold at FF, sign-off    +26.8 ps / +6.9 ps  +27.5 ps / +6.9 ps
+Flat timing, func, SS / FF                +29.46 / +8.06 ps   +29.04 / +8.06 ps
+Worst clock-pin slew at SS, top           53.1 ps             53.1 ps
+Power at TT under the workload            144.6 mW (estimate) 144.6 mW (estimate)
+Cells added, removed, resized, moved      (start)             0, 0, 0, 0
+Nets rerouted                             (start)             22
+Top's placed cells and area, spares in    42,148, 5,943.8 um2 42,148, 5,943.8 um2
+Spares in use at the top                  0 of 728            9 of 728, and one
+                                                              revision pair
+========================================= =================== ===================
+
+Open items
+~~~~~~~~~~
+
+* The PHASE_OFF flop and its load logic are on no scan chain, so their
+  faults are not covered by the chains' patterns; its value after shift is
+  unknown until the core reset (doc/phase_off_plan.rst, "Scan").
+* The project's own equivalence proof pairs the spare flop with PHASE_OFF by
+  a name given on the checker's copy of the netlist (tools/README.rst).
+* The SRAMs have only a typical view, so the power and drop figures are
+  estimates. The cell count stays below the 235,000 estimate.
+
 Release 2.1
 -----------
 
@@ -393,6 +466,11 @@ Release Commit      Sign-off run   What ``make signoff`` builds and signs off
                                    compared with the interface of 1.1
 2.0     ``911d009`` r29, 26 min    the tile and the top at 800 ps, and their hand-off
                                    set, compared with the interface of 1.1
+2.1     ``12c47f1`` r31, 27 min    the tile and the top with spare cells, and their
+                                   hand-off set, compared with the interface of 1.1
+2.2     ``05484f2`` r34, 53 min    the tile and 2.1's top, the metal change of that
+                                   top, both tops' sign-off and hand-off sets,
+                                   compared with the interfaces of 1.1 and 2.1
 ======= =========== ============== ==================================================
 
 The times are those of the sign-off runs, with four threads per tool. The
@@ -437,3 +515,10 @@ Its sign-off configurations carry 2.0's goals and its ``runs/signoff.csv``
 Run r32 rebuilt release 2.0 that way, in a clone at /work/vnle-rebuild-2.0,
 in 27 min 56 s. It gave SIGNOFF PASS at both levels with the lock compared,
 every check of the project's own passing, and the figures of r29.
+
+Release 2.1 keeps the lock's limits, so it is rebuilt beside the working
+checkout, from its own commit (``make signoff-clean CLEAN_COMMIT=12c47f1``).
+Its sources, configurations and ``runs/signoff.csv`` rows are unchanged in
+release 2.2, whose ``make signoff`` builds 2.1's tile and top from them and
+signs them off as released before it makes the change: the release run r34
+did so with r31's figures.
