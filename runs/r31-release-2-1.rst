@@ -25,7 +25,7 @@ the candidate's of r30, so the figures are r30's.
     PASS spares of vnle_tile
     PASS spares of vnle_top
     PASS the interface of the set equals that of 1.1, with 4 CHANGED lines
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... (final top netlist against the RTL)
+    equiv-top-final: proved equivalent, exit 0 (final top netlist against the RTL)
 
 Every own check passed: the floorplan and scan targets, scan shift of both
 levels, the four-state reset, flat timing and its planted case, the targets

@@ -21,8 +21,8 @@ pass and none after the second, and the layout had no antenna violation::
     eco: clock leaf clknet_leaf_59_clk, driver clkbuf_leaf_59_clk BUFx4_ASAP7_75t_L, 9 buffers from clk, 13 pins
     eco: wires of 13 nets taken off, 9 new nets
     eco: worst hold of the leaf's sinks at ff, estimated, func 7.4 ps, shift 7.4 ps
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
+    detailed route: 1 violation after the first pass, 0 after the second
+    antenna check: 0 net violations, 0 pin violations
 
 What failed
 -----------

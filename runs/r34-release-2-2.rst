@@ -25,7 +25,7 @@ figures are theirs.
     PASS clock-pin slew of vnle_top, mode func, corner ss: worst 53.1 ps at clkbuf_3_3__f__05520_/A on clk (limit 60)
     PASS spares in use of vnle_top ... PASS spares of vnle_top
     PASS scan chains as released: 36 chains with the length, inversion and end flops of those of build/vnle_top/6_final.v, 188 excluded
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... (2.2's top netlist against the patched RTL)
+    equiv-eco: proved equivalent, exit 0 (2.2's top netlist against the patched RTL)
     PASS the interface of 2.2 equals that of 1.1, with 4 CHANGED lines
     PASS top LEF as in 2.1: 6075 lines apart from comments
     CHANGED Liberty table maxima moved from 2.1 to 2.2: 2758 (ss 960, tt 909, ff 889)
