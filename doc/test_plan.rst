@@ -394,3 +394,12 @@ Limits of the plan
   unfrozen carrier holds parts on a limit while those words reach the
   accumulators. That they push past it in the RTL is seen from an RTL whose
   set terms leave out the marker, which fails ``first_word``.
+* Two further draws of the sign-off command's mutants on release 2.2's RTL
+  (``--seed 2`` and ``--seed 3``) each left one mutant in logic that 2.1
+  already had, and no test catches either yet. ``read_handshake`` stuck at 1
+  as the condition of the ``s_axil_rresp`` update (vnle_axil_slave.v) needs
+  a case that changes ``s_axil_araddr`` after a read's handshake and before
+  its response. The 32x46 SRAM's write clock inverted at the macro pin
+  (vnle_sram_32x46.v) is not caught either, and why the bench does not see
+  it was not examined. The locked bench of 2.1 cannot take a new test; the
+  patched bench of a later change can.
