@@ -115,7 +115,8 @@ handoff-manifest:
 SIGNOFF_CHECKS := check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
 	spares spares-negative ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative
 SIGNOFF_ECO_CHECKS := spares-eco spares-eco-negative flat-timing-eco checks-targets-eco scan-eco xprop-eco ir-eco \
-	equiv-eco eco-edit-negative handoff-check-eco handoff-compare-eco handoff-compare-eco-negative
+	equiv-eco eco-edit-negative gds-base-eco gds-base-eco-negative handoff-check-eco handoff-compare-eco \
+	handoff-compare-eco-negative
 
 signoff: handoff
 	status=0; \

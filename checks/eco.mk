@@ -133,3 +133,25 @@ handoff-compare-eco-negative:
 		|| { cat $(HANDOFF_ECO_NEGATIVE)/compare.log; echo "handoff-compare-eco did not list: $${line//+/ }"; exit 1; }; done
 	@grep '^FAIL\|^CHANGED' $(HANDOFF_ECO_NEGATIVE)/compare.log | grep -v '^CHANGED tile\|^CHANGED scan'
 	@echo "handoff-compare-eco fails on the moved obstruction and tile views, and lists the moved Liberty and constraints"
+
+# base layers of the changed GDS against 2.1's: every cell placement equal, changes on the routing layers alone
+# The routing layers are M2 to M7 of the platform's layer map; vias are cells of their own.
+GDS_BASE_ROUTING := 20/0 30/0 40/0 50/0 60/0 70/0
+GDS_BASE_NEGATIVE = $(ECO_CHECKS_OUT)/negative/gds-base
+gds_base = $(PYTHON_EXE) checks/gds_base.py --start $(TOP_BUILD)/6_final.gds --routing $(GDS_BASE_ROUTING) --changed
+
+.PHONY: gds-base-eco gds-base-eco-negative
+
+gds-base-eco:
+	@$(gds_base) $(ECO_BUILD)/6_final.gds
+
+# a cell moved by one site and an M1 shape added must each fail
+gds-base-eco-negative:
+	@$(gds_base) $(ECO_BUILD)/6_final.gds --plant $(GDS_BASE_NEGATIVE)
+	@for case in moved:'FAIL.*cell INVx1.*places differ' metal1:'FAIL.*layer 19/0.*not a routing layer'; do \
+		! $(gds_base) $(GDS_BASE_NEGATIVE)/$${case%%:*}.gds >$(GDS_BASE_NEGATIVE)/$${case%%:*}.log 2>&1 \
+			|| { echo "the base-layer check passed $${case%%:*}.gds"; exit 1; }; \
+		grep -q "$${case#*:}" $(GDS_BASE_NEGATIVE)/$${case%%:*}.log \
+			|| { cat $(GDS_BASE_NEGATIVE)/$${case%%:*}.log; echo "the base-layer check failed $${case%%:*}.gds for another reason"; exit 1; }; \
+		grep '^FAIL' $(GDS_BASE_NEGATIVE)/$${case%%:*}.log | head -n 1; done
+	@echo "the base-layer check fails on a moved cell and on an added M1 shape"

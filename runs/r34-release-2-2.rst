@@ -52,3 +52,9 @@ skipped. The reader was mended in ``05484f2``; every other verdict of that
 run was as above.
 
 The release notes (doc/release_notes.rst) give the figures against 2.1.
+
+After the run, ``make gds-base-eco`` (checks/gds_base.py, added to ``make
+signoff`` later) compared the two tops' GDS in the run's clone: all
+1,180,445 cell placements equal, shapes changed on M2 to M6 alone (102, 127,
+87, 81 and 15 shapes), 170 via instances more. Its planted cases, a cell
+moved by one site and an added M1 shape, fail for their reasons.
