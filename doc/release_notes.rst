@@ -71,8 +71,9 @@ Open items
   unknown until the core reset (doc/phase_off_plan.rst, "Scan").
 * The project's own equivalence proof pairs the spare flop with PHASE_OFF by
   a name given on the checker's copy of the netlist (tools/README.rst).
-* Two extra mutant draws on 2.2's RTL each left one survivor in logic that
-  2.1 already had; no test catches them yet (doc/test_plan.rst).
+* An extra mutant draw on 2.2's RTL leaves the 32x46 SRAM's write clock
+  inverted at its pin, which no zero-delay RTL run can show
+  (doc/test_plan.rst).
 * The SRAMs have only a typical view, so the power and drop figures are
   estimates. The cell count stays below the 235,000 estimate.
 

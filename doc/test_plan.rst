@@ -396,10 +396,22 @@ Limits of the plan
   set terms leave out the marker, which fails ``first_word``.
 * Two further draws of the sign-off command's mutants on release 2.2's RTL
   (``--seed 2`` and ``--seed 3``) each left one mutant in logic that 2.1
-  already had, and no test catches either yet. ``read_handshake`` stuck at 1
-  as the condition of the ``s_axil_rresp`` update (vnle_axil_slave.v) needs
-  a case that changes ``s_axil_araddr`` after a read's handshake and before
-  its response. The 32x46 SRAM's write clock inverted at the macro pin
-  (vnle_sram_32x46.v) is not caught either, and why the bench does not see
-  it was not examined. The locked bench of 2.1 cannot take a new test; the
-  patched bench of a later change can.
+  already had. ``read_handshake`` stuck at 1 as the condition of the
+  ``s_axil_rresp`` update (vnle_axil_slave.v) is now caught: in the cases
+  that follow ``+then=``, the patched bench moves ``s_axil_araddr`` after
+  each read's handshake to an address of the other response code, and the
+  response must still follow the address taken at the handshake. The 2.1
+  runs drive the AXI4-Lite ports as before, so the workload's activity is
+  unchanged. The locked bench of 2.1 cannot take this test.
+* The 32x46 SRAM's write clock inverted at the macro pin
+  (vnle_sram_32x46.v) survives, and no zero-delay RTL run can show it. The
+  write then happens at the falling edge after an enabled edge, half a cycle
+  early, while the enable (``marker[1]``), the address (``write_pointer``)
+  and the data (``next_intensities``) hold from that edge to the next, so the
+  same word lands at the same address, and the read at the next edge is at
+  the next address. After a core reset with ``en`` low the mutant keeps a
+  write that the design drops, but that word is read only while the line is
+  filling, when its output is masked, and the 32 writes after the reset
+  overwrite it. With the mutant applied by hand, all twelve runs gave the
+  same outputs at every port and at the line's read output. Only timing
+  with real delays could show it.

@@ -11,7 +11,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
    string test_name = "workload";
    string folder;
    int seed;
-@@ -256,6 +259,21 @@
+@@ -256,6 +259,25 @@
    bit write_ready_left = 1'b0;
    bit read_ready_left = 1'b0;
  
@@ -30,10 +30,14 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
 +  int phase_reads_checked = 0;
 +  int info_reads_checked = 0;
 +
++  // reads of the appended case, whose address moves after the handshake
++  int moved_reads_from = MAX_OPS;
++  int reads_moved = 0;
++
    task automatic fail_value(input string signal, input logic [63:0] want, input logic [63:0] seen);
      mismatches++;
      if (mismatches <= MAX_MISMATCHES)
-@@ -268,10 +286,6 @@
+@@ -268,10 +290,6 @@
        $display("ERROR cycle %0d %s", cycle, rule);
    endtask
  
@@ -44,7 +48,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
    // both clocks come from one process, which keeps every aclk edge in the time step of its
    // clk edge and spares the crossings a delta-cycle race
    initial begin
-@@ -310,54 +324,92 @@
+@@ -310,54 +328,93 @@
    endtask
  
    task automatic load_case();
@@ -69,6 +73,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
 +        cycles++;
 +      end
 +      folder = {CASES, "/", next_test};
++      moved_reads_from = axi_ops;
 +      load_folder(folder);
 +    end
 +
@@ -164,7 +169,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
    endtask
  
    // reset and en timing as the ports see it, rebuilt after each edge from the inputs before it
-@@ -385,6 +437,28 @@
+@@ -385,6 +442,28 @@
      if (core_rst && rst_n_was_low)
        core_reset_done = 1'b1;
  
@@ -193,7 +198,21 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
      // the tile registers rst, and its gradient registers clear while that register is high
      tile_enabled_edge = en_before;
      if (tile_reset) begin
-@@ -642,15 +716,24 @@
+@@ -583,6 +662,13 @@
+     // read address
+     if (read_op >= 0 && read_handshake == cycle) begin
+       s_axil_arvalid = 1'b0;
++
++      // AXI4-Lite lets the address change once the handshake is done, so it moves to one that gives the other
++      // response code, and the response must still come from the address taken at the handshake
++      if (read_op >= moved_reads_from) begin
++        s_axil_araddr = axi_response[read_op][37:36] == 2'b00 ? 8'h10 : 8'h04;
++        reads_moved++;
++      end
+       read_response_op = read_op;
+       read_refusals = 0;
+       read_op = -1;
+@@ -642,15 +728,24 @@
            fail_value("dm_sym_b", line[87:24], dm_sym_b);
          words_checked++;
        end
@@ -220,7 +239,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
      // valids low in core reset
      if (core_reset_done && core_rst && (dm_valid !== 1'b0 || cr_phase_valid !== 1'b0))
        fail_rule($sformatf("dm_valid %b cr_phase_valid %b while the core is in reset", dm_valid, cr_phase_valid));
-@@ -724,6 +807,8 @@
+@@ -724,6 +819,8 @@
      bit slave_masked;
      bit bvalid_due;
      bit rvalid_due;
@@ -229,7 +248,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
  
      aclk_edge_next = ((cycle + 1) % 2 == 0);
      axi_live = axi_live_cycle >= 0 && cycle >= axi_live_cycle;
-@@ -778,15 +863,24 @@
+@@ -778,15 +875,24 @@
      if ((axi_live || rvalid_due) && s_axil_rvalid !== rvalid_due)
        fail_value($sformatf("s_axil_rvalid (read %0d)", read_response_op), {63'd0, rvalid_due}, {63'd0, s_axil_rvalid});
      else if (rvalid_due) begin
@@ -257,7 +276,7 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
        end
      end
  
-@@ -804,6 +898,11 @@
+@@ -804,6 +910,11 @@
        if (s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
          write_handshake = cycle + 1;
          check_handshake(write_op, write_handshake, core_masked, slave_masked);
@@ -269,12 +288,13 @@ diff -ru a/tb/vnle_tb.sv b/tb/vnle_tb.sv
        end else if (++write_wait > AXI_WAIT_LIMIT) begin
          watchdog_fired = 1'b1;
          fail_rule($sformatf("watchdog: axi operation %0d has no handshake", write_op));
-@@ -884,6 +983,8 @@
+@@ -884,6 +995,9 @@
      $display("axi master: %0d refused response edges (longest %0d), %0d responses cleared while refused, %0d requests withdrawn",
               refusals_checked, longest_refusal, clears_checked, withdrawals_checked);
      $display("tile alone: %0d resets cleared a gradient output that was not zero", tile_clears_checked);
 +    $display("phase_off: %0d CONTROL A writes landed, %0d phase words held back (%0d phase errors compared), %0d CONTROL and %0d INFO reads checked",
 +             phase_landings, phase_words_held, held_errors_checked, phase_reads_checked, info_reads_checked);
++    $display("read addresses moved after the handshake: %0d", reads_moved);
      if (mismatches == 0 && words_checked > 0 && !watchdog_fired && !figures_failed)
        $display("BENCH PASS");
      else begin
