@@ -4,7 +4,7 @@ Release notes
 Release 2.2
 -----------
 
-Release 2.2 of Dorking-VNLE is commit ``05484f2``. It is a functional change
+Release 2.2 of Dorking-VNLE is commit ``4ef2157``. It is a functional change
 made in the metal layers of release 2.1's routed top, as on a chip whose base
 masks are cut: every cell of 2.1, its place and the fill stay, and only wires,
 vias and the connections of cell pins change, from the spares that 2.1
@@ -14,7 +14,9 @@ becomes 1, so INFO reads 0x18. ``make signoff-clean`` built release 2.1 from
 its sources and the change from its patches and 2.1's routed top, in a fresh
 clone beside the working checkout, with SIGNOFF PASS at the tile, 2.1's top
 and 2.2's top, the locked limits compared, every goal met, and every check
-of the project's own passing (run r34, 2026-12-26).
+of the project's own passing (run r35, 2026-12-26). Run r34, on
+``05484f2``, had given the same layouts and figures before the bench's
+moved-read check and the comparison of the two tops' GDS were added.
 
 What changed
 ~~~~~~~~~~~~
@@ -47,7 +49,7 @@ What changed
 Sign-off
 ~~~~~~~~
 
-The figures are those of run r34, against release 2.1 (r31).
+The figures are those of runs r34 and r35, against release 2.1 (r31).
 
 ========================================= =================== ===================
 Figure                                    Release 2.1         Release 2.2
@@ -471,7 +473,7 @@ Release Commit      Sign-off run   What ``make signoff`` builds and signs off
                                    set, compared with the interface of 1.1
 2.1     ``12c47f1`` r31, 27 min    the tile and the top with spare cells, and their
                                    hand-off set, compared with the interface of 1.1
-2.2     ``05484f2`` r34, 53 min    the tile and 2.1's top, the metal change of that
+2.2     ``4ef2157`` r35, 56 min    the tile and 2.1's top, the metal change of that
                                    top, both tops' sign-off and hand-off sets,
                                    compared with the interfaces of 1.1 and 2.1
 ======= =========== ============== ==================================================
@@ -523,5 +525,5 @@ Release 2.1 keeps the lock's limits, so it is rebuilt beside the working
 checkout, from its own commit (``make signoff-clean CLEAN_COMMIT=12c47f1``).
 Its sources, configurations and ``runs/signoff.csv`` rows are unchanged in
 release 2.2, whose ``make signoff`` builds 2.1's tile and top from them and
-signs them off as released before it makes the change: the release run r34
-did so with r31's figures.
+signs them off as released before it makes the change: the release runs r34
+and r35 did so with r31's figures.

@@ -61,6 +61,7 @@ r32  both, 2.0 rebuilt   sign-off          +29.9    0      +6.5      0 edges    
 r33  top, 2.2 edit 1     sign-off          +27.5    0      +6.9      none new   0      5,944
 r33  top, 2.2 candidate  sign-off          +27.5    0      +6.9      none new   0      5,944
 r34  all, release 2.2    sign-off          +27.5    0      +6.9      none new   0      5,944
+r35  all, 2.2 again      sign-off          +27.5    0      +6.9      none new   0      5,944
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -73,7 +74,7 @@ r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
 r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
 r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
-r33-phase-off-change.rst, r34-release-2-2.rst. Runs r25 and
+r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
