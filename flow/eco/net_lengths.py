@@ -6,39 +6,11 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "top"))
-from wire_layers import layer_rc, route_path  # noqa: E402
+from wire_layers import layer_rc, net_lengths  # noqa: E402
 
 
 def lengths(path, names, layers):
-    found = {}
-    units = None
-    section = False
-    statement = []
-    with open(path) as stream:
-        for line in stream:
-            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("NETS "):
-                section = True
-            elif line.startswith("END NETS"):
-                break
-            elif section:
-                if not statement and not (line.startswith("    - ") and line.split()[1] in names):
-                    continue
-                statement.extend(line.split())
-                if statement[-1] == ";":
-                    total = {}
-                    position = 0
-                    while position < len(statement):
-                        if statement[position] in ("ROUTED", "FIXED", "COVER", "NEW"):
-                            position = route_path(statement, position + 1, layers, total)
-                        else:
-                            position += 1
-                    found[statement[1]] = sum(total.values()) / units
-                    statement = []
-    if units is None:
-        sys.exit(f"net lengths: no UNITS DISTANCE MICRONS in {path}")
-    return found
+    return {name: sum(by_layer.values()) for name, by_layer in net_lengths(path, layers, names, clocks=True).items()}
 
 
 def main():

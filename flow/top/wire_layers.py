@@ -28,8 +28,8 @@ def layer_rc(path):
     return layers, default
 
 
-def net_lengths(path, layers):
-    """Routed length in um on each layer, for every signal net of the DEF."""
+def net_lengths(path, layers, names=None, clocks=False):
+    """Routed length in um on each layer, for every signal net of the DEF, or for the named nets alone."""
     nets = {}
     units = None
     section = False
@@ -43,9 +43,11 @@ def net_lengths(path, layers):
             elif line.startswith("END NETS"):
                 section = False
             elif section:
+                if names is not None and not statement and not (line.startswith("    - ") and line.split()[1] in names):
+                    continue
                 statement.extend(line.split())
                 if statement and statement[-1] == ";":
-                    name, lengths = route_lengths(statement, layers)
+                    name, lengths = route_lengths(statement, layers, clocks)
                     if lengths is not None:
                         nets[name] = {layer: length / units for layer, length in lengths.items()}
                     statement = []
@@ -56,11 +58,12 @@ def net_lengths(path, layers):
     return nets
 
 
-def route_lengths(tokens, layers):
-    """Length of each layer in one net statement, in database units; clock and supply nets give None."""
+def route_lengths(tokens, layers, clocks=False):
+    """Length of each layer in one net statement, in database units; supply nets, and clock nets unless asked
+    for, give None."""
     name = tokens[1]
     options = " ".join(tokens)
-    if re.search(r"\+ USE (CLOCK|POWER|GROUND)", options):
+    if re.search(r"\+ USE (POWER|GROUND)", options) or (not clocks and "+ USE CLOCK" in options):
         return name, None
     lengths = {}
     position = 0
