@@ -1,7 +1,4 @@
 # the edit of 2.1's routed top, from its final database as make rebuilds it
-ECO_HASH := $(ECO_BUILD)/hash
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_EDIT_SETTINGS := $(TOP_ROUTE_SETTINGS) TAP_CELL_NAME FILL_CELLS
 eco_env = SPARES_USED='$(ECO_SPARES_USED)' HOLD_REQUIRED=$(ECO_HOLD_REQUIRED) CLOCK_LEAF=$(ECO_CLOCK_LEAF)
 eco_hash = @flow/stage_hash.sh $@ '$(call top_settings,$(1)) SPARES_USED=$(ECO_SPARES_USED) \

@@ -1,9 +1,5 @@
 include flow/eco/settings.mk
 
-ECO_HASH = $(ECO_BUILD)/hash
-ECO_LOGS = $(ECO_BUILD)/logs
-ECO_REPORTS = $(ECO_BUILD)/reports
-
 include flow/eco/source.mk
 include flow/eco/edit.mk
 

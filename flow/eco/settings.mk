@@ -2,6 +2,9 @@
 ECO_NAME := vnle_top_eco
 ECO_BUILD := build/$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/source
+ECO_HASH := $(ECO_BUILD)/hash
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_SIGNOFF_CONFIG := signoff/vnle_top_eco.toml
 ECO_SIGNOFF_NAME := vnle_top-eco

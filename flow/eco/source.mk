@@ -1,5 +1,3 @@
-ECO_HASH ?= $(ECO_BUILD)/hash
-
 # patched copies of the top's RTL, for synthesis of the change
 ECO_VERILOG_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_VERILOG_FILES))
 
