@@ -26,3 +26,18 @@ paths-tile:
 paths-top:
 	$(call paths_session,$(TOP_DESIGN_NAME),$(TOP_BUILD),flow/top/path_classes.tcl,$(TOP_SDC_FILE),\
 		$(call top_env,$(filter-out SDC_FILE,$(TOP_COMMON_SETTINGS))))
+
+# fast-threshold cells of the top by the class of their worst setup path, on a layout with its parasitics
+# TRACE_DB and TRACE_SPEF name another layout, TRACE_OUT the report folder.
+TRACE_PATTERN ?= *_ASAP7_75t_SL
+TRACE_OUT ?= build/paths/vt-$(TOP_DESIGN_NAME)
+
+.PHONY: vt-trace-top
+
+vt-trace-top:
+	@mkdir -p $(TRACE_OUT)
+	@$(call top_env,$(filter-out SDC_FILE,$(TOP_COMMON_SETTINGS))) DESIGN_INPUT=$(or $(TRACE_DB),$(TOP_BUILD)/6_final.odb) \
+		SPEF_FILE=$(or $(TRACE_SPEF),$(TOP_BUILD)/6_final.spef) SDC_FILE=$(TOP_SDC_FILE) CORNERS=ss \
+		TRACE_PATTERN='$(TRACE_PATTERN)' REPORTS_DIR=$(TRACE_OUT) \
+		$(call pnr_run,flow/top/vt_trace.tcl,$(TRACE_OUT)/trace.log) || { tail -n 30 $(TRACE_OUT)/trace.log; exit 1; }
+	@cat $(TRACE_OUT)/vt_classes.rpt

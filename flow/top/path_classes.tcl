@@ -6,6 +6,10 @@ set path_classes {
         from u_coef_engine_*
         to u_tile_*/coef_*
     }
+    {coefficient updates} {
+        from {u_coef_engine_*.errors* u_coef_engine_*.signs*}
+        to u_coef_engine_*.g_coefficient*/D
+    }
     {gradient sums from the tiles} {
         from u_tile_*/grad_*
     }

@@ -25,6 +25,11 @@ set_placement_padding -masters [lib_cells_named $::env(PADDED_CELLS)] -left $::e
 # strap column, whose rail vias take horizontal tracks. Each round therefore ends with a full global route, and the
 # second round mends the hold ends that the new routes move. Hold is repaired here to a smaller margin, and to the
 # full one on the extracted wires.
+# Setup is repaired to a smaller margin too. The global routes read the coefficient engines' update paths worse than
+# extraction does, and the repair took fast-threshold full adders on them that the extracted wires did not need
+# (runs/r36). The round on extracted wires repairs to the full margin.
+set setup_margin $::env(SETUP_MARGIN)
+set ::env(SETUP_MARGIN) $::env(GROUTE_SETUP_MARGIN)
 foreach round {1 2} {
     global_route -start_incremental
     repair_setup_misses
@@ -37,6 +42,7 @@ foreach round {1 2} {
     report_worst_slack -max
     report_worst_slack -min
 }
+set ::env(SETUP_MARGIN) $setup_margin
 
 # antennas on the global routes
 check_antennas -report_file $reports/antenna_global.rpt

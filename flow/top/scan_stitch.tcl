@@ -89,21 +89,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend clk_chains $chain
     }
 }
-# The scan flops have only QN, so each clk chain gets an even length and none inverts. The lengths are as
-# equal as that allows, the longer chains last, which gives the chain table of the released top.
+# The scan flops have only QN, so a chain of even length passes its data through and one of odd length inverts it.
+# The clk chains get even lengths, as equal as that allows and the longer chains last, except that an odd flop
+# count leaves exactly one odd chain, the first. That chain inverts, as the aclk chain does, and takes no added
+# cell to restore the polarity, because the test patterns are generated for the chains as stitched.
 set by_x [lsort -integer -index 1 $clk_flops]
 set count [llength $by_x]
 set stripes [llength $clk_chains]
-if {$count % 2} {
-    error "scan stitch: $count clk flops cannot form chains of even length"
-}
+set odd [expr {$count % 2}]
 set pairs [expr {$count / 2}]
 set first 0
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
     set length [expr {2 * ($pairs / $stripes) + ($stripe >= $stripes - $pairs % $stripes ? 2 : 0)}]
+    if {$stripe == 0} {
+        incr length $odd
+    }
     set last [expr {$first + $length - 1}]
     dict set members [lindex $clk_chains $stripe] [lrange $by_x $first $last]
     set first [expr {$last + 1}]
+}
+if {$first != $count} {
+    error "scan stitch: $first of $count clk flops placed on chains"
 }
 
 set lengths {}
