@@ -57,13 +57,13 @@
       "+test=workload",
       "+test=stalls",
       "+test=adapt",
-      "+test=latency",
+      "+test=latency +then=phase_off",
       "+test=saturation",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
       "+test=registers",
-      "+test=first_word",
+      "+test=first_word +then=phase_reset",
       "+test=random_start +seed=1",
       "+test=random_start +seed=2"
     ]

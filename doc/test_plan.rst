@@ -3,7 +3,8 @@ Dorking-VNLE test plan
 
 The top-level testbench (tb/vnle_tb.sv) places ``vnle_top`` as ``dut`` and
 replays one case per run (``+test=NAME``, with ``+seed=N`` choosing the
-case ``NAME_N``). A case is written by model/gen_cases.py from the reference
+case ``NAME_N``), or two cases one after the other (``+then=NAME``, see
+"PHASE_OFF"). A case is written by model/gen_cases.py from the reference
 model into tests/cases/NAME/: the inputs of every ``clk`` cycle, the
 AXI4-Lite requests with the cycle on which each is raised, and the outputs and
 responses that the model gives. The AXI4-Lite master raises each request just
@@ -27,7 +28,22 @@ Check                     Rule
 Data path                 ``dm_valid`` and ``cr_phase_valid`` equal the model's
                           in every cycle, and ``dm_sym_a``, ``dm_sym_b``,
                           ``cr_phase_err_a`` and ``cr_phase_err_b`` wherever
-                          their valid is high.
+                          their valid is high. The phase errors are also
+                          compared for a word that PHASE_OFF holds back.
+PHASE_OFF                 The bench keeps its own copy of PHASE_OFF from the
+                          ports. A write at 0x00 with ``s_axil_wstrb[0]`` set
+                          lands data bit 1 at ``H+2``, and the core reset
+                          clears it. In every cycle ``cr_phase_valid`` must be
+                          1 exactly when a marked word reaches cycle 16 with
+                          PHASE_OFF at 0 before that edge, whatever the case
+                          gives.
+CONTROL and INFO          A read of CONTROL (0x00 or 0x80) returns PHASE_OFF
+                          in bit 1 as it was at ``H+1``. A read of INFO (0x08
+                          or 0x88) that answers OKAY returns 0x28 (REVISION 2,
+                          K = 8), and the case must expect 0x28 as well. The
+                          bench holds INFO to a constant of its own, so that
+                          REVISION changed in the RTL and in the model
+                          together still fails.
 Core reset                ``dm_valid`` and ``cr_phase_valid`` are 0 in every
                           cycle in which ``core_rst`` is 1, with ``core_rst``
                           rebuilt from the ports as the specification gives it
@@ -340,47 +356,150 @@ such as a handshake edge, a dropped, cleared or withdrawn request, the edge at
 which a response ends or a read-back value other than those above. No run of
 the table fails on the RTL.
 
-Release 2.2
------------
+PHASE_OFF
+---------
 
-Release 2.2 is tested by the same bench with ``eco/tb.patch`` applied, on the
-RTL patched by ``eco/rtl.patch`` and with the cases that the patched
-generator writes (``make eco-source``). Every check above still runs. The
-bench also keeps its own copy of PHASE_OFF from the ports: a write at 0x00
-with ``s_axil_wstrb[0]`` set lands at ``H+2``, ``rst_n`` clears it, and from
-``H+3`` ``cr_phase_valid`` must equal the model's word valid and not
-PHASE_OFF in every cycle. Each read of CONTROL at 0x00 or 0x80 must return
-PHASE_OFF in bit 1, and each read of INFO 0x18. A word that the model marks
-as held back by PHASE_OFF has its phase errors compared all the same.
+PHASE_OFF has two cases of its own, ``phase_off`` and ``phase_reset``. The
+sign-off command runs at most twelve bench runs, which the other cases
+already use, so each follows an existing case in the same simulation. The
+second case starts on an even cycle, so that ``aclk`` keeps its phase, and
+opens with both resets. Its cycles and operations are numbered on from those
+of the first case.
 
-The sign-off command runs at most twelve bench runs, which release 2.1
-already uses, so the two new cases follow an existing one in the same
-simulation (``+then=NAME``). The follow-on case starts on an even cycle, so
-that ``aclk`` keeps its phase, and opens with both resets.
+In the second case the master also moves ``s_axil_araddr`` after each read's
+handshake, to an address of the other response code (0x10 after a read that
+answers OKAY, 0x04 after one that answers SLVERR). AXI4-Lite allows it, and
+the response must still follow the address taken at the handshake. The first
+case drives the AXI4-Lite ports as in every other run, so the workload's
+activity is unchanged.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Run
      - Case
    * - ``+test=latency +then=phase_off``
-     - PHASE_OFF reads 0 after the core reset at both addresses, also after a
-       reset held with ``cr_valid`` low. 0x00 written with 0x3, then 0x80
-       with 0x1 and 0x0, keeps PHASE_OFF set and the valid low. A write at
-       0x00 reads back at 0x80. A write during a stall lands. Set in
-       mid-traffic, it holds the valid low for a whole workload, and cleared
-       it lets through exactly the word at ``H+3``. Writes with strobe 0 low
-       change neither bit, and FREEZE and PHASE_OFF are written in each of
-       the four combinations.
+     - PHASE_OFF set and cleared in full traffic. A read of CONTROL at 0x00
+       or 0x80 with its handshake at the write's returns the old value, and
+       one ``aclk`` edge later the new one. The word whose valid is
+       registered at the landing edge ``H+2`` follows the old value, and the
+       word at ``H+3`` the new one. Set for a whole workload, with the
+       coefficients read meanwhile, it holds back every phase word. Writes
+       land in a stall of 40 cycles, in its middle and at its last edge, and
+       PHASE_OFF is toggled under random stalls. 0x3 written at 0x00, then
+       0x1 and 0x0 at 0x80, keep it set, and writes to ``STEP``, ``STATUS``,
+       ``C_IM`` and ``D1_RE`` of A leave it. Writes with strobe 0 low change
+       neither bit. FREEZE A and PHASE_OFF are written in all four
+       combinations, and each acts alone. INFO of both carriers is read.
    * - ``+test=first_word +then=phase_reset``
-     - A core reset in mid-traffic with PHASE_OFF set clears it, and the
-       first word after the reset behaves as in release 2.1. An AXI4-Lite
-       reset alone leaves it set.
+     - ``rst_n`` alone clears PHASE_OFF in traffic and with ``cr_valid`` low,
+       and so do both resets. The first word after each such reset shows
+       its valid. ``s_axil_aresetn`` alone leaves PHASE_OFF set, and a clear
+       accepted as ``s_axil_aresetn`` falls lands. ``rst_n`` falls 1 to 4
+       edges before the handshake of a set: at 1 to 3 the set is accepted and
+       the reset clears it, at 4 the write waits for the reset to end and
+       then lands.
 
-On release 2.1's RTL, the patched bench fails five runs: ``registers`` and
-both ``random_start`` runs on INFO, and the two runs with the new cases on
-INFO and on ``cr_phase_valid`` at ``H+3``. Built with each cycle count of
-the table in the interface description moved by one, it fails the new runs.
+The generator stops with an error unless each write lands on the edge the
+case was built for, with phase words on both sides of the landing, and each
+combination and reset above shows in the model's outputs.
+
+Faults of the RTL
+-----------------
+
+The bench was run by hand once on faulty RTL (run r36). On release 2.1's RTL
+(commit ``12c47f1``), which has no PHASE_OFF and reads INFO 0x08, five runs
+fail:
+
+===================================== =======================================
+Run                                   Fails on
+===================================== =======================================
+``test=registers``                    INFO
+``test=random_start,seed=1``          INFO
+``test=random_start,seed=2``          INFO
+``test=latency,then=phase_off``       INFO and ``cr_phase_valid``
+``test=first_word,then=phase_reset``  ``cr_phase_valid``
+===================================== =======================================
+
+With REVISION set to 1 in the folded RTL (INFO 0x18, as in release 2.2), the
+four runs that read INFO fail and ``test=first_word,then=phase_reset``,
+which reads none, passes. With REVISION 1 in the RTL and in the model, and
+the cases written again from that model, the same four runs still fail,
+because INFO differs from the bench's own constant. In release 2.2 the
+PHASE_OFF checks, which the bench keeps unchanged, failed the two PHASE_OFF
+runs when built with each cycle count of the table in the interface
+description moved by one.
+
+Vectors of release 2.2
+----------------------
+
+Release 3.0's cases were written again from the model and compared with
+those that release 2.2's bench read (written by that release's generator,
+``make eco-source``, from the sources of commit ``4ef2157``). The comparison,
+checks/case_diff.py, goes through both folders run by run and file by file.
+It fails when a run or file is in one folder only, when line counts differ,
+when any line other than an INFO read's expected data differs, and when an
+INFO read in either folder does not carry its release's value. It was seen
+to fail on copies of the 3.0 cases with one stimulus line changed, an INFO
+read left at 0x08, an INFO read set to 0x38, the handshake of an INFO read
+moved, a file or a run taken away and a file cut short.
+
+.. code-block:: sh
+
+   python3 checks/case_diff.py --old OLD --new tests/cases \
+       --old-info 0x08 phase_off=0x18 phase_reset=0x18 --new-info 0x28
+
+Of 141,099 lines, 13 differ, all in ``axi_expect.hex`` and all the expected
+data of an INFO read (run r36):
+
+============== ========= ============= ===============
+Run            INFO      Lines changed Expected data
+============== ========= ============= ===============
+registers      5 reads   5             0x08 to 0x28
+random_start_1 3 reads   3             0x08 to 0x28
+random_start_2 3 reads   3             0x08 to 0x28
+phase_off      2 reads   2             0x18 to 0x28
+============== ========= ============= ===============
+
+The ten other runs (workload, stalls, adapt, latency, saturation,
+reset_core, reset_axi, reset_both, first_word, phase_reset) read no INFO and
+are unchanged.
+
+Sign-off figures
+----------------
+
+The function checks of the sign-off command were run on the folded sources
+with four threads (run r36):
+
+.. code-block:: sh
+
+   signoff run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants -j 4
+   signoff run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants -j 4
+   signoff run signoff/vnle_top.toml --only mutants --seed 2 -j 4
+   signoff run signoff/vnle_top.toml --only mutants --seed 3 -j 4
+
+==================== ============================= ==========================
+Check                ``vnle_top``                  ``vnle_tile``
+==================== ============================= ==========================
+bench                12 runs pass (16 items)       12 runs pass (15 items)
+coverage, lines      378 of 378                    132 of 132
+coverage, branches   137 of 137                    18 of 18
+mutants, all         30 of 30                      30 of 30
+mutants, control     20 of 20                      11 of 11 (the draw gives
+                                                   no more that are not
+                                                   equivalent)
+mutants, seed 2      30 of 30, 20 of 20
+mutants, seed 3      29 of 30, 20 of 20
+==================== ============================= ==========================
+
+In the top's bench, ``test=latency,then=phase_off`` lands 34 writes at 0x00
+and holds back 6,057 phase words, ``test=first_word,then=phase_reset`` lands
+19 and holds back 551, and their second cases move 117 read addresses after
+the handshake (100 and 17).
+The 13 INFO reads of the cases all return 0x28. The tile's bench runs the
+twelve cases without ``+then=``, so PHASE_OFF's cases, which change nothing
+in the tile, are not among its runs.
 
 Limits of the plan
 ------------------
@@ -394,24 +513,28 @@ Limits of the plan
   unfrozen carrier holds parts on a limit while those words reach the
   accumulators. That they push past it in the RTL is seen from an RTL whose
   set terms leave out the marker, which fails ``first_word``.
-* Two further draws of the sign-off command's mutants on release 2.2's RTL
-  (``--seed 2`` and ``--seed 3``) each left one mutant in logic that 2.1
+* The extra draws of mutants (``--seed 2`` and ``--seed 3``) were first
+  made on release 2.2's RTL, where each left one mutant in logic that 2.1
   already had. ``read_handshake`` stuck at 1 as the condition of the
-  ``s_axil_rresp`` update (vnle_axil_slave.v) is now caught: in the cases
-  that follow ``+then=``, the patched bench moves ``s_axil_araddr`` after
-  each read's handshake to an address of the other response code, and the
-  response must still follow the address taken at the handshake. The 2.1
-  runs drive the AXI4-Lite ports as before, so the workload's activity is
-  unchanged. The locked bench of 2.1 cannot take this test.
+  ``s_axil_rresp`` update (vnle_axil_slave.v) is caught by the moved read
+  addresses of the second cases (see "PHASE_OFF"). On the folded RTL of
+  run r36, seed 2 draws it again, and ``test=first_word,then=phase_reset``
+  catches it.
 * The 32x46 SRAM's write clock inverted at the macro pin
-  (vnle_sram_32x46.v) survives, and no zero-delay RTL run can show it. The
-  write then happens at the falling edge after an enabled edge, half a cycle
-  early, while the enable (``marker[1]``), the address (``write_pointer``)
-  and the data (``next_intensities``) hold from that edge to the next, so the
-  same word lands at the same address, and the read at the next edge is at
-  the next address. After a core reset with ``en`` low the mutant keeps a
-  write that the design drops, but that word is read only while the line is
-  filling, when its output is masked, and the 32 writes after the reset
-  overwrite it. With the mutant applied by hand, all twelve runs gave the
-  same outputs at every port and at the line's read output. Only timing
-  with real delays could show it.
+  (vnle_sram_32x46.v, ``u_line_short_a``) survives seed 3, on release 2.2's
+  RTL and again on the folded RTL of run r36, and no zero-delay RTL run can
+  show it. The write then happens at the falling edge after an enabled edge,
+  half a cycle early, while the enable (``marker[1]``), the address
+  (``write_pointer``) and the data (``next_intensities``) hold from that
+  edge to the next, so the same word lands at the same address, and the read
+  at the next edge is at the next address. After a core reset with ``en``
+  low the mutant keeps a write that the design drops, but that word is read
+  only while the line is filling, when its output is masked, and the 32
+  writes after the reset overwrite it. In run r36 the mutant was applied by
+  hand and every port and the line's masked output traced at each falling
+  ``clk`` edge of the twelve runs. All twelve pass, and the 61,186 traced
+  cycles equal those of the unchanged RTL. The line's raw read data differs
+  in 40 cycles, all in the five runs with core resets (``reset_core``,
+  ``reset_both``, ``first_word`` and both ``random_start`` runs), and none of
+  them reaches the masked output. Only timing with real delays could show
+  it.

@@ -163,6 +163,7 @@ class Scenario:
         self.settled = 0
         self.holds = []
         self.pins = []
+        self.phase_resets = []
 
     @property
     def now(self):
@@ -1104,6 +1105,170 @@ def build_random_start(k, seed):
     return s
 
 
+def phase_write(s, value, reader, later, tag="phase write"):
+    """A CONTROL A write in full traffic, read back on carrier reader at its handshake or one aclk edge later."""
+    s.settle(valid=True)
+    if s.now % 2:
+        s.traffic(1)
+    begin = s.now
+    write = s.write(address("a", "CONTROL"), value, at=begin, tag=tag)
+    read = s.read(address(reader, "CONTROL"), at=begin + 2 * later, tag=f"phase read {'after' if later else 'at'} write")
+    read.write = write
+    s.traffic(20)
+    return write
+
+
+def phase_stall_write(s, value, landing):
+    """A CONTROL A write that lands in a stall of 40 cycles, landing cycles after the stall starts."""
+    s.settle(valid=True)
+    if s.now % 2:
+        s.traffic(1)
+    begin = s.now
+    write = s.write(address("a", "CONTROL"), value, at=begin + landing - 6, tag="phase write in stall")
+    write.edge = begin + landing
+    s.read(address("a", "CONTROL"), at=begin + landing - 4, tag="phase read in stall", expect=value)
+    s.stall(40)
+    s.traffic(60)
+
+
+def build_phase_off(k):
+    s = Scenario("phase_off", 1212, k)
+    rng = s.rng
+    s.start()
+    for carrier in "ab":
+        s.read(address(carrier, "INFO"), tag="info", expect=vm.REVISION << 4 | k)
+    s.adapt(step=0x0201)
+    s.settle()
+    s.traffic(300)
+
+    # set and cleared in full traffic, read back at the write's handshake and one aclk edge after it
+    for value, reader, later in ((2, "a", 0), (0, "b", 1), (2, "b", 1), (0, "a", 0)):
+        phase_write(s, value, reader, later)
+        s.traffic(60)
+
+    # set for a whole workload, with the coefficients read while it holds
+    phase_write(s, 2, "a", 1, tag="phase write workload")
+    s.traffic(1800)
+    s.read_all()
+    s.traffic(1800)
+    phase_write(s, 0, "b", 0, tag="phase write workload")
+    s.traffic(100)
+
+    # written in stalls, in the middle and at the last edge before the traffic resumes
+    for value, landing in ((2, 12), (0, 12), (2, 40), (0, 40)):
+        phase_stall_write(s, value, landing)
+
+    # toggled under random stalls
+    for number in range(12):
+        s.write(address("a", "CONTROL"), 2 * (1 - number % 2), tag="phase toggle")
+        s.traffic(rng.randint(20, 60), probability=0.6)
+    s.settle(valid=True)
+
+    # 0x3 at A, then 0x1 and 0x0 at B, which leave PHASE_OFF set
+    for target, value, reads in (("a", 3, (("a", 3), ("b", 2))), ("b", 1, (("b", 3), ("a", 3))),
+                                 ("b", 0, (("b", 2), ("a", 3)))):
+        last = s.write(address(target, "CONTROL"), value, tag="phase write beside")
+        for carrier, expect in reads:
+            last = s.read(address(carrier, "CONTROL"), after=last, tag="phase read beside", expect=expect)
+        s.traffic(100)
+    s.settle(valid=True)
+
+    # writes to the other registers of A, with bit 1 clear while PHASE_OFF is set and with bit 1 set while it is clear
+    for control, data in ((3, 0x0000), (0, 0x0202)):
+        last = s.write(address("a", "CONTROL"), control)
+        for name in ("STEP", "STATUS", "C_IM", "D1_RE"):
+            value = data | (0x0201 if name == "STEP" else 0)
+            last = s.write(address("a", name), value, after=last, tag="phase write elsewhere")
+        s.read(address("a", "CONTROL"), after=last, tag="phase read elsewhere", expect=control)
+        s.settle(valid=True)
+        s.traffic(60)
+
+    # strobe 0 low changes neither bit
+    last = None
+    for value, strobe, expect in ((3, 0xE, 0), (3, 0x2, 0), (2, 0x1, 2), (1, 0xE, 2), (0, 0xE, 2), (3, 0xF, 3),
+                                  (0, 0xE, 3), (0, 0x1, 0)):
+        last = s.write(address("a", "CONTROL"), value, strobe, after=last, tag="phase write strobe")
+        last = s.read(address("a", "CONTROL"), after=last, tag="phase read strobe", expect=expect)
+    s.settle(valid=True)
+    s.traffic(40)
+
+    # FREEZE A and PHASE_OFF in each combination, with parts of A read at both ends of each
+    parts = [(0, 0), (1, 1), (k, 0), (k + 1, 1)]
+    for value in (1, 2, 3, 0):
+        s.write(address("a", "CONTROL"), value, tag=f"phase combination {value}")
+        s.settle(valid=True)
+        for index, part in parts:
+            s.read(coef_address("a", index, part, k), tag=f"phase combination {value} first")
+        s.traffic(300)
+        for index, part in parts:
+            s.read(coef_address("a", index, part, k), tag=f"phase combination {value} last")
+        s.settle(valid=True)
+    return s
+
+
+def build_phase_reset(k):
+    s = Scenario("phase_reset", 1313, k)
+    s.start()
+    s.adapt(step=0x0201)
+    s.settle()
+    s.traffic(300)
+
+    # rst_n alone in traffic, rst_n alone with cr_valid low throughout, and both resets
+    for core, axi, valid in ((True, False, True), (True, False, False), (True, True, True)):
+        s.write(address("a", "CONTROL"), 2)
+        s.settle(valid=True)
+        s.traffic(40)
+        if not valid:
+            s.idle(20)
+        s.phase_resets.append(s.now)
+        s.reset(core=core, axi=axi, valid=valid)
+        if not valid:
+            s.idle(30)
+        for carrier in "ab":
+            s.read(address(carrier, "CONTROL"), at=s.now, tag="phase read after reset", expect=1)
+        s.traffic(100)
+        s.adapt(step=0x0201)
+        s.settle(valid=True)
+        s.traffic(100)
+
+    # s_axil_aresetn alone leaves PHASE_OFF set
+    s.write(address("a", "CONTROL"), 2)
+    s.settle(valid=True)
+    s.traffic(40)
+    s.reset(core=False)
+    for carrier in "ab":
+        s.read(address(carrier, "CONTROL"), at=s.now, tag="phase read after slave reset", expect=2)
+    s.traffic(200)
+
+    # a clear accepted as s_axil_aresetn falls lands
+    s.settle(valid=True)
+    if s.now % 2:
+        s.traffic(1)
+    begin = s.now
+    s.write(address("a", "CONTROL"), 0, at=begin, tag="phase write at slave reset")
+    s.traffic(3)
+    s.reset(core=False)
+    s.read(address("a", "CONTROL"), at=s.now, tag="phase read after slave reset", expect=0)
+    s.traffic(100)
+    s.settle(valid=True)
+
+    # rst_n falling 1 to 4 edges before the handshake of a set; at 4 the write waits for the reset to end
+    for offset in (1, 2, 3, 4):
+        s.traffic(40)
+        begin = s.now + 6 + (s.now & 1)
+        s.write(address("a", "CONTROL"), 2, at=begin, tag=f"phase write crossing {offset}")
+        s.traffic(begin + 4 - offset - s.now)
+        s.reset(axi=False)
+        s.traffic(40)
+        for carrier, late in (("a", 2), ("b", 3)):
+            s.read(address(carrier, "CONTROL"), tag="phase read after crossing", expect=late if offset == 4 else 1)
+        s.settle(valid=True)
+        s.adapt(step=0x0201)
+        s.settle(valid=True)
+    s.traffic(60)
+    return s
+
+
 RUNS = [
     ("workload", build_workload),
     ("stalls", build_stalls),
@@ -1117,6 +1282,8 @@ RUNS = [
     ("first_word", build_first_word),
     ("random_start_1", lambda k: build_random_start(k, 1)),
     ("random_start_2", lambda k: build_random_start(k, 2)),
+    ("phase_off", build_phase_off),
+    ("phase_reset", build_phase_reset),
 ]
 
 
@@ -1152,11 +1319,12 @@ def write_case(folder, scenario, expected, readies):
         check = int(cycle >= first_check)
         dm_valid = out["dm_valid"] if check else 0
         phase_valid = out["cr_phase_valid"] if check else 0
+        phase_held = out["phase_held"] if check else 0
         sym_a = out["dm_sym_a"] if dm_valid else 0
         sym_b = out["dm_sym_b"] if dm_valid else 0
-        err_a = out["cr_phase_err_a"] if phase_valid else 0
-        err_b = out["cr_phase_err_b"] if phase_valid else 0
-        flags = check << 3 | dm_valid << 2 | phase_valid << 1
+        err_a = out["cr_phase_err_a"] if phase_valid or phase_held else 0
+        err_b = out["cr_phase_err_b"] if phase_valid or phase_held else 0
+        flags = check << 3 | dm_valid << 2 | phase_valid << 1 | phase_held
         expect.append(f"{flags:01x}{sym_a:016x}{sym_b:016x}{err_a:03x}{err_b:03x}")
 
     operations = sorted(scenario.operations, key=lambda op: (op.start, scenario.operations.index(op)))
@@ -1266,6 +1434,7 @@ def check_scenario(scenario, model, expected, first_check):
         if changed != 12:
             problems.append(f"first changed output is word {changed}, not 12")
     problems += check_status(scenario, model)
+    problems += check_phase(scenario, expected)
     if problems:
         raise AssertionError(f"{scenario.name}: " + "; ".join(problems))
 
@@ -1303,7 +1472,7 @@ def check_status(scenario, model):
         if op.tag == "beside status" and op.resp != vm.SLVERR:
             problems.append(f"{op.kind} at {op.address:#04x} answered {op.resp}, not SLVERR")
         if hasattr(op, "expect") and (op.dropped or op.read_data != op.expect):
-            problems.append(f"STATUS read at {op.handshake} ({op.tag or 'untagged'}) returned "
+            problems.append(f"read of {op.address:#04x} at {op.handshake} ({op.tag or 'untagged'}) returned "
                             f"{'nothing' if op.dropped else hex(op.read_data)}, not {op.expect:#x}")
         if hasattr(op, "edge") and op.handshake != op.edge - 2:
             problems.append(f"{op.tag} has its handshake at {op.handshake}, not {op.edge - 2}")
@@ -1318,6 +1487,91 @@ def check_status(scenario, model):
                                 f"the reset falls")
             if "at slave reset" in op.tag and op.kind == "read" and not op.dropped:
                 problems.append(f"{op.tag} kept its response")
+    return problems
+
+
+def phase_words(expected, first, last):
+    """Phase words shown and held back in cycles first to last - 1."""
+    shown = sum(out["cr_phase_valid"] for out in expected[first:last])
+    held = sum(out["phase_held"] for out in expected[first:last])
+    return shown, held
+
+
+def first_phase_word(expected, first):
+    """Cycle of the first phase word at or after first, and whether it was shown."""
+    cycle = next(c for c in range(first, len(expected)) if expected[c]["cr_phase_valid"] or expected[c]["phase_held"])
+    return cycle, bool(expected[cycle]["cr_phase_valid"])
+
+
+def check_phase(scenario, expected):
+    """PHASE_OFF writes meet words at the edges around their landing, and each run holds its PHASE_OFF cases."""
+    if not scenario.name.startswith("phase"):
+        return ["PHASE_OFF set in a run without PHASE_OFF cases"] if any(out["phase_off"] for out in expected) else []
+    problems = []
+    ops = scenario.operations
+    writes = [op for op in ops if op.kind == "write" and op.tag.startswith("phase write")]
+    for op in writes:
+        if op.tag in ("phase write", "phase write workload", "phase write in stall"):
+            landing = op.handshake + 2
+            new = op.data >> 1 & 1
+            if op.start != op.earliest or expected[landing - 1]["phase_off"] == new \
+                    or expected[landing]["phase_off"] != new:
+                problems.append(f"{op.tag} at {op.start} does not change PHASE_OFF to {new} at edge {landing}")
+                continue
+        if op.tag in ("phase write", "phase write workload"):
+            kinds = [expected[landing]["phase_held"], expected[landing + 1]["cr_phase_valid"]]
+            if new:
+                kinds = [expected[landing]["cr_phase_valid"], expected[landing + 1]["phase_held"]]
+            if not all(kinds):
+                problems.append(f"{op.tag} at {op.start} has no word on the old side at edge {landing} and the new "
+                                f"side at edge {landing + 1}")
+        if op.tag == "phase write in stall":
+            enabled = [scenario.stimulus[cycle][2] for cycle in (landing - 2, landing - 1)]
+            cycle, shown = first_phase_word(expected, landing + 1)
+            if any(enabled) or shown == bool(new):
+                problems.append(f"{op.tag} landing at {landing} is not in a stall, or the word at {cycle} ignores it")
+        if op.tag == "phase write at slave reset" and (op.handshake != op.start + 4
+                                                       or scenario.stimulus[op.handshake - 1][1]):
+            problems.append(f"{op.tag} was not accepted after s_axil_aresetn fell")
+        if op.tag.startswith("phase write crossing"):
+            offset = int(op.tag.split()[-1])
+            if (op.handshake == op.start + 4) != (offset < 4):
+                problems.append(f"{op.tag} has its handshake at {op.handshake}")
+
+    # reads at the handshake of a write see the old value, one aclk edge later the new one
+    for op in ops:
+        if op.tag in ("phase read at write", "phase read after write"):
+            later = op.tag.endswith("after write")
+            new = op.write.data >> 1 & 1
+            if op.handshake - op.write.handshake != 2 * later or (op.read_data >> 1 & 1) != (new if later else 1 - new):
+                problems.append(f"{op.tag} at {op.handshake} returned {op.read_data:#x}")
+
+    # held for a whole workload
+    workload = [op.handshake + 2 for op in writes if op.tag == "phase write workload"]
+    if workload:
+        shown, held = phase_words(expected, workload[0] + 1, workload[1] + 1)
+        if shown or held < 3500:
+            problems.append(f"{shown} phase words shown and {held} held while PHASE_OFF was set for the workload")
+
+    # each combination of FREEZE A and PHASE_OFF acts alone
+    combinations = [op for op in writes if op.tag.startswith("phase combination")]
+    for number, op in enumerate(combinations):
+        value = op.data
+        end = combinations[number + 1].handshake + 3 if number + 1 < len(combinations) else len(expected)
+        shown, held = phase_words(expected, op.handshake + 3, end)
+        first = [read.read_data for read in ops if read.tag == f"phase combination {value} first"]
+        last = [read.read_data for read in ops if read.tag == f"phase combination {value} last"]
+        if (value & 2 and (shown or not held)) or (not value & 2 and (held or not shown)) \
+                or (first == last) != bool(value & 1):
+            problems.append(f"CONTROL A {value:#x}: {shown} phase words shown, {held} held, parts of A "
+                            f"{'held' if first == last else 'moved'}")
+
+    # the first word after each core reset with PHASE_OFF set shows its phase error
+    for fall in scenario.phase_resets:
+        release = next(c for c in range(fall + 4, len(expected)) if not expected[c]["core_rst"])
+        cycle, shown = first_phase_word(expected, release)
+        if not expected[fall - 1]["phase_off"] or not shown:
+            problems.append(f"the first phase word after the core reset at {fall} was held back")
     return problems
 
 

@@ -21,8 +21,8 @@ SLVERR = 2
 SAT2 = 1
 SAT3 = 2
 
-# INFO bits 7:4, changed only by a metal revision
-REVISION = 0
+# INFO bits 7:4, the revision of the macro
+REVISION = 2
 
 # counts of the STATUS cases that a run holds, which the generator checks
 STATUS_STATISTICS = (
@@ -256,6 +256,7 @@ class VnleModel:
         self.dm_valid = 0
         self.dm_sym = {carrier: 0 for carrier in CARRIERS}
         self.phase_valid = 0
+        self.phase_held = 0
         self.phase_error = {carrier: 0 for carrier in CARRIERS}
         self._clear_core_state()
 
@@ -284,6 +285,8 @@ class VnleModel:
         self.marks = [False] * STAGES
         self.dm_valid = 0
         self.phase_valid = 0
+        self.phase_held = 0
+        self.phase_off = 0
         zero = [[0, 0] for _ in range(self.k + 2)]
         self.coef = {carrier: [part[:] for part in zero] for carrier in CARRIERS}
         self.broadcast = {carrier: [tuple(part) for part in zero] for carrier in CARRIERS}
@@ -321,7 +324,7 @@ class VnleModel:
             return 0
         carrier, kind, where = target
         if kind == "control":
-            return self.freeze[carrier]
+            return self.freeze[carrier] | self.phase_off << 1
         if kind == "step":
             return self.step[carrier][0] | self.step[carrier][1] << 8
         if kind == "info":
@@ -414,13 +417,17 @@ class VnleModel:
             if self.dm_valid:
                 result = self.slots[OUTPUT_STAGE].result
                 self.dm_sym = {carrier: result.packed(carrier) for carrier in CARRIERS}
-            self.phase_valid = int(self.marks[PHASE_STAGE] and not self.rst_delay)
-            if self.phase_valid:
+            # PHASE_OFF as held before the edge holds the valid low, and the phase errors advance as usual
+            phase_word = int(self.marks[PHASE_STAGE] and not self.rst_delay)
+            self.phase_valid = int(phase_word and not self.phase_off)
+            self.phase_held = int(phase_word and self.phase_off)
+            if phase_word:
                 result = self.slots[PHASE_STAGE].result
                 self.phase_error = dict(result.phase_error)
         else:
             self.dm_valid = 0
             self.phase_valid = 0
+            self.phase_held = 0
 
         # accumulate
         held = self.slots[ACCUMULATE_STAGE - 1] if not self.en and self.marks[ACCUMULATE_STAGE - 1] else None
@@ -446,6 +453,7 @@ class VnleModel:
 
         # landing writes
         new_freeze = dict(self.freeze)
+        new_phase_off = self.phase_off
         new_step = {carrier: self.step[carrier][:] for carrier in CARRIERS}
         clears = {carrier: 0 for carrier in CARRIERS}
         for item in landing:
@@ -454,6 +462,8 @@ class VnleModel:
                 clears[carrier] |= self._status_write(carrier, item, sets[carrier], held)
             elif kind == "control":
                 new_freeze[carrier] = self.merge(self.freeze[carrier], item["data"], item["strobe"]) & 1
+                if carrier == "a" and item["strobe"] & 1:
+                    new_phase_off = item["data"] >> 1 & 1
             elif kind == "step":
                 value = self.merge(self.register_value(item["target"]), item["data"], item["strobe"])
                 new_step[carrier] = [value & 0xF, value >> 8 & 0xF]
@@ -475,6 +485,7 @@ class VnleModel:
                 new_coef[carrier][index][part] = value
         self.coef = new_coef
         self.freeze = new_freeze
+        self.phase_off = new_phase_off
         self.step = new_step
         self.status = {carrier: sets[carrier] | (self.status[carrier] & ~clears[carrier]) for carrier in CARRIERS}
 
@@ -646,6 +657,8 @@ class VnleModel:
             "dm_sym_a": self.dm_sym["a"],
             "dm_sym_b": self.dm_sym["b"],
             "cr_phase_valid": self.phase_valid,
+            "phase_held": self.phase_held,
+            "phase_off": self.phase_off,
             "cr_phase_err_a": self.phase_error["a"] & 0xFFF,
             "cr_phase_err_b": self.phase_error["b"] & 0xFFF,
             "awready": int(self.write_ready and not self.core_busy and not self.axi_core_rst),

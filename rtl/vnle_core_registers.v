@@ -18,6 +18,7 @@ module vnle_core_registers #(
     output reg [19:0] read_data,
     output reg freeze_a,
     output reg freeze_b,
+    output reg phase_off,
     output wire second_step_write_a,
     output wire third_step_write_a,
     output wire second_step_write_b,
@@ -96,6 +97,7 @@ module vnle_core_registers #(
         if (core_rst) begin
             freeze_a <= 1'b1;
             freeze_b <= 1'b1;
+            phase_off <= 1'b0;
             second_step_a <= 4'd0;
             third_step_a <= 4'd0;
             second_step_b <= 4'd0;
@@ -103,6 +105,7 @@ module vnle_core_registers #(
         end else begin
             if (write_a && control_hit && write_strobe_sampled[0]) begin
                 freeze_a <= write_data_sampled[0];
+                phase_off <= write_data_sampled[1];
             end
             if (write_b && control_hit && write_strobe_sampled[0]) begin
                 freeze_b <= write_data_sampled[0];
@@ -133,7 +136,7 @@ module vnle_core_registers #(
 
     // revision field
     // A metal revision moves the bit nets in the layout, and this value is changed with it to keep the RTL equal.
-    localparam [3:0] REVISION = 4'd0;
+    localparam [3:0] REVISION = 4'd2;
     wire [3:0] revision;
 
     genvar i;
@@ -155,7 +158,7 @@ module vnle_core_registers #(
     wire [3:0] third_step_selected = read_carrier ? third_step_b : third_step_a;
     wire [1:0] status_selected = read_carrier ? status_b : status_a;
     wire [20*PARTS-1:0] coefficients_selected = read_carrier ? coefficients_b : coefficients_a;
-    wire [19:0] control_value = (read_offset == 7'h00) ? {19'd0, freeze_selected} : 20'd0;
+    wire [19:0] control_value = (read_offset == 7'h00) ? {18'd0, phase_off, freeze_selected} : 20'd0;
     wire [19:0] step_value = (read_offset == 7'h04) ? {8'd0, third_step_selected, 4'd0, second_step_selected} : 20'd0;
     localparam integer TERMS = SECOND_ORDER_TERMS;
     wire [19:0] info_value = (read_offset == 7'h08) ? {12'd0, revision, TERMS[3:0]} : 20'd0;

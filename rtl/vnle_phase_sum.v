@@ -8,6 +8,7 @@ module vnle_phase_sum (
     input wire rst_delay,
     input wire word_valid,
     input wire marker,
+    input wire phase_off,
     input wire [43:0] pe_term_a,
     input wire [43:0] pe_term_b,
     output reg [11:0] cr_phase_err_a,
@@ -50,12 +51,12 @@ module vnle_phase_sum (
         cr_phase_err_b <= sum_b[12:1];
     end
 
-    // a word that advances as the reset comes in shows no valid
+    // a word that advances as the reset comes in shows no valid, and PHASE_OFF holds every valid low
     always @(posedge clk) begin
         if (core_rst) begin
             cr_phase_valid <= 1'b0;
         end else begin
-            cr_phase_valid <= word_valid & marker & ~rst_delay;
+            cr_phase_valid <= word_valid & marker & ~rst_delay & ~phase_off;
         end
     end
 

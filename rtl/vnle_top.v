@@ -546,6 +546,8 @@ module vnle_top (
     );
 
     // phase error, cycles 15 and 16
+    wire phase_off;
+
     vnle_phase_sum u_phase_sum (
         .clk(clk),
         .scan_en(scan_en),
@@ -554,6 +556,7 @@ module vnle_top (
         .rst_delay(rst_delay),
         .word_valid(word_valid),
         .marker(marker[15]),
+        .phase_off(phase_off),
         .pe_term_a(pe_term_a),
         .pe_term_b(pe_term_b),
         .cr_phase_err_a(cr_phase_err_a),
@@ -640,6 +643,7 @@ module vnle_top (
         .read_data(read_data),
         .freeze_a(freeze_a),
         .freeze_b(freeze_b),
+        .phase_off(phase_off),
         .second_step_write_a(second_step_write_a),
         .third_step_write_a(third_step_write_a),
         .second_step_write_b(second_step_write_b),
