@@ -46,19 +46,27 @@ def broken_chain(arguments):
     print(f"bad netlist: SI of {changed} on chain {arguments.chain} reconnected past {skipped}, in {arguments.output}")
 
 
-def unreset_marker(arguments):
+# a register that keeps its value in reset: pattern of its reset assignment, and what the bad copy says
+UNRESET = {
+    "marker": (r"(\bmarker\s*<=\s*)16'd0;", r"\1marker;", "the word marker chain keeps its value in reset"),
+    "phase_off": (r"(\bphase_off\s*<=\s*)1'b0;", r"\1phase_off;", "PHASE_OFF keeps its value in the core reset"),
+}
+
+
+def unreset_register(arguments):
+    pattern, replacement, description = UNRESET[arguments.register]
     os.makedirs(arguments.output, exist_ok=True)
     changed = 0
     for path in arguments.files:
         with open(path) as handle:
             text = handle.read()
-        text, count = re.subn(r"(\bmarker\s*<=\s*)16'd0;", r"\1marker;", text)
+        text, count = re.subn(pattern, replacement, text)
         changed += count
         with open(os.path.join(arguments.output, os.path.basename(path)), "w") as handle:
             handle.write(text)
     if changed != 1:
-        raise ValueError(f"{changed} resets of the word marker found, expected one")
-    print(f"bad RTL: the word marker chain keeps its value in reset, in {arguments.output}")
+        raise ValueError(f"{changed} resets of {arguments.register} found, expected one")
+    print(f"bad RTL: {description}, in {arguments.output}")
 
 
 def bad_targets(arguments):
@@ -315,6 +323,7 @@ def main():
     chain.add_argument("--output", required=True)
     rtl = commands.add_parser("rtl")
     rtl.add_argument("--output", required=True)
+    rtl.add_argument("--register", choices=sorted(UNRESET), default="marker")
     rtl.add_argument("files", nargs="+")
     targets = commands.add_parser("targets")
     targets.add_argument("--tile-netlist", required=True)
@@ -339,7 +348,7 @@ def main():
     interface.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    action = {"scan-chain": broken_chain, "rtl": unreset_marker, "targets": bad_targets,
+    action = {"scan-chain": broken_chain, "rtl": unreset_register, "targets": bad_targets,
               "floorplan": moved_clock_pin, "interface": changed_interface}[arguments.command]
     try:
         action(arguments)

@@ -110,6 +110,9 @@ checks-negative: $(CHECKS_CELL_MODELS)
 	@python3 checks/bad_inputs.py rtl --output $(CHECKS_NEGATIVE)/rtl $(CHECK_RTL)
 	@$(call checks_expect_failure,xprop CHECK_RTL="$(addprefix $(CHECKS_NEGATIVE)/rtl/,$(notdir $(CHECK_RTL)))" \
 		CHECKS_OUT=$(CHECKS_NEGATIVE),$(CHECKS_NEGATIVE)/xprop.log,dm_valid+unknown cr_phase_valid+unknown)
+	@python3 checks/bad_inputs.py rtl --register phase_off --output $(CHECKS_NEGATIVE)/rtl-phase-off $(CHECK_RTL)
+	@$(call checks_expect_failure,xprop CHECK_RTL="$(addprefix $(CHECKS_NEGATIVE)/rtl-phase-off/,$(notdir $(CHECK_RTL)))" \
+		CHECKS_OUT=$(CHECKS_NEGATIVE)/phase-off,$(CHECKS_NEGATIVE)/xprop-phase-off.log,CONTROL+at+00+reads+0000000X cr_phase_valid+unknown)
 	@python3 checks/bad_inputs.py targets --tile-netlist $(CHECK_TILE_NETLIST) --top-def $(CHECK_TOP_DEF) \
 		--output $(CHECKS_NEGATIVE)/targets
 	@$(call checks_expect_failure,checks-targets CHECK_TILE_NETLIST=$(CHECKS_NEGATIVE)/targets/vnle_tile.v \

@@ -14,6 +14,7 @@ module vnle_xprop_tb;
     localparam int WRITES = 13;
     localparam int READS = 9;
     localparam int STATUS_READS = 4;
+    localparam int CONTROL_READS = 4;
 
     // clock, reset and test
     reg clk = 1'b0;
@@ -110,6 +111,7 @@ module vnle_xprop_tb;
     int writes = 0;
     int reads = 0;
     int status_reads = 0;
+    int control_reads = 0;
 
     int unknown_cycles [string];
     int first_unknown [string];
@@ -209,7 +211,8 @@ module vnle_xprop_tb;
     endtask
 
     // The read data is taken in the middle of a cycle in which s_axil_rvalid is high, away from the aclk edges.
-    task automatic read_status(input logic [7:0] address);
+    task automatic read_after_reset(input logic [7:0] address, input logic [31:0] expected, input string name,
+                                    ref int count);
         int waited;
         @(negedge clk);
         s_axil_araddr = address;
@@ -227,13 +230,21 @@ module vnle_xprop_tb;
         end
         if (s_axil_rvalid !== 1'b1) begin
             errors++;
-            $error("read of STATUS at %h got no response", address);
-        end else if (s_axil_rdata !== 32'd0) begin
+            $error("read of %s at %h got no response", name, address);
+        end else if (s_axil_rdata !== expected) begin
             errors++;
-            $error("STATUS at %h reads %h after reset", address, s_axil_rdata);
+            $error("%s at %h reads %h after reset, not %h", name, address, s_axil_rdata, expected);
         end else begin
-            status_reads++;
+            count++;
         end
+    endtask
+
+    // STATUS clear, and CONTROL with FREEZE set and PHASE_OFF clear
+    task automatic reset_reads;
+        read_after_reset(8'h0c, 32'h0, "STATUS", status_reads);
+        read_after_reset(8'h8c, 32'h0, "STATUS", status_reads);
+        read_after_reset(8'h00, 32'h1, "CONTROL", control_reads);
+        read_after_reset(8'h80, 32'h1, "CONTROL", control_reads);
     endtask
 
     task automatic register_traffic;
@@ -267,8 +278,7 @@ module vnle_xprop_tb;
         join
         @(negedge clk);
         checking = 1'b1;
-        read_status(8'h0c);
-        read_status(8'h8c);
+        reset_reads();
 
         // traffic and register accesses
         traffic = 1'b1;
@@ -295,8 +305,7 @@ module vnle_xprop_tb;
             write_register(8'h24, 32'h0000_2000);
             read_register(8'h24);
         join
-        read_status(8'h0c);
-        read_status(8'h8c);
+        reset_reads();
         fork
             register_traffic();
             wait_cycles(TRAFFIC_CYCLES);
@@ -311,10 +320,11 @@ module vnle_xprop_tb;
             errors++;
             $error("%0d writes and %0d reads expected", WRITES, READS);
         end
-        $display("%0d STATUS reads known and zero after reset", status_reads);
-        if (status_reads != STATUS_READS) begin
+        $display("%0d STATUS reads known and zero and %0d CONTROL reads known and 0x1 after reset", status_reads,
+                 control_reads);
+        if (status_reads != STATUS_READS || control_reads != CONTROL_READS) begin
             errors++;
-            $error("%0d STATUS reads expected", STATUS_READS);
+            $error("%0d STATUS and %0d CONTROL reads expected", STATUS_READS, CONTROL_READS);
         end
         foreach (unknown_cycles[name])
             $error("%s unknown in %0d cycles, first in cycle %0d after the reset", name, unknown_cycles[name], first_unknown[name]);
