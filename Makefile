@@ -16,8 +16,6 @@ include flow/tile/rules.mk
 include flow/reach.mk
 include checks/spares.mk
 include checks/handoff.mk
-include flow/eco/rules.mk
-include checks/eco.mk
 
 ci-flow: place-tile equiv-tile check-tile spares-tile-placed
 
@@ -32,8 +30,6 @@ ci: ci-function ci-flow ci-early xprop scan-tile
 ci-function:
 	$(SIGNOFF) run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-top
 	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-tile
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/vnle_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-eco
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
 # The top is synthesized and judged with the placed tile's views, which stand beside the final ones.
@@ -108,25 +104,17 @@ handoff-manifest:
 	@python3 flow/handoff/manifest.py --set $(HANDOFF) --level $(TOP_DESIGN_NAME) $(HANDOFF_TOP_BUILD) $(HANDOFF_TOP_SIGNOFF) \
 		--level $(TILE_DESIGN_NAME) $(TILE_BUILD) build/signoff/$(TILE_DESIGN_NAME)
 
-# every level from its sources, then the change, the sign-off command and the project's own checks
-# Release 2.1 is built and signed off as released, and the change of release 2.2 on its own configuration. The
-# own checks run on the tile and on both tops. Each step after 2.1's build runs even after one fails, and the target
-# fails if any did.
+# every level from its sources, the sign-off command and the project's own checks
+# Each step after the build runs even after one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-tile scan-tile scan-top xprop flat-timing flat-timing-negative checks-targets checks-negative \
 	spares spares-negative ir-top equiv-top-final handoff-check handoff-negative handoff-compare handoff-compare-negative
-SIGNOFF_ECO_CHECKS := spares-eco spares-eco-negative flat-timing-eco checks-targets-eco scan-eco xprop-eco ir-eco \
-	equiv-eco eco-edit-negative gds-base-eco gds-base-eco-negative handoff-check-eco handoff-compare-eco \
-	handoff-compare-eco-negative
 
 signoff: handoff
 	status=0; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	$(SIGNOFF) run signoff/vnle_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/vnle_top.toml || status=1; \
-	$(SIGNOFF) run signoff/vnle_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest || status=1; \
-	$(MAKE) --no-print-directory handoff-manifest-eco || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -144,9 +132,8 @@ signoff-clean:
 	$(MAKE) -C $(CLEAN_CLONE) signoff
 
 # the layout pictures of the documents, made small from the final layouts' pictures
-images: image-tile-final image-top-final image-tile-spares image-top-spares image-eco
+images: image-tile-final image-top-final image-tile-spares image-top-spares
 	convert $(TOP_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/vnle_top.png
 	convert $(TILE_BUILD)/6_final.png -resize 400x -colors 64 -strip doc/images/vnle_tile.png
 	convert $(TOP_BUILD)/6_final.spares.png -resize 800x -colors 16 -strip doc/images/vnle_top_spares.png
 	convert $(TILE_BUILD)/6_final.spares.png -resize 400x -colors 16 -strip doc/images/vnle_tile_spares.png
-	convert $(ECO_BUILD)/6_final.png -resize 800x -colors 64 -strip doc/images/$(ECO_NAME).png

@@ -16,20 +16,14 @@ SPARES_TILE_PLACED_STAGES ?= $(call spares_stages,$(SPARES_TILE_PLACED_DEF),$(SP
 SPARES_TILE_CLOCKS := clk
 SPARES_TOP_CLOCKS := clk s_axil_aclk
 
-# settings of a level (TILE, TOP, or ECO for the changed top), and the check of one layout: level, layout, stage layouts
-# The changed top takes the top's spares with the change's revision value and its list of spares in use, and is held
-# to the released top instead of earlier stages.
-spares_level = $(if $(filter ECO,$(1)),TOP,$(1))
-spares_setting = $($(call spares_level,$(1))_$(2))
+# settings of a level (TILE or TOP), and the check of one layout: level, layout, stage layouts
+spares_setting = $($(1)_$(2))
 spares_options = --level $(call spares_setting,$(1),DESIGN_NAME) --lef $(call spares_setting,$(1),TECH_LEF) \
 	$(call spares_setting,$(1),SC_LEF) --cells '$(call spares_setting,$(1),SPARE_CELLS)' \
 	--tie '$(call spares_setting,$(1),SPARE_TIE)' --reach '$(call spares_setting,$(1),SPARE_REACH)' \
-	--clock-ports $(SPARES_$(call spares_level,$(1))_CLOCKS) \
-	$(if $(filter TOP,$(1)),--revision-cells '$(TOP_REVISION_CELLS)' --revision-value '$(TOP_REVISION_VALUE)') \
-	$(if $(filter ECO,$(1)),--revision-cells '$(TOP_REVISION_CELLS)' --revision-value '$(ECO_REVISION_VALUE)' \
-		--used '$(ECO_SPARES_USED)')
-spares_check = python3 checks/spares.py check $(call spares_options,$(1)) --def $(2) --stages $(3) \
-	$(if $(filter ECO,$(1)),--reference $(SPARES_ECO_REFERENCE))
+	--clock-ports $(SPARES_$(1)_CLOCKS) \
+	$(if $(filter TOP,$(1)),--revision-cells '$(TOP_REVISION_CELLS)' --revision-value '$(TOP_REVISION_VALUE)')
+spares_check = python3 checks/spares.py check $(call spares_options,$(1)) --def $(2) --stages $(3)
 spares_logged = $(call spares_check,$(1),$(2),$(3)) | tee $(4); test $${PIPESTATUS[0]} = 0
 
 .PHONY: spares spares-tile spares-top spares-tile-placed spares-negative
@@ -83,8 +77,7 @@ SPARES_REASONS_stage-gone = FAIL+spares+from+stage+to+stage+of+$(TILE_DESIGN_NAM
 SPARES_REASONS_revision = FAIL+revision+bit+0+of+$(TOP_DESIGN_NAME): the+read+path+is+not+on
 
 # one bad copy: level, case
-spares_folder = $(if $(filter ECO,$(1)),$(SPARES_ECO_NEGATIVE),$(SPARES_NEGATIVE))
-spares_copy = $(call spares_folder,$(1))/$(call spares_setting,$(1),DESIGN_NAME).$(2)
+spares_copy = $(SPARES_NEGATIVE)/$(call spares_setting,$(1),DESIGN_NAME).$(2)
 spares_expect = log=$(call spares_copy,$(1),$(2)).log; \
 	if $(call spares_check,$(1),$(call spares_copy,$(1),$(2)).def,\
 		$(if $(filter $(2),$(SPARES_STAGE_CASES)),$(call spares_copy,$(1),$(2)).stage.def)) >$$log 2>&1; then \

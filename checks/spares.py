@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a level: ties, placement, reach and revision bits, held from stage to stage or, after a change
-that uses some of them, to the released layout."""
+"""Spare cells of a level: ties, placement, reach and revision bits, held from stage to stage."""
 
 import argparse
 import fnmatch
@@ -12,8 +11,6 @@ import numpy
 
 SPARE = re.compile(r"spare_c(\d{2,3})_([a-z]+)(\d+)")
 TIE = re.compile(r"spare_c(\d{2,3})_tie")
-TIE_NET = re.compile(r"spare_c(\d{2,3})_lo")
-REVISION_TIES = ("u_tie_low", "u_tie_high")
 KIND = re.compile(r"[a-z]+")
 CHAIN_PINS = ("SI", "SE", "QN")
 SUPPLY_USES = ("POWER", "GROUND")
@@ -78,7 +75,6 @@ class Layout:
         self.rows = []
         self.components = {}
         self.ports = {}
-        self.directions = {}
         self.nets = {}
         self.uses = {}
         self.connections = {}
@@ -120,8 +116,6 @@ def read_pins(handle, layout):
         net = words[words.index("NET") + 1].replace("\\", "") if "NET" in words else None
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
         layout.ports[words[1].replace("\\", "")] = (net, use)
-        if "DIRECTION" in words:
-            layout.directions[words[1].replace("\\", "")] = words[words.index("DIRECTION") + 1]
 
 
 def read_nets(handle, layout):
@@ -232,20 +226,6 @@ def read_cells(text):
     if not kinds:
         raise ValueError("no spare kinds given")
     return kinds
-
-
-def read_used(text):
-    """Pins that a change connects, by spare, from its 'name:pin,pin' list."""
-    used = {}
-    for word in text.split():
-        name, _, pins = word.partition(":")
-        listed = [pin for pin in pins.split(",") if pin]
-        if not SPARE.fullmatch(name) or not listed or len(set(listed)) != len(listed):
-            raise ValueError(f"'{word}' is not name:pin,pin with the name of a spare and each pin once")
-        if name in used:
-            raise ValueError(f"spare {name} is listed twice")
-        used[name] = listed
-    return used
 
 
 def read_value(text):
@@ -460,12 +440,12 @@ def master_faults(layout, masters, found, kinds, tie_master):
     return faults
 
 
-def pin_faults(layout, masters, found, clocks, used):
+def pin_faults(layout, masters, found, clocks):
     """Faults of the spares' own pins, each under one item: ties, outputs, chains or clock."""
     faults = {"ties": [], "outputs": [], "chains": [], "clock": []}
     for name in found.spares:
         master = masters.get(layout.components[name][0])
-        if master is None or name in used:
+        if master is None:
             continue
         tie_net = f"spare_c{found.cluster_of[name]}_lo"
         connected = layout.connections.get(name, {})
@@ -494,123 +474,6 @@ def pin_faults(layout, masters, found, clocks, used):
             else:
                 faults["outputs"].append(f"{name} {pin} drives net {net}")
     return faults
-
-
-def net_ends(layout, masters, net, own):
-    """Drivers and loads of a net beside the pin own, and the pins of masters that no LEF gives."""
-    drivers, loads, unread = [], [], []
-    for component, pin in layout.nets.get(net, ()):
-        if (component, pin) == own:
-            continue
-        if component == "PIN":
-            direction = layout.directions.get(pin)
-            if direction in ("INPUT", "INOUT"):
-                drivers.append(f"port {pin}")
-            if direction in ("OUTPUT", "INOUT"):
-                loads.append(f"port {pin}")
-            continue
-        master = masters.get(layout.components.get(component, ("",))[0])
-        if master is None:
-            unread.append(f"{component} {pin}")
-        elif pin in master["outputs"]:
-            drivers.append(f"{component} {pin}")
-        elif pin in master["inputs"]:
-            loads.append(f"{component} {pin}")
-    return drivers, loads, unread
-
-
-def used_faults(layout, masters, found, used, clocks):
-    """Each pin that the change lists on a driven or loaded net that is no tie net, every other pin as released."""
-    faults, connected, clocked = [], 0, []
-    for name, pins in used.items():
-        if name not in found.kind_of:
-            faults.append(f"{name} is listed, and the layout has no such spare")
-            continue
-        master = masters.get(layout.components[name][0])
-        if master is None:
-            continue
-        faults += [f"{name} has no pin {pin}" for pin in pins if pin not in master["inputs"] + master["outputs"]]
-        if master["sequential"]:
-            faults += [f"{name} {pin} is listed, and the SE and SI of a spare flop stay on its tie net"
-                       for pin in pins if pin in ("SE", "SI")]
-        tie_net = f"spare_c{found.cluster_of[name]}_lo"
-        connections = layout.connections.get(name, {})
-        for pin in master["inputs"]:
-            net = connections.get(pin)
-            if pin not in pins:
-                if net != tie_net:
-                    faults.append(f"{name} {pin} on {'no net' if net is None else 'net ' + net}, which the change "
-                                  f"does not list for it, not {tie_net}")
-            elif net is None:
-                faults.append(f"{name} {pin} on no net, though the change uses it")
-            elif net == tie_net:
-                faults.append(f"{name} {pin} on its tie net {tie_net}, though the change uses it")
-            elif TIE_NET.fullmatch(net):
-                faults.append(f"{name} {pin} on the tie net {net} of another cluster")
-            else:
-                drivers, _, unread = net_ends(layout, masters, net, (name, pin))
-                if not drivers and not unread:
-                    faults.append(f"{name} {pin} on net {net}, which nothing drives")
-                    continue
-                connected += 1
-                if net in clocks:
-                    clocked.append(f"{name} {pin}")
-        for pin in master["outputs"]:
-            net = connections.get(pin)
-            if pin not in pins:
-                if net is not None:
-                    faults.append(f"{name} {pin} drives net {net}, which the change does not list for it")
-                continue
-            if net is None:
-                faults.append(f"{name} {pin} drives no net, though the change uses it")
-                continue
-            if TIE_NET.fullmatch(net):
-                faults.append(f"{name} {pin} drives the tie net {net}")
-                continue
-            drivers, loads, unread = net_ends(layout, masters, net, (name, pin))
-            scan = [load for load in loads if load.endswith(" SI")
-                    and masters[layout.components[load.split()[0]][0]]["sequential"]]
-            if drivers:
-                faults.append(f"{name} {pin} drives net {net} together with {drivers[0]}")
-            elif not loads and not unread:
-                faults.append(f"{name} {pin} drives net {net}, which has no load")
-            elif master["sequential"] and scan:
-                faults.append(f"{name} on a chain ({pin} drives {scan[0]})")
-            else:
-                connected += 1
-    return faults, connected, clocked
-
-
-def reference_faults(layout, reference, used):
-    """Spares, cluster tie cells and revision tie cells with the master, place and status of the released layout,
-    and each spare pin that the change does not list on its released net."""
-    faults, counts = [], {"spares": 0, "ties": 0, "revision": 0}
-    units = layout.units
-
-    def show(record):
-        master, status, x, y, orient = record
-        return f"{master} {status}" + ("" if x is None else f" at ({x / units:.3f}, {y / units:.3f}) {orient}")
-
-    for name, record in sorted(reference.components.items()):
-        spare = name.startswith("spare_")
-        if not spare and hierarchy_name(name).rpartition(".")[2] not in REVISION_TIES:
-            continue
-        counts["revision" if not spare else "ties" if TIE.fullmatch(name) else "spares"] += 1
-        if name not in layout.components:
-            faults.append(f"{name} of {reference.path} is gone")
-            continue
-        if layout.components[name] != record:
-            faults.append(f"{name} is {show(layout.components[name])}, {show(record)} in {reference.path}")
-        if not spare:
-            continue
-        before, after = reference.connections.get(name, {}), layout.connections.get(name, {})
-        for pin in sorted(set(before) | set(after)):
-            if pin not in used.get(name, ()) and before.get(pin) != after.get(pin):
-                faults.append(f"{name} {pin} on {after.get(pin) or 'no net'}, on {before.get(pin) or 'no net'} in "
-                              f"{reference.path}")
-    faults += [f"{name} is not in {reference.path}" for name in sorted(layout.components)
-               if name.startswith("spare_") and name not in reference.components]
-    return faults, counts
 
 
 def tie_net_faults(layout, masters, found):
@@ -756,9 +619,6 @@ def check(arguments):
         if reach <= 0:
             raise ValueError(f"reach {arguments.reach} um")
         value = None
-        used = {} if arguments.used is None else read_used(arguments.used)
-        if arguments.used is not None and not arguments.reference:
-            raise ValueError("the spares in use need the released layout to compare with")
         if arguments.revision_cells is not None or arguments.revision_value is not None:
             if not arguments.revision_cells or not arguments.revision_value:
                 raise ValueError("the revision bits need both their cells and their value")
@@ -795,44 +655,23 @@ def check(arguments):
 
     # pins
     clocks, missing_ports = clock_nets(layout, masters, arguments.clock_ports)
-    faults = pin_faults(layout, masters, found, clocks, used)
+    faults = pin_faults(layout, masters, found, clocks)
     inputs = sum(len(masters[layout.components[name][0]]["inputs"]) for name in found.spares
                  if layout.components[name][0] in masters)
     flops = sum(1 for name in found.spares if masters.get(layout.components[name][0], {}).get("sequential"))
-    if used:
-        inputs -= sum(len(set(pins) & set(masters[layout.components[name][0]]["inputs"])) for name, pins in used.items()
-                      if name in found.kind_of and layout.components[name][0] in masters)
     report.item(f"spare ties of {level}", faults["ties"] + tie_net_faults(layout, masters, found),
                 f"{inputs} inputs of {len(found.clusters)} clusters on their own tie nets, "
                 f"each driven by its tie cell")
-    others = "every other" if used else "every"
-    report.item(f"spare outputs of {level}", faults["outputs"], f"{others} output open")
-    flops -= sum(1 for name in used if masters.get(layout.components.get(name, ("",))[0], {}).get("sequential"))
+    report.item(f"spare outputs of {level}", faults["outputs"], "every output open")
     report.item(f"spare flops off the chains of {level}", faults["chains"],
-                f"{flops} {'other ' if used else ''}flops with every input on their tie nets and QN open")
+                f"{flops} flops with every input on their tie nets and QN open")
     report.item(f"spares off the clock tree of {level}",
                 [f"clock port {port} is not in the layout" for port in missing_ports] + faults["clock"],
-                f"no pin of {'an unused' if used else 'a'} spare on the {len(clocks)} nets of the clock tree")
-
-    if arguments.used is not None:
-        faults, connected, clocked = used_faults(layout, masters, found, used, clocks)
-        report.item(f"spares in use of {level}", faults,
-                    f"{len(used)} spares with {connected} pins on driven and loaded nets"
-                    + (f" ({', '.join(clocked)} on the clock tree)" if clocked else "")
-                    + ", their other inputs on the tie nets and other outputs open")
+                f"no pin of a spare on the {len(clocks)} nets of the clock tree")
 
     distances = reach_items(report, level, layout, masters, sites, found, kinds, reach)
     if value is not None:
         revision_items(report, level, layout, masters, arguments.revision_cells, value)
-    if arguments.reference:
-        try:
-            faults, counts = reference_faults(layout, read_def(arguments.reference), used)
-            detail = (f"{counts['spares']} spares, {counts['ties']} tie cells and {counts['revision']} revision tie "
-                      f"cells with the master, place and status of {arguments.reference}, and every spare pin that "
-                      f"the change does not list on its net there")
-        except (OSError, ValueError, IndexError) as error:
-            faults, detail = [f"cannot read {arguments.reference}: {error}"], ""
-        report.item(f"spares against the released layout of {level}", faults, detail)
     stage_item(report, level, layout, arguments.stages, arguments.def_file)
 
     print_summary(level, arguments.def_file, masters, found, kinds, arguments.tie, distances, reach)
@@ -1062,12 +901,11 @@ def plant(arguments):
     case("no-spares", copy)
     case("truncated", Copy(), cut=0.5)
 
-    # a spare a site off, in an earlier stage and in the layout itself, and an earlier stage with a spare more
+    # an earlier stage with a spare a site off, and one with a spare more
     stage = Copy()
     site_width = round(sites[corner["site"]][0] * layout.units)
     stage.components[spare] = component_line(spare, layout.components[spare][0], "FIXED", x + site_width, y, orient)
     case("stage-moved", Copy(), stage)
-    case("moved", stage)
     stage = Copy()
     extra = f"spare_c{number}_{logic[0]}{kinds[logic[0]]['count']}"
     stage.new_components.append(component_line(extra, kinds[logic[0]]["master"], "FIXED", x, y, orient))
@@ -1090,33 +928,6 @@ def plant(arguments):
             copy.removed_pins.add((wanted, wanted_pin))
             copy.move_pin(other, other_pin, net)
             case("revision", copy)
-
-    # a change's spares: a pin it lists back on the tie net, and a pin it does not list, of an unused spare and of
-    # one in use, on the net of a listed input
-    used = read_used(arguments.used or "")
-    listed = [(name, pin, layout.connections.get(name, {}).get(pin)) for name, pins in used.items()
-              if name in found.kind_of for pin in pins if pin in masters[layout.components[name][0]]["inputs"]]
-    listed = [(name, pin, net) for name, pin, net in listed if net and net not in clocks and not TIE_NET.fullmatch(net)]
-    if listed:
-        name, pin, net = listed[0]
-        number = found.cluster_of[name]
-        copy = Copy()
-        copy.move_pin(name, pin, f"spare_c{number}_lo")
-        case("used-tied", copy)
-        resting = [(spare, kind_master(found.kind_of[spare])) for spare in found.spares
-                   if found.cluster_of[spare] == number and spare not in used]
-        resting = [(spare, master) for spare, master in resting if not master["sequential"] and master["inputs"]]
-        if resting:
-            copy = Copy()
-            copy.move_pin(resting[0][0], resting[0][1]["inputs"][0], net)
-            case("unused-connected", copy)
-        unlisted = sorted(((spare_pin in CHAIN_PINS, spare, spare_pin) for spare, pins in used.items()
-                           if spare in found.kind_of for spare_pin in kind_master(found.kind_of[spare])["inputs"]
-                           if spare_pin not in pins))
-        if unlisted:
-            copy = Copy()
-            copy.move_pin(unlisted[0][1], unlisted[0][2], net)
-            case("used-extra-pin", copy)
 
     chosen = arguments.cases or list(cases)
     missing = [name for name in chosen if name not in cases and name != "missing"]
@@ -1153,10 +964,8 @@ def main():
         options.add_argument("--revision-cells", help="path with [i] for the bit, one path a bit from bit 0, "
                              "or a pattern of the wrappers' paths")
         options.add_argument("--revision-value", help="binary, highest bit first")
-        options.add_argument("--used", help="spares that a change connects, each as name:pin,pin")
         if command == "check":
             options.add_argument("--stages", nargs="*", default=[], help="DEFs of the stages, earliest first")
-            options.add_argument("--reference", help="the released layout that a change starts from")
         else:
             options.add_argument("--output", required=True)
             options.add_argument("--prefix", required=True)

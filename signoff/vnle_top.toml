@@ -72,7 +72,7 @@ what = "unread_input"
 names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "every register field lies in bits 19:0, so the upper write data and its byte strobe are ignored, as the register map states"
 
-# goals of release 2.1, set before its first sign-off run (runs/r30): the design's own cells and area as in release
+# goals of release 2.1, which release 3.0 keeps, set before 2.1's first sign-off run (runs/r30): the design's own cells and area as in release
 # 2.0, plus the spare cells that the grid gives (doc/floorplan.rst, "Spare cells"), 52 clusters of 14, 728 cells of
 # 91.0 um2.
 # The plan gives the top's own logic 48,400 cells after repair, and no area: the area bound is those cells at
