@@ -1,4 +1,5 @@
 import argparse
+import difflib
 import hashlib
 import importlib.util
 import json
@@ -15,7 +16,15 @@ PIN_SKIPPED = ('PORT', 'END', 'SHAPE', 'ANTENNAGATEAREA', 'ANTENNADIFFAREA', 'AN
                'ANTENNAPARTIALCUTAREA', 'ANTENNAMODEL', 'CLASS')
 GDS_DATED_RECORDS = (0x01, 0x05)
 GDS_ENDLIB = 0x04
+GDS_XY = 0x10
 GDS_DATE_BYTES = 24
+MODES = ('func', 'shift')
+TILE_VIEWS = ('.lef', '.v', '.spef') + tuple(f'_{corner}.lib' for corner in CORNERS) + ('.func.sdc', '.shift.sdc')
+COMMENT_LINE = re.compile(r'\s*(#|//|/\*.*\*/\s*$)')
+CONTENT_CHECKSUM = ('sha256 of the lines joined by newlines, apart from lines that begin with # or // and lines that '
+                    'hold one /* */ comment alone')
+ORDER_CHECKSUM = ('sha256 of the instance paths of a chain\'s flops from scan_in to scan_out joined by newlines, as '
+                  'traced in the netlists of the set')
 
 
 class Unparsed(Exception):
@@ -64,6 +73,17 @@ def gds_checksum(path):
             break
     digest.update(data[start:])
     return digest.hexdigest()
+
+
+# text views apart from their comment lines, which carry the writer's version
+
+def content_lines(path):
+    with open(path) as stream:
+        return [line.rstrip('\n') for line in stream if not COMMENT_LINE.match(line)]
+
+
+def content_summary(lines):
+    return {'lines': len(lines), 'sha256': hashlib.sha256('\n'.join(lines).encode()).hexdigest()}
 
 
 # LEF outline, pins and obstruction layers of one macro
@@ -169,13 +189,65 @@ def netlist_ports(path, top):
 def chains(path):
     found = []
     for line in open(path):
-        match = re.match(r'INFO chain (\d+): (\d+) flops, (not inverted|inverted),', line)
+        match = re.match(r'INFO chain (\d+): (\d+) flops, (not inverted|inverted),(?: first (\S+), last (\S+))?', line)
         if match:
-            found.append({'chain': int(match.group(1)), 'flops': int(match.group(2)),
-                          'inverted': match.group(3) == 'inverted'})
+            chain = {'chain': int(match.group(1)), 'flops': int(match.group(2)),
+                     'inverted': match.group(3) == 'inverted'}
+            if match.group(4):
+                chain.update(first=match.group(4), last=match.group(5))
+            found.append(chain)
     if not found:
         raise Unparsed(f'{path}: no chain lines')
     return found
+
+
+# Flop order of every chain, traced in the set's own netlists. The chain table gives the ends of each chain alone,
+# so the order is taken from the netlists, and the table must agree with them.
+
+def traced_chains(netlists, models, top):
+    from netlist import read_models, read_netlists
+    from scan_chains import Design, full_name, scan_order
+    cells = read_models(models)
+    modules = read_netlists(netlists, cells)
+    if top not in modules:
+        raise Unparsed(f'no module {top} in {", ".join(netlists)}')
+    design = Design(modules, cells, top)
+    count = len([bit for bit in modules[top].directions if bit.startswith('scan_out[')])
+    if count == 0:
+        raise Unparsed(f'{top} has no scan outputs in {netlists[0]}')
+    traced = {}
+    for chain in range(count):
+        flops, inverted, end = scan_order(design, chain)
+        if end[0] != 'port' or end[2] != f'scan_in[{chain}]' or not flops:
+            raise Unparsed(f'chain {chain} of {netlists[0]} reaches {end[0]} {end[2]} after {len(flops)} flops')
+        names = [full_name(*flop) for flop in flops]
+        traced[chain] = {'flops': len(names), 'inverted': bool(inverted), 'first': names[0], 'last': names[-1],
+                         'order': hashlib.sha256('\n'.join(names).encode()).hexdigest()}
+    return traced
+
+
+def chain_entries(options):
+    table = chains(options.chains)
+    if not options.models:
+        return table, []
+    set_file = lambda level: os.path.join(options.set, level + '.v')
+    traced = traced_chains([set_file(options.top), set_file(options.tile)], options.models, options.top)
+    mismatches = [f'chain table {options.chains} gives chain {number} that the netlist of the set lacks'
+                  for number in sorted({chain['chain'] for chain in table} - set(traced))]
+    mismatches += [f'chain table {options.chains} lacks chain {number} of the netlist of the set'
+                   for number in sorted(set(traced) - {chain['chain'] for chain in table})]
+    for chain in table:
+        found = traced.get(chain['chain'])
+        if found is None:
+            continue
+        differing = [key for key in ('flops', 'inverted', 'first', 'last') if key in chain and chain[key] != found[key]]
+        if differing:
+            show = lambda entry: ', '.join(([describe_chain(entry)] if {'flops', 'inverted'} & set(differing) else []) +
+                                           [f'{key} flop {entry[key]}' for key in ('first', 'last') if key in differing])
+            mismatches.append(f'chain table {options.chains} does not describe the netlist of the set: chain '
+                              f'{chain["chain"]} has {show(chain)} in the table, {show(found)} when traced')
+        chain.update(first=found['first'], last=found['last'], order=found['order'])
+    return table, mismatches
 
 
 # register map of a model: every word address, read and write, with the target that decode gives
@@ -278,22 +350,40 @@ def arc_label(arc):
     return ' '.join(words)
 
 
-# everything the comparison holds, read from a hand-off set and its companions
+# Everything the comparison holds, read from a hand-off set and its companions. A comparison reads only the entries
+# its digest holds, so an older digest needs none of the files that later entries are read from.
 
-def interface(options):
-    set_file = lambda suffix: os.path.join(options.set, options.top + suffix)
-    outline, pins, _, _ = lef_macro(set_file('.lef'), options.top)
-    libraries = {corner: set_file(f'_{corner}.lib') for corner in CORNERS}
-    return {
-        'outline': outline,
-        'signal_pins': pins,
-        'ports': netlist_ports(set_file('.v'), options.top),
-        'chains': chains(options.chains),
-        'arcs': {corner: liberty_arcs(path, options.top) for corner, path in libraries.items()},
-        'registers': register_map(options.model),
-        'tile': {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)},
-        'tile_abstract': lef_abstract(os.path.join(options.set, options.tile + '.lef'), options.tile),
-    }
+def interface(options, wanted=None):
+    set_file = lambda level, suffix: os.path.join(options.set, level + suffix)
+    top_file = lambda suffix: set_file(options.top, suffix)
+    take = lambda key: wanted is None or key in wanted
+    outline, pins, _, _ = lef_macro(top_file('.lef'), options.top)
+    libraries = {corner: top_file(f'_{corner}.lib') for corner in CORNERS}
+    entries = {'outline': outline, 'signal_pins': pins}
+    if take('lef_content'):
+        entries['lef_content'] = content_summary(content_lines(top_file('.lef')))
+    entries['ports'] = netlist_ports(top_file('.v'), options.top)
+    ordered = bool(options.models) if wanted is None else any('order' in chain for chain in wanted['chains'])
+    if ordered and not options.models:
+        raise Unparsed('the digest holds the flop order of the chains, and no cell models are given to trace it')
+    if ordered:
+        entries['chains'], mismatches = chain_entries(options)
+    else:
+        entries['chains'], mismatches = chains(options.chains), []
+    entries['arcs'] = {corner: liberty_arcs(path, options.top) for corner, path in libraries.items()}
+    if take('constraints'):
+        entries['constraints'] = {}
+        for level in (options.top, options.tile):
+            for mode in MODES:
+                lines = content_lines(set_file(level, f'.{mode}.sdc'))
+                entries['constraints'][f'{level}.{mode}.sdc'] = {**content_summary(lines), 'content': lines}
+    entries['registers'] = register_map(options.model)
+    entries['tile'] = {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)}
+    if take('tile_views'):
+        entries['tile_views'] = {options.tile + suffix: content_summary(content_lines(set_file(options.tile, suffix)))
+                                 for suffix in TILE_VIEWS}
+    entries['tile_abstract'] = lef_abstract(set_file(options.tile, '.lef'), options.tile)
+    return entries, mismatches
 
 
 def git(*words):
@@ -301,11 +391,13 @@ def git(*words):
     return result.stdout.strip() if result.returncode == 0 else None
 
 
-# The file is written one entry to a line, so that a difference between two digests reads as a short diff.
+# The file is written one entry to a line, so that a difference between two digests reads as a short diff. Long
+# lists of text, such as the lines of a constraint file, take a line for each item.
 
 def entry_lines(value, indent):
     pad = ' ' * indent
-    if isinstance(value, list) and value and isinstance(value[0], dict):
+    if isinstance(value, list) and value and (isinstance(value[0], dict) or
+                                              (len(value) > 16 and all(isinstance(item, str) for item in value))):
         return ['['] + [pad + ' ' + json.dumps(item) + ',' for item in value[:-1]] + \
             [pad + ' ' + json.dumps(value[-1]), pad + ']']
     if isinstance(value, dict) and len(value) > 1:
@@ -336,27 +428,59 @@ def provenance():
     return commit, tree, command
 
 
+def manifest_commit(folder):
+    path = os.path.join(folder, 'MANIFEST.txt')
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r'commit\s+([0-9a-f]{40})\s*(?:\((.*)\))?', line)
+            if match:
+                return match.group(1), match.group(2) or 'working tree not given'
+    raise Unparsed(f'{path}: no commit line')
+
+
 def digest(options):
     commit, tree, command = provenance()
-    sources = [os.path.join(options.set, options.top + suffix) for suffix in
-               ['.lef', '.v'] + [f'_{corner}.lib' for corner in CORNERS]]
-    sources += [options.chains, options.model, options.tile_def, options.tile_gds,
-                os.path.join(options.set, options.tile + '.lef')]
+    set_file = lambda level, suffix: os.path.join(options.set, level + suffix)
+    sources = [set_file(options.top, suffix) for suffix in ['.lef', '.v'] + [f'_{corner}.lib' for corner in CORNERS]]
+    sources += [set_file(options.top, f'.{mode}.sdc') for mode in MODES]
+    sources += [set_file(options.tile, suffix) for suffix in TILE_VIEWS]
+    sources += [set_file('', 'MANIFEST.txt'), options.chains, options.model, options.tile_def, options.tile_gds]
+    sources += options.models or []
+    root = os.path.abspath(options.built_in) if options.built_in else None
+    shown = lambda path: os.path.relpath(path, root) if root and os.path.abspath(path).startswith(root + os.sep) \
+        else path
     try:
-        entries = interface(options)
-        entries['sources'] = {path: sha256(path) for path in sources}
-    except (Unparsed, OSError, AttributeError, ValueError) as error:
+        built, built_tree = manifest_commit(options.set)
+        if root and git('-C', root, 'rev-parse', 'HEAD') != built:
+            raise Unparsed(f'{root} is not a checkout of commit {built}, which {shown(set_file("", "MANIFEST.txt"))} '
+                           f'names')
+        entries, mismatches = interface(options)
+        if mismatches:
+            raise Unparsed('; '.join(mismatches))
+        entries['sources'] = {shown(path): sha256(path) for path in dict.fromkeys(sources)}
+    except (Unparsed, OSError, AttributeError, KeyError, ValueError) as error:
         print(f'FAIL {error}')
         return 1
-    generated = (f'by checks/handoff_compare.py from the build of commit {commit} (working tree {tree}), '
-                 f'release {options.release}, with: {command}')
+    companions = (f'the chain table {shown(options.chains)}, the model {shown(options.model)} and the tile DEF '
+                  f'{shown(options.tile_def)}')
+    where = f'They were built in a clone of that commit at {root}, a scratch folder outside the repository, and ' \
+        f'the folders named here are relative to it. ' if root else ''
+    generated = (f'by checks/handoff_compare.py digest, release {options.release}, from the hand-off set '
+                 f'{shown(options.set)} of commit {built} ({built_tree}, as its MANIFEST.txt gives it) with '
+                 f'{companions}, all made by {options.build_command or "a build"}. {where}The script ran in a working '
+                 f'tree of commit {commit} ({tree}) with: {command}')
     write_digest(options.output, {'generated': generated, 'release': options.release, 'top': options.top,
                                   'gds_checksum': 'sha256 of the GDS with the 24 date bytes of every BGNLIB and '
-                                                  'BGNSTR record set to zero', **entries})
+                                                  'BGNSTR record set to zero',
+                                  'content_checksum': CONTENT_CHECKSUM,
+                                  **({'order_checksum': ORDER_CHECKSUM} if options.models else {}), **entries})
     counts = ', '.join(f'{len(arcs)} at {corner}' for corner, arcs in entries['arcs'].items())
+    constraints = ', '.join(f'{name} {entry["lines"]}' for name, entry in entries['constraints'].items())
     print(f'digest of release {options.release} in {options.output}: {len(entries["signal_pins"])} signal pins, '
-          f'{len(entries["ports"])} ports, {len(entries["chains"])} chains, arcs {counts}, '
-          f'{len(entries["registers"])} register accesses, {len(entries["tile_abstract"]["signal_pins"])} tile pins')
+          f'top LEF {entries["lef_content"]["lines"]} lines, {len(entries["ports"])} ports, '
+          f'{len(entries["chains"])} chains{" with their flop order" if options.models else ""}, arcs {counts}, '
+          f'{len(entries["registers"])} register accesses, constraint lines {constraints}, '
+          f'{len(entries["tile_views"])} tile views, {len(entries["tile_abstract"]["signal_pins"])} tile pins')
     return 0
 
 
@@ -523,9 +647,11 @@ def chain_levels(options):
 
 # Scan flops have only QN, so a chain's inversion follows the parity of its length. A level that keeps its flop count
 # must keep every chain's length and inversion. Where the count moved, the chains are listed as changed and must stay
-# within a flop of each other.
+# within a flop of each other. With moving levels given, every other level must keep its count. The flop order is
+# listed wherever the digest holds it, because a restitch by location changes it without changing the interface.
 
-def compare_chains(old, new, levels, names, report, note):
+def compare_chains(old, new, levels, names, report, note, moving=None):
+    shape = lambda chain: (chain['flops'], chain['inverted'])
     old_chains = {chain['chain']: chain for chain in old}
     new_chains = {chain['chain']: chain for chain in new}
     numbers = sorted(set(old_chains) | set(new_chains))
@@ -543,12 +669,17 @@ def compare_chains(old, new, levels, names, report, note):
             continue
         before = sum(old_chains[number]['flops'] for number in members)
         after = sum(new_chains[number]['flops'] for number in members)
-        differing = [number for number in members if old_chains[number] != new_chains[number]]
+        differing = [number for number in members if shape(old_chains[number]) != shape(new_chains[number])]
         if before == after:
             failures += [f'scan chain {number} of {label}: {describe_chain(old_chains[number])} in {names[0]}, '
                          f'{describe_chain(new_chains[number])} in {names[1]}, though {label} keeps its {before} flops'
                          for number in differing]
             kept.append(f'{label} {before}')
+            continue
+        if moving is not None and label not in moving:
+            failures += [f'scan chain {number} of {label}: {describe_chain(old_chains[number])} in {names[0]}, '
+                         f'{describe_chain(new_chains[number])} in {names[1]}, though {label} must keep its {before} '
+                         f'flops' for number in differing]
             continue
         for number in differing:
             note(f'scan chain {number} of {label}: {describe_chain(old_chains[number])} in {names[0]}, '
@@ -565,6 +696,20 @@ def compare_chains(old, new, levels, names, report, note):
     if moved:
         summary += f', balanced on each level whose count moved ({", ".join(moved)})'
     report(failures, summary)
+
+    ordered = [number for number in numbers if number in new_chains and 'order' in old_chains.get(number, {})]
+    if not ordered:
+        return False
+    reordered = [number for number in ordered if old_chains[number]['order'] != new_chains[number].get('order')]
+    label = {number: label for label, members in levels for number in members}
+    for number in reordered:
+        before, after = (f'{chain["first"]} to {chain["last"]}' for chain in (old_chains[number], new_chains[number]))
+        ends = f'between the same ends, {after}' if before == after else \
+            f'{before} in {names[0]}, {after} in {names[1]}'
+        note(f'scan chain {number} of {label.get(number, "no level")}: flop order differs from {names[0]}, {ends}')
+    if not reordered:
+        report([], f'scan chain flop order as in {names[0]} on all {len(ordered)} chains')
+    return True
 
 
 def compare_arcs(old, new, names, report, changes):
@@ -608,6 +753,92 @@ def write_changes(path, changes):
             stream.write(f'{arc}\t{corner}\t{before}\t{after}\n')
 
 
+def first_difference(old, new):
+    for number, (before, after) in enumerate(zip(old, new), 1):
+        if before != after:
+            return number, before.strip(), after.strip()
+    number = min(len(old), len(new)) + 1
+    return number, old[number - 1].strip() if len(old) >= number else 'end of file', \
+        new[number - 1].strip() if len(new) >= number else 'end of file'
+
+
+def differing_lines(old, new):
+    matcher = difflib.SequenceMatcher(None, old, new, autojunk=False)
+    return sum(max(end - start, new_end - new_start)
+               for kind, start, end, new_start, new_end in matcher.get_opcodes() if kind != 'equal')
+
+
+def show_summary(entry):
+    return f'{entry["lines"]} lines, sha256 {entry["sha256"]}'
+
+
+def compare_lef_content(old, new, names, report):
+    report([] if old == new else [f'top LEF apart from comments: {show_summary(old)} in {names[0]}, '
+                                  f'{show_summary(new)} in {names[1]}'],
+           f'top LEF apart from comments as in {names[0]}: {show_summary(new)}')
+
+
+# The written constraints carry the port budgets of the layout they were written from, so the top's are listed. The
+# tile's are tile views and are judged there.
+
+def compare_constraints(old, new, top, names, report, note):
+    for name, entry in old.items():
+        if not name.startswith(top + '.'):
+            continue
+        after = new[name]
+        if after['sha256'] == entry['sha256']:
+            report([], f'top constraints {name} as in {names[0]}: {after["lines"]} lines apart from comments')
+            continue
+        number, before, line = first_difference(entry['content'], after['content'])
+        note(f'top constraints {name}: {differing_lines(entry["content"], after["content"])} of {after["lines"]} '
+             f'lines apart from comments differ from {names[0]}, the first at line {number}: "{line}" in {names[1]}, '
+             f'"{before}" in {names[0]}')
+
+
+def write_constraint_changes(path, old, new, names):
+    with open(path, 'w') as stream:
+        for name, entry in old.items():
+            stream.writelines(line + '\n' for line in difflib.unified_diff(
+                entry['content'], new[name]['content'], f'{name} of {names[0]}', f'{name} of {names[1]}', lineterm=''))
+
+
+# With the tile kept, every view of the tile, its GDS content and its final DEF must equal the digest's. Otherwise the
+# tile is built again for each speed grade, and its layout and views are listed.
+
+def compare_tile(old, new, names, report, note, kept):
+    title = {'def_sha256': 'tile DEF sha256', 'gds_content': 'tile GDS content checksum'}
+    faults = []
+    for field in ('def_sha256', 'gds_content'):
+        if old['tile'][field] == new['tile'][field]:
+            report([], f'{title[field]} {new["tile"][field]} as in {names[0]}')
+        elif kept:
+            faults.append(f'{title[field]}: {old["tile"][field]} in {names[0]}, {new["tile"][field]} in {names[1]}')
+        else:
+            note(f'{title[field]}: {old["tile"][field]} in {names[0]}, {new["tile"][field]} in {names[1]}')
+    report(faults, '')
+    if 'tile_views' not in old:
+        return
+    differing = []
+    for name, entry in old['tile_views'].items():
+        after = new['tile_views'][name]
+        if after == entry:
+            continue
+        text = f'tile view {name}: {show_summary(entry)} in {names[0]}, {show_summary(after)} in {names[1]}'
+        lines = [old.get('constraints', {}).get(name), new.get('constraints', {}).get(name)]
+        if all(lines):
+            number, before, line = first_difference(lines[0]['content'], lines[1]['content'])
+            text += f', the first difference at line {number}: "{line}" in {names[1]}, "{before}" in {names[0]}'
+        differing.append(text)
+    views = ', '.join(old['tile_views'])
+    if kept:
+        report(differing, f'tile views as in {names[0]} apart from comments: {views}')
+    elif differing:
+        for text in differing:
+            note(text)
+    else:
+        report([], f'tile views as in {names[0]} apart from comments: {views}')
+
+
 def compare(options):
     try:
         with open(options.digest) as stream:
@@ -618,39 +849,53 @@ def compare(options):
                     if 'tile_abstract' in old and key not in old['tile_abstract']]
         if missing:
             raise Unparsed(f'{options.digest}: no entry {missing[0]}')
-        new = json.loads(json.dumps(interface(options)))
+        new, mismatches = interface(options, old)
+        new = json.loads(json.dumps(new))
         levels = chain_levels(options)
-    except (Unparsed, OSError, AttributeError, ValueError) as error:
+    except (Unparsed, OSError, AttributeError, KeyError, ValueError) as error:
         print(f'FAIL {error}')
         return 1
     names = (old['release'], options.name)
-    failures, listed = [], []
+    failures, listed, unchecked = [], [], []
 
     def report(found, summary):
         failures.extend(found)
         for failure in found:
             print(f'FAIL {failure}')
-        if not found:
+        if not found and summary:
             print(f'PASS {summary}')
 
     def note(change):
         listed.append(change)
         print(f'CHANGED {change}')
 
+    def lacking(item, key):
+        unchecked.append(f'{item}: the digest of {names[0]} has no entry {key}')
+
     compare_outline(old['outline'], new['outline'], names, report, 'LEF')
     compare_pins(old['signal_pins'], new['signal_pins'], names, report)
+    if 'lef_content' in old:
+        compare_lef_content(old['lef_content'], new['lef_content'], names, report)
+    else:
+        lacking('top LEF apart from comments', 'lef_content')
     compare_ports(old['ports'], new['ports'], names, report)
-    compare_chains(old['chains'], new['chains'], levels, names, report, note)
+    report(mismatches, '')
+    if not compare_chains(old['chains'], new['chains'], levels, names, report, note, options.moving_levels):
+        lacking('scan chain flop order', 'order in chains')
     changes = []
     compare_arcs(old['arcs'], new['arcs'], names, report, changes)
+    if changes:
+        note(f'Liberty table maxima differ from those of {names[0]}, the largest listed below')
+    if 'constraints' in old:
+        compare_constraints(old['constraints'], new['constraints'], options.top, names, report, note)
+        if options.constraint_changes:
+            write_constraint_changes(options.constraint_changes, old['constraints'], new['constraints'], names)
+    else:
+        lacking('written constraints', 'constraints')
     compare_registers(old['registers'], new['registers'], names, report)
-
-    # the tile is built again for each speed grade, so its layout is listed and its abstract judged
-    for field, title in (('def_sha256', 'tile DEF sha256'), ('gds_content', 'tile GDS content checksum')):
-        if old['tile'][field] == new['tile'][field]:
-            report([], f'{title} {new["tile"][field]} as in {names[0]}')
-        else:
-            note(f'{title}: {old["tile"][field]} in {names[0]}, {new["tile"][field]} in {names[1]}')
+    compare_tile(old, new, names, report, note, options.tile_kept)
+    if 'tile_views' not in old:
+        lacking('tile views', 'tile_views')
     compare_abstract(old['tile_abstract'], new['tile_abstract'], names, report, note)
 
     # arc values, listed without judging them
@@ -659,18 +904,24 @@ def compare(options):
     if changes:
         largest = sorted(changes, key=lambda change: -abs((change[3] or 0) - (change[2] or 0)))[:options.show]
         width = max(len(change[0]) for change in largest)
-        print(f'changed: {len(changes)} Liberty table maxima, the {len(largest)} largest in ps:')
+        counts = ', '.join(f'{sum(1 for change in changes if change[1] == corner)} at {corner}' for corner in CORNERS)
+        print(f'changed: {len(changes)} Liberty table maxima ({counts}), the {len(largest)} largest in ps:')
         print(f'  {"arc":<{width}}  corner  {names[0]:>9}  {names[1]:>9}')
         for arc, corner, before, after in largest:
             print(f'  {arc:<{width}}  {corner:<6}  {before!s:>9}  {after!s:>9}')
     else:
         print('changed: none of the Liberty table maxima')
 
+    # items of the comparison that an older digest cannot judge
+    for item in unchecked:
+        print(f'UNCHECKED {item}')
+    tail = [f'{len(listed)} CHANGED lines'] if listed else []
+    tail += [f'{len(unchecked)} items unchecked for want of an entry in the digest'] if unchecked else []
     if failures:
-        print(f'FAIL {len(failures)} differences between the interface of {names[1]} and that of {names[0]}')
+        print(f'FAIL {len(failures)} differences between the interface of {names[1]} and that of {names[0]}' +
+              (f', with {" and ".join(tail)}' if tail else ''))
         return 1
-    print(f'PASS the interface of {names[1]} equals that of {names[0]}' +
-          (f', with {len(listed)} CHANGED lines' if listed else ''))
+    print(f'PASS the interface of {names[1]} equals that of {names[0]}' + (f', with {" and ".join(tail)}' if tail else ''))
     return 0
 
 
@@ -685,6 +936,176 @@ def checksum(options):
     return status
 
 
+# Bad copies of a hand-off set, one planted difference each, with the other files linked to the set's own. The
+# faults must fail the comparison and the changes must be listed. A planted file is written anew and never through
+# a link, which would change the set itself.
+
+PLANTED = {
+    'good': 'nothing',
+    'pin-moved': 'top LEF pin s_axil_rvalid a track east',
+    'port-renamed': 'netlist port s_axil_rready renamed s_axil_rready_n',
+    'obstruction': 'top LEF obstruction with a rectangle on M3 added',
+    'tile-view': 'tile parasitics with the capacitance of the first net 1 aF up',
+    'tile-gds': 'tile GDS with its first coordinate a database unit off',
+    'arc-removed': 'typical Liberty of the top without the first arc of s_axil_rvalid',
+    'aclk-longer': 'top netlist with a flop added in the middle of the aclk chain, and its chain table to match',
+    'chain-table': 'chain table with the aclk chain a flop longer than in the netlist',
+    'liberty-maximum': 'typical Liberty of the top with the first table of s_axil_rvalid 1 ps up',
+    'constraint-line': 'func constraints of the top with the setup uncertainty of clk 1 ps up',
+    'chain-order': 'top netlist with the second and third flops of a chain swapped by name',
+}
+
+
+def plant_case(options, case, folder):
+    os.makedirs(folder, exist_ok=True)
+    for name in os.listdir(folder):
+        os.remove(os.path.join(folder, name))
+    for name in sorted(os.listdir(options.set)):
+        os.symlink(os.path.abspath(os.path.join(options.set, name)), os.path.join(folder, name))
+    os.symlink(os.path.abspath(options.chains), os.path.join(folder, 'chains.txt'))
+
+    def rewrite(name, change, binary=False):
+        source = os.path.join(folder, name)
+        with open(source, 'rb' if binary else 'r') as stream:
+            before = stream.read()
+        after = change(before)
+        if after == before:
+            raise ValueError(f'nothing to plant in {name} for {case}')
+        os.remove(source)
+        with open(source, 'wb' if binary else 'w') as stream:
+            stream.write(after)
+
+    def pin_block(text, pin, change):
+        match = re.search(rf'^[ \t]*PIN {re.escape(pin)}\n.*?^[ \t]*END {re.escape(pin)}\n', text, re.S | re.M)
+        if match is None:
+            raise ValueError(f'no LEF pin {pin}')
+        return text[:match.start()] + change(match.group(0)) + text[match.end():]
+
+    def shifted_rectangle(block):
+        return re.sub(r'(RECT\s+)(-?[\d.]+)(\s+-?[\d.]+\s+)(-?[\d.]+)',
+                      lambda match: f'{match.group(1)}{float(match.group(2)) + 0.144:.3f}{match.group(3)}'
+                                    f'{float(match.group(4)) + 0.144:.3f}', block, count=1)
+
+    def first_xy(data):
+        position = 0
+        while position + 4 <= len(data):
+            length, kind = int.from_bytes(data[position:position + 2], 'big'), data[position + 2]
+            if kind == GDS_XY and length >= 12:
+                value = int.from_bytes(data[position + 4:position + 8], 'big', signed=True) + 1
+                return data[:position + 4] + value.to_bytes(4, 'big', signed=True) + data[position + 8:]
+            if length < 4:
+                break
+            position += length
+        return data
+
+    def timing_span(text, pin):
+        match = re.search(rf'pin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', text)
+        if match is None:
+            raise ValueError(f'no Liberty pin {pin}')
+        start = text.index('timing', match.end())
+        depth, position = 0, text.index('{', start)
+        while True:
+            depth += {'{': 1, '}': -1}.get(text[position], 0)
+            position += 1
+            if depth == 0:
+                return start, position
+
+    def raised_table(text):
+        start, end = timing_span(text, 's_axil_rvalid')
+        match = re.compile(r'values\s*\(([^)]*)\)').search(text, start, end)
+        if match is None:
+            raise ValueError('no table in the first arc of s_axil_rvalid')
+        raised = re.sub(r'-?\d+\.?\d*(?:[eE][-+]?\d+)?', lambda number: f'{float(number.group(0)) + 1:.6f}',
+                        match.group(1))
+        return text[:match.start(1)] + raised + text[match.end(1):]
+
+    def removed_arc(text):
+        start, end = timing_span(text, 's_axil_rvalid')
+        return text[:start] + text[end:]
+
+    def longer_chain(text):
+        def edit(match):
+            inversion = 'not inverted' if match.group(3) == 'inverted' else 'inverted'
+            return f'{match.group(1)}{int(match.group(2)) + 1} flops, {inversion}'
+        return re.sub(rf'^(INFO chain {options.aclk_chain}: )(\d+) flops, (not inverted|inverted)', edit, text,
+                      count=1, flags=re.M)
+
+    def chain_flops(chain):
+        from netlist import read_models, read_netlists
+        from scan_chains import Design, scan_order
+        cells = read_models(options.models)
+        netlists = [os.path.join(options.set, level + '.v') for level in (options.top, options.tile)]
+        flops, _, _ = scan_order(Design(read_netlists(netlists, cells), cells, options.top), chain)
+        return flops
+
+    # A flop of the same master is put in front of the middle flop of the chain, on that flop's clock, data and scan
+    # enable, and takes over its scan input.
+    def added_flop(text):
+        flops = chain_flops(options.aclk_chain)
+        path, name = flops[len(flops) // 2]
+        match = re.search(rf'^(\s*)(\S+) \\{re.escape(name)} +\((.*?)\);', text, re.S | re.M)
+        if path or match is None:
+            raise ValueError(f'no flop {name} of {options.top} itself in {options.top}.v')
+        pins = dict(re.findall(r'\.(\w+)\(([^()]*)\)', match.group(3)))
+        if any(pin not in pins for pin in ('CLK', 'D', 'SE', 'SI')):
+            raise ValueError(f'flop {name} lacks a pin of CLK, D, SE and SI')
+        indent = match.group(1).lstrip('\n')
+        added = (f'{indent}wire planted_scan;\n{indent}{match.group(2)} planted_flop (.CLK({pins["CLK"]}), '
+                 f'.D({pins["D"]}), .QN(planted_scan), .SE({pins["SE"]}), .SI({pins["SI"]}));\n')
+        statement = match.group(0).replace(f'.SI({pins["SI"]})', '.SI(planted_scan)')
+        return text[:match.start()] + added + statement + text[match.end():]
+
+    def swapped_flops(text):
+        flops = chain_flops(options.reordered_chain)
+        if len(flops) < 4 or flops[1][0] or flops[2][0]:
+            raise ValueError(f'chain {options.reordered_chain} has no two inner flops of {options.top} itself')
+        first, second = (f'\\{flops[index][1]} ' for index in (1, 2))
+        if text.count(first) != 1 or text.count(second) != 1:
+            raise ValueError(f'flops {first}and {second}are not named once in {options.top}.v')
+        return text.replace(first, '\0').replace(second, first).replace('\0', second)
+
+    top, tile = options.top, options.tile
+    changes = {
+        'pin-moved': (f'{top}.lef', lambda text: pin_block(text, 's_axil_rvalid', shifted_rectangle)),
+        'port-renamed': (f'{top}.v', lambda text: re.sub(r'\bs_axil_rready\b', 's_axil_rready_n', text)),
+        'obstruction': (f'{top}.lef', lambda text: re.sub(r'(\n\s*OBS\s*\n)', r'\1    LAYER M3 ;\n      RECT 1 1 2 2 ;\n',
+                                                          text, count=1)),
+        'tile-view': (f'{tile}.spef', lambda text: re.sub(
+            r'^(\*D_NET \S+ )([0-9.eE+-]+)', lambda match: f'{match.group(1)}{float(match.group(2)) + 1e-6:.9g}',
+            text, count=1, flags=re.M)),
+        'arc-removed': (f'{top}_tt.lib', removed_arc),
+        'chain-table': ('chains.txt', longer_chain),
+        'liberty-maximum': (f'{top}_tt.lib', raised_table),
+        'constraint-line': (f'{top}.func.sdc', lambda text: re.sub(
+            r'^(set_clock_uncertainty -setup )([0-9.]+)( clk)$',
+            lambda match: f'{match.group(1)}{float(match.group(2)) + 1:.4f}{match.group(3)}', text, count=1,
+            flags=re.M)),
+        'chain-order': (f'{top}.v', swapped_flops),
+    }
+    if case == 'tile-gds':
+        rewrite(f'{tile}.gds', first_xy, binary=True)
+    elif case == 'aclk-longer':
+        rewrite(f'{top}.v', added_flop)
+        rewrite('chains.txt', longer_chain)
+    elif case in changes:
+        rewrite(*changes[case])
+
+
+def plant(options):
+    unknown = [case for case in options.cases if case not in PLANTED]
+    if unknown:
+        print(f'FAIL no planted case {unknown[0]}; the cases are {", ".join(PLANTED)}')
+        return 1
+    for case in options.cases:
+        try:
+            plant_case(options, case, os.path.join(options.output, case))
+        except (OSError, ValueError, KeyError) as error:
+            print(f'FAIL cannot plant {case} in a copy of {options.set}: {error}')
+            return 1
+        print(f'planted {os.path.join(options.output, case)}: {PLANTED[case]}')
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description='Digest the interface of a released top, and compare a hand-off '
                                                  'set with a digest.')
@@ -693,14 +1114,17 @@ def main():
         command = commands.add_parser(name)
         command.add_argument('--top', required=True)
         command.add_argument('--tile', required=True)
-        command.add_argument('--set', required=True, help='hand-off set with the LEF, netlist and Liberty of the top '
-                                                          'and the LEF of the tile')
+        command.add_argument('--set', required=True, help='hand-off set with the views of the top and the tile')
         command.add_argument('--chains', required=True, help='chain table of the top, as the chain trace writes it')
         command.add_argument('--model', required=True)
         command.add_argument('--tile-def', required=True)
         command.add_argument('--tile-gds', required=True)
-    commands.choices['digest'].add_argument('--release', required=True)
-    commands.choices['digest'].add_argument('--output', required=True)
+        command.add_argument('--models', nargs='*', help='cell models to trace the flop order in the set\'s netlists')
+    digest_command = commands.choices['digest']
+    digest_command.add_argument('--release', required=True)
+    digest_command.add_argument('--output', required=True)
+    digest_command.add_argument('--built-in', help='checkout the set was built in, when not this one')
+    digest_command.add_argument('--build-command', help='command that built the set')
     check = commands.choices['compare']
     check.add_argument('--digest', required=True)
     check.add_argument('--name', default='the set')
@@ -708,7 +1132,11 @@ def main():
     check.add_argument('--clock-chain', nargs='*', default=[], help='NUMBER=CLOCK of a top chain on a clock of its own')
     check.add_argument('--blocks', nargs='*', default=[], help='block instances, in the order of their chains')
     check.add_argument('--block-chains', type=int, default=0)
+    check.add_argument('--moving-levels', nargs='*', help='chain levels whose flop count may move; every level when '
+                                                          'not given')
+    check.add_argument('--tile-kept', action='store_true', help='the tile must be the digest\'s own')
     check.add_argument('--changes', help='file for every changed table maximum')
+    check.add_argument('--constraint-changes', help='file for the differences of the written constraints')
     check.add_argument('--show', type=int, default=12)
     tile = commands.add_parser('abstract', help='add the tile abstract of the digest\'s own release to a digest')
     tile.add_argument('--digest', required=True)
@@ -719,9 +1147,19 @@ def main():
     tile.add_argument('--tile-gds', required=True, help='GDS of the tile the LEF was written with')
     gds = commands.add_parser('checksum', help='sha256 and content checksum of GDS files')
     gds.add_argument('files', nargs='+')
+    bad = commands.add_parser('plant', help='bad copies of a hand-off set, one planted difference each')
+    bad.add_argument('--top', required=True)
+    bad.add_argument('--tile', required=True)
+    bad.add_argument('--set', required=True)
+    bad.add_argument('--chains', required=True)
+    bad.add_argument('--models', nargs='+', required=True)
+    bad.add_argument('--aclk-chain', type=int, required=True)
+    bad.add_argument('--reordered-chain', type=int, default=0)
+    bad.add_argument('--cases', nargs='+', required=True)
+    bad.add_argument('--output', required=True)
     options = parser.parse_args()
-    return {'digest': digest, 'compare': compare, 'abstract': abstract,
-            'checksum': checksum}[options.command](options)
+    return {'digest': digest, 'compare': compare, 'abstract': abstract, 'checksum': checksum,
+            'plant': plant}[options.command](options)
 
 
 if __name__ == '__main__':
