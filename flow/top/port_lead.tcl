@@ -1,10 +1,11 @@
 # registers of the carrier-recovery inputs, clocked ahead of the tree
 # The inputs have no hold time at the mean register clock, and with 5% derates each way a register at the mean
 # needs about 35 ps of delay on every input at FF, which costs three times that in setup at SS. The registers that
-# the inputs reach, or the clock gate in front of them, are hung higher up the tree one level at a time until they
-# are clocked PORT_LEAD ps ahead of the mean at SS. A move that leaves a setup check of the inputs under the setup
-# margin, or the moved clock pin's slew over PORT_LEAD_SLEW, is taken back: the port clock gate's enable is the
-# valid input itself, so the gate can lead only as far as that enable allows.
+# the inputs reach, or the clock gate in front of them, are hung higher up the tree one level at a time towards a
+# lead of PORT_LEAD ps ahead of the mean at SS. A move that takes them past that lead, leaves a setup check of the
+# inputs under the setup margin or the moved clock pin's slew over PORT_LEAD_SLEW is taken back: sign-off holds
+# port registers near the mean, and the port clock gate's enable is the valid input itself, so the gate can lead
+# only as far as that enable allows.
 set block [ord::get_db_block]
 
 proc clock_driver {iterm} {
@@ -71,15 +72,16 @@ dict for {sink clock_pins} $registers {
             estimate_parasitics -placement
             set slew [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max]
             set slack [worst_check $sink_checks]
-            if {$slack >= $::env(SETUP_MARGIN) && $slew <= $::env(PORT_LEAD_SLEW)} {
+            set lead [expr {[mean_register_arrival clk] - [mean_arrival $clock_pins]}]
+            if {$slack >= $::env(SETUP_MARGIN) && $slew <= $::env(PORT_LEAD_SLEW) && $lead <= $::env(PORT_LEAD)} {
                 incr moves
                 continue
             }
             $sink disconnect
             $sink connect $lower
             estimate_parasitics -placement
-            set reason [format "a move to %.1f ps of setup at %s and %.1f ps of clock slew" $slack \
-                [get_full_name [lindex $sink_checks 0]] $slew]
+            set reason [format "a move to %.1f ps ahead, %.1f ps of setup at %s and %.1f ps of clock slew" $lead \
+                $slack [get_full_name [lindex $sink_checks 0]] $slew]
         }
         lappend short [format "%s stops %.1f ps short, at %s" [[$sink getInst] getName] \
             [expr {[mean_arrival $clock_pins] - $target}] $reason]

@@ -108,8 +108,10 @@ TOP_ACLK_DELAY_STEP := 20
 TOP_ACLK_DELAY_STAGES := 24
 TOP_SCAN_ENABLE_PORT := scan_en
 TOP_PORT_BUFFER := BUFx4_ASAP7_75t_L
-# ahead of the mean at SS, about 37 ps at FF, where a register at the mean needs 35 ps more on each carrier input
-TOP_PORT_LEAD := 60
+# The carrier inputs' registers lead the mean clock arrival by at most this at SS. Sign-off holds every port
+# register within 5% of the period of the mean (40 ps), and a lead reached on the estimated wires grew by 11.5 ps
+# on the extracted ones: en_column[0], moved two levels up towards the earlier 60 ps, sat 43.4 ps ahead (runs/r36).
+TOP_PORT_LEAD := 20
 TOP_PORT_LEAD_INPUTS := cr_valid cr_sym_a* cr_sym_b*
 # At 800 ps the port clock gate's enable, cr_valid, leaves the gate no room to lead, and its registers sat at the
 # mean, each input needing two delay cells. The gate takes the SLVT cell with the drive for its tree, and the tree
