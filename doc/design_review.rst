@@ -691,4 +691,70 @@ The review's two open questions were answered by the plan. The netlist
 holds a net for the CONTROL write enable at 0x00 (the enable of
 ``freeze_a``'s hold multiplexer) and for both halves of the read decode of
 offset 0, so one spare NAND joins the halves. Hold in shift mode on new scan
-links does not arise, because the new flop stays off the chains.
+links does not arise, because the new flop stays off the chains. The
+change's configuration, scripts and checks named above left the tree with
+release 3.0 and stand in commit ``4ef2157``.
+
+Full-layer revision (release 3.0)
+---------------------------------
+
+The request that folds release 2.2's change into the source and lays the top
+out again was reviewed before work began, against the requirements, the plan
+and release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - high
+     - With PHASE_OFF folded in, the top has 4,655 ``clk`` flops, an odd
+       count. The stitcher stopped on an odd ``clk`` count, and the claim
+       that 3.0 differs from 2.2 at the ports in INFO alone is false in
+       ``shift``.
+     - The ``clk`` chains hold 1,551 (inverted), 1,552 and 1,552 flops and
+       chain 3 keeps the 73 ``aclk`` flops. The stitcher allows exactly one
+       odd ``clk`` chain, the first, with its reason written, and adds no
+       cell for polarity. The integration notes list the chains as a
+       ``shift`` change from 2.2, with test patterns generated again.
+     - Scan shift through all 36 chains of 3.0 (``make scan-top``) and the
+       chain table of the integration notes, in the release run r38.
+   * - K2
+     - high
+     - The only committed digest was 1.1's, and 2.2's interface comparison
+       compared two sets that one build made, so it could no longer run
+       once 3.0's build stops making 2.2's set.
+     - 2.2's interface is committed as a digest written from a rebuild of
+       ``4ef2157`` (``checks/interface/vnle_top-2.2.json``), and 3.0's set
+       is compared with it, with the chains, the top's Liberty views and
+       its written constraints listed as changed, and with planted cases.
+       INFO's value is given in the notes.
+     - The rebuild r37 and the comparison with 2.2's digest in the release
+       run r38.
+   * - K3
+     - medium
+     - ``runs/signoff.csv`` held 2.1's top figures, and the new top's
+       synthesized count and setup may move beyond the record check's 2%
+       band, so the release run would fail that check.
+     - The top's figures are recorded on the accepted candidate with
+       ``--record`` before the release run, and the change configuration's
+       rows are dropped in the same commit.
+     - The record run in r36 and the record check of the release run r38.
+   * - K4
+     - medium
+     - Once 3.0's testbench is in the lock, rebuilding 2.0, 2.1 or 2.2 beside
+       the checkout fails the lock on ``tb/vnle_tb.sv``.
+     - Every release before 3.0 is rebuilt in a clone with no lock beside it,
+       as 1.2's recipe already did, and the release notes say so.
+     - The rebuild of ``4ef2157`` in r37.
+   * - K5
+     - low
+     - The draft request claimed answers to findings that were not yet
+       recorded.
+     - The request cites these rows.
+     - This table.

@@ -447,14 +447,17 @@ released layout:
    [frozen]
    start = "<the level's released 6_final.def>"
    keep = ["base_layers", "pins", "outline"]
-   reason = "a metal-only change keeps the base layers, pins and outline of release 2.1"
+   reason = "a metal-only change keeps the base layers, pins and outline of the released layout"
 
 The start is the level's released routed DEF, because the frozen check reads
 its start with OpenROAD, which cannot read the router's own database. The
 DEF holds the cells and fill that ``base_layers`` compares.
 
-Release 2.2 was made this way at the top (doc/phase_off_plan.rst, with the
-scripts in flow/eco/). It showed four things that a later change must keep.
+Release 2.2 was made this way on release 2.1's routed top. Its plan, its
+edit and routing scripts, its configuration and its checks stand in commit
+``4ef2157`` (doc/phase_off_plan.rst, flow/eco/, checks/eco.mk), and release
+3.0 builds that function from the source instead. The change showed four
+things that a later one must keep.
 The flop's leaf must have only buffers between it and ``clk``, since a leaf
 behind a gate enabled by ``en`` loses the core reset and writes made during a
 stall, and the edit refuses any other. The leaf is chosen by its slew and the
@@ -477,10 +480,15 @@ M7 where a guide runs out, so every net but those of the M7 ports is held to
 M2 to M6.
 
 Timing is repaired on the global routes in two rounds. Each round repairs setup
-and hold, updates the routes of the changed nets and then routes every net
-again, because the update alone reroutes only the changed nets and their
+to 12 ps and hold to 2 ps, updates the routes of the changed nets and then
+routes every net again, because the update alone reroutes only the changed nets and their
 neighbours and had left an edge over capacity on a strap column. Detailed
-routing starts from the second round's routes.
+routing starts from the second round's routes, and the round on the extracted
+wires repairs to the full margins of 25 ps and 8 ps. The global routes read
+the coefficient updates, the top's deepest logic, about 10 ps worse than the
+extracted wires do. A repair to 25 ps there made 1,239 of their cells SLVT in
+release 2.1 and 500 in the first layout of 3.0, where a repair to 12 ps
+makes 129 and the extracted wires still give +26.9 ps (runs/r36).
 
 The ``clk`` trunk runs north from its pin through the centre channel to
 the spine, and the ``aclk`` tree stays small at the centre of the spine,

@@ -272,7 +272,7 @@ then ``u_tile_b0`` to ``u_tile_b3``.
 =================== ========== ====== ========
 Chains              Clock      Flops  Inverted
 =================== ========== ====== ========
-0                   ``clk``    1,550  no
+0                   ``clk``    1,551  yes
 1, 2                ``clk``    1,552  no
 3                   ``aclk``   73     yes
 ``4 + 4t``          ``clk``    421    yes
@@ -281,46 +281,39 @@ Chains              Clock      Flops  Inverted
 ``4 + 4t + 3``      ``clk``    422    no
 =================== ========== ====== ========
 
-The lengths and inversions are those of releases 1.1 and 1.2. Releases 2.0 and 2.1
-keep their flop counts, 4,654 ``clk`` flops and 73 ``aclk`` flops at the top
-and 1,686 in each tile, so every chain keeps its length and inversion. Both
-levels are placed again and their chains are stitched by location, so the
-order of the flops in every chain follows the new placement, and test
-patterns must be generated again from the 2.0 scan-inserted netlists. The
-lengths are those of the scan-inserted netlists, as the project's chain
-trace (``make scan-top``, run on each release's own build) reads them,
-18,215 flops in all. A chain marked inverted returns the complement of the
-bit shifted in, because its flops and inverters invert an odd number of
-times. The four flops of the two reset synchronizers are not on any chain,
-and neither are the spare flops of release 2.1 (104 at the top and 10 in
-each tile), whose clock, data and scan inputs are tied low.
+The top holds 4,655 ``clk`` flops and 73 ``aclk`` flops, and each tile 1,686,
+so the chains hold 18,216 flops in all. The lengths are those of the
+scan-inserted netlists, as the project's chain trace (``make scan-top``, run
+on each release's own build) reads them. A chain marked inverted returns the
+complement of the bit shifted in, because its flops and inverters invert an
+odd number of times. The four flops of the two reset synchronizers are not on
+any chain, and neither are the spare flops (104 at the top and 10 in each
+tile), whose clock, data and scan inputs are tied low.
+
+In releases 2.1 and 2.2 the top had 4,654 ``clk`` flops, chain 0 held 1,550
+of them and was not inverted, and the chains held 18,215 flops. Release 3.0
+adds the PHASE_OFF flop to a top ``clk`` chain. The top's chains are stitched
+again by location, so their order changes as well, and test patterns must be
+generated again from 3.0's scan-inserted netlist. The tile's chains are those
+of 2.2.
 
 Metal revisions
 ---------------
 
-Release 2.1 prepares the macro for changes in the metal layers alone. Each
-level carries spare cells in clusters, fixed in its rows with their inputs
-tied low and their outputs open: 10 clusters of 13 cells in each tile and 52
-clusters of 14 cells at the top, 1,768 cells of the macro in all. They take
-no part in the function, the timing or the scan chains, and they leak about
-1.9 uW at TT. The floorplan description ("Spare cells", "Metal-only
-changes") gives their grid, their kinds and how a change takes them.
+The macro is prepared for changes in the metal layers alone. Each level
+carries spare cells in clusters, fixed in its rows with their inputs tied low
+and their outputs open: 10 clusters of 13 cells in each tile and 52 clusters
+of 14 cells at the top, 1,768 cells of the macro in all. They take no part in
+the function, the timing or the scan chains, and they leak about 1.9 uW at
+TT. The top-level floorplan ("Spare cells", "Metal-only changes") gives
+their grid, their kinds and how a change takes them.
 
-INFO bits 7:4 give the metal revision of the macro (``REVISION``, read-only).
-It is 0 in release 2.1, so INFO reads 0x8 as in release 2.0. Release 2.2,
-the first metal revision, sets it to 1, and INFO reads 0x18. Each bit comes
-from a pair of tie cells at the centre of the spine, and a metal revision
-sets a bit by moving its net to the other cell of the pair. Software that
-checks the build of the macro can read the revision there.
-
-Release 2.2 adds PHASE_OFF in CONTROL bit 1 (interface description,
-"PHASE_OFF"). While it is 1, ``cr_phase_valid`` stays low and the phase
-errors keep advancing on ``cr_phase_err_a`` and ``cr_phase_err_b``, so
-carrier recovery must take a phase error only with its valid. PHASE_OFF
-resets to 0, and while it is 0 the ports of release 2.2 behave as those of
-release 2.1 cycle for cycle, INFO aside. Every write to CONTROL at 0x00 with
-strobe 0 sets it from bit 1, also a write meant only for FREEZE of carrier A,
-so software written for release 2.1 that writes 0x0 or 0x1 there clears it.
+INFO bits 7:4 give the revision of the macro (``REVISION``, read-only). It is
+2 in release 3.0, so INFO reads 0x28. Each bit comes from a pair of tie cells
+at the centre of the spine, and a metal revision sets a bit by moving its net
+to the other cell of the pair. Every pair keeps both cells, so a metal
+revision of 3.0 can change any bit. Software that checks the build of the
+macro can read the revision there.
 
 A metal-only change keeps everything that the chip's base layers hold: the
 macro's outline, its pins with their layers, shapes and order, the cells and
@@ -336,7 +329,8 @@ Hand-off set
 
 ``make handoff`` collects the views of both levels in one folder, with a
 manifest that lists each file with its checksum, the commit it was built from
-and the sign-off run that judged each level's layout.
+and the sign-off run that judged each level's layout. Release 3.0 has this
+one set, where 2.2 had a second set for its metal change.
 
 ============= ======================================= =========================================
 View          Top level                               Tile
@@ -351,25 +345,38 @@ Constraints   ``vnle_top.func.sdc``,                  ``vnle_tile.func.sdc``,
               ``vnle_top.shift.sdc``                  ``vnle_tile.shift.sdc``
 ============= ======================================= =========================================
 
-Release 2.0 takes the place of 1.2 in the chip without a change to the
-chip's floorplan, and its ports behave as 1.2's cycle for cycle. ``make
-handoff-compare`` holds the set to the interface of 1.1, which 1.2 equals
-(``checks/interface/vnle_top-1.1.json``). It fails unless these are equal:
-the LEF outline, the 458 signal pins with their layers, shapes and order, the
-33 netlist ports, the register map, the Liberty arcs, the tile abstract's
-size, pins, pin order and layers and the routing layers under its
-obstruction, and the length and inversion of every chain on a level whose
-flop count stayed, which in 2.0 is every level. It lists as
-changed the tile's DEF and GDS checksums, the positions of the tile's pins,
-the implant layers under the tile's obstruction and the values of the
-Liberty arcs. The chip therefore sees new values in the timing views, new
-constraints written from the new layout and a new order of the flops in
-every chain (see "Scan").
+Release 3.0 takes the place of 2.2 in the chip without a change to the
+chip's floorplan. It is a revision of every layer that builds 2.2's function
+into the source, where 2.2 made it in the metal of 2.1's layout. Its ports
+behave as 2.2's cycle for cycle, apart from INFO, which reads 0x28 in place
+of 0x18, and the top's scan chains in ``shift`` (see "Scan"). Against 2.1 it
+also adds PHASE_OFF in CONTROL bit 1 (interface description, "PHASE_OFF").
+While PHASE_OFF is 1, ``cr_phase_valid`` stays low and the phase errors keep
+advancing, so carrier recovery must take a phase error only with its valid.
+PHASE_OFF resets to 0, and while it is 0 the ports behave as 2.1's, INFO and
+the chains aside. Every write to CONTROL at 0x00 with strobe 0 sets it from
+bit 1, also a write meant only for FREEZE of carrier A, so software written
+for 2.1 that writes 0x0 or 0x1 there clears it.
+
+``make handoff-compare-2.2`` holds the set to the interface of release 2.2
+(``checks/interface/vnle_top-2.2.json``, written from a rebuild of 2.2's
+commit). It fails unless these are equal: the LEF outline, the 458 signal
+pins with their layers, shapes and order, the top's whole LEF apart from
+comments, the 33 netlist ports, the register map, the Liberty arcs, and every
+view of the tile with its GDS content and final DEF. Only the top's ``clk``
+chains may change their flop count, and they must stay within one flop of
+each other, while the ``aclk`` chain and the tiles' chains keep their lengths
+and inversion. It lists as changed chain 0, a flop longer and inverted, and,
+where they differ, the flop order of the top's chains, the values of the
+top's Liberty arcs and its written constraints. The chip therefore sees new chains at the top, new values
+in the top's timing views and new constraints written from the new layout,
+and reads 2.2's tile views unchanged. ``make handoff-compare`` still holds
+the set to the interface of release 1.1 as well.
 
 The timing views are extracted from the final layout and its parasitics with
 the ``func`` constraints at the 0.800 ns core clock, one view for each
 corner of the kit, each written in a session of its own. They keep their
-file names, so the chip reads 2.0's views in place of 1.2's:
+file names, so the chip reads 3.0's views in place of 2.2's:
 
 ====== ========= ============
 Corner Supply    Temperature

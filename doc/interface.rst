@@ -18,7 +18,7 @@ Port                 Width Dir    Use
 ``cr_valid``         1     in     a word is present on ``cr_sym_a`` and ``cr_sym_b``
 ``cr_sym_a``         64    in     four carrier A symbols, symbol ``p`` in bits 16p+15:16p, I upper
 ``cr_sym_b``         64    in     four carrier B symbols, same layout
-``cr_phase_valid``   1     out    high for one cycle when the phase errors advance, held low by PHASE_OFF in release 2.2
+``cr_phase_valid``   1     out    high for one cycle when the phase errors advance, held low while PHASE_OFF is 1
 ``cr_phase_err_a``   12    out    carrier A phase error, signed
 ``cr_phase_err_b``   12    out    carrier B phase error, signed
 ==================== ===== ====== ===============================================
@@ -160,10 +160,9 @@ and held in the core clock domain.
 Offset     Name         Access Reset     Fields
 ========== ============ ====== ========= ========================================
 0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients,
-                                         bit 1 PHASE_OFF (release 2.2): 1 holds
-                                         ``cr_phase_valid`` low
+                                         bit 1 PHASE_OFF: 1 holds ``cr_phase_valid`` low
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
-0x08       INFO         RO     K         bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
+0x08       INFO         RO     0x20+K    bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
                                          ``REVISION``
 0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3``
 0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
@@ -188,14 +187,14 @@ INFO describes the build of the macro and is the same for both carriers.
 Bits  Field                  Access Value
 ===== ====================== ====== ==============================================
 3:0   ``SECOND_ORDER_TERMS`` RO     ``K`` (8 in this release)
-7:4   ``REVISION``           RO     0 in release 2.1 and 1 in release 2.2. It is
-                                    changed only by a metal revision of the layout
+7:4   ``REVISION``           RO     2 in release 3.0. A metal revision of 3.0
+                                    changes it
 31:8                         RO     0
 ===== ====================== ====== ==============================================
 
-INFO therefore reads 0x8 in release 2.1, as in release 2.0, and 0x18 in
-release 2.2. The cells that give ``REVISION`` are described in the
-specification ("Revision").
+INFO therefore reads 0x28 in release 3.0, at ``K`` = 8. It read 0x18 in
+release 2.2 and 0x8 in releases 2.0 and 2.1. The cells that give
+``REVISION`` are described in the specification ("Revision").
 
 ``SAT2`` and ``SAT3`` in STATUS are the sticky bits of the specification
 ("Saturation status"). Writing 1 to a bit clears it, writing 0 leaves it, and
@@ -204,11 +203,11 @@ bits 31:2 read as zero.
 PHASE_OFF
 ~~~~~~~~~
 
-Release 2.2 adds PHASE_OFF in CONTROL bit 1. It is one bit for the macro,
-not one per carrier. While it is 1, ``cr_phase_valid`` stays low, and
-``cr_phase_err_a`` and ``cr_phase_err_b`` are computed and advance as in
-release 2.1. Carrier recovery can thus be kept from acting on the phase
-errors while the equalizer and its adaptation run on.
+PHASE_OFF is CONTROL bit 1. It is one bit for the macro, not one per
+carrier. While it is 1, ``cr_phase_valid`` stays low, and ``cr_phase_err_a``
+and ``cr_phase_err_b`` are computed and advance as they do while it is 0.
+Carrier recovery can thus be kept from acting on the phase errors while the
+equalizer and its adaptation run on.
 
 PHASE_OFF reads back in bit 1 of CONTROL at both 0x00 and 0x80. It is written
 only at 0x00, by a write with ``s_axil_wstrb[0]`` set, which sets FREEZE of

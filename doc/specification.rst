@@ -214,11 +214,10 @@ which equals ``round_shift(q_0 + q_1 + q_2 + q_3, 6)``, as a 12-bit signed
 value. Its magnitude is at most 1536, so it never saturates.
 
 The ``cr_phase_valid`` register is 1 after an edge at which a marked word
-advances into cycle 16 with ``rst_delay`` at 0 before that edge, and 0 after
-every other edge. Release 2.2 adds PHASE_OFF, a control bit of the macro
-(interface description, "PHASE_OFF"), which must also be 0 before that edge.
-PHASE_OFF acts on the valid alone, so the phase errors advance as in release
-2.1.
+advances into cycle 16 with ``rst_delay`` and PHASE_OFF at 0 before that edge,
+and 0 after every other edge. PHASE_OFF is a control bit of the macro
+(interface description, "PHASE_OFF"). It acts on the valid alone, so the
+phase errors advance whatever its value.
 
 Pipeline
 --------
@@ -278,8 +277,8 @@ in the top and in all eight tiles. A stalled block is frozen and there are no
 bubbles, so the output of a word leaves only after 14 more words have entered.
 ``dm_valid`` and ``cr_phase_valid`` are the only output registers that are not
 held. Each is high for one cycle for each word that advances into its output
-register, and low otherwise. In release 2.2 PHASE_OFF holds ``cr_phase_valid``
-low as well (see "Phase error").
+register, and low otherwise. PHASE_OFF holds ``cr_phase_valid`` low as well
+(see "Phase error").
 
 Every pipeline register group sits behind a clock gate (``vnle_clock_gate``).
 The gate enable is ``en``, with three exceptions:
@@ -299,9 +298,9 @@ Word marker and reset state
 A marker bit travels with each word from the port register. It is 1 for a
 word received since the latest reset. Registers that hold reset state are: the
 marker chain, every running sum, every SRAM pointer and fill count, the
-coefficients, the step and freeze registers, PHASE_OFF (release 2.2), the
-registers of the gradient path from the tile's error and sign-bit registers to
-the accumulators, the output valids, and the control state of the AXI4-Lite
+coefficients, the step and freeze registers, PHASE_OFF, the registers of the
+gradient path from the tile's error and sign-bit registers to the
+accumulators, the output valids, and the control state of the AXI4-Lite
 slave. The running sums, SRAM writes, fill counts and coefficient updates act
 only on marked words. Other datapath registers have no reset.
 
@@ -331,7 +330,7 @@ Reset              Domain   Action
 ================== ======== ====================================================
 ``rst_n``          ``clk``  core and tiles: pipeline control, sums, coefficients,
                             step and freeze registers, saturation status bits,
-                            output valids, PHASE_OFF (release 2.2)
+                            output valids, PHASE_OFF
 ``s_axil_aresetn`` ``aclk`` the AXI4-Lite slave's handshake state only
 ================== ======== ====================================================
 
@@ -369,18 +368,16 @@ A reset of one domain alone:
 
 * ``rst_n`` alone resets the core and the tiles, including the step sizes,
   freeze bits (to frozen), coefficients (to zero), saturation status bits
-  (to zero) and, in release 2.2, PHASE_OFF (to 0). The AXI4-Lite slave
-  keeps running but completes no handshake at an ``aclk`` edge after which
-  the core is in reset (see "AXI4-Lite handshakes"). A write accepted before
-  that lands or is cleared by the reset, and its response is given. A read
-  accepted before that returns the value described under "Clocks and
-  crossings".
+  (to zero) and PHASE_OFF (to 0). The AXI4-Lite slave keeps running but
+  completes no handshake at an ``aclk`` edge after which the core is in
+  reset (see "AXI4-Lite handshakes"). A write accepted before that lands or
+  is cleared by the reset, and its response is given. A read accepted before
+  that returns the value described under "Clocks and crossings".
 * ``s_axil_aresetn`` alone clears the slave's handshake state (valid and
   ready outputs, pending request). The core keeps running with its step sizes,
   freeze bits and coefficients. A write accepted before the slave enters reset
   lands in the core. Its response and any read response in flight are
-  dropped. The saturation status bits keep their values, and so does
-  PHASE_OFF in release 2.2.
+  dropped. The saturation status bits and PHASE_OFF keep their values.
 
 Clocks and crossings
 --------------------
@@ -452,32 +449,36 @@ In ``shift`` the chip drives ``s_axil_aclk`` with the same 5.0 ns clock as
 Revision
 --------
 
-``REVISION`` in INFO bits 7:4 gives the metal revision of the macro (see the
-interface description, "Register map"). It is 0 in release 2.1, and a later
-revision can change it in metal alone, without new base layers. Release 2.2
-is such a revision and sets it to 1.
+``REVISION`` in INFO bits 7:4 gives the revision of the macro (see the
+interface description, "Register map"). It is 2 in release 3.0. It was 0 in
+release 2.1 and 1 in release 2.2, a metal revision of 2.1. A metal revision
+of 3.0 can change it without new base layers.
 
 Each bit comes from a wrapper, ``vnle_revision_bit``, that holds a tie-high
 cell (``TIEHIx1_ASAP7_75t_L``, instance ``u_tie_high``) and a tie-low cell
 (``TIELOx1_ASAP7_75t_L``, instance ``u_tie_low``). The wrapper's parameter
 ``VALUE`` puts the bit's net on one of the two cells, and the output of the
 other cell is left open. A bit is changed by moving its net to the other cell
-of its pair, and the value of ``REVISION`` in ``vnle_core_registers`` is
-changed with it, so that the netlist stays equal to the RTL.
+of its pair (top-level floorplan, "Metal-only changes"), and the value of ``REVISION`` in ``vnle_core_registers`` is
+changed with it, so that the netlist stays equal to the RTL. Every pair keeps
+both cells, so a metal revision can move any of the four bits, and its
+``REVISION`` differs from 2 in the bits whose nets it moves. The top's
+settings give the same value (``TOP_REVISION_VALUE``, INFO bit 7 first), and
+the spare check holds the layout's pairs to it.
 
 Both cells of every pair carry the ``dont_touch`` attribute, because a tie
 cell with an open output would otherwise be removed in synthesis. The bit's
 net drives a gate input of the INFO read logic, so no constant of the bit is
 folded into the read path and the moved net alone gives the new value.
 
-======== ===================================================== ============= ==============
-Bit      Wrapper instance in the netlist                       Driver in 2.1 Driver in 2.2
-======== ===================================================== ============= ==============
-INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_low`` ``u_tie_high``
-INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_low`` ``u_tie_low``
-INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low`` ``u_tie_low``
-INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low`` ``u_tie_low``
-======== ===================================================== ============= ==============
+======== ===================================================== ==============
+Bit      Wrapper instance in the netlist                       Driver in 3.0
+======== ===================================================== ==============
+INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_low``
+INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_high``
+INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low``
+INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low``
+======== ===================================================== ==============
 
 Physical plan
 -------------
