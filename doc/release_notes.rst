@@ -483,47 +483,36 @@ later commits up to ``9b7a4e8`` change only the make rules and scripts of the
 edit and the documents, and they rebuild the layout of release 1.1
 byte-identical (r15).
 
-The lock holds the limits of release 2.0, which differ from those of 1.0,
-1.1 and 1.2 in the clock periods and port budgets alone. An older release
-rebuilt beside the working checkout therefore fails the lock check, and only
-that check. It is rebuilt in a clean clone in a folder whose parent holds no
-lock instead. Sign-off there reports that there is no lock above the clone,
-so nothing was compared (lock N/A), and signs the release off against its
-own committed limits. The clone starts with an empty build/, because build/
-is not tracked. For release 1.2::
+Every release before 3.0 is rebuilt in a clean clone in a folder whose
+parent holds no lock. Release 3.0's testbench is locked with the limits once
+3.0 is released, so a clone of an earlier release beside the working
+checkout then fails the lock on ``tb/vnle_tb.sv`` at every level, and releases
+1.0 to 1.2 already failed it on their clock periods and port budgets. Sign-off
+in the clean clone reports that there is no lock above it, so nothing was
+compared (lock N/A), and signs the release off against its own committed
+limits and ``runs/signoff.csv``. The clone starts with an empty build/,
+because build/ is not tracked. For release 2.2::
 
-   git clone --no-checkout . /var/tmp/rebuild-1.2/vnle
-   git -C /var/tmp/rebuild-1.2/vnle checkout dd5bcc8
-   make -C /var/tmp/rebuild-1.2/vnle signoff
+   git clone --no-checkout . /var/tmp/rebuild-2.2/vnle
+   git -C /var/tmp/rebuild-2.2/vnle checkout 4ef2157
+   make -C /var/tmp/rebuild-2.2/vnle signoff
 
-``make signoff-clean CLEAN_COMMIT=dd5bcc8 CLEAN_CLONE=/var/tmp/rebuild-1.2/vnle``
+``make signoff-clean CLEAN_COMMIT=4ef2157 CLEAN_CLONE=/var/tmp/rebuild-2.2/vnle``
 does the same in one command. Note that it removes the folder first. The
-hand-off set is then in the clone's build/handoff/, and its manifest names
-the commit and the sign-off run of each level. Without ``CLEAN_CLONE`` the
+hand-off sets are then in the clone's build/ (build/handoff/ and, for 2.2,
+build/handoff-eco/), and each manifest names the commit and the sign-off run
+of each level. The same command with ``CLEAN_COMMIT`` set to ``12c47f1``,
+``911d009``, ``dd5bcc8``, ``8e0425c`` or ``1c37c24`` and a folder of its own
+rebuilds releases 2.1, 2.0, 1.2, 1.1 and 1.0. Without ``CLEAN_CLONE`` the
 clone goes beside the working checkout, where the lock is compared, which is
 how the current release is signed off.
 
-Run r23 rebuilt release 1.2 with that command in 24 min 10 s. It gave SIGNOFF
-PASS at ``vnle_tile`` (27 passed) and at ``vnle_top`` (29 passed), with the
-lock not applicable, every check of the project's own passing, and the
-figures of r20 (top setup +37.5 ps and hold +5.8 ps, 40,519 cells at the top,
-133.0 mW).
-
-Release 2.0 has the limits that the lock holds, which release 2.1 keeps
-unchanged, so it is rebuilt beside the working checkout with the lock
-compared, as it was signed off::
-
-   make signoff-clean CLEAN_COMMIT=911d009
-
-Its sign-off configurations carry 2.0's goals and its ``runs/signoff.csv``
-2.0's figures, so the rebuild is judged as release 2.0 was.
-Run r32 rebuilt release 2.0 that way, in a clone at /work/vnle-rebuild-2.0,
-in 27 min 56 s. It gave SIGNOFF PASS at both levels with the lock compared,
-every check of the project's own passing, and the figures of r29.
-
-Release 2.1 keeps the lock's limits, so it is rebuilt beside the working
-checkout, from its own commit (``make signoff-clean CLEAN_COMMIT=12c47f1``).
-Its sources, configurations and ``runs/signoff.csv`` rows are unchanged in
-release 2.2, whose ``make signoff`` builds 2.1's tile and top from them and
-signs them off as released before it makes the change: the release runs r34
-and r35 did so with r31's figures.
+Run r37 rebuilt release 2.2 that way before any change of 3.0 was committed,
+in 66 min 34 s. It gave SIGNOFF PASS at ``vnle_tile`` (27 passed), at 2.1's
+``vnle_top`` (29 passed) and at ``vnle_top-eco`` (30 passed), with the lock
+not applicable, every check of the project's own passing and the figures of
+r35, and its hand-off set equals r35's in every view and in the content of
+both GDS files. Run r23 rebuilt release 1.2 the same way in 24 min 10 s,
+with the figures of r20. Runs r32 (release 2.0) and r35 (releases 2.1 and
+2.2) were made beside the checkout while the lock held 2.0's limits alone;
+they would now be made in a clean clone as above.

@@ -17,32 +17,16 @@ vnle_tile,wire_length_um,60127
 vnle_top,bench_latency_cycles,14
 vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
-vnle_top,cell_area_um2,5943.78
+vnle_top,cell_area_um2,6255.67
 vnle_top,core_area_um2,79635.1
 vnle_top,die_area_um2,79850.9
 vnle_top,excepted_endpoints,88
 vnle_top,exceptions,8
-vnle_top,hold_slack_ns,0.006901
+vnle_top,hold_slack_ns,0.005772
 vnle_top,max_delays_ns,0.8
 vnle_top,period_ns,0.8
-vnle_top,power_mw,144.583
-vnle_top,setup_slack_ns,0.026813
-vnle_top,synth_cells,31729
-vnle_top,timed_endpoints,25338
-vnle_top,wire_length_um,563521
-vnle_top-eco,bench_latency_cycles,14
-vnle_top-eco,bench_loop_cycles,12
-vnle_top-eco,bench_symbols_per_cycle,8
-vnle_top-eco,cell_area_um2,5943.78
-vnle_top-eco,core_area_um2,79635.1
-vnle_top-eco,die_area_um2,79850.9
-vnle_top-eco,excepted_endpoints,88
-vnle_top-eco,exceptions,8
-vnle_top-eco,hold_slack_ns,0.006901
-vnle_top-eco,max_delays_ns,0.8
-vnle_top-eco,period_ns,0.8
-vnle_top-eco,power_mw,144.587
-vnle_top-eco,setup_slack_ns,0.027531
-vnle_top-eco,synth_cells,33129
-vnle_top-eco,timed_endpoints,25340
-vnle_top-eco,wire_length_um,563791
+vnle_top,power_mw,146.368
+vnle_top,setup_slack_ns,0.035236
+vnle_top,synth_cells,31848
+vnle_top,timed_endpoints,25342
+vnle_top,wire_length_um,569312
