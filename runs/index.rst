@@ -62,6 +62,11 @@ r33  top, 2.2 edit 1     sign-off          +27.5    0      +6.9      none new   
 r33  top, 2.2 candidate  sign-off          +27.5    0      +6.9      none new   0      5,944
 r34  all, release 2.2    sign-off          +27.5    0      +6.9      none new   0      5,944
 r35  all, 2.2 again      sign-off          +27.5    0      +6.9      none new   0      5,944
+r36  top, trial t30-a    sign-off, timing  +41.0    0      +6.7      3 edges    0      n/a
+r36  top, trial t30-g12  sign-off          +33.1    0      +6.5      2 edges    0      6,256
+r36  top, trial t30-g5   final, extracted  +24.96   0      +8.11     2 edges    0      n/a
+r36  top, candidate      sign-off          +35.2    0      +5.8      1 edge     0      6,256
+r37  all, 2.2 rebuilt    sign-off          +27.5    0      +6.9      none new   0      5,944
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -74,7 +79,8 @@ r19-release-1-2.rst, r20-route-overflow.rst, r21-speed-grade-baseline.rst,
 r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
 r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
-r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst. Runs r25 and
+r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst,
+r36-full-layer-candidate.rst, r37-rebuild-2-2.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -101,3 +107,8 @@ the global route after the first repair round on the routes; the route that
 detailed routing starts from had none.
 The incremental global route of r33's edit stored no congestion marker of
 its own; the one marker in the database is that of 2.1's route.
+The r36 overflow is that of the route that detailed routing starts from, in
+edges one track over the router's adjusted capacity with free tracks. The
+t30-a row is an ``--only slack,electrical`` run, the t30-g5 row the flow's
+own last figures, and the candidate row the ``--record`` run. The r37 row is
+release 2.2 rebuilt in a clone with no lock beside it, with r35's figures.

@@ -143,3 +143,30 @@ each reset), ``checks-targets``, ``flat-timing`` and its planted cases,
 ``checks-negative`` (the new PHASE_OFF reset fault included), ``ir-top`` and
 ``equiv-top-final``, which proved the final top netlist equal to the RTL
 with no register named by hand (exit 0).
+
+Recorded figures
+----------------
+
+After the tile's whole sign-off on the folded sources (SIGNOFF PASS, 28
+passed, the figures of 2.1), ``signoff run signoff/vnle_top.toml --record``
+on the candidate gave SIGNOFF PASS (29 passed) and wrote the top's rows of
+runs/signoff.csv, whose ``vnle_top-eco`` rows of release 2.2 were dropped in
+the same commit::
+
+    figures: ... synth_cells=31848 ... cell_area_um2=6255.7 wire_length_um=5.6931e+05 power_mw=146.37 period_ns=0.8 setup_slack_ns=0.035236 hold_slack_ns=0.005772
+    SIGNOFF PASS vnle_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The synthesized count moved from 31,729 to 31,848 (+0.4%) and setup from
++26.8 to +35.2 ps, beyond the record check's 2% band, as the review
+expected (doc/design_review.rst, K3). The hand-off set of the candidate
+passed ``make handoff-compare-2.2``: equal to 2.2's digest in pins, ports,
+the top's LEF, the tile's DEF, GDS content and every tile view, with chain 0
+(1,550 to 1,551 flops, inverted), the flop order of chains 0 to 3, 7,673
+Liberty table maxima and 906 lines of each of the top's written constraints
+listed as changed. The largest maxima moved because the timing model now
+tabulates ``dm_sym_b[13]`` up to a larger load: its port buffer became a
+BUFx16f (a BUFx3 in 2.2), and at the loads of both tables 3.0's transition is
+the shorter.
+
+Not run on the candidate: the planted cases of the interface comparison and
+the hand-off load test, which the release run r38 runs.
