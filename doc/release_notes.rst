@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 of Dorking-VNLE is commit ``276a5f6``. It is a revision of every
+mask layer and the next base of the 1.25 GHz grade: release 2.2's function
+is built from the source, the top is laid out again through the normal flow
+with 2.1's floorplan, pins, outline and spare grid, and the tile is built
+again from unchanged sources and comes out as in 2.1. ``make signoff-clean``
+built it from a fresh clone beside the working checkout, with SIGNOFF PASS
+at both levels, the locked limits compared, every goal met and every check
+of the project's own passing (run r38, 2026-12-26).
+
+What changed
+~~~~~~~~~~~~
+
+* PHASE_OFF is a register of the register file on the free-running core
+  clock, cleared by the core reset alone, and its gate on ``cr_phase_valid``
+  sits in the phase-sum unit. Every port and register behaves as in 2.2 in
+  every cycle, with the counts of the interface description ("PHASE_OFF").
+* REVISION is 2, so INFO reads 0x28 at ``K`` = 8 (0x18 in 2.2). The revision
+  pairs stand at 0 0 1 0, so that a metal fix of 3.0 can move any bit.
+* Scan: the PHASE_OFF flop is a scan flop on a top ``clk`` chain, so the top
+  has 4,655 ``clk`` flops. Chain 0 holds 1,551 and inverts, chains 1 and 2
+  hold 1,552, and chain 3 keeps the 73 ``aclk`` flops, inverted. The stitcher
+  allows exactly one odd ``clk`` chain and adds no cell for polarity. The
+  chains are stitched again by location, so their order changes as well,
+  and test patterns must be generated again from 3.0's scan-inserted
+  netlist. The tiles' chains are unchanged.
+* Vectors: the model and generator write every run with REVISION 2, and the
+  runs of 2.2's cases, ``phase_off`` and ``phase_reset``, are committed in
+  tests/cases. Compared with the vectors that 2.2's bench read
+  (``checks/case_diff.py``, r36), 13 of 141,099 lines differ, every one the
+  expected data of an INFO read: 5 in ``registers`` and 3 in each
+  ``random_start`` run (0x08 to 0x28), and 2 in ``phase_off`` (0x18 to
+  0x28).
+* Testbench: tb/vnle_tb.sv is 2.2's patched bench. It differs from it in
+  these points. It reads tests/cases, where 2.2's read the patched copy's
+  vectors in build/, because the vectors are now committed. It expects INFO
+  0x28, where 2.2's expected 0x18, and it still holds every INFO read to
+  that constant as well as to the vectors, now also failing when the
+  vectors themselves expect another value, so that a revision changed in
+  the RTL and the model together still fails. No check of 2.1 or 2.2 was
+  removed or weakened; ``phase_off`` and ``phase_reset`` still run after
+  ``latency`` and ``first_word`` (``+then=``), within the twelve bench runs
+  of both levels' sign-off.
+* The four-state reset simulation reads CONTROL at 0x00 and 0x80 after each
+  reset and requires 0x1, known (FREEZE set, PHASE_OFF clear), and fails on
+  an RTL whose PHASE_OFF ignores the core reset.
+* Layout: setup is repaired to 12 ps on the global routes and to the full
+  25 ps on the extracted wires, as hold already was. The global routes read
+  the coefficient updates about 10 ps worse than extraction, and the repair
+  to 25 ps there had made 1,239 of their cells SLVT in 2.1. The top now has
+  180 SLVT cells, 1,446 in 2.1 (r36). The port lead is bounded at 20 ps
+  ahead of the mean clock arrival, because sign-off holds every port
+  register within 40 ps of it and a first candidate had one at 43.4 ps.
+* Interface: 3.0's hand-off set is compared with release 2.2's committed
+  digest (``make handoff-compare-2.2``). Pins, ports, the top's LEF and every
+  tile view equal 2.2's. Chain 0's length and inversion, the flop order of
+  the top's chains, 7,673 Liberty table maxima of the top and 906 lines of
+  each of its written constraints are listed as changed. The register map's
+  comparison holds no fields, so INFO's value is given here.
+* 2.2's change configuration, patches, edit scripts and their checks left
+  the tree. doc/floorplan.rst ("Metal-only changes") keeps the procedure.
+
+Sign-off
+~~~~~~~~
+
+The figures are those of run r38, against release 2.2 (r35, r37).
+
+========================================= =================== ===================
+Figure                                    Release 2.2         Release 3.0
+========================================= =================== ===================
+Top setup at SS / hold at FF, sign-off    +27.5 ps / +6.9 ps  +35.2 ps / +5.8 ps
+Tile setup at SS / hold at FF, sign-off   +41.8 ps / +7.3 ps  +41.8 ps / +7.3 ps
+Flat timing, func, SS / FF                +29.04 / +8.06 ps   +28.70 / +8.07 ps
+Worst clock-pin slew at SS, top           53.1 ps             53.6 ps
+Static drop of both levels                1.54% VDD, 1.64%    1.22% VDD, 1.64%
+                                          VSS                 VSS
+Power at TT under the workload            144.6 mW (estimate) 146.4 mW (estimate)
+Top's synthesized cells                   31,729 (2.1)        31,848
+Top's placed cells and area, spares in    42,148, 5,943.8 um2 44,192, 6,255.7 um2
+SLVT cells at the top                     1,446               180
+Scan flops on chains, macro               18,215              18,216
+========================================= =================== ===================
+
+Open items
+~~~~~~~~~~
+
+* The top's hold keeps 0.8 ps over its 5 ps goal at sign-off, on the
+  ``clk`` to ``aclk`` read data of the register file, where the flow and
+  flat timing read +8.1 ps.
+* An extra mutant draw (seed 3) leaves the 32x46 SRAM's write clock
+  inverted at its pin, which no zero-delay RTL run can show
+  (doc/test_plan.rst).
+* The SRAMs have only a typical view, so the power and drop figures are
+  estimates. The cell count stays below the 235,000 estimate.
+* The top's global route that detailed routing starts from has one edge one
+  track over the router's adjusted capacity, with free tracks; detailed
+  routing is clean.
+
 Release 2.2
 -----------
 
@@ -16,7 +116,9 @@ clone beside the working checkout, with SIGNOFF PASS at the tile, 2.1's top
 and 2.2's top, the locked limits compared, every goal met, and every check
 of the project's own passing (run r35, 2026-12-26). Run r34, on
 ``05484f2``, had given the same layouts and figures before the bench's
-moved-read check and the comparison of the two tops' GDS were added.
+moved-read check and the comparison of the two tops' GDS were added. The
+change's files named below stand in that commit; they left the tree with
+release 3.0, which builds the same function from the source.
 
 What changed
 ~~~~~~~~~~~~
@@ -476,6 +578,9 @@ Release Commit      Sign-off run   What ``make signoff`` builds and signs off
 2.2     ``4ef2157`` r35, 56 min    the tile and 2.1's top, the metal change of that
                                    top, both tops' sign-off and hand-off sets,
                                    compared with the interfaces of 1.1 and 2.1
+3.0     ``276a5f6`` r38, 34 min    the tile and the top of the folded source, and
+                                   their hand-off set, compared with the interfaces
+                                   of 1.1 and 2.2
 ======= =========== ============== ==================================================
 
 The times are those of the sign-off runs, with four threads per tool. The

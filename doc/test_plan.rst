@@ -436,7 +436,8 @@ Vectors of release 2.2
 
 Release 3.0's cases were written again from the model and compared with
 those that release 2.2's bench read (written by that release's generator,
-``make eco-source``, from the sources of commit ``4ef2157``). The comparison,
+``make eco-source``, in a tree of commit ``61ce59d``, whose RTL, patches,
+model and vectors are those of ``4ef2157``). The comparison,
 checks/case_diff.py, goes through both folders run by run and file by file.
 It fails when a run or file is in one folder only, when line counts differ,
 when any line other than an INFO read's expected data differs, and when an

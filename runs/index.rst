@@ -67,6 +67,7 @@ r36  top, trial t30-g12  sign-off          +33.1    0      +6.5      2 edges    
 r36  top, trial t30-g5   final, extracted  +24.96   0      +8.11     2 edges    0      n/a
 r36  top, candidate      sign-off          +35.2    0      +5.8      1 edge     0      6,256
 r37  all, 2.2 rebuilt    sign-off          +27.5    0      +6.9      none new   0      5,944
+r38  both, release 3.0   sign-off          +35.2    0      +5.8      1 edge     0      6,256
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -80,7 +81,7 @@ r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
 r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
 r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst,
-r36-full-layer-candidate.rst, r37-rebuild-2-2.rst. Runs r25 and
+r36-full-layer-candidate.rst, r37-rebuild-2-2.rst, r38-release-3-0.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows

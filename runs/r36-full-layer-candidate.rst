@@ -22,7 +22,8 @@ sources (``--only lock,design,bench,coverage,mutants``)::
 The seed-3 survivor is the one that 2.2 listed, and doc/test_plan.rst
 ("Limits of the plan") gives the evidence again. The regenerated vectors
 were compared with those that 2.2's bench read (2.2's copy written by
-``make eco-source`` in a tree of commit 61ce59d) with
+``make eco-source`` in a tree of commit 61ce59d, whose RTL, patches, model and
+vectors are those of 4ef2157) with
 ``checks/case_diff.py``: 13 of 141,099 lines differ, all of them INFO read
 data (``registers`` 5, ``random_start_1`` and ``_2`` 3 each, 0x08 to 0x28,
 and ``phase_off`` 2, 0x18 to 0x28). The comparison failed on each of seven
