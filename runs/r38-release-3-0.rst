@@ -56,6 +56,10 @@ lists what 2.2 listed and chain 0, and names the four items that 1.1's
 digest holds no entry for (the whole top LEF, the flop order, the written
 constraints and the tile views), which the comparison with 2.2 judges.
 
+The 728 top spares with their tie cells and the eight revision cells stand
+in 3.0's final DEF exactly where 2.1's final DEF (the rebuild r37) places
+them, master, place and orientation alike.
+
 The worst hold at sign-off, +5.8 ps at FF, is on ``clk`` to ``aclk`` read
 data of the register file into the AXI4-Lite slave, 0.8 ps over the goal.
 No check was skipped; the sign-off command's antenna, frozen, rebuilt and
