@@ -957,6 +957,8 @@ PLANTED = {
 
 
 def plant_case(options, case, folder):
+    from bad_inputs import timing_group_span
+
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(folder):
         os.remove(os.path.join(folder, name))
@@ -998,20 +1000,8 @@ def plant_case(options, case, folder):
             position += length
         return data
 
-    def timing_span(text, pin):
-        match = re.search(rf'pin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', text)
-        if match is None:
-            raise ValueError(f'no Liberty pin {pin}')
-        start = text.index('timing', match.end())
-        depth, position = 0, text.index('{', start)
-        while True:
-            depth += {'{': 1, '}': -1}.get(text[position], 0)
-            position += 1
-            if depth == 0:
-                return start, position
-
     def raised_table(text):
-        start, end = timing_span(text, 's_axil_rvalid')
+        start, end = timing_group_span(text, 's_axil_rvalid')
         match = re.compile(r'values\s*\(([^)]*)\)').search(text, start, end)
         if match is None:
             raise ValueError('no table in the first arc of s_axil_rvalid')
@@ -1020,7 +1010,7 @@ def plant_case(options, case, folder):
         return text[:match.start(1)] + raised + text[match.end(1):]
 
     def removed_arc(text):
-        start, end = timing_span(text, 's_axil_rvalid')
+        start, end = timing_group_span(text, 's_axil_rvalid')
         return text[:start] + text[end:]
 
     def longer_chain(text):
