@@ -63,7 +63,7 @@ r33  top, 2.2 candidate  sign-off          +27.5    0      +6.9      none new   
 r34  all, release 2.2    sign-off          +27.5    0      +6.9      none new   0      5,944
 r35  all, 2.2 again      sign-off          +27.5    0      +6.9      none new   0      5,944
 r36  top, trial t30-a    sign-off, timing  +41.0    0      +6.7      3 edges    0      n/a
-r36  top, trial t30-g12  sign-off          +33.1    0      +6.5      2 edges    0      6,256
+r36  top, trial t30-g12  sign-off, failed  +33.1    0      +6.5      2 edges    0      6,256
 r36  top, trial t30-g5   final, extracted  +24.96   0      +8.11     2 edges    0      n/a
 r36  top, candidate      sign-off          +35.2    0      +5.8      1 edge     0      6,256
 r37  all, 2.2 rebuilt    sign-off          +27.5    0      +6.9      none new   0      5,944
@@ -108,7 +108,10 @@ the global route after the first repair round on the routes; the route that
 detailed routing starts from had none.
 The incremental global route of r33's edit stored no congestion marker of
 its own; the one marker in the database is that of 2.1's route.
-The r36 overflow is that of the route that detailed routing starts from, in
+The r36 t30-g12 row is its whole ``--record`` run, which failed the clocks
+check (a port register 43.4 ps ahead of the mean, against 40 ps) and the
+levels check (the tile's run predated the fold). The r36 overflow is that of
+the route that detailed routing starts from, in
 edges one track over the router's adjusted capacity with free tracks. The
 t30-a row is an ``--only slack,electrical`` run, the t30-g5 row the flow's
 own last figures, and the candidate row the ``--record`` run. The r37 row is
