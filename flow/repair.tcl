@@ -37,24 +37,24 @@ proc setup_only_cells {} {
     return $cells
 }
 
-proc repair_setup {args} {
+proc repair_setup_to {margin args} {
     set freed [setup_only_cells]
     if {$freed ne ""} {
         unset_dont_use $freed
     }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$args
+    repair_timing -setup -setup_margin $margin {*}$args
     if {$freed ne ""} {
         set_dont_use $freed
     }
 }
 
-# setup repair only where an end misses the margin, and only on the cells of failing paths
+# setup repair only where an end misses the margin (ps), and only on the cells of failing paths
 # Logic is kept as it stands (no pin swaps, rebuilt cones or gate copies), so that a near-met block is not reworked.
-proc repair_setup_misses {} {
+proc repair_setup_misses {margin} {
     set worst [sta::worst_slack -max]
-    if {$worst >= $::env(SETUP_MARGIN)} {
-        puts "setup repair: worst slack $worst meets the margin of $::env(SETUP_MARGIN)"
+    if {$worst >= $margin} {
+        puts "setup repair: worst slack $worst meets the margin of $margin"
         return
     }
-    repair_setup -skip_pin_swap -skip_gate_cloning {*}$::repair_setup_focus
+    repair_setup_to $margin -skip_pin_swap -skip_gate_cloning {*}$::repair_setup_focus
 }

@@ -39,7 +39,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
 # setup at ss, hold at ff
 repair_design
-repair_setup_misses
+repair_setup_misses $::env(SETUP_MARGIN)
 repair_hold {*}$::repair_hold_missed
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,7 @@ report_worst_slack -min
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_setup_misses
+repair_setup_misses $::env(SETUP_MARGIN)
 repair_hold {*}$::repair_hold_missed
 detailed_placement
 global_route -end_incremental

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_setup_misses
+repair_setup_misses $::env(SETUP_MARGIN)
 repair_hold {*}$::repair_hold_missed
 
 # The scan ports are false paths in the functional constraints, so their shift-mode hold is repaired here under

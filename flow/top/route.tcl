@@ -28,11 +28,9 @@ set_placement_padding -masters [lib_cells_named $::env(PADDED_CELLS)] -left $::e
 # Setup is repaired to a smaller margin too. The global routes read the coefficient engines' update paths worse than
 # extraction does, and the repair took fast-threshold full adders on them that the extracted wires did not need
 # (runs/r36). The round on extracted wires repairs to the full margin.
-set setup_margin $::env(SETUP_MARGIN)
-set ::env(SETUP_MARGIN) $::env(GROUTE_SETUP_MARGIN)
 foreach round {1 2} {
     global_route -start_incremental
-    repair_setup_misses
+    repair_setup_misses $::env(GROUTE_SETUP_MARGIN)
     repair_hold_to $::env(GROUTE_HOLD_MARGIN) {*}$::repair_hold_missed
     detailed_placement
     global_route -end_incremental
@@ -42,7 +40,6 @@ foreach round {1 2} {
     report_worst_slack -max
     report_worst_slack -min
 }
-set ::env(SETUP_MARGIN) $setup_margin
 
 # antennas on the global routes
 check_antennas -report_file $reports/antenna_global.rpt
