@@ -21,7 +21,7 @@ CHECKS_TILE_INSTANCES := $(addprefix u_tile_,a0 a1 a2 a3 b0 b1 b2 b3)
 
 checks_log_tail = || { grep -v '^ *Time:' $(1) | tail -n 20; exit 1; }
 
-.PHONY: scan-tile scan-top scan-tile-shift xprop checks-targets checks-negative
+.PHONY: scan-tile scan-top scan-tile-shift xprop case-diff-3.0 checks-targets checks-negative
 
 $(CHECKS_CELL_MODELS): checks/cell_models.py sim/asap7_cells.v
 	@mkdir -p $(@D)
@@ -62,6 +62,25 @@ xprop:
 	@$(call sim_run,$(CHECKS_OUT)/xprop/sim.f,vnle_xprop_tb,1,$(CHECKS_OUT)/xprop/sim.log) \
 		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)
 	@grep -E '^(after|[0-9]+ writes|[0-9]+ STATUS|PASS)' $(CHECKS_OUT)/xprop/sim.log
+
+# vectors against those of release 3.0, which may differ only in the data of INFO reads
+CASE_DIFF_30_COMMIT ?= 276a5f6
+CASE_DIFF_30_OLD ?= $(CHECKS_OUT)/case-diff-3.0
+CASE_DIFF_30_NEW ?= tests/cases
+CASE_DIFF_30_OLD_INFO ?= 0x28
+CASE_DIFF_30_NEW_INFO ?= 0x38
+
+case-diff-3.0:
+	@rm -rf $(CASE_DIFF_30_OLD)
+	@mkdir -p $(CASE_DIFF_30_OLD)
+	@git rev-parse -q --verify '$(CASE_DIFF_30_COMMIT)^{commit}' >/dev/null \
+		|| { echo "FAIL no commit $(CASE_DIFF_30_COMMIT) in this checkout, or no git"; exit 1; }
+	@set -o pipefail; git archive $(CASE_DIFF_30_COMMIT) tests/cases | tar -x -C $(CASE_DIFF_30_OLD) \
+		|| { echo "FAIL cannot extract tests/cases of $(CASE_DIFF_30_COMMIT)"; exit 1; }
+	@echo "vectors of $(CASE_DIFF_30_NEW) against those of $(CASE_DIFF_30_COMMIT)"
+	@python3 checks/case_diff.py --old $(CASE_DIFF_30_OLD)/tests/cases --new $(CASE_DIFF_30_NEW) \
+		--old-info $(CASE_DIFF_30_OLD_INFO) --new-info $(CASE_DIFF_30_NEW_INFO) \
+		| tee $(CASE_DIFF_30_OLD)/case-diff.txt; exit $${PIPESTATUS[0]}
 
 # targets that sign-off does not measure
 checks-targets:

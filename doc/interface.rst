@@ -162,7 +162,7 @@ Offset     Name         Access Reset     Fields
 0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients,
                                          bit 1 PHASE_OFF: 1 holds ``cr_phase_valid`` low
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
-0x08       INFO         RO     0x20+K    bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
+0x08       INFO         RO     0x30+K    bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
                                          ``REVISION``
 0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3``
 0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
@@ -187,14 +187,16 @@ INFO describes the build of the macro and is the same for both carriers.
 Bits  Field                  Access Value
 ===== ====================== ====== ==============================================
 3:0   ``SECOND_ORDER_TERMS`` RO     ``K`` (8 in this release)
-7:4   ``REVISION``           RO     2 in release 3.0. A metal revision of 3.0
-                                    changes it
+7:4   ``REVISION``           RO     3 in release 3.1, new in every build that
+                                    software or a tester must tell apart
 31:8                         RO     0
 ===== ====================== ====== ==============================================
 
-INFO therefore reads 0x28 in release 3.0, at ``K`` = 8. It read 0x18 in
-release 2.2 and 0x8 in releases 2.0 and 2.1. The cells that give
-``REVISION`` are described in the specification ("Revision").
+INFO therefore reads 0x38 in release 3.1, at ``K`` = 8. A metal revision
+and a new mask set that stitches the scan chains again each take the next
+unused value, so 3.0, with 2.2's function, reads 0x28 where 2.2 read 0x18.
+The values of every release and the cells that give ``REVISION`` are
+described in the specification ("Revision").
 
 ``SAT2`` and ``SAT3`` in STATUS are the sticky bits of the specification
 ("Saturation status"). Writing 1 to a bit clears it, writing 0 leaves it, and

@@ -449,22 +449,42 @@ In ``shift`` the chip drives ``s_axil_aclk`` with the same 5.0 ns clock as
 Revision
 --------
 
-``REVISION`` in INFO bits 7:4 gives the revision of the macro (see the
-interface description, "Register map"). It is 2 in release 3.0. It was 0 in
-release 2.1 and 1 in release 2.2, a metal revision of 2.1. A metal revision
-of 3.0 can change it without new base layers.
+``REVISION`` in INFO bits 7:4 identifies the build of the macro (see the
+interface description, "Register map"). It takes a new value for every build
+that software or a tester must tell apart. That includes every metal
+revision, which changes the wiring and often the function on the released
+base layers, and every new mask set, which stitches the scan chains again,
+so that test patterns written for one build do not apply to another.
+Releases 2.2 and 3.0 have the same function and read 1 and 2, because 3.0
+stitched the top's chains again. Values are never reused, and the next build
+that must be told apart, a metal revision of 3.1 included, takes 4.
+
+=========== ============================================= ======== =========
+Release     Build                                         REVISION INFO, K=8
+=========== ============================================= ======== =========
+1.0 to 2.0  no revision field, bits 7:4 read 0            (none)   0x08
+2.1         new masks, revision pairs added               0        0x08
+2.2         metal revision of 2.1, PHASE_OFF              1        0x18
+3.0         new masks, 2.2's function, top's chains       2        0x28
+            stitched again
+3.1         new masks of both levels, every chain         3        0x38
+            stitched again
+=========== ============================================= ======== =========
 
 Each bit comes from a wrapper, ``vnle_revision_bit``, that holds a tie-high
 cell (``TIEHIx1_ASAP7_75t_L``, instance ``u_tie_high``) and a tie-low cell
 (``TIELOx1_ASAP7_75t_L``, instance ``u_tie_low``). The wrapper's parameter
-``VALUE`` puts the bit's net on one of the two cells, and the output of the
-other cell is left open. A bit is changed by moving its net to the other cell
-of its pair (top-level floorplan, "Metal-only changes"), and the value of ``REVISION`` in ``vnle_core_registers`` is
-changed with it, so that the netlist stays equal to the RTL. Every pair keeps
-both cells, so a metal revision can move any of the four bits, and its
-``REVISION`` differs from 2 in the bits whose nets it moves. The top's
-settings give the same value (``TOP_REVISION_VALUE``, INFO bit 7 first), and
-the spare check holds the layout's pairs to it.
+``VALUE``, taken from ``REVISION`` in ``vnle_core_registers``, puts the bit's
+net on one of the two cells, and the output of the other cell is left open.
+A new mask set changes ``REVISION`` in the RTL, and synthesis connects each
+net to its cell. A metal revision moves the net of each bit that changes to
+the other cell of its pair (top-level floorplan, "Metal-only changes"), and
+``REVISION`` in the RTL is changed with it, so that the netlist stays equal
+to the RTL. Every pair keeps both cells, so a metal revision can move any of
+the four bits. Going from 3 to 4 moves three nets: INFO[4] and INFO[5] to
+``u_tie_low`` and INFO[6] to ``u_tie_high``. The top's settings give the same
+value (``TOP_REVISION_VALUE``, INFO bit 7 first, ``0 0 1 1`` in 3.1), and the
+spare check holds the layout's pairs to it.
 
 Both cells of every pair carry the ``dont_touch`` attribute, because a tie
 cell with an open output would otherwise be removed in synthesis. The bit's
@@ -472,9 +492,9 @@ net drives a gate input of the INFO read logic, so no constant of the bit is
 folded into the read path and the moved net alone gives the new value.
 
 ======== ===================================================== ==============
-Bit      Wrapper instance in the netlist                       Driver in 3.0
+Bit      Wrapper instance in the netlist                       Driver in 3.1
 ======== ===================================================== ==============
-INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_low``
+INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_high``
 INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_high``
 INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low``
 INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low``

@@ -39,8 +39,8 @@ PHASE_OFF                 The bench keeps its own copy of PHASE_OFF from the
                           gives.
 CONTROL and INFO          A read of CONTROL (0x00 or 0x80) returns PHASE_OFF
                           in bit 1 as it was at ``H+1``. A read of INFO (0x08
-                          or 0x88) that answers OKAY returns 0x28 (REVISION 2,
-                          K = 8), and the case must expect 0x28 as well. The
+                          or 0x88) that answers OKAY returns 0x38 (REVISION 3,
+                          K = 8), and the case must expect 0x38 as well. The
                           bench holds INFO to a constant of its own, so that
                           REVISION changed in the RTL and in the model
                           together still fails.
@@ -431,41 +431,50 @@ PHASE_OFF checks, which the bench keeps unchanged, failed the two PHASE_OFF
 runs when built with each cycle count of the table in the interface
 description moved by one.
 
-Vectors of release 2.2
-----------------------
+Vectors of earlier releases
+---------------------------
 
-Release 3.0's cases were written again from the model and compared with
-those that release 2.2's bench read (written by that release's generator,
-``make eco-source``, in a tree of commit ``61ce59d``, whose RTL, patches,
-model and vectors are those of ``4ef2157``). The comparison,
-checks/case_diff.py, goes through both folders run by run and file by file.
-It fails when a run or file is in one folder only, when line counts differ,
-when any line other than an INFO read's expected data differs, and when an
-INFO read in either folder does not carry its release's value. It was seen
-to fail on copies of the 3.0 cases with one stimulus line changed, an INFO
-read left at 0x08, an INFO read set to 0x38, the handshake of an INFO read
-moved, a file or a run taken away and a file cut short.
+When REVISION changes, the cases are written again from the model and
+compared with those of the release before by checks/case_diff.py, which goes
+through both folders run by run and file by file. It fails when a run or
+file is in one folder only, when line counts differ, when any line other
+than an INFO read's expected data differs, and when an INFO read in either
+folder does not carry its release's value. It was seen to fail on copies of
+the 3.0 cases with one stimulus line changed, an INFO read left at 0x08, an
+INFO read set to 0x38, the handshake of an INFO read moved, a file or a run
+taken away and a file cut short.
+
+``make case-diff-3.0`` takes release 3.0's cases from commit ``276a5f6``
+with ``git archive`` into ``build/checks/case-diff-3.0`` and compares
+tests/cases with them, with INFO moving from 0x28 to 0x38. It fails when git
+or the commit is missing, so it needs a checkout with the history. It was
+seen to fail on a copy of tests/cases with one stimulus line of
+``workload`` changed, on the old cases themselves (INFO left at 0x28), on a
+commit that is not in the checkout and without git on the path. Of 141,099
+lines, 13 differ, all in ``axi_expect.hex`` and all the expected data of an
+INFO read:
+
+============== ========= ============= ===============
+Run            INFO      Lines changed Expected data
+============== ========= ============= ===============
+registers      5 reads   5             0x28 to 0x38
+random_start_1 3 reads   3             0x28 to 0x38
+random_start_2 3 reads   3             0x28 to 0x38
+phase_off      2 reads   2             0x28 to 0x38
+============== ========= ============= ===============
+
+The ten other runs (workload, stalls, adapt, latency, saturation,
+reset_core, reset_axi, reset_both, first_word, phase_reset) read no INFO and
+are unchanged. Release 3.0's cases were compared in the same way with those
+that release 2.2's bench read, written by ``make eco-source`` in a tree of
+commit ``61ce59d`` (run r36). The same 13 lines differed, 0x08 to 0x28 in
+``registers`` and both ``random_start`` runs and 0x18 to 0x28 in
+``phase_off``.
 
 .. code-block:: sh
 
    python3 checks/case_diff.py --old OLD --new tests/cases \
        --old-info 0x08 phase_off=0x18 phase_reset=0x18 --new-info 0x28
-
-Of 141,099 lines, 13 differ, all in ``axi_expect.hex`` and all the expected
-data of an INFO read (run r36):
-
-============== ========= ============= ===============
-Run            INFO      Lines changed Expected data
-============== ========= ============= ===============
-registers      5 reads   5             0x08 to 0x28
-random_start_1 3 reads   3             0x08 to 0x28
-random_start_2 3 reads   3             0x08 to 0x28
-phase_off      2 reads   2             0x18 to 0x28
-============== ========= ============= ===============
-
-The ten other runs (workload, stalls, adapt, latency, saturation,
-reset_core, reset_axi, reset_both, first_word, phase_reset) read no INFO and
-are unchanged.
 
 Sign-off figures
 ----------------

@@ -257,9 +257,9 @@ module vnle_tb;
   bit read_ready_left = 1'b0;
 
   // PHASE_OFF and INFO
-  // INFO must read REVISION 2 and K = 8. The bench holds it to this constant as well as to the vectors, so that
+  // INFO must read REVISION 3 and K = 8. The bench holds it to this constant as well as to the vectors, so that
   // REVISION changed in the RTL and the model together still fails.
-  localparam logic [31:0] INFO_VALUE = 32'h28;
+  localparam logic [31:0] INFO_VALUE = 32'h38;
   bit phase_off = 1'b0;
   bit phase_gate = 1'b0;
   int phase_landing = -1;
