@@ -106,9 +106,9 @@ handoff-manifest:
 
 # every level from its sources, the sign-off command and the project's own checks
 # Each step after the build runs even after one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-2.2 handoff-compare-2.2-negative xprop flat-timing \
-	flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final handoff-check \
-	handoff-negative handoff-compare handoff-compare-negative
+SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.0 handoff-compare-3.0-negative xprop case-diff-3.0 \
+	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
+	handoff-check handoff-negative handoff-compare handoff-compare-negative
 
 signoff: handoff
 	status=0; \

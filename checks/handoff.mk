@@ -164,79 +164,83 @@ handoff-compare-negative:
 		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare did not read the set's tile GDS"; exit 1; }
 	@echo "handoff-compare gives the tile GDS that differs from the set's in its dates alone the set's content checksum"
 
-# interface of the top against the digest of release 2.2
-# Release 3.0 lays the top out again in place of 2.2 and keeps 2.2's tile. The top's outline, signal pins, ports,
-# LEF apart from comments, Liberty arcs and register map must equal those of 2.2, and so must every view of the tile,
-# its GDS content and its final DEF. Only the top's clk chains may change their flop count, and they must stay
-# balanced. The Liberty values, the top's written constraints and the flop order of the chains are listed.
-HANDOFF_22_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-2.2.json
-HANDOFF_22_SET ?= $(HANDOFF_SET)
-HANDOFF_22_NAME ?= the set
-HANDOFF_22_CHAINS ?= $(CHECKS_OUT)/scan-top/chains.txt
-HANDOFF_22_MODEL ?= model/vnle_model.py
-HANDOFF_22_TILE_DEF ?= $(TILE_BUILD)/6_final.def
-HANDOFF_22_TILE_GDS ?= $(HANDOFF_22_SET)/$(TILE_DESIGN_NAME).gds
-HANDOFF_22_OUT ?= build/handoff-check/compare-2.2
-HANDOFF_22_MODELS = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS)
-HANDOFF_22_INPUTS = --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) --set $(HANDOFF_22_SET) \
-	--chains $(HANDOFF_22_CHAINS) --model $(HANDOFF_22_MODEL) --tile-def $(HANDOFF_22_TILE_DEF) \
-	--tile-gds $(HANDOFF_22_TILE_GDS) --models $(HANDOFF_22_MODELS)
+# interface of the top against the digest of release 3.0
+# Release 3.1 takes the place of 3.0 in the chip, with the tile laid out again for power. The top's outline, signal
+# pins, ports, LEF apart from comments, Liberty arcs and register map must equal those of 3.0, and so must the tile
+# abstract's outline, pins and their shapes. The tile's views, GDS and DEF, the Liberty values, INFO, the written
+# constraints and the flop order of the chains are listed. The top's clk chains and the tiles' chains may change their
+# flop count and must stay balanced; the aclk chain keeps its count.
+HANDOFF_30_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-3.0.json
+HANDOFF_30_SET ?= $(HANDOFF_SET)
+HANDOFF_30_NAME ?= the set
+HANDOFF_30_CHAINS ?= $(CHECKS_OUT)/scan-top/chains.txt
+HANDOFF_30_MODEL ?= model/vnle_model.py
+HANDOFF_30_TILE_DEF ?= $(TILE_BUILD)/6_final.def
+HANDOFF_30_TILE_GDS ?= $(HANDOFF_30_SET)/$(TILE_DESIGN_NAME).gds
+HANDOFF_30_OUT ?= build/handoff-check/compare-3.0
+HANDOFF_30_MODELS = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS)
+HANDOFF_30_INPUTS = --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) --set $(HANDOFF_30_SET) \
+	--chains $(HANDOFF_30_CHAINS) --model $(HANDOFF_30_MODEL) --tile-def $(HANDOFF_30_TILE_DEF) \
+	--tile-gds $(HANDOFF_30_TILE_GDS) --models $(HANDOFF_30_MODELS)
 
-.PHONY: handoff-compare-2.2 handoff-compare-2.2-negative
+.PHONY: handoff-compare-3.0 handoff-compare-3.0-negative
 
-handoff-compare-2.2: $(CHECKS_CELL_MODELS)
-	@mkdir -p $(HANDOFF_22_OUT)
-	@python3 checks/handoff_compare.py compare --digest $(HANDOFF_22_DIGEST) --name '$(HANDOFF_22_NAME)' \
-		$(HANDOFF_22_INPUTS) $(HANDOFF_COMPARE_LEVELS) --moving-levels $(TOP_DESIGN_NAME) --tile-kept \
-		--changes $(HANDOFF_22_OUT)/liberty_changes.tsv --constraint-changes $(HANDOFF_22_OUT)/constraint_changes.diff \
-		| tee $(HANDOFF_22_OUT)/handoff-compare.txt; exit $${PIPESTATUS[0]}
+handoff-compare-3.0: $(CHECKS_CELL_MODELS)
+	@mkdir -p $(HANDOFF_30_OUT)
+	@python3 checks/handoff_compare.py compare --digest $(HANDOFF_30_DIGEST) --name '$(HANDOFF_30_NAME)' \
+		$(HANDOFF_30_INPUTS) $(HANDOFF_COMPARE_LEVELS) --moving-levels $(TOP_DESIGN_NAME) $(CHECKS_TILE_INSTANCES) \
+		--tile-pins-kept --changes $(HANDOFF_30_OUT)/liberty_changes.tsv \
+		--constraint-changes $(HANDOFF_30_OUT)/constraint_changes.diff \
+		| tee $(HANDOFF_30_OUT)/handoff-compare.txt; exit $${PIPESTATUS[0]}
 
 # Bad copies of the set, one planted difference each, against a digest of the set itself, so that a planted change
 # cannot hide among the changes of a later release. The unplanted copy must pass with nothing listed. Each fault must
 # fail for its reason, and each change must be listed with no failure ('+' stands for a space).
-HANDOFF_22_NEGATIVE = $(HANDOFF_NEGATIVE)/interface-2.2
-HANDOFF_22_FAULTS := pin-moved port-renamed obstruction tile-view tile-gds arc-removed aclk-longer chain-table
-HANDOFF_22_LISTED := liberty-maximum constraint-line chain-order
-HANDOFF_22_REASONS_pin-moved := FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes
-HANDOFF_22_REASONS_port-renamed := FAIL+netlist+port+s_axil_rready:
-HANDOFF_22_REASONS_obstruction := FAIL+top+LEF+apart+from+comments:
-HANDOFF_22_REASONS_tile-view := FAIL+tile+view+$(TILE_DESIGN_NAME).spef:
-HANDOFF_22_REASONS_tile-gds := FAIL+tile+GDS+content+checksum:
-HANDOFF_22_REASONS_arc-removed := FAIL+Liberty+arc+at+tt+is+missing
-HANDOFF_22_REASONS_aclk-longer := FAIL+scan+chain+$(TOP_ACLK_CHAIN)+of+$(TOP_DESIGN_NAME)+on+s_axil_aclk:.*must+keep
-HANDOFF_22_REASONS_chain-table := FAIL+chain+table+.*+does+not+describe+the+netlist+of+the+set:+chain+$(TOP_ACLK_CHAIN)+
-HANDOFF_22_REASONS_liberty-maximum := CHANGED+Liberty+table+maxima ^changed:+1+Liberty+table+maxima
-HANDOFF_22_REASONS_constraint-line := CHANGED+top+constraints+$(TOP_DESIGN_NAME).func.sdc:+1+of
-HANDOFF_22_REASONS_chain-order := CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME):+flop+order+differs
+HANDOFF_30_NEGATIVE = $(HANDOFF_NEGATIVE)/interface-3.0
+HANDOFF_30_FAULTS := pin-moved port-renamed obstruction tile-pin arc-removed aclk-longer chain-table
+HANDOFF_30_LISTED := tile-view tile-gds liberty-maximum constraint-line chain-order info
+HANDOFF_30_REASONS_pin-moved := FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes
+HANDOFF_30_REASONS_port-renamed := FAIL+netlist+port+s_axil_rready:
+HANDOFF_30_REASONS_obstruction := FAIL+top+LEF+apart+from+comments:
+HANDOFF_30_REASONS_tile-pin := FAIL+tile+LEF+signal+pin+en+changed+its+shapes
+HANDOFF_30_REASONS_arc-removed := FAIL+Liberty+arc+at+tt+is+missing
+HANDOFF_30_REASONS_aclk-longer := FAIL+scan+chain+$(TOP_ACLK_CHAIN)+of+$(TOP_DESIGN_NAME)+on+s_axil_aclk:.*must+keep
+HANDOFF_30_REASONS_chain-table := FAIL+chain+table+.*+does+not+describe+the+netlist+of+the+set:+chain+$(TOP_ACLK_CHAIN)+
+HANDOFF_30_REASONS_tile-view := CHANGED+tile+view+$(TILE_DESIGN_NAME).spef:
+HANDOFF_30_REASONS_tile-gds := CHANGED+tile+GDS+content+checksum:
+HANDOFF_30_REASONS_liberty-maximum := CHANGED+Liberty+table+maxima ^changed:+1+Liberty+table+maxima
+HANDOFF_30_REASONS_constraint-line := CHANGED+top+constraints+$(TOP_DESIGN_NAME).func.sdc:+1+of
+HANDOFF_30_REASONS_chain-order := CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME):+flop+order+differs
+HANDOFF_30_REASONS_info := CHANGED+INFO+at+0x08+reads
 
-handoff_22_log = $(HANDOFF_22_NEGATIVE)/compare/$(1).log
-handoff_22_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-2.2 \
-	HANDOFF_22_DIGEST=$(HANDOFF_22_NEGATIVE)/digest.json HANDOFF_22_SET=$(HANDOFF_22_NEGATIVE)/$(1) \
-	HANDOFF_22_CHAINS=$(HANDOFF_22_NEGATIVE)/$(1)/chains.txt HANDOFF_22_NAME='the bad copy' \
-	HANDOFF_22_OUT=$(HANDOFF_22_NEGATIVE)/compare/$(1) >$(call handoff_22_log,$(1)) 2>&1
-handoff_22_reasons = for reason in $(HANDOFF_22_REASONS_$(1)); do grep -q -- "$${reason//+/ }" $(call handoff_22_log,$(1)) \
-	|| { cat $(call handoff_22_log,$(1)); echo "handoff-compare-2.2 on $(1), but not: $${reason//+/ }"; exit 1; }; done
-handoff_22_fault = { ! $(call handoff_22_case,$(1)) \
-	|| { cat $(call handoff_22_log,$(1)); echo "handoff-compare-2.2 passed the bad copy $(1)"; exit 1; }; } \
-	&& $(call handoff_22_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 -- "$(subst +, ,$(firstword $(HANDOFF_22_REASONS_$(1))))" $(call handoff_22_log,$(1)) | cut -c 1-160)"
-handoff_22_listed = { $(call handoff_22_case,$(1)) \
-	|| { cat $(call handoff_22_log,$(1)); echo "handoff-compare-2.2 failed the copy $(1), whose change it must list"; exit 1; }; } \
-	&& $(call handoff_22_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 '^CHANGED' $(call handoff_22_log,$(1)) | cut -c 1-160)"
+handoff_30_log = $(HANDOFF_30_NEGATIVE)/compare/$(1).log
+handoff_30_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-3.0 \
+	HANDOFF_30_DIGEST=$(HANDOFF_30_NEGATIVE)/digest.json HANDOFF_30_SET=$(HANDOFF_30_NEGATIVE)/$(1) \
+	HANDOFF_30_CHAINS=$(HANDOFF_30_NEGATIVE)/$(1)/chains.txt HANDOFF_30_MODEL=$(HANDOFF_30_NEGATIVE)/$(1)/model.py \
+	HANDOFF_30_NAME='the bad copy' HANDOFF_30_OUT=$(HANDOFF_30_NEGATIVE)/compare/$(1) >$(call handoff_30_log,$(1)) 2>&1
+handoff_30_reasons = for reason in $(HANDOFF_30_REASONS_$(1)); do grep -q -- "$${reason//+/ }" $(call handoff_30_log,$(1)) \
+	|| { cat $(call handoff_30_log,$(1)); echo "handoff-compare-3.0 on $(1), but not: $${reason//+/ }"; exit 1; }; done
+handoff_30_fault = { ! $(call handoff_30_case,$(1)) \
+	|| { cat $(call handoff_30_log,$(1)); echo "handoff-compare-3.0 passed the bad copy $(1)"; exit 1; }; } \
+	&& $(call handoff_30_reasons,$(1)) \
+	&& echo "$(1): $$(grep -m 1 -- "$(subst +, ,$(firstword $(HANDOFF_30_REASONS_$(1))))" $(call handoff_30_log,$(1)) | cut -c 1-160)"
+handoff_30_listed = { $(call handoff_30_case,$(1)) \
+	|| { cat $(call handoff_30_log,$(1)); echo "handoff-compare-3.0 failed the copy $(1), whose change it must list"; exit 1; }; } \
+	&& $(call handoff_30_reasons,$(1)) \
+	&& echo "$(1): $$(grep -m 1 '^CHANGED' $(call handoff_30_log,$(1)) | cut -c 1-160)"
 
-handoff-compare-2.2-negative: $(CHECKS_CELL_MODELS)
-	@rm -rf $(HANDOFF_22_NEGATIVE)
-	@mkdir -p $(HANDOFF_22_NEGATIVE)/compare
-	@python3 checks/handoff_compare.py digest --release 'the unplanted set' $(HANDOFF_22_INPUTS) \
-		--output $(HANDOFF_22_NEGATIVE)/digest.json
+handoff-compare-3.0-negative: $(CHECKS_CELL_MODELS)
+	@rm -rf $(HANDOFF_30_NEGATIVE)
+	@mkdir -p $(HANDOFF_30_NEGATIVE)/compare
+	@python3 checks/handoff_compare.py digest --release 'the unplanted set' $(HANDOFF_30_INPUTS) \
+		--output $(HANDOFF_30_NEGATIVE)/digest.json
 	@python3 checks/handoff_compare.py plant --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) \
-		--set $(HANDOFF_22_SET) --chains $(HANDOFF_22_CHAINS) --models $(HANDOFF_22_MODELS) \
-		--aclk-chain $(TOP_ACLK_CHAIN) --cases good $(HANDOFF_22_FAULTS) $(HANDOFF_22_LISTED) \
-		--output $(HANDOFF_22_NEGATIVE)
-	@$(call handoff_22_case,good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_22_log,good) \
-		|| { cat $(call handoff_22_log,good); echo "handoff-compare-2.2 did not pass the unplanted copy alone"; exit 1; }
-	@echo "good: $$(tail -n 1 $(call handoff_22_log,good))"
-	@$(foreach case,$(HANDOFF_22_FAULTS),$(call handoff_22_fault,$(case)) || exit 1;)
-	@$(foreach case,$(HANDOFF_22_LISTED),$(call handoff_22_listed,$(case)) || exit 1;)
-	@echo "handoff-compare-2.2 fails on each planted fault and lists each planted change"
+		--set $(HANDOFF_30_SET) --chains $(HANDOFF_30_CHAINS) --model $(HANDOFF_30_MODEL) --models $(HANDOFF_30_MODELS) \
+		--aclk-chain $(TOP_ACLK_CHAIN) --cases good $(HANDOFF_30_FAULTS) $(HANDOFF_30_LISTED) \
+		--output $(HANDOFF_30_NEGATIVE)
+	@$(call handoff_30_case,good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_30_log,good) \
+		|| { cat $(call handoff_30_log,good); echo "handoff-compare-3.0 did not pass the unplanted copy alone"; exit 1; }
+	@echo "good: $$(tail -n 1 $(call handoff_30_log,good))"
+	@$(foreach case,$(HANDOFF_30_FAULTS),$(call handoff_30_fault,$(case)) || exit 1;)
+	@$(foreach case,$(HANDOFF_30_LISTED),$(call handoff_30_listed,$(case)) || exit 1;)
+	@echo "handoff-compare-3.0 fails on each planted fault and lists each planted change"

@@ -269,6 +269,23 @@ def register_map(path):
     return json.loads(json.dumps(targets))
 
 
+# value that each INFO address of a model reads
+
+def info_values(path):
+    spec = importlib.util.spec_from_file_location(f'model_{abs(hash(path))}', path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    model = module.VnleModel()
+    values = {}
+    for address in range(256):
+        target = model.decode(address, False)
+        if target is not None and target[1] == 'info':
+            values[f'0x{address:02X}'] = f'0x{model.register_value(target):02X}'
+    if not values:
+        raise Unparsed(f'{path}: the model decodes no INFO address')
+    return values
+
+
 # Liberty timing arcs of one cell, each with the largest value of each of its tables
 
 LIBERTY_TOKEN = re.compile(r'\s*(?:(?P<group>\w+)\s*\((?P<name>[^)]*)\)\s*\{|(?P<close>\})'
@@ -378,6 +395,8 @@ def interface(options, wanted=None):
                 lines = content_lines(set_file(level, f'.{mode}.sdc'))
                 entries['constraints'][f'{level}.{mode}.sdc'] = {**content_summary(lines), 'content': lines}
     entries['registers'] = register_map(options.model)
+    if take('info'):
+        entries['info'] = info_values(options.model)
     entries['tile'] = {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)}
     if take('tile_views'):
         entries['tile_views'] = {options.tile + suffix: content_summary(content_lines(set_file(options.tile, suffix)))
@@ -746,6 +765,17 @@ def compare_registers(old, new, names, report):
     report(failures, f'register map: {len(new)} mapped accesses in {names[1]}, {len(old)} in {names[0]}, all equal')
 
 
+# INFO tells builds apart, so a new value is listed and never judged here
+
+def compare_info(old, new, names, report, note):
+    differing = [address for address in sorted(set(old) | set(new)) if old.get(address) != new.get(address)]
+    for address in differing:
+        note(f'INFO at {address} reads {new.get(address, "nothing")} in {names[1]}, {old.get(address, "nothing")} in '
+             f'{names[0]}')
+    if not differing:
+        report([], f'INFO as in {names[0]}: ' + ', '.join(f'{address} {value}' for address, value in new.items()))
+
+
 def write_changes(path, changes):
     with open(path, 'w') as stream:
         stream.write('arc\tcorner\told\tnew\n')
@@ -893,10 +923,15 @@ def compare(options):
     else:
         lacking('written constraints', 'constraints')
     compare_registers(old['registers'], new['registers'], names, report)
+    if 'info' in old:
+        compare_info(old['info'], new['info'], names, report, note)
+    else:
+        lacking('INFO value', 'info')
     compare_tile(old, new, names, report, note, options.tile_kept)
     if 'tile_views' not in old:
         lacking('tile views', 'tile_views')
-    compare_abstract(old['tile_abstract'], new['tile_abstract'], names, report, note)
+    compare_abstract(old['tile_abstract'], new['tile_abstract'], names, report,
+                     None if options.tile_pins_kept else note)
 
     # arc values, listed without judging them
     if options.changes:
@@ -953,6 +988,8 @@ PLANTED = {
     'liberty-maximum': 'typical Liberty of the top with the first table of s_axil_rvalid 1 ps up',
     'constraint-line': 'func constraints of the top with the setup uncertainty of clk 1 ps up',
     'chain-order': 'top netlist with the second and third flops of a chain swapped by name',
+    'tile-pin': 'tile LEF pin en a track east',
+    'info': 'model with REVISION one up',
 }
 
 
@@ -965,6 +1002,7 @@ def plant_case(options, case, folder):
     for name in sorted(os.listdir(options.set)):
         os.symlink(os.path.abspath(os.path.join(options.set, name)), os.path.join(folder, name))
     os.symlink(os.path.abspath(options.chains), os.path.join(folder, 'chains.txt'))
+    os.symlink(os.path.abspath(options.model), os.path.join(folder, 'model.py'))
 
     def rewrite(name, change, binary=False):
         source = os.path.join(folder, name)
@@ -1071,6 +1109,9 @@ def plant_case(options, case, folder):
             lambda match: f'{match.group(1)}{float(match.group(2)) + 1:.4f}{match.group(3)}', text, count=1,
             flags=re.M)),
         'chain-order': (f'{top}.v', swapped_flops),
+        'tile-pin': (f'{tile}.lef', lambda text: pin_block(text, 'en', shifted_rectangle)),
+        'info': ('model.py', lambda text: re.sub(
+            r'^REVISION = (\d+)$', lambda match: f'REVISION = {int(match.group(1)) + 1}', text, count=1, flags=re.M)),
     }
     if case == 'tile-gds':
         rewrite(f'{tile}.gds', first_xy, binary=True)
@@ -1125,6 +1166,7 @@ def main():
     check.add_argument('--moving-levels', nargs='*', help='chain levels whose flop count may move; every level when '
                                                           'not given')
     check.add_argument('--tile-kept', action='store_true', help='the tile must be the digest\'s own')
+    check.add_argument('--tile-pins-kept', action='store_true', help='the tile\'s LEF pins must keep their shapes')
     check.add_argument('--changes', help='file for every changed table maximum')
     check.add_argument('--constraint-changes', help='file for the differences of the written constraints')
     check.add_argument('--show', type=int, default=12)
@@ -1142,6 +1184,7 @@ def main():
     bad.add_argument('--tile', required=True)
     bad.add_argument('--set', required=True)
     bad.add_argument('--chains', required=True)
+    bad.add_argument('--model', required=True)
     bad.add_argument('--models', nargs='+', required=True)
     bad.add_argument('--aclk-chain', type=int, required=True)
     bad.add_argument('--reordered-chain', type=int, default=0)

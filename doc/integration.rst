@@ -309,11 +309,14 @@ TT. The top-level floorplan ("Spare cells", "Metal-only changes") gives
 their grid, their kinds and how a change takes them.
 
 INFO bits 7:4 give the revision of the macro (``REVISION``, read-only). It is
-2 in release 3.0, so INFO reads 0x28. Each bit comes from a pair of tie cells
-at the centre of the spine, and a metal revision sets a bit by moving its net
-to the other cell of the pair. Every pair keeps both cells, so a metal
-revision of 3.0 can change any bit. Software that checks the build of the
-macro can read the revision there.
+3 in release 3.1, so INFO reads 0x38. It changes with every build that
+software or a tester must tell apart, a metal revision as well as a new mask
+set that stitches the scan chains again, so software can read the build
+there and a tester can check it before it applies the build's patterns.
+Each bit comes from a pair of tie cells at the centre of the spine, and a
+metal revision sets a bit by moving its net to the other cell of the pair.
+Every pair keeps both cells, so a metal revision of 3.1 can take the next
+value, 4. The specification gives the value of every release ("Revision").
 
 A metal-only change keeps everything that the chip's base layers hold: the
 macro's outline, its pins with their layers, shapes and order, the cells and
@@ -358,20 +361,27 @@ the chains aside. Every write to CONTROL at 0x00 with strobe 0 sets it from
 bit 1, also a write meant only for FREEZE of carrier A, so software written
 for 2.1 that writes 0x0 or 0x1 there clears it.
 
-``make handoff-compare-2.2`` holds the set to the interface of release 2.2
-(``checks/interface/vnle_top-2.2.json``, written from a rebuild of 2.2's
-commit). It fails unless these are equal: the LEF outline, the 458 signal
-pins with their layers, shapes and order, the top's whole LEF apart from
-comments, the 33 netlist ports, the register map, the Liberty arcs, and every
-view of the tile with its GDS content and final DEF. Only the top's ``clk``
-chains may change their flop count, and they must stay within one flop of
-each other, while the ``aclk`` chain and the tiles' chains keep their lengths
-and inversion. It lists as changed chain 0, a flop longer and inverted, and,
-where they differ, the flop order of the top's chains, the values of the
-top's Liberty arcs and its written constraints. The chip therefore sees new chains at the top, new values
-in the top's timing views and new constraints written from the new layout,
-and reads 2.2's tile views unchanged. ``make handoff-compare`` still holds
-the set to the interface of release 1.1 as well.
+At its own commit (``276a5f6``) release 3.0 was held to the interface of
+release 2.2 with 2.2's tile equal in every view: the top's ``clk`` chains,
+their flop order, the values of the top's Liberty arcs and its written
+constraints were the only changes. The chip therefore saw new chains at the
+top, new values in the top's timing views and new constraints written from
+the new layout, and read 2.2's tile views unchanged.
+
+The next release, 3.1, is to take the place of 3.0 with both levels laid out
+again for tile power. ``make handoff-compare-3.0`` holds the set to the
+interface of release 3.0 (``checks/interface/vnle_top-3.0.json``, written
+from a rebuild of 3.0's commit). It fails unless these are equal: the LEF
+outline, the 458 signal pins with their layers, shapes and order, the top's
+whole LEF apart from comments, the 33 netlist ports, the register map, the
+Liberty arcs, and the tile abstract's outline and 415 signal pins with their
+layers, shapes and order. The top's ``clk`` chains and each tile's chains may
+change their flop count and must then stay within one flop of each other,
+while the ``aclk`` chain keeps its length and inversion. It lists as changed
+the tile's views, GDS and final DEF, INFO (0x38 in place of 0x28), the flop
+order of every chain, the values of the Liberty arcs and the top's written
+constraints. ``make handoff-compare`` still holds the set to the interface of
+release 1.1 as well.
 
 The timing views are extracted from the final layout and its parasitics with
 the ``func`` constraints at the 0.800 ns core clock, one view for each
