@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/tile/rules.mk
 -include flow/top/rules.mk
 -include flow/top/classes.mk
+include flow/tile/power.mk
 -include flow/paths.mk
 -include checks/rules.mk
 -include flow/flat.mk

@@ -27,6 +27,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# global-routed database for the power step
+write_db [file join [file dirname $::env(DESIGN_OUTPUT)] 5_1_groute.odb]
+
 # detailed route
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER)
