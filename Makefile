@@ -11,6 +11,7 @@ include flow/tile/rules.mk
 -include flow/top/rules.mk
 -include flow/top/classes.mk
 include flow/tile/power.mk
+include flow/tile/classes.mk
 -include flow/paths.mk
 -include checks/rules.mk
 -include flow/flat.mk

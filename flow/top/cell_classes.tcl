@@ -1,6 +1,7 @@
 set started [clock milliseconds]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] activity.tcl]
+source [file join [file dirname [info script]] .. classes.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -33,23 +34,9 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 set clocks [expr {[info exists ::clock_tree_built] ? "propagated" : "ideal"}]
 
-# masters of the synthesized netlist
-set synth_masters [dict create]
-set stream [open $::env(SYNTH_NETLIST)]
-while {[gets $stream line] >= 0} {
-    if {[regexp {^\s+(\w+)\s+\\?(\S+)\s+\($} $line -> master name] && [$db findMaster $master] ne "NULL"
-        && ![[$db findMaster $master] isBlock]} {
-        dict set synth_masters $name $master
-    }
-}
-close $stream
-
-# flop masters after the scan swap
-set scan_masters [dict create]
-foreach pair $::env(SCAN_FLOP_MAP) {
-    lassign [split $pair :] plain scan
-    dict set scan_masters $plain $scan
-}
+# masters of the synthesized netlist, flops after the scan swap
+set synth_masters [netlist_masters $::env(SYNTH_NETLIST)]
+set scan_masters [scan_flop_masters $::env(SCAN_FLOP_MAP)]
 
 # cell classes by master and instance name, first match wins
 # Cells that match no rule are classed by their synthesized master, or else fall to "other".
@@ -81,33 +68,6 @@ set uncounted_classes {{taps and end caps} fill}
 set resized_classes {{synthesis logic, sized up} {synthesis logic, sized down} {flops, sized up} {flops, sized down}}
 set buffer_classes {{repair buffers, rebuffer} {repair buffers, slew} {repair buffers, capacitance}
     {repair buffers, fanout} {repair buffers, wire length} {hold buffers}}
-
-set master_areas [dict create]
-proc master_area {name} {
-    if {![dict exists $::master_areas $name]} {
-        set master [$::db findMaster $name]
-        dict set ::master_areas $name [expr {[$master getWidth] * [$master getHeight] / $::micron / $::micron}]
-    }
-    return [dict get $::master_areas $name]
-}
-
-set lib_properties [dict create]
-proc lib_cell_is {master property} {
-    if {![dict exists $::lib_properties $master $property]} {
-        dict set ::lib_properties $master $property [get_property [lindex [get_lib_cells */$master] 0] $property]
-    }
-    return [dict get $::lib_properties $master $property]
-}
-
-# the synthesized master, with a flop taken at its scan-swapped size
-proc reference_master {name} {
-    set master [dict get $::synth_masters $name]
-    set plain [regsub {_ASAP7.*} $master {}]
-    if {[dict exists $::scan_masters $plain]} {
-        set master [string map [list $plain [dict get $::scan_masters $plain]] $master]
-    }
-    return $master
-}
 
 proc cell_class {name master} {
     foreach {master_pattern name_pattern class} $::name_rules {
@@ -156,39 +116,6 @@ puts [format "cell classes: %d of the %d cells of %s are in %s" $found $synth_co
     $::env(DESIGN_INPUT)]
 if {$found < 0.5 * $synth_count} {
     error "cell classes: under half the synthesized cells are in the layout, so $::env(SYNTH_NETLIST) is not its netlist"
-}
-
-proc cells_area {insts} {
-    set area 0.0
-    foreach inst $insts {
-        set area [expr {$area + [master_area [[$inst getMaster] getName]]}]
-    }
-    return $area
-}
-
-# tables as aligned text and as tab-separated values
-proc write_table {stream title header rows} {
-    set widths [lmap column $header { string length $column }]
-    foreach row $rows {
-        set widths [lmap width $widths value $row { expr {max($width, [string length $value])} }]
-    }
-    puts $stream "\n$title\n"
-    foreach row [concat [list $header] $rows] {
-        set fields [list [format "%-*s" [lindex $widths 0] [lindex $row 0]]]
-        foreach width [lrange $widths 1 end] value [lrange $row 1 end] {
-            lappend fields [format "%*s" $width $value]
-        }
-        puts $stream [string trimright [join $fields "  "]]
-    }
-}
-
-proc write_tsv {file header rows} {
-    set stream [open $file w]
-    puts $stream [join $header \t]
-    foreach row $rows {
-        puts $stream [join $row \t]
-    }
-    close $stream
 }
 
 set title "of $::env(DESIGN_INPUT), corner $corner_name, clocks $clocks, parasitics $parasitics"
@@ -370,66 +297,6 @@ if {$corner_name eq "ss"} {
         u_reset_control.*        {reset synchronizers}
     }
 
-    proc passes_through {master} {
-        return [expr {[lib_cell_is $master is_buffer] || [lib_cell_is $master is_inverter]}]
-    }
-
-    proc net_driver {net} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                return [list pin $iterm]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
-            }
-        }
-        return {}
-    }
-
-    proc net_loads {net} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [list pin $iterm]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend loads [list port [$bterm getName]]
-            }
-        }
-        return $loads
-    }
-
-    proc signal_nets {inst output} {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {($output ? [$iterm isOutputSignal] : [$iterm isInputSignal]) && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-        return $nets
-    }
-
-    proc endpoint_key {endpoint} {
-        lassign $endpoint kind object
-        if {$kind eq "port"} {
-            return $object
-        }
-        return "[string map {\\ {}} [[$object getInst] getName]]/[[$object getMTerm] getName]"
-    }
-
-    proc table_group {table key} {
-        foreach {pattern group} $table {
-            if {[string match $pattern $key]} {
-                return $group
-            }
-        }
-        return {}
-    }
-
     # the first driver above a cell that is neither buffer nor inverter
     proc source_of {inst} {
         for {set steps 0} {$steps < 1000} {incr steps} {
@@ -467,51 +334,6 @@ if {$corner_name eq "ss"} {
             }
         }
         return $sinks
-    }
-
-    # The walk through a cone stops after a few thousand cells, which only deep arithmetic reaches.
-    set cone_cache [dict create]
-    proc cone_group {table inst output} {
-        set cache_key "$output|[$inst getName]"
-        if {[dict exists $::cone_cache $cache_key]} {
-            return [dict get $::cone_cache $cache_key]
-        }
-        set counts [dict create]
-        set seen [dict create $inst 1]
-        set queue [list $inst]
-        while {[llength $queue] > 0 && [dict size $seen] < 4000} {
-            set queue [lassign $queue inst]
-            set neighbours {}
-            foreach net [signal_nets $inst $output] {
-                if {$output} {
-                    set neighbours [concat $neighbours [net_loads $net]]
-                } else {
-                    set driver [net_driver $net]
-                    if {$driver ne ""} {
-                        lappend neighbours $driver
-                    }
-                }
-            }
-            foreach endpoint $neighbours {
-                set group [table_group $table [endpoint_key $endpoint]]
-                if {$group ne ""} {
-                    dict incr counts $group
-                } elseif {[lindex $endpoint 0] eq "pin" && ![dict exists $seen [[lindex $endpoint 1] getInst]]} {
-                    dict set seen [[lindex $endpoint 1] getInst] 1
-                    lappend queue [[lindex $endpoint 1] getInst]
-                }
-            }
-        }
-        set best other
-        set best_count 0
-        foreach {pattern group} $table {
-            if {[dict exists $counts $group] && [dict get $counts $group] > $best_count} {
-                set best $group
-                set best_count [dict get $counts $group]
-            }
-        }
-        dict set ::cone_cache $cache_key $best
-        return $best
     }
 
     proc endpoint_group {table endpoint output} {
