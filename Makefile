@@ -110,7 +110,7 @@ handoff-manifest:
 # Each step after the build runs even after one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.0 handoff-compare-3.0-negative xprop case-diff-3.0 \
 	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
-	handoff-check handoff-negative handoff-compare handoff-compare-negative
+	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile
 
 signoff: handoff
 	status=0; \
