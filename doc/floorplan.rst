@@ -273,10 +273,23 @@ extracted wires changes only the cells of the paths that miss the margin and
 keeps the logic as it stands, and hold repair pads no end that already meets
 the margin.
 
-Each scan chain of the ``clk`` flops has an even length, so that none
-inverts (the scan flops have only QN), and the lengths are as equal as that
-allows. With 4,654 ``clk`` flops the chains hold 1,550, 1,552 and 1,552
-flops, and chain 3 the 73 ``aclk`` flops.
+The top's ``clk`` flops are stitched into chains 0 to 2 with lengths as
+equal as possible, and chain 3 holds the 73 ``aclk`` flops. The scan flops
+have only QN, so a chain of odd length inverts. The stitcher allows one odd
+``clk`` chain, the first, and adds no polarity cell. Each tile stitches its
+1,686 flops into four chains of its own.
+
+======================= ============================== ==========================
+Chains                  Release 3.0 (r38)              Releases 2.1 and 2.2
+======================= ============================== ==========================
+Top ``clk`` flops       4,655                          4,654
+Chain 0                 1,551, inverted                1,550
+Chains 1 and 2          1,552 each                     1,552 each
+Chain 3 (``aclk``)      73, inverted                   73, inverted
+Each tile, chains 0-3   421 inverted, 422, 421         as in 3.0
+                        inverted, 422
+All chains              18,216 flops                   18,215 flops
+======================= ============================== ==========================
 
 Spare cells
 -----------
