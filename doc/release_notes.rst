@@ -612,6 +612,17 @@ rebuilds releases 2.1, 2.0, 1.2, 1.1 and 1.0. Without ``CLEAN_CLONE`` the
 clone goes beside the working checkout, where the lock is compared, which is
 how the current release is signed off.
 
+Release 3.0 is rebuilt the same way (``CLEAN_COMMIT=276a5f6``). Its own
+commit compares the hand-off set with the interfaces of releases 1.1 and 2.2
+(``make handoff-compare``, ``make handoff-compare-2.2``), with 2.2's tile held
+equal. The later commits compare with 3.0's interface instead and no longer
+carry 2.2's digest. Run r39 rebuilt 3.0 in a clone with no lock beside it in
+40 min 5 s, with SIGNOFF PASS at both levels, every check of the project's
+own passing (the 2.2 comparison among them) and the figures of r38, and its
+hand-off set equals the set of the same sources that r36's record run built
+in every view and in the content of both GDS files. 3.0's interface digest
+was written from it.
+
 Run r37 rebuilt release 2.2 that way before any change of 3.0 was committed,
 in 66 min 34 s. It gave SIGNOFF PASS at ``vnle_tile`` (27 passed), at 2.1's
 ``vnle_top`` (29 passed) and at ``vnle_top-eco`` (30 passed), with the lock

@@ -68,6 +68,8 @@ r36  top, trial t30-g5   final, extracted  +24.96   0      +8.11     2 edges    
 r36  top, candidate      sign-off          +35.2    0      +5.8      1 edge     0      6,256
 r37  all, 2.2 rebuilt    sign-off          +27.5    0      +6.9      none new   0      5,944
 r38  both, release 3.0   sign-off          +35.2    0      +5.8      1 edge     0      6,256
+r39  both, 3.0 rebuilt   sign-off          +35.2    0      +5.8      1 edge     0      6,256
+r41  both, REVISION 3    sign-off          +20.8    0      +6.2      1 edge     0      6,209
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -81,7 +83,8 @@ r22-speed-grade-closure.rst, r23-rebuild-1-2.rst, r24-power-goal.rst,
 r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
 r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
 r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst,
-r36-full-layer-candidate.rst, r37-rebuild-2-2.rst, r38-release-3-0.rst. Runs r25 and
+r36-full-layer-candidate.rst, r37-rebuild-2-2.rst, r38-release-3-0.rst,
+r39-rebuild-3-0.rst, r41-revision-3-signoff.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -116,3 +119,6 @@ edges one track over the router's adjusted capacity with free tracks. The
 t30-a row is an ``--only slack,electrical`` run, the t30-g5 row the flow's
 own last figures, and the candidate row the ``--record`` run. The r37 row is
 release 2.2 rebuilt in a clone with no lock beside it, with r35's figures.
+The r39 row is release 3.0 rebuilt in a clone with no lock beside it, with
+r38's figures. The r41 row is the whole sign-off of REVISION 3 with 3.0's
+tile, whose tile figures are 3.0's.
