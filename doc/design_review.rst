@@ -758,3 +758,127 @@ and release 2.2.
        recorded.
      - The request cites these rows.
      - This table.
+
+Tile power recovery (release 3.1)
+---------------------------------
+
+The plan to recover tile power on the 3.0 base, as a drop-in replacement of
+3.0, was reviewed against the requirements, the plan and release 3.0 before
+work began. The first part of the work (REVISION 3, 3.0's interface digest,
+the class analysis, the tile power step and the plan of the changes) answers
+L1 to L6 as far as it reaches. The power changes and the release run come
+next, and the rows name what they owe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - L1
+     - high
+     - ``make signoff`` ran the comparison with 2.2's digest with the tile
+       held equal, so any tile saving failed it. The tile's power falls
+       5.1% and the macro's 2.3%, beyond the record check's 2% band, so
+       both levels would fail the record check.
+     - 3.0's interface is committed as a digest written from a rebuild of
+       ``276a5f6`` (``checks/interface/vnle_top-3.0.json``) and replaces
+       2.2's in ``make signoff``, with the tile among the levels that may
+       move and its pins kept. The figures are recorded with ``--record``
+       on the accepted candidate before the release run.
+     - The rebuild r39, ``make handoff-compare-3.0`` and its planted cases
+       in r41; the record check of 3.1's release run.
+   * - L2
+     - high
+     - Every tile clock gate is enabled by ``en`` (high in 98.7% of the
+       workload's cycles) or ``en | rst``, so no existing enable saves
+       anything. Gating the 240 coefficient flops needs a compare per bit,
+       and a narrower cut of the 320 product flops alone leaves the tile
+       under the floorplan band's 57% edge.
+     - The "enable that exists" means is dropped. The area budget of RTL and
+       flow changes is 52.5 um2 down and 10.2 um2 up after scan swap. The
+       plan pairs an area-adding change with an area-removing one, so that
+       the pair stays inside the band, and names a cut that needs more for a
+       derivative with a smaller tile outline.
+     - ``make classes-tile`` and the written plan (floorplan description,
+       "Tile power recovery plan", r40); the floorplan check on every
+       candidate.
+   * - L3
+     - medium
+     - Test patterns were to be generated again only where a tile's flop
+       count moves, but the tile's new Liberty moves the top's synthesis
+       and placement, and both levels are stitched by location, so every
+       chain's order moves.
+     - Patterns are generated again from 3.1's scan-inserted netlists in
+       every case, and the notes list each chain's length, inversion and
+       order.
+     - Scan shift through every chain; the comparison with 3.0's digest
+       lists the flop order as changed (its ``chain-order`` case).
+   * - L4
+     - medium
+     - The macro target of 143.0 mW was checked by no goal, and left 0.3 mW
+       of room against 75.1 mW of top share plus eight tiles at 8.45 mW.
+     - The top's power goal becomes 144.5 mW and the tile's own goal
+       8.45 mW, set with the power changes.
+     - The goals check at both levels in 3.1's release run.
+   * - L5
+     - medium
+     - No stage of the tile flow gave the tile's workload power, so tree and
+       hold changes could only be judged after detailed routing.
+     - The tile flow has a power step after the clock tree, after global
+       routing and on the final layout (``make power-tile``): the workload
+       on that stage's netlist in the macro, read at ``u_tile_a0``, at TT
+       with the stage's parasitics.
+     - On 3.0's final tile the step reads 9.028 mW, +1.35% from sign-off's
+       8.908 mW (bound 2%), and +1.34% and +2.65% after the tree and the
+       global routes (r40). ``make signoff`` runs it.
+   * - L6
+     - medium
+     - Keeping REVISION 2 in 3.1 contradicts the specification and the
+       integration notes, which let software and test read the build from
+       INFO, while 3.1's chains and masks differ from 3.0's.
+     - REVISION is 3 (pairs 0 0 1 1, INFO 0x38), set in the source before
+       the bench and vectors are locked; the regenerated vectors differ from
+       3.0's in INFO reads alone.
+     - ``make case-diff-3.0`` (13 of 141,099 lines, all INFO read data); the
+       spares check holding the pairs to 0 0 1 1; the bench expecting 0x38
+       (r41).
+   * - L7
+     - medium
+     - The planned change C1 (floorplan description, "Tile power recovery
+       plan") clocks the coefficient registers only when their input
+       changes. A single gate for all 160 second-order flops missed setup by
+       39 ps on its enable after routing, and a register that powers up
+       unknown leaves its own compare unknown, so a four-state tool stricter
+       than the project's simulator would never see it load.
+     - A gate for each of the ten terms on its own compare, and every term
+       loads at the first enabled edge after reset whatever its compare
+       gives; ``coefficients_delayed`` loads on a flag of the third-order
+       terms' load instead of a compare of its own.
+     - In the trials (r40): enables at +33 to +81 ps at SS, the side-by-side
+       bench against 3.0's tile, the twelve bench runs and the four-state
+       reset check. In the next job: the same on the RTL, equivalence, and
+       sign-off.
+   * - L8
+     - medium
+     - The planned change C2 moves the cycle-8 register of the second-order
+       products after the pairwise sums, so cycle 8 carries a multiplier and
+       an adder and the register names change.
+     - The sums keep 21 bits, cycle 9 adds four pair sums with the same
+       sign extension, and the results equal 3.0's in every cycle.
+     - In the trials (r40): worst setup +29.3 ps on the final layout, the
+       side-by-side bench and the bench runs. In the next job: the same on
+       the RTL and sign-off.
+   * - L9
+     - medium
+     - Trial changes that save power break the drop-in rule or the band: the
+       gradient's sign line as a ring reorders its first five ``grad_sign``
+       values after a reset in mid-run, and gating the third-order products
+       on zero coefficient parts rests on the workload's coefficients and,
+       with C1 and C2, takes the tile to 59.43% of its core, over the band.
+     - Neither is planned. The second is recorded for a derivative with a
+       smaller tile outline.
+     - The side-by-side bench and the floorplan check in r40.

@@ -291,6 +291,12 @@ Each tile, chains 0-3   421 inverted, 422, 421         as in 3.0
 All chains              18,216 flops                   18,215 flops
 ======================= ============================== ==========================
 
+The layout of the next release's first part (REVISION 3, run r41) keeps
+3.0's tile, so the tiles' chains are 3.0's in length, inversion and order.
+Its top is placed and stitched again, so the top's chains keep their lengths
+and inversion (1,551 inverted, 1,552, 1,552 and 73 inverted) with a new
+flop order, which the comparison with 3.0's interface lists.
+
 Spare cells
 -----------
 
@@ -549,3 +555,133 @@ the edges are slowest, and the tree builder buffers the long wires from the
 clock pins to the spine for it. The flow's clock reports list the slew at every
 pin of each tree in both modes at SS, TT and FF, and ``make signoff`` fails
 where one is over.
+
+Tile power recovery plan
+------------------------
+
+The eight tiles draw 71.3 mW of the macro's power on the sustained workload
+at TT, 8.908 mW each (sign-off r38, r41), so a tile saving counts eight
+times. The next release is to bring the tile to at most 8.45 mW at sign-off
+as a drop-in replacement of 3.0. This section plans the changes from the
+class analysis of 3.0's tile (``make classes-tile``, run r40) and from trials
+judged with the tile power step (``make power-tile``).
+
+============================== ======= ========== =========================
+Class (3.0's final tile)       Cells   Power mW   Of it, clock only
+============================== ======= ========== =========================
+Clock tree buffers and gates   119     1.441      1.470
+Flops (1,686, scan)            1,686   3.920      2.462
+Logic, as synthesized          8,865   2.719      0.009
+SLVT swaps (logic cells)       1,236   0.555      0.012
+Repair cells (hold, slew,      1,033   0.273      0
+sizing, port buffers)
+Spare and tie cells            131     0          0
+Total                          13,070  8.908      3.954
+============================== ======= ========== =========================
+
+The power column is sign-off's own power of each instance, which sums to its
+figure. The clock column is each cell's power with only the clock nets
+toggling, in a session of the project's own on the flow's extraction, which
+reads 1.35% above sign-off. The clock therefore draws 44% of the tile's
+power. Every tile clock gate is enabled by ``en`` or ``en | rst``, and ``en``
+is high in 98.7% of the workload's cycles, so no existing enable saves
+anything. The coefficient registers (``second_coefficients``, 160 flops,
+``third_coefficients`` and ``u_third_order.coefficients_delayed``, 40 each)
+change in under 1% of cycles and draw 0.37 mW, nearly all through their
+clock pins. The second-order product registers (320 flops) draw 0.72 mW.
+Leakage is 0.026 mW in all, so thresholds are no lever at TT, and the repair
+cells hold 3%.
+
+Six layouts of 3.0's own RTL, which differ only in the name of one register
+and so in placement, read 9.028 to 9.202 mW at the final stage of the flow
+(mean 9.145), and 3.0's layout is the lowest of them. A change is therefore
+judged by the mean of at least three layouts after the clock tree and after
+global routing, and its sign-off figure is estimated as the flow's final
+figure times 3.0's ratio of sign-off to flow (8.908 / 9.028).
+
+============ ================================= =========== ========= ================ ===============
+Change       What                              Saving mW   Area um2  Timing           Judged at
+============ ================================= =========== ========= ================ ===============
+C1           coefficient registers clocked     0.452       +42.4     gate enables     CTS and global
+             only when their input changes                           +33 to +81 ps    route, then
+                                                                     at SS            final
+C2           second-order products added in    0.318       -37.3     worst setup      CTS and global
+             pairs before the cycle-8                                +29.3 ps (base   route, then
+             register (320 to 168 flops)                             +30.7)           final
+C1 and C2    both                              0.754       -3.2      +28.5 ps setup,  final; sign-off
+                                                                     +8.1 ps hold     of the candidate
+F1           clock tree from BUFx8 and         0.095       0         shorter          CTS, on the
+             BUFx12f alone                     (-0.01 to             insertion        candidate's
+                                               0.27)                                  layouts
+============ ================================= =========== ========= ================ ===============
+
+Savings are the change of the mean over the layouts of each trial at the
+final stage of the flow (C1 four layouts, C2 three, C1 and C2 six, F1 four);
+area is the change after scan swap, and timing the flow's worst slack on the
+final layout. The trial RTL was built outside the source tree (r40).
+
+C1 gives each of the eight second-order terms and the two third-order terms
+a clock gate of its own, enabled by ``en`` and by a compare of the term's
+port input with its register. A register loads at the first enabled edge
+after reset whatever its compare gives, because a register that powers up
+unknown leaves its compare unknown until it has been loaded once.
+``coefficients_delayed`` needs no compare: it loads at the edge after a
+third-order term loaded, which one flop records. A single gate for all 160
+second-order flops saved slightly more but missed setup by 39 ps on its
+enable after routing, and three grouped gates saved no more than ten. The
+tree below 3.0's coefficient gate (ten buffers, 0.158 mW) then stops with
+its registers. The compares take about 40 um2, more than the 10.2 um2 that
+the band leaves above 3.0's cells (58.67% of the core, band 57% to 59%), so
+C1 can only go with C2.
+
+C2 moves the register of cycle 8 to a narrower cut of the same stage: each
+pair of products is added before the register, and cycle 9 sums four pair
+sums in place of eight products, with the same results in every cycle. It
+removes 152 flops and 37.3 um2, and would alone leave 57.49% of the core.
+
+Together C1 and C2 leave 1,834.9 um2 after scan swap (58.57%, the floorplan
+check passes), 12,175 synthesized cells and 1,536 flops, about 13,420 placed
+cells with the spares against the goal of 13,630. The estimate at sign-off
+is 8.28 mW, 8.14 to 8.39 mW over six layouts, which keeps 0.06 to 0.31 mW
+under 8.45 mW. Eight such tiles with the head's top share (145.73 mW less
+eight times 8.908 mW, 74.5 mW) give about 140.7 mW, under the top's power
+goal of 144.5 mW. F1 is taken only if the candidate's own layouts show its
+mean gain; on four layouts of 3.0's RTL it ranged from a 0.01 mW loss to a
+0.27 mW gain.
+
+Both changes keep every port and register behaving cycle for cycle as in
+3.0. In a four-state bench that ran 3.0's tile beside the trial tile with
+random data, stalls, resets in mid-run and coefficient changes, every output
+and every kept register matched at every edge for C1, C2 and both, and the
+bench failed on planted faults in each. The tile's twelve bench runs and the
+four-state reset check passed on every trial RTL, and the placed netlist of
+C1 and C2 was proved equal to its own RTL. The register names change
+(``coefficient[k].value``, ``pairs_real``, ``pairs_imag``), and so do the
+flop count of the tile's chains and, as in every layout, their order.
+
+Not planned:
+
+* The gradient's sign delay line as a ring of six rows saved 0.26 mW for
+  14.9 um2 more, which no pairing keeps in the band with C1, and after a
+  reset in mid-run its first five ``grad_sign`` values leave in another order
+  than 3.0's, a difference at a tile port.
+* Gating the third-order product registers while their coefficient part is
+  zero saved 1.13 mW on this workload, whose third-order coefficients keep
+  some parts at zero, for 23.7 um2 more (59.43% with C1 and C2). It rests on
+  the workload's coefficients and needs the area of a derivative with a
+  smaller tile outline.
+* A third-order pair cut cost 115 um2 after synthesis, and second-order
+  products added in fours saved nothing over pairs.
+* Flow settings, one layout each (r40): a setup margin of 10 ps saved
+  0.015 mW and cost 8 ps of setup; clusters of 16, 32 and 48 sinks and trees
+  of BUFx12f alone or of BUFx4 and BUFx12f drew 0.10 to 0.47 mW more; a skew
+  bound of 40 ps gave the same tree; power recovery on the routed tile
+  (``repair_timing -recover_power``) resized no cell.
+
+The next job locks the bench and vectors, makes C1 and C2 in the RTL with
+their rows in the design review, sets the tile's power goal to 8.45 mW and
+the top's to 144.5 mW, and keeps the targets: tile setup at least +15 ps at
+SS and hold at least +5 ps at FF at sign-off, flat timing with 15 ps and
+5 ps kept, the tile's cells and area within 3.0's goals and the band, SLVT
+at most 32% at each level and clock-pin slew at most 60 ps. The figures are
+recorded with ``--record`` on the accepted candidate before the release run.

@@ -69,6 +69,11 @@ r36  top, candidate      sign-off          +35.2    0      +5.8      1 edge     
 r37  all, 2.2 rebuilt    sign-off          +27.5    0      +6.9      none new   0      5,944
 r38  both, release 3.0   sign-off          +35.2    0      +5.8      1 edge     0      6,256
 r39  both, 3.0 rebuilt   sign-off          +35.2    0      +5.8      1 edge     0      6,256
+r40  tile, 3.0 again     final, extracted  +30.66   0      +8.08     0 edges    0      1,950
+r40  tile, trial F1      final, extracted  +33.36   0      +8.07     0 edges    0      1,943
+r40  tile, margin 10     final, extracted  +22.47   0      +8.07     0 edges    0      1,949
+r40  tile, F1, margin 10 final, extracted  +24.26   0      +8.10     0 edges    0      1,943
+r40  tile, C1 and C2     final, extracted  +28.5    0      +8.1      0 edges    0      1,947
 r41  both, REVISION 3    sign-off          +20.8    0      +6.2      1 edge     0      6,209
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
@@ -84,7 +89,7 @@ r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
 r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
 r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst,
 r36-full-layer-candidate.rst, r37-rebuild-2-2.rst, r38-release-3-0.rst,
-r39-rebuild-3-0.rst, r41-revision-3-signoff.rst. Runs r25 and
+r39-rebuild-3-0.rst, r40-tile-power-analysis.rst, r41-revision-3-signoff.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -122,3 +127,7 @@ release 2.2 rebuilt in a clone with no lock beside it, with r35's figures.
 The r39 row is release 3.0 rebuilt in a clone with no lock beside it, with
 r38's figures. The r41 row is the whole sign-off of REVISION 3 with 3.0's
 tile, whose tile figures are 3.0's.
+The r40 rows are the flow's own figures of the tile trials, one layout each;
+the record gives the trials judged at the tree and the global routes, and
+the C1 and C2 row's RTL lived outside the source tree. Their area is the
+flow's design area less the taps, rounded to the micron.
