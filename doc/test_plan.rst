@@ -480,7 +480,10 @@ Sign-off figures
 ----------------
 
 The function checks of the sign-off command were run on the folded sources
-with four threads (run r36):
+of release 3.0 with four threads (run r36), and again on the sources with
+REVISION 3, with the same results for the bench, coverage and the first
+draw of mutants at both levels (run r41). The draws of seeds 2 and 3 were
+not made again on REVISION 3.
 
 .. code-block:: sh
 
@@ -507,9 +510,9 @@ In the top's bench, ``test=latency,then=phase_off`` lands 34 writes at 0x00
 and holds back 6,057 phase words, ``test=first_word,then=phase_reset`` lands
 19 and holds back 551, and their second cases move 117 read addresses after
 the handshake (100 and 17).
-The 13 INFO reads of the cases all return 0x28. The tile's bench runs the
-twelve cases without ``+then=``, so PHASE_OFF's cases, which change nothing
-in the tile, are not among its runs.
+The 13 INFO reads of the cases all return 0x38 (0x28 in release 3.0). The
+tile's bench runs the same twelve cases, PHASE_OFF's among them (``+then=``),
+which change nothing in the tile.
 
 Limits of the plan
 ------------------
