@@ -31,14 +31,14 @@ $(TILE_BUILD)/5_1_groute.odb: $(TILE_BUILD)/5_route.odb
 # netlist of a stage for the simulator
 $(TILE_HASH)/netlist_%: $(TILE_BUILD)/%.odb FORCE
 	$(call tile_hash,$(TILE_COMMON_SETTINGS),$< tools/tools.mk $(TILE_PNR_OPTIONS) flow/repair.tcl flow/tile/setup.tcl \
-		flow/tile/power.tcl)
+		flow/tile/stage_netlist.tcl)
 
 $(TILE_BUILD)/activity/%.v: $(TILE_HASH)/netlist_%
 	@echo "$(TILE_DESIGN_NAME): netlist of $* for simulation"
 	@mkdir -p $(@D) $(TILE_LOGS)
 	@rm -f $@
 	@$(call tile_env,$(TILE_COMMON_SETTINGS)) CORNERS=tt CLOCK_TREE_BUILT=0 DESIGN_INPUT=$(TILE_BUILD)/$*.odb \
-		NETLIST_OUTPUT=$@ $(call pnr_run,flow/tile/power.tcl,$(TILE_LOGS)/$*_netlist.log) \
+		NETLIST_OUTPUT=$@ $(call pnr_run,flow/tile/stage_netlist.tcl,$(TILE_LOGS)/$*_netlist.log) \
 		$(call tile_log_tail,$(TILE_LOGS)/$*_netlist.log)
 	@test -s $@ || { echo "$@: no netlist written"; exit 1; }
 
