@@ -1,6 +1,32 @@
 Release notes
 =============
 
+After release 3.0
+-----------------
+
+The commits after ``276a5f6`` hold the first part of release 3.1, which is
+to recover tile power as a drop-in replacement of 3.0. They are not a
+release. The whole sign-off of REVISION 3 with 3.0's tile (run r41) gave
+SIGNOFF PASS at both levels with every check of the project's own passing.
+
+* REVISION is 3, so INFO reads 0x38 at ``K`` = 8, and the revision pairs stand
+  at 0 0 1 1. REVISION takes a new value for every build that software or a
+  tester must tell apart, and 3.1 cuts new masks of both levels.
+* Vectors: every run was generated again. Against 3.0's committed vectors
+  (``make case-diff-3.0``), 13 of 141,099 lines differ, every one the
+  expected data of an INFO read (0x28 to 0x38): 5 in ``registers``, 3 in each
+  ``random_start`` run and 2 in ``phase_off``. The bench expects 0x38 and is
+  otherwise 3.0's.
+* The hand-off set is compared with 3.0's interface (``make
+  handoff-compare-3.0``, digest from the rebuild r39), with the tile allowed
+  to move, in place of 2.2's.
+* The tile flow has a power step after the clock tree, after global routing
+  and on the final layout (``make power-tile``), and ``make classes-tile``
+  gives the tile's power by class. The plan of the power changes is in the
+  floorplan description ("Tile power recovery plan").
+* The top was laid out again from the new RTL: setup +20.8 ps, hold +6.2 ps,
+  145.73 mW; the tile is 3.0's.
+
 Release 3.0
 -----------
 
