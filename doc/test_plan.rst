@@ -482,8 +482,11 @@ Sign-off figures
 The function checks of the sign-off command were run on the folded sources
 of release 3.0 with four threads (run r36), and again on the sources with
 REVISION 3, with the same results for the bench, coverage and the first
-draw of mutants at both levels (run r41). The draws of seeds 2 and 3 were
-not made again on REVISION 3.
+draw of mutants at both levels (run r41). The draws of seeds 2 and 3 at the
+top were made again on REVISION 3 (``--only lock,design,mutants``) with the
+same results as on 3.0's sources: 30 of 30 and 20 of 20 for seed 2, 29 of 30
+with the same survivor (the 32x46 SRAM's write clock inverted at its pin)
+and 20 of 20 for seed 3.
 
 .. code-block:: sh
 
