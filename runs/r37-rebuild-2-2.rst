@@ -8,12 +8,12 @@ changes were committed::
 
     make signoff-clean CLEAN_COMMIT=4ef2157 CLEAN_CLONE=/var/tmp/rebuild-2.2/vnle
 
-The clone's parent holds no lock, and its build folder started empty. The
+The clone's parent holds no lock, so the lock check of every level was not
+applicable, and its build folder started empty. The
 run took 66 min 34 s with four threads per tool and at most 16.4 GB, beside
 other work on the machine. It built 2.1's tile and top from their sources,
 then the change, and ended with exit status 0::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS vnle_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS vnle_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     SIGNOFF PASS vnle_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults

@@ -8,10 +8,11 @@ own commit in a clone whose parent holds no locked limits::
 
     make signoff-clean CLEAN_COMMIT=276a5f6 CLEAN_CLONE=/var/tmp/rebuild-3.0/vnle
 
-The build folder started empty. The run took 40 min 5 s with four threads
-per tool, beside other work on the machine, and ended with exit status 0::
+The build folder started empty, and with no locked limits above the clone
+the lock check of both levels was not applicable. The run took 40 min 5 s
+with four threads per tool, beside other work on the machine, and ended with
+exit status 0::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS vnle_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS vnle_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     PASS the interface of the set equals that of 2.2, with 8 CHANGED lines
