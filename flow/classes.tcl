@@ -12,6 +12,11 @@ proc netlist_masters {file} {
     return $masters
 }
 
+# taps, end caps and fill, which carry no logic
+proc physical_only {master} {
+    return [expr {[$master getType] in {CORE_WELLTAP ENDCAP} || [$master isFiller]}]
+}
+
 # flop masters after the scan swap, from pairs plain:scan
 proc scan_flop_masters {pairs} {
     set masters [dict create]

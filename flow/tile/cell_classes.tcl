@@ -41,9 +41,6 @@ if {[dict size $signoff_power] == 0} {
 }
 
 # instances of the database against the sign-off table and the final netlist
-proc physical_only {master} {
-    return [expr {[$master getType] in {CORE_WELLTAP ENDCAP} || [$master isFiller]}]
-}
 proc name_list {names} {
     set shown [lrange $names 0 4]
     return "[join $shown {, }][expr {[llength $names] > 5 ? " and [expr {[llength $names] - 5}] more" : ""}]"

@@ -31,7 +31,7 @@ $(TILE_BUILD)/5_1_groute.odb: $(TILE_BUILD)/5_route.odb
 # netlist of a stage for the simulator
 $(TILE_HASH)/netlist_%: $(TILE_BUILD)/%.odb FORCE
 	$(call tile_hash,$(TILE_COMMON_SETTINGS),$< tools/tools.mk $(TILE_PNR_OPTIONS) flow/repair.tcl flow/tile/setup.tcl \
-		flow/tile/stage_netlist.tcl)
+		flow/classes.tcl flow/tile/stage_netlist.tcl)
 
 $(TILE_BUILD)/activity/%.v: $(TILE_HASH)/netlist_%
 	@echo "$(TILE_DESIGN_NAME): netlist of $* for simulation"
