@@ -252,11 +252,15 @@ def chain_entries(options):
 
 # register map of a model: every word address, read and write, with the target that decode gives
 
-def register_map(path):
+def load_model(path):
     spec = importlib.util.spec_from_file_location(f'model_{abs(hash(path))}', path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
-    model = module.VnleModel()
+    return module.VnleModel()
+
+
+def register_map(path):
+    model = load_model(path)
     targets = []
     for address in range(256):
         for access in ('read', 'write'):
@@ -272,10 +276,7 @@ def register_map(path):
 # value that each INFO address of a model reads
 
 def info_values(path):
-    spec = importlib.util.spec_from_file_location(f'model_{abs(hash(path))}', path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    model = module.VnleModel()
+    model = load_model(path)
     values = {}
     for address in range(256):
         target = model.decode(address, False)
