@@ -29,8 +29,8 @@ classes-tile:
 	@for input in $(CLASSES_TILE_INPUTS); do \
 		[ -f $$input ] || { echo "cell classes: missing $$input"; exit 1; }; done
 	@mkdir -p $(CLASSES_TILE_OUT)/logs
-	@signoff_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-		$(CLASSES_TILE_SIGNOFF)/report.json) || { echo "cell classes: no power in $(CLASSES_TILE_SIGNOFF)/report.json"; exit 1; }; \
+	@signoff_mw=$$($(call signoff_power_mw,$(CLASSES_TILE_SIGNOFF)/report.json)) \
+		|| { echo "cell classes: no power in $(CLASSES_TILE_SIGNOFF)/report.json"; exit 1; }; \
 	$(call tile_env,$(CLASSES_TILE_SETTINGS)) CORNERS=tt DESIGN_INPUT=$(CLASSES_TILE_DB) \
 		FINAL_NETLIST=$(CLASSES_TILE_NETLIST) SYNTH_NETLIST=$(CLASSES_TILE_SYNTH) SPEF_FILE=$(CLASSES_TILE_SPEF) \
 		ACTIVITY_FILE=$(CLASSES_TILE_ACTIVITY) ACTIVITY_SCOPE=$(subst .,/,$(CLASSES_TILE_SCOPE)) \

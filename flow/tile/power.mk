@@ -16,6 +16,8 @@ TILE_MIN_ANNOTATED := 99
 # The flow's extraction holds about 11% more wire capacitance than sign-off's on the same layout, which puts the
 # final figure about 1% above sign-off's before any difference of activity.
 TILE_POWER_SIGNOFF_REPORT := build/signoff/$(TILE_DESIGN_NAME)/report.json
+# power figure of a level's sign-off report, in mW
+signoff_power_mw = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1)
 TILE_POWER_TOLERANCE := 2
 TILE_POWER_SETTINGS := $(TILE_COMMON_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER \
 	ACTIVITY_SCOPE MIN_ANNOTATED
@@ -72,8 +74,8 @@ power-tile-groute: $(TILE_REPORTS)/power/5_1_groute.rpt
 # final power against the tile's last sign-off
 power-tile-final: $(TILE_REPORTS)/power/6_final.rpt
 	@test -f $(TILE_POWER_SIGNOFF_REPORT) || { echo "power: no sign-off report $(TILE_POWER_SIGNOFF_REPORT)"; exit 1; }
-	@signoff_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-		$(TILE_POWER_SIGNOFF_REPORT)) || { echo "power: no tile power in $(TILE_POWER_SIGNOFF_REPORT)"; exit 1; }; \
+	@signoff_mw=$$($(call signoff_power_mw,$(TILE_POWER_SIGNOFF_REPORT))) \
+		|| { echo "power: no tile power in $(TILE_POWER_SIGNOFF_REPORT)"; exit 1; }; \
 	flow_mw=$$(sed -n 's/^power, 6_final: total \([0-9.]*\) mW.*/\1/p' $<); \
 	[ -n "$$flow_mw" ] || { echo "power: no summary line in $<"; exit 1; }; \
 	awk -v flow=$$flow_mw -v signoff=$$signoff_mw -v tolerance=$(TILE_POWER_TOLERANCE) 'BEGIN { \

@@ -36,8 +36,8 @@ endef
 define top_ir_recipe
 @echo "$(1): static drop"
 @mkdir -p $(2)/logs $(2)/reports/6_final
-@tile_power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	$(TOP_TILE_SIGNOFF_REPORT)) || { echo "no tile power in $(TOP_TILE_SIGNOFF_REPORT)"; exit 1; }; \
+@tile_power=$$($(call signoff_power_mw,$(TOP_TILE_SIGNOFF_REPORT))) \
+	|| { echo "no tile power in $(TOP_TILE_SIGNOFF_REPORT)"; exit 1; }; \
 	$(call top_env,$(TOP_IR_SETTINGS)) TILE_POWER_MW=$$tile_power DESIGN_INPUT=$(2)/6_final.odb \
 	SPEF_FILE=$(2)/6_final.spef ACTIVITY_FILE=$(3) ACTIVITY_SCOPE=$(subst .,/,$(TOP_ACTIVITY_SCOPE)) \
 	CORNERS=$(TOP_IR_CORNER) REPORTS_DIR=$(2)/reports/6_final $(call pnr_run,flow/top/ir.tcl,$(2)/logs/6_final_ir.log) \
