@@ -5,6 +5,8 @@ FLAT_CORNERS := ss ff
 FLAT_TILE_INSTANCES := $(foreach carrier,a b,$(foreach position,0 1 2 3,u_tile_$(carrier)$(position)))
 FLAT_PATH_COUNT := 10
 FLAT_EN_BUDGET := 405
+# the coefficient inputs' budget of the tile's constraints (specification, "Tile port budgets")
+FLAT_COEF_BUDGET := 360
 # the least setup and hold slack of the assembled macro in ps, as releases 1.2 and 2.0 keep them
 FLAT_SETUP_REQUIRED := 15
 FLAT_HOLD_REQUIRED := 5
@@ -23,7 +25,7 @@ flat_libs = $(call flat_cells,$(1)) $(filter-out $(TOP_TILE_VIEWS)/%,$(if $(filt
 flat_inputs = $(FLAT_TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v $(call flat_spef,$(FLAT_TOP_BUILD),$(1)) \
 	$(call flat_tile_spef,$(1)) $(call flat_libs,$(1)) flow/flat_timing.tcl flow/flat.mk tools/tools.mk
 flat_hash = @flow/stage_hash.sh $@ 'TILE_INSTANCES=$(FLAT_TILE_INSTANCES) PATH_COUNT=$(FLAT_PATH_COUNT) \
-	EN_BUDGET=$(FLAT_EN_BUDGET) SETUP_REQUIRED=$(FLAT_SETUP_REQUIRED) HOLD_REQUIRED=$(FLAT_HOLD_REQUIRED) $(TOOL_VERSIONS)' \
+	EN_BUDGET=$(FLAT_EN_BUDGET) COEF_BUDGET=$(FLAT_COEF_BUDGET) SETUP_REQUIRED=$(FLAT_SETUP_REQUIRED) HOLD_REQUIRED=$(FLAT_HOLD_REQUIRED) $(TOOL_VERSIONS)' \
 	constraints/$(TOP_DESIGN_NAME).$(1).sdc $(call flat_inputs,$(2))
 
 # one session for each mode and corner: mode, corner
@@ -34,7 +36,7 @@ flat_session = @echo "$(TOP_DESIGN_NAME): flat timing, mode $(1), corner $(2)"; 
 	SDC_FILE=constraints/$(TOP_DESIGN_NAME).$(1).sdc LIB_FILES='$(call flat_libs,$(2))' \
 	TOP_NETLIST=$(FLAT_TOP_BUILD)/6_final.v TILE_NETLIST=$(TILE_BUILD)/6_final.v \
 	TOP_SPEF=$(call flat_spef,$(FLAT_TOP_BUILD),$(2)) TILE_SPEF=$(call flat_tile_spef,$(2)) \
-	TILE_INSTANCES='$(FLAT_TILE_INSTANCES)' PATH_COUNT=$(FLAT_PATH_COUNT) EN_BUDGET=$(FLAT_EN_BUDGET) \
+	TILE_INSTANCES='$(FLAT_TILE_INSTANCES)' PATH_COUNT=$(FLAT_PATH_COUNT) EN_BUDGET=$(FLAT_EN_BUDGET) COEF_BUDGET=$(FLAT_COEF_BUDGET) \
 	SETUP_REQUIRED=$(FLAT_SETUP_REQUIRED) HOLD_REQUIRED=$(FLAT_HOLD_REQUIRED) REPORT_FILE=$@ \
 	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_BUILD)/logs/$(1)_$(2).log); \
 	test -f $@ || { tail -n 30 $(FLAT_BUILD)/logs/$(1)_$(2).log; exit 1; }; \
@@ -65,8 +67,8 @@ $(FLAT_BUILD)/%_ss.rpt: $(FLAT_BUILD)/hash/%_ss
 $(FLAT_BUILD)/%_ff.rpt: $(FLAT_BUILD)/hash/%_ff
 	$(call flat_session,$*,ff)
 
-# The script must fail on a tile net without parasitics, on an en budget that the layout misses and on a setup
-# slack under what is required.
+# The script must fail on a tile net without parasitics, on an en budget and a coefficient budget that the layout
+# misses and on a setup slack under what is required.
 FLAT_NEGATIVE := $(FLAT_BUILD)/negative
 
 # one bad session of func at ss: folder, make settings, text that its report must hold
@@ -85,4 +87,5 @@ flat-timing-negative:
 		$(call flat_spef,$(TILE_BUILD),ss) >$(FLAT_NEGATIVE)/vnle_tile.net_removed.spef
 	@$(call flat_negative,spef,FLAT_TILE_SPEF=$(FLAT_NEGATIVE)/vnle_tile.net_removed.spef,loaded drivers without parasitics)
 	@$(call flat_negative,budget,FLAT_EN_BUDGET=100,over its 100 ps)
+	@$(call flat_negative,coefficients,FLAT_COEF_BUDGET=100,over their 100 ps budget)
 	@$(call flat_negative,required,FLAT_SETUP_REQUIRED=900,under the 900 ps required)

@@ -236,6 +236,51 @@ if {$side eq "max"} {
     }
 }
 
+# coefficient broadcast into every tile
+# The tile's constraints give coef_second and coef_third 360 ps after the mean clock arrival at its pin (specification,
+# "Tile port budgets"). The tile clocks each coefficient term only at an edge where its input differs from its
+# register, so these pins reach clock-gate enables through a compare, and the arrival at them is held to that budget
+# in every tile. Each tile's line gives the latest pin, the worst path through its pins, and the worst slack through
+# them had every pin been reached exactly at the budget.
+if {$side eq "max"} {
+    set budget $::env(COEF_BUDGET)
+    set reference [expr {[info exists ::clk_outside] && [llength $::clk_outside] == 4 ? [lindex $::clk_outside 3] : ""}]
+    if {$reference eq ""} {
+        lappend failures "no clk reference pin for the coefficient budget"
+    }
+    foreach tile $tiles {
+        set pins [get_pins -quiet [list $tile/coef_second* $tile/coef_third*]]
+        set path [expr {[llength $pins] == 0 ? "" : [lindex [find_timing_paths -through $pins -path_delay max \
+            -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]}]
+        if {[llength $pins] != 200 || $path eq "" || $reference eq ""} {
+            lappend failures "no timed coefficient path into $tile ([llength $pins] coefficient pins, 200 expected)"
+            continue
+        }
+        set clock_arrival [get_property $reference arrival_max_rise]
+        set at_pin ""
+        set at_budget ""
+        foreach pin $pins {
+            foreach edge {rise fall} {
+                set arrival [expr {[get_property $pin arrival_max_$edge] - $clock_arrival}]
+                set slack [expr {[get_property $pin slack_max_$edge] + $arrival - $budget}]
+                if {$at_pin eq "" || $arrival > $at_pin} {
+                    set at_pin $arrival
+                    set latest [get_full_name $pin]
+                }
+                if {$at_budget eq "" || $slack < $at_budget} {
+                    set at_budget $slack
+                }
+            }
+        }
+        note [format "coefficients into %s: latest %.2f ps after the mean clock arrival at %s (budget %.0f, slack %.2f); worst path %.2f ps, %.2f ps with the pins at the budget, from %s to %s" \
+            $tile $at_pin $latest $budget [expr {$budget - $at_pin}] [get_property $path slack] $at_budget \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        if {$at_pin > $budget} {
+            lappend failures "coefficients reach $tile [format %.2f $at_pin] ps after the mean clock arrival, over their $budget ps budget"
+        }
+    }
+}
+
 # paths across the tile boundary
 foreach group {top_to_tile tile_to_top} {
     set ends [dict get $groups $group]
