@@ -92,3 +92,10 @@ set_false_path -to [get_ports {scan_out*}]
 # to one clk period at the synchronizer flops, and removal is not checked because the release is resynchronized.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
+
+# tile boundary
+# The tiles are timed through their own views, which carry each input pin's setup. Their constraints take the
+# coefficient inputs 360 ps after the mean clock arrival, and those inputs reach clock-gate enables through a compare
+# inside the tiles, so the top holds their arrival to that budget as well. A path delay to a block pin would count
+# the pin's setup too, so the budget is not an exception here: the layout's setup repairs hold it
+# (flow/top/coefficient_budget.tcl), and flat timing of the assembled macro checks it (flow/flat_timing.tcl).

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
 source [file join [file dirname [info script]] .. repair.tcl]
+source [file join [file dirname [info script]] coefficient_budget.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -103,7 +104,9 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
 
 # setup at ss, hold at ff
 repair_design
+hold_coefficient_budget
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+release_coefficient_budget
 source [file join [file dirname [info script]] port_lead.tcl]
 repair_hold {*}$::repair_hold_missed
 detailed_placement

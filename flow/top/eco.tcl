@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
 source [file join [file dirname [info script]] .. repair.tcl]
+source [file join [file dirname [info script]] coefficient_budget.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -22,7 +23,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+hold_coefficient_budget
 repair_setup_misses $::env(SETUP_MARGIN)
+release_coefficient_budget
 repair_hold {*}$::repair_hold_missed
 
 # The scan ports are false paths in the functional constraints, so their shift-mode hold is repaired here under

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] resources.tcl]
 source [file join [file dirname [info script]] .. repair.tcl]
+source [file join [file dirname [info script]] coefficient_budget.tcl]
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -30,7 +31,9 @@ set_placement_padding -masters [lib_cells_named $::env(PADDED_CELLS)] -left $::e
 # (runs/r36). The round on extracted wires repairs to the full margin.
 foreach round {1 2} {
     global_route -start_incremental
+    hold_coefficient_budget
     repair_setup_misses $::env(GROUTE_SETUP_MARGIN)
+    release_coefficient_budget
     repair_hold_to $::env(GROUTE_HOLD_MARGIN) {*}$::repair_hold_missed
     detailed_placement
     global_route -end_incremental

@@ -150,7 +150,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 $(TOP_HASH)/4_cts: $(TOP_BUILD)/3_place.odb FORCE
 	$(call top_hash,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
 		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) \
-		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl cts.tcl port_lead.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
+		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl cts.tcl port_lead.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_HASH)/4_cts
 	@echo "$(TOP_DESIGN_NAME): clock trees"
@@ -166,7 +166,7 @@ route-top: $(TOP_BUILD)/5_route.odb
 
 $(TOP_HASH)/5_route: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
-		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl route.tcl extract.tcl report.tcl))
+		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl route.tcl extract.tcl report.tcl))
 
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_route.spef &: $(TOP_HASH)/5_route
 	@echo "$(TOP_DESIGN_NAME): routing"
@@ -182,7 +182,7 @@ eco-top: $(TOP_BUILD)/6_eco.odb
 $(TOP_HASH)/6_eco: $(TOP_BUILD)/5_route.odb FORCE
 	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_BUILD)/5_route.spef $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
 		$(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
-		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl eco.tcl extract.tcl report.tcl))
+		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl eco.tcl extract.tcl report.tcl))
 
 $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.spef &: $(TOP_HASH)/6_eco
 	@echo "$(TOP_DESIGN_NAME): routed repair"
