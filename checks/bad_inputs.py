@@ -46,15 +46,17 @@ def broken_chain(arguments):
     print(f"bad netlist: SI of {changed} on chain {arguments.chain} reconnected past {skipped}, in {arguments.output}")
 
 
-# a register that keeps its value in reset: pattern of its reset assignment, and what the bad copy says
-UNRESET = {
+# faults of the RTL: pattern of the line changed, its replacement, and what the bad copy says
+RTL_FAULTS = {
     "marker": (r"(\bmarker\s*<=\s*)16'd0;", r"\1marker;", "the word marker chain keeps its value in reset"),
     "phase_off": (r"(\bphase_off\s*<=\s*)1'b0;", r"\1phase_off;", "PHASE_OFF keeps its value in the core reset"),
+    "coefficient_force": (r"(\bcoefficient_force\s*=\s*!coefficient_edges)\[1\];", r"\1[0];",
+                          "the tile forces its coefficient loads at the first enabled edge after reset only"),
 }
 
 
-def unreset_register(arguments):
-    pattern, replacement, description = UNRESET[arguments.register]
+def faulty_rtl(arguments):
+    pattern, replacement, description = RTL_FAULTS[arguments.fault]
     os.makedirs(arguments.output, exist_ok=True)
     changed = 0
     for path in arguments.files:
@@ -65,7 +67,7 @@ def unreset_register(arguments):
         with open(os.path.join(arguments.output, os.path.basename(path)), "w") as handle:
             handle.write(text)
     if changed != 1:
-        raise ValueError(f"{changed} resets of {arguments.register} found, expected one")
+        raise ValueError(f"{changed} places for the fault {arguments.fault} found, expected one")
     print(f"bad RTL: {description}, in {arguments.output}")
 
 
@@ -323,7 +325,7 @@ def main():
     chain.add_argument("--output", required=True)
     rtl = commands.add_parser("rtl")
     rtl.add_argument("--output", required=True)
-    rtl.add_argument("--register", choices=sorted(UNRESET), default="marker")
+    rtl.add_argument("--fault", choices=sorted(RTL_FAULTS), default="marker")
     rtl.add_argument("files", nargs="+")
     targets = commands.add_parser("targets")
     targets.add_argument("--tile-netlist", required=True)
@@ -348,7 +350,7 @@ def main():
     interface.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    action = {"scan-chain": broken_chain, "rtl": unreset_register, "targets": bad_targets,
+    action = {"scan-chain": broken_chain, "rtl": faulty_rtl, "targets": bad_targets,
               "floorplan": moved_clock_pin, "interface": changed_interface}[arguments.command]
     try:
         action(arguments)

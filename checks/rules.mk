@@ -61,7 +61,7 @@ xprop:
 		>$(CHECKS_OUT)/xprop/sim.f
 	@$(call sim_run,$(CHECKS_OUT)/xprop/sim.f,vnle_xprop_tb,1,$(CHECKS_OUT)/xprop/sim.log) \
 		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)
-	@grep -E '^(after|[0-9]+ writes|[0-9]+ STATUS|PASS)' $(CHECKS_OUT)/xprop/sim.log
+	@grep -E '^(after|[0-9]+ writes|[0-9]+ STATUS|[0-9]+ clock gate enables|PASS)' $(CHECKS_OUT)/xprop/sim.log
 
 # vectors against those of release 3.0, which may differ only in the data of INFO reads
 CASE_DIFF_30_COMMIT ?= 276a5f6
@@ -129,9 +129,12 @@ checks-negative: $(CHECKS_CELL_MODELS)
 	@python3 checks/bad_inputs.py rtl --output $(CHECKS_NEGATIVE)/rtl $(CHECK_RTL)
 	@$(call checks_expect_failure,xprop CHECK_RTL="$(addprefix $(CHECKS_NEGATIVE)/rtl/,$(notdir $(CHECK_RTL)))" \
 		CHECKS_OUT=$(CHECKS_NEGATIVE),$(CHECKS_NEGATIVE)/xprop.log,dm_valid+unknown cr_phase_valid+unknown)
-	@python3 checks/bad_inputs.py rtl --register phase_off --output $(CHECKS_NEGATIVE)/rtl-phase-off $(CHECK_RTL)
+	@python3 checks/bad_inputs.py rtl --fault phase_off --output $(CHECKS_NEGATIVE)/rtl-phase-off $(CHECK_RTL)
 	@$(call checks_expect_failure,xprop CHECK_RTL="$(addprefix $(CHECKS_NEGATIVE)/rtl-phase-off/,$(notdir $(CHECK_RTL)))" \
 		CHECKS_OUT=$(CHECKS_NEGATIVE)/phase-off,$(CHECKS_NEGATIVE)/xprop-phase-off.log,CONTROL+at+00+reads+0000000X cr_phase_valid+unknown)
+	@python3 checks/bad_inputs.py rtl --fault coefficient_force --output $(CHECKS_NEGATIVE)/rtl-one-forced-edge $(CHECK_RTL)
+	@$(call checks_expect_failure,xprop CHECK_RTL="$(addprefix $(CHECKS_NEGATIVE)/rtl-one-forced-edge/,$(notdir $(CHECK_RTL)))" \
+		CHECKS_OUT=$(CHECKS_NEGATIVE)/one-forced-edge,$(CHECKS_NEGATIVE)/xprop-one-forced-edge.log,clock+gate+enables+unknown)
 	@python3 checks/bad_inputs.py targets --tile-netlist $(CHECK_TILE_NETLIST) --top-def $(CHECK_TOP_DEF) \
 		--output $(CHECKS_NEGATIVE)/targets
 	@$(call checks_expect_failure,checks-targets CHECK_TILE_NETLIST=$(CHECKS_NEGATIVE)/targets/vnle_tile.v \

@@ -237,7 +237,8 @@ Cycle  Level       Registers captured
 5      top         row-bus registers: symbols, intensities, means
 6      tile        tile input registers
 7      tile        terms ``t_k``, third-order regressors ``u_j``, sign bits
-8      tile        products ``P_k`` (uses the coefficient input registers)
+8      tile        products ``P_k`` added in pairs (uses the coefficient
+                   input registers)
 9      tile        term sum ``S``; products ``d_j * u_j`` (delayed ``d_j``)
 10     tile        gain ``G``; ``Y3``
 11     tile        partial products of ``x(n) * G``
@@ -281,10 +282,16 @@ register, and low otherwise. PHASE_OFF holds ``cr_phase_valid`` low as well
 (see "Phase error").
 
 Every pipeline register group sits behind a clock gate (``vnle_clock_gate``).
-The gate enable is ``en``, with three exceptions:
+The gate enable is ``en``, with four exceptions:
 
 * A group that holds reset state also opens while the level's reset is high.
 * Each coefficient part also opens for a preload of that part alone.
+* Each term of a tile's coefficient input registers (eight second-order and
+  two third-order terms, 20 bits each) opens only where its input differs from
+  the register, which then holds the value that loading it would give. The
+  first two enabled edges after the tile's reset load every term, because the
+  top's broadcast registers hold unknown values up to their first enabled
+  edge.
 * Every gate opens when ``scan_en`` is high.
 
 ``en`` is replicated in the port register, one copy for each tile column and
@@ -534,17 +541,24 @@ bars them, and they stay at or below 32% of each level's cells.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every tile port but ``en`` meets a register inside the tile, and every top
-net to or from a tile starts or ends at a top register, so each boundary path
-is split between the two levels. The budgets count from the mean clock
-arrival at the tile's registers, which the top's clock tree aligns with its
-own registers.
+Every tile input but ``en`` and the coefficient inputs meets a register inside
+the tile, and every top net to or from a tile starts or ends at a top
+register, so each boundary path is split between the two levels. From release
+3.1 the tile clocks each coefficient term only when its input differs from its
+register, so ``coef_second`` and ``coef_third`` reach a 20-bit compare and a
+clock-gate enable inside the tile, as ``en`` reaches its gate enables. The
+budgets count from the mean clock arrival at the tile's registers, which the
+top's clock tree aligns with its own registers.
 
 ============================ ============ =========================================
 Tile ports                   Budget        Reason
 ============================ ============ =========================================
-``feed_*``, ``coef_*``,      0.360 ns in   top register, up to about 250 um of spine
-``rst``                                    wire and its buffers
+``feed_*``, ``rst``          0.360 ns in   top register, up to about 250 um of spine
+                                           wire and its buffers
+``coef_*``                   0.360 ns in   coefficient register of the top, the
+                                           broadcast to four tiles of a carrier;
+                                           leaves 0.413 ns for the compare and the
+                                           gate enable inside the tile
 ``en``                       0.405 ns in   west-edge copy register to column 3, about
                                            360 um; leaves 0.368 ns for the fanout to
                                            the clock-gate enables inside the tile
@@ -566,6 +580,14 @@ from the top into the tiles and 308.9 ps on those from the tiles to the top
 The gate enables inside the tile are checked against each gate's own clock
 arrival, which lies ahead of its flops', so the tile's timing already holds
 the clock delay below a gate (row S5 of the design review).
+
+The top's timing views of the tile carry each coefficient pin's setup, but an
+arrival budget at a block pin can't be written as a path exception, because a
+path delay to the pin counts its setup too. The top's layout therefore holds
+every coefficient pin to the earlier of its own requirement and the 0.360 ns
+budget in each setup repair, and flat timing of the assembled macro reports
+the latest coefficient pin of each tile against the budget beside the slack of
+the paths through them (row M1 of the design review).
 
 Clock tree
 ~~~~~~~~~~

@@ -39,22 +39,52 @@ module vnle_tile #(
         reset <= rst;
     end
 
-    // coefficient input registers
-    wire coefficient_clock;
-    reg [20*SECOND_ORDER_TERMS-1:0] second_coefficients;
-    reg [39:0] third_coefficients;
+    // coefficient input registers, one clock gate per term
+    // A term is clocked only at an enabled edge where its input differs from its register, so the register always
+    // holds what loading it at every enabled edge would hold. The first two enabled edges after reset load every
+    // term whatever its compare gives: the top's broadcast registers have no reset and hold unknown values until
+    // their first enabled edge, so the second edge loads known values and the compares are known from the third.
+    localparam COEFFICIENT_TERMS = SECOND_ORDER_TERMS + 2;
 
-    vnle_clock_gate u_coefficient_gate (
-        .clk(clk),
-        .enable(en),
-        .test_enable(scan_en),
-        .gated_clk(coefficient_clock)
-    );
+    reg [1:0] coefficient_edges;
+    wire coefficient_force = !coefficient_edges[1];
 
-    always @(posedge coefficient_clock) begin
-        second_coefficients <= coef_second;
-        third_coefficients <= coef_third;
+    always @(posedge clk) begin
+        if (reset) begin
+            coefficient_edges <= 2'b00;
+        end else if (en) begin
+            coefficient_edges <= {coefficient_edges[0], 1'b1};
+        end
     end
+
+    wire [20*COEFFICIENT_TERMS-1:0] coefficient_inputs = {coef_third, coef_second};
+    wire [20*COEFFICIENT_TERMS-1:0] coefficient_values;
+    wire [COEFFICIENT_TERMS-1:0] coefficient_loads;
+    wire [20*SECOND_ORDER_TERMS-1:0] second_coefficients = coefficient_values[20*SECOND_ORDER_TERMS-1:0];
+    wire [39:0] third_coefficients = coefficient_values[20*COEFFICIENT_TERMS-1:20*SECOND_ORDER_TERMS];
+
+    genvar k;
+    generate
+        for (k = 0; k < COEFFICIENT_TERMS; k = k + 1) begin : coefficient
+            wire clock;
+            reg [19:0] value;
+
+            assign coefficient_loads[k] = coefficient_inputs[20*k +: 20] != value || coefficient_force;
+
+            vnle_clock_gate u_gate (
+                .clk(clk),
+                .enable(en & coefficient_loads[k]),
+                .test_enable(scan_en),
+                .gated_clk(clock)
+            );
+
+            always @(posedge clock) begin
+                value <= coefficient_inputs[20*k +: 20];
+            end
+
+            assign coefficient_values[20*k +: 20] = value;
+        end
+    endgenerate
 
     // input registers and terms
     wire [10*SECOND_ORDER_TERMS-1:0] terms_7;

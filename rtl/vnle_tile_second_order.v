@@ -12,12 +12,16 @@ module vnle_tile_second_order #(
     output reg [15:0] sum_imag
 );
 
-    // cycle 8 products
+    // cycle 8 products, added in pairs
+    localparam PAIRS = SECOND_ORDER_TERMS / 2;
+
     wire product_clock;
-    wire [20*SECOND_ORDER_TERMS-1:0] products_real_next;
-    wire [20*SECOND_ORDER_TERMS-1:0] products_imag_next;
-    reg [20*SECOND_ORDER_TERMS-1:0] products_real;
-    reg [20*SECOND_ORDER_TERMS-1:0] products_imag;
+    wire [20*SECOND_ORDER_TERMS-1:0] products_real;
+    wire [20*SECOND_ORDER_TERMS-1:0] products_imag;
+    wire [21*PAIRS-1:0] pairs_real_next;
+    wire [21*PAIRS-1:0] pairs_imag_next;
+    reg [21*PAIRS-1:0] pairs_real;
+    reg [21*PAIRS-1:0] pairs_imag;
 
     genvar k;
     generate
@@ -26,8 +30,15 @@ module vnle_tile_second_order #(
             wire signed [9:0] coefficient_real = coefficients[20*k+9:20*k];
             wire signed [9:0] coefficient_imag = coefficients[20*k+19:20*k+10];
 
-            assign products_real_next[20*k+19:20*k] = coefficient_real * term;
-            assign products_imag_next[20*k+19:20*k] = coefficient_imag * term;
+            assign products_real[20*k+19:20*k] = coefficient_real * term;
+            assign products_imag[20*k+19:20*k] = coefficient_imag * term;
+        end
+
+        for (k = 0; k < PAIRS; k = k + 1) begin : pair
+            assign pairs_real_next[21*k+20:21*k] = {products_real[40*k+19], products_real[40*k+19:40*k]}
+                + {products_real[40*k+39], products_real[40*k+39:40*k+20]};
+            assign pairs_imag_next[21*k+20:21*k] = {products_imag[40*k+19], products_imag[40*k+19:40*k]}
+                + {products_imag[40*k+39], products_imag[40*k+39:40*k+20]};
         end
     endgenerate
 
@@ -39,8 +50,8 @@ module vnle_tile_second_order #(
     );
 
     always @(posedge product_clock) begin
-        products_real <= products_real_next;
-        products_imag <= products_imag_next;
+        pairs_real <= pairs_real_next;
+        pairs_imag <= pairs_imag_next;
     end
 
     // cycle 9 term sum, kept as S >>> 7
@@ -52,9 +63,9 @@ module vnle_tile_second_order #(
     always @(*) begin
         sum_real_next = 23'd0;
         sum_imag_next = 23'd0;
-        for (i = 0; i < SECOND_ORDER_TERMS; i = i + 1) begin
-            sum_real_next = sum_real_next + {{3{products_real[20*i+19]}}, products_real[20*i+:20]};
-            sum_imag_next = sum_imag_next + {{3{products_imag[20*i+19]}}, products_imag[20*i+:20]};
+        for (i = 0; i < PAIRS; i = i + 1) begin
+            sum_real_next = sum_real_next + {{2{pairs_real[21*i+20]}}, pairs_real[21*i+:21]};
+            sum_imag_next = sum_imag_next + {{2{pairs_imag[21*i+20]}}, pairs_imag[21*i+:21]};
         end
     end
 

@@ -15,6 +15,8 @@ module vnle_xprop_tb;
     localparam int READS = 9;
     localparam int STATUS_READS = 4;
     localparam int CONTROL_READS = 4;
+    localparam int TILES = 8;
+    localparam int CORE_RESETS = 2;
 
     // clock, reset and test
     reg clk = 1'b0;
@@ -148,6 +150,41 @@ module vnle_xprop_tb;
             phases += (cr_phase_valid === 1'b1);
         end
     end
+
+    // clock gate enables of the coefficient registers, in every tile
+    int gate_tiles = 0;
+    int gate_enables = 0;
+    int gate_resets = 0;
+    int gate_edges = 0;
+    int gate_unknowns = 0;
+    bit unknown_gates [string];
+    string first_unknown_gate;
+    int first_unknown_gate_cycle;
+
+    task automatic gate_enable(input string name, input logic value);
+        if ($isunknown(value)) begin
+            if (gate_unknowns == 0) begin
+                first_unknown_gate = name;
+                first_unknown_gate_cycle = cycles;
+            end
+            unknown_gates[name] = 1'b1;
+            gate_unknowns++;
+            errors++;
+        end
+    endtask
+
+    bind vnle_tile vnle_xprop_gate_enables #(
+        .TERMS(COEFFICIENT_TERMS)
+    ) u_xprop_gate_enables (
+        .clk(clk),
+        .reset(reset),
+        .en(en),
+        .term_enables({coefficient[9].u_gate.u_cell.ENA, coefficient[8].u_gate.u_cell.ENA,
+                       coefficient[7].u_gate.u_cell.ENA, coefficient[6].u_gate.u_cell.ENA,
+                       coefficient[5].u_gate.u_cell.ENA, coefficient[4].u_gate.u_cell.ENA,
+                       coefficient[3].u_gate.u_cell.ENA, coefficient[2].u_gate.u_cell.ENA,
+                       coefficient[1].u_gate.u_cell.ENA, coefficient[0].u_gate.u_cell.ENA})
+    );
 
     // carrier recovery traffic with random stalls
     bit traffic = 1'b0;
@@ -326,6 +363,16 @@ module vnle_xprop_tb;
             errors++;
             $error("%0d STATUS and %0d CONTROL reads expected", STATUS_READS, CONTROL_READS);
         end
+        $display("%0d clock gate enables of %0d tiles checked at %0d enabled tile edges after the core resets",
+                 gate_enables, gate_tiles, gate_edges);
+        if (gate_tiles != TILES || gate_resets != TILES * CORE_RESETS) begin
+            errors++;
+            $error("clock gate enables checked after %0d core resets in %0d tiles, not after %0d in %0d", gate_resets,
+                   gate_tiles, CORE_RESETS, TILES);
+        end
+        if (gate_unknowns != 0)
+            $error("%0d clock gate enables unknown in %0d samples, first %s in cycle %0d after the reset",
+                   unknown_gates.num(), gate_unknowns, first_unknown_gate, first_unknown_gate_cycle);
         foreach (unknown_cycles[name])
             $error("%s unknown in %0d cycles, first in cycle %0d after the reset", name, unknown_cycles[name], first_unknown[name]);
         if (errors == 0)
@@ -333,6 +380,52 @@ module vnle_xprop_tb;
         else
             $error("FAIL four-state reset: %0d errors", errors);
         $finish;
+    end
+
+endmodule
+
+// The check starts at the second enabled edge after each core reset. The top's broadcast registers have no reset and
+// can hold unknown values up to their first enabled edge, so the first edge may compare and load unknown inputs. The
+// second still compares those unknown registers, and only its forced load keeps the enables known.
+module vnle_xprop_gate_enables #(
+    parameter int TERMS = 10
+) (
+    input wire clk,
+    input wire reset,
+    input wire en,
+    input wire [TERMS-1:0] term_enables
+);
+
+    string tile;
+    bit after_reset = 1'b0;
+    int edges = 0;
+
+    initial begin
+        tile = $sformatf("%m");
+        for (int i = tile.len() - 1; i > 0; i--) begin
+            if (tile[i] == ".") begin
+                tile = tile.substr(0, i - 1);
+                break;
+            end
+        end
+        vnle_xprop_tb.gate_tiles++;
+        vnle_xprop_tb.gate_enables += TERMS;
+    end
+
+    // values before the edge, which the gates' latches hold
+    always @(posedge clk) begin
+        if (reset === 1'b1) begin
+            after_reset = 1'b1;
+            edges = 0;
+        end else if (after_reset && en !== 1'b0) begin
+            edges++;
+            if (edges >= 2) begin
+                vnle_xprop_tb.gate_resets += (edges == 2);
+                vnle_xprop_tb.gate_edges++;
+                for (int k = 0; k < TERMS; k++)
+                    vnle_xprop_tb.gate_enable($sformatf("%s.coefficient[%0d].u_gate", tile, k), term_enables[k]);
+            end
+        end
     end
 
 endmodule
