@@ -26,6 +26,11 @@ global_route -start_incremental
 hold_coefficient_budget
 repair_setup_misses $::env(SETUP_MARGIN)
 release_coefficient_budget
+
+# The register file's read data crosses from clk to aclk. Sign-off extracts each corner on its own and read the
+# crossing's hold 2 to 4 ps under this flow's single extraction (runs/r38, r41, r42), so the crossing is repaired
+# here with more hold uncertainty than the constraints give, until the shift constraints are read below.
+set_clock_uncertainty -hold $::env(CROSSING_HOLD_UNCERTAINTY) -from [get_clocks clk] -to [get_clocks aclk]
 repair_hold {*}$::repair_hold_missed
 
 # The scan ports are false paths in the functional constraints, so their shift-mode hold is repaired here under

@@ -131,6 +131,9 @@ TOP_HOLD_MARGIN := 8
 # leave the rest to the round on extracted wires: 146 hold cells from the cr_ ports then, 152 at 4 ps and 147 in
 # release 1.2 (runs/r24, r27).
 TOP_GROUTE_HOLD_MARGIN := 2
+# The clk to aclk crossing's hold uncertainty in the last hold repair: the constraints' 38 ps and 6 ps for what
+# sign-off reads under the flow there (+4.1 ps at sign-off against +8.2 ps in the flow, runs/r42).
+TOP_CROSSING_HOLD_UNCERTAINTY := 44
 # Setup too is repaired to a smaller margin on the global routes. They read the coefficient updates about 10 ps
 # worse than extraction (+28.3 against +38.2 ps worst), and repair to 25 ps there made 500 of their cells
 # fast-threshold. At 12 ps the extracted wires still give 26.9 ps and 129 such cells (runs/r36).
@@ -192,7 +195,7 @@ TOP_CTS_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_BU
 	COEFFICIENT_BUDGET COEFFICIENT_PINS
 TOP_ROUTE_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_WIRE_LAYER SCAN_ENABLE_PORT \
 	SETUP_MARGIN GROUTE_SETUP_MARGIN SETUP_CELLS HOLD_MARGIN GROUTE_HOLD_MARGIN HOLD_CELLS PADDED_CELLS PADDING_SITES RCX_RULES SHIFT_SDC_FILE \
-	COEFFICIENT_BUDGET COEFFICIENT_PINS
+	COEFFICIENT_BUDGET COEFFICIENT_PINS CROSSING_HOLD_UNCERTAINTY
 TOP_FINAL_SETTINGS := $(TOP_COMMON_SETTINGS) TAP_CELL_NAME FILL_CELLS RCX_RULES
 TOP_ACTIVITY_SETTINGS := ACTIVITY_SCOPE ACTIVITY_PERIOD_NS ACTIVITY_FROM_PS
 TOP_IR_SETTINGS := $(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS SUPPLY_VOLTS IR_CORNER IR_SOURCE_STEP \
