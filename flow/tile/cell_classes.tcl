@@ -204,10 +204,9 @@ set register_units {
     u_imag_slicer.*       slicer
     u_gradient.*          gradient
     u_phase.*             phase
-    second_coefficients*  {tile top}
-    third_coefficients*   {tile top}
+    coefficient\\\[*      {tile top}
+    coefficient_edges*    {tile top}
     reset$*               {tile top}
-    u_coefficient_gate.*  {tile top}
 }
 set units {{tile top} terms {second order} {third order} gain rounding slicer gradient phase}
 
