@@ -74,3 +74,8 @@ max = 2047
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
+
+# release 3.1: 5% under release 3.0's 8.908 mW on the workload at TT (runs/r38), 8.46 mW, taken down to 8.45
+[[goal]]
+figure = "power_mw"
+max = 8.45

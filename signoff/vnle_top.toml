@@ -86,10 +86,11 @@ max = 49128
 figure = "cell_area_um2"
 max = 6801
 
-# release 1.2's 133.0 mW, all but the 8 mW of the four SRAMs scaled by 1.25/1.125, plus 2%
+# release 3.1: the top's own cells and SRAMs as in release 3.0, 75.1 mW (runs/r38), eight tiles at their goal of
+# 8.45 mW, and the 1.8 mW by which that top share moved between releases 2.1 and 3.0
 [[goal]]
 figure = "power_mw"
-max = 150.0
+max = 144.5
 
 [[goal]]
 figure = "hold_slack_ns"
