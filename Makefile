@@ -18,6 +18,7 @@ include flow/tile/classes.mk
 include flow/reach.mk
 include checks/spares.mk
 include checks/handoff.mk
+include checks/compare.mk
 
 ci-flow: place-tile equiv-tile check-tile spares-tile-placed
 
@@ -27,7 +28,7 @@ CI_BUILD := build/ci
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-flow ci-early xprop scan-tile
+ci: ci-function ci-flow ci-early xprop scan-tile compare-tile compare-tile-negative prove-tile-30
 
 ci-function:
 	$(SIGNOFF) run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-top
@@ -110,7 +111,8 @@ handoff-manifest:
 # Each step after the build runs even after one fails, and the target fails if any did.
 SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.0 handoff-compare-3.0-negative xprop case-diff-3.0 \
 	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
-	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile
+	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile compare-reference \
+	compare-tile compare-tile-negative prove-tile-30
 
 signoff: handoff
 	status=0; \
