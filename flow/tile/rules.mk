@@ -43,8 +43,13 @@ $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/2_floorplan.def &: $(TILE_HASH)/2_fl
 # placement and scan chains
 place-tile: $(TILE_BUILD)/3_place.odb
 
+# the released pin positions, from release 3.0's interface digest
+.PHONY: released-pins-tile
+released-pins-tile:
+	@python3 flow/tile/released_pins.py --digest checks/interface/vnle_top-3.0.json --output $(TILE_PIN_FILE)
+
 $(TILE_HASH)/3_place: $(TILE_BUILD)/2_floorplan.odb FORCE
-	$(call tile_hash,$(TILE_PLACE_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk \
+	$(call tile_hash,$(TILE_PLACE_SETTINGS),$< $(TILE_SDC_FILE) tools/tools.mk $(TILE_PIN_FILE) \
 		$(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl place.tcl scan_stitch.tcl))
 
 $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.def $(TILE_BUILD)/3_place.v &: $(TILE_HASH)/3_place
