@@ -61,6 +61,8 @@ TILE_SPARE_TIE := TIELOx1_ASAP7_75t_L
 TILE_PLACE_DENSITY := 0.60
 TILE_IO_PLACER_H := M4
 TILE_IO_PLACER_V := M5
+# signal pins where release 3.0's abstract has them, written from its interface digest (make released-pins-tile)
+TILE_PIN_FILE := flow/tile/released_pins.tcl
 TILE_SCAN_CHAINS := 4
 # the tile has no reset synchronizer, and its registered reset is scanned; spare flops stay off the chains
 TILE_SCAN_EXCLUDE := spare_c*
@@ -72,7 +74,10 @@ TILE_CTS_ROOT_BUF := BUFx12f_ASAP7_75t_L
 # The platform prices clock wires at 51 ohm/um, while M5 has 19, so the tree is estimated on M5.
 TILE_CTS_WIRE_LAYER := M5
 TILE_CTS_MAX_SKEW := 20
-TILE_CTS_CLUSTER_SIZE := 24
+# With release 3.0's pins kept, leaves of 24 sinks gave the terms' gate (184 flops) a third level, and the tree
+# padded every other gate's branch to it: 134 buffers against 99 at 32 sinks, and 0.13 mW more on the mean of three
+# layouts after the tree and on the global routes (runs/r42).
+TILE_CTS_CLUSTER_SIZE := 32
 TILE_CLOCK_GATE_OUTPUT := GCLK
 # Flat timing of the macro reads the tiles' setup as the tile's flow does (runs/r21) and must keep 15 ps, and the
 # routed rounds add little, so every tile repair keeps 20 ps in hand.
@@ -108,7 +113,7 @@ TILE_SYNTH_SETTINGS := $(TILE_COMMON_SETTINGS) PARAMETERS VERILOG_FILES SYNTH_DO
 TILE_FLOORPLAN_SETTINGS := $(TILE_COMMON_SETTINGS) CORE_SITES CORE_ROWS CORE_MARGIN PLACE_SITE MAKE_TRACKS \
 	TAP_CELL_NAME TAPCELL_DISTANCE SCAN_FLOP_MAP IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
 	SPARE_REACH SPARE_CELLS SPARE_TIE
-TILE_PLACE_SETTINGS := $(TILE_COMMON_SETTINGS) TAP_CELL_NAME PLACE_DENSITY IO_PLACER_H IO_PLACER_V SCAN_CHAINS \
+TILE_PLACE_SETTINGS := $(TILE_COMMON_SETTINGS) TAP_CELL_NAME PLACE_DENSITY IO_PLACER_H IO_PLACER_V PIN_FILE SCAN_CHAINS \
 	SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 TILE_CTS_SETTINGS := $(TILE_COMMON_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
 	CTS_BUF_LIST CTS_ROOT_BUF CTS_WIRE_LAYER CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_GATE_OUTPUT SCAN_ENABLE_PORT \
