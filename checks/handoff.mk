@@ -120,7 +120,8 @@ handoff-compare:
 # order in its LEF, a port of the netlist, an arc gone from the typical Liberty and one doubled in the fast one, the
 # register map, the tile abstract's outline and a pin's layer, direction, name and order, a supply pin's layer and the
 # obstruction's routing layers, and the chains (5 and 7 a flop longer and shorter, 3 inverted, all keeping their
-# level's flop count, and chain 33 three flops longer). Each must fail. Chain 0 a flop longer, which keeps its level
+# level's flop count, and chain 33 three flops longer). Each must fail. The tiles' flop count differs from 1.1's
+# since release 3.1, so chains 5 and 7 fail as an unbalanced tile, where a tile of 1.1's count failed on each chain. Chain 0 a flop longer, which keeps its level
 # balanced, the tile's clk a track off, a tile cell moved in the DEF and an implant layer more under the tile's
 # obstruction must be listed as changed. The tile GDS differs from the set's in the dates alone, and the comparison
 # must read it with the set's content checksum.
@@ -132,7 +133,7 @@ HANDOFF_COMPARE_REASONS := FAIL+LEF+outline+SIZE FAIL+LEF+signal+pin+s_axil_rval
 	FAIL+tile+LEF+outline+SIZE FAIL+tile+LEF+signal+pin+en+changed+its+layers \
 	FAIL+tile+LEF+signal+pin+scan_en+changed+its+direction FAIL+tile+LEF+signal+pin+rst+is+missing \
 	FAIL+tile+LEF+signal+pin+rst_n+is+new FAIL+tile+LEF+signal+pins+out+of+order FAIL+tile+LEF+supply+pin+VDD: \
-	FAIL+tile+LEF+obstruction+layers FAIL+scan+chain+5+of+u_tile_a0: FAIL+scan+chain+7+of+u_tile_a0: \
+	FAIL+tile+LEF+obstruction+layers FAIL+scan+chains+of+u_tile_a0+unbalanced \
 	FAIL+scan+chain+3+of+$(TOP_DESIGN_NAME)+on+s_axil_aclk: FAIL+scan+chains+of+u_tile_b3+unbalanced
 HANDOFF_COMPARE_LISTED := CHANGED+tile+DEF+sha256 CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME): \
 	CHANGED+tile+LEF+signal+pin+shapes CHANGED+tile+LEF+obstruction+on+implant+layers
