@@ -882,3 +882,70 @@ next, and the rows name what they owe.
      - Neither is planned. The second is recorded for a derivative with a
        smaller tile outline.
      - The side-by-side bench and the floorplan check in r40.
+
+Tile power changes C1 and C2 (release 3.1)
+-------------------------------------------
+
+The changes C1 and C2 of the floorplan description's "Tile power recovery
+plan" were reviewed against the plan, the trials of run r40 and the top's
+layouts before the RTL changed. The testbench and its vectors were locked
+before the change and were not edited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - high
+     - C1 puts a 20-bit compare and a clock-gate enable behind the
+       coefficient inputs, which in 3.0 met a register with 238 to 258 ps to
+       spare. The trials judged the enables against the tile's 360 ps input
+       budget alone, but the top has delivered the broadcast later than that
+       (r21), and the gate's clock arrives ahead of its flops. No check
+       named these paths.
+     - The broadcast's arrival was measured on the head's layouts. Flat
+       timing reports the latest coefficient pin of every tile against the
+       360 ps budget, beside the worst path through the pins. The top's
+       layout holds every coefficient pin to the budget in each setup repair
+       (``flow/top/coefficient_budget.tcl``), with the reason in the top's
+       constraints. The specification's budget table names the compare.
+     - r42: on the head's layouts (3.0's tile) the latest pin read 431.8 ps
+       at ``u_tile_a0``, and against the candidate's views alone 387.8 ps.
+       With the budget held, the released layouts read 323.2 ps at
+       ``u_tile_a0`` and +89.4 ps on the worst path through the pins; the
+       check fails on a budget of 100 ps (``flat-timing-negative``).
+   * - M2
+     - medium
+     - From a two-state start with ``third_coefficients`` unequal to
+       ``coefficients_delayed`` and the planned load flag at 0, 3.0 copies
+       the terms into the delayed register at the first enabled edge after
+       reset while the plan's C1 holds it, and the third-order products then
+       differ.
+     - ``coefficients_delayed`` keeps 3.0's gate and loads at every enabled
+       edge, so it loads at the first one after reset as well. With a gate
+       of its own, one of four layouts stalled its setup repair on the
+       third-order product paths that start there (-19.8 ps final), and the
+       gate's saving, 0.09 mW on the means, lies within the spread of the
+       layouts.
+     - The side-by-side comparison with 3.0's tile from X and from equal
+       two-state random starts (``make compare-tile``), which showed the
+       difference on an intermediate RTL whose flag had no reset value, and
+       none on the released RTL; the induction proof against 3.0's tile
+       from any paired state (``make prove-tile-30``); sign-off's
+       gate-level runs.
+   * - M3
+     - low
+     - The top's broadcast registers have no reset and hold X up to their
+       first enabled edge, so a forced load at that edge alone loads X, and
+       at the second edge every compare and every new enable is X.
+     - The forced load covers the first two enabled edges after reset
+       (``coefficient_edges``, two flops).
+     - The four-state reset check reads the 80 new enables of the eight
+       tiles known from the second enabled edge after each core reset, and
+       fails on a copy whose forced load covers the first edge alone
+       (``checks-negative``).

@@ -60,7 +60,11 @@ The tile's 414 signal pins are on M5 along its north edge, spread evenly over
 the width of the core (one every 0.135 um, on the nearest free track) in the
 order that the pin placer chose, with ``clk`` at the middle. The wires that
 turn off the pins onto M4 and M6 at the top then load the spine evenly along
-each tile.
+each tile. From release 3.1 a new tile layout keeps every pin where release
+3.0's abstract has it, because the macro is drop-in: the placement stage
+places them from ``flow/tile/released_pins.tcl``, which
+``flow/tile/released_pins.py`` writes from 3.0's interface digest (``make
+released-pins-tile``).
 
 Spine
 -----
@@ -685,3 +689,60 @@ SS and hold at least +5 ps at FF at sign-off, flat timing with 15 ps and
 5 ps kept, the tile's cells and area within 3.0's goals and the band, SLVT
 at most 32% at each level and clock-pin slew at most 60 ps. The figures are
 recorded with ``--record`` on the accepted candidate before the release run.
+
+Tile power changes (release 3.1)
+--------------------------------
+
+Release 3.1 makes C1 and C2 as planned, with two departures that the layouts
+and the design review called for (run r42). The forced load of C1 covers the
+first two enabled edges after reset, because the top's broadcast registers
+hold unknown values up to their first enabled edge (review M3).
+``coefficients_delayed`` keeps 3.0's gate and loads at every enabled edge,
+without the planned flag. With a gate of its own, the unperturbed layout
+stopped its setup repair after the clock tree and on the global routes with
+no move on the third-order product paths that start at that register, and
+ended at -19.8 ps. The repair's other modes tried on that layout either
+stopped alike or sized some 7,400 cells, 0.35 mW more. The three other
+layouts with the gate closed, and their mean was 0.09 mW lower, which is
+within the spread of the layouts and the gate's 40 clock pins.
+
+The trials of r40, and the first layouts of this run, let the pin placer
+choose the tile's pins. A drop-in tile must keep 3.0's pins (the comparison
+with 3.0's interface failed on 414 moved pins), so the placement stage now
+places them from 3.0's abstract. With those pins the tree of 24-sink leaves
+grew from 92 to 134 buffers: the terms' gate (184 flops) took a third level,
+and the tree padded the other 24 gate branches to it, 32 buffers on the
+``clk`` net alone against 13. Leaves of 32 sinks keep that gate at two
+levels, and the tree at 99 buffers.
+
+The layouts differ only in the name of the tile's reset register. Three of
+the five names tried gave the as-built RTL the same layout, so the means are
+over the distinct layouts. Flow power in mW:
+
+=================================== ======= ======== ========== ==============
+Tile flow power (layouts)           CTS     Global   Final      Final setup
+                                            route
+=================================== ======= ======== ========== ==============
+3.0, pins free (r40, 6)             9.163   9.257    9.145      +30.7 ps
+As built, pins free (3)             8.518   8.617    8.513      +26.9 to +31.1
+Delayed register gated, pins free   8.427   8.506    8.421      -19.8 to +31.8
+(4)
+As built with F1, pins free (3)     8.542   8.644    8.541      +26.7 to +28.0
+As built, 3.0's pins (3)            8.598   8.714    8.606      +25.8 to +33.0
+As built, 3.0's pins, leaves of 32  8.462   8.580    8.473      +21.0 to +32.7
+(3)
+=================================== ======= ======== ========== ==============
+
+F1 raised the mean on the candidate's own layouts by 0.024 to 0.028 mW, so it
+is not taken, and the tree keeps BUFx4, BUFx8 and BUFx12f. Leaves of 32 sinks
+lower the mean by 0.133 mW with 3.0's pins and are taken. The released tile
+is the unperturbed layout of the last row: 8.329 mW in the flow, setup
++30.5 ps.
+
+The coefficient inputs now reach a compare and a gate enable, so the top's
+layout holds each coefficient pin of every tile to the tiles' 360 ps budget
+in each setup repair (``flow/top/coefficient_budget.tcl``), and flat timing
+checks the latest pin of each tile. On the head's layouts with 3.0's tile
+the broadcast reached column 0 at 431.8 ps (``u_tile_a0``) and 351.7 ps
+(``u_tile_b0``). Against a candidate tile's views alone the top brought it
+to 387.8 ps, and with the budget held to about 310 to 330 ps.

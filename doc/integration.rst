@@ -269,20 +269,25 @@ flops. Chains 0 to 3 are the top level's, and chain ``4 + 4t + k`` is chain
 ``k`` of tile ``t``, with ``t`` counting ``u_tile_a0`` to ``u_tile_a3`` and
 then ``u_tile_b0`` to ``u_tile_b3``.
 
-=================== ========== ====== ========
-Chains              Clock      Flops  Inverted
-=================== ========== ====== ========
-0                   ``clk``    1,551  yes
-1, 2                ``clk``    1,552  no
-3                   ``aclk``   73     yes
-``4 + 4t``          ``clk``    421    yes
-``4 + 4t + 1``      ``clk``    422    no
-``4 + 4t + 2``      ``clk``    421    yes
-``4 + 4t + 3``      ``clk``    422    no
-=================== ========== ====== ========
+=============== ========== ====== ======== ================================================ ===============================================
+Chains          Clock      Flops  Inverted First flop (next to ``scan_in``)                 Last flop (next to ``scan_out``)
+=============== ========== ====== ======== ================================================ ===============================================
+0               ``clk``    1,551  yes      ``u_input_stage.port_sym_b[62]``                 ``u_input_stage.port_sym_a[0]``
+1               ``clk``    1,552  no       ``u_row_bus.row_intensities_b[47]``              ``u_row_bus.symbols_a_2[13]``
+2               ``clk``    1,552  no       ``u_output_stage.dm_sym_b[52]``                  ``u_output_stage.dm_sym_a[56]``
+3               ``aclk``   73     yes      ``u_axil_slave.core_busy``                       ``u_axil_slave.s_axil_bvalid``
+``4 + 4t``      ``clk``    384    no       ``u_phase.pe_term[0]``                           ``reset``
+``4 + 4t + 1``  ``clk``    384    no       ``u_gradient.grad_err[17]``                      ``u_gradient.grad_err[11]``
+``4 + 4t + 2``  ``clk``    384    no       ``u_terms.x_cur[10]``                            ``u_terms.x_cur[11]``
+``4 + 4t + 3``  ``clk``    384    no       ``coefficient[6].value[5]``                      ``u_gradient.grad_sign[13]``
+=============== ========== ====== ======== ================================================ ===============================================
 
-The top holds 4,655 ``clk`` flops and 73 ``aclk`` flops, and each tile 1,686,
-so the chains hold 18,216 flops in all. The lengths are those of the
+The table gives release 3.1. The top holds 4,655 ``clk`` flops and 73
+``aclk`` flops, and each tile 1,536, so the chains hold 17,016 flops in all.
+Tile flops are named within their tile, and every tile has the same chains.
+Both levels are stitched by location, so the order between the first and the
+last flop is that of the scan-inserted netlists of the hand-off set
+(``vnle_top.v``, ``vnle_tile.v``), from which test patterns are generated. The lengths are those of the
 scan-inserted netlists, as the project's chain trace (``make scan-top``, run
 on each release's own build) reads them. A chain marked inverted returns the
 complement of the bit shifted in, because its flops and inverters invert an
@@ -292,10 +297,14 @@ tile), whose clock, data and scan inputs are tied low.
 
 In releases 2.1 and 2.2 the top had 4,654 ``clk`` flops, chain 0 held 1,550
 of them and was not inverted, and the chains held 18,215 flops. Release 3.0
-adds the PHASE_OFF flop to a top ``clk`` chain. The top's chains are stitched
-again by location, so their order changes as well, and test patterns must be
-generated again from 3.0's scan-inserted netlist. The tile's chains are those
-of 2.2.
+adds the PHASE_OFF flop to a top ``clk`` chain, and its tiles' chains were
+421 (inverted), 422, 421 (inverted) and 422 flops long, 1,686 in each tile.
+Release 3.1 takes 150 flops out of each tile (152 product flops less, two
+flops more for the coefficient loads), so each tile chain holds 384 flops
+and none inverts, and the macro's chains hold 17,016 flops. The top's chains
+keep 3.0's lengths and inversion. Both levels are stitched again by location,
+so the order of every chain changes, and test patterns must be generated
+again from 3.1's scan-inserted netlists.
 
 Metal revisions
 ---------------
@@ -332,8 +341,8 @@ Hand-off set
 
 ``make handoff`` collects the views of both levels in one folder, with a
 manifest that lists each file with its checksum, the commit it was built from
-and the sign-off run that judged each level's layout. Release 3.0 has this
-one set, where 2.2 had a second set for its metal change.
+and the sign-off run that judged each level's layout. Releases 3.0 and 3.1 have
+one set each, where 2.2 had a second set for its metal change.
 
 ============= ======================================= =========================================
 View          Top level                               Tile
@@ -368,9 +377,14 @@ constraints were the only changes. The chip therefore saw new chains at the
 top, new values in the top's timing views and new constraints written from
 the new layout, and read 2.2's tile views unchanged.
 
-The next release, 3.1, is to take the place of 3.0 with both levels laid out
-again for tile power. ``make handoff-compare-3.0`` holds the set to the
-interface of release 3.0 (``checks/interface/vnle_top-3.0.json``, written
+Release 3.1 takes the place of 3.0 with both levels laid out again for tile
+power, without a change to the chip's floorplan. Its ports behave as 3.0's
+cycle for cycle, apart from INFO, which reads 0x38 in place of 0x28, and the
+scan chains in ``shift`` (see "Scan"). Each tile draws 8.21 mW on the
+sustained workload at TT in place of 8.91 mW. The chip reads new timing
+views and a new abstract of the tile, whose outline and pins are 3.0's, and
+must generate its test patterns again. ``make handoff-compare-3.0`` holds
+the set to the interface of release 3.0 (``checks/interface/vnle_top-3.0.json``, written
 from a rebuild of 3.0's commit). It fails unless these are equal: the LEF
 outline, the 458 signal pins with their layers, shapes and order, the top's
 whole LEF apart from comments, the 33 netlist ports, the register map, the

@@ -431,6 +431,38 @@ PHASE_OFF checks, which the bench keeps unchanged, failed the two PHASE_OFF
 runs when built with each cycle count of the table in the interface
 description moved by one.
 
+Four-state reset
+----------------
+
+``make xprop`` simulates the whole RTL (tests/xprop/vnle_xprop_tb.sv) from
+an unknown start through both resets at their minimum lengths, and then
+through ``rst_n`` alone in mid-traffic, with random stalls and register
+accesses after each. From the end of the first reset it fails when a
+valid, a ready or a response code is unknown in any cycle, when a data
+output is unknown while its valid is high, and when a read of ``STATUS`` or
+``CONTROL`` after a reset is unknown or differs from the reset value.
+
+It also checks the ten clock gates of the coefficient registers in every
+tile (``coefficient[k].u_gate``). The third-order delayed copy
+(``u_third_order.coefficients_delayed``) stays on the regressor gate and
+loads at every enabled edge, as in release 3.0, so it has no enable of its
+own. The enable at the gate cell's ``ENA`` pin must be known at every
+enabled edge from the second after each core reset. The top's broadcast
+registers have no reset, so the first enabled edge may compare and load
+unknown coefficients. At the second the tile's registers can still be
+unknown, and only the forced load keeps the enables known. The simulation
+fails unless all eight tiles were checked after both core resets. On the
+RTL of run r42 it checked 80 enables at 5,848 enabled tile edges (731 in
+each tile) and passed.
+
+``make checks-negative`` runs the check on a copy of the RTL whose forced
+load covers the first enabled edge alone (``coefficient_force`` taken from
+``coefficient_edges[0]``). It must fail there, and does. Each of the 80
+enables is unknown once, at the second enabled edge after the first core
+reset, the first of them in ``u_tile_a0`` (``coefficient[0].u_gate``) in
+cycle 47 after the reset. After ``rst_n`` alone the broadcast registers are
+already known, and no enable is unknown.
+
 Vectors of earlier releases
 ---------------------------
 
@@ -480,13 +512,11 @@ Sign-off figures
 ----------------
 
 The function checks of the sign-off command were run on the folded sources
-of release 3.0 with four threads (run r36), and again on the sources with
-REVISION 3, with the same results for the bench, coverage and the first
-draw of mutants at both levels (run r41). The draws of seeds 2 and 3 at the
-top were made again on REVISION 3 (``--only lock,design,mutants``) with the
-same results as on 3.0's sources: 30 of 30 and 20 of 20 for seed 2, 29 of 30
-with the same survivor (the 32x46 SRAM's write clock inverted at its pin)
-and 20 of 20 for seed 3.
+of release 3.0 with four threads (run r36) and on the sources with REVISION
+3 (run r41). Run r42 made them again on the tile's power changes, with the
+coefficient registers clocked for each term and the second-order products
+added in pairs before the cycle-8 register, and made the draws of seeds 2
+and 3 at both levels.
 
 .. code-block:: sh
 
@@ -494,20 +524,35 @@ and 20 of 20 for seed 3.
    signoff run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants -j 4
    signoff run signoff/vnle_top.toml --only mutants --seed 2 -j 4
    signoff run signoff/vnle_top.toml --only mutants --seed 3 -j 4
+   signoff run signoff/vnle_tile.toml --only mutants --seed 2 -j 4
+   signoff run signoff/vnle_tile.toml --only mutants --seed 3 -j 4
 
 ==================== ============================= ==========================
 Check                ``vnle_top``                  ``vnle_tile``
 ==================== ============================= ==========================
 bench                12 runs pass (16 items)       12 runs pass (15 items)
-coverage, lines      378 of 378                    132 of 132
-coverage, branches   137 of 137                    18 of 18
+coverage, lines      382 of 382                    136 of 136
+coverage, branches   140 of 140                    21 of 21
 mutants, all         30 of 30                      30 of 30
-mutants, control     20 of 20                      11 of 11 (the draw gives
-                                                   no more that are not
-                                                   equivalent)
-mutants, seed 2      30 of 30, 20 of 20
-mutants, seed 3      29 of 30, 20 of 20
+mutants, control     20 of 20                      19 of 20
+mutants, seed 2      30 of 30, 20 of 20            29 of 30, 19 of 20
+mutants, seed 3      29 of 30, 20 of 20            30 of 30, 19 of 20
 ==================== ============================= ==========================
+
+The tile's changes add 4 lines and 3 branches at each level (378 lines and
+137 branches at the top and 132 and 18 in the tile in run r41). The top's
+survivor of seed 3 is the 32x46 SRAM's write clock inverted at its pin, as
+before. The tile has four survivors, one in each control draw and one in
+the draw of all with seed 2. All four lie in the new load logic and are
+described under "Limits of the plan". The tile's control draws take nearly
+all their mutants from that logic (32 of 34 in the first draw, 30 of 32
+with seed 2 and 30 of 31 with seed 3). Those of the forced loads and of
+``coefficient_edges``, and those that make a term load at every enabled
+edge, are proved equivalent by the sign-off (14, 12 and 11 of them). In a
+two-state simulation they only add or drop loads of the value that a
+register already holds, and the forced loads matter for unknown values
+alone, which the four-state reset simulation checks (see "Four-state
+reset").
 
 In the top's bench, ``test=latency,then=phase_off`` lands 34 writes at 0x00
 and holds back 6,057 phase words, ``test=first_word,then=phase_reset`` lands
@@ -536,9 +581,9 @@ Limits of the plan
   addresses of the second cases (see "PHASE_OFF"). On the folded RTL of
   run r36, seed 2 draws it again, and ``test=first_word,then=phase_reset``
   catches it.
-* The 32x46 SRAM's write clock inverted at the macro pin
-  (vnle_sram_32x46.v, ``u_line_short_a``) survives seed 3, on release 2.2's
-  RTL and again on the folded RTL of run r36, and no zero-delay RTL run can
+* The 32x46 SRAM's write clock inverted at the macro pin (vnle_sram_32x46.v,
+  ``u_line_short_a``) survives seed 3, on release 2.2's RTL, on the folded
+  RTL of run r36 and on the RTL of run r42, and no zero-delay RTL run can
   show it. The write then happens at the falling edge after an enabled edge,
   half a cycle early, while the enable (``marker[1]``), the address
   (``write_pointer``) and the data (``next_intensities``) hold from that
@@ -551,6 +596,71 @@ Limits of the plan
   ``clk`` edge of the twelve runs. All twelve pass, and the 61,186 traced
   cycles equal those of the unchanged RTL. The line's raw read data differs
   in 40 cycles, all in the five runs with core resets (``reset_core``,
-  ``reset_both``, ``first_word`` and both ``random_start`` runs), and none of
-  them reaches the masked output. Only timing with real delays could show
-  it.
+  ``reset_both``, ``first_word`` and both ``random_start`` runs), and none
+  of them reaches the masked output. Applied by hand to the RTL of run r42,
+  the mutant again passes all twelve runs, the ports of the top and of every
+  tile equal those of the unchanged RTL in all 61,186 cycles, and the line's
+  raw read data differs in the same 40 cycles of the same five runs. Only
+  timing with real delays could show it.
+* A coefficient register of the tile that also loads in a stall survives
+  each of the tile's control draws. Mutant 100 of the first draw sets
+  ``en`` to 1 in the enable of ``coefficient[0].u_gate``, mutant 117 of
+  seed 3 does the same on ``coefficient[6].u_gate`` (the report names
+  ``en`` after the net ``u_gain.u_delay_gate.enable``), and mutant 97 of
+  seed 2 holds the whole enable of ``coefficient[6].u_gate`` at 1. The term
+  then loads at edges without ``en`` as well, at each one where its input
+  differs from it (100 and 117) or at every one (97), although a stall must
+  hold every coefficient. Loading a value that the register already holds
+  changes nothing, so mutants 97 and 117 give the same traces. Each mutant
+  was applied by hand to the RTL of run r42 and the twelve runs traced at
+  each falling ``clk`` edge. All twelve pass, and the ports of the top and
+  of the eight tiles in ``dut`` equal those of the unchanged RTL in all
+  61,186 cycles. The values inside those tiles differ in the cycles below,
+  counted over the twelve runs.
+
+  ============================= =========== ================
+  Traced value                  Mutant 100  Mutants 97, 117
+  ============================= =========== ================
+  coefficient registers         49          100
+  pair registers, cycle 8       48          38
+  sums, cycle 9                 44          14
+  totals, cycle 12              11          6
+  9-bit values, cycle 13        0           0
+  tile ports                    0           0
+  ============================= =========== ================
+
+  The rounding of the totals to the 9-bit values of cycle 13 hides every
+  difference. The ports of ``u_tile_alone``, whose coefficients are random
+  at every edge, differ in 1,995 and 2,026 cycles, but the bench compares no
+  value of that tile, and its hold check looks at the output registers,
+  which still hold. The same faults on other terms are caught. With the
+  enable of ``coefficient[2].u_gate`` held at 1 (mutant 95 of the first
+  draw) four runs fail (``test=latency,then=phase_off``,
+  ``test=reset_axi`` and both ``random_start`` runs), and the draws also
+  catch ``en`` set to 1 or the enable held at 1 on terms 1, 3 and 7.
+* Bit 5 of the real part of the ``c_6`` input stuck at 0 in its compare
+  (seed 2, mutant 5 of the draw of all, ``coefficient_inputs[125]``)
+  survives as well. The term then misses a change in which its input differs
+  from its register in that bit alone, from 0 to 1, and keeps the old value
+  until another bit changes. The coefficients of the bench change mostly in
+  steps of one, which move several low bits at once. Over the twelve runs
+  the ten terms of the two carriers change 21,340 times, and only 39 of the
+  200 compare inputs ever see a change confined to them from 0 to 1, among
+  them the lowest bit of every part but not bit 5 of ``c_6``. With the
+  mutant applied by hand to the RTL of run r42 the twelve runs pass, and
+  every traced port and register equals that of the unchanged RTL, in
+  ``u_tile_alone`` as well. Its random coefficients change a term 556,230
+  times over the twelve runs, and only once in a single bit from 0 to 1, in
+  another input. A preload that sets that bit alone would show it, and no
+  case has one. The same fault on any of the other 160 compare inputs that
+  never see such a change would go unseen as well.
+
+The four survivors of the tile are gaps of the locked bench. The testbench
+and the vectors are locked for this release and are not edited, so no case
+was added for them. The comparison with 3.0's tile (``make compare-tile``)
+does show them. It runs the tile beside 3.0's for nine runs of 200,000
+edges, three from an unknown start and six from equal random starts, with
+random stalls and random coefficient changes (the whole set, one term or one
+bit), and compares every output and kept register of the two tiles at every
+edge. On the RTL of run r42 all nine runs pass. With mutant 100, 97, 117 or
+5 applied by hand, all nine fail.

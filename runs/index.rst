@@ -75,6 +75,8 @@ r40  tile, margin 10     final, extracted  +22.47   0      +8.07     0 edges    
 r40  tile, F1, margin 10 final, extracted  +24.26   0      +8.10     0 edges    0      1,943
 r40  tile, C1 and C2     final, extracted  +28.5    0      +8.1      0 edges    0      1,947
 r41  both, REVISION 3    sign-off          +20.8    0      +6.2      1 edge     0      6,209
+r42  tile, C1 and C2     sign-off          +38.2    0      +7.7      1 edge     0      1,951
+r42  top, 3.1 candidate  sign-off          +15.9    0      +6.7      1 edge     0      6,328
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -89,7 +91,8 @@ r27-speed-grade-signoff.rst, r28-speed-grade-candidate.rst,
 r29-release-2-0.rst, r30-spares-candidate.rst, r31-release-2-1.rst, r32-rebuild-2-0.rst,
 r33-phase-off-change.rst, r34-release-2-2.rst, r35-release-2-2-final.rst,
 r36-full-layer-candidate.rst, r37-rebuild-2-2.rst, r38-release-3-0.rst,
-r39-rebuild-3-0.rst, r40-tile-power-analysis.rst, r41-revision-3-signoff.rst. Runs r25 and
+r39-rebuild-3-0.rst, r40-tile-power-analysis.rst, r41-revision-3-signoff.rst,
+r42-tile-power-changes.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -130,4 +133,9 @@ tile, whose tile figures are 3.0's.
 The r40 rows are the flow's own figures of the tile trials, one layout each;
 the record gives the trials judged at the tree and the global routes, and
 the C1 and C2 row's RTL lived outside the source tree. Their area is the
-flow's design area less the taps, rounded to the micron.
+flow's design area less the taps, rounded to the micron. The r42 rows are
+the ``--record`` runs of release 3.1's candidate; the record gives the
+layouts that judged each change. Their overflow is that of the last global
+route before detailed routing: one edge over the router's adjusted capacity
+with free tracks in the tile, and one edge one track short at the top; the
+detailed route was clean at both levels.
