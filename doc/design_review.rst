@@ -766,8 +766,11 @@ The plan to recover tile power on the 3.0 base, as a drop-in replacement of
 3.0, was reviewed against the requirements, the plan and release 3.0 before
 work began. The first part of the work (REVISION 3, 3.0's interface digest,
 the class analysis, the tile power step and the plan of the changes) answers
-L1 to L6 as far as it reaches. The power changes and the release run come
-next, and the rows name what they owe.
+L1 to L6 as far as it reaches. The power changes, the goals, the records and
+the release run of 3.1 (r42, r43) give the rest: the comparison with 3.0's
+digest and the record check passed in the release run (L1, L3), both goals
+are checked there (L4), and C1 and C2 are in the RTL with the rows M1 to M3
+below (L7, L8).
 
 .. list-table::
    :header-rows: 1

@@ -1,31 +1,79 @@
 Release notes
 =============
 
-After release 3.0
------------------
+Release 3.1
+-----------
 
-The commits after ``276a5f6`` hold the first part of release 3.1, which is
-to recover tile power as a drop-in replacement of 3.0. They are not a
-release. The whole sign-off of REVISION 3 with 3.0's tile (run r41) gave
-SIGNOFF PASS at both levels with every check of the project's own passing.
+Release 3.1 of Dorking-VNLE recovers tile power as a drop-in replacement of
+release 3.0: every port and register of the macro behaves as in 3.0 in
+every cycle, INFO aside, and the macro's and the tile's outlines, pins and
+layers are 3.0's. Both levels are laid out again, so the chains and the
+timing views are new. Release 3.1 is commit ``1d10ccf``. ``make
+signoff-clean CLEAN_COMMIT=1d10ccf`` built it from a fresh clone beside the
+working checkout, with SIGNOFF PASS at both levels, the locked limits,
+testbench and vectors compared, every goal met, the record check passing and
+every check of the project's own passing (run r43, 2026-12-26). The commits
+after it change run records and documents only.
 
-* REVISION is 3, so INFO reads 0x38 at ``K`` = 8, and the revision pairs stand
-  at 0 0 1 1. REVISION takes a new value for every build that software or a
-  tester must tell apart, and 3.1 cuts new masks of both levels.
-* Vectors: every run was generated again. Against 3.0's committed vectors
-  (``make case-diff-3.0``), 13 of 141,099 lines differ, every one the
-  expected data of an INFO read (0x28 to 0x38): 5 in ``registers``, 3 in each
-  ``random_start`` run and 2 in ``phase_off``. The bench expects 0x38 and is
+What changed
+~~~~~~~~~~~~
+
+* REVISION is 3, so INFO reads 0x38 at ``K`` = 8, and the revision pairs
+  stand at 0 0 1 1. Against 3.0's vectors (``make case-diff-3.0``), 13 of
+  141,099 lines differ, every one the expected data of an INFO read. The
+  testbench and its vectors were locked before the changes below and are
   otherwise 3.0's.
-* The hand-off set is compared with 3.0's interface (``make
-  handoff-compare-3.0``, digest from the rebuild r39), with the tile allowed
-  to move, in place of 2.2's.
-* The tile flow has a power step after the clock tree, after global routing
-  and on the final layout (``make power-tile``), and ``make classes-tile``
-  gives the tile's power by class. The plan of the power changes is in the
-  floorplan description ("Tile power recovery plan").
-* The top was laid out again from the new RTL: setup +20.8 ps, hold +6.2 ps,
-  145.73 mW; the tile is 3.0's.
+* C1: each of the tile's ten coefficient terms (eight second-order and two
+  third-order, 20 bits each) has a clock gate of its own, enabled by ``en``
+  and by a compare of the term's input with its register, so a term loads
+  only when its input changes. The first two enabled edges after the tile's
+  reset load every term, because the top's broadcast registers hold unknown
+  values up to their first enabled edge. ``coefficients_delayed`` loads at
+  every enabled edge, as in 3.0.
+* C2: the second-order products are added in pairs before the cycle-8
+  register, which holds eight 21-bit pair sums (168 flops) in place of
+  sixteen 20-bit products (320 flops). The cycle table is unchanged.
+* The tile's signal pins are placed from 3.0's abstract, and its clock tree
+  takes leaves of 32 sinks.
+* The top holds the coefficient broadcast to the tiles' 360 ps input budget
+  in its setup repairs, because the coefficient inputs now reach a compare
+  and a gate enable inside the tile, and flat timing reports the latest
+  coefficient pin of every tile. The top's last hold repair takes more
+  uncertainty on the clk to aclk crossing, which sign-off reads lower than
+  the flow.
+* Scan: each tile holds 1,536 flops on four chains of 384, none inverted
+  (1,686 on chains of 421 and 422 in 3.0). The top's chains keep 3.0's
+  lengths and inversion, and every chain's order changes. Test patterns must
+  be generated again from 3.1's scan-inserted netlists; the integration
+  notes give each chain.
+* Checks: ``make compare-tile`` runs the tile beside 3.0's tile on random
+  data, stalls, resets and coefficient changes and compares every port and
+  kept register at every edge, ``make prove-tile-30`` proves the two equal
+  from any paired state, and the four-state reset check reads every new gate
+  enable known from the second enabled edge after reset.
+
+Power at TT on the sustained workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures on the sustained workload at TT (the SRAMs from their
+typical view, so the macro's figure is an estimate):
+
+======================== ============= ============= ==========
+Level                    3.0 (r38)     3.1 (r43)     Change
+======================== ============= ============= ==========
+Tile                     8.908 mW      8.207 mW      -0.701 mW
+Macro                    146.37 mW     141.01 mW     -5.36 mW
+Goal, tile / macro       none / 150.0  8.45 / 144.5
+======================== ============= ============= ==========
+
+The tile's saving is 0.306 mW in the clock tree, 0.573 mW in the flops and
+0.021 mW in repair cells, less 0.171 mW more logic and 0.028 mW more SLVT
+swaps (``make classes-tile``, r42). The top's own share rose by about
+0.9 mW, mostly the hold cells of the carrier-recovery ports.
+
+Timing at sign-off: tile setup +38.2 ps and hold +7.7 ps, top setup +15.9 ps
+and hold +6.7 ps, flat timing +19.46 / +8.11 ps. The integration notes give
+each chain's length, inversion and end flops, and INFO 0x38.
 
 Release 3.0
 -----------
