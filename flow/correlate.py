@@ -318,28 +318,29 @@ def share(stage):
     return stage['sign'] * (stage['cell'] + stage['wire'])
 
 
+# the rows of a session's table, each checked against the header's width
+def session_rows(folder, name, header, valid=lambda fields: True):
+    with open(os.path.join(folder, name)) as stream:
+        if next(stream, '').rstrip('\n') != '\t'.join(header):
+            raise Failure(f'{folder}/{name} has no header')
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != len(header) or not valid(fields):
+                raise Failure(f'{folder}/{name}:{number}: unreadable line: {line.strip()}')
+            yield fields
+
+
 def read_session(folder, check):
     for name in ('ends.tsv', 'registers.tsv', 'paths.rpt'):
         if not os.path.isfile(os.path.join(folder, name)):
             raise Failure(f'missing session output {os.path.join(folder, name)}')
     ends = {}
-    with open(os.path.join(folder, 'ends.tsv')) as stream:
-        if next(stream, '').rstrip('\n') != 'role\tend\tstart\tslack':
-            raise Failure(f'{folder}/ends.tsv has no header')
-        for number, line in enumerate(stream, 2):
-            fields = line.rstrip('\n').split('\t')
-            if len(fields) != 4 or not NUMBER.match(fields[3]) or fields[1] in ends:
-                raise Failure(f'{folder}/ends.tsv:{number}: unreadable line: {line.strip()}')
-            ends[fields[1]] = (fields[2], float(fields[3]))
+    for fields in session_rows(folder, 'ends.tsv', ('role', 'end', 'start', 'slack'),
+                               lambda fields: NUMBER.match(fields[3]) and fields[1] not in ends):
+        ends[fields[1]] = (fields[2], float(fields[3]))
     registers = {}
-    with open(os.path.join(folder, 'registers.tsv')) as stream:
-        if next(stream, '').rstrip('\n') != 'clock\tinstance':
-            raise Failure(f'{folder}/registers.tsv has no header')
-        for number, line in enumerate(stream, 2):
-            fields = line.rstrip('\n').split('\t')
-            if len(fields) != 2:
-                raise Failure(f'{folder}/registers.tsv:{number}: unreadable line: {line.strip()}')
-            registers[fields[1]] = fields[0]
+    for fields in session_rows(folder, 'registers.tsv', ('clock', 'instance')):
+        registers[fields[1]] = fields[0]
     with open(os.path.join(folder, 'paths.rpt')) as stream:
         blocks = re.split(r'^path\t(.*)$', stream.read(), flags=re.M)
     if blocks[0].strip():

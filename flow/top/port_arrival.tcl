@@ -5,9 +5,7 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
     error "port arrival: one corner a session, not $corner"
 }
-read_spef $::env(SPEF_FILE)
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] parasitics.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -34,14 +32,7 @@ if {!$count} {
 set mean [expr {$total / $count}]
 
 # the input registers and the stages of their clock branch
-proc clock_driver {iterm} {
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            return $other
-        }
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 set rows {}
 set branches [dict create]

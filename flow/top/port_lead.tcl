@@ -10,19 +10,7 @@
 # about 0.43, so the lead is taken in levels alone, for the hold at FF that each ps of setup at SS buys
 # (doc/floorplan.rst, "Carrier-input capture (release 3.2)").
 set block [ord::get_db_block]
-
-proc clock_driver {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-            return $other
-        }
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 proc is_clock_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]

@@ -159,7 +159,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 $(TOP_HASH)/4_cts: $(TOP_BUILD)/3_place.odb FORCE
 	$(call top_hash,$(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
 		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) \
-		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl carrier_nets.tcl cts.tcl port_lead.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
+		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl carrier_nets.tcl cts.tcl port_lead.tcl clock_nets.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_HASH)/4_cts
 	@echo "$(TOP_DESIGN_NAME): clock trees"
@@ -175,7 +175,7 @@ route-top: $(TOP_BUILD)/5_route.odb
 
 $(TOP_HASH)/5_route: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_SDC_FILE) $(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
-		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl route.tcl extract.tcl timing.tcl report.tcl))
+		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl route.tcl extract.tcl timing.tcl parasitics.tcl report.tcl))
 
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def $(TOP_BUILD)/5_route.spef &: $(TOP_HASH)/5_route
 	@echo "$(TOP_DESIGN_NAME): routing"
@@ -192,7 +192,7 @@ eco-top: $(TOP_BUILD)/6_eco.odb
 $(TOP_HASH)/6_eco: $(TOP_BUILD)/5_route.odb FORCE
 	$(call top_hash,$(TOP_ROUTE_SETTINGS),$< $(TOP_BUILD)/5_route.spef $(TOP_SDC_FILE) $(TOP_SHIFT_SDC_FILE) \
 		$(TOP_TILE_INPUTS) tools/tools.mk $(TOP_PNR_OPTIONS) \
-		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl carrier_nets.tcl eco.tcl extract.tcl timing.tcl report.tcl))
+		flow/repair.tcl $(addprefix flow/top/,setup.tcl resources.tcl coefficient_budget.tcl carrier_nets.tcl eco.tcl extract.tcl timing.tcl parasitics.tcl report.tcl))
 
 $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.def $(TOP_BUILD)/6_eco.spef &: $(TOP_HASH)/6_eco
 	@echo "$(TOP_DESIGN_NAME): routed repair"
@@ -209,7 +209,7 @@ final-top: $(TOP_BUILD)/6_final.odb
 $(TOP_HASH)/6_final: $(TOP_BUILD)/6_eco.odb FORCE
 	$(call top_hash,$(TOP_FINAL_SETTINGS) $(TOP_CTS_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_SDC_FILE) \
 		$(TOP_SHIFT_SDC_FILE) $(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) \
-		$(addprefix flow/top/,setup.tcl finish.tcl extract.tcl timing.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
+		$(addprefix flow/top/,setup.tcl finish.tcl extract.tcl timing.tcl parasitics.tcl report.tcl clocks.tcl) flow/clock_report.tcl)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef &: $(TOP_HASH)/6_final
 	@echo "$(TOP_DESIGN_NAME): final layout"
@@ -278,7 +278,7 @@ views-top: $(TOP_VIEWS)
 
 $(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
 	$(call top_hash,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS,$< $(TOP_BUILD)/6_final.spef $(TOP_SDC_FILE) \
-		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) flow/top/setup.tcl flow/top/views.tcl \
+		$(TOP_TILE_INPUTS) $(TOP_TILE_VIEWS)/vnle_tile_tt.lib tools/tools.mk $(TOP_PNR_OPTIONS) flow/top/setup.tcl flow/top/views.tcl flow/top/parasitics.tcl \
 		flow/liberty_outline.tcl)
 
 $(TOP_VIEWS) &: $(TOP_HASH)/views

@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(DESIGN_OUTPUT).lef
 } else {
-    read_spef $::env(SPEF_FILE)
-    read_sdc $::env(SDC_FILE)
-    read_spef $::env(SPEF_FILE)
+    source [file join [file dirname [info script]] parasitics.tcl]
     write_timing_model -scene $::env(VIEW) -library_name $::env(DESIGN_NAME)_$::env(VIEW) \
         $::env(DESIGN_OUTPUT)_$::env(VIEW).lib
 

@@ -8,9 +8,7 @@ foreach name {DESIGN_INPUT SPEF_FILE SDC_FILE} {
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-read_spef $::env(SPEF_FILE)
-read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] path_classes.tcl]
 
 # the class of a path, by the first class whose start, end and clock patterns all match
