@@ -23,7 +23,7 @@ compare_run = mkdir -p $(1) && IFS=: read -r run_label run_seed run_start run_ed
 	&& printf 'package vnle_compare_setting;\n    localparam int SECOND_ORDER_TERMS = %s;\n    localparam int SEED = %s;\n    localparam bit RANDOM_START = %s;\n    localparam int START_EDGES = %s;\n    localparam int EDGES = %s;\nendpackage\n' \
 		$(COMPARE_K) $$run_seed $$run_start $$run_edges $(COMPARE_EDGES) >$(1)/setting.sv \
 	&& printf '%s\n' $(1)/setting.sv $(sort $(wildcard $(COMPARE_REFERENCE)/*.v)) $(2) sim/asap7_cells.v \
-		checks/compare/vnle_compare_tb.sv >$(1)/sim.f \
+		checks/compare/vnle_compare_common.sv checks/compare/vnle_compare_tb.sv >$(1)/sim.f \
 	&& { $(call sim_run,$(1)/sim.f,vnle_compare_tb,$$run_seed,$(1)/sim.log) \
 		|| { tail -n 20 $(1)/sim.log; echo "FAIL $$run_label: the simulator failed"; false; }; }
 

@@ -31,7 +31,7 @@ input_compare_run = rm -rf $(1) && mkdir -p $(1) && IFS=: read -r run_label run_
 	&& printf 'package vnle_input_compare_setting;\n    localparam int SEED = %s;\n    localparam bit RANDOM_START = %s;\n    localparam int EDGES = %s;\nendpackage\n' \
 		$$run_seed $$run_start $(INPUT_COMPARE_EDGES) >$(1)/setting.sv \
 	&& printf '%s\n' $(1)/setting.sv $(sort $(wildcard $(INPUT_COMPARE_REFERENCE)/*.v)) $(2) sim/asap7_cells.v \
-		checks/compare/vnle_input_compare_tb.sv >$(1)/sim.f \
+		$(addprefix checks/compare/,vnle_compare_common.sv vnle_input_compare_pair.sv vnle_input_compare_tb.sv) >$(1)/sim.f \
 	&& { $(call sim_run,$(1)/sim.f,vnle_input_compare_tb,$$run_seed,$(1)/sim.log) \
 		|| { tail -n 20 $(1)/sim.log; echo "FAIL $$run_label: the simulator failed"; false; }; }
 
@@ -93,7 +93,7 @@ INPUT_PROVE_ENGINE ?= smtbmc z3
 # proof_verdict, and succeeds on PROVED alone.
 input_prove_run = folder=$(INPUT_PROVE_OUT)/$(1); rm -rf $$folder; mkdir -p $$folder; proof_verdict=ERROR; \
 	files="$(addprefix $(CURDIR)/,$(sort $(wildcard $(INPUT_COMPARE_REFERENCE)/*.v)) $(call input_compare_rtl,$(2)) \
-		sim/asap7_cells.v checks/compare/vnle_input_compare_formal.sv)"; \
+		sim/asap7_cells.v checks/compare/vnle_input_compare_pair.sv checks/compare/vnle_input_compare_formal.sv)"; \
 	sources=$$(for file in $$files; do printf '%s ' $${file\#\#*/}; done); \
 	sed -e "s|@DEPTH@|$(3)|" -e 's|@TIMEOUT@|$(INPUT_PROVE_TIMEOUT)|' -e 's|@ENGINE@|$(INPUT_PROVE_ENGINE)|' \
 		-e "s|@SOURCES@|$$sources|" checks/compare/prove_input.sby >$$folder/prove.sby \

@@ -4,6 +4,7 @@
 module vnle_compare_tb;
 
     import vnle_compare_setting::*;
+    import vnle_compare_common::*;
 
     localparam int TERMS = SECOND_ORDER_TERMS;
     localparam int COEFFICIENT_BITS = 20 * (TERMS + 2);
@@ -119,10 +120,6 @@ module vnle_compare_tb;
             bits[32*i +: 32] = $urandom;
         end
         return bits;
-    endfunction
-
-    function automatic int between(int low, int high);
-        return low + int'($urandom % (high - low + 1));
     endfunction
 
     function automatic logic [20:0] pair_sum(logic [19:0] first, logic [19:0] second);
@@ -293,48 +290,30 @@ module vnle_compare_tb;
         start_drawn = 1'b1;
     endtask
 
-    // comparison of one value, unknown bits included
+    // comparison of every value, unknown bits included
     int edge_index;
     int compared_edges = 0;
-    int compared_values = 0;
-    int mismatches = 0;
-    int unknown_values = 0;
     int enabled_after_first_reset = 0;
-    bit must_be_known;
-
-    function automatic void same(string name, logic [191:0] reference_value, logic [191:0] candidate_value);
-        compared_values++;
-        if (candidate_value !== reference_value) begin
-            mismatches++;
-            if (mismatches <= REPORTED_MISMATCHES) begin
-                $display("MISMATCH edge %0d %s: 3.0 %0h, candidate %0h", edge_index, name, reference_value, candidate_value);
-            end
-        end else if (must_be_known && $isunknown(reference_value)) begin
-            unknown_values++;
-            if (unknown_values <= REPORTED_MISMATCHES) begin
-                $display("UNKNOWN edge %0d %s: %0h", edge_index, name, reference_value);
-            end
-        end
-    endfunction
+    value_comparison comparison = new("3.0", REPORTED_MISMATCHES);
 
     `define SAME(reference_register, candidate_register) \
-        same(`"candidate_register`", u_reference.reference_register, u_candidate.candidate_register);
+        comparison.same(`"candidate_register`", u_reference.reference_register, u_candidate.candidate_register);
 
     task automatic compare_all();
         logic [COEFFICIENT_BITS-1:0] reference_coefficients = {u_reference.third_coefficients,
                                                                 u_reference.second_coefficients};
 
         // ports
-        same("eq_sym", eq_sym_reference, eq_sym_candidate);
-        same("grad_err", grad_err_reference, grad_err_candidate);
-        same("grad_sign", grad_sign_reference, grad_sign_candidate);
-        same("pe_term", pe_term_reference, pe_term_candidate);
-        same("scan_out", scan_out_reference, scan_out_candidate);
+        comparison.same("eq_sym", eq_sym_reference, eq_sym_candidate);
+        comparison.same("grad_err", grad_err_reference, grad_err_candidate);
+        comparison.same("grad_sign", grad_sign_reference, grad_sign_candidate);
+        comparison.same("pe_term", pe_term_reference, pe_term_candidate);
+        comparison.same("scan_out", scan_out_reference, scan_out_candidate);
 
         // coefficient registers
         `SAME(reset, reset)
         for (int k = 0; k < TERMS + 2; k++) begin
-            same($sformatf("coefficient[%0d].value", k), reference_coefficients[20*k +: 20],
+            comparison.same($sformatf("coefficient[%0d].value", k), reference_coefficients[20*k +: 20],
                  candidate_coefficients[20*k +: 20]);
         end
 
@@ -349,7 +328,7 @@ module vnle_compare_tb;
         `SAME(u_terms.own_short, u_terms.own_short)
         `SAME(u_terms.cross_short, u_terms.cross_short)
         for (int k = 4; k < TERMS; k++) begin
-            same(later_names[k], later_reference[k], later_candidate[k]);
+            comparison.same(later_names[k], later_reference[k], later_candidate[k]);
         end
         `SAME(u_terms.terms, u_terms.terms)
         `SAME(u_terms.prev_real, u_terms.prev_real)
@@ -361,19 +340,19 @@ module vnle_compare_tb;
 
         // second order, pair k against the sum of 3.0's products 2k and 2k+1, an odd K's last product alone
         for (int k = 0; k < TERMS / 2; k++) begin
-            same($sformatf("u_second_order.pairs_real[%0d]", k),
+            comparison.same($sformatf("u_second_order.pairs_real[%0d]", k),
                  pair_sum(u_reference.u_second_order.products_real[40*k +: 20],
                           u_reference.u_second_order.products_real[40*k+20 +: 20]),
                  u_candidate.u_second_order.pairs_real[21*k +: 21]);
-            same($sformatf("u_second_order.pairs_imag[%0d]", k),
+            comparison.same($sformatf("u_second_order.pairs_imag[%0d]", k),
                  pair_sum(u_reference.u_second_order.products_imag[40*k +: 20],
                           u_reference.u_second_order.products_imag[40*k+20 +: 20]),
                  u_candidate.u_second_order.pairs_imag[21*k +: 21]);
         end
         if (TERMS % 2) begin
-            same("u_second_order.unpaired.product_real", u_reference.u_second_order.products_real[20*(TERMS-1) +: 20],
+            comparison.same("u_second_order.unpaired.product_real", u_reference.u_second_order.products_real[20*(TERMS-1) +: 20],
                  unpaired_real);
-            same("u_second_order.unpaired.product_imag", u_reference.u_second_order.products_imag[20*(TERMS-1) +: 20],
+            comparison.same("u_second_order.unpaired.product_imag", u_reference.u_second_order.products_imag[20*(TERMS-1) +: 20],
                  unpaired_imag);
         end
         `SAME(u_second_order.sum_real, u_second_order.sum_real)
@@ -491,18 +470,7 @@ module vnle_compare_tb;
     int enable_left = 0;
 
     task automatic next_enable();
-        if (enable_left == 0) begin
-            case (between(0, 5))
-                0, 1: enable_percent = 100;
-                2: enable_percent = 90;
-                3: enable_percent = 50;
-                4: enable_percent = 15;
-                default: enable_percent = 0;
-            endcase
-            enable_left = enable_percent == 0 ? between(1, 200) : between(20, 800);
-        end
-        enable_left--;
-        en = between(0, 99) < enable_percent;
+        en = next_in_span(enable_percent, enable_left, 200);
     endtask
 
     // run
@@ -539,7 +507,8 @@ module vnle_compare_tb;
                 enabled_in_reset += rst === 1'b1;
             end
             @(negedge clk);
-            must_be_known = RANDOM_START || enabled_after_first_reset >= KNOWN_AFTER_ENABLED;
+            comparison.edge_index = edge_index;
+            comparison.must_be_known = RANDOM_START || enabled_after_first_reset >= KNOWN_AFTER_ENABLED;
             if (edge_index >= FIRST_COMPARED_EDGE) begin
                 compared_edges++;
                 compare_all();
@@ -568,8 +537,9 @@ module vnle_compare_tb;
         $display("first reset %0d edges, %0d resets after it; coefficients changed %0d times in whole, %0d in one term, %0d in one bit",
                  first_reset, resets, coefficient_changes[0], coefficient_changes[1], coefficient_changes[2]);
         $display("compared %0d edges of %0d expected, %0d values, %0d mismatches, %0d unknown",
-                 compared_edges, expected_edges, compared_values, mismatches, unknown_values);
-        if (compared_edges == expected_edges && compared_values > 0 && mismatches == 0 && unknown_values == 0) begin
+                 compared_edges, expected_edges, comparison.values, comparison.mismatches, comparison.unknown_values);
+        if (compared_edges == expected_edges && comparison.values > 0 && comparison.mismatches == 0
+                && comparison.unknown_values == 0) begin
             $display("PASS compare with 3.0");
         end else begin
             $display("FAIL compare with 3.0");

@@ -4,6 +4,7 @@
 module vnle_input_compare_tb;
 
     import vnle_input_compare_setting::*;
+    import vnle_compare_common::*;
 
     localparam int CLK_HALF_PS = 400;
     localparam int INPUT_DELAY_PS = 50;
@@ -18,53 +19,7 @@ module vnle_input_compare_tb;
     logic [63:0] cr_sym_a;
     logic [63:0] cr_sym_b;
 
-    // outputs
-    wire [3:0] en_column_reference;
-    wire [3:0] en_column_candidate;
-    wire en_top_reference;
-    wire en_top_candidate;
-    wire word_valid_reference;
-    wire word_valid_candidate;
-    wire [63:0] symbols_a_reference;
-    wire [63:0] symbols_a_candidate;
-    wire [63:0] symbols_b_reference;
-    wire [63:0] symbols_b_candidate;
-    wire [63:0] square_sums_a_reference;
-    wire [63:0] square_sums_a_candidate;
-    wire [63:0] square_sums_b_reference;
-    wire [63:0] square_sums_b_candidate;
-
-    vnle_input_stage_r31 u_reference (
-        .clk(clk),
-        .scan_en(1'b0),
-        .rst_delay(rst_delay),
-        .cr_valid(cr_valid),
-        .cr_sym_a(cr_sym_a),
-        .cr_sym_b(cr_sym_b),
-        .en_column(en_column_reference),
-        .en_top(en_top_reference),
-        .word_valid(word_valid_reference),
-        .symbols_a(symbols_a_reference),
-        .symbols_b(symbols_b_reference),
-        .square_sums_a(square_sums_a_reference),
-        .square_sums_b(square_sums_b_reference)
-    );
-
-    vnle_input_stage u_candidate (
-        .clk(clk),
-        .scan_en(1'b0),
-        .rst_delay(rst_delay),
-        .cr_valid(cr_valid),
-        .cr_sym_a(cr_sym_a),
-        .cr_sym_b(cr_sym_b),
-        .en_column(en_column_candidate),
-        .en_top(en_top_candidate),
-        .word_valid(word_valid_candidate),
-        .symbols_a(symbols_a_candidate),
-        .symbols_b(symbols_b_candidate),
-        .square_sums_a(square_sums_a_candidate),
-        .square_sums_b(square_sums_b_candidate)
-    );
+    vnle_input_compare_pair u_pair (.clk, .rst_delay, .cr_valid, .cr_sym_a, .cr_sym_b);
 
     always #(CLK_HALF_PS) clk = ~clk;
 
@@ -73,16 +28,12 @@ module vnle_input_compare_tb;
         return {$urandom, $urandom};
     endfunction
 
-    function automatic int between(int low, int high);
-        return low + int'($urandom % (high - low + 1));
-    endfunction
-
     // equal random start of both units, port registers included
     `define START(register) \
         begin \
             logic [63:0] word = draw(); \
-            u_reference.register = word; \
-            u_candidate.register = word; \
+            u_pair.u_reference.register = word; \
+            u_pair.u_candidate.register = word; \
         end
 
     task automatic start_state();
@@ -97,39 +48,19 @@ module vnle_input_compare_tb;
         `START(square_sums_b)
     endtask
 
-    // comparison of one output, unknown bits included
+    // comparison of every output, unknown bits included
     int edge_index;
     int compared_edges = 0;
-    int compared_values = 0;
-    int mismatches = 0;
-    int known_mismatches = 0;
-    int unknown_values = 0;
-    bit must_be_known;
-
-    function automatic void same(string name, logic [63:0] reference_value, logic [63:0] candidate_value);
-        compared_values++;
-        if (candidate_value !== reference_value) begin
-            mismatches++;
-            known_mismatches += !$isunknown({reference_value, candidate_value});
-            if (mismatches <= REPORTED_MISMATCHES) begin
-                $display("MISMATCH edge %0d %s: 3.1 %0h, candidate %0h", edge_index, name, reference_value, candidate_value);
-            end
-        end else if (must_be_known && $isunknown(reference_value)) begin
-            unknown_values++;
-            if (unknown_values <= REPORTED_MISMATCHES) begin
-                $display("UNKNOWN edge %0d %s: %0h", edge_index, name, reference_value);
-            end
-        end
-    endfunction
+    value_comparison comparison = new("3.1", REPORTED_MISMATCHES);
 
     task automatic compare_all();
-        same("en_column", en_column_reference, en_column_candidate);
-        same("en_top", en_top_reference, en_top_candidate);
-        same("word_valid", word_valid_reference, word_valid_candidate);
-        same("symbols_a", symbols_a_reference, symbols_a_candidate);
-        same("symbols_b", symbols_b_reference, symbols_b_candidate);
-        same("square_sums_a", square_sums_a_reference, square_sums_a_candidate);
-        same("square_sums_b", square_sums_b_reference, square_sums_b_candidate);
+        comparison.same("en_column", u_pair.en_column[0], u_pair.en_column[1]);
+        comparison.same("en_top", u_pair.en_top[0], u_pair.en_top[1]);
+        comparison.same("word_valid", u_pair.word_valid[0], u_pair.word_valid[1]);
+        comparison.same("symbols_a", u_pair.symbols_a[0], u_pair.symbols_a[1]);
+        comparison.same("symbols_b", u_pair.symbols_b[0], u_pair.symbols_b[1]);
+        comparison.same("square_sums_a", u_pair.square_sums_a[0], u_pair.square_sums_a[1]);
+        comparison.same("square_sums_b", u_pair.square_sums_b[0], u_pair.square_sums_b[1]);
     endtask
 
     // valid: spans of a random rate, long stalls among them
@@ -137,18 +68,7 @@ module vnle_input_compare_tb;
     int valid_left = 0;
 
     task automatic next_valid();
-        if (valid_left == 0) begin
-            case (between(0, 5))
-                0, 1: valid_percent = 100;
-                2: valid_percent = 90;
-                3: valid_percent = 50;
-                4: valid_percent = 15;
-                default: valid_percent = 0;
-            endcase
-            valid_left = valid_percent == 0 ? between(1, 600) : between(20, 800);
-        end
-        valid_left--;
-        cr_valid = between(0, 99) < valid_percent;
+        cr_valid = next_in_span(valid_percent, valid_left, 600);
     endtask
 
     // Symbols are random at every edge. In one stall edge of four they are unknown, as from a source that drives
@@ -209,7 +129,7 @@ module vnle_input_compare_tb;
         next_inputs();
 
         for (edge_index = 0; edge_index < EDGES; edge_index++) begin
-            loading = en_top_reference === 1'b1;
+            loading = u_pair.en_top[0] === 1'b1;
             accepted += cr_valid === 1'b1 && rst_delay === 1'b0;
             stalls += cr_valid === 1'b0;
             masked += cr_valid === 1'b1 && rst_delay === 1'b1;
@@ -219,10 +139,12 @@ module vnle_input_compare_tb;
             if (loading) begin
                 loads++;
             end
-            must_be_known = RANDOM_START || loads > 0;
+            comparison.edge_index = edge_index;
+            comparison.must_be_known = RANDOM_START || loads > 0;
             compared_edges++;
             compare_all();
-            port_differs += {u_reference.port_sym_a, u_reference.port_sym_b} !== {u_candidate.port_sym_a, u_candidate.port_sym_b};
+            port_differs += {u_pair.u_reference.port_sym_a, u_pair.u_reference.port_sym_b}
+                !== {u_pair.u_candidate.port_sym_a, u_pair.u_candidate.port_sym_b};
 
             next_inputs();
         end
@@ -232,8 +154,9 @@ module vnle_input_compare_tb;
         $display("unknown inputs for %0d edges, unknown symbols at %0d stall edges, port registers unequal after %0d edges",
                  unknown_edges, unknown_symbols, port_differs);
         $display("compared %0d edges of %0d expected, %0d values, %0d mismatches (%0d between known values), %0d unknown",
-                 compared_edges, EDGES, compared_values, mismatches, known_mismatches, unknown_values);
-        if (compared_edges == EDGES && compared_values > 0 && mismatches == 0 && unknown_values == 0
+                 compared_edges, EDGES, comparison.values, comparison.mismatches, comparison.known_mismatches,
+                 comparison.unknown_values);
+        if (compared_edges == EDGES && comparison.values > 0 && comparison.mismatches == 0 && comparison.unknown_values == 0
                 && accepted > 0 && port_differs > 0 && masked > 0) begin
             $display("PASS compare with 3.1");
         end else begin
