@@ -416,7 +416,7 @@ written constraints, the flop order of the chains and INFO.
 The timing views are extracted from the final layout and its parasitics with
 the ``func`` constraints at the 0.800 ns core clock, one view for each
 corner of the kit, each written in a session of its own. They keep their
-file names, so the chip reads 3.0's views in place of 2.2's:
+file names, so the chip reads 3.2's views in place of 3.1's:
 
 ====== ========= ============
 Corner Supply    Temperature

@@ -8,11 +8,16 @@ Release 3.2 of Dorking-VNLE restores the top's setup margin at its cause,
 as a drop-in replacement of release 3.1: every port and register behaves as
 in 3.1 in every cycle, INFO aside, the macro's outline, pins, pin order and
 layers are 3.1's, and the tile is 3.1's in every view. Release 3.2 is commit
-``39f5e83``. ``make signoff-clean CLEAN_COMMIT=39f5e83`` built it from a
-fresh clone beside the working checkout (run r47, 2026-12-26): both levels
+``02de505``. ``make signoff-clean CLEAN_COMMIT=02de505`` built it from a
+fresh clone beside the working checkout (run r48, 2026-12-26): both levels
 gave SIGNOFF OPEN, with every check passing except the items of
 ``signoff/pending``, every other goal met, the locked limits compared, the
-record check passing, and every check of the project's own passing.
+record check passing, and every check of the project's own passing. Commit
+``39f5e83`` was signed off first (run r47) with the same verdicts and
+figures. ``02de505`` adds a fix to ``make bench-info`` for a checkout with no
+locked limits beside it, one RTL comment, and scripts and benches in which
+shared procedures stand once; its top is byte-equal to r47's in every DEF,
+netlist and view.
 
 Why not SIGNOFF PASS
 ~~~~~~~~~~~~~~~~~~~~
@@ -63,7 +68,7 @@ Timing and power at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================= ============== ============== ==============
-Figure                            3.0 (r38)      3.1 (r43)      3.2 (r47)
+Figure                            3.0 (r38)      3.1 (r43)      3.2 (r48)
 ================================= ============== ============== ==============
 Top setup at SS                   +35.2 ps       +15.9 ps       +30.26 ps
 Top hold at FF                    +5.8 ps        +6.7 ps        +6.91 ps
