@@ -44,8 +44,8 @@ package vnle_compare_common;
                 mismatches++;
                 known_mismatches += !$isunknown({reference_value, candidate_value});
                 if (mismatches <= reported) begin
-                    $display("MISMATCH edge %0d %s: %s %0h, candidate %0h", edge_index, name, release_name, reference_value,
-                             candidate_value);
+                    $display("MISMATCH edge %0d %s: %s %0h, candidate %0h", edge_index, name, release_name,
+                             reference_value, candidate_value);
                 end
             end else if (must_be_known && $isunknown(reference_value)) begin
                 unknown_values++;

@@ -314,7 +314,7 @@ module vnle_compare_tb;
         `SAME(reset, reset)
         for (int k = 0; k < TERMS + 2; k++) begin
             comparison.same($sformatf("coefficient[%0d].value", k), reference_coefficients[20*k +: 20],
-                 candidate_coefficients[20*k +: 20]);
+                            candidate_coefficients[20*k +: 20]);
         end
 
         // input registers and terms
@@ -341,19 +341,19 @@ module vnle_compare_tb;
         // second order, pair k against the sum of 3.0's products 2k and 2k+1, an odd K's last product alone
         for (int k = 0; k < TERMS / 2; k++) begin
             comparison.same($sformatf("u_second_order.pairs_real[%0d]", k),
-                 pair_sum(u_reference.u_second_order.products_real[40*k +: 20],
-                          u_reference.u_second_order.products_real[40*k+20 +: 20]),
-                 u_candidate.u_second_order.pairs_real[21*k +: 21]);
+                            pair_sum(u_reference.u_second_order.products_real[40*k +: 20],
+                                     u_reference.u_second_order.products_real[40*k+20 +: 20]),
+                            u_candidate.u_second_order.pairs_real[21*k +: 21]);
             comparison.same($sformatf("u_second_order.pairs_imag[%0d]", k),
-                 pair_sum(u_reference.u_second_order.products_imag[40*k +: 20],
-                          u_reference.u_second_order.products_imag[40*k+20 +: 20]),
-                 u_candidate.u_second_order.pairs_imag[21*k +: 21]);
+                            pair_sum(u_reference.u_second_order.products_imag[40*k +: 20],
+                                     u_reference.u_second_order.products_imag[40*k+20 +: 20]),
+                            u_candidate.u_second_order.pairs_imag[21*k +: 21]);
         end
         if (TERMS % 2) begin
-            comparison.same("u_second_order.unpaired.product_real", u_reference.u_second_order.products_real[20*(TERMS-1) +: 20],
-                 unpaired_real);
-            comparison.same("u_second_order.unpaired.product_imag", u_reference.u_second_order.products_imag[20*(TERMS-1) +: 20],
-                 unpaired_imag);
+            comparison.same("u_second_order.unpaired.product_real",
+                            u_reference.u_second_order.products_real[20*(TERMS-1) +: 20], unpaired_real);
+            comparison.same("u_second_order.unpaired.product_imag",
+                            u_reference.u_second_order.products_imag[20*(TERMS-1) +: 20], unpaired_imag);
         end
         `SAME(u_second_order.sum_real, u_second_order.sum_real)
         `SAME(u_second_order.sum_imag, u_second_order.sum_imag)
