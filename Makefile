@@ -32,7 +32,7 @@ CI_BUILD := build/ci
 
 ci: ci-function ci-flow ci-early xprop scan-tile compare-tile compare-tile-negative prove-tile-30 \
 	compare-input-reference compare-input-stage compare-input-stage-negative prove-input-stage prove-input-stage-negative \
-	compare-tile-odd compare-tile-odd-negative
+	compare-tile-odd compare-tile-odd-negative prove-tile-range prove-tile-odd-negative
 
 # The committed bench fails its runs with INFO reads on REVISION 4 (signoff/pending), so the same checks run again on
 # the bench copy of make bench-info, without the gate-level runs, for which CI builds no netlist.
@@ -121,7 +121,8 @@ SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.1 handoff-comp
 	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
 	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile compare-reference \
 	compare-tile compare-tile-negative prove-tile-30 compare-input-reference compare-input-stage compare-input-stage-negative \
-	prove-input-stage prove-input-stage-negative compare-tile-odd compare-tile-odd-negative port-table-top port-table-negative
+	prove-input-stage prove-input-stage-negative compare-tile-odd compare-tile-odd-negative prove-tile-range \
+	prove-tile-odd-negative port-table-top port-table-negative
 
 signoff: handoff
 	status=0; \

@@ -103,7 +103,7 @@ PROVE_REFERENCE_FILES = $(abspath $(sort $(wildcard $(COMPARE_REFERENCE)/*.v)) s
 PROVE_second_FILES = $(abspath $(COMPARE_RTL))
 PROVE_tile_FILES = $(abspath $(filter-out %/vnle_tile_second_order.v,$(COMPARE_RTL))) \
 	$(abspath $(PROVE_OUT)/tile/vnle_tile_second_order.v)
-PROVE_second_PAIRED := w:u.pairs_real w:u.pairs_imag
+PROVE_second_PAIRED := w:u.pairs_real w:u.pairs_imag w:u.unpaired.product_real w:u.unpaired.product_imag
 PROVE_tile_PAIRED := w:u.second_coefficients w:u.third_coefficients
 
 # Pairing cells by structure decides the tile in seconds, where plain induction took over 20 minutes, but it pairs
@@ -116,7 +116,8 @@ PROVE_tile_STRUCT := equiv_struct -fwd -icells
 prove_run = folder=$(PROVE_OUT)/$(1); mkdir -p $$folder \
 	&& printf '%s\n' $(PROVE_REFERENCE_FILES) $(PROVE_$(1)_FILES) >$$folder/files.f \
 	&& sed -e 's|@OUT@|'$$folder'|g' -e 's|@REFERENCE@|$(2)|g' -e 's|@CANDIDATE@|$(3)|g' \
-		-e 's|@PAIRED@|$(PROVE_$(1)_PAIRED)|' -e 's|@STRUCT@|$(PROVE_$(1)_STRUCT)|' checks/compare/prove.ys >$$folder/prove.ys \
+		-e 's|@PAIRED@|$(PROVE_$(1)_PAIRED)|' -e 's|@STRUCT@|$(PROVE_$(1)_STRUCT)|' -e 's|@K@|$(COMPARE_K)|' \
+		checks/compare/prove.ys >$$folder/prove.ys \
 	&& start=$$(date +%s); timeout $(PROVE_TIMEOUT) yosys -q -l $$folder/yosys.log $$folder/prove.ys >$$folder/run.log 2>&1; \
 	proof_status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	if [ $$proof_status = 0 ] && grep -q 'Equivalence successfully proven' $$folder/status.txt; then \
@@ -135,9 +136,35 @@ prove-tile-30:
 	@rm -rf $(PROVE_OUT)/second $(PROVE_OUT)/tile
 	@mkdir -p $(PROVE_OUT)/tile
 	@sed -e 1d -e 's/_r30\b//g' $(COMPARE_REFERENCE)/vnle_tile_second_order_r30.v >$(PROVE_OUT)/tile/vnle_tile_second_order.v
-	@echo "vnle_tile against 3.0 from paired states, coefficient_edges free"
+	@echo "vnle_tile at K = $(COMPARE_K) against 3.0 from paired states, coefficient_edges free"
 	@status=0; \
 	$(call prove_run,second,vnle_compare_second_reference,vnle_compare_second_candidate) || status=1; \
 	$(call prove_run,tile,vnle_compare_reference,vnle_compare_candidate) || status=1; \
 	if [ $$status = 0 ]; then echo "PASS vnle_tile equal to 3.0's at every port and kept register"; \
 	else echo "FAIL vnle_tile against 3.0 not proved"; fi; exit $$status
+
+# the proofs at the other legal K, where at an odd K the unpaired product's register is paired with 3.0's last product
+PROVE_OTHER_K := 4 5 6 7
+
+.PHONY: prove-tile-range prove-tile-odd-negative
+
+$(addprefix prove-tile-k,$(PROVE_OTHER_K)): prove-tile-k%:
+	@$(MAKE) --no-print-directory prove-tile-30 COMPARE_K=$* PROVE_OUT=$(PROVE_OUT)/k$*
+
+prove-tile-range: $(addprefix prove-tile-k,$(PROVE_OTHER_K))
+
+# The unpaired product left out of the sum must leave C2's proof at K = 7 unproved.
+PROVE_ODD_NEGATIVE = $(PROVE_OUT)/k7-negative
+
+prove-tile-odd-negative:
+	@rm -rf $(PROVE_ODD_NEGATIVE)
+	@python3 checks/compare/plant.py --fault unpaired-dropped --output $(PROVE_ODD_NEGATIVE)/rtl $(COMPARE_RTL) >/dev/null
+	@$(MAKE) --no-print-directory prove-tile-30 COMPARE_K=7 PROVE_OUT=$(PROVE_ODD_NEGATIVE) \
+		COMPARE_RTL='$(addprefix $(PROVE_ODD_NEGATIVE)/rtl/,$(notdir $(COMPARE_RTL)))' >$(PROVE_ODD_NEGATIVE)/prove.log 2>&1; \
+	status=$$?; cat $(PROVE_ODD_NEGATIVE)/prove.log | grep -v '^make'; \
+	if [ $$status != 0 ] && grep -q '^UNDECIDED second after' $(PROVE_ODD_NEGATIVE)/prove.log \
+			&& grep -q '^PROVED tile' $(PROVE_ODD_NEGATIVE)/prove.log; then \
+		echo "as expected: the dropped unpaired product leaves C2's proof at K = 7 unproved"; \
+	else \
+		echo "FAIL the proof at K = 7 did not reject the dropped unpaired product"; exit 1; \
+	fi

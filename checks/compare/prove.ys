@@ -1,4 +1,4 @@
-read_slang -f @OUT@/files.f --top @REFERENCE@ --top @CANDIDATE@
+read_slang -f @OUT@/files.f --top @REFERENCE@ --top @CANDIDATE@ -G K=@K@
 setattr -mod -unset top
 proc
 flatten

@@ -2,7 +2,9 @@
 
 // The proof pairs the two tiles by the flattened names of these wrappers, so each wrapper gives the candidate's
 // extra correspondences a wire under the same escaped name on both sides.
-module vnle_compare_reference (
+module vnle_compare_reference #(
+    parameter K = 8
+) (
     input wire clk,
     input wire rst,
     input wire en,
@@ -19,16 +21,18 @@ module vnle_compare_reference (
     input wire [8:0] feed_own_long,
     input wire [8:0] feed_cross_short,
     input wire [8:0] feed_cross_long,
-    input wire [159:0] coef_second,
+    input wire [20*K-1:0] coef_second,
     input wire [39:0] coef_third,
     output wire [15:0] eq_sym,
     output wire [17:0] grad_err,
-    output wire [19:0] grad_sign,
+    output wire [2*K+3:0] grad_sign,
     output wire [10:0] pe_term,
     output wire [3:0] scan_out
 );
 
-    vnle_tile_r30 u (
+    vnle_tile_r30 #(
+        .SECOND_ORDER_TERMS(K)
+    ) u (
         .clk(clk),
         .rst(rst),
         .en(en),
@@ -57,12 +61,12 @@ module vnle_compare_reference (
     );
 
     // pair k as the sum of products 2k and 2k+1
-    (* keep *) wire [83:0] \u.u_second_order.pairs_real ;
-    (* keep *) wire [83:0] \u.u_second_order.pairs_imag ;
+    (* keep *) wire [21*(K/2)-1:0] \u.u_second_order.pairs_real ;
+    (* keep *) wire [21*(K/2)-1:0] \u.u_second_order.pairs_imag ;
 
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : pair
+        for (k = 0; k < K / 2; k = k + 1) begin : pair
             wire [19:0] first_real = u.u_second_order.products_real[40*k +: 20];
             wire [19:0] second_real = u.u_second_order.products_real[40*k+20 +: 20];
             wire [19:0] first_imag = u.u_second_order.products_imag[40*k +: 20];
@@ -75,7 +79,9 @@ module vnle_compare_reference (
 
 endmodule
 
-module vnle_compare_candidate (
+module vnle_compare_candidate #(
+    parameter K = 8
+) (
     input wire clk,
     input wire rst,
     input wire en,
@@ -92,16 +98,18 @@ module vnle_compare_candidate (
     input wire [8:0] feed_own_long,
     input wire [8:0] feed_cross_short,
     input wire [8:0] feed_cross_long,
-    input wire [159:0] coef_second,
+    input wire [20*K-1:0] coef_second,
     input wire [39:0] coef_third,
     output wire [15:0] eq_sym,
     output wire [17:0] grad_err,
-    output wire [19:0] grad_sign,
+    output wire [2*K+3:0] grad_sign,
     output wire [10:0] pe_term,
     output wire [3:0] scan_out
 );
 
-    vnle_tile u (
+    vnle_tile #(
+        .SECOND_ORDER_TERMS(K)
+    ) u (
         .clk(clk),
         .rst(rst),
         .en(en),
@@ -132,16 +140,20 @@ module vnle_compare_candidate (
 endmodule
 
 // C2 alone: the second-order blocks on the same coefficients and terms
-module vnle_compare_second_reference (
+module vnle_compare_second_reference #(
+    parameter K = 8
+) (
     input wire clk,
     input wire en,
-    input wire [159:0] coefficients,
-    input wire [79:0] terms,
+    input wire [20*K-1:0] coefficients,
+    input wire [10*K-1:0] terms,
     output wire [15:0] sum_real,
     output wire [15:0] sum_imag
 );
 
-    vnle_tile_second_order_r30 u (
+    vnle_tile_second_order_r30 #(
+        .SECOND_ORDER_TERMS(K)
+    ) u (
         .clk(clk),
         .en(en),
         .scan_en(1'b0),
@@ -151,12 +163,15 @@ module vnle_compare_second_reference (
         .sum_imag(sum_imag)
     );
 
-    (* keep *) wire [83:0] \u.pairs_real ;
-    (* keep *) wire [83:0] \u.pairs_imag ;
+    // pair k as the sum of products 2k and 2k+1, and an odd K's last product as the register that holds it alone
+    (* keep *) wire [21*(K/2)-1:0] \u.pairs_real ;
+    (* keep *) wire [21*(K/2)-1:0] \u.pairs_imag ;
+    (* keep *) wire [19:0] \u.unpaired.product_real ;
+    (* keep *) wire [19:0] \u.unpaired.product_imag ;
 
     genvar k;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : pair
+        for (k = 0; k < K / 2; k = k + 1) begin : pair
             wire [19:0] first_real = u.products_real[40*k +: 20];
             wire [19:0] second_real = u.products_real[40*k+20 +: 20];
             wire [19:0] first_imag = u.products_imag[40*k +: 20];
@@ -167,18 +182,25 @@ module vnle_compare_second_reference (
         end
     endgenerate
 
+    assign \u.unpaired.product_real = u.products_real[20*K-1 -: 20];
+    assign \u.unpaired.product_imag = u.products_imag[20*K-1 -: 20];
+
 endmodule
 
-module vnle_compare_second_candidate (
+module vnle_compare_second_candidate #(
+    parameter K = 8
+) (
     input wire clk,
     input wire en,
-    input wire [159:0] coefficients,
-    input wire [79:0] terms,
+    input wire [20*K-1:0] coefficients,
+    input wire [10*K-1:0] terms,
     output wire [15:0] sum_real,
     output wire [15:0] sum_imag
 );
 
-    vnle_tile_second_order u (
+    vnle_tile_second_order #(
+        .SECOND_ORDER_TERMS(K)
+    ) u (
         .clk(clk),
         .en(en),
         .scan_en(1'b0),
