@@ -1006,8 +1006,10 @@ reads.
      - The cause is the router's extraction: 8.5% more capacitance than
        OpenROAD's with the same rules, and no via resistance. The top's
        routed stages extract with OpenROAD and the platform's via
-       resistance, which gives sign-off's parasitics exactly, and the extra
-       6 ps of crossing uncertainty is taken out of the last hold repair.
+       resistance, which gives sign-off's parasitics exactly. The last hold
+       repair keeps 6 ps of extra uncertainty on the crossing for another
+       measured reason: it reads the wires of the cells that it adds by
+       estimate, about 4 ps more hold than their extraction there (r45).
      - ``make correlate-top`` on 3.1's layout: the residual by class and by
        stage (r44); sign-off hold of the release at FF with the constraints'
        38 ps on the crossing.

@@ -49,7 +49,9 @@ What changed
   prove-input-stage`` by induction).
 * Odd ``K``: the unpaired product of ``K`` = 5 or 7 is added to the pair
   sums again, which 3.1 dropped (``make compare-tile-odd`` against 3.0's
-  tile). At ``K`` = 8 the tile's netlist is byte-equal to 3.1's.
+  tile, and ``make prove-tile-range`` by induction at ``K`` = 4 to 7, added
+  after the release run on the same RTL, run r49). At ``K`` = 8 the tile's netlist is
+  byte-equal to 3.1's.
 * The top's layout: the leaves that clock the symbol registers move one tree
   level ahead of the mean (27 to 34 ps at SS), each carrier input takes one
   delay cell sized on the extracted wires, the routed stages extract with

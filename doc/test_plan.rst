@@ -721,4 +721,7 @@ by the comparison with 3.0's tile. Release 3.1 left product K-1 out of the
 cycle-9 sum at K = 5 and K = 7, which no case could show.
 ``make compare-tile-odd`` runs the nine runs at both values, and
 ``make compare-tile-odd-negative`` plants the dropped product again at
-K = 7, where every run must catch it.
+K = 7, where every run must catch it. ``make prove-tile-range`` proves the
+tile equal to 3.0's at K = 4 to 7 by the same inductions as at K = 8,
+and ``make prove-tile-odd-negative`` shows the planted product leaving the
+proof at K = 7 undecided.

@@ -83,6 +83,7 @@ r45  top, 3.2 trials     final, extracted  +25.8    0      +6.95     2 edges    
 r46  both, 3.2 candidate sign-off          +30.26   0      +6.91     2 edges    0      6,185
 r47  both, release 3.2   sign-off          +30.26   0      +6.91     2 edges    0      6,185
 r48  both, 3.2 again     sign-off          +30.26   0      +6.91     2 edges    0      6,185
+r49  tile, K = 4 to 7    proofs only       n/a      n/a    n/a       n/a        n/a    n/a
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -101,7 +102,7 @@ r39-rebuild-3-0.rst, r40-tile-power-analysis.rst, r41-revision-3-signoff.rst,
 r42-tile-power-changes.rst, r43-release-3-1.rst,
 r44-top-margin-analysis.rst, r45-top-capture-layouts.rst,
 r46-release-3-2-candidate.rst, r47-release-3-2.rst,
-r48-release-3-2-shared-scripts.rst. Runs r25 and
+r48-release-3-2-shared-scripts.rst, r49-tile-proof-every-k.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
