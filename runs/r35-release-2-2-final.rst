@@ -1,5 +1,5 @@
 Release 2.2, signed off again with the bench check and the base-layer check
-==========================================================================
+===========================================================================
 
 After the release run r34 on ``05484f2``, two commits changed what ``make
 signoff`` runs: the patched bench moves the read address after each
