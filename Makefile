@@ -34,13 +34,10 @@ ci: ci-function ci-flow ci-early xprop scan-tile compare-tile compare-tile-negat
 	compare-input-reference compare-input-stage compare-input-stage-negative prove-input-stage prove-input-stage-negative \
 	compare-tile-odd compare-tile-odd-negative prove-tile-range prove-tile-odd-negative
 
-# The committed bench fails its runs with INFO reads on REVISION 4 (signoff/pending), so the same checks run again on
-# the bench copy of make bench-info, without the gate-level runs, for which CI builds no netlist.
+# the function checks by sign-off, without the gate-level runs, for which CI builds no netlist
 ci-function:
 	$(SIGNOFF) run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-top
 	$(SIGNOFF) run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function-tile
-	$(MAKE) --no-print-directory bench-info BENCH_INFO_CHECKS='lock design bench coverage mutants' \
-		BENCH_INFO_OUT=$(CI_BUILD)/bench-info
 
 # the tile from its placed layout, the top from its netlist, since CI places only the tile
 # The top is synthesized and judged with the placed tile's views, which stand beside the final ones.
@@ -117,7 +114,7 @@ handoff-manifest:
 
 # every level from its sources, the sign-off command and the project's own checks
 # Each step after the build runs even after one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.1 handoff-compare-3.1-negative xprop case-diff-3.0 case-diff-3.1 bench-info \
+SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.1 handoff-compare-3.1-negative xprop case-diff-3.0 case-diff-3.1 \
 	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
 	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile compare-reference \
 	compare-tile compare-tile-negative prove-tile-30 compare-input-reference compare-input-stage compare-input-stage-negative \

@@ -1,5 +1,6 @@
 name,figure,value
 vnle_tile,bench_latency_cycles,14
+vnle_tile,bench_loop_cycles,12
 vnle_tile,bench_symbols_per_cycle,8
 vnle_tile,cell_area_um2,1950.5
 vnle_tile,core_area_um2,3132.72
@@ -14,6 +15,7 @@ vnle_tile,synth_cells,12227
 vnle_tile,timed_endpoints,6332
 vnle_tile,wire_length_um,65286.2
 vnle_top,bench_latency_cycles,14
+vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
 vnle_top,cell_area_um2,6184.54
 vnle_top,core_area_um2,79635.1

@@ -1,5 +1,5 @@
 include = "signoff/vnle_tile.limits.toml"
-design = "$design_file"
+design = "designs/vnle_tile.json"
 
 [files]
 synth = "build/vnle_tile/1_synth.v"
@@ -79,7 +79,3 @@ min = 0.005
 [[goal]]
 figure = "power_mw"
 max = 8.45
-
-[vars]
-# make bench-info names a copy of the design file whose bench differs in its INFO constant alone
-design_file = "designs/vnle_tile.json"

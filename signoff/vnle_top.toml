@@ -1,5 +1,5 @@
 include = "signoff/vnle_top.limits.toml"
-design = "$design_file"
+design = "designs/vnle_top.json"
 
 # the AXI4-Lite clock is the core clock divided by two, with edges on the core clock's edges
 related_clocks = [["aclk", "clk"]]
@@ -9,8 +9,6 @@ related_clocks = [["aclk", "clk"]]
 tile_views = "build/vnle_tile/views"
 # the layout's build folder; runs of a trial layout name its own (-D top_build=FOLDER)
 top_build = "build/vnle_top"
-# make bench-info names a copy of the design file whose bench differs in its INFO constant alone
-design_file = "designs/vnle_top.json"
 
 [files]
 synth = "$top_build/1_synth.v"
