@@ -1028,14 +1028,18 @@ reads.
        ``setup_slack_ns``).
    * - N5
      - medium
-     - The locked testbench holds INFO to 0x38 as a constant, besides the
-       vectors, so on REVISION 4 its four runs with INFO reads fail, and
-       sign-off's coverage and mutants, which start from those runs, cannot
-       run.
-     - Listed in ``signoff/pending`` as a limit that misstates the change.
-       ``make bench-info`` runs sign-off's bench, coverage and mutants on a
-       copy of the bench that differs in that constant alone.
-     - ``make bench-info`` (and a copy expecting 0x58, which fails).
+     - The locked testbench held INFO to 0x38 as a constant, besides the
+       vectors, so on REVISION 4 its four runs with INFO reads failed, and
+       sign-off's coverage and mutants, which start from those runs, could
+       not run (runs r46 to r48).
+     - Closed by the locked bench's change: it now expects INFO 0x48. The
+       pending rows that the constant caused are removed, and with them
+       ``make bench-info``, which had run sign-off's bench, coverage and
+       mutants on a copy of the bench that differed in that constant alone
+       (and failed on a copy expecting 0x58).
+     - Sign-off run r50 (``make signoff-clean`` of release 3.2): the bench,
+       the gate-level runs, coverage and mutants at both levels, the loop
+       goal and the top's level check.
    * - N6
      - low
      - With sign-off's parasitics in the flow, the ``aclk`` pin's 70 um wire

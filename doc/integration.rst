@@ -397,8 +397,9 @@ order of every chain, the values of the Liberty arcs and the top's written
 constraints. ``make handoff-compare`` still holds the set to the interface of
 release 1.1 as well.
 
-Release 3.2 takes the place of 3.1 with the top laid out again and 3.1's
-tile unchanged in every view. Its ports behave as 3.1's cycle for cycle,
+Release 3.2 (commit ``5895cd2``, SIGNOFF PASS at both levels in run r50)
+takes the place of 3.1 with the top laid out again and 3.1's tile unchanged
+in every view. Its ports behave as 3.1's cycle for cycle,
 apart from INFO, which reads 0x48 in place of 0x38, and the scan chains in
 ``shift``. The top's symbol registers of the carrier inputs load at every
 clock edge, which nothing outside the macro can see. The chip reads new

@@ -4,36 +4,30 @@ Release notes
 Release 3.2
 -----------
 
-Release 3.2 of Dorking-VNLE restores the top's setup margin at its cause,
-as a drop-in replacement of release 3.1: every port and register behaves as
-in 3.1 in every cycle, INFO aside, the macro's outline, pins, pin order and
+Release 3.2 of Dorking-VNLE restores the top's setup margin at its cause, as
+a drop-in replacement of release 3.1: every port and register behaves as in
+3.1 in every cycle, INFO aside, the macro's outline, pins, pin order and
 layers are 3.1's, and the tile is 3.1's in every view. Release 3.2 is commit
-``02de505``. ``make signoff-clean CLEAN_COMMIT=02de505`` built it from a
-fresh clone beside the working checkout (run r48, 2026-12-26): both levels
-gave SIGNOFF OPEN, with every check passing except the items of
-``signoff/pending``, every other goal met, the locked limits compared, the
-record check passing, and every check of the project's own passing. Commit
-``39f5e83`` was signed off first (run r47) with the same verdicts and
-figures. ``02de505`` adds a fix to ``make bench-info`` for a checkout with no
-locked limits beside it, one RTL comment, and scripts and benches in which
-shared procedures stand once; its top is byte-equal to r47's in every DEF,
-netlist and view.
+``5895cd2``. ``make signoff-clean CLEAN_COMMIT=5895cd2`` built it from a
+fresh clone beside the working checkout (run r50, 2026-12-27): SIGNOFF PASS
+at both levels, 28 checks passed in the tile and 30 at the top (the others
+not applicable, each with its reason), with the locked limits, testbench and
+vectors compared, every goal met, the record check passing and every check
+of the project's own passing.
 
-Why not SIGNOFF PASS
-~~~~~~~~~~~~~~~~~~~~
-
-The locked testbench holds every INFO read to the constant 0x38 as well as
-to the vectors, and release 3.2 reads 0x48 (REVISION 4). The four bench runs
-with INFO reads fail at both levels, and so do the gate-level runs of those
-tests; coverage and mutants, which start from those runs, cannot run; the
-top's level check reads the tile's OPEN verdict; and the goal on the loop
-count has no figure, since the latency run measures it. These items are
-listed in ``signoff/pending`` as a limit that misstates the release. ``make
-bench-info`` runs the same checks by sign-off on a copy of the bench that
-differs in that one constant: every run passes on the RTL and on both
-netlists of both levels, coverage is 100% of lines and branches at both, the
-mutants are caught 30 of 30 and 19 of 20 in the tile and 30 of 30 and 20 of
-20 at the top, and the loop count is 12. A copy that expects 0x58 fails.
+Commit ``02de505`` was signed off first (run r48, after r47 on ``39f5e83``),
+with SIGNOFF OPEN at both levels: the locked testbench then held every INFO
+read to the constant 0x38, so its four runs with INFO reads, their
+gate-level runs, coverage, mutants, the top's level check and the loop goal
+stood in ``signoff/pending``, and ``make bench-info`` ran them on a copy of
+the bench with 0x48. The locked bench now expects 0x48. ``5895cd2`` takes it
+in, removes those rows and ``make bench-info``, and adds the tile's proofs
+at ``K`` = 4 to 7 (run r49); its RTL, constraints, layout scripts and design
+files are ``02de505``'s. Every DEF, the final databases and netlists, the
+LEFs and Liberty views of both levels, the tile's SPEF and the hand-off
+constraints of r50 are byte-equal to the working checkout's layouts, which
+r48 found equal to r47's; the top's SPEF differs in its date line and the
+GDS files in their date records alone.
 
 What changed
 ~~~~~~~~~~~~
@@ -49,9 +43,8 @@ What changed
   prove-input-stage`` by induction).
 * Odd ``K``: the unpaired product of ``K`` = 5 or 7 is added to the pair
   sums again, which 3.1 dropped (``make compare-tile-odd`` against 3.0's
-  tile, and ``make prove-tile-range`` by induction at ``K`` = 4 to 7, added
-  after the release run on the same RTL, run r49). At ``K`` = 8 the tile's netlist is
-  byte-equal to 3.1's.
+  tile, and ``make prove-tile-range`` by induction at ``K`` = 4 to 7, runs
+  r49 and r50). At ``K`` = 8 the tile's netlist is byte-equal to 3.1's.
 * The top's layout: the leaves that clock the symbol registers move one tree
   level ahead of the mean (27 to 34 ps at SS), each carrier input takes one
   delay cell sized on the extracted wires, the routed stages extract with
@@ -62,15 +55,16 @@ What changed
   must be generated again from 3.2's scan-inserted netlist; the tiles'
   chains are 3.1's.
 * Checks: ``make signoff`` compares the set with 3.1's interface (``make
-  handoff-compare-3.1``, the tile kept), runs ``make bench-info``, the
-  input-stage comparison and proof, the odd-``K`` comparison and the port
-  table, and holds the top's setup to the new goal of +25 ps.
+  handoff-compare-3.1``, the tile kept), runs the input-stage comparison and
+  proof, the odd-``K`` comparison, the tile's proofs at every ``K`` and the
+  port table, and holds the top's setup to the new goal of +25 ps.
+* Testbench: the locked bench expects INFO 0x48 (REVISION 4).
 
 Timing and power at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================= ============== ============== ==============
-Figure                            3.0 (r38)      3.1 (r43)      3.2 (r48)
+Figure                            3.0 (r38)      3.1 (r43)      3.2 (r50)
 ================================= ============== ============== ==============
 Top setup at SS                   +35.2 ps       +15.9 ps       +30.26 ps
 Top hold at FF                    +5.8 ps        +6.7 ps        +6.91 ps

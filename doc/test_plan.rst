@@ -39,8 +39,8 @@ PHASE_OFF                 The bench keeps its own copy of PHASE_OFF from the
                           gives.
 CONTROL and INFO          A read of CONTROL (0x00 or 0x80) returns PHASE_OFF
                           in bit 1 as it was at ``H+1``. A read of INFO (0x08
-                          or 0x88) that answers OKAY returns 0x38 (REVISION 3,
-                          K = 8), and the case must expect 0x38 as well. The
+                          or 0x88) that answers OKAY returns 0x48 (REVISION 4,
+                          K = 8), and the case must expect 0x48 as well. The
                           bench holds INFO to a constant of its own, so that
                           REVISION changed in the RTL and in the model
                           together still fails.
@@ -567,23 +567,21 @@ register already holds, and the forced loads matter for unknown values
 alone, which the four-state reset simulation checks (see "Four-state
 reset").
 
-Release 3.2 reads INFO 0x48, and the committed bench holds every INFO read to
-0x38 as well as to the vectors, so its runs ``latency``, ``registers`` and
-both ``random_start`` runs fail at their first INFO read, and coverage and
-mutants cannot start (``signoff/pending``). ``make bench-info`` runs the
-function checks by sign-off on a copy of the bench that differs in that
-constant alone, and the seed draws ran on the same copy (run r46):
+Release 3.2 reads INFO 0x48, and the locked bench expects 0x48 as well as
+the vectors. Release 3.2's sign-off run r50 ran the bench, the gate-level
+runs, coverage and the default draw of mutants at both levels, and the seed
+draws ran on the same commit with the same locked bench:
 
 .. code-block:: sh
 
-   make bench-info
-   signoff run signoff/vnle_top.toml -D design_file=build/bench-info/vnle_top.json --only mutants --seed 2 -j 4
-   signoff run signoff/vnle_top.toml -D design_file=build/bench-info/vnle_top.json --only mutants --seed 3 -j 4
-   signoff run signoff/vnle_tile.toml -D design_file=build/bench-info/vnle_tile.json --only mutants --seed 2 -j 4
-   signoff run signoff/vnle_tile.toml -D design_file=build/bench-info/vnle_tile.json --only mutants --seed 3 -j 4
+   make signoff-clean CLEAN_COMMIT=5895cd2
+   signoff run signoff/vnle_top.toml --only mutants --seed 2 -j 4 --out build/c34/seed2-top
+   signoff run signoff/vnle_top.toml --only mutants --seed 3 -j 4 --out build/c34/seed3-top
+   signoff run signoff/vnle_tile.toml --only mutants --seed 2 -j 4 --out build/c34/seed2-tile
+   signoff run signoff/vnle_tile.toml --only mutants --seed 3 -j 4 --out build/c34/seed3-tile
 
 ==================== ============================= ==========================
-Check, bench copy    ``vnle_top``                  ``vnle_tile``
+Check, run r50       ``vnle_top``                  ``vnle_tile``
 ==================== ============================= ==========================
 bench                12 runs pass                  12 runs pass
 gate-level runs      synthesis and final netlists  synthesis and final

@@ -84,6 +84,7 @@ r46  both, 3.2 candidate sign-off          +30.26   0      +6.91     2 edges    
 r47  both, release 3.2   sign-off          +30.26   0      +6.91     2 edges    0      6,185
 r48  both, 3.2 again     sign-off          +30.26   0      +6.91     2 edges    0      6,185
 r49  tile, K = 4 to 7    proofs only       n/a      n/a    n/a       n/a        n/a    n/a
+r50  both, release 3.2   sign-off          +30.26   0      +6.91     2 edges    0      6,185
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -102,7 +103,8 @@ r39-rebuild-3-0.rst, r40-tile-power-analysis.rst, r41-revision-3-signoff.rst,
 r42-tile-power-changes.rst, r43-release-3-1.rst,
 r44-top-margin-analysis.rst, r45-top-capture-layouts.rst,
 r46-release-3-2-candidate.rst, r47-release-3-2.rst,
-r48-release-3-2-shared-scripts.rst, r49-tile-proof-every-k.rst. Runs r25 and
+r48-release-3-2-shared-scripts.rst, r49-tile-proof-every-k.rst,
+r50-release-3-2-pass.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -153,5 +155,6 @@ detailed route was clean at both levels. The r43 row is the release run of
 The r44 row reads 3.1's layout again with no new layout. The r45 row gives
 the lowest final setup and hold of the three layouts of 3.2's sources and
 the candidate's area; its overflow is that of the candidate's last global
-route before detailed routing, two edges short of tracks. The r46 and r47 rows give the top's figures; the
-tile's equal 3.1's.
+route before detailed routing, two edges short of tracks. The r46, r47, r48 and r50 rows give the top's figures; the
+tile's equal 3.1's. r46 to r48 signed off OPEN on the locked testbench's old INFO constant, and r50, the
+release run of 3.2 on the locked REVISION 4 testbench, PASS.
