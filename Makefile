@@ -114,7 +114,7 @@ handoff-manifest:
 
 # every level from its sources, the sign-off command and the project's own checks
 # Each step after the build runs even after one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.1 handoff-compare-3.1-negative xprop case-diff-3.0 case-diff-3.1 \
+SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.1 handoff-compare-3.1-negative xprop case-diff-3.0 case-diff-3.1 case-diff-3.2 \
 	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
 	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile compare-reference \
 	compare-tile compare-tile-negative prove-tile-30 compare-input-reference compare-input-stage compare-input-stage-negative \

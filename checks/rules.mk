@@ -63,15 +63,23 @@ xprop:
 		$(call checks_log_tail,$(CHECKS_OUT)/xprop/sim.log)
 	@grep -E '^(after|[0-9]+ writes|[0-9]+ STATUS|[0-9]+ clock gate enables|PASS)' $(CHECKS_OUT)/xprop/sim.log
 
-# vectors against those of an earlier release, which may differ only in the data of INFO reads
+# vectors against those of an earlier release
 # Each release names its commit and its INFO value at K = 8; the working tree's vectors read CASE_DIFF_NEW_INFO.
-CASE_DIFF_RELEASES := 3.0 3.1
+# Every run must be equal to the release's, apart from the INFO read data of CASE_DIFF_INFO_RUNS, the runs with a
+# slave reset, whose response valids are masked from the fall of s_axil_aresetn (CASE_DIFF_CHANGED), and the runs
+# added since (CASE_DIFF_ADDED).
+CASE_DIFF_RELEASES := 3.0 3.1 3.2
 CASE_DIFF_COMMIT_3.0 := 276a5f6
 CASE_DIFF_INFO_3.0 := 0x28
 CASE_DIFF_COMMIT_3.1 := 1d10ccf
 CASE_DIFF_INFO_3.1 := 0x38
+CASE_DIFF_COMMIT_3.2 := 5895cd2
+CASE_DIFF_INFO_3.2 := 0x48
 CASE_DIFF_NEW ?= tests/cases
-CASE_DIFF_NEW_INFO ?= 0x48
+CASE_DIFF_NEW_INFO ?= 0x58
+CASE_DIFF_INFO_RUNS := phase_off registers
+CASE_DIFF_CHANGED := phase_reset random_start_1 random_start_2 reset_axi reset_both
+CASE_DIFF_ADDED := reset_response
 
 .PHONY: $(addprefix case-diff-,$(CASE_DIFF_RELEASES))
 
@@ -84,7 +92,8 @@ $(addprefix case-diff-,$(CASE_DIFF_RELEASES)): case-diff-%:
 		|| { echo "FAIL cannot extract tests/cases of $(CASE_DIFF_COMMIT_$*)"; exit 1; }
 	@echo "vectors of $(CASE_DIFF_NEW) against those of $(CASE_DIFF_COMMIT_$*) (release $*)"
 	@python3 checks/case_diff.py --old $(CHECKS_OUT)/$@/tests/cases --new $(CASE_DIFF_NEW) \
-		--old-info $(CASE_DIFF_INFO_$*) --new-info $(CASE_DIFF_NEW_INFO) \
+		--old-info $(CASE_DIFF_INFO_$*) --new-info $(CASE_DIFF_NEW_INFO) --info-runs $(CASE_DIFF_INFO_RUNS) \
+		--changed $(CASE_DIFF_CHANGED) --added $(CASE_DIFF_ADDED) \
 		| tee $(CHECKS_OUT)/$@/case-diff.txt; exit $${PIPESTATUS[0]}
 
 # targets that sign-off does not measure

@@ -93,6 +93,12 @@ set_false_path -to [get_ports {scan_out*}]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 
+# response valids in slave reset
+# s_axil_aresetn gates s_axil_bvalid and s_axil_rvalid without a register. The fall is timed as if it arrived with the
+# AXI4-Lite inputs' budget, 720 ps after an aclk edge, and the master samples the valids at the next edge, so the bound
+# is the rest of the cycle. The timer subtracts the outputs' own 720 ps from it, which leaves 160 ps from pin to pin.
+set_max_delay 880 -ignore_clock_latency -from [get_ports s_axil_aresetn] -to [get_ports {s_axil_bvalid s_axil_rvalid}]
+
 # tile boundary
 # The tiles are timed through their own views, which carry each input pin's setup. Their constraints take the
 # coefficient inputs 360 ps after the mean clock arrival, and those inputs reach clock-gate enables through a compare

@@ -72,3 +72,9 @@ set_output_delay {*}$aclk_outside -min 0 $aclk_outputs
 # to one clk period at the synchronizer flops, and removal is not checked because the release is resynchronized.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
+
+# response valids in slave reset
+# s_axil_aresetn gates s_axil_bvalid and s_axil_rvalid without a register. As in the func constraints, the fall is
+# timed as if it arrived with the inputs' budget, 2000 ps after an aclk edge here, and the bound is the rest of the
+# cycle, from which the timer subtracts the outputs' 2000 ps.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports s_axil_aresetn] -to [get_ports {s_axil_bvalid s_axil_rvalid}]

@@ -71,7 +71,7 @@
       "+test=latency +then=phase_off",
       "+test=saturation",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi +then=reset_response",
       "+test=reset_both",
       "+test=registers",
       "+test=first_word +then=phase_reset",

@@ -48,19 +48,22 @@ Port                     Width Dir    Use
 ``s_axil_wvalid``        1     in
 ``s_axil_wready``        1     out
 ``s_axil_bresp``         2     out    OKAY (0) or SLVERR (2)
-``s_axil_bvalid``        1     out
+``s_axil_bvalid``        1     out    low from the fall of ``s_axil_aresetn``
 ``s_axil_bready``        1     in
 ``s_axil_araddr``        8     in     read byte address
 ``s_axil_arvalid``       1     in
 ``s_axil_arready``       1     out
 ``s_axil_rdata``         32    out
 ``s_axil_rresp``         2     out    OKAY (0) or SLVERR (2)
-``s_axil_rvalid``        1     out
+``s_axil_rvalid``        1     out    low from the fall of ``s_axil_aresetn``
 ``s_axil_rready``        1     in
 ======================== ===== ====== ===========================================
 
 The protection inputs of AXI4-Lite are not present, and the slave treats every
-access alike.
+access alike. ``s_axil_bvalid`` and ``s_axil_rvalid`` are the only outputs
+with a path from an input that passes no register: from ``s_axil_aresetn``,
+which gates them, bounded to 0.160 ns from pin to pin (specification,
+"Resets").
 
 Clock, reset and test (south):
 
@@ -259,10 +262,17 @@ write to FREEZE or STEP while adapting       the register changes at edge ``H+2`
 write or read while ``rst_n`` is asserted    not accepted until the core is out of reset,
                                              with the ready outputs held low
 write accepted before ``rst_n`` asserts      lands, then the core reset clears it
-write accepted before ``s_axil_aresetn``     lands in the core, and the response is dropped
+``s_axil_aresetn`` falls                     ``s_axil_bvalid`` and ``s_axil_rvalid`` are low
+                                             from the fall until the release, and every open
+                                             response is dropped at the fall. The ready
+                                             outputs work as out of reset up to the second
+                                             ``aclk`` edge after the fall, at which the slave
+                                             reset register rises, and are low after it
+write accepted before the slave reset        lands in the core, and its response is dropped
+register rises
 response waiting for ``bready``, ``rready``  the valid, response code and read data hold until
                                              the first ``aclk`` edge with the ready high, or
-                                             until the slave reset clears them
+                                             until ``s_axil_aresetn`` falls
 request withdrawn before its handshake       no transfer. A ready that has risen stays high
                                              until a handshake or a reset, and the next
                                              request is taken as a new one
@@ -284,9 +294,9 @@ asserted                                     which ``core_rst`` rises is served:
                                              returns 0, and a clear lands or is overtaken
                                              by the reset. Later requests wait until the
                                              core is out of reset
-STATUS read or clear while                   a request accepted before the slave enters
-``s_axil_aresetn`` is asserted               reset is served like any other, with its
-                                             response dropped. Later requests wait until
+STATUS read or clear while                   a request accepted before the slave reset
+``s_axil_aresetn`` is asserted               register rises is served like any other, with
+                                             its response dropped. Later requests wait until
                                              the slave is out of reset. The bits keep
                                              their values
 PHASE_OFF write while ``en`` is 0            lands at edge ``H+2``, whatever ``en`` is. The

@@ -359,7 +359,12 @@ its synchronizer flops is bounded to 0.800 ns, one ``clk`` period, in both
 modes, and the release is not timed, because it is synchronized again. The
 synchronizer output then passes ordinary flops of its domain, so that both
 the assertion and the release reach the logic on clock edges. ``s_axil_aresetn`` passes two such
-flops. ``rst_n`` passes three (``rst_early``, ``rst_delay`` and the core reset
+flops (``slave_rst_early`` and the slave reset ``slave_rst``).
+``s_axil_aresetn`` also gates ``s_axil_bvalid`` and ``s_axil_rvalid``
+directly, without a register, as AXI4 asks of a slave in reset. That path
+to the two outputs is bounded to what an ``aclk`` cycle leaves after the
+AXI4-Lite input and output budgets, 0.160 ns in ``func`` and 1.000 ns in
+``shift``. ``rst_n`` passes three (``rst_early``, ``rst_delay`` and the core reset
 ``core_rst``), because the AXI4-Lite slave must see the core reset coming two
 ``clk`` edges ahead to refuse a transfer from an ``aclk`` register (see
 "AXI4-Lite handshakes"). The tiles receive ``core_rst`` through a register in
@@ -394,9 +399,19 @@ A reset of one domain alone:
   that returns the value described under "Clocks and crossings".
 * ``s_axil_aresetn`` alone clears the slave's handshake state (valid and
   ready outputs, pending request). The core keeps running with its step sizes,
-  freeze bits and coefficients. A write accepted before the slave enters reset
-  lands in the core. Its response and any read response in flight are
-  dropped. The saturation status bits and PHASE_OFF keep their values.
+  freeze bits and coefficients. ``s_axil_bvalid`` and ``s_axil_rvalid`` are
+  low from the fall of ``s_axil_aresetn`` until it is released. A response
+  that is open at the fall (a write response waiting for ``s_axil_bready``, a
+  read whose ``s_axil_rvalid`` has not yet risen or waits for
+  ``s_axil_rready``) is dropped at that instant and never shows again. The
+  ready outputs are masked from the second ``aclk`` edge after the fall, at
+  which ``slave_rst`` rises. A ready register that rose before the fall can
+  hold ``s_axil_awready`` and ``s_axil_wready``, or ``s_axil_arready``, high
+  until then, so a request that the master still raises completes its
+  handshake at the first or second ``aclk`` edge after the fall, and its
+  response is dropped. A master on the same reset has its valids low and
+  completes none. A write accepted before ``slave_rst`` rises lands in the
+  core. The saturation status bits and PHASE_OFF keep their values.
 
 Clocks and crossings
 --------------------
@@ -437,9 +452,12 @@ next ``aclk`` edge unless the core is entering or in reset, in which case it
 waits. Because ``core_busy`` sees ``rst_early`` at most two ``clk`` edges
 late and ``core_rst`` follows ``rst_early`` by two edges, a handshake can meet
 at most the edge at which ``core_rst`` rises, and never an edge after it. The
-ready outputs are also masked by the slave's own reset register, so no
-handshake completes while the slave is in reset. Every term of the ready
-outputs comes from an ``aclk`` register.
+ready outputs are also masked by the slave reset register ``slave_rst``, so
+no handshake completes after the second ``aclk`` edge after
+``s_axil_aresetn`` falls until the slave is out of reset. Every term of the
+ready outputs comes from an ``aclk`` register. The two response valids are
+the slave's valid registers gated by ``s_axil_aresetn``, so they fall with it
+(see "Resets").
 At the handshake edge the ready register falls and ``s_axil_bvalid`` rises.
 ``s_axil_bvalid`` falls at the edge at which ``s_axil_bready`` is high, and
 the slave is idle for writes again from that edge. Reads follow the same
@@ -477,7 +495,7 @@ so that test patterns written for one build do not apply to another.
 Releases 2.2 and 3.0 have the same function and read 1 and 2, because 3.0
 stitched the top's chains again, and 3.2 reads 4 for the same reason. Values
 are never reused, and the next build that must be told apart, a metal
-revision of 3.2 included, takes 5.
+revision of 3.3 included, takes 6.
 
 =========== ============================================= ======== =========
 Release     Build                                         REVISION INFO, K=8
@@ -491,6 +509,8 @@ Release     Build                                         REVISION INFO, K=8
             stitched again
 3.2         new masks of the top on 3.1's tile, the top's 4        0x48
             chains stitched again
+3.3         new masks of the top on 3.1's tile, response  5        0x58
+            valids low in slave reset
 =========== ============================================= ======== =========
 
 Each bit comes from a wrapper, ``vnle_revision_bit``, that holds a tie-high
@@ -503,9 +523,10 @@ net to its cell. A metal revision moves the net of each bit that changes to
 the other cell of its pair (top-level floorplan, "Metal-only changes"), and
 ``REVISION`` in the RTL is changed with it, so that the netlist stays equal
 to the RTL. Every pair keeps both cells, so a metal revision can move any of
-the four bits. Going from 4 to 5 moves one net: INFO[4] to ``u_tie_high``.
+the four bits. Going from 5 to 6 moves two nets: INFO[4] to ``u_tie_low``
+and INFO[5] to ``u_tie_high``.
 The top's settings give the same value (``TOP_REVISION_VALUE``, INFO bit 7
-first, ``0 1 0 0`` in 3.2), and the spare check holds the layout's pairs to
+first, ``0 1 0 1`` in 3.3), and the spare check holds the layout's pairs to
 it.
 
 Both cells of every pair carry the ``dont_touch`` attribute, because a tie
@@ -514,11 +535,11 @@ net drives a gate input of the INFO read logic, so no constant of the bit is
 folded into the read path and the moved net alone gives the new value.
 
 ======== ===================================================== ==============
-Bit      Wrapper instance in the netlist                       Driver in 3.1
+Bit      Wrapper instance in the netlist                       Driver in 3.3
 ======== ===================================================== ==============
 INFO[4]  ``u_core_registers.g_revision[0].u_revision_bit``     ``u_tie_high``
-INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_high``
-INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_low``
+INFO[5]  ``u_core_registers.g_revision[1].u_revision_bit``     ``u_tie_low``
+INFO[6]  ``u_core_registers.g_revision[2].u_revision_bit``     ``u_tie_high``
 INFO[7]  ``u_core_registers.g_revision[3].u_revision_bit``     ``u_tie_low``
 ======== ===================================================== ==============
 

@@ -14,7 +14,10 @@ cycles, and they change only just after ``aclk`` edges. A request that the
 case marks as withdrawn is raised only while ``s_axil_aresetn`` is high. If
 ``s_axil_aresetn`` falls before its handshake, the master drives its valids
 low in that cycle, as AXI4-Lite requires of a master in reset, and abandons
-it. Other requests are kept through a slave reset.
+it. Other requests are kept through a slave reset. A response whose handshake
+is done is dropped in the first cycle from its handshake in which
+``s_axil_aresetn`` is low, and the master takes the channel back in that
+cycle (model/README.rst).
 
 Checks
 ------
@@ -39,8 +42,8 @@ PHASE_OFF                 The bench keeps its own copy of PHASE_OFF from the
                           gives.
 CONTROL and INFO          A read of CONTROL (0x00 or 0x80) returns PHASE_OFF
                           in bit 1 as it was at ``H+1``. A read of INFO (0x08
-                          or 0x88) that answers OKAY returns 0x48 (REVISION 4,
-                          K = 8), and the case must expect 0x48 as well. The
+                          or 0x88) that answers OKAY returns 0x58 (REVISION 5,
+                          K = 8), and the case must expect 0x58 as well. The
                           bench holds INFO to a constant of its own, so that
                           REVISION changed in the RTL and in the model
                           together still fails.
@@ -65,17 +68,23 @@ Responses                 ``s_axil_bvalid`` is high from the handshake edge
                           ``H`` and ``s_axil_rvalid`` from ``H+4``, with the
                           model's response code and read data, up to the first
                           ``aclk`` edge before which the master's ready is high
-                          (``H+2`` and ``H+6`` when the ready stays high). The
-                          slave reset ends a response at the third ``aclk``
-                          edge after ``s_axil_aresetn`` falls. A read whose
-                          valid has not risen by then is dropped and its valid
-                          stays low, and a response whose ready is low at that
-                          edge is cleared while waiting. Each response must end
-                          as the model gives.
-Waiting responses         While the master's ready is low at an ``aclk`` edge
-                          and the slave is out of reset, and between ``aclk``
-                          edges, a valid that was high stays high with the same
-                          response code and read data.
+                          (``H+2`` and ``H+6`` when the ready stays high). A
+                          response is dropped in the first cycle from its
+                          handshake in which ``s_axil_aresetn`` is low, and its
+                          valid stays low from that cycle on. Each response
+                          must end as the model gives.
+Valids in slave reset     ``s_axil_bvalid`` and ``s_axil_rvalid`` are exactly 0
+                          in every cycle in which ``s_axil_aresetn`` is low,
+                          from the cycle whose inputs drive it low and from the
+                          first cycle of the run. An unknown value fails. AXI4
+                          asks this of a slave in reset (AMBA AXI and ACE
+                          Protocol Specification, ARM IHI 0022, section A3.1.2
+                          "Reset").
+Waiting responses         In a cycle in which ``s_axil_aresetn`` is high, a
+                          valid that was high in the cycle before stays high
+                          with the same response code and read data, unless an
+                          ``aclk`` edge with the master's ready high lies
+                          between.
 Withdrawn requests        The model gives a withdrawn request no handshake.
                           Until the slave's reset register rises, the ready of
                           that channel is high exactly when the slave saw the
@@ -119,6 +128,83 @@ read      6                a write to the same register lands at ``H+6``, while
                            the read shows the value before it
 read      0                ready low, high and low again before the valid rises
 ========= ================ ========================================================
+
+Responses in slave reset
+------------------------
+
+The slave shows no response valid while ``s_axil_aresetn`` is low. The port
+gates ``s_axil_bvalid`` and ``s_axil_rvalid`` without a register, while the
+slave's own registers take the reset at the third ``aclk`` edge after the
+fall. A ready raised before the fall can therefore still complete a
+handshake at the first or the second ``aclk`` edge after it, when the master
+keeps its valids up, and that response is never shown.
+
+``reset_response`` holds the cases below, with ``s_axil_aresetn`` alone, in
+traffic and on parts of the frozen carrier B. It runs after ``reset_axi`` in
+one simulation (``+test=reset_axi +then=reset_response``), because the
+sign-off command allows twelve bench runs. It reads no INFO, so that on
+release 3.2's RTL it fails on the valids alone. ``H`` is the handshake edge
+of the request named first.
+
+====== ============ ====== =====================================================
+Reset  Fall         Cycles Responses
+====== ============ ====== =====================================================
+1 to 3 ``H+1`` to   8      A read whose ``s_axil_rvalid`` would rise 3 to 1
+       ``H+3``             cycles after the fall, and a write whose
+                           ``s_axil_bready`` is low, refused at 0, 1 and 1
+                           edges. Both are dropped, and the write lands.
+4      ``H+8``,     8      A read refused at 2 edges, dropped with the value
+       even                that it showed. A write raised 2 cycles before the
+                           fall is accepted at the first ``aclk`` edge after it
+                           and dropped, and the next write, raised in that
+                           cycle, is accepted at the sixth ``aclk`` edge after
+                           the release. Both writes land.
+5      ``H+7``,     12     A write refused at 3 edges. A read raised a cycle
+       odd                 before the fall is accepted at the second ``aclk``
+                           edge after it and dropped, and the next read is
+                           accepted at the sixth ``aclk`` edge after the release
+                           and returns the write's value.
+6      ``H+6``,     8      A read, and a write accepted 4 cycles after it, are
+       even                both taken at the edge that starts the cycle of the
+                           fall.
+====== ============ ====== =====================================================
+
+The generator stops with an error unless each request ends as the table
+gives, and unless the model shows both valids low in every cycle of every
+run in which ``s_axil_aresetn`` is low.
+
+The bench was run with the simulator from the checkout's root on a copy of
+release 3.2's RTL (``git show 5895cd2:rtl/FILE`` for each file) and on
+release 3.3's RTL, with the bench and vectors of release 3.3 and
+``+period_ns=0.8``.
+
+=========================================== ================== ==================
+Run                                         Release 3.2's RTL  Release 3.3's RTL
+=========================================== ================== ==================
+``+test=reset_response``                    fails              passes
+``+test=reset_axi``                         fails              passes
+``+test=reset_axi +then=reset_response``    fails              passes
+=========================================== ================== ==================
+
+Every failure on release 3.2's RTL is a response valid in a cycle with
+``s_axil_aresetn`` low. The simulator starts registers unknown, so the valids
+are unknown from cycle 0 until the slave's registers are cleared at the third
+``aclk`` edge of the first reset. Some lines of ``+test=reset_response``,
+which stops after 20 failures::
+
+   ERROR cycle 0 s_axil_bvalid x s_axil_rvalid x while s_axil_aresetn is low
+   ERROR cycle 5 s_axil_bvalid x s_axil_rvalid x while s_axil_aresetn is low
+   ERROR cycle 399 s_axil_bvalid 1 s_axil_rvalid 0 while s_axil_aresetn is low
+   MISMATCH cycle 399 s_axil_bvalid (write -1) expected 0 actual 1
+   ERROR cycle 402 s_axil_bvalid 1 s_axil_rvalid 1 while s_axil_aresetn is low
+   MISMATCH cycle 402 s_axil_rvalid (read -1) expected 0 actual 1
+   ERROR cycle 496 s_axil_bvalid 1 s_axil_rvalid 0 while s_axil_aresetn is low
+   BENCH FAIL
+
+In cycle 399 the write refused by ``s_axil_bready`` still shows its valid,
+and from cycle 402 the read's ``s_axil_rvalid`` rises in the reset.
+``+test=reset_axi`` fails first on the write in flight (cycles 2178 and 2179)
+and then on the writes accepted after the fall, from cycle 3356.
 
 Saturation status
 -----------------
@@ -318,8 +404,9 @@ the reset falls in even and in odd cycles, so both ``aclk`` phases are met.
      - ``s_axil_aresetn`` falls in each cycle from ``H-6`` to ``H+2`` of a
        write and of a read, to a frozen coefficient. The handshake is at ``H``
        when it falls in ``H-4`` or later and otherwise at the sixth ``aclk``
-       edge after the release. The read response is dropped, and
-       ``s_axil_rvalid`` stays low, when it falls in ``H-4`` to ``H-1``. The
+       edge after the release. The response is dropped when it falls in
+       ``H-4`` to ``H+1`` of the write and in ``H-4`` to ``H+2`` of the read,
+       and the write response falling in ``H+2`` is taken at that edge. The
        write lands in every case, as a read after the reset shows.
    * - A response waiting for its ready
      - ``s_axil_aresetn``
@@ -327,11 +414,15 @@ the reset falls in even and in odd cycles, so both ``aclk`` phases are met.
      - The master holds ``s_axil_bready`` or ``s_axil_rready`` low from the
        request until 4 cycles after the release, and ``s_axil_aresetn`` falls
        in each cycle from ``H-4`` to ``H+3`` of a write and from ``H-1`` to
-       ``H+3`` of a read, to a frozen part. Each write is accepted at ``H`` and
-       lands, and its response is cleared while waiting at ``H+2`` to ``H+8``.
-       The read falling in ``H-1`` is dropped before ``s_axil_rvalid`` rises,
-       and the others show the value before the reset and are cleared at
-       ``H+6`` or ``H+8``.
+       ``H+3`` of a read, to a frozen part. Each request is accepted at ``H``
+       and each write lands. Every response is dropped in the cycle of the
+       fall, the write's after 1 refused edge when it falls in ``H+2`` or
+       ``H+3``, and the read's before ``s_axil_rvalid`` rises.
+   * - Responses as the reset falls
+     - ``s_axil_aresetn``
+     - ``reset_response``
+     - Six resets, five of them 8 cycles long and one 12, see "Responses in
+       slave reset".
    * - A request withdrawn by the master
      - ``s_axil_aresetn``
      - ``reset_axi``
@@ -352,7 +443,7 @@ the reset falls in even and in odd cycles, so both ``aclk`` phases are met.
        stay low, and the register reads its reset value afterwards.
 
 The generator stops with an error when a case lacks what it was built for,
-such as a handshake edge, a dropped, cleared or withdrawn request, the edge at
+such as a handshake edge, a dropped or withdrawn request, the edge at
 which a response ends or a read-back value other than those above. No run of
 the table fails on the RTL.
 
@@ -429,7 +520,9 @@ the cases written again from that model, the same four runs still fail,
 because INFO differs from the bench's own constant. In release 2.2 the
 PHASE_OFF checks, which the bench keeps unchanged, failed the two PHASE_OFF
 runs when built with each cycle count of the table in the interface
-description moved by one.
+description moved by one. Release 3.2's RTL, whose response valids stay high
+in a slave reset, fails ``reset_axi`` and ``reset_response`` on the check of
+the valids in slave reset (see "Responses in slave reset").
 
 Four-state reset
 ----------------
@@ -453,7 +546,8 @@ unknown coefficients. At the second the tile's registers can still be
 unknown, and only the forced load keeps the enables known. The simulation
 fails unless all eight tiles were checked after both core resets. On the
 RTL of run r42 it checked 80 enables at 5,848 enabled tile edges (731 in
-each tile) and passed.
+each tile) and passed. On release 3.3's RTL it passes, with the same
+80 enables at 5,848 edges, in 899 cycles with 13 writes and 9 reads answered.
 
 ``make checks-negative`` runs the check on a copy of the RTL whose forced
 load covers the first enabled edge alone (``coefficient_force`` taken from
@@ -480,46 +574,76 @@ Vectors of earlier releases
 ---------------------------
 
 When REVISION changes, the cases are written again from the model and
-compared with those of the release before by checks/case_diff.py, which goes
-through both folders run by run and file by file. It fails when a run or
-file is in one folder only, when line counts differ, when any line other
-than an INFO read's expected data differs, and when an INFO read in either
-folder does not carry its release's value. It was seen to fail on copies of
-the 3.0 cases with one stimulus line changed, an INFO read left at 0x08, an
-INFO read set to 0x38, the handshake of an INFO read moved, a file or a run
-taken away and a file cut short.
+compared with those of earlier releases by checks/case_diff.py, which goes
+through both folders run by run and file by file. Each run is of one of the
+kinds below, and the runs of the last three kinds are named on its command
+line.
 
-``make case-diff-3.0`` takes release 3.0's cases from commit ``276a5f6``
-with ``git archive`` into ``build/checks/case-diff-3.0`` and compares
-tests/cases with them, with INFO moving from 0x28 to 0x38. It fails when git
-or the commit is missing, so it needs a checkout with the history. It was
-seen to fail on a copy of tests/cases with one stimulus line of
-``workload`` changed, on the old cases themselves (INFO left at 0x28), on a
-commit that is not in the checkout and without git on the path. Of 141,099
-lines, 13 differ, all in ``axi_expect.hex`` and all the expected data of an
-INFO read:
+========== ==================== ==============================================
+Kind       Option               Allowed difference
+========== ==================== ==============================================
+equal      (none)               none
+INFO       ``--info-runs``      the expected data of INFO reads, from the old
+                                release's value to the new one, and the run
+                                must hold INFO reads
+changed    ``--changed``        any line, and the run must differ. Every INFO
+                                read carries its own set's value.
+added      ``--added``          the run is in the new set alone, and its INFO
+                                reads carry the new value
+========== ==================== ==============================================
 
-============== ========= ============= ===============
-Run            INFO      Lines changed Expected data
-============== ========= ============= ===============
-registers      5 reads   5             0x28 to 0x38
-random_start_1 3 reads   3             0x28 to 0x38
-random_start_2 3 reads   3             0x28 to 0x38
-phase_off      2 reads   2             0x28 to 0x38
-============== ========= ============= ===============
+It fails on any other difference, when a file is missing or line counts
+differ outside a changed run, and when a run is in one folder only without
+being named as added. In release 3.3 the five runs with a slave reset are
+changed, because a response open when ``s_axil_aresetn`` falls is now
+dropped and the status code of a withdrawn request moves from 3 to 2, and
+``reset_response`` is added (checks/rules.mk, ``CASE_DIFF_INFO_RUNS``,
+``CASE_DIFF_CHANGED`` and ``CASE_DIFF_ADDED``).
 
-The ten other runs (workload, stalls, adapt, latency, saturation,
-reset_core, reset_axi, reset_both, first_word, phase_reset) read no INFO and
-are unchanged. Release 3.0's cases were compared in the same way with those
-that release 2.2's bench read, written by ``make eco-source`` in a tree of
-commit ``61ce59d`` (run r36). The same 13 lines differed, 0x08 to 0x28 in
+``make case-diff-3.0``, ``make case-diff-3.1`` and ``make case-diff-3.2``
+take the cases of release 3.0, 3.1 or 3.2 from commit ``276a5f6``,
+``1d10ccf`` or ``5895cd2`` with ``git archive`` into
+``build/checks/case-diff-RELEASE`` and compare tests/cases with them, with
+INFO moving from 0x28, 0x38 or 0x48 to 0x58. They fail when git or the
+commit is missing, so they need a checkout with the history. All three pass,
+and each finds the same lines. Of 144,210 lines, 3,165 differ, 3,111 of them
+in the added run:
+
+============== ======= ============= ============================================
+Run            Kind    Lines changed What changes in ``axi_expect.hex``
+============== ======= ============= ============================================
+phase_off      INFO    2             2 INFO reads
+registers      INFO    5             5 INFO reads
+phase_reset    changed 1             the clear accepted as ``s_axil_aresetn``
+                                     falls, dropped
+random_start_1 changed 6             3 INFO reads, a write and two reads dropped
+random_start_2 changed 6             3 INFO reads, a write and two reads dropped
+reset_axi      changed 32            26 responses dropped, 6 withdrawn requests
+reset_both     changed 2             2 withdrawn requests
+reset_response added   3,111         the whole run
+============== ======= ============= ============================================
+
+The seven other runs (workload, stalls, adapt, latency, saturation,
+reset_core, first_word) are equal to each release's. ``make case-diff-3.2``
+was seen to fail on nine bad inputs: copies of tests/cases with a stimulus
+line of ``workload`` changed, a line of ``registers`` outside an INFO read
+changed, an INFO read of ``registers`` left at 0x48, an INFO read of
+``random_start_1`` left at 0x48, ``reset_response`` taken away, ``reset_axi``
+put back to release 3.2's, a run added under another name and a line cut
+from ``reset_core``, and the commit replaced with one that is not in the
+checkout.
+
+Release 3.0's cases were compared with those that release 2.2's bench read,
+written by ``make eco-source`` in a tree of commit ``61ce59d`` (run r36).
+Only the expected data of 13 INFO reads differed, 0x08 to 0x28 in
 ``registers`` and both ``random_start`` runs and 0x18 to 0x28 in
-``phase_off``.
+``phase_off``. The script now takes the runs with INFO reads by name:
 
 .. code-block:: sh
 
    python3 checks/case_diff.py --old OLD --new tests/cases \
-       --old-info 0x08 phase_off=0x18 phase_reset=0x18 --new-info 0x28
+       --old-info 0x08 phase_off=0x18 phase_reset=0x18 --new-info 0x28 \
+       --info-runs phase_off registers random_start_1 random_start_2
 
 Sign-off figures
 ----------------
@@ -610,6 +734,34 @@ the handshake (100 and 17).
 The 13 INFO reads of the cases all return 0x48 (0x38 in release 3.1). The
 tile's bench runs the same twelve cases, PHASE_OFF's among them (``+then=``),
 which change nothing in the tile.
+
+On release 3.3's RTL, with the check of the valids in slave reset in the
+bench and the cases written again, the function checks were run at both
+levels with four threads, each into its own output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants -j 4
+   signoff run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants -j 4
+
+==================== ============================= ==========================
+Check, release 3.3   ``vnle_top``                  ``vnle_tile``
+==================== ============================= ==========================
+lock                 pass                          pass
+bench                12 runs pass (16 items)       12 runs pass (15 items)
+coverage, lines      382 of 382                    136 of 136
+coverage, branches   140 of 140                    21 of 21
+mutants, all         30 of 30                      30 of 30
+mutants, control     20 of 20                      19 of 20
+==================== ============================= ==========================
+
+The gate adds no line or branch. The top's draw of all catches the slave's
+write valid stuck at 0 in its gate with ``s_axil_aresetn`` (mutant 24), and
+the tile's survivor is mutant 100, as before. In the top's bench,
+``test=reset_axi,then=reset_response`` drops 45 responses (35 in
+``reset_axi``) and moves 13 read addresses after the handshake, and the 13
+INFO reads of the cases return 0x58. The gate-level runs, which need the
+netlists, and the seed draws of mutants were not made.
 
 Limits of the plan
 ------------------
@@ -705,8 +857,8 @@ Limits of the plan
   never see such a change would go unseen as well.
 
 The four survivors of the tile are gaps of the locked bench. The testbench
-and the vectors are locked for this release and are not edited, so no case
-was added for them. The comparison with 3.0's tile (``make compare-tile``)
+and the vectors were locked for release 3.2, so no case was added for
+them. The comparison with 3.0's tile (``make compare-tile``)
 does show them. It runs the tile beside 3.0's for nine runs of 200,000
 edges, three from an unknown start and six from equal random starts, with
 random stalls and random coefficient changes (the whole set, one term or one

@@ -1269,6 +1269,72 @@ def build_phase_reset(k):
     return s
 
 
+def build_reset_response(k):
+    s = Scenario("reset_response", 1414, k)
+    s.start()
+    s.adapt(step=0x0201)
+    s.write(address("b", "CONTROL"), 1)
+    s.settle()
+    s.traffic(300)
+    targets = [coef_address("b", index, 0, k) for index in range(6)]
+
+    def begin_even():
+        s.settle(valid=True)
+        s.traffic(20 + (s.now & 1))
+        return s.now
+
+    # a read whose rvalid would rise 1 to 3 cycles after the fall, beside a write refused by s_axil_bready
+    for offset in (1, 2, 3):
+        begin = begin_even()
+        value = 0x11000 + offset
+        s.write(targets[0], value, at=begin, tag=f"write refused at fall {offset // 2}")
+        s.read(targets[1], at=begin, tag=f"read rising after fall {offset}")
+        s.hold("b", begin, begin + 24)
+        s.traffic(begin + 4 + offset - s.now)
+        s.reset(core=False)
+        s.traffic(20)
+        s.read(targets[0], tag="read back", expect=value)
+
+    # a read refused at two edges as s_axil_aresetn falls in an even cycle, a write accepted at the first aclk
+    # edge of the reset and another write raised in the reset
+    begin = begin_even()
+    fall = begin + 12
+    refused = s.read(targets[0], at=begin, tag="read refused at fall 2")
+    refused.shown = 0x11003
+    s.hold("r", begin, fall + 12)
+    s.write(targets[2], 0x22222, at=fall - 2, tag="write in reset")
+    s.write(targets[3], 0x33333, at=fall, tag="write through reset")
+    s.traffic(fall - s.now)
+    s.reset(core=False)
+    s.traffic(30)
+    s.read(targets[2], tag="read back", expect=0x22222)
+    s.read(targets[3], tag="read back", expect=0x33333)
+
+    # a write refused at three edges as s_axil_aresetn falls in an odd cycle for 12 cycles, a read accepted at the
+    # second aclk edge of the reset and another read raised in the reset
+    begin = begin_even()
+    fall = begin + 11
+    s.write(targets[4], 0x44444, at=begin, tag="write refused at fall 3")
+    s.hold("b", begin, fall + 17)
+    s.read(targets[4], at=fall - 1, tag="read in reset")
+    s.read(targets[4], at=fall + 1, tag="read through reset", expect=0x44444)
+    s.traffic(fall - s.now)
+    s.reset(core=False, cycles=12)
+    s.traffic(40)
+
+    # responses taken at the edge that starts the cycle in which s_axil_aresetn falls
+    begin = begin_even()
+    fall = begin + 10
+    s.read(targets[4], at=begin, tag="read taken at fall", expect=0x44444)
+    s.write(targets[5], 0x55555, at=fall - 6, tag="write taken at fall")
+    s.traffic(fall - s.now)
+    s.reset(core=False)
+    s.traffic(20)
+    s.read(targets[5], tag="read back", expect=0x55555)
+    s.settle(valid=True)
+    return s
+
+
 RUNS = [
     ("workload", build_workload),
     ("stalls", build_stalls),
@@ -1284,6 +1350,7 @@ RUNS = [
     ("random_start_2", lambda k: build_random_start(k, 2)),
     ("phase_off", build_phase_off),
     ("phase_reset", build_phase_reset),
+    ("reset_response", build_reset_response),
 ]
 
 
@@ -1333,7 +1400,7 @@ def write_case(folder, scenario, expected, readies):
     for op in operations:
         kind = (1 if op.kind == "write" else 2) | op.withdraw << 3
         axi.append(f"{op.start:08x}{kind:01x}{op.address:02x}{op.data:08x}{op.strobe:01x}")
-        status = 3 if op.withdrawn else 2 if op.cleared else int(op.dropped)
+        status = 2 if op.withdrawn else int(op.dropped)
         handshake = 0xFFFFFFFF if op.withdrawn else op.handshake
         axi_expect.append(f"{handshake:08x}{op.resp or 0:01x}{status:01x}{op.read_data:08x}")
 
@@ -1368,8 +1435,8 @@ def check_scenario(scenario, model, expected, first_check):
     if any(first % 2 or last % 2 for _, first, last in scenario.holds):
         problems.append("a ready changes in an odd cycle, between aclk edges")
     for op in ops:
-        if op.tag == "write in flight" and (op.handshake, op.response_edge) != (op.start + 4, op.start + 6):
-            problems.append("the write in flight did not complete before the slave reset")
+        if op.tag == "write in flight" and (op.handshake, op.dropped) != (op.start + 4, True):
+            problems.append("the write in flight was not accepted after the fall with its response dropped")
         if op.tag.startswith(("write crossing", "read crossing")):
             offset = int(op.tag.split()[-1])
             fall = op.start + 4 + offset
@@ -1391,7 +1458,7 @@ def check_scenario(scenario, model, expected, first_check):
             wanted = op.start + 4 if offset >= -4 else rise + 12 - (rise & 1)
             if op.start != op.earliest or op.handshake != wanted:
                 problems.append(f"{op.tag} has its handshake at {op.handshake}, not {wanted}")
-            if op.dropped != (op.kind == "read" and -4 <= offset <= -1):
+            if op.dropped != (-4 <= offset <= (1 if op.kind == "write" else 5)):
                 problems.append(f"{op.tag} {'lost' if op.dropped else 'kept'} its response")
             if op.kind == "read" and not op.dropped and op.read_data != 0x30000 + offset * 0x1000:
                 problems.append(f"{op.tag} returned {op.read_data:#x}")
@@ -1405,6 +1472,12 @@ def check_scenario(scenario, model, expected, first_check):
             if op.read_data != (0x23456 + offset if offset <= -4 else 0):
                 problems.append(f"{op.tag} returned {op.read_data:#x}")
         problems += check_master(scenario, op, expected)
+        problems += check_response_reset(scenario, op, expected)
+
+    masked = [cycle for cycle, out in enumerate(expected)
+              if not scenario.stimulus[cycle][1] and (out["bvalid"] or out["rvalid"])]
+    if masked:
+        problems.append(f"a response valid is high while s_axil_aresetn is low, first in cycle {masked[0]}")
 
     first_word = next((c for c, (_, _, v, _, _) in enumerate(scenario.stimulus) if v and c >= first_check - 1), None)
     if scenario.name == "adapt":
@@ -1588,17 +1661,11 @@ def check_master(scenario, op, expected):
     if op.tag.startswith("held") and "at slave reset" in op.tag:
         offset = int(words[-1])
         handshake = op.start + 4
-        fall = handshake + offset
-        clear = fall + 2 - (fall & 1) + 4
+        refusals = max(0, offset - response_delay + 2) // 2
         if op.start != op.earliest or op.handshake != handshake:
             problems.append(f"{op.tag} has its handshake at {op.handshake}, not {handshake}")
-        if op.kind == "read" and clear <= handshake + 4:
-            if not op.dropped:
-                problems.append(f"{op.tag} kept a response that rose after the slave reset cleared it")
-        elif not op.cleared or op.refused != (clear - handshake - response_delay) // 2:
-            problems.append(f"{op.tag} was not cleared at edge {clear} after {op.refused} refusals")
-        elif op.kind == "read" and op.read_data != 0x20000 + offset * 0x1000:
-            problems.append(f"{op.tag} showed {op.read_data:#x} while it waited")
+        if not op.dropped or op.refused != refusals:
+            problems.append(f"{op.tag} was not dropped at the fall after {refusals} refusals ({op.refused})")
     if op.tag.startswith("read back after held"):
         offset = int(words[-1])
         wanted = 0x54321 + offset if "write" in op.tag else 0x20000 + offset * 0x1000
@@ -1628,6 +1695,44 @@ def check_master(scenario, op, expected):
         held = next(other for other in scenario.operations if other.tag == "held read 6")
         if op.read_data == held.read_data:
             problems.append("the write under the held read did not change its register")
+    return problems
+
+
+def check_response_reset(scenario, op, expected):
+    """Responses of reset_response end at the fall of s_axil_aresetn as they were built to."""
+    if scenario.name != "reset_response" or op.tag == "read back":
+        return []
+    problems = []
+    handshake = op.start + 4
+    falls = [cycle for cycle in range(1, len(scenario.stimulus))
+             if scenario.stimulus[cycle - 1][1] and not scenario.stimulus[cycle][1]]
+    if "through reset" in op.tag:
+        fall = max(cycle for cycle in falls if cycle <= op.start)
+    else:
+        fall = min(cycle for cycle in falls if cycle >= op.start)
+    release = next(cycle for cycle in range(fall, len(scenario.stimulus)) if scenario.stimulus[cycle][1])
+    valid = "bvalid" if op.kind == "write" else "rvalid"
+    words = op.tag.split()
+    if op.tag.startswith(("write refused at fall", "read refused at fall")):
+        if op.handshake != handshake or not op.dropped or op.refused != int(words[-1]) \
+                or not expected[fall - 1][valid] or op.read_data != getattr(op, "shown", 0):
+            problems.append(f"{op.tag}: handshake at {op.handshake}, {op.refused} refusals, "
+                            f"{'dropped' if op.dropped else 'kept'}, data {op.read_data:#x}")
+    elif op.tag.startswith("read rising after fall"):
+        if op.handshake != handshake or not op.dropped or fall - handshake != int(words[-1]):
+            problems.append(f"{op.tag}: handshake at {op.handshake}, fall at {fall}")
+    elif op.tag in ("write in reset", "read in reset"):
+        edge = fall + 2 - (fall & 1) + (2 if op.kind == "read" else 0)
+        if op.handshake != edge or not op.dropped:
+            problems.append(f"{op.tag}: handshake at {op.handshake}, not {edge}, "
+                            f"{'dropped' if op.dropped else 'kept'}")
+    elif op.tag in ("write through reset", "read through reset"):
+        edge = release + 2 - (release & 1) + 10
+        if op.start >= release or op.handshake != edge or op.dropped or op.response_edge is None:
+            problems.append(f"{op.tag}: raised at {op.start}, handshake at {op.handshake}, not {edge}")
+    elif op.tag in ("write taken at fall", "read taken at fall"):
+        if op.response_edge != fall or op.dropped:
+            problems.append(f"{op.tag}: ended at {op.response_edge}, not {fall}")
     return problems
 
 

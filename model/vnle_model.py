@@ -22,7 +22,7 @@ SAT2 = 1
 SAT3 = 2
 
 # INFO bits 7:4, the revision of the macro
-REVISION = 4
+REVISION = 5
 
 # counts of the STATUS cases that a run holds, which the generator checks
 STATUS_STATISTICS = (
@@ -652,6 +652,8 @@ class VnleModel:
 
     def outputs(self):
         """Port values in the current cycle."""
+        # s_axil_aresetn gates the response valids without a register
+        live = self.inputs.aresetn
         return {
             "dm_valid": self.dm_valid,
             "dm_sym_a": self.dm_sym["a"],
@@ -662,10 +664,10 @@ class VnleModel:
             "cr_phase_err_a": self.phase_error["a"] & 0xFFF,
             "cr_phase_err_b": self.phase_error["b"] & 0xFFF,
             "awready": int(self.write_ready and not self.core_busy and not self.axi_core_rst),
-            "bvalid": self.bvalid,
+            "bvalid": self.bvalid & live,
             "bresp": self.bresp,
             "arready": int(self.read_ready and not self.core_busy and not self.axi_core_rst),
-            "rvalid": self.rvalid,
+            "rvalid": self.rvalid & live,
             "rdata": self.rdata,
             "rresp": self.rresp,
             "core_rst": self.core_rst,
@@ -688,7 +690,6 @@ class Operation:
         self.read_data = 0
         self.response_edge = None
         self.dropped = False
-        self.cleared = False
         self.withdrawn = False
         self.refused = 0
 
@@ -703,11 +704,11 @@ def simulate(stimulus, operations, k=8, readies=None, partial=False):
     operation it waits for (after), have had their response handshakes.
 
     A response ends at the first aclk edge before which its valid and the
-    master's ready are both high, also where the slave reset clears the valid at
-    that edge. A response that the slave reset clears while the ready is low is
-    cleared, and the master takes the channel back at that edge. A read whose
-    response the slave reset clears before it rises is dropped, and the master
-    takes the channel back six cycles after its handshake, as the testbench does.
+    master's ready are both high. A response whose handshake is done is dropped
+    in the first cycle from its handshake in which s_axil_aresetn is low, since
+    the slave shows no valid from then on, and the master takes the channel
+    back in that cycle. A dropped read keeps the data that its valid showed
+    before the fall.
 
     An operation marked withdraw is raised only while s_axil_aresetn is high.
     When s_axil_aresetn falls before its handshake, the master drops its valids
@@ -729,7 +730,6 @@ def simulate(stimulus, operations, k=8, readies=None, partial=False):
         op.read_data = 0
         op.response_edge = None
         op.dropped = False
-        op.cleared = False
         op.withdrawn = False
         op.refused = 0
 
@@ -759,24 +759,20 @@ def simulate(stimulus, operations, k=8, readies=None, partial=False):
                     op.read_data = previous["rdata"] if channel == "read" else 0
                     free_from[channel] = model.edge
                     active[channel] = None
-                elif previous[valid]:
-                    if getattr(model, valid):
-                        op.refused += 1
-                    else:
-                        op.cleared = True
-                        op.read_data = previous["rdata"] if channel == "read" else 0
-                        free_from[channel] = model.edge
-                        active[channel] = None
-                elif channel == "write" and not model.bvalid:
-                    raise AssertionError(f"write response lost after the handshake at {op.handshake}")
-                elif channel == "read" and model.read_pending is None and not model.rvalid:
-                    op.dropped = True
-                    free_from[channel] = op.handshake + 6
-                    active[channel] = None
+                elif previous[valid] and getattr(model, valid):
+                    op.refused += 1
+                elif previous[valid] or channel == "write" or (model.read_pending is None and not model.rvalid):
+                    raise AssertionError(f"{channel} response lost after the handshake at {op.handshake}")
 
         # master
         for channel in ("write", "read"):
             op = active[channel]
+            if op is not None and op.handshake is not None and not aresetn:
+                op.dropped = True
+                if channel == "read" and expected[-1]["rvalid"]:
+                    op.read_data = expected[-1]["rdata"]
+                free_from[channel] = cycle
+                active[channel] = None
             if op is not None and op.withdraw and op.handshake is None and not aresetn:
                 op.withdrawn = True
                 free_from[channel] = cycle
@@ -799,8 +795,7 @@ def simulate(stimulus, operations, k=8, readies=None, partial=False):
             arvalid=int(read is not None), araddr=read.address if read else 0, rready=rready))
         expected.append(model.outputs())
 
-    unfinished = [op for op in operations
-                  if op.response_edge is None and not (op.dropped or op.cleared or op.withdrawn)]
+    unfinished = [op for op in operations if op.response_edge is None and not (op.dropped or op.withdrawn)]
     if unfinished and not partial:
         raise AssertionError(f"{len(unfinished)} AXI4-Lite operations without a response, "
                              f"first {unfinished[0].tag or unfinished[0].kind}")

@@ -136,7 +136,7 @@ module vnle_core_registers #(
 
     // revision field
     // A metal revision moves the bit nets in the layout, and this value is changed with it to keep the RTL equal.
-    localparam [3:0] REVISION = 4'd4;
+    localparam [3:0] REVISION = 4'd5;
     wire [3:0] revision;
 
     genvar i;

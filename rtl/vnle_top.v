@@ -572,6 +572,8 @@ module vnle_top (
     wire read_request;
     wire [7:0] read_address;
     wire [19:0] read_data;
+    wire slave_bvalid;
+    wire slave_rvalid;
 
     vnle_axil_slave #(
         .SECOND_ORDER_TERMS(SECOND_ORDER_TERMS)
@@ -588,14 +590,14 @@ module vnle_top (
         .s_axil_wvalid(s_axil_wvalid),
         .s_axil_wready(s_axil_wready),
         .s_axil_bresp(s_axil_bresp),
-        .s_axil_bvalid(s_axil_bvalid),
+        .s_axil_bvalid(slave_bvalid),
         .s_axil_bready(s_axil_bready),
         .s_axil_araddr(s_axil_araddr),
         .s_axil_arvalid(s_axil_arvalid),
         .s_axil_arready(s_axil_arready),
         .s_axil_rdata(s_axil_rdata),
         .s_axil_rresp(s_axil_rresp),
-        .s_axil_rvalid(s_axil_rvalid),
+        .s_axil_rvalid(slave_rvalid),
         .s_axil_rready(s_axil_rready),
         .write_request(write_request),
         .write_address(write_address),
@@ -605,6 +607,11 @@ module vnle_top (
         .read_address(read_address),
         .read_data(read_data)
     );
+
+    // Both response valids are low while s_axil_aresetn is low, from its fall, as AXI4 asks of a slave in reset. The
+    // slave's registers take the reset on later aclk edges and are clear before a reset of the minimum length ends.
+    assign s_axil_bvalid = slave_bvalid & s_axil_aresetn;
+    assign s_axil_rvalid = slave_rvalid & s_axil_aresetn;
 
     wire freeze_a;
     wire freeze_b;

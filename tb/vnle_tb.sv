@@ -156,7 +156,6 @@ module vnle_tb;
   int reads_checked = 0;
   int responses_checked = 0;
   int drops_checked = 0;
-  int clears_checked = 0;
   int refusals_checked = 0;
   int longest_refusal = 0;
   int withdrawals_checked = 0;
@@ -257,9 +256,9 @@ module vnle_tb;
   bit read_ready_left = 1'b0;
 
   // PHASE_OFF and INFO
-  // INFO must read REVISION 3 and K = 8. The bench holds it to this constant as well as to the vectors, so that
+  // INFO must read REVISION 5 and K = 8. The bench holds it to this constant as well as to the vectors, so that
   // REVISION changed in the RTL and the model together still fails.
-  localparam logic [31:0] INFO_VALUE = 32'h48;
+  localparam logic [31:0] INFO_VALUE = 32'h58;
   bit phase_off = 1'b0;
   bit phase_gate = 1'b0;
   int phase_landing = -1;
@@ -536,8 +535,8 @@ module vnle_tb;
     window_start = -1;
   endtask
 
-  // responses at aclk edges, from the readies and the slave reset of the cycle before the edge
-  // Status codes of axi_expect.hex: 0 taken, 1 cleared before its valid rose, 2 cleared while refused, 3 withdrawn.
+  // responses taken at aclk edges, from the readies of the cycle before the edge
+  // Status codes of axi_expect.hex: 0 taken, 1 dropped by the slave reset, 2 withdrawn.
   task automatic end_responses();
     if (cycle % 2 != 0)
       return;
@@ -553,27 +552,13 @@ module vnle_tb;
         end_response(write_response_op, 0, write_refusals);
         write_response_op = -1;
         write_free_cycle = cycle;
-      end else if (slave_reset_before) begin
-        end_response(write_response_op, 2, write_refusals);
-        write_response_op = -1;
-        write_free_cycle = cycle;
       end else
         write_refusals++;
     end
 
-    if (read_response_op >= 0 && cycle > read_handshake) begin
-      if (cycle <= read_handshake + 4) begin
-        if (slave_reset_before) begin
-          end_response(read_response_op, 1, 0);
-          read_response_op = -1;
-          read_free_cycle = read_handshake + 6;
-        end
-      end else if (last_rready) begin
+    if (read_response_op >= 0 && cycle > read_handshake + 4) begin
+      if (last_rready) begin
         end_response(read_response_op, 0, read_refusals);
-        read_response_op = -1;
-        read_free_cycle = cycle;
-      end else if (slave_reset_before) begin
-        end_response(read_response_op, 2, read_refusals);
         read_response_op = -1;
         read_free_cycle = cycle;
       end else
@@ -582,15 +567,14 @@ module vnle_tb;
   endtask
 
   task automatic end_response(input int op, input int seen, input int refusals);
-    string outcome [4] = '{"taken", "cleared before its valid rose", "cleared while refused", "withdrawn"};
+    string outcome [3] = '{"taken", "dropped by the slave reset", "withdrawn"};
     int status;
 
     status = int'(axi_response[op][35:32]);
     if (seen != status)
-      fail_rule($sformatf("axi operation %0d: response %s at edge %0d, the model gives it %s", op, outcome[seen], cycle,
-                          status < 4 ? outcome[status] : "an unknown status"));
+      fail_rule($sformatf("axi operation %0d: response %s in cycle %0d, the model gives it %s", op, outcome[seen],
+                          cycle, status < 3 ? outcome[status] : "an unknown status"));
     drops_checked += int'(seen == 1);
-    clears_checked += int'(seen == 2);
     refusals_checked += refusals;
     if (refusals > longest_refusal)
       longest_refusal = refusals;
@@ -629,6 +613,14 @@ module vnle_tb;
       write_refusals = 0;
       write_op = -1;
       writes_done++;
+    end
+
+    // The slave shows no valid while s_axil_aresetn is low, so a response whose handshake is done is dropped in the
+    // first cycle from its handshake with the reset low, and the master takes the channel back in that cycle.
+    if (write_response_op >= 0 && !s_axil_aresetn) begin
+      end_response(write_response_op, 1, write_refusals);
+      write_response_op = -1;
+      write_free_cycle = cycle;
     end
 
     // a request marked in axi.hex (kind bit 3) is withdrawn when s_axil_aresetn falls and never raised while it is low
@@ -673,6 +665,11 @@ module vnle_tb;
       read_op = -1;
       reads_done++;
     end
+    if (read_response_op >= 0 && !s_axil_aresetn) begin
+      end_response(read_response_op, 1, read_refusals);
+      read_response_op = -1;
+      read_free_cycle = cycle;
+    end
     if (read_op >= 0 && axi_request[read_op][47] && !s_axil_aresetn) begin
       s_axil_arvalid = 1'b0;
       withdraw(read_op);
@@ -697,7 +694,7 @@ module vnle_tb;
   endtask
 
   task automatic withdraw(input int op);
-    if (axi_response[op][35:32] != 4'd3)
+    if (axi_response[op][35:32] != 4'd2)
       fail_rule($sformatf("axi operation %0d withdrawn at the slave reset, the model gives it a handshake at edge %0d",
                           op, int'(axi_response[op][71:40])));
     withdrawals_checked++;
@@ -826,6 +823,11 @@ module vnle_tb;
     core_masked = core_reset_done && core_rst;
     slave_masked = axi_reset_done && (aresetn_seen ? aclk_edges_high < 4 : aclk_edges_low >= 2);
 
+    // response valids low in slave reset
+    if (!s_axil_aresetn && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail_rule($sformatf("s_axil_bvalid %b s_axil_rvalid %b while s_axil_aresetn is low", s_axil_bvalid,
+                          s_axil_rvalid));
+
     if (axi_live && $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
       fail_rule("x on an axi4-lite ready or valid output");
     if (axi_live && s_axil_awready !== s_axil_wready)
@@ -849,11 +851,11 @@ module vnle_tb;
     else if (axi_live && !read_withdrawn && s_axil_arready === 1'b1 && !s_axil_arvalid)
       fail_rule("s_axil_arready high with no read request");
 
-    // a response that the master refused holds its valid and payload to the next aclk edge that ends it
-    if (axi_live && last_bvalid && !(cycle % 2 == 0 && (last_bready || slave_reset_before))
+    // a response that the master refused holds its valid and payload to the aclk edge that ends it
+    if (axi_live && last_bvalid && s_axil_aresetn && !(cycle % 2 == 0 && last_bready)
         && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== last_bresp))
       fail_rule("s_axil_bvalid or s_axil_bresp changed while the write response waited");
-    if (axi_live && last_rvalid && !(cycle % 2 == 0 && (last_rready || slave_reset_before))
+    if (axi_live && last_rvalid && s_axil_aresetn && !(cycle % 2 == 0 && last_rready)
         && (s_axil_rvalid !== 1'b1 || s_axil_rresp !== last_rresp || s_axil_rdata !== last_rdata))
       fail_rule("s_axil_rvalid, s_axil_rresp or s_axil_rdata changed while the read response waited");
 
@@ -994,8 +996,8 @@ module vnle_tb;
     $display("run %s: %0d cycles, %0d equalized words, %0d phase errors, %0d axi responses (%0d reads) checked, %0d mismatches",
              test_name, cycles, words_checked, phases_checked, responses_checked, reads_checked, mismatches);
     $display("dropped axi responses checked: %0d", drops_checked);
-    $display("axi master: %0d refused response edges (longest %0d), %0d responses cleared while refused, %0d requests withdrawn",
-             refusals_checked, longest_refusal, clears_checked, withdrawals_checked);
+    $display("axi master: %0d refused response edges (longest %0d), %0d requests withdrawn",
+             refusals_checked, longest_refusal, withdrawals_checked);
     $display("tile alone: %0d resets cleared a gradient output that was not zero", tile_clears_checked);
     $display("phase_off: %0d CONTROL A writes landed, %0d phase words held back (%0d phase errors compared), %0d CONTROL and %0d INFO reads checked",
              phase_landings, phase_words_held, held_errors_checked, phase_reads_checked, info_reads_checked);

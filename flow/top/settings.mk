@@ -79,7 +79,7 @@ TOP_SPARE_TIE := TIELOx1_ASAP7_75t_L
 
 # revision bits, each a wrapper of two tie cells, as an instance name pattern, and their values, INFO bit 7 first
 TOP_REVISION_CELLS := u_revision_bit
-TOP_REVISION_VALUE := 0 1 0 0
+TOP_REVISION_VALUE := 0 1 0 1
 TOP_CLOCK_PIN_LAYER := M5
 
 # placement
