@@ -47,6 +47,21 @@ ci-early: $(TILE_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/vnle_tile.toml --early $(TILE_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/vnle_top.toml --early $(TOP_BUILD)/1_synth.v -D tile_views=$(TILE_BUILD)/views-placed
 
+# constraints of the shift timing views: shift constraints, clocks of the flops that scan_en reaches, output
+# The views time scan_en as an input in place of its case analysis, with the budget of the other shift inputs on each
+# of those clocks, and without the driving cell. Every delay is added, because the views read the constraints twice
+# and a second read without -add_delay would drop the delays of the other clocks.
+VIEWS_SCAN_ENABLE := scan_en
+VIEWS_SCAN_ENABLE_DELAY := 2000
+views_scan_enable_delay = 'set_input_delay {*}[at_mean_arrival $(1)] $(2) -add_delay [get_ports $(VIEWS_SCAN_ENABLE)]'
+views_shift_sdc = grep -q '^set_case_analysis .*$(VIEWS_SCAN_ENABLE)' $(1) \
+	|| { echo "$(1) sets no case analysis on $(VIEWS_SCAN_ENABLE)"; exit 1; }; \
+	{ sed -e '/^set_driving_cell/d' \
+	-e 's/^set_case_analysis .*$(VIEWS_SCAN_ENABLE).*/\# $(VIEWS_SCAN_ENABLE) is timed as an input at the end/' $(1); \
+	printf '%s\n' '' '\# $(VIEWS_SCAN_ENABLE), timed as an input' $(foreach clock,$(2),\
+	$(call views_scan_enable_delay,$(clock),-max $(VIEWS_SCAN_ENABLE_DELAY)) \
+	$(call views_scan_enable_delay,$(clock),-min 0)); } >$(3)
+
 # hand-off views and sign-off of every level
 HANDOFF := build/handoff
 HANDOFF_TOP_BUILD = $(TOP_BUILD)
@@ -64,7 +79,8 @@ handoff:
 # files copied as built, each as source:name
 # A missing file is only named here, because handoff-check judges whether the set is complete.
 handoff_copies = $(2)/6_final.gds:$(1).gds $(2)/6_final.v:$(1).v $(2)/6_final.spef:$(1).spef $(2)/views/$(1).lef:$(1).lef \
-	$(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib:$(1)_$(corner).lib)
+	$(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib:$(1)_$(corner).lib) \
+	$(foreach corner,ss tt ff,$(2)/views/$(1)_shift_$(corner).lib:$(1)_shift_$(corner).lib)
 HANDOFF_COPIES = $(filter-out %:$(TOP_DESIGN_NAME).lef,$(call handoff_copies,$(TOP_DESIGN_NAME),$(HANDOFF_TOP_BUILD))) \
 	$(call handoff_copies,$(TILE_DESIGN_NAME),$(TILE_BUILD))
 
@@ -114,7 +130,7 @@ handoff-manifest:
 
 # every level from its sources, the sign-off command and the project's own checks
 # Each step after the build runs even after one fails, and the target fails if any did.
-SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.1 handoff-compare-3.1-negative xprop case-diff-3.0 case-diff-3.1 case-diff-3.2 \
+SIGNOFF_CHECKS := check-tile scan-tile scan-top handoff-compare-3.2 handoff-compare-3.2-negative xprop case-diff-3.0 case-diff-3.1 case-diff-3.2 \
 	flat-timing flat-timing-negative checks-targets checks-negative spares spares-negative ir-top equiv-top-final \
 	handoff-check handoff-negative handoff-compare handoff-compare-negative power-tile classes-tile compare-reference \
 	compare-tile compare-tile-negative prove-tile-30 compare-input-reference compare-input-stage compare-input-stage-negative \

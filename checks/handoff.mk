@@ -12,15 +12,19 @@ HANDOFF_SRAM_LIBS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lib/NLD
 HANDOFF_SRAM_LEFS = $(foreach name,$(TOP_SRAM_NAMES),$(TOP_PLATFORM_DIR)/lef/$(name).lef)
 handoff_kit_libs = $(if $(filter ff,$(1)),$(TOP_FAST_LIB_FILES),$(TOP_SLOW_LIB_FILES))
 
-# libraries and LEFs of a level: level, corner
+# timing view of a level in the set: level, mode, corner
+handoff_view = $(HANDOFF_SET)/$(1)$(if $(filter shift,$(2)),_shift)_$(3).lib
+
+# libraries and LEFs of a level: level, corner, mode
 handoff_libs = $(call handoff_kit_libs,$(2)) \
-	$(if $(filter $(TOP_DESIGN_NAME),$(1)),$(HANDOFF_SET)/$(TILE_DESIGN_NAME)_$(2).lib $(HANDOFF_SRAM_LIBS))
+	$(if $(filter $(TOP_DESIGN_NAME),$(1)),$(call handoff_view,$(TILE_DESIGN_NAME),$(3),$(2)) $(HANDOFF_SRAM_LIBS))
 handoff_lefs = $(TOP_TECH_LEF) $(TOP_SC_LEF) \
 	$(if $(filter $(TOP_DESIGN_NAME),$(1)),$(HANDOFF_SET)/$(TILE_DESIGN_NAME).lef $(HANDOFF_SRAM_LEFS))
 
 # timer sessions on the set, each as step:level:mode:corner
-# A views session reads a level's LEF and Liberty alone, as a macro in a larger design.
-HANDOFF_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,ss tt ff,views:$(level):macro:$(corner)) \
+# A views session reads a level's LEF and Liberty of one mode alone, as a macro in a larger design.
+HANDOFF_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),\
+	$(foreach mode,func shift,$(foreach corner,ss tt ff,views:$(level):$(mode):$(corner))) \
 	$(foreach mode,func shift,constraints:$(level):$(mode):ss) $(foreach corner,ss ff,timing:$(level):func:$(corner)))
 
 # one session: step:level:mode:corner
@@ -28,9 +32,9 @@ HANDOFF_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,ss tt ff,v
 handoff_word = $(word $(2),$(subst :, ,$(1)))
 handoff_session = STEP=$(call handoff_word,$(1),1) SESSION='$(subst :, ,$(1))' DESIGN_NAME=$(call handoff_word,$(1),2) \
 	CORNER=$(call handoff_word,$(1),4) $(if $(filter views:%,$(1)),\
-	LIB_FILES=$(HANDOFF_SET)/$(call handoff_word,$(1),2)_$(call handoff_word,$(1),4).lib \
+	LIB_FILES=$(call handoff_view,$(call handoff_word,$(1),2),$(call handoff_word,$(1),3),$(call handoff_word,$(1),4)) \
 	LEF_FILES='$(TOP_TECH_LEF) $(HANDOFF_SET)/$(call handoff_word,$(1),2).lef',\
-	LIB_FILES='$(call handoff_libs,$(call handoff_word,$(1),2),$(call handoff_word,$(1),4))' \
+	LIB_FILES='$(call handoff_libs,$(call handoff_word,$(1),2),$(call handoff_word,$(1),4),$(call handoff_word,$(1),3))' \
 	LEF_FILES='$(call handoff_lefs,$(call handoff_word,$(1),2))') NETLIST=$(HANDOFF_SET)/$(call handoff_word,$(1),2).v \
 	SDC_FILE=$(HANDOFF_SET)/$(call handoff_word,$(1),2).$(call handoff_word,$(1),3).sdc \
 	SPEF_FILE=$(HANDOFF_SET)/$(call handoff_word,$(1),2).spef REPORT_FILE=$(HANDOFF_CHECK)/$(subst :,_,$(1)).rpt \
@@ -53,7 +57,9 @@ handoff-check:
 # The bad copy lacks the top's typical Liberty and has a pin left out of the top's LEF, an M1 rail end put back
 # into the VDD port of that LEF, the top's clk period halved, one reference pin of the tile's shift constraints
 # renamed, ideal clocks in the top's shift constraints, the tile's func constraints sourcing the sign-off
-# installation's sdc.tcl and a loaded net missing from the tile's parasitics. Each must show ('+' stands for a space).
+# installation's sdc.tcl, a loaded net missing from the tile's parasitics, no hold arc of scan_en from s_axil_aclk in
+# the top's fast shift view and no setup arc on scan_in[2] in the tile's slow one. Each must show ('+' stands for a
+# space, '.' for a bracket).
 # The tile's func constraints without their reference pins must then fail the comparison that the hand-off set is
 # written with.
 HANDOFF_NEGATIVE_REASONS := failed:+missing+file+$(TOP_DESIGN_NAME)_tt.lib \
@@ -63,7 +69,9 @@ HANDOFF_NEGATIVE_REASONS := failed:+missing+file+$(TOP_DESIGN_NAME)_tt.lib \
 	failed:+constraints+$(TILE_DESIGN_NAME)+shift+ss:.*_removed/.*not+found \
 	failed:+constraints+$(TOP_DESIGN_NAME)+shift+ss:+clock+.*+is+ideal \
 	failed:+$(TILE_DESIGN_NAME).func.sdc+line+1+needs+a+file+outside+the+set \
-	failed:+timing+$(TILE_DESIGN_NAME)+func+ss:+drivers+with+loads+but+no+parasitics
+	failed:+timing+$(TILE_DESIGN_NAME)+func+ss:+drivers+with+loads+but+no+parasitics \
+	failed:+$(TOP_DESIGN_NAME)_shift_ff.lib+has+no+hold+arc+from+s_axil_aclk+on+scan_en \
+	failed:+$(TILE_DESIGN_NAME)_shift_ss.lib+has+no+setup+arc+on+scan_in.2.
 
 handoff-negative:
 	@mkdir -p $(HANDOFF_NEGATIVE)
@@ -326,3 +334,102 @@ handoff-compare-3.1-negative: $(CHECKS_CELL_MODELS)
 	@$(foreach case,$(HANDOFF_31_FAULTS),$(call handoff_31_fault,$(case)) || exit 1;)
 	@$(foreach case,$(HANDOFF_31_LISTED),$(call handoff_31_listed,$(case)) || exit 1;)
 	@echo "handoff-compare-3.1 fails on each planted fault and lists each planted change"
+
+# interface of the top against the digest of release 3.2
+# The next release lays out the top again and keeps 3.1's tile as it is. Its RTL gates the AXI4-Lite response valids
+# with s_axil_aresetn, which adds a path from that port to s_axil_bvalid and s_axil_rvalid, so the func views may carry
+# arcs between those pins, which are listed. Any other arc
+# that comes or goes fails. The top's outline, signal pins, ports, LEF apart from comments and register map must equal
+# those of 3.2, and so must the tile's func views, GDS content, final DEF and abstract, and every chain keeps its length
+# and inversion. The top's netlist, the Liberty values, the top's constraints, INFO and the flop order are listed, and
+# so are the shift views of both levels, which 3.2's set lacks, each with the scan inputs that it times.
+HANDOFF_32_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-3.2.json
+HANDOFF_32_SET ?= $(HANDOFF_SET)
+HANDOFF_32_NAME ?= the set
+HANDOFF_32_CHAINS ?= $(CHECKS_OUT)/scan-top/chains.txt
+HANDOFF_32_MODEL ?= model/vnle_model.py
+HANDOFF_32_TILE_DEF ?= $(TILE_BUILD)/6_final.def
+HANDOFF_32_TILE_GDS ?= $(HANDOFF_32_SET)/$(TILE_DESIGN_NAME).gds
+HANDOFF_32_OUT ?= build/handoff-check/compare-3.2
+HANDOFF_32_MODELS = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS)
+HANDOFF_32_NEW_ARCS := s_axil_bvalid=s_axil_aresetn s_axil_rvalid=s_axil_aresetn
+handoff_32_inputs = --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) --set $(1) --chains $(HANDOFF_32_CHAINS) \
+	--model $(HANDOFF_32_MODEL) --tile-def $(HANDOFF_32_TILE_DEF) --tile-gds $(HANDOFF_32_TILE_GDS) \
+	--models $(HANDOFF_32_MODELS)
+
+.PHONY: handoff-compare-3.2 handoff-compare-3.2-negative
+
+handoff-compare-3.2: $(CHECKS_CELL_MODELS)
+	@mkdir -p $(HANDOFF_32_OUT)
+	@python3 checks/handoff_compare.py compare --digest $(HANDOFF_32_DIGEST) --name '$(HANDOFF_32_NAME)' \
+		$(call handoff_32_inputs,$(HANDOFF_32_SET)) $(HANDOFF_COMPARE_LEVELS) --moving-levels --tile-kept --tile-pins-kept \
+		--list-netlist --new-arcs $(HANDOFF_32_NEW_ARCS) --changes $(HANDOFF_32_OUT)/liberty_changes.tsv \
+		--constraint-changes $(HANDOFF_32_OUT)/constraint_changes.diff \
+		| tee $(HANDOFF_32_OUT)/handoff-compare.txt; exit $${PIPESTATUS[0]}
+
+# Bad copies of the set against a digest of the set itself, as for 3.1, which holds the set's shift views. An arc from
+# s_axil_aresetn on a pin other than the two valids and a shift view short of an arc must fail, and the arcs from
+# s_axil_aresetn on the valids must be listed. The unplanted copy against a digest of the set without its shift views
+# must list each shift view as new, with setup and hold on every scan_in bit and on scan_en ('+' stands for a space).
+HANDOFF_32_NEGATIVE = $(HANDOFF_NEGATIVE)/interface-3.2
+HANDOFF_32_FAULTS := pin-moved port-renamed obstruction arc-removed tile-view tile-gds tile-pin aclk-longer clk-longer \
+	chain-table arc-added shift-arc-removed
+HANDOFF_32_LISTED := liberty-maximum constraint-line chain-order info reset-arcs shift-new
+HANDOFF_32_REASONS_pin-moved := FAIL+LEF+signal+pin+s_axil_rvalid+changed+its+shapes
+HANDOFF_32_REASONS_port-renamed := FAIL+netlist+port+s_axil_rready:
+HANDOFF_32_REASONS_obstruction := FAIL+top+LEF+apart+from+comments:
+HANDOFF_32_REASONS_arc-removed := FAIL+Liberty+arc+at+tt+is+missing
+HANDOFF_32_REASONS_tile-view := FAIL+tile+view+$(TILE_DESIGN_NAME).spef:
+HANDOFF_32_REASONS_tile-gds := FAIL+tile+GDS+content+checksum:
+HANDOFF_32_REASONS_tile-pin := FAIL+tile+LEF+signal+pin+en+changed+its+shapes FAIL+tile+view+$(TILE_DESIGN_NAME).lef:
+HANDOFF_32_REASONS_aclk-longer := FAIL+scan+chain+$(TOP_ACLK_CHAIN)+of+$(TOP_DESIGN_NAME)+on+s_axil_aclk:.*must+keep
+HANDOFF_32_REASONS_clk-longer := FAIL+scan+chain+0+of+$(TOP_DESIGN_NAME):.*must+keep
+HANDOFF_32_REASONS_chain-table := FAIL+chain+table+.*+does+not+describe+the+netlist+of+the+set:+chain+$(TOP_ACLK_CHAIN)+
+HANDOFF_32_REASONS_arc-added := FAIL+Liberty+arc+at+tt+is+new+in+the+bad+copy:+s_axil_arready+combinational+from+s_axil_aresetn
+HANDOFF_32_REASONS_shift-arc-removed := FAIL+Liberty+arc+of+$(TOP_DESIGN_NAME)_shift_tt.lib+is+missing+from+the+bad+copy:+scan_en
+HANDOFF_32_REASONS_liberty-maximum := CHANGED+Liberty+table+maxima ^changed:+1+Liberty+table+maxima
+HANDOFF_32_REASONS_constraint-line := CHANGED+top+constraints+$(TOP_DESIGN_NAME).func.sdc:+1+of
+HANDOFF_32_REASONS_chain-order := CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME):+flop+order+differs \
+	CHANGED+top+netlist+$(TOP_DESIGN_NAME).v:
+HANDOFF_32_REASONS_info := CHANGED+INFO+at+0x08+reads
+HANDOFF_32_REASONS_reset-arcs := $(foreach corner,ss tt ff,$(foreach pin,s_axil_bvalid s_axil_rvalid,\
+	CHANGED+Liberty+arc+at+$(corner)+is+new+in+the+bad+copy,+from+a+pin+pair+that+may+gain+arcs:+$(pin)+combinational+from+s_axil_aresetn))
+HANDOFF_32_REASONS_shift-new := $(foreach corner,ss tt ff,\
+	CHANGED+shift+view+$(TOP_DESIGN_NAME)_shift_$(corner).lib+is+new.*+setup+and+hold+on+36+of+36+scan_in+bits+and+on+scan_en+from+clk+and+s_axil_aclk \
+	CHANGED+shift+view+$(TILE_DESIGN_NAME)_shift_$(corner).lib+is+new.*+setup+and+hold+on+4+of+4+scan_in+bits+and+on+scan_en+from+clk)
+HANDOFF_32_DIGEST_shift-new = $(HANDOFF_32_NEGATIVE)/digest-func.json
+
+handoff_32_log = $(HANDOFF_32_NEGATIVE)/compare/$(1).log
+handoff_32_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-3.2 \
+	HANDOFF_32_DIGEST=$(or $(HANDOFF_32_DIGEST_$(1)),$(HANDOFF_32_NEGATIVE)/digest.json) \
+	HANDOFF_32_SET=$(HANDOFF_32_NEGATIVE)/$(1) HANDOFF_32_CHAINS=$(HANDOFF_32_NEGATIVE)/$(1)/chains.txt \
+	HANDOFF_32_MODEL=$(HANDOFF_32_NEGATIVE)/$(1)/model.py HANDOFF_32_NAME='the bad copy' \
+	HANDOFF_32_OUT=$(HANDOFF_32_NEGATIVE)/compare/$(1) >$(call handoff_32_log,$(1)) 2>&1
+handoff_32_reasons = for reason in $(HANDOFF_32_REASONS_$(1)); do grep -q -- "$${reason//+/ }" $(call handoff_32_log,$(1)) \
+	|| { cat $(call handoff_32_log,$(1)); echo "handoff-compare-3.2 on $(1), but not: $${reason//+/ }"; exit 1; }; done
+handoff_32_fault = { ! $(call handoff_32_case,$(1)) \
+	|| { cat $(call handoff_32_log,$(1)); echo "handoff-compare-3.2 passed the bad copy $(1)"; exit 1; }; } \
+	&& $(call handoff_32_reasons,$(1)) \
+	&& echo "$(1): $$(grep -m 1 -- "$(subst +, ,$(firstword $(HANDOFF_32_REASONS_$(1))))" $(call handoff_32_log,$(1)) | cut -c 1-160)"
+handoff_32_listed = { $(call handoff_32_case,$(1)) \
+	|| { cat $(call handoff_32_log,$(1)); echo "handoff-compare-3.2 failed the copy $(1), whose change it must list"; exit 1; }; } \
+	&& $(call handoff_32_reasons,$(1)) \
+	&& echo "$(1): $$(grep -m 1 '^CHANGED' $(call handoff_32_log,$(1)) | cut -c 1-160)"
+
+handoff-compare-3.2-negative: $(CHECKS_CELL_MODELS)
+	@rm -rf $(HANDOFF_32_NEGATIVE)
+	@mkdir -p $(HANDOFF_32_NEGATIVE)/compare
+	@python3 checks/handoff_compare.py digest --release 'the unplanted set' $(call handoff_32_inputs,$(HANDOFF_32_SET)) \
+		--output $(HANDOFF_32_NEGATIVE)/digest.json
+	@python3 checks/handoff_compare.py plant --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) \
+		--set $(HANDOFF_32_SET) --chains $(HANDOFF_32_CHAINS) --model $(HANDOFF_32_MODEL) --models $(HANDOFF_32_MODELS) \
+		--aclk-chain $(TOP_ACLK_CHAIN) --longer-chain 0 --cases good $(HANDOFF_32_FAULTS) $(HANDOFF_32_LISTED) func-only \
+		--output $(HANDOFF_32_NEGATIVE)
+	@python3 checks/handoff_compare.py digest --release 'the set without shift views' \
+		$(call handoff_32_inputs,$(HANDOFF_32_NEGATIVE)/func-only) --output $(HANDOFF_32_DIGEST_shift-new)
+	@$(call handoff_32_case,good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_32_log,good) \
+		|| { cat $(call handoff_32_log,good); echo "handoff-compare-3.2 did not pass the unplanted copy alone"; exit 1; }
+	@echo "good: $$(tail -n 1 $(call handoff_32_log,good))"
+	@$(foreach case,$(HANDOFF_32_FAULTS),$(call handoff_32_fault,$(case)) || exit 1;)
+	@$(foreach case,$(HANDOFF_32_LISTED),$(call handoff_32_listed,$(case)) || exit 1;)
+	@echo "handoff-compare-3.2 fails on each planted fault and lists each planted change"

@@ -20,6 +20,7 @@ GDS_XY = 0x10
 GDS_DATE_BYTES = 24
 MODES = ('func', 'shift')
 TILE_VIEWS = ('.lef', '.v', '.spef') + tuple(f'_{corner}.lib' for corner in CORNERS) + ('.func.sdc', '.shift.sdc')
+SHIFT_VIEWS = tuple(f'_shift_{corner}.lib' for corner in CORNERS)
 COMMENT_LINE = re.compile(r'\s*(#|//|/\*.*\*/\s*$)')
 CONTENT_CHECKSUM = ('sha256 of the lines joined by newlines, apart from lines that begin with # or // and lines that '
                     'hold one /* */ comment alone')
@@ -389,6 +390,15 @@ def interface(options, wanted=None):
     else:
         entries['chains'], mismatches = chains(options.chains), []
     entries['arcs'] = {corner: liberty_arcs(path, options.top) for corner, path in libraries.items()}
+
+    # shift views of both levels, which the sets after release 3.2 carry
+    # Each view that the digest holds is needed, and the set's own are read wherever they exist.
+    held = (wanted or {}).get('shift_arcs', {})
+    entries['shift_arcs'] = {}
+    for level in (options.top, options.tile):
+        for suffix in SHIFT_VIEWS:
+            if level + suffix in held or os.path.isfile(set_file(level, suffix)):
+                entries['shift_arcs'][level + suffix] = liberty_arcs(set_file(level, suffix), level)
     if take('constraints'):
         entries['constraints'] = {}
         for level in (options.top, options.tile):
@@ -400,8 +410,10 @@ def interface(options, wanted=None):
         entries['info'] = info_values(options.model)
     entries['tile'] = {'def_sha256': sha256(options.tile_def), 'gds_content': gds_checksum(options.tile_gds)}
     if take('tile_views'):
+        shift = tuple(suffix for suffix in SHIFT_VIEWS if options.tile + suffix in entries['shift_arcs'])
+        suffixes = TILE_VIEWS + shift
         entries['tile_views'] = {options.tile + suffix: content_summary(content_lines(set_file(options.tile, suffix)))
-                                 for suffix in TILE_VIEWS}
+                                 for suffix in suffixes}
     entries['tile_abstract'] = lef_abstract(set_file(options.tile, '.lef'), options.tile)
     return entries, mismatches
 
@@ -464,6 +476,8 @@ def digest(options):
     sources = [set_file(options.top, suffix) for suffix in ['.lef', '.v'] + [f'_{corner}.lib' for corner in CORNERS]]
     sources += [set_file(options.top, f'.{mode}.sdc') for mode in MODES]
     sources += [set_file(options.tile, suffix) for suffix in TILE_VIEWS]
+    sources += [path for path in (set_file(level, suffix) for level in (options.top, options.tile)
+                                  for suffix in SHIFT_VIEWS) if os.path.isfile(path)]
     sources += [set_file('', 'MANIFEST.txt'), options.chains, options.model, options.tile_def, options.tile_gds]
     sources += options.models or []
     root = os.path.abspath(options.built_in) if options.built_in else None
@@ -477,6 +491,8 @@ def digest(options):
         entries, mismatches = interface(options)
         if mismatches:
             raise Unparsed('; '.join(mismatches))
+        if not entries['shift_arcs']:
+            del entries['shift_arcs']
         entries['sources'] = {shown(path): sha256(path) for path in dict.fromkeys(sources)}
     except (Unparsed, OSError, AttributeError, KeyError, ValueError) as error:
         print(f'FAIL {error}')
@@ -495,10 +511,12 @@ def digest(options):
                                   'content_checksum': CONTENT_CHECKSUM,
                                   **({'order_checksum': ORDER_CHECKSUM} if options.models else {}), **entries})
     counts = ', '.join(f'{len(arcs)} at {corner}' for corner, arcs in entries['arcs'].items())
+    shift = ', '.join(f'{name} {len(arcs)}' for name, arcs in entries.get('shift_arcs', {}).items()) or 'none'
     constraints = ', '.join(f'{name} {entry["lines"]}' for name, entry in entries['constraints'].items())
     print(f'digest of release {options.release} in {options.output}: {len(entries["signal_pins"])} signal pins, '
           f'top LEF {entries["lef_content"]["lines"]} lines, {len(entries["ports"])} ports, '
           f'{len(entries["chains"])} chains{" with their flop order" if options.models else ""}, arcs {counts}, '
+          f'shift view arcs {shift}, '
           f'{len(entries["registers"])} register accesses, constraint lines {constraints}, '
           f'{len(entries["tile_views"])} tile views, {len(entries["tile_abstract"]["signal_pins"])} tile pins')
     return 0
@@ -732,25 +750,71 @@ def compare_chains(old, new, levels, names, report, note, moving=None):
     return True
 
 
-def compare_arcs(old, new, names, report, changes):
+# A new arc between two pins named in allowed, each as PIN=RELATED_PIN, is listed. Any other arc that comes or goes
+# fails.
+
+def compare_arc_lists(old, new, where, names, report, note, changes, allowed=()):
+    old_arcs = arc_table(old)
+    new_arcs = arc_table(new)
+    failures = [f'Liberty arc {where} is missing from {names[1]}: {arc_label(old_arcs[key])}'
+                for key in old_arcs if key not in new_arcs]
+    for key in new_arcs:
+        if key in old_arcs:
+            continue
+        arc = new_arcs[key]
+        if f'{arc["pin"]}={arc["related_pin"]}' in allowed:
+            note(f'Liberty arc {where} is new in {names[1]}, from a pin pair that may gain arcs: {arc_label(arc)}')
+        else:
+            failures.append(f'Liberty arc {where} is new in {names[1]}: {arc_label(arc)}')
+    changed = 0
+    for key, arc in old_arcs.items():
+        if key not in new_arcs:
+            continue
+        for table in sorted(set(arc['max']) | set(new_arcs[key]['max'])):
+            before, after = arc['max'].get(table), new_arcs[key]['max'].get(table)
+            if before != after:
+                changes.append((f'{arc_label(arc)}, {table}', where.split()[-1], before, after))
+                changed += 1
+    report(failures, f'Liberty arcs {where}: {len(new_arcs)} in {names[1]}, {len(old_arcs)} in {names[0]}, '
+                     f'{changed} table maxima changed')
+
+
+def compare_arcs(old, new, names, report, note, changes, allowed=()):
     for corner in CORNERS:
-        old_arcs = arc_table(old[corner])
-        new_arcs = arc_table(new[corner])
-        failures = [f'Liberty arc at {corner} is missing from {names[1]}: {arc_label(old_arcs[key])}'
-                    for key in old_arcs if key not in new_arcs]
-        failures += [f'Liberty arc at {corner} is new in {names[1]}: {arc_label(new_arcs[key])}'
-                     for key in new_arcs if key not in old_arcs]
-        changed = 0
-        for key, arc in old_arcs.items():
-            if key not in new_arcs:
-                continue
-            for table in sorted(set(arc['max']) | set(new_arcs[key]['max'])):
-                before, after = arc['max'].get(table), new_arcs[key]['max'].get(table)
-                if before != after:
-                    changes.append((f'{arc_label(arc)}, {table}', corner, before, after))
-                    changed += 1
-        report(failures, f'Liberty arcs at {corner}: {len(new_arcs)} in {names[1]}, {len(old_arcs)} in {names[0]}, '
-                         f'{changed} table maxima changed')
+        compare_arc_lists(old[corner], new[corner], f'at {corner}', names, report, note, changes, allowed)
+
+
+# Shift views that the digest holds are judged as the func views are. Where it holds none, as for release 3.2, the
+# set's shift views are new and listed, each with the scan inputs that it times.
+
+def scan_inputs(path, level):
+    found = [port for port in netlist_ports(path, level) if port['name'] == 'scan_in']
+    if not found:
+        raise Unparsed(f'{path}: no port scan_in')
+    high, low = (int(word) for word in (found[0]['range'] or '[0:0]').strip('[]').split(':'))
+    return [f'scan_in[{bit}]' for bit in range(min(high, low), max(high, low) + 1)]
+
+
+def scan_arcs(arcs, bits):
+    timed = lambda pin, check: any(arc['pin'] == pin and (arc['timing_type'] or '').startswith(check) for arc in arcs)
+    both = [bit for bit in bits if timed(bit, 'setup') and timed(bit, 'hold')]
+    clocks = sorted({arc['related_pin'] for arc in arcs if arc['pin'] == 'scan_en' and
+                     (arc['timing_type'] or '').startswith(('setup', 'hold'))})
+    enable = 'and on scan_en from ' + ' and '.join(clocks) if clocks else 'and none on scan_en'
+    return f'setup and hold on {len(both)} of {len(bits)} scan_in bits {enable}'
+
+
+def compare_shift_views(old, new, bits, names, report, note, changes):
+    for name in old:
+        if name not in new:
+            report([f'shift view {name} is missing from {names[1]}'], '')
+        else:
+            compare_arc_lists(old[name], new[name], f'of {name}', names, report, note, changes)
+    for name, arcs in new.items():
+        if name not in old:
+            level = name[:name.index('_shift_')]
+            note(f'shift view {name} is new in {names[1]}, not in {names[0]}: {len(arcs)} arcs, '
+                 f'{scan_arcs(arcs, bits[level])}')
 
 
 def compare_registers(old, new, names, report):
@@ -903,6 +967,8 @@ def compare(options):
         new = json.loads(json.dumps(new))
         netlist = sha256(os.path.join(options.set, options.top + '.v')) if options.list_netlist else None
         levels = chain_levels(options)
+        shifted = {name[:name.index('_shift_')] for name in new['shift_arcs']}
+        scan_bits = {level: scan_inputs(os.path.join(options.set, level + '.v'), level) for level in shifted}
     except (Unparsed, OSError, AttributeError, KeyError, ValueError) as error:
         print(f'FAIL {error}')
         return 1
@@ -936,7 +1002,8 @@ def compare(options):
     if not compare_chains(old['chains'], new['chains'], levels, names, report, note, options.moving_levels):
         lacking('scan chain flop order', 'order in chains')
     changes = []
-    compare_arcs(old['arcs'], new['arcs'], names, report, changes)
+    compare_arcs(old['arcs'], new['arcs'], names, report, note, changes, options.new_arcs)
+    compare_shift_views(old.get('shift_arcs', {}), new['shift_arcs'], scan_bits, names, report, note, changes)
     if changes:
         note(f'Liberty table maxima differ from those of {names[0]}, the largest listed below')
     if 'constraints' in old:
@@ -962,11 +1029,14 @@ def compare(options):
     if changes:
         largest = sorted(changes, key=lambda change: -abs((change[3] or 0) - (change[2] or 0)))[:options.show]
         width = max(len(change[0]) for change in largest)
-        counts = ', '.join(f'{sum(1 for change in changes if change[1] == corner)} at {corner}' for corner in CORNERS)
+        places = list(CORNERS) + [place for place in dict.fromkeys(change[1] for change in changes)
+                                  if place not in CORNERS]
+        counts = ', '.join(f'{sum(1 for change in changes if change[1] == place)} at {place}' for place in places)
         print(f'changed: {len(changes)} Liberty table maxima ({counts}), the {len(largest)} largest in ps:')
-        print(f'  {"arc":<{width}}  corner  {names[0]:>9}  {names[1]:>9}')
+        column = max(len(change[1]) for change in largest + [('', 'corner')])
+        print(f'  {"arc":<{width}}  {"corner":<{column}}  {names[0]:>9}  {names[1]:>9}')
         for arc, corner, before, after in largest:
-            print(f'  {arc:<{width}}  {corner:<6}  {before!s:>9}  {after!s:>9}')
+            print(f'  {arc:<{width}}  {corner:<{column}}  {before!s:>9}  {after!s:>9}')
     else:
         print('changed: none of the Liberty table maxima')
 
@@ -1014,6 +1084,12 @@ PLANTED = {
     'chain-order': 'top netlist with the second and third flops of a chain swapped by name',
     'tile-pin': 'tile LEF pin en a track east',
     'info': 'model with REVISION one up',
+    'reset-arcs': 'Liberty of the top at every corner with an arc from s_axil_aresetn on s_axil_bvalid and on '
+                  's_axil_rvalid',
+    'arc-added': 'typical Liberty of the top with an arc from s_axil_aresetn on s_axil_arready',
+    'shift-arc-removed': 'typical shift view of the top without the first arc of scan_en',
+    'func-only': 'the set without its shift views',
+    'shift-new': 'nothing, for a comparison with the digest of the set without its shift views',
 }
 
 
@@ -1071,9 +1147,16 @@ def plant_case(options, case, folder):
                         match.group(1))
         return text[:match.start(1)] + raised + text[match.end(1):]
 
-    def removed_arc(text):
-        start, end = timing_group_span(text, 's_axil_rvalid')
+    def removed_arc(text, pin='s_axil_rvalid'):
+        start, end = timing_group_span(text, pin)
         return text[:start] + text[end:]
+
+    # a copy of the first arc of the pin, from s_axil_aresetn and combinational
+    def reset_arc(text, pin):
+        start, end = timing_group_span(text, pin)
+        arc = re.sub(r'(related_pin\s*:\s*)"[^"]*"', r'\1"s_axil_aresetn"', text[start:end], count=1)
+        arc = re.sub(r'(timing_type\s*:\s*)\w+', r'\1combinational', arc, count=1)
+        return text[:end] + '\n      ' + arc + text[end:]
 
     def longer_chain(chain):
         def edit(match):
@@ -1136,6 +1219,8 @@ def plant_case(options, case, folder):
         'tile-pin': (f'{tile}.lef', lambda text: pin_block(text, 'en', shifted_rectangle)),
         'info': ('model.py', lambda text: re.sub(
             r'^REVISION = (\d+)$', lambda match: f'REVISION = {int(match.group(1)) + 1}', text, count=1, flags=re.M)),
+        'arc-added': (f'{top}_tt.lib', lambda text: reset_arc(text, 's_axil_arready')),
+        'shift-arc-removed': (f'{top}_shift_tt.lib', lambda text: removed_arc(text, 'scan_en')),
     }
     if case == 'tile-gds':
         rewrite(f'{tile}.gds', first_xy, binary=True)
@@ -1143,6 +1228,13 @@ def plant_case(options, case, folder):
         chain = options.aclk_chain if case == 'aclk-longer' else options.longer_chain
         rewrite(f'{top}.v', lambda text: added_flop(chain, text))
         rewrite('chains.txt', longer_chain(chain))
+    elif case == 'reset-arcs':
+        for corner in CORNERS:
+            rewrite(f'{top}_{corner}.lib', lambda text: reset_arc(reset_arc(text, 's_axil_bvalid'), 's_axil_rvalid'))
+    elif case == 'func-only':
+        for level in (top, tile):
+            for suffix in SHIFT_VIEWS:
+                os.remove(os.path.join(folder, level + suffix))
     elif case in changes:
         rewrite(*changes[case])
 
@@ -1193,6 +1285,8 @@ def main():
     check.add_argument('--tile-kept', action='store_true', help='the tile must be the digest\'s own')
     check.add_argument('--tile-pins-kept', action='store_true', help='the tile\'s LEF pins must keep their shapes')
     check.add_argument('--list-netlist', action='store_true', help='list a change of the top\'s netlist')
+    check.add_argument('--new-arcs', nargs='*', default=[], metavar='PIN=RELATED_PIN',
+                       help='pin pairs whose new func-view arcs are listed instead of judged')
     check.add_argument('--changes', help='file for every changed table maximum')
     check.add_argument('--constraint-changes', help='file for the differences of the written constraints')
     check.add_argument('--show', type=int, default=12)

@@ -8,8 +8,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / 'flow' / 'handoff'))
 from manifest import sha256  # noqa: E402
 
-SUFFIXES = ['.gds', '.lef', '_ss.lib', '_tt.lib', '_ff.lib', '.v', '.spef', '.func.sdc', '.shift.sdc']
 CORNERS = ['ss', 'tt', 'ff']
+MODES = {'func': '', 'shift': '_shift'}
+SUFFIXES = ['.gds', '.lef'] + [f'{infix}_{corner}.lib' for infix in MODES.values() for corner in CORNERS] + \
+    ['.v', '.spef', '.func.sdc', '.shift.sdc']
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 
 
@@ -79,11 +81,23 @@ def bus_bits(name, width_type):
     return [f'{name}[{index}]' for index in range(start, stop + step, step)]
 
 
+def timing_arcs(children):
+    """(timing type, related pin) of each timing group among a pin's statements."""
+    arcs = set()
+    for kind, name, _, statements in children:
+        if (kind, name) == ('group', 'timing'):
+            attributes = {child[1]: child[2] for child in statements if child[0] == 'attribute'}
+            arcs.add((attributes.get('timing_type', 'combinational'), attributes.get('related_pin')))
+    return arcs
+
+
 def read_liberty(path, cell_name):
+    """Library name, area, port directions, supplies, clock ports and the arcs of each port of a cell."""
     statements, _ = liberty_groups(list(liberty_tokens(path.read_text())))
     libraries = [statement for statement in statements if statement[:2] == ('group', 'library')]
     if len(libraries) != 1:
         raise Unparsed(f'{len(libraries)} library groups')
+    library_name = libraries[0][2][0] if libraries[0][2] else None
     library = libraries[0][3]
     types = {}
     for kind, name, arguments, children in library:
@@ -99,6 +113,8 @@ def read_liberty(path, cell_name):
     area = None
     ports = {}
     supplies = {}
+    clocks = set()
+    arcs = {}
     for kind, name, arguments, children in body:
         attributes = {child[1]: child[2] for child in children if child[0] == 'attribute'}
         if kind == 'attribute' and name == 'area':
@@ -107,15 +123,20 @@ def read_liberty(path, cell_name):
             supplies[arguments[0]] = 'ground' if 'ground' in attributes.get('pg_type', '') else 'power'
         elif (kind, name) == ('group', 'pin'):
             ports[arguments[0]] = attributes.get('direction')
+            arcs[arguments[0]] = timing_arcs(children)
+            if attributes.get('clock') == 'true':
+                clocks.add(arguments[0])
         elif (kind, name) == ('group', 'bus'):
             width_type = types.get(attributes.get('bus_type'))
             if width_type is None:
                 raise Unparsed(f'bus {arguments[0]} has no type')
-            bits = {child[2][0]: {item[1]: item[2] for item in child[3] if item[0] == 'attribute'}.get('direction')
-                    for child in children if child[:2] == ('group', 'pin')}
+            bits = {child[2][0]: child[3] for child in children if child[:2] == ('group', 'pin')}
+            shared = timing_arcs(children)
             for bit in bus_bits(arguments[0], width_type):
-                ports[bit] = bits.get(bit) or attributes.get('direction')
-    return area, ports, supplies
+                bit_attributes = {item[1]: item[2] for item in bits.get(bit, []) if item[0] == 'attribute'}
+                ports[bit] = bit_attributes.get('direction') or attributes.get('direction')
+                arcs[bit] = shared | timing_arcs(bits.get(bit, []))
+    return library_name, area, ports, supplies, clocks, arcs
 
 
 # lef
@@ -305,25 +326,53 @@ def check_views(handoff, level, notes, failures):
     except (OSError, Unparsed) as error:
         failures.append(f'{level}.lef: {error}')
         width = height = lef_supplies = None
-    for corner in CORNERS:
-        name = f'{level}_{corner}.lib'
-        if not (handoff / name).is_file():
-            continue
-        try:
-            area, lib_ports, lib_supplies = read_liberty(handoff / name, level)
-        except (OSError, Unparsed) as error:
-            failures.append(f'{name}: {error}')
-            continue
-        views[name] = lib_ports
-        notes.append(f'{name}: {len(lib_ports)} ports, supplies {", ".join(sorted(lib_supplies))}, area {area} um2')
-        if lef_supplies is not None and lib_supplies != lef_supplies:
-            failures.append(f'{name} has the supplies {lib_supplies}, {level}.lef {lef_supplies}')
-        if area is not None and width is not None and abs(area - width * height) > 1e-3 * width * height:
-            failures.append(f'{name} gives the area {area} um2, {level}.lef the size {width} by {height} um '
-                            f'({width * height:.3f} um2)')
+    for mode, infix in MODES.items():
+        for corner in CORNERS:
+            name = f'{level}{infix}_{corner}.lib'
+            if not (handoff / name).is_file():
+                continue
+            try:
+                library, area, lib_ports, lib_supplies, clocks, arcs = read_liberty(handoff / name, level)
+            except (OSError, Unparsed) as error:
+                failures.append(f'{name}: {error}')
+                continue
+            views[name] = lib_ports
+            notes.append(f'{name}: library {library}, {len(lib_ports)} ports, supplies '
+                         f'{", ".join(sorted(lib_supplies))}, area {area} um2')
+            if library != name[:-len('.lib')]:
+                failures.append(f'{name} holds the library {library}, where its file name asks for {name[:-4]}')
+            if mode == 'shift':
+                check_scan_arcs(name, netlist, clocks, arcs, notes, failures)
+            if lef_supplies is not None and lib_supplies != lef_supplies:
+                failures.append(f'{name} has the supplies {lib_supplies}, {level}.lef {lef_supplies}')
+            if area is not None and width is not None and abs(area - width * height) > 1e-3 * width * height:
+                failures.append(f'{name} gives the area {area} um2, {level}.lef the size {width} by {height} um '
+                                f'({width * height:.3f} um2)')
     notes.append(f'{level}.v: {len(netlist)} ports')
     for name, ports in views.items():
         compare_ports(netlist, f'{level}.v', ports, name, failures)
+
+
+# A shift view must let the chip time its paths into the chains: every scan_in bit needs a setup and a hold arc, and
+# scan_en, which reaches flops on every clock of the level, one of each from every clock port.
+
+def check_scan_arcs(name, netlist, clocks, arcs, notes, failures):
+    scan_inputs = [port for port in netlist if port.startswith('scan_in[')]
+    if not scan_inputs or 'scan_en' not in netlist:
+        failures.append(f'{name}: the netlist has no scan_in bits or no scan_en')
+        return
+    if not clocks:
+        failures.append(f'{name} marks no port as a clock')
+    for check in ('setup', 'hold'):
+        lacking = [port for port in scan_inputs
+                   if not any(kind.startswith(check) for kind, _ in arcs.get(port, set()))]
+        if lacking:
+            failures.append(f'{name} has no {check} arc on {", ".join(lacking)}')
+        for clock in sorted(clocks):
+            if not any(kind.startswith(check) and related == clock for kind, related in arcs.get('scan_en', set())):
+                failures.append(f'{name} has no {check} arc from {clock} on scan_en')
+    notes.append(f'{name}: scan arcs checked on {len(scan_inputs)} scan_in bits and on scan_en from '
+                 f'{", ".join(sorted(clocks)) or "no clock"}')
 
 
 def check_supplies(handoff, level, layer, ends, notes, failures):
@@ -441,6 +490,30 @@ def command_summary(options):
 
 # a bad copy of the set
 
+def closing_brace(text, start):
+    depth = 0
+    for position in range(text.index('{', start), len(text)):
+        depth += {'{': 1, '}': -1}.get(text[position], 0)
+        if depth == 0:
+            return position + 1
+    raise ValueError('unbalanced braces')
+
+
+def without_arc(text, pin, check, related=None):
+    """The Liberty text without the first timing group of the pin that checks setup or hold, from the related pin."""
+    match = re.search(rf'pin\("?{re.escape(pin)}"?\)\s*\{{', text)
+    if match is None:
+        return text
+    end = closing_brace(text, match.start())
+    for group in re.compile(r'timing\s*\(\s*\)\s*\{').finditer(text, match.end(), end):
+        stop = closing_brace(text, group.start())
+        body = text[group.start():stop]
+        if re.search(rf'timing_type\s*:\s*"?{check}_', body) and \
+                (related is None or re.search(rf'related_pin\s*:\s*"{re.escape(related)}"', body)):
+            return text[:group.start()] + text[stop:]
+    return text
+
+
 def command_bad_set(options):
     """A copy of the set with planted faults, the untouched files linked."""
     if options.output.exists():
@@ -474,6 +547,19 @@ def command_bad_set(options):
     plant(f'{options.tile}.func.sdc', "the sign-off installation's sdc.tcl sourced", r'^', 'source /opt/signoff/sdc.tcl\n')
     plant(f'{options.tile}.spef', 'a loaded net removed',
           r'^\*D_NET \S+ .*?\n\*CONN\n(?:\*[IP] \S+ [IO].*\n)*?\*[IP] \S+ I.*?^\*END\n', '', flags=re.S | re.M)
+
+    def plant_arc(name, fault, *arc):
+        before = (options.output / name).read_text()
+        after = without_arc(before, *arc)
+        if after == before:
+            sys.exit(f'{options.set / name}: nowhere to plant {fault}')
+        (options.output / name).unlink()
+        (options.output / name).write_text(after)
+        print(f'{name}: {fault}')
+
+    plant_arc(f'{options.top}_shift_ff.lib', 'the hold arc of scan_en from s_axil_aclk removed',
+              'scan_en', 'hold', 's_axil_aclk')
+    plant_arc(f'{options.tile}_shift_ss.lib', 'the setup arc of scan_in[2] removed', 'scan_in[2]', 'setup')
 
 
 def main():

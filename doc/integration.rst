@@ -257,6 +257,34 @@ the budget of their chain's clock, chain 3 on ``aclk`` and the others on
 ``clk``, so that no crossing is left unbounded, and their paths are not
 timed.
 
+A chip that times the macro by its views reads the views of the mode that it
+checks, from the hand-off set ("Hand-off set"). Both modes describe the same
+cell, ``vnle_top``, in libraries of their own names (``vnle_top_ss`` and
+``vnle_top_shift_ss`` at SS), so each timing session or scenario of the chip
+reads one mode's views.
+
+=========== ==================================== ==================================================
+Mode        Views                                Arcs
+=========== ==================================== ==================================================
+``func``    ``vnle_top_ss.lib``, ``_tt.lib``,    setup and hold of every data input, clock to output
+            ``_ff.lib``                          of every data output, none on ``scan_in`` or
+                                                 ``scan_en``
+``shift``   ``vnle_top_shift_ss.lib``,           as in ``func``, and setup and hold of every
+            ``_tt.lib``, ``_ff.lib``             ``scan_in`` bit on the clock of its chain and of
+                                                 ``scan_en`` on both clocks
+=========== ==================================== ==================================================
+
+The ``func`` views time the macro with ``scan_en`` at 0 and leave the paths
+from ``scan_in`` untimed, so they give the chip no check of its paths into
+the chains. The ``shift`` views time ``scan_en`` as an input, with the
+2.0 ns budget of the other shift inputs on both clocks, because it reaches
+the flops of every chain, those of chain 3 on ``s_axil_aclk`` among them.
+The views of both modes give the clock to output of every ``scan_out`` bit.
+The top's shift views are written with the tiles' shift views in place, so
+the arcs of chains 4 to 35 run through the tiles. A chip that times the
+top's netlist with the tiles as macros reads ``vnle_tile_shift_ss.lib`` and
+the others for them in ``shift``.
+
 Scan
 ----
 
@@ -349,7 +377,9 @@ View          Top level                               Tile
 ============= ======================================= =========================================
 Layout        ``vnle_top.gds``                        ``vnle_tile.gds``
 Abstract      ``vnle_top.lef``                        ``vnle_tile.lef``
-Timing        ``vnle_top_ss.lib``, ``_tt.lib``,       ``vnle_tile_ss.lib``, ``_tt.lib``,
+Timing, func  ``vnle_top_ss.lib``, ``_tt.lib``,       ``vnle_tile_ss.lib``, ``_tt.lib``,
+              ``_ff.lib``                             ``_ff.lib``
+Timing, shift ``vnle_top_shift_ss.lib``, ``_tt.lib``, ``vnle_tile_shift_ss.lib``, ``_tt.lib``,
               ``_ff.lib``                             ``_ff.lib``
 Netlist       ``vnle_top.v``, scan-inserted           ``vnle_tile.v``, scan-inserted
 Parasitics    ``vnle_top.spef``                       ``vnle_tile.spef``
@@ -414,10 +444,14 @@ must be 3.1's own, and every chain keeps its length and inversion. It lists
 as changed the top's netlist, the values of the Liberty arcs, the top's
 written constraints, the flop order of the chains and INFO.
 
-The timing views are extracted from the final layout and its parasitics with
-the ``func`` constraints at the 0.800 ns core clock, one view for each
-corner of the kit, each written in a session of its own. They keep their
-file names, so the chip reads 3.2's views in place of 3.1's:
+The timing views are extracted from the final layout and its parasitics,
+one view for each mode and corner of the kit, each written in a session of
+its own and without the constraints' driving cell. The ``func`` views come
+from the ``func`` constraints at the 0.800 ns core clock, and the ``shift``
+views from the ``shift`` constraints at the 5.0 ns shift clock, with
+``scan_en`` timed as an input ("Port timing"). The ``func`` views keep
+their file names, so the chip reads 3.2's views in place of 3.1's. The set
+of release 3.2 holds no shift views. The corners are these:
 
 ====== ========= ============
 Corner Supply    Temperature

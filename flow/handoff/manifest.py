@@ -75,7 +75,9 @@ def main():
         'The constraints (*.func.sdc, *.shift.sdc) are written by flow/handoff/write_sdc.tcl from the final layout and',
         'parasitics of their level at ss, with the port budgets fixed to their reference pins. The other files are',
         'copies of the final layouts and views, except the top\'s LEF, whose supply ports flow/handoff/lef_supply.py',
-        'keeps on M9 alone, with the lower supply shapes turned into obstruction.',
+        'keeps on M9 alone, with the lower supply shapes turned into obstruction. The timing views of each level',
+        'are those of func (*_ss.lib, *_tt.lib, *_ff.lib) and of shift (*_shift_*.lib, with scan_en timed as an',
+        'input).',
         '',
     ]
     if release_of:

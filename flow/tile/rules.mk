@@ -149,17 +149,21 @@ $(TILE_BUILD)/6_final.gds: $(TILE_HASH)/gds
 # The top reads the final views, and CI's early runs the placed ones, so neither run may overwrite the other's.
 TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
 TILE_PLACED_VIEWS := $(addprefix $(TILE_BUILD)/views-placed/$(TILE_DESIGN_NAME),.lef _ss.lib _tt.lib _ff.lib)
-views-tile: $(TILE_VIEWS)
+TILE_SHIFT_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE_DESIGN_NAME)_shift,_ss.lib _tt.lib _ff.lib)
+TILE_SHIFT_SDC_FILE := constraints/$(TILE_DESIGN_NAME).shift.sdc
+TILE_SCAN_ENABLE_CLOCKS := clk
+TILE_SCAN_ENABLE_DELAY = $(VIEWS_SCAN_ENABLE) $(VIEWS_SCAN_ENABLE_DELAY)
+views-tile: $(TILE_VIEWS) $(TILE_SHIFT_VIEWS)
 views-tile-placed: $(TILE_PLACED_VIEWS)
 
 # A stage before the tree has no clock arrivals, and one before routing no extracted wires.
 tile_views_spef = $(if $(filter 5_% 6_%,$(1)),$(TILE_BUILD)/$(1).spef)
 tile_views_settings = $(filter-out VIEWS_SOURCE,$(TILE_VIEWS_SETTINGS))
-tile_views_hash = @flow/stage_hash.sh $@ '$(call tile_settings,$(tile_views_settings)) VIEWS_SOURCE=$(1) $(TOOL_VERSIONS)' \
-	$(TILE_BUILD)/$(1).odb $(TILE_SDC_FILE) tools/tools.mk $(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) \
+tile_views_hash = @flow/stage_hash.sh $@ '$(call tile_settings,$(tile_views_settings) $(3)) VIEWS_SOURCE=$(1) $(TOOL_VERSIONS)' \
+	$(TILE_BUILD)/$(1).odb $(or $(2),$(TILE_SDC_FILE)) tools/tools.mk $(TILE_PNR_OPTIONS) flow/repair.tcl $(addprefix flow/tile/,setup.tcl parasitics.tcl views.tcl) \
 	flow/liberty_outline.tcl $(call tile_views_spef,$(1))
-tile_view_env = $(call tile_env,$(tile_views_settings)) VIEWS_SOURCE=$(1) SDC_FILE=$(2)/$(TILE_DESIGN_NAME).views.sdc \
-	DESIGN_INPUT=$(TILE_BUILD)/$(1).odb DESIGN_OUTPUT=$(2)/$(TILE_DESIGN_NAME) \
+tile_view_env = $(call tile_env,$(tile_views_settings)) VIEWS_SOURCE=$(1) SDC_FILE=$(2)/$(TILE_DESIGN_NAME)$(if $(3),.$(3)).views.sdc \
+	DESIGN_INPUT=$(TILE_BUILD)/$(1).odb DESIGN_OUTPUT=$(2)/$(TILE_DESIGN_NAME)$(if $(3),_$(3)) \
 	CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(1)),0,1) $(if $(call tile_views_spef,$(1)),SPEF_FILE=$(call tile_views_spef,$(1)))
 
 define tile_views_run
@@ -176,12 +180,32 @@ define tile_views_run
 	$(call tile_log_tail,$(TILE_LOGS)/$(3)_tt.log)
 endef
 
+# shift timing views of a stage: stage, folder, log prefix
+define tile_shift_views_run
+@echo "$(TILE_DESIGN_NAME): shift timing views of $(1) in $(2)"
+@mkdir -p $(TILE_LOGS) $(2)
+@$(call views_shift_sdc,$(TILE_SHIFT_SDC_FILE),$(TILE_SCAN_ENABLE_CLOCKS),$(2)/$(TILE_DESIGN_NAME).shift.views.sdc)
+@$(call tile_view_env,$(1),$(2),shift) VIEW=ss CORNERS=ss $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_ss.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_ss.log)
+@$(call tile_view_env,$(1),$(2),shift) VIEW=ff CORNERS=ff $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_ff.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_ff.log)
+@$(call tile_view_env,$(1),$(2),shift) VIEW=tt CORNERS=tt $(call pnr_run,flow/tile/views.tcl,$(TILE_LOGS)/$(3)_tt.log) \
+	$(call tile_log_tail,$(TILE_LOGS)/$(3)_tt.log)
+endef
+
 # final views, of another stage if TILE_VIEWS_SOURCE names one
 $(TILE_HASH)/views: $(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb FORCE
 	$(call tile_views_hash,$(TILE_VIEWS_SOURCE))
 
 $(TILE_VIEWS) &: $(TILE_HASH)/views
 	$(call tile_views_run,$(TILE_VIEWS_SOURCE),$(TILE_BUILD)/views,7_views)
+
+# final shift views, which the top's shift views read
+$(TILE_HASH)/views_shift: $(TILE_BUILD)/$(TILE_VIEWS_SOURCE).odb FORCE
+	$(call tile_views_hash,$(TILE_VIEWS_SOURCE),$(TILE_SHIFT_SDC_FILE),SCAN_ENABLE_CLOCKS SCAN_ENABLE_DELAY)
+
+$(TILE_SHIFT_VIEWS) &: $(TILE_HASH)/views_shift
+	$(call tile_shift_views_run,$(TILE_VIEWS_SOURCE),$(TILE_BUILD)/views,7_views_shift)
 
 # placed views
 $(TILE_HASH)/views_placed: $(TILE_BUILD)/3_place.odb FORCE

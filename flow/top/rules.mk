@@ -80,6 +80,24 @@ define top_views_recipe
 	|| { tail -n 30 $(2)/logs/views_$$view.log; exit 1; }; done
 endef
 
+# shift timing views, each corner in a session of its own: level name, build folder
+# The tiles are read by their own shift views, so that the arcs of scan_en and of the chains run through them.
+top_shift_macro_libs = $(patsubst $(TOP_TILE_VIEWS)/vnle_tile_%,$(TOP_TILE_VIEWS)/vnle_tile_shift_%,$(TOP_MACRO_$(1)_LIBS))
+
+define top_shift_views_recipe
+@echo "$(1): shift timing views"
+@mkdir -p $(2)/logs $(2)/views
+@$(call views_shift_sdc,$(TOP_SHIFT_SDC_FILE),$(TOP_SCAN_ENABLE_CLOCKS),$(2)/views/$(TOP_DESIGN_NAME).shift.views.sdc)
+@for corner in ss tt ff; do \
+	$(call top_env,$(filter-out MACRO_%,$(TOP_COMMON_SETTINGS)) MACRO_LEFS TYPICAL_LIB_FILES) \
+	MACRO_SLOW_LIBS='$(call top_shift_macro_libs,SLOW)' MACRO_FAST_LIBS='$(call top_shift_macro_libs,FAST)' \
+	MACRO_TYPICAL_LIBS='$(call top_shift_macro_libs,TYPICAL)' SDC_FILE=$(2)/views/$(TOP_DESIGN_NAME).shift.views.sdc \
+	DESIGN_INPUT=$(2)/6_final.odb DESIGN_OUTPUT=$(2)/views/$(TOP_DESIGN_NAME)_shift \
+	SPEF_FILE=$(2)/6_final.spef VIEW=$$corner CORNERS=$$corner \
+	$(call pnr_run,flow/top/views.tcl,$(2)/logs/views_shift_$$corner.log) \
+	|| { tail -n 30 $(2)/logs/views_shift_$$corner.log; exit 1; }; done
+endef
+
 # picture of the final layout: level name, build folder
 define top_image_recipe
 @echo "$(1): picture of the final layout"
@@ -283,6 +301,21 @@ $(TOP_HASH)/views: $(TOP_BUILD)/6_final.odb FORCE
 
 $(TOP_VIEWS) &: $(TOP_HASH)/views
 	$(call top_views_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD))
+
+# shift timing views of the final top, with scan_en timed on both clocks, since chain 3 holds the aclk flops
+TOP_SHIFT_VIEWS := $(addprefix $(TOP_BUILD)/views/$(TOP_DESIGN_NAME)_shift,_ss.lib _tt.lib _ff.lib)
+TOP_SCAN_ENABLE_CLOCKS := clk aclk
+TOP_SCAN_ENABLE_DELAY = $(VIEWS_SCAN_ENABLE) $(VIEWS_SCAN_ENABLE_DELAY)
+views-top: $(TOP_SHIFT_VIEWS)
+
+$(TOP_HASH)/views_shift: $(TOP_BUILD)/6_final.odb FORCE
+	$(call top_hash,$(TOP_COMMON_SETTINGS) TYPICAL_LIB_FILES MACRO_TYPICAL_LIBS SCAN_ENABLE_CLOCKS SCAN_ENABLE_DELAY,$< \
+		$(TOP_BUILD)/6_final.spef $(TOP_SHIFT_SDC_FILE) $(TOP_TILE_VIEWS)/vnle_tile.lef \
+		$(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/vnle_tile_shift_$(corner).lib) tools/tools.mk $(TOP_PNR_OPTIONS) \
+		flow/top/setup.tcl flow/top/views.tcl flow/top/parasitics.tcl flow/liberty_outline.tcl)
+
+$(TOP_SHIFT_VIEWS) &: $(TOP_HASH)/views_shift
+	$(call top_shift_views_recipe,$(TOP_DESIGN_NAME),$(TOP_BUILD))
 
 # picture of the final layout
 image-top-final: $(TOP_BUILD)/6_final.png

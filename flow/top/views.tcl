@@ -5,7 +5,7 @@ if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(DESIGN_OUTPUT).lef
 } else {
     source [file join [file dirname [info script]] parasitics.tcl]
-    write_timing_model -scene $::env(VIEW) -library_name $::env(DESIGN_NAME)_$::env(VIEW) \
+    write_timing_model -scene $::env(VIEW) -library_name [file tail $::env(DESIGN_OUTPUT)]_$::env(VIEW) \
         $::env(DESIGN_OUTPUT)_$::env(VIEW).lib
 
     source [file join [file dirname [info script]] .. liberty_outline.tcl]
