@@ -165,7 +165,7 @@ Offset     Name         Access Reset     Fields
 0x00       CONTROL      RW     0x1       bit 0 FREEZE: 1 holds the carrier's coefficients,
                                          bit 1 PHASE_OFF: 1 holds ``cr_phase_valid`` low
 0x04       STEP         RW     0x0       bits 3:0 second-order shift ``mu``, bits 11:8 third-order shift
-0x08       INFO         RO     0x30+K    bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
+0x08       INFO         RO     0x50+K    bits 3:0 ``SECOND_ORDER_TERMS``, bits 7:4
                                          ``REVISION``
 0x0C       STATUS       W1C    0x0       bit 0 ``SAT2``, bit 1 ``SAT3``
 0x20+8k    C_RE(k)      RW     0x0       bits 19:0 real part of ``c_k``, k < K
@@ -190,12 +190,12 @@ INFO describes the build of the macro and is the same for both carriers.
 Bits  Field                  Access Value
 ===== ====================== ====== ==============================================
 3:0   ``SECOND_ORDER_TERMS`` RO     ``K`` (8 in this release)
-7:4   ``REVISION``           RO     3 in release 3.1, new in every build that
+7:4   ``REVISION``           RO     5 in release 3.3, new in every build that
                                     software or a tester must tell apart
 31:8                         RO     0
 ===== ====================== ====== ==============================================
 
-INFO therefore reads 0x38 in release 3.1, at ``K`` = 8. A metal revision
+INFO therefore reads 0x58 in release 3.3, at ``K`` = 8. A metal revision
 and a new mask set that stitches the scan chains again each take the next
 unused value, so 3.0, with 2.2's function, reads 0x28 where 2.2 read 0x18.
 The values of every release and the cells that give ``REVISION`` are
@@ -256,11 +256,14 @@ preload during a stall                       lands at edge ``H+2``, whatever ``e
                                              other coefficients hold
 read during an update                        returns the value after edge ``H+1``
 write and read of one register, one edge     the read returns the value before the write
-write to FREEZE or STEP while adapting       the register changes at edge ``H+2``, and an
-                                             update at an edge after ``H+2`` uses the new
-                                             value
-write or read while ``rst_n`` is asserted    not accepted until the core is out of reset,
-                                             with the ready outputs held low
+write to FREEZE or STEP while adapting       the register changes at edge ``H+2``. A new
+                                             FREEZE acts on updates at edges after ``H+2``,
+                                             and a new STEP on words that reach cycle 16 at
+                                             an edge after ``H+2``
+write or read while ``rst_n`` is asserted    a handshake at or before the edge ``R`` at
+                                             which ``core_rst`` rises is served. Later
+                                             requests wait, with the ready outputs low,
+                                             until the core is out of reset
 write accepted before ``rst_n`` asserts      lands, then the core reset clears it
 ``s_axil_aresetn`` falls                     ``s_axil_bvalid`` and ``s_axil_rvalid`` are low
                                              from the fall until the release, and every open
@@ -276,7 +279,11 @@ response waiting for ``bready``, ``rready``  the valid, response code and read d
 request withdrawn before its handshake       no transfer. A ready that has risen stays high
                                              until a handshake or a reset, and the next
                                              request is taken as a new one
-``cr_valid`` while ``rst_n`` is asserted     ignored
+``cr_valid`` while ``rst_n`` is asserted     ignored from the third ``clk`` edge after
+                                             ``rst_n`` falls. Sampled at the first or
+                                             second edge, it still advances the pipeline,
+                                             so an earlier word can leave with
+                                             ``dm_valid`` while ``rst_n`` is low
 STATUS clear and a clamped update of one     the bit is 1 after the edge: the set wins,
 of its parts, one edge                       so that no clamp is lost
 STATUS read and a clamped update, at the     the read returns the bits as held before that

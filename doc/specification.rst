@@ -275,7 +275,7 @@ Stall
 is the stall for the whole block. In the cycle after the port register, a low
 ``en`` holds every pipeline register, every SRAM pointer and every coefficient,
 in the top and in all eight tiles. A stalled block is frozen and there are no
-bubbles, so the output of a word leaves only after 14 more words have entered.
+bubbles, so the output of a word leaves only after 13 more words have entered.
 ``dm_valid`` and ``cr_phase_valid`` are the only output registers that are not
 held. Each is high for one cycle for each word that advances into its output
 register, and low otherwise. PHASE_OFF holds ``cr_phase_valid`` low as well
@@ -375,8 +375,9 @@ Core reset timing, counted in ``clk`` edges:
 * ``core_rst`` rises on the third edge after ``rst_n`` falls and falls on the
   fifth edge after ``rst_n`` rises.
 * ``en`` is captured as ``cr_valid`` with ``rst_delay`` low, so it is 0 in
-  every cycle in which ``core_rst`` is 1, and the first word can be accepted
-  in the first cycle after ``core_rst`` falls.
+  every cycle in which ``core_rst`` is 1. The first word taken is the one
+  sampled at the edge at which ``core_rst`` falls, the fifth edge after
+  ``rst_n`` rises.
 * ``dm_valid`` and ``cr_phase_valid`` are captured low at every edge before
   which ``rst_delay`` is 1, so they are 0 in every cycle in which ``core_rst``
   is 1, and they stay 0 until the first marked word reaches them. A word
@@ -393,8 +394,8 @@ A reset of one domain alone:
 * ``rst_n`` alone resets the core and the tiles, including the step sizes,
   freeze bits (to frozen), coefficients (to zero), saturation status bits
   (to zero) and PHASE_OFF (to 0). The AXI4-Lite slave keeps running but
-  completes no handshake at an ``aclk`` edge after which the core is in
-  reset (see "AXI4-Lite handshakes"). A write accepted before that lands or
+  completes no handshake after edge ``R``, the edge at which ``core_rst``
+  rises (see "AXI4-Lite handshakes"). A write accepted before that lands or
   is cleared by the reset, and its response is given. A read accepted before
   that returns the value described under "Clocks and crossings".
 * ``s_axil_aresetn`` alone clears the slave's handshake state (valid and
@@ -460,10 +461,13 @@ the slave's valid registers gated by ``s_axil_aresetn``, so they fall with it
 (see "Resets").
 At the handshake edge the ready register falls and ``s_axil_bvalid`` rises.
 ``s_axil_bvalid`` falls at the edge at which ``s_axil_bready`` is high, and
-the slave is idle for writes again from that edge. Reads follow the same
-pattern with ``s_axil_arready``, and ``s_axil_rvalid`` rises two ``aclk``
-edges after the handshake and falls at the edge at which ``s_axil_rready`` is
-high.
+the slave is idle for writes again from that edge. The ready register can
+rise again at the next ``aclk`` edge at the earliest, so back-to-back writes
+have one idle ``aclk`` cycle between a response and the next handshake.
+Reads follow the same pattern with ``s_axil_arready``, and ``s_axil_rvalid``
+rises two ``aclk`` edges after the handshake and falls at the edge at which
+``s_axil_rready`` is high. The read ready register can rise one ``aclk`` edge
+after that at the earliest.
 
 Modes
 -----
