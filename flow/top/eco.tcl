@@ -8,11 +8,18 @@ source [file join [file dirname [info script]] carrier_nets.tcl]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# the clk inputs' hold against the reference of flat timing
+proc lower_port_hold {} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_OFFSET)}] -add_delay \
+        [get_ports $::env(PORT_LEAD_INPUTS)]
+}
+
 # timing of the routed top, shift paths included
 read_spef [file rootname $::env(DESIGN_INPUT)].spef
 read_sdc $::env(SDC_FILE)
 read_spef [file rootname $::env(DESIGN_INPUT)].spef
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+lower_port_hold
 report_worst_slack -max
 report_worst_slack -min
 
@@ -46,6 +53,7 @@ unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 read_sdc $::env(SHIFT_SDC_FILE)
 read_spef [file rootname $::env(DESIGN_INPUT)].spef
+lower_port_hold
 repair_hold {*}$::repair_hold_missed
 
 set locked {}

@@ -128,6 +128,11 @@ TOP_PORT_LEAD_SLEW := 48
 TOP_SETUP_MARGIN := 26
 # Sign-off read hold 2.2 ps under the flow's last figure on the first full trial (runs/r18), against the 5 ps kept.
 TOP_HOLD_MARGIN := 8
+# Flat timing counts the clk port budgets from the mean arrival of every register, the tiles' included, which lies
+# about 5 ps ahead of the top's own mean at FF, so it reads the hold of the clk inputs that much lower (cr_sym_b[26] at
+# +3.9 against +8.8 ps, runs/r52) and keeps 5 ps. The routed repair times those inputs' hold with their minimum
+# input delay lowered by this.
+TOP_PORT_HOLD_OFFSET := 4
 # On the global routes the repair rounds read the carrier inputs' hold worse than extraction does, and padded them
 # to the full margin with second delay cells that the extracted wires did not need. They repair hold to 2 ps and
 # leave the rest to the round on extracted wires: 146 hold cells from the cr_ ports then, 152 at 4 ps and 147 in
@@ -200,7 +205,7 @@ TOP_CTS_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_BU
 	PORT_LEAD_SHORT PORT_LEAD_SLEW PORT_BUFFER SCAN_ENABLE_PORT SETUP_MARGIN SETUP_CELLS HOLD_MARGIN HOLD_CELLS \
 	COEFFICIENT_BUDGET COEFFICIENT_PINS
 TOP_ROUTE_SETTINGS := $(TOP_COMMON_SETTINGS) $(TOP_ROUTE_RESOURCE_SETTINGS) CTS_WIRE_LAYER SCAN_ENABLE_PORT PORT_LEAD_INPUTS \
-	CARRIER_HOLD_CELLS \
+	CARRIER_HOLD_CELLS PORT_HOLD_OFFSET \
 	SETUP_MARGIN GROUTE_SETUP_MARGIN SETUP_CELLS HOLD_MARGIN GROUTE_HOLD_MARGIN HOLD_CELLS PADDED_CELLS PADDING_SITES RCX_RULES SHIFT_SDC_FILE \
 	COEFFICIENT_BUDGET COEFFICIENT_PINS CROSSING_HOLD_UNCERTAINTY
 TOP_FINAL_SETTINGS := $(TOP_COMMON_SETTINGS) TAP_CELL_NAME FILL_CELLS RCX_RULES
