@@ -101,8 +101,11 @@ handoff-negative:
 # A later top must take the place of 1.1 in the chip without a change to the chip's layout, so its outline, signal pins,
 # ports, Liberty arcs, register map and tile abstract must equal those of 1.1, and so must the scan chains of each level
 # whose flop count stayed. The tile is built again for each speed grade, so its DEF and GDS, the positions of its pins,
-# the arc values and the chains of a level whose flop count moved are listed as changed.
+# the arc values and the chains of a level whose flop count moved are listed as changed. From release 3.3
+# s_axil_aresetn gates s_axil_bvalid and s_axil_rvalid, so the func views may carry arcs between those pins
+# (HANDOFF_NEW_ARCS), which are listed too.
 HANDOFF_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-1.1.json
+HANDOFF_NEW_ARCS := s_axil_bvalid=s_axil_aresetn s_axil_rvalid=s_axil_aresetn
 HANDOFF_COMPARE_NAME ?= the set
 HANDOFF_COMPARE_CHAINS ?= $(CHECKS_OUT)/scan-top/chains.txt
 HANDOFF_COMPARE_MODEL ?= model/vnle_model.py
@@ -121,7 +124,7 @@ handoff-compare:
 	@python3 checks/handoff_compare.py compare --digest $(HANDOFF_DIGEST) --name '$(HANDOFF_COMPARE_NAME)' \
 		--top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) --set $(HANDOFF_SET) --chains $(HANDOFF_COMPARE_CHAINS) \
 		--model $(HANDOFF_COMPARE_MODEL) --tile-def $(HANDOFF_COMPARE_TILE_DEF) --tile-gds $(HANDOFF_COMPARE_TILE_GDS) \
-		$(HANDOFF_COMPARE_LEVELS) --changes $(HANDOFF_COMPARE_OUT)/liberty_changes.tsv \
+		$(HANDOFF_COMPARE_LEVELS) --new-arcs $(HANDOFF_NEW_ARCS) --changes $(HANDOFF_COMPARE_OUT)/liberty_changes.tsv \
 		| tee $(HANDOFF_COMPARE_OUT)/handoff-compare.txt; exit $${PIPESTATUS[0]}
 
 # The bad copy changes every field the comparison judges: the top's outline and a pin's shape, layer, direction and
@@ -352,7 +355,7 @@ HANDOFF_32_TILE_DEF ?= $(TILE_BUILD)/6_final.def
 HANDOFF_32_TILE_GDS ?= $(HANDOFF_32_SET)/$(TILE_DESIGN_NAME).gds
 HANDOFF_32_OUT ?= build/handoff-check/compare-3.2
 HANDOFF_32_MODELS = $(CHECKS_MODELS) $(CHECKS_SRAM_MODELS)
-HANDOFF_32_NEW_ARCS := s_axil_bvalid=s_axil_aresetn s_axil_rvalid=s_axil_aresetn
+HANDOFF_32_NEW_ARCS = $(HANDOFF_NEW_ARCS)
 handoff_32_inputs = --top $(TOP_DESIGN_NAME) --tile $(TILE_DESIGN_NAME) --set $(1) --chains $(HANDOFF_32_CHAINS) \
 	--model $(HANDOFF_32_MODEL) --tile-def $(HANDOFF_32_TILE_DEF) --tile-gds $(HANDOFF_32_TILE_GDS) \
 	--models $(HANDOFF_32_MODELS)
