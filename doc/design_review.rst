@@ -1049,3 +1049,69 @@ reads.
        extraction had read 45 ps.
      - The net routes on M6 and M7.
      - The flow's clock reports at every corner and mode.
+
+Response valids and shift views (release 3.3)
+---------------------------------------------
+
+These faults were found in release 3.2 after its sign-off and in the work on
+release 3.3. The testbench, the vectors of the five runs with a slave reset
+and the INFO expectation files of ``phase_off`` and ``registers`` were open
+for the change, and every other vector stayed locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - ``s_axil_bvalid`` and ``s_axil_rvalid`` stayed high, or rose, for up
+       to three ``aclk`` edges after ``s_axil_aresetn`` fell, because the
+       slave cleared its valid registers only after ``slave_rst`` rose, two
+       edges after the fall. AXI4 (ARM IHI 0022, A3.1.2) asks a slave in
+       reset to drive both low, and every protocol checker on the bus
+       reports it.
+     - ``s_axil_aresetn`` gates both valids without a register, bounded to
+       160 ps from pin to pin in ``func`` (1.0 ns in ``shift``). The slave's
+       registers still take the reset on ``aclk`` edges (S2). REVISION 5.
+     - The testbench's check that both valids are exactly 0 in every cycle
+       with ``s_axil_aresetn`` low, and the run ``reset_response``; both
+       fail on 3.2's RTL (test plan, "Responses in slave reset").
+   * - P2
+     - medium
+     - A mask by the slave synchronizer's output puts the path from
+       ``s_axil_aresetn`` through a flop's asynchronous clear, which the
+       timer does not time, so its bound matched no path: the flow could
+       not repair it and sign-off's exceptions check rejects an exception
+       that matches nothing (r51).
+     - The port gates the valids, an ordinary combinational path.
+     - Sign-off's slack, constrained and exceptions checks of the release;
+       the path at +30.3 ps at SS in the flow (r51).
+   * - P3
+     - high
+     - The hand-off timing views were written from the ``func`` constraints
+       alone, so the top's views had no setup or hold arc on ``scan_in`` or
+       ``scan_en``, and the tile's none on ``scan_en``. A chip that times
+       the macro by its views had no check into the 36 chains in shift, and
+       a hold miss there breaks the chain on the tester.
+     - ``shift`` views of both levels, from the ``shift`` constraints with
+       ``scan_en`` timed as an input on each clock of the level; the top's
+       read the tile's.
+     - ``make handoff-check`` fails on a ``shift`` view without a setup or
+       hold arc on any ``scan_in`` bit or on ``scan_en`` from a clock, and
+       its negative set plants two; ``make handoff-compare-3.2`` lists the
+       views as the change against 3.2.
+   * - P4
+     - medium
+     - Flat timing counts the ``clk`` port budgets from the mean arrival of
+       every register, the tiles' included, about 5 ps ahead of the top's
+       own mean at FF, so it read the hold of ``cr_sym_b[26]`` at +3.93 ps
+       against the 5 ps kept, where the top read +8.82 ps (r52).
+     - The routed repair times the ``clk`` inputs' hold with their minimum
+       input delay lowered by 4 ps (``TOP_PORT_HOLD_OFFSET``).
+     - ``make flat-timing`` of the release; ``make port-table-top`` (still
+       at most one delay cell on every carrier input).

@@ -85,6 +85,9 @@ r47  both, release 3.2   sign-off          +30.26   0      +6.91     2 edges    
 r48  both, 3.2 again     sign-off          +30.26   0      +6.91     2 edges    0      6,185
 r49  tile, K = 4 to 7    proofs only       n/a      n/a    n/a       n/a        n/a    n/a
 r50  both, release 3.2   sign-off          +30.26   0      +6.91     2 edges    0      6,185
+r51  top, 3.3 sync mask  sign-off, partial +34.16   0      +8.06     n/a        n/a    n/a
+r51  top, 3.3 port gate  sign-off, partial +26.28   0      +8.09     2 edges    n/a    6,246
+r52  both, 3.3 candidate sign-off          +26.28   0      +8.09     2 edges    0      6,248
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -104,7 +107,8 @@ r42-tile-power-changes.rst, r43-release-3-1.rst,
 r44-top-margin-analysis.rst, r45-top-capture-layouts.rst,
 r46-release-3-2-candidate.rst, r47-release-3-2.rst,
 r48-release-3-2-shared-scripts.rst, r49-tile-proof-every-k.rst,
-r50-release-3-2-pass.rst. Runs r25 and
+r50-release-3-2-pass.rst, r51-top-reset-valid-layouts.rst,
+r52-release-3-3-candidate.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -158,3 +162,9 @@ the candidate's area; its overflow is that of the candidate's last global
 route before detailed routing, two edges short of tracks. The r46, r47, r48 and r50 rows give the top's figures; the
 tile's equal 3.1's. r46 to r48 signed off OPEN on the locked testbench's old INFO constant, and r50, the
 release run of 3.2 on the locked REVISION 4 testbench, PASS.
+The r51 rows are ``--only`` sign-off runs of the two top layouts of 3.3
+(slack and electrical for the synchronizer mask; slack, electrical,
+constrained, exceptions, clocks and sdc for the port gate), with the top's
+figures; the port gate's area is that of the first candidate's layout,
+which is the same layout. The r52 row is the second candidate's ``--record``
+run of the top, whose tile equals 3.1's.

@@ -17,16 +17,16 @@ vnle_tile,wire_length_um,65286.2
 vnle_top,bench_latency_cycles,14
 vnle_top,bench_loop_cycles,12
 vnle_top,bench_symbols_per_cycle,8
-vnle_top,cell_area_um2,6184.54
+vnle_top,cell_area_um2,6248.03
 vnle_top,core_area_um2,79635.1
 vnle_top,die_area_um2,79850.9
-vnle_top,excepted_endpoints,88
-vnle_top,exceptions,8
-vnle_top,hold_slack_ns,0.006911
-vnle_top,max_delays_ns,0.8
+vnle_top,excepted_endpoints,100
+vnle_top,exceptions,10
+vnle_top,hold_slack_ns,0.008092
+vnle_top,max_delays_ns,4.68
 vnle_top,period_ns,0.8
-vnle_top,power_mw,139.283
-vnle_top,setup_slack_ns,0.030258
-vnle_top,synth_cells,32781
+vnle_top,power_mw,139.801
+vnle_top,setup_slack_ns,0.026282
+vnle_top,synth_cells,33705
 vnle_top,timed_endpoints,25340
-vnle_top,wire_length_um,557757
+vnle_top,wire_length_um,551567
