@@ -168,28 +168,33 @@ skew between ``clk`` and ``s_axil_aclk``   30 ps either way, at the pins, at eve
 The macro's constraints add the 30 ps to the setup and hold uncertainty of
 every crossing, in both directions. A larger skew at the pins is not covered
 and cannot be repaired at integration. The two pins are 200 um apart across
-the macro, which the chip's clock nets must go around.
+the macro, which the chip's clock nets must go around. This is the one rule
+for the chip's clock tree at the macro: the two pins within 30 ps of each
+other. The insertion delays below differ between the clocks by more than
+that (35.7 ps at SS), so the chip must not balance each pin to its own
+insertion delay.
 
 The insertion delay from each pin to the macro's registers is given below as
 the mean clock arrival at the top level's own registers, which sign-off
-reports for each clock and corner. The tiles' registers are clocked together
-with them, because the top's tree reaches each tile's clock pin earlier by
-the tile's own insertion delay. The spread of the arrivals is in the Liberty
-views as their minimum and maximum clock tree paths.
+reports for each clock and corner. It serves only as the reference from
+which the port budgets count ("Port timing"). The tiles' registers are
+clocked together with the top's, because the top's tree reaches each tile's
+clock pin earlier by the tile's own insertion delay. The spread of the
+arrivals is in the Liberty views as their minimum and maximum clock tree
+paths.
 
 ========== ========== ========== ==========
 Clock      SS ps      TT ps      FF ps
 ========== ========== ========== ==========
-``clk``    308.7      234.3      192.7
-``aclk``   345.4      250.8      195.4
+``clk``    308.0      232.7      190.3
+``aclk``   343.7      249.4      194.1
 ========== ========== ========== ==========
 
-The figures are those of release 2.0's layout (sign-off run r28) and are
-the same in ``func`` and ``shift``. The port registers lie within
-40 ps of the mean of their clock. From release 3.2 the symbol registers of
-the carrier inputs are clocked one tree level ahead of the mean, 27 to
-34 ps at SS and 14 to 19 ps at FF, so that each input needs at most one
-delay cell for hold.
+The figures are those of the release 3.3 sign-off run r53 and are the same
+in ``func`` and ``shift``. The port registers lie within 40 ps of the mean of
+their clock. The symbol registers of the carrier inputs are clocked one tree
+level ahead of the mean, so that each input needs at most one delay cell for
+hold.
 
 Resets
 ------
@@ -207,7 +212,9 @@ Reset              Minimum length                 Resets
 ================== ============================== =====================================
 
 While the core is in reset, the AXI4-Lite slave does not accept a transfer,
-so a master waits rather than receiving an error.
+so a master waits rather than receiving an error. While ``s_axil_aresetn``
+is low, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and a response that
+is open when it falls is dropped.
 
 Port timing
 -----------
@@ -226,6 +233,10 @@ AXI4-Lite, in and out                  func    ``aclk`` 720 ps
 ``scan_in``, ``scan_out``, the others  func    ``clk``  520 ps, not timed
 every data and scan port               shift   its own  2.0 ns
 ``rst_n``, ``s_axil_aresetn``          both             800 ps inside the macro
+``s_axil_aresetn`` to the valids       func    ``aclk`` 720 ps each side, 160 ps
+                                                        inside the macro
+``s_axil_aresetn`` to the valids       shift   ``aclk`` 2.0 ns each side, 1.0 ns
+                                                        inside the macro
 ====================================== ======= ======== ========================
 
 The budgets keep the share of the period that they had at 1.125 GHz: 65% of
@@ -237,11 +248,14 @@ it reaches the macro's port registers, not the edge at the macro's clock pin.
 When the chip clocks its own registers at the same time as the macro's port
 registers, the budget is its whole path: from its launching register to the
 macro pin for an input, and from the macro pin into its capturing register,
-setup included, for an output. To get there, the chip's clock tree takes each
-macro clock pin as a sink with the insertion delay above. The minimum of 0
-means that the chip's data must not change before the edge reaches the port
-registers. A chip whose launching registers are clocked no earlier than the
-macro's meets it with any path.
+setup included, for an output. A chip register clocked later or earlier
+than the macro's pin edge plus the insertion delay of "Clocks" gains or
+loses that difference. The chip's tree still holds the two clock pins
+within 30 ps of each other, and the insertion delays enter only this
+reckoning of the budgets. The minimum of 0 means that the chip's data must
+not change before the edge reaches the port registers. A chip whose
+launching registers are clocked no earlier than the macro's meets it with
+any path.
 
 The committed constraints resolve the reference from the layout's clock tree
 with a script of the sign-off installation (``sdc.tcl``). The hand-off SDC has
@@ -252,7 +266,12 @@ outputs loaded with at most 4 fF, which the constraints assume.
 
 The reset ports are bounded inside the macro to 800 ps, one ``clk`` period,
 from the pin to the synchronizer flops in both modes, and need no timing from
-the chip. In ``func`` the scan ports carry no data. The constraints give them
+the chip there. ``s_axil_aresetn`` also gates ``s_axil_bvalid`` and
+``s_axil_rvalid`` without a register, so that both are low while it is low.
+That path is bounded inside the macro to what an ``aclk`` cycle leaves after
+the AXI4-Lite budget on each side, so the valids are low at the next
+``aclk`` edge when the chip asserts the reset within the input budget after
+an edge. The ``func`` views carry it as a combinational arc. In ``func`` the scan ports carry no data. The constraints give them
 the budget of their chain's clock, chain 3 on ``aclk`` and the others on
 ``clk``, so that no crossing is left unbounded, and their paths are not
 timed.
@@ -300,17 +319,17 @@ then ``u_tile_b0`` to ``u_tile_b3``.
 =============== ========== ====== ======== ================================================ ===============================================
 Chains          Clock      Flops  Inverted First flop (next to ``scan_in``)                 Last flop (next to ``scan_out``)
 =============== ========== ====== ======== ================================================ ===============================================
-0               ``clk``    1,551  yes      ``u_input_stage.port_sym_b[62]``                 ``u_input_stage.port_sym_a[0]``
-1               ``clk``    1,552  no       ``u_row_bus.intensities_b_3[2]``                 ``u_row_bus.symbols_a_2[3]``
-2               ``clk``    1,552  no       ``u_output_stage.dm_sym_b[61]``                  ``u_output_stage.dm_sym_b[10]``
-3               ``aclk``   73     yes      ``u_axil_slave.write_request``                   ``u_axil_slave.s_axil_bvalid``
+0               ``clk``    1,551  yes      ``u_input_stage.port_sym_b[63]``                 ``u_input_stage.port_sym_a[1]``
+1               ``clk``    1,552  no       ``u_window_sums_b.short_upper[11]``              ``u_coef_engine_a.g_part[0].upper[1]``
+2               ``clk``    1,552  no       ``u_output_stage.dm_sym_b[52]``                  ``u_output_stage.dm_sym_a[48]``
+3               ``aclk``   73     yes      ``u_axil_slave.write_data[8]``                   ``u_axil_slave.s_axil_bvalid``
 ``4 + 4t``      ``clk``    384    no       ``u_phase.pe_term[0]``                           ``reset``
 ``4 + 4t + 1``  ``clk``    384    no       ``u_gradient.grad_err[17]``                      ``u_gradient.grad_err[11]``
 ``4 + 4t + 2``  ``clk``    384    no       ``u_terms.x_cur[10]``                            ``u_terms.x_cur[11]``
 ``4 + 4t + 3``  ``clk``    384    no       ``coefficient[6].value[5]``                      ``u_gradient.grad_sign[13]``
 =============== ========== ====== ======== ================================================ ===============================================
 
-The table gives release 3.2, whose tiles' chains are 3.1's. The top holds 4,655 ``clk`` flops and 73
+The table gives release 3.3, whose tiles' chains are 3.1's. The top holds 4,655 ``clk`` flops and 73
 ``aclk`` flops, and each tile 1,536, so the chains hold 17,016 flops in all.
 Tile flops are named within their tile, and every tile has the same chains.
 Both levels are stitched by location, so the order between the first and the
@@ -346,14 +365,14 @@ TT. The top-level floorplan ("Spare cells", "Metal-only changes") gives
 their grid, their kinds and how a change takes them.
 
 INFO bits 7:4 give the revision of the macro (``REVISION``, read-only). It is
-4 in release 3.2, so INFO reads 0x48. It changes with every build that
+5 in release 3.3, so INFO reads 0x58. It changes with every build that
 software or a tester must tell apart, a metal revision as well as a new mask
 set that stitches the scan chains again, so software can read the build
 there and a tester can check it before it applies the build's patterns.
 Each bit comes from a pair of tie cells at the centre of the spine, and a
 metal revision sets a bit by moving its net to the other cell of the pair.
-Every pair keeps both cells, so a metal revision of 3.2 can take the next
-value, 5. The specification gives the value of every release ("Revision").
+Every pair keeps both cells, so a metal revision of 3.3 can take the next
+value, 6. The specification gives the value of every release ("Revision").
 
 A metal-only change keeps everything that the chip's base layers hold: the
 macro's outline, its pins with their layers, shapes and order, the cells and
@@ -444,14 +463,28 @@ must be 3.1's own, and every chain keeps its length and inversion. It lists
 as changed the top's netlist, the values of the Liberty arcs, the top's
 written constraints, the flop order of the chains and INFO.
 
+Release 3.3 takes the place of 3.2 with the top laid out again and 3.1's
+tile unchanged in every view it had. Its ports behave as 3.2's cycle for
+cycle, apart from INFO, which reads 0x58 in place of 0x48, the scan chains
+in ``shift``, and ``s_axil_bvalid`` and ``s_axil_rvalid``, which are low
+while ``s_axil_aresetn`` is low ("Resets"). The set adds the ``shift``
+timing views of both levels. The chip reads new timing views and a new
+netlist of the top and must generate its test patterns again. ``make
+handoff-compare-3.2`` holds the set to the interface of release 3.2
+(``checks/interface/vnle_top-3.2.json``, written from the layouts of commit
+``3e4e107``, which are release 3.2's) with the rules of the 3.1 comparison.
+It lists as changed, besides those, the new arcs from ``s_axil_aresetn`` to
+the two valids in the ``func`` views and each ``shift`` view with the scan
+inputs that it times, and fails on any other arc that comes or goes.
+
 The timing views are extracted from the final layout and its parasitics,
 one view for each mode and corner of the kit, each written in a session of
 its own and without the constraints' driving cell. The ``func`` views come
 from the ``func`` constraints at the 0.800 ns core clock, and the ``shift``
 views from the ``shift`` constraints at the 5.0 ns shift clock, with
 ``scan_en`` timed as an input ("Port timing"). The ``func`` views keep
-their file names, so the chip reads 3.2's views in place of 3.1's. The set
-of release 3.2 holds no shift views. The corners are these:
+their file names, so the chip reads 3.3's views in place of 3.2's. The sets
+of release 3.2 and earlier hold no ``shift`` views. The corners are these:
 
 ====== ========= ============
 Corner Supply    Temperature

@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 3.3
+-----------
+
+Release 3.3 of Dorking-VNLE mends two faults of release 3.2 and takes its
+place in the chip: the AXI4-Lite response valids are low while
+``s_axil_aresetn`` is low, and the hand-off set carries timing views of the
+``shift`` mode with the setup and hold of every scan input. The macro's
+outline, pins, pin order and layers are 3.2's, the tile is 3.1's in every
+view it had, and the top is laid out again. Release 3.3 is commit
+``fa60200``. ``make signoff-clean CLEAN_COMMIT=fa60200`` built it from a
+fresh clone beside the working checkout (run r53, 2026-12-27): SIGNOFF PASS
+at both levels, 28 checks passed in the tile and 30 at the top (the
+others not applicable, each with its reason), with the locked limits, testbench files and
+vectors compared, every goal met, the record check passing and every check
+of the project's own passing. The commits after it change run records and
+documents only.
+
+What changed
+~~~~~~~~~~~~
+
+* ``s_axil_bvalid`` and ``s_axil_rvalid`` are the slave's valid registers
+  gated by ``s_axil_aresetn``, so both are low from the fall of the reset
+  to its release, as AXI4 asks of a slave in reset (ARM IHI 0022, A3.1.2).
+  A response that is open at the fall is dropped. In 3.2 a valid could stay
+  high, or rise, for up to three ``aclk`` edges after the fall. The slave's
+  registers, the readies and every other port behave as in 3.2, and the
+  path from ``s_axil_aresetn`` to the two outputs is bounded to 160 ps from
+  pin to pin in ``func`` (1.0 ns in ``shift``), which the ``func`` views
+  carry as new combinational arcs.
+* REVISION is 5, so INFO reads 0x58 at ``K`` = 8, and the revision pairs
+  stand at 0 1 0 1. Against 3.2's vectors (``make case-diff-3.2``), the
+  runs with a slave reset differ in their AXI4-Lite expectations, the INFO
+  reads of ``phase_off`` and ``registers`` in their data, and the run
+  ``reset_response`` is new; every other vector file is 3.2's.
+* Testbench: both valids must be exactly 0 in every cycle with
+  ``s_axil_aresetn`` low. On 3.2's RTL, ``reset_axi`` and
+  ``reset_response`` fail on that check.
+* Timing views: each level has ``shift`` views
+  (``vnle_LEVEL_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``) beside the
+  ``func`` ones, with setup and hold on every ``scan_in`` bit and on
+  ``scan_en`` from each clock (integration notes, "Port timing"). The
+  ``func`` views keep their names and content rules.
+* The top's routed repair times the ``clk`` inputs' hold with their minimum
+  input delay lowered by 4 ps, so that flat timing, which counts the port
+  budgets from the mean arrival of every register, keeps its 5 ps.
+* Scan: the top's chains keep their lengths and inversion, and their order
+  changes, so test patterns must be generated again from 3.3's
+  scan-inserted netlist; the tiles' chains are 3.1's.
+* Checks: ``make signoff`` compares the set with 3.2's interface (``make
+  handoff-compare-3.2``), which lists the new arcs and views and fails on
+  any other arc that comes or goes, and the vectors with 3.2's (``make
+  case-diff-3.2``). ``make handoff-check`` requires the scan arcs of every
+  ``shift`` view.
+* Documents: the register map's INFO, the ready after a response, the timing
+  of a new STEP, the words in flight in a stall, the handshakes and words
+  around a core reset, and one rule for the clock pins (within 30 ps), with
+  the insertion delays of this release as the reference of the budgets.
+
+Timing and power at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================= ============== ==============
+Figure                            3.2 (r50)      3.3 (r53)
+================================= ============== ==============
+Top setup at SS                   +30.26 ps      +26.28 ps
+Top hold at FF                    +6.91 ps       +8.09 ps
+Flat timing, setup / hold         +27.75 /       +25.98 /
+                                  +6.35 ps       +8.11 ps
+``s_axil_aresetn`` to the valids  -              +30.32 ps
+Macro power, TT workload          139.28 mW      139.80 mW
+Top cell area                     6,184.5 um2    6,248.0 um2
+================================= ============== ==============
+
+The tile's figures are 3.1's: setup +38.2 ps, hold +7.7 ps, 8.207 mW. The
+top's setup keeps 1.28 ps over the goal of 25 ps; its layout repairs setup
+to the flow's margin of 26 ps, where 3.2's kept more.
+
 Release 3.2
 -----------
 

@@ -691,21 +691,21 @@ register already holds, and the forced loads matter for unknown values
 alone, which the four-state reset simulation checks (see "Four-state
 reset").
 
-Release 3.2 reads INFO 0x48, and the locked bench expects 0x48 as well as
-the vectors. Release 3.2's sign-off run r50 ran the bench, the gate-level
-runs, coverage and the default draw of mutants at both levels, and the seed
-draws ran on the same commit with the same locked bench:
+Release 3.3 reads INFO 0x58, and the bench expects 0x58 as well as the
+vectors. Release 3.3's sign-off run r53 ran the bench, the gate-level runs,
+coverage and the default draw of mutants at both levels, and the seed draws
+ran on the same sources beside it:
 
 .. code-block:: sh
 
-   make signoff-clean CLEAN_COMMIT=5895cd2
-   signoff run signoff/vnle_top.toml --only mutants --seed 2 -j 4 --out build/c34/seed2-top
-   signoff run signoff/vnle_top.toml --only mutants --seed 3 -j 4 --out build/c34/seed3-top
-   signoff run signoff/vnle_tile.toml --only mutants --seed 2 -j 4 --out build/c34/seed2-tile
-   signoff run signoff/vnle_tile.toml --only mutants --seed 3 -j 4 --out build/c34/seed3-tile
+   make signoff-clean CLEAN_COMMIT=fa60200
+   signoff run signoff/vnle_top.toml --only mutants --seed 2 -j 4 --out build/c38/seed2-top
+   signoff run signoff/vnle_top.toml --only mutants --seed 3 -j 4 --out build/c38/seed3-top
+   signoff run signoff/vnle_tile.toml --only mutants --seed 2 -j 4 --out build/c38/seed2-tile
+   signoff run signoff/vnle_tile.toml --only mutants --seed 3 -j 4 --out build/c38/seed3-tile
 
 ==================== ============================= ==========================
-Check, run r50       ``vnle_top``                  ``vnle_tile``
+Check, run r53       ``vnle_top``                  ``vnle_tile``
 ==================== ============================= ==========================
 bench                12 runs pass                  12 runs pass
 gate-level runs      synthesis and final netlists  synthesis and final
@@ -718,50 +718,22 @@ mutants, seed 2      30 of 30, 20 of 20            29 of 30, 19 of 20
 mutants, seed 3      29 of 30, 20 of 20            30 of 30, 19 of 20
 ==================== ============================= ==========================
 
-The input stage keeps its lines and branches. The survivors are those of
-release 3.1: in the tile a coefficient term's gate enable stuck at 1, which
-loads the term in a stall as well (mutants 100, 97 and 117), and one bit of
-a term's compare stuck at 0 (mutant 5), all caught by ``make compare-tile``;
-at the top, with seed 3, the 32x46 SRAM's write clock inverted at its pin
-(mutant 18). Five of the top's drawn mutants lie in the changed input
-stage (cycle-1 symbol and square registers, a bit of a square, and the
-``rst_delay`` mask of the valid copies), and all five are caught.
+The gate adds no line or branch. The top's draw of all catches the slave's
+write valid stuck at 0 in its gate with ``s_axil_aresetn`` (mutant 24). The
+survivors are those of releases 3.1 and 3.2: in the tile a coefficient
+term's gate enable stuck at 1, which loads the term in a stall as well
+(mutants 100, 97 and 117), and one bit of a term's compare stuck at 0
+(mutant 5), all caught by ``make compare-tile``; at the top, with seed 3,
+the 32x46 SRAM's write clock inverted at its pin (mutant 18).
 
 In the top's bench, ``test=latency,then=phase_off`` lands 34 writes at 0x00
 and holds back 6,057 phase words, ``test=first_word,then=phase_reset`` lands
 19 and holds back 551, and their second cases move 117 read addresses after
-the handshake (100 and 17).
-The 13 INFO reads of the cases all return 0x48 (0x38 in release 3.1). The
-tile's bench runs the same twelve cases, PHASE_OFF's among them (``+then=``),
-which change nothing in the tile.
-
-On release 3.3's RTL, with the check of the valids in slave reset in the
-bench and the cases written again, the function checks were run at both
-levels with four threads, each into its own output folder:
-
-.. code-block:: sh
-
-   signoff run signoff/vnle_top.toml --only lock,design,bench,coverage,mutants -j 4
-   signoff run signoff/vnle_tile.toml --only lock,design,bench,coverage,mutants -j 4
-
-==================== ============================= ==========================
-Check, release 3.3   ``vnle_top``                  ``vnle_tile``
-==================== ============================= ==========================
-lock                 pass                          pass
-bench                12 runs pass (16 items)       12 runs pass (15 items)
-coverage, lines      382 of 382                    136 of 136
-coverage, branches   140 of 140                    21 of 21
-mutants, all         30 of 30                      30 of 30
-mutants, control     20 of 20                      19 of 20
-==================== ============================= ==========================
-
-The gate adds no line or branch. The top's draw of all catches the slave's
-write valid stuck at 0 in its gate with ``s_axil_aresetn`` (mutant 24), and
-the tile's survivor is mutant 100, as before. In the top's bench,
-``test=reset_axi,then=reset_response`` drops 45 responses (35 in
-``reset_axi``) and moves 13 read addresses after the handshake, and the 13
-INFO reads of the cases return 0x58. The gate-level runs, which need the
-netlists, and the seed draws of mutants were not made.
+the handshake (100 and 17). ``test=reset_axi,then=reset_response`` drops 45
+responses (35 in ``reset_axi``) and moves 13 read addresses after the
+handshake. The 13 INFO reads of the cases return 0x58. The tile's bench runs
+the same runs, PHASE_OFF's among them (``+then=``), apart from
+``reset_response``, which changes nothing in the tile.
 
 Limits of the plan
 ------------------

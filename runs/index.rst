@@ -88,6 +88,7 @@ r50  both, release 3.2   sign-off          +30.26   0      +6.91     2 edges    
 r51  top, 3.3 sync mask  sign-off, partial +34.16   0      +8.06     n/a        n/a    n/a
 r51  top, 3.3 port gate  sign-off, partial +26.28   0      +8.09     2 edges    n/a    6,246
 r52  both, 3.3 candidate sign-off          +26.28   0      +8.09     2 edges    0      6,248
+r53  both, release 3.3   sign-off          +26.28   0      +8.09     2 edges    0      6,248
 ==== =================== ================= ======== ====== ========= ========== ====== ==========
 
 Records: r01-tile-terms.rst, r02-tile-placed.rst, r03-top-placed.rst,
@@ -108,7 +109,7 @@ r44-top-margin-analysis.rst, r45-top-capture-layouts.rst,
 r46-release-3-2-candidate.rst, r47-release-3-2.rst,
 r48-release-3-2-shared-scripts.rst, r49-tile-proof-every-k.rst,
 r50-release-3-2-pass.rst, r51-top-reset-valid-layouts.rst,
-r52-release-3-3-candidate.rst. Runs r25 and
+r52-release-3-3-candidate.rst, r53-release-3-3.rst. Runs r25 and
 r26 are recorded in r24.
 Overflow after the tree counts the global route after repair; the detailed
 route of every routed run was clean. Sign-off rows
@@ -167,4 +168,5 @@ The r51 rows are ``--only`` sign-off runs of the two top layouts of 3.3
 constrained, exceptions, clocks and sdc for the port gate), with the top's
 figures; the port gate's area is that of the first candidate's layout,
 which is the same layout. The r52 row is the second candidate's ``--record``
-run of the top, whose tile equals 3.1's.
+run of the top, whose tile equals 3.1's. The r53 row is the release run of
+3.3 from a clean clone, with the top's figures, PASS at both levels.
