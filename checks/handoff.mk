@@ -176,6 +176,42 @@ handoff-compare-negative:
 		|| { cat $(HANDOFF_COMPARE_NEGATIVE)/compare.log; echo "handoff-compare did not read the set's tile GDS"; exit 1; }
 	@echo "handoff-compare gives the tile GDS that differs from the set's in its dates alone the set's content checksum"
 
+# negative comparisons with an earlier release's digest: release (3.0, 3.1, ...), case
+# A case's set, chain table, model and output lie in a folder of its name under the release's HANDOFF_NN_NEGATIVE, and
+# HANDOFF_NN_DIGEST_case may name a digest of its own.
+handoff_release = HANDOFF_$(subst .,,$(1))
+handoff_release_log = $($(call handoff_release,$(1))_NEGATIVE)/compare/$(2).log
+handoff_release_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-$(1) \
+	$(call handoff_release,$(1))_DIGEST=$(or $($(call handoff_release,$(1))_DIGEST_$(2)),$($(call handoff_release,$(1))_NEGATIVE)/digest.json) \
+	$(call handoff_release,$(1))_SET=$($(call handoff_release,$(1))_NEGATIVE)/$(2) \
+	$(call handoff_release,$(1))_CHAINS=$($(call handoff_release,$(1))_NEGATIVE)/$(2)/chains.txt \
+	$(call handoff_release,$(1))_MODEL=$($(call handoff_release,$(1))_NEGATIVE)/$(2)/model.py \
+	$(call handoff_release,$(1))_NAME='the bad copy' $(call handoff_release,$(1))_OUT=$($(call handoff_release,$(1))_NEGATIVE)/compare/$(2) \
+	>$(call handoff_release_log,$(1),$(2)) 2>&1
+handoff_release_reasons = for reason in $($(call handoff_release,$(1))_REASONS_$(2)); do \
+	grep -q -- "$${reason//+/ }" $(call handoff_release_log,$(1),$(2)) \
+	|| { cat $(call handoff_release_log,$(1),$(2)); echo "handoff-compare-$(1) on $(2), but not: $${reason//+/ }"; exit 1; }; done
+handoff_release_fault = { ! $(call handoff_release_case,$(1),$(2)) \
+	|| { cat $(call handoff_release_log,$(1),$(2)); echo "handoff-compare-$(1) passed the bad copy $(2)"; exit 1; }; } \
+	&& $(call handoff_release_reasons,$(1),$(2)) \
+	&& echo "$(2): $$(grep -m 1 -- "$(subst +, ,$(firstword $($(call handoff_release,$(1))_REASONS_$(2))))" \
+	$(call handoff_release_log,$(1),$(2)) | cut -c 1-160)"
+handoff_release_listed = { $(call handoff_release_case,$(1),$(2)) \
+	|| { cat $(call handoff_release_log,$(1),$(2)); echo "handoff-compare-$(1) failed the copy $(2), whose change it must list"; \
+	exit 1; }; } \
+	&& $(call handoff_release_reasons,$(1),$(2)) \
+	&& echo "$(2): $$(grep -m 1 '^CHANGED' $(call handoff_release_log,$(1),$(2)) | cut -c 1-160)"
+
+# the unplanted copy, each planted fault and each planted change of a release's negative comparison: release
+define handoff_release_negative_cases
+@$(call handoff_release_case,$(1),good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_release_log,$(1),good) \
+	|| { cat $(call handoff_release_log,$(1),good); echo "handoff-compare-$(1) did not pass the unplanted copy alone"; exit 1; }
+@echo "good: $$(tail -n 1 $(call handoff_release_log,$(1),good))"
+@$(foreach case,$($(call handoff_release,$(1))_FAULTS),$(call handoff_release_fault,$(1),$(case)) || exit 1;)
+@$(foreach case,$($(call handoff_release,$(1))_LISTED),$(call handoff_release_listed,$(1),$(case)) || exit 1;)
+@echo "handoff-compare-$(1) fails on each planted fault and lists each planted change"
+endef
+
 # interface of the top against the digest of release 3.0
 # Release 3.1 takes the place of 3.0 in the chip, with the tile laid out again for power. The top's outline, signal
 # pins, ports, LEF apart from comments, Liberty arcs and register map must equal those of 3.0, and so must the tile
@@ -225,22 +261,6 @@ HANDOFF_30_REASONS_constraint-line := CHANGED+top+constraints+$(TOP_DESIGN_NAME)
 HANDOFF_30_REASONS_chain-order := CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME):+flop+order+differs
 HANDOFF_30_REASONS_info := CHANGED+INFO+at+0x08+reads
 
-handoff_30_log = $(HANDOFF_30_NEGATIVE)/compare/$(1).log
-handoff_30_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-3.0 \
-	HANDOFF_30_DIGEST=$(HANDOFF_30_NEGATIVE)/digest.json HANDOFF_30_SET=$(HANDOFF_30_NEGATIVE)/$(1) \
-	HANDOFF_30_CHAINS=$(HANDOFF_30_NEGATIVE)/$(1)/chains.txt HANDOFF_30_MODEL=$(HANDOFF_30_NEGATIVE)/$(1)/model.py \
-	HANDOFF_30_NAME='the bad copy' HANDOFF_30_OUT=$(HANDOFF_30_NEGATIVE)/compare/$(1) >$(call handoff_30_log,$(1)) 2>&1
-handoff_30_reasons = for reason in $(HANDOFF_30_REASONS_$(1)); do grep -q -- "$${reason//+/ }" $(call handoff_30_log,$(1)) \
-	|| { cat $(call handoff_30_log,$(1)); echo "handoff-compare-3.0 on $(1), but not: $${reason//+/ }"; exit 1; }; done
-handoff_30_fault = { ! $(call handoff_30_case,$(1)) \
-	|| { cat $(call handoff_30_log,$(1)); echo "handoff-compare-3.0 passed the bad copy $(1)"; exit 1; }; } \
-	&& $(call handoff_30_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 -- "$(subst +, ,$(firstword $(HANDOFF_30_REASONS_$(1))))" $(call handoff_30_log,$(1)) | cut -c 1-160)"
-handoff_30_listed = { $(call handoff_30_case,$(1)) \
-	|| { cat $(call handoff_30_log,$(1)); echo "handoff-compare-3.0 failed the copy $(1), whose change it must list"; exit 1; }; } \
-	&& $(call handoff_30_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 '^CHANGED' $(call handoff_30_log,$(1)) | cut -c 1-160)"
-
 handoff-compare-3.0-negative: $(CHECKS_CELL_MODELS)
 	@rm -rf $(HANDOFF_30_NEGATIVE)
 	@mkdir -p $(HANDOFF_30_NEGATIVE)/compare
@@ -250,12 +270,7 @@ handoff-compare-3.0-negative: $(CHECKS_CELL_MODELS)
 		--set $(HANDOFF_30_SET) --chains $(HANDOFF_30_CHAINS) --model $(HANDOFF_30_MODEL) --models $(HANDOFF_30_MODELS) \
 		--aclk-chain $(TOP_ACLK_CHAIN) --cases good $(HANDOFF_30_FAULTS) $(HANDOFF_30_LISTED) \
 		--output $(HANDOFF_30_NEGATIVE)
-	@$(call handoff_30_case,good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_30_log,good) \
-		|| { cat $(call handoff_30_log,good); echo "handoff-compare-3.0 did not pass the unplanted copy alone"; exit 1; }
-	@echo "good: $$(tail -n 1 $(call handoff_30_log,good))"
-	@$(foreach case,$(HANDOFF_30_FAULTS),$(call handoff_30_fault,$(case)) || exit 1;)
-	@$(foreach case,$(HANDOFF_30_LISTED),$(call handoff_30_listed,$(case)) || exit 1;)
-	@echo "handoff-compare-3.0 fails on each planted fault and lists each planted change"
+	$(call handoff_release_negative_cases,3.0)
 
 # interface of the top against the digest of release 3.1
 # Release 3.2 lays out the top again and keeps 3.1's tile as it is. The top's outline, signal pins, ports, LEF apart
@@ -306,22 +321,6 @@ HANDOFF_31_REASONS_chain-order := CHANGED+scan+chain+0+of+$(TOP_DESIGN_NAME):+fl
 	CHANGED+top+netlist+$(TOP_DESIGN_NAME).v:
 HANDOFF_31_REASONS_info := CHANGED+INFO+at+0x08+reads
 
-handoff_31_log = $(HANDOFF_31_NEGATIVE)/compare/$(1).log
-handoff_31_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-3.1 \
-	HANDOFF_31_DIGEST=$(HANDOFF_31_NEGATIVE)/digest.json HANDOFF_31_SET=$(HANDOFF_31_NEGATIVE)/$(1) \
-	HANDOFF_31_CHAINS=$(HANDOFF_31_NEGATIVE)/$(1)/chains.txt HANDOFF_31_MODEL=$(HANDOFF_31_NEGATIVE)/$(1)/model.py \
-	HANDOFF_31_NAME='the bad copy' HANDOFF_31_OUT=$(HANDOFF_31_NEGATIVE)/compare/$(1) >$(call handoff_31_log,$(1)) 2>&1
-handoff_31_reasons = for reason in $(HANDOFF_31_REASONS_$(1)); do grep -q -- "$${reason//+/ }" $(call handoff_31_log,$(1)) \
-	|| { cat $(call handoff_31_log,$(1)); echo "handoff-compare-3.1 on $(1), but not: $${reason//+/ }"; exit 1; }; done
-handoff_31_fault = { ! $(call handoff_31_case,$(1)) \
-	|| { cat $(call handoff_31_log,$(1)); echo "handoff-compare-3.1 passed the bad copy $(1)"; exit 1; }; } \
-	&& $(call handoff_31_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 -- "$(subst +, ,$(firstword $(HANDOFF_31_REASONS_$(1))))" $(call handoff_31_log,$(1)) | cut -c 1-160)"
-handoff_31_listed = { $(call handoff_31_case,$(1)) \
-	|| { cat $(call handoff_31_log,$(1)); echo "handoff-compare-3.1 failed the copy $(1), whose change it must list"; exit 1; }; } \
-	&& $(call handoff_31_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 '^CHANGED' $(call handoff_31_log,$(1)) | cut -c 1-160)"
-
 handoff-compare-3.1-negative: $(CHECKS_CELL_MODELS)
 	@rm -rf $(HANDOFF_31_NEGATIVE)
 	@mkdir -p $(HANDOFF_31_NEGATIVE)/compare
@@ -331,19 +330,13 @@ handoff-compare-3.1-negative: $(CHECKS_CELL_MODELS)
 		--set $(HANDOFF_31_SET) --chains $(HANDOFF_31_CHAINS) --model $(HANDOFF_31_MODEL) --models $(HANDOFF_31_MODELS) \
 		--aclk-chain $(TOP_ACLK_CHAIN) --longer-chain 0 --cases good $(HANDOFF_31_FAULTS) $(HANDOFF_31_LISTED) \
 		--output $(HANDOFF_31_NEGATIVE)
-	@$(call handoff_31_case,good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_31_log,good) \
-		|| { cat $(call handoff_31_log,good); echo "handoff-compare-3.1 did not pass the unplanted copy alone"; exit 1; }
-	@echo "good: $$(tail -n 1 $(call handoff_31_log,good))"
-	@$(foreach case,$(HANDOFF_31_FAULTS),$(call handoff_31_fault,$(case)) || exit 1;)
-	@$(foreach case,$(HANDOFF_31_LISTED),$(call handoff_31_listed,$(case)) || exit 1;)
-	@echo "handoff-compare-3.1 fails on each planted fault and lists each planted change"
+	$(call handoff_release_negative_cases,3.1)
 
 # interface of the top against the digest of release 3.2
 # The next release lays out the top again and keeps 3.1's tile as it is. Its RTL gates the AXI4-Lite response valids
 # with s_axil_aresetn, which adds a path from that port to s_axil_bvalid and s_axil_rvalid, so the func views may carry
-# arcs between those pins, which are listed. Any other arc
-# that comes or goes fails. The top's outline, signal pins, ports, LEF apart from comments and register map must equal
-# those of 3.2, and so must the tile's func views, GDS content, final DEF and abstract, and every chain keeps its length
+# arcs between those pins, which are listed. Any other arc that comes or goes fails. The top's outline, signal pins,
+# ports, LEF apart from comments and register map must equal those of 3.2, and so must the tile's func views, GDS content, final DEF and abstract, and every chain keeps its length
 # and inversion. The top's netlist, the Liberty values, the top's constraints, INFO and the flop order are listed, and
 # so are the shift views of both levels, which 3.2's set lacks, each with the scan inputs that it times.
 HANDOFF_32_DIGEST ?= checks/interface/$(TOP_DESIGN_NAME)-3.2.json
@@ -402,23 +395,6 @@ HANDOFF_32_REASONS_shift-new := $(foreach corner,ss tt ff,\
 	CHANGED+shift+view+$(TILE_DESIGN_NAME)_shift_$(corner).lib+is+new.*+setup+and+hold+on+4+of+4+scan_in+bits+and+on+scan_en+from+clk)
 HANDOFF_32_DIGEST_shift-new = $(HANDOFF_32_NEGATIVE)/digest-func.json
 
-handoff_32_log = $(HANDOFF_32_NEGATIVE)/compare/$(1).log
-handoff_32_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-compare-3.2 \
-	HANDOFF_32_DIGEST=$(or $(HANDOFF_32_DIGEST_$(1)),$(HANDOFF_32_NEGATIVE)/digest.json) \
-	HANDOFF_32_SET=$(HANDOFF_32_NEGATIVE)/$(1) HANDOFF_32_CHAINS=$(HANDOFF_32_NEGATIVE)/$(1)/chains.txt \
-	HANDOFF_32_MODEL=$(HANDOFF_32_NEGATIVE)/$(1)/model.py HANDOFF_32_NAME='the bad copy' \
-	HANDOFF_32_OUT=$(HANDOFF_32_NEGATIVE)/compare/$(1) >$(call handoff_32_log,$(1)) 2>&1
-handoff_32_reasons = for reason in $(HANDOFF_32_REASONS_$(1)); do grep -q -- "$${reason//+/ }" $(call handoff_32_log,$(1)) \
-	|| { cat $(call handoff_32_log,$(1)); echo "handoff-compare-3.2 on $(1), but not: $${reason//+/ }"; exit 1; }; done
-handoff_32_fault = { ! $(call handoff_32_case,$(1)) \
-	|| { cat $(call handoff_32_log,$(1)); echo "handoff-compare-3.2 passed the bad copy $(1)"; exit 1; }; } \
-	&& $(call handoff_32_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 -- "$(subst +, ,$(firstword $(HANDOFF_32_REASONS_$(1))))" $(call handoff_32_log,$(1)) | cut -c 1-160)"
-handoff_32_listed = { $(call handoff_32_case,$(1)) \
-	|| { cat $(call handoff_32_log,$(1)); echo "handoff-compare-3.2 failed the copy $(1), whose change it must list"; exit 1; }; } \
-	&& $(call handoff_32_reasons,$(1)) \
-	&& echo "$(1): $$(grep -m 1 '^CHANGED' $(call handoff_32_log,$(1)) | cut -c 1-160)"
-
 handoff-compare-3.2-negative: $(CHECKS_CELL_MODELS)
 	@rm -rf $(HANDOFF_32_NEGATIVE)
 	@mkdir -p $(HANDOFF_32_NEGATIVE)/compare
@@ -430,9 +406,4 @@ handoff-compare-3.2-negative: $(CHECKS_CELL_MODELS)
 		--output $(HANDOFF_32_NEGATIVE)
 	@python3 checks/handoff_compare.py digest --release 'the set without shift views' \
 		$(call handoff_32_inputs,$(HANDOFF_32_NEGATIVE)/func-only) --output $(HANDOFF_32_DIGEST_shift-new)
-	@$(call handoff_32_case,good) && ! grep -q '^\(FAIL\|CHANGED\|UNCHECKED\)' $(call handoff_32_log,good) \
-		|| { cat $(call handoff_32_log,good); echo "handoff-compare-3.2 did not pass the unplanted copy alone"; exit 1; }
-	@echo "good: $$(tail -n 1 $(call handoff_32_log,good))"
-	@$(foreach case,$(HANDOFF_32_FAULTS),$(call handoff_32_fault,$(case)) || exit 1;)
-	@$(foreach case,$(HANDOFF_32_LISTED),$(call handoff_32_listed,$(case)) || exit 1;)
-	@echo "handoff-compare-3.2 fails on each planted fault and lists each planted change"
+	$(call handoff_release_negative_cases,3.2)
