@@ -16,7 +16,8 @@ at both levels, 28 checks passed in the tile and 30 at the top (the
 others not applicable, each with its reason), with the locked limits, testbench files and
 vectors compared, every goal met, the record check passing and every check
 of the project's own passing. The commits after it change run records and
-documents only.
+documents, and ``6f5f85e`` folds the negative checks of the release
+comparisons into one set of make macros with the same commands.
 
 What changed
 ~~~~~~~~~~~~
